@@ -1,0 +1,274 @@
+Tikopia-HDS interface
+=====================
+
+This is what the block shows at its ports and registers. It is written so that the block can be verified from it, with the functional rules in the specification (plan). Bit fields are given high to low.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - sample clock, 120 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asynchronous assertion, release synchronized in the block
+   * - ``smp_valid``
+     - in
+     - 1
+     - clk_core
+     - a sample set is presented in this cycle
+   * - ``smp_ch0`` .. ``smp_ch3``
+     - in
+     - 16 each
+     - clk_core
+     - unsigned samples of the four collection channels
+   * - ``smp_angle``
+     - in
+     - 16
+     - clk_core
+     - spindle angle, one turn is 65536 counts
+   * - ``smp_track``
+     - in
+     - 1
+     - clk_core
+     - track strobe, high on the first set of a track
+   * - ``dfct_valid``, ``dfct_data``
+     - out
+     - 1, 64
+     - clk_core
+     - defect records
+   * - ``dfct_ready``
+     - in
+     - 1
+     - clk_core
+     - the framer takes a defect record
+   * - ``haze_valid``, ``haze_data``
+     - out
+     - 1, 64
+     - clk_core
+     - haze records
+   * - ``haze_ready``
+     - in
+     - 1
+     - clk_core
+     - the framer takes a haze record
+   * - ``clk_apb``
+     - in
+     - 1
+     -
+     - host interface clock, 40 MHz, asynchronous to clk_core
+   * - ``apb_presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, asynchronous assertion, release synchronized in the block
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - clk_apb
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - clk_apb
+     - byte address, bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - clk_apb
+     - write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - clk_apb
+     - read data, ready, error
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan clocks
+     - scan chains, eight of them
+
+Both record streams use valid and ready. A record is transferred at a rising edge of clk_core where valid and ready are both high. Valid stays high and data stays stable until the transfer. The sample input has no ready: every presented set is either taken or ignored by the rules below.
+
+Sample sets and tracks
+----------------------
+
+A sample set is presented when ``smp_valid`` is high at a rising clock edge. ``smp_track`` high on a presented set marks the first set of a new track (a strobe set). ``smp_track`` is ignored in cycles without ``smp_valid``. Sets are taken one per cycle at most, with no stall.
+
+Processing follows three states. After a core reset, or when the configuration asks for a clear, the block runs the clear sweep for 516 cycles and takes no sets. It then idles until a strobe set. At each strobe set, a configuration that the core has received since the previous strobe set becomes active. If that configuration has ``CLEAR`` set, a new clear sweep starts and the strobe set is not taken. Otherwise the block processes from this set on if ``ENABLE`` is set, and idles if not. While processing, every presented set is taken. A configuration write completed on APB at least 64 clk_core cycles before a strobe set takes effect at that strobe set.
+
+The first track processed after a clear sweep is the learning track. No sample is flagged in it, and the background filters use a shift of 2 in place of ``SHIFT``.
+
+The position of a set within its track is a 12-bit value. At a strobe set the reference angle is set to the set's angle and the relative angle to 0. At every later taken set, the step is the set's angle minus the furthest angle reached so far in the track, taken as a signed 16-bit value. A positive step is added to the relative angle, which saturates at 65535, and the furthest angle becomes the set's angle. A step of zero or less leaves both unchanged. The position is bits 15:4 of the relative angle. Positions therefore never decrease within a track, and dither or backward steps hold them.
+
+Defect records
+--------------
+
+A defect record is produced when an object closes. Objects and their closing are specified in the plan (grouper). The record is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:56
+     - ``runs``
+     - number of runs in the object, saturating at 255
+   * - 55:44
+     - ``peak``
+     - largest positive residual of the object, bits 15:4
+   * - 43:28
+     - ``size``
+     - integrated intensity scaled by the table coefficient, saturating at 65535
+   * - 27:24
+     - ``type``
+     - bits 31:28 of the response table word
+   * - 23:12
+     - ``stop``
+     - largest end position of the object's runs
+   * - 11:0
+     - ``start``
+     - smallest start position of the object's runs
+
+The objects that close at one track boundary leave in ascending order of their object number, and after every record of the boundary before. The defect FIFO holds 8 records. A record that finds it full is dropped and counted (``OVF_DFCT``).
+
+Haze records
+------------
+
+A haze record is ``{haze_ch3, haze_ch2, haze_ch1, haze_ch0}``, the 16-bit haze estimates of one bin, 16 bits each, channel 0 in bits 15:0. The bin of a set is ``smp_angle[15:7]``. A taken set whose bin differs from the bin of the previous taken set leaves the previous bin. The leave is forward when the new bin minus the old bin, modulo 512, lies between 1 and 255. A forward leave of bin b gives a record for b, holding the four estimates as they stand after the last set in b, when all of the following hold, judged in the track of the previous set:
+
+- no record has been given yet in this track, or b minus the bin of the last record, modulo 512, lies between 1 and 255;
+- fewer than 512 records have been given in this track.
+
+At a strobe set the judgement above is made first, and the track's record state is then cleared. After a clear sweep there is no previous taken set. A bin that the angle jumps over gives no record. Under dither or backward steps a bin gives at most one record in a track. The haze FIFO holds 8 records, and a record that finds it full is dropped and counted (``OVF_HAZE``).
+
+Register map
+------------
+
+Every access has one wait state at least (``apb_pready`` is low in the first cycle of the access phase), and read data always comes from a register. Addresses not listed read as 0, ignore writes and end with ``apb_pslverr`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - rw
+     - 0x0
+     - 0: ``ENABLE``, process sets. 1: ``CLEAR``, writing 1 requests a clear sweep, and it reads 1 until the request has been sent to the core
+   * - 0x004
+     - ``SHIFT``
+     - rw
+     - 0x6
+     - 3:0: shift of the background filters
+   * - 0x008
+     - ``MASK``
+     - rw
+     - 0xF
+     - 3:0: channels whose flags start and extend runs
+   * - 0x00C
+     - ``REFCH``
+     - rw
+     - 0x0
+     - 1:0: reference channel of the classifier
+   * - 0x010 .. 0x01C
+     - ``K0`` .. ``K3``
+     - rw
+     - 0x40
+     - 7:0: threshold multiple of channel 0 to 3, unsigned with 4 fraction bits
+   * - 0x020
+     - ``INFO``
+     - r
+     - 
+     - 3:0: ``GROUP_WINDOW``
+   * - 0x100
+     - ``STATUS``
+     - r, core
+     - 0x0
+     - 0: ``SWEEP_DONE``. 1: ``LEARN``. 2: ``ACTIVE``. 3: ``LOSS``. 10:4: sticky overflow flags of run FIFO, window, alias table, ids, store half, defect FIFO, haze FIFO (bit 4 to bit 10)
+   * - 0x104
+     - ``SETS``
+     - r, core
+     - 0x0
+     - 31:0: sets taken since the last clear sweep ended, frozen at the first loss
+   * - 0x108 .. 0x120
+     - ``OVF_RUNFIFO``, ``OVF_WINDOW``, ``OVF_ALIAS``, ``OVF_IDS``, ``OVF_STORE``, ``OVF_DFCT``, ``OVF_HAZE``
+     - r, core
+     - 0x0
+     - 15:0: events of each overflow kind, saturating at 65535
+   * - 0x800 .. 0xFFC
+     - ``TABLE[0..511]``
+     - rw, core
+     - none
+     - response table word: 31:28 type, 15:0 coefficient, 27:16 unused
+
+Registers marked core are held in the clk_core domain and reached through the crossing. A read of a status register copies that one register in the core at one clock edge and returns the copy, so a 32-bit counter is always read whole. An event in the cycle of the copy may or may not be counted in it. ``SETS``, the overflow counters, ``LOSS`` and the sticky flags are cleared by a core reset and at the start of every clear sweep. ``SWEEP_DONE`` is cleared when a sweep starts and set when it ends. ``LEARN`` is set while the learning track runs and ``ACTIVE`` while sets are taken. ``LOSS`` is set by the first overflow event of any kind.
+
+A table access holds ``apb_pready`` low until the core has performed it. The table has one port, shared with the classifier, and the classifier goes first: the access takes the first cycle in which the classifier does not read. A record classified in the same cycle as a table write, or earlier, uses the old word, and any later record the new one. The host is expected to load the table while no object closes, for example with ``ENABLE`` low.
+
+Configuration
+-------------
+
+The configuration registers live in the APB domain. Whenever one of them is written, and once after each reset of either domain ends, the whole configuration is sent to the core as one word by a request and acknowledge handshake. It becomes active at the next strobe set, as above. The value that APB reads back is therefore always the value that the core runs, from the strobe set after the transfer. ``CLEAR`` is sent once, and reads 0 once sent.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_core_n`` low, ``apb_presetn`` high
+     - The core stops at once. No set is taken, both valid outputs are low, both output FIFOs, the run FIFO, all open runs and objects and the status counters are emptied. The response table keeps its contents. A table or status access that is waiting, or that starts while the core is in reset, ends with ``apb_pslverr`` high, read data 0 and no effect. Configuration accesses work. The table is never written by a reset (the macro enables are reset only at a clock edge).
+   * - ``rst_core_n`` released
+     - The core runs a clear sweep, and the APB side sends the whole configuration again, so the core runs what APB reads back. Processing starts at the first strobe set after the sweep with ``ENABLE`` set. A status or table access that starts within 8 clk_apb cycles of the release can end with ``apb_pslverr`` high and no effect, or complete normally. Later ones complete normally.
+   * - ``apb_presetn`` low, ``rst_core_n`` high
+     - The APB registers take their reset values, ``apb_prdata`` is 0 and ``apb_pready`` and ``apb_pslverr`` are low, so no access completes. The core ignores the crossing and runs on with its active configuration. A configuration transfer that was under way delivers either the whole previous word or nothing.
+   * - ``apb_presetn`` released
+     - The APB side sends its reset configuration (``ENABLE`` low) once, which stops processing at the next strobe set. An access that starts in the first cycle after the release waits (``apb_pready`` low) until the APB logic has left reset, then completes normally.
+
+Order of requests that meet
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - profile read of a bin whose write-back is still in flight
+     - The newest state of the bin is used, as if the write had been performed first.
+   * - run store halves at the track swap
+     - The halves swap when the grouper reaches the track boundary in its run queue. Runs queued before the boundary are compared and stored in the old halves, and runs after it in the new ones.
+   * - object read against writes in flight
+     - The newest value of the object is used, including the writes of the three operations before it.
+   * - APB table access against a classifier read
+     - The classifier goes first, as above.
+   * - status copy against a counter update
+     - The order is free within the cycle of the copy.
+   * - configuration transfer against the track strobe
+     - A configuration received before the strobe set enters the input register is active for that set. Otherwise it waits for the next strobe set.
+   * - two configuration writes in quick succession
+     - The core can take the first alone and the last one later, but it always ends on the last value written.

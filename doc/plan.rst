@@ -1,0 +1,260 @@
+Tikopia-HDS specification
+=========================
+
+Tikopia-HDS separates haze from defects in the four collection channels of a wafer-surface scanner. It takes one set of four 16-bit samples per cycle of the 120 MHz sample clock, with the spindle angle and a track strobe. For each channel it keeps a background profile of 512 angular bins, flags samples that stand out from the background, builds runs of flagged samples, groups runs of neighbouring tracks into objects, and classifies each object when it closes. It sends a 64-bit defect record for each object and a 64-bit haze record for each bin of each track. The host configures it over APB on its own clock.
+
+The block is one flat level, ``hds_top``, in IHP SG13G2. It holds about 31,000 placed cells and ten SRAM macros. The ports, registers and record formats are in the interface document. This document gives the function exactly, the pipeline, the clocks and resets, and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_ch0`` .. ``u_ch3``
+     - ``hds_channel``
+     - input register, background tracker and residual detector of one channel, with its profile macro
+   * - ``u_runb``
+     - ``hds_run_builder``
+     - sequencer (sweep, tracks, active configuration, position), flag combine, runs, run FIFO
+   * - ``u_group``
+     - ``hds_grouper``
+     - run store, compare window, object numbers, merges, folds and closes
+   * - ``u_obj0`` .. ``u_obj3``
+     - ``hds_obj_slice``
+     - one 32-bit slice of the object records, with its macro
+   * - ``u_class``
+     - ``hds_classifier``
+     - log ratios, response table, size and type, defect FIFO
+   * - ``u_haze``
+     - ``hds_haze_out``
+     - haze record rule and haze FIFO
+   * - ``u_apb``
+     - ``hds_apb_regs``
+     - APB slave and configuration registers (clk_apb)
+   * - ``u_cdc``
+     - ``hds_cdc``
+     - configuration transfer, status and table access between the domains, status counters
+
+The macros, clock gates and synchronizers are reached through wrappers: ``hds_sram_2p_512x32``, ``hds_sram_2p_256x32``, ``hds_sram_1p_512x32``, ``hds_clock_gate`` (sg13g2_slgcp_1 with its test enable on ``scan_en``), ``hds_sync`` (two flip-flops) and ``hds_reset_sync`` (asynchronous assertion, two-flop release, bypassed under ``scan_en``). The package ``hds_pkg`` holds the sizes, among them ``GROUP_WINDOW`` (4, accepted 2 to 8).
+
+Pipeline
+--------
+
+The stages are counted from the input register, E0, which takes the presented set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - channel
+     - run builder and sequencer
+   * - E0
+     - sample and bin registered, profile read address presented
+     - valid, strobe and angle registered
+   * - E1
+     - profile macro samples the bin
+     - take, track, learning, shift and sweep decided and registered (broadcast ``ctl``)
+   * - E2
+     - profile word captured beside the macro pins
+     -
+   * - E3
+     - filter state, residual and flag registered
+     -
+   * - E4
+     -
+     - four flags and positive residuals registered, runs formed
+   * - E5
+     -
+     - run queued
+
+The latency from the input register to the flag at the run builder is 4 cycles, against a limit of 5. The spare cycle is kept for transport along the strip.
+
+Sequencer
+---------
+
+The sequencer in ``u_runb`` decides at E1 for each presented set whether it is taken. Its states are sweep, idle and processing, as the interface document describes. A clear sweep lasts 516 cycles: 4 cycles in which write-backs already in flight finish, then one write of zero to every profile word, bin 0 first. The filter state of every channel is discarded at the start of a sweep, the dither generators are reloaded, and the status counters are cleared. After the sweep the sequencer idles until a strobe set.
+
+At a strobe set the configuration that ``u_cdc`` has delivered since the previous strobe set becomes active. The active configuration travels with the set: the shift and K values are broadcast at E1 with the set and registered by the channels for E2, and ``MASK`` is applied at E4 to the sets taken under it. A track boundary is queued in the run FIFO at every strobe set at which processing was on before the set or is on from the set. The learning track is the first track processed after a sweep. In it no flag is raised and the filters use a shift of 2.
+
+The sequencer also keeps the position of each taken set, by the rule in the interface document, and passes it to the run builder at E4.
+
+Background tracker
+------------------
+
+Each channel keeps, for each of 512 bins, a 16-bit haze estimate and a 16-bit mean absolute deviation (MAD). The profile word of a bin is ``{estimate, mad}`` with the estimate in bits 31:16. A visit is a sequence of taken sets in one bin with no taken set of another bin between them. The state of a visit is held in the filter registers (``filt_est``, ``filt_mad``), loaded from the profile at the first set of the visit and written back through port B when the visit ends.
+
+For a taken set with sample x, let e and m be the estimate and MAD before the set, s the shift (``SHIFT``, or 2 in the learning track) and r the dither value of the set. Then:
+
+- residual ``res = x - e``, a signed 17-bit value;
+- positive residual ``pres = max(res, 0)`` and deviation ``dev = |res|``, both 16 bits;
+- new estimate ``e' = e + ((x + r - e) >>> s)``, with an arithmetic (flooring) shift;
+- new MAD ``m' = m + ((dev_prev + r - m) >>> s)``, where ``dev_prev`` is the deviation of the previous taken set; at the first set of a visit the MAD is not updated (``m' = m``);
+- flag, outside the learning track, when ``res > 0`` and ``16 * res > K * m``, with K the channel's 8-bit threshold multiple (4 fraction bits).
+
+Neither update leaves the 0 to 65535 range, so no clamp is needed. The MAD thus takes one step for each set of a visit after the first, from the deviation of the set before it, and the deviation of the last set of a visit is not used. This keeps the MAD update two adders long.
+
+The dither value lets a 16-bit state settle exactly on the mean of its input. Without it, an estimate 40 below a steady level with a shift of 6 never moves, because each step floors to zero. Each channel has a 16-bit Galois LFSR (taps 0xB400, shifting right, the taps applied when the bit shifted out is 1). It is loaded with the channel's seed (0x1D2B, 0x3A5C, 0x4E71, 0x6B93 for channels 0 to 3) at a core reset and at every sweep start, and steps once at every taken set. The dither value of a set is the LFSR value before its step, masked to its low s bits. It is added to the sample ahead of the estimate loop.
+
+Profile macro timing. Port A reads the bin of every presented set, with the address taken from the E0 register, so the macro samples it at E1. The word is captured at E2 in a register beside the macro pins, with no logic after the macro output. The filter runs from E2 to E3. Its state input is, in order of priority: the filter registers if the set continues a visit; otherwise the newest of the three write-backs in flight to the same bin; otherwise the captured profile word. The write-back of a visit is registered at E3 of the set that leaves the bin (write register ``W1``), written by the macro at the next edge, and held for two more cycles (``W2``, ``W3``), because a read at the edge of a write, or up to two edges before it, does not see that write. The macro has no collision handling, so these three are forwarded. The estimate update closes in one cycle, which is the first of the two register loops of the design.
+
+Residual detector
+-----------------
+
+The residual, positive residual and flag of each channel are registered at E3 and again at E4 in ``u_runb``. A set is flagged when any channel enabled in ``MASK`` flags.
+
+Run builder
+-----------
+
+A run is a sequence of flagged sets in one track. It ends at the first unflagged taken set, at a strobe set, or after 1024 sets. A run carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - meaning
+   * - ``start``, ``stop``
+     - 12, 12
+     - positions of its first and last set
+   * - ``sum0`` .. ``sum3``
+     - 20 each
+     - sums of the positive residuals of the four channels, saturating at 2^20 - 1
+   * - ``peak``
+     - 12
+     - largest positive residual of any channel in the run, bits 15:4
+   * - ``cont``
+     - 1
+     - the run continues the run before it
+
+The sums and the peak take all four channels, whatever ``MASK`` holds. A run that ends at a strobe set or at its length limit, while the next taken set is flagged, is cut, and the run that starts at that next set is its continuation (``cont``). At a strobe set the next set is the strobe set itself. A continuation joins the object of the run before it, so a defect on the track seam, or one longer than 1024 sets, stays one object. A sweep clears any pending cut.
+
+Ended runs and track boundaries enter the run FIFO (16 entries). A boundary rides on the run that the strobe ended, or takes an entry of its own. A run that finds 15 or more entries in use is dropped and counted (``OVF_RUNFIFO``). A boundary whose run is dropped takes an entry of its own, and a boundary that finds the FIFO full is lost and counted, so two tracks are then grouped as one. Runs end at most every second cycle except at cuts.
+
+The run builder also gives the grouper the position against which it may retire previous-track runs: the start of the run at the head of the FIFO, else the start of the open run, else the position of the last taken set. It gives none while a track boundary is at the head of the FIFO.
+
+Grouper
+-------
+
+Objects have numbers 0 to 255. Each number is free, an open object (a root), a child (merged into a root and not yet folded), or closing. The run store is one 2P 512x32 macro in two halves of 256 runs. The runs of the current track are written in order into one half, while the runs of the previous track are read in order from the other. A store word is ``{object[7:0], stop[11:0], start[11:0]}``.
+
+Comparison. Two runs overlap when their position ranges overlap or touch, so a previous run p and the current run c overlap when ``p.start <= c.stop + 1`` and ``p.stop + 1 >= c.start``. For each current run, in queue order, the grouper forms a list of candidate objects: first, for a continuation, the object of the run grouped just before it; then the objects of the previous-track runs that overlap it, in position order, at most ``GROUP_WINDOW`` of them. If more previous runs overlap it, only the first ``GROUP_WINDOW`` are used and one window overflow is counted (``OVF_WINDOW``). Every candidate is taken to its root through the alias table.
+
+Joining and merging. With no candidate, the run takes the lowest free number as a new object. With none free, the run is dropped and counted (``OVF_IDS``). Otherwise the run joins the root of the first candidate. Each later candidate with another root is merged into that root, one merge per cycle: an alias entry from the other root (the child) to the joined root is written, every alias entry that pointed to the child is re-pointed to the root in the same cycle, and window entries carrying the child's number are renamed at once. Store words are renamed as they are read. With the alias table full (16 entries), the run's remaining merges are skipped and one event is counted (``OVF_ALIAS``). The run's sums are then added to the root's record, the root is marked as joined in this track, and the store word ``{root, stop, start}`` is written. A run beyond the 256th of its track is grouped but not stored, and counted (``OVF_STORE``). A run therefore costs one object read and one write, however many objects it meets.
+
+Window. The window holds up to ``GROUP_WINDOW`` previous runs in position order. Each cycle it retires runs that end more than one position behind the retire position given by the run builder, and loads one run from the store. A current run is compared once every previous run that could overlap it has been loaded, or the window is full. Since retirement counts from the oldest run not yet grouped, a previous run is never retired before every current run it overlaps has been compared.
+
+Track boundary. The grouper handles a boundary when it reaches it in the run FIFO, after the work of the previous boundary has been issued:
+
+1. Numbers closed or folded at the previous boundary become free, and the alias entries of the folded children are removed.
+2. Children whose merge is two boundaries old are folded into their roots, in ascending number order. A fold adds the child's record into the root's (sums saturating, start by minimum, stop by maximum, runs saturating, peak by maximum). The other alias entries age by one boundary.
+3. Every open root that no run of the finished track joined closes, in ascending number order. Its record goes to the classifier. Its number is freed at the next boundary.
+4. The halves swap, the window empties, and the joined marks are cleared.
+
+At the second boundary after a merge no store word can still carry the child's number, which is why the fold waits until then. A root always closes after its folds, since a root that gained a child in a track was joined in that track. The alias table therefore holds the merges of the last three tracks at most, and a long object keeps one number. The folds and closes use port A cycles that runs leave free, one per cycle, and a boundary waits until the previous boundary's folds and closes have all been issued.
+
+Object accumulator
+------------------
+
+The 128-bit object record is held in four 2P 256x32 macros, one 32-bit slice each, with each add and compare inside one slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - bits 31:20
+     - bits 19:0
+   * - 0
+     - ``start``, by minimum
+     - ``sum0``
+   * - 1
+     - ``stop``, by maximum
+     - ``sum1``
+   * - 2
+     - ``runs``, saturating at 4095
+     - ``sum2``
+   * - 3
+     - ``peak``, by maximum
+     - ``sum3``
+
+The grouper sends each slice one operation per cycle at most: new (write the run's values, no read), add (read, add the run, write), fold read (read a child into an operand register), fold add (read the root, add the operand, write) and close (read, send to the classifier). The operation is registered at the slice (S0), port A samples the number at S1, the word is captured beside the macro pins at S2, the merged value is registered at S3 in the forward-sum register (``fwd_rec``), and port B writes it at the next edge. The merge takes the newest of the values written by the three operations before it on the same object (S3, then the two write registers after it), otherwise the captured word. This is the second register loop of the design.
+
+Classifier
+----------
+
+For each closing record, the classifier forms the log value of each channel sum, ``L(0) = 0`` and otherwise ``L(s) = 8 * (n + 1) + f``, where n is the index of the highest set bit of s and f is the three bits below it (zero-filled). For each of the three channels other than ``REFCH``, ``d = L(sum_c) - L(sum_ref)`` and ``q = min(max((d >>> 3) + 4, 0), 7)``. The table address is the three q values with the lowest channel number in bits 2:0 and the highest in bits 8:6. The table word gives the type (bits 31:28) and the coefficient (bits 15:0). The integrated intensity I is the sum of the four channel sums, and the size is ``min((I * coefficient) >> 16, 65535)``. ``REFCH`` is taken from the active configuration when the record is classified. The record (interface document) enters the defect FIFO.
+
+The table is one 1P 512x32 macro. The classifier reads it at most once per cycle. An APB table access takes the port in the first cycle that the classifier leaves free.
+
+Haze output
+-----------
+
+``u_haze`` applies the record rule of the interface document to the bins of the taken sets, in step with the channels, and takes the four estimates from the channels' write registers (``W1``) when a visit ends forward. A leave of a bin always writes the state back, whether or not it gives a record.
+
+Status and overflows
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - overflow
+     - outcome
+   * - run FIFO
+     - the run is dropped; a lost boundary joins two tracks
+   * - window
+     - the run meets only the first ``GROUP_WINDOW`` overlapping previous runs
+   * - alias table
+     - the run's remaining merges are skipped, so the objects stay apart
+   * - object numbers
+     - the run is dropped
+   * - store half
+     - the run is grouped but not stored, so the next track cannot join it
+   * - defect FIFO
+     - the record is dropped
+   * - haze FIFO
+     - the record is dropped
+
+Each has a sticky flag and a 16-bit counter. ``SETS`` counts the sets taken since the last sweep ended and stops at the first event of any kind, so a rate failure shows in the workload figure. The counters live in the core side of ``u_cdc``.
+
+Clocks, resets and crossings
+----------------------------
+
+clk_core runs everything from the input registers to both record streams and all ten macros. clk_apb runs ``u_apb`` and the APB side of ``u_cdc``. The two are asynchronous.
+
+Configuration crossing. The APB side holds the configuration registers. When one is written, or after a reset of either domain ends, it loads the whole configuration into transfer registers and raises a request. The transfer registers have no reset and are loaded only outside reset, while request and acknowledge are both low, so they stay stable while the core can still see the request. The core synchronizes the request, and while it sees the request high and the APB domain out of reset, it copies the transfer registers into its shadow registers and raises the acknowledge. The APB side synchronizes the acknowledge and drops the request, and the core then drops the acknowledge. A reset on either side can only withdraw a request or an acknowledge. Each domain's reset state is synchronized into the other.
+
+Access crossing. A status read or a table access holds its index, direction and data in the APB domain and raises a second request. The core performs it (a status copy, or a table access through the classifier's port arbitration), places the result in a holding register and raises the acknowledge. The APB side then returns the held data and completes the access. If the APB side sees the core in reset while the access waits or when it starts, the access ends with ``apb_pslverr`` and no effect, and the request is withdrawn.
+
+Resets. ``rst_core_n`` resets the core logic through ``hds_reset_sync``. The registers that drive macro enables are reset synchronously by a separately synchronized copy of ``rst_core_n``, so a reset never changes a macro pin away from a clock edge. ``apb_presetn`` resets the APB logic likewise.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size um
+     - clock to output, slow / fast ns
+     - use
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 5
+     - 685.5 x 219.8
+     - 6.56-6.70 / 2.39-2.44
+     - channel profiles, run store
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - 702.8 x 137.0
+     - 5.25-5.39 / 1.91-1.96
+     - object slices
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 1
+     - 416.6 x 191.3
+     - 6.38-6.52 / 2.34-2.39
+     - response table
+
+The macro area is 1.218 mm2. Each macro's read is followed only by a capture register beside its pins. The read path from a 2P 512x32 macro is 6.7 ns of the 8.333 ns period at the slow corner, leaving 1.6 ns for the capture register's setup, the setup uncertainty (0.25 ns) and the derate (5% of the path). This is the reason for the skew schedule below.
