@@ -1,0 +1,264 @@
+module hds_channel
+  import hds_pkg::*;
+#(
+  parameter int CHANNEL = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             mac_rst_n,
+
+  input  logic             smp_valid,
+  input  logic [SMP_W-1:0] smp_x,
+  input  logic [BIN_W-1:0] smp_bin,
+
+  input  ctl_t             ctl,
+  input  logic [7:0]       k,
+
+  output logic             flag,
+  output logic [SMP_W-1:0] pres,
+  output logic [SMP_W-1:0] leave_est
+);
+
+  // input register (e0)
+  logic rd_en;
+  logic [BIN_W-1:0] rd_addr;
+  logic [SMP_W-1:0] x0;
+
+  // e1
+  logic [SMP_W-1:0] x1;
+  logic [15:0] dither_q;
+  logic [15:0] dither;
+  logic [15:0] dither_mask;
+  logic last_valid;
+  logic [BIN_W-1:0] last_bin;
+  logic cont;
+  logic leave;
+  logic hit_w1;
+  logic hit_w2;
+  logic hit_w3;
+
+  // e2
+  logic [31:0] rd_data;
+  logic [31:0] cap;
+  logic take2;
+  logic learn2;
+  logic leave2;
+  logic [BIN_W-1:0] leave_addr2;
+  logic [3:0] shift2;
+  logic [7:0] k2;
+  logic [SMP_W-1:0] x2;
+  logic [SMP_W:0] xr2;
+  logic [14:0] r2;
+  logic sel_filt;
+  logic sel_w1;
+  logic sel_w2;
+  logic sel_w3;
+  logic sel_cap;
+
+  // filter
+  logic [31:0] state;
+  logic [15:0] est;
+  logic [15:0] mad;
+  logic signed [SMP_W:0] res;
+  logic [SMP_W-1:0] dev;
+  logic signed [SMP_W+1:0] est_diff;
+  logic signed [SMP_W+1:0] mad_diff;
+  logic [15:0] est_step;
+  logic [15:0] mad_step;
+  logic [15:0] est_next;
+  logic [15:0] mad_next;
+  logic [23:0] limit;
+  logic over;
+
+  // e3
+  logic [15:0] filt_est;
+  logic [15:0] filt_mad;
+  logic [SMP_W-1:0] dev_prev;
+
+  // write-back pipeline
+  logic wr_en;
+  logic [BIN_W-1:0] wr_addr;
+  logic [31:0] wr_data;
+  logic [BIN_W-1:0] w2_addr;
+  logic [31:0] w2_data;
+  logic [31:0] w3_data;
+
+  // input register and profile read
+  always_ff @(posedge clk) begin
+    if (!mac_rst_n) begin
+      rd_en <= 1'b0;
+    end else begin
+      rd_en <= smp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_addr <= smp_bin;
+    x0 <= smp_x;
+    x1 <= x0;
+  end
+
+  hds_sram_2p_512x32 u_prof (
+    .clk    (clk),
+    .rd_en  (rd_en),
+    .rd_addr(rd_addr),
+    .rd_data(rd_data),
+    .wr_en  (wr_en),
+    .wr_addr(wr_addr),
+    .wr_data(wr_data)
+  );
+
+  // dither generator
+  // the register holds the lfsr value xor the seed, so that it resets to zero
+  // without a set flip-flop
+  logic [15:0] lfsr;
+  assign lfsr = dither_q ^ DITHER_SEED[CHANNEL];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dither_q <= '0;
+    end else if (ctl.sweep) begin
+      dither_q <= '0;
+    end else if (ctl.take) begin
+      dither_q <= (lfsr >> 1) ^ (lfsr[0] ? DITHER_TAPS : 16'h0) ^ DITHER_SEED[CHANNEL];
+    end
+  end
+
+  assign dither_mask = ~(16'hFFFF << ctl.shift);
+  assign dither = lfsr & dither_mask;
+
+  // visit tracking at e1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+    end else if (ctl.sweep) begin
+      last_valid <= 1'b0;
+    end else if (ctl.take) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctl.take) begin
+      last_bin <= ctl.bin;
+    end
+  end
+
+  assign cont = ctl.take && last_valid && last_bin == ctl.bin;
+  assign leave = ctl.take && last_valid && last_bin != ctl.bin;
+
+  // state source, decided one stage ahead so the filter sees a registered select.
+  // a write register that is loaded at the next edge (w1) or already loaded
+  // (w2, w3) is missed by this read and must be forwarded. a held word in w1 to
+  // w3 matches the macro, and the sweep after every reset fills them all, so
+  // they are compared whether or not they are writing. leave_addr2 holds the bin
+  // before the set at e2, which that set writes back when it left it.
+  assign hit_w1 = leave_addr2 == ctl.bin;
+  assign hit_w2 = wr_addr == ctl.bin;
+  assign hit_w3 = w2_addr == ctl.bin;
+
+  always_ff @(posedge clk) begin
+    sel_filt <= cont;
+    sel_w1 <= !cont && hit_w1;
+    sel_w2 <= !cont && !hit_w1 && hit_w2;
+    sel_w3 <= !cont && !hit_w1 && !hit_w2 && hit_w3;
+    sel_cap <= !cont && !hit_w1 && !hit_w2 && !hit_w3;
+  end
+
+  // e2 registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take2 <= 1'b0;
+      learn2 <= 1'b0;
+      leave2 <= 1'b0;
+    end else begin
+      take2 <= ctl.take;
+      learn2 <= ctl.learn;
+      leave2 <= leave;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cap <= rd_data;
+    leave_addr2 <= last_bin;
+    shift2 <= ctl.shift;
+    k2 <= k;
+    x2 <= x1;
+    xr2 <= x1 + dither;
+    r2 <= dither[14:0];
+  end
+
+  // filter
+  assign state = ({32{sel_filt}} & {filt_est, filt_mad})
+               | ({32{sel_w1}} & wr_data)
+               | ({32{sel_w2}} & w2_data)
+               | ({32{sel_w3}} & w3_data)
+               | ({32{sel_cap}} & cap);
+  assign est = state[31:16];
+  assign mad = state[15:0];
+
+  assign res = $signed({1'b0, x2}) - $signed({1'b0, est});
+  assign dev = res[SMP_W] ? 16'(-res) : res[SMP_W-1:0];
+
+  assign est_diff = $signed({1'b0, xr2}) - $signed({2'b0, est});
+  assign est_step = 16'(est_diff >>> shift2);
+  assign est_next = est + est_step;
+
+  // the mad is stepped only while a visit continues, so it can take filt_mad directly
+  assign mad_diff = $signed({2'b0, dev_prev}) + $signed({3'b0, r2}) - $signed({2'b0, filt_mad});
+  assign mad_step = 16'(mad_diff >>> shift2);
+  assign mad_next = sel_filt ? filt_mad + mad_step : mad;
+
+  // threshold compare, 16 * res against k * mad
+  assign limit = k2 * mad;
+  assign over = {4'b0, res[SMP_W-1:0], 4'b0} > limit;
+
+  always_ff @(posedge clk) begin
+    if (take2) begin
+      filt_est <= est_next;
+      filt_mad <= mad_next;
+      dev_prev <= dev;
+    end
+  end
+
+  // residual detector outputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag <= 1'b0;
+    end else begin
+      flag <= take2 && !learn2 && !res[SMP_W] && over;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pres <= res[SMP_W] ? '0 : res[SMP_W-1:0];
+  end
+
+  // write-back of the state that leaves its bin, or a clear sweep word
+  always_ff @(posedge clk) begin
+    if (!mac_rst_n) begin
+      wr_en <= 1'b0;
+    end else begin
+      wr_en <= leave2 || ctl.sweep_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (leave2) begin
+      wr_addr <= leave_addr2;
+      wr_data <= {filt_est, filt_mad};
+    end else if (ctl.sweep_write) begin
+      wr_addr <= ctl.sweep_addr;
+      wr_data <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w2_addr <= wr_addr;
+    w2_data <= wr_data;
+    w3_data <= w2_data;
+  end
+
+  assign leave_est = wr_data[31:16];
+
+endmodule
