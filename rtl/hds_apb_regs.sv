@@ -1,0 +1,146 @@
+module hds_apb_regs
+  import hds_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [11:0] paddr,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  output cfg_t        cfg,
+  output logic        cfg_changed,
+  input  logic        cfg_clear_sent,
+
+  output logic        acc_req,
+  output logic        acc_table,
+  output logic        acc_write,
+  output logic [8:0]  acc_index,
+  output logic [31:0] acc_wdata,
+  input  logic        acc_done,
+  input  logic        acc_err,
+  input  logic [31:0] acc_rdata
+);
+
+  logic [9:0] word;
+  logic is_cfg;
+  logic is_info;
+  logic is_status;
+  logic is_table;
+  logic start;
+  logic remote;
+  logic cfg_write;
+  logic set_clear;
+  logic [31:0] local_rdata;
+
+  // address decode, word addresses
+  assign word = paddr[11:2];
+  assign is_cfg = word[9:3] == 7'd0;
+  assign is_info = word == 10'h008;
+  assign is_status = (word[9:6] == 4'h1) & (word[5:0] <= 6'(STAT_COUNT - 1));
+  assign is_table = word[9];
+
+  // first cycle of the access phase
+  assign start = psel & penable & !pready & !acc_req;
+  assign remote = is_table | (is_status & !pwrite);
+  assign cfg_write = start & pwrite & is_cfg;
+  assign set_clear = cfg_write & (word[2:0] == 3'd0) & pwdata[1];
+
+  // local read data
+  always_comb begin
+    local_rdata = '0;
+    if (is_cfg) begin
+      case (word[2:0])
+        3'd0: local_rdata[1:0] = {cfg.clear, cfg.enable};
+        3'd1: local_rdata[3:0] = cfg.shift;
+        3'd2: local_rdata[3:0] = cfg.mask;
+        3'd3: local_rdata[1:0] = cfg.refch;
+        default: local_rdata[7:0] = cfg.k[word[1:0]];
+      endcase
+    end else if (is_info) begin
+      local_rdata[3:0] = 4'(GROUP_WINDOW);
+    end
+  end
+
+  // configuration registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg.enable <= CFG_DEFAULT.enable;
+      cfg.shift <= CFG_DEFAULT.shift;
+      cfg.mask <= CFG_DEFAULT.mask;
+      cfg.refch <= CFG_DEFAULT.refch;
+      cfg.k <= CFG_DEFAULT.k;
+    end else if (cfg_write) begin
+      case (word[2:0])
+        3'd0: cfg.enable <= pwdata[0];
+        3'd1: cfg.shift <= pwdata[3:0];
+        3'd2: cfg.mask <= pwdata[3:0];
+        3'd3: cfg.refch <= pwdata[1:0];
+        default: cfg.k[word[1:0]] <= pwdata[7:0];
+      endcase
+    end
+  end
+
+  // a clear request stays pending until the crossing has sent it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg.clear <= 1'b0;
+    end else if (set_clear) begin
+      cfg.clear <= 1'b1;
+    end else if (cfg_clear_sent) begin
+      cfg.clear <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_changed <= 1'b0;
+    end else begin
+      cfg_changed <= cfg_write;
+    end
+  end
+
+  // status and table accesses go through the crossing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_req <= 1'b0;
+      acc_table <= 1'b0;
+      acc_write <= 1'b0;
+      acc_index <= '0;
+      acc_wdata <= '0;
+    end else if (start & remote) begin
+      acc_req <= 1'b1;
+      acc_table <= is_table;
+      acc_write <= pwrite;
+      acc_index <= is_table ? word[8:0] : {5'd0, word[3:0]};
+      acc_wdata <= pwdata;
+    end else if (acc_done) begin
+      acc_req <= 1'b0;
+    end
+  end
+
+  // completion, one cycle after the start at the earliest
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+      prdata <= '0;
+    end else if (start & !remote) begin
+      pready <= 1'b1;
+      pslverr <= 1'b0;
+      prdata <= local_rdata;
+    end else if (acc_done) begin
+      pready <= 1'b1;
+      pslverr <= acc_err;
+      prdata <= acc_rdata;
+    end else begin
+      pready <= 1'b0;
+    end
+  end
+
+endmodule
