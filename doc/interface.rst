@@ -148,7 +148,7 @@ A defect record is produced when an object closes. Objects and their closing are
      - ``start``
      - smallest start position of the object's runs
 
-The objects that close at one track boundary leave in ascending order of their object number, and after every record of the boundary before. The defect FIFO holds 8 records. A record that finds it full is dropped and counted (``OVF_DFCT``).
+The objects that close at one track boundary leave in ascending order of their object number, and after every record of the boundary before. The defect FIFO holds 8 records. A record that finds 8 records held is dropped and counted (``OVF_DFCT``), even if one leaves in the same cycle.
 
 Haze records
 ------------
@@ -226,7 +226,7 @@ Every access has one wait state at least (``apb_pready`` is low in the first cyc
 
 Registers marked core are held in the clk_core domain and reached through the crossing. A read of a status register copies that one register in the core at one clock edge and returns the copy, so a 32-bit counter is always read whole. An event in the cycle of the copy may or may not be counted in it. ``SETS``, the overflow counters, ``LOSS`` and the sticky flags are cleared by a core reset and at the start of every clear sweep. ``SWEEP_DONE`` is cleared when a sweep starts and set when it ends. ``LEARN`` is set while the learning track runs and ``ACTIVE`` while sets are taken. ``LOSS`` is set by the first overflow event of any kind.
 
-A table access holds ``apb_pready`` low until the core has performed it. The table has one port, shared with the classifier, and the classifier goes first: the access takes the first cycle in which the classifier does not read. A record classified in the same cycle as a table write, or earlier, uses the old word, and any later record the new one. The host is expected to load the table while no object closes, for example with ``ENABLE`` low.
+A table access holds ``apb_pready`` low until the core has performed it. The table has one port, shared with the classifier, and the classifier goes first: the access takes the first cycle in which the classifier does not read, and the order is decided by that cycle. A record classified in the same cycle as a table write, or earlier, uses the old word, and any later record the new one. The host is expected to load the table while no object closes, for example with ``ENABLE`` low.
 
 Configuration
 -------------
@@ -242,7 +242,7 @@ Resets
    * - event
      - outcome
    * - ``rst_core_n`` low, ``apb_presetn`` high
-     - The core stops at once. No set is taken, both valid outputs are low, both output FIFOs, the run FIFO, all open runs and objects and the status counters are emptied. The response table keeps its contents. A table or status access that is waiting, or that starts while the core is in reset, ends with ``apb_pslverr`` high, read data 0 and no effect. Configuration accesses work. The table is never written by a reset (the macro enables are reset only at a clock edge).
+     - The core stops at once. No set is taken, both valid outputs are low, both output FIFOs, the run FIFO, all open runs and objects and the status counters are emptied. The response table keeps its contents. A table or status access that starts while the core is in reset ends with ``apb_pslverr`` high, read data 0 and no effect. An access that is waiting when the reset asserts also ends with ``apb_pslverr`` high and read data 0, and a table write among them may already have been performed. Configuration accesses work. The table is never written by a reset (the macro enables are reset only at a clock edge).
    * - ``rst_core_n`` released
      - The core runs a clear sweep, and the APB side sends the whole configuration again, so the core runs what APB reads back. Processing starts at the first strobe set after the sweep with ``ENABLE`` set. A status or table access that starts within 8 clk_apb cycles of the release can end with ``apb_pslverr`` high and no effect, or complete normally. Later ones complete normally.
    * - ``apb_presetn`` low, ``rst_core_n`` high

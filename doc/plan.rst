@@ -258,3 +258,55 @@ Memories
      - response table
 
 The macro area is 1.218 mm2. Each macro's read is followed only by a capture register beside its pins. The read path from a 2P 512x32 macro is 6.7 ns of the 8.333 ns period at the slow corner, leaving 1.6 ns for the capture register's setup, the setup uncertainty (0.25 ns) and the derate (5% of the path). This is the reason for the skew schedule below.
+
+Floorplan
+---------
+
+The block is a strip of about 4:1 between the converter bank on the south edge and the readout framer on the north edge. Its outline is set at RTL freeze from a starting utilization of 52% (standard cells and macros over the core) and does not grow afterwards. The macros block Metal1 to Metal4, so pins sit only where a routing channel between macros reaches the edge.
+
+Two macro rows run the length of the strip, with the logic band between them.
+
+- The south row holds, west to east, the profiles of channels 0 and 1, the run store, and the profiles of channels 2 and 3, mirrored about the x axis (MX) so that their pins face north. Each channel's tracker sits over its own profile, and the run store sits under the grouper. Five macros of 685.5 um with 40 um channels need about 3,630 um, which sets the least core width.
+- The north row holds, west to east, object slices 0 and 1, the response table and slices 2 and 3, unrotated (R0), so that their pins face south. The slices sit over the band and the table in the centre beside the classifier and the record pins. The row is about 400 um shorter than the south row, and the spare length widens the two channels beside the table to at least 70 um, because 66 record pins at a 0.96 um pitch on Metal4 need about 63 um.
+- Each channel's sample pins sit on the south edge in the channel beside its profile. Angle, track strobe, valid and ``clk_core`` sit in the two channels beside the run store. The record pins sit in the channels beside the table. APB, the resets, ``clk_apb`` and scan sit on the west edge.
+- In the band, APB and the crossing sit at the west end, the tracker tiles over the profiles, and the run builder, grouper and classifier in the centre column between run store and table.
+
+If 52% gives a core narrower than the south row needs, the width is kept, the height is taken from the area, and the aspect ratio is reported. The residual paths from the outer channels (about 1.4 mm) and the broadcast to the slices (about 1.5 mm) each have a full register stage.
+
+Power grid
+----------
+
+Metal1 follow-pins run along the rows. Metal5 horizontal and TopMetal1 vertical straps cover the whole block, the macros included. The macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run upright on Metal4 and are crossed by Metal5 stripes. The block's supply pins are the TopMetal1 straps, which the chip's TopMetal2 feeds along the length. TopMetal2 is not used in the block. Signals route on Metal1 to Metal5. The static drop must stay under 3% per rail, a share that the chip level leaves to the block.
+
+Clock tree and skew schedule
+----------------------------
+
+clk_core enters at the centre of the south edge and runs along the strip on a balanced spine. At the slow corner its median insertion delay must be at most 3.0 ns, to match the framer, and the skew among flip-flops that are not scheduled at most 0.6 ns.
+
+An SRAM read takes most of the period. The macro clock pins are therefore clocked early by a planned schedule, and the loop register groups can be moved to balance the slack into and out of them. Offsets are counted from the median arrival of the unscheduled flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - planned offset
+     - reason
+   * - clock pins of the 2P 512x32 and 1P 512x32 macros (6)
+     - -0.8 ns
+     - a read of 6.4 to 6.7 ns into the capture register, and it cuts the SRAM input hold (up to 1.03 ns at the slow corner)
+   * - clock pins of the 2P 256x32 macros (4)
+     - -0.5 ns
+     - a read of 5.3 ns, and it cuts the same hold
+   * - filter state of each channel (``filt_est``, ``filt_mad``)
+     - from placed timing
+     - first loop, fed by the profile capture register
+   * - forward sums of each slice (``fwd_rec``)
+     - from placed timing
+     - second loop, fed by the slice capture register
+
+Every offset must lie within 1.2 ns of the median and within 100 ps of its plan after routing. The tree builder sees registers only. The macro pins and the loop groups are hung on the tree by a scripted step that finds them by query. The offsets cut the SRAM input hold but do not remove it at the slow corner (about 0.1 ns remains on data pins), and the SRAM hold grows 2.6 times from the fast corner to the slow one while cell delays grow about 2.3 times. Hold is therefore repaired with the slow and fast corners active together. Hold buffers must stay under 8% of the standard-cell area.
+
+Test
+----
+
+Scan flip-flops (sg13g2_sdfrbp) are swapped in after the floorplan, and eight chains are stitched by location after the first global placement. The clk_apb flip-flops have a chain of their own, no chain ends on the first stage of a synchronizer, and ``scan_en`` gets a buffer tree. The macros stay outside the chains. The ``shift`` mode holds ``scan_en`` at 1 and has two scan clocks of 40 ns, ``scan_clk_core`` on ``clk_core`` and ``scan_clk_apb`` on ``clk_apb``, asynchronous to each other, so the crossings stay untimed in shift as in ``func``. The scan data ports have a budget of a quarter of the scan period.
