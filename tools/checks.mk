@@ -1,0 +1,93 @@
+# The four-state reset check and the scan shift run in poppy. Each has a self-test on a copy with one fault.
+SIM := poppy
+SIM_RUN = timeout 600 $(SIM) sim --threads 4 --build-threads 4 --seed 1
+
+CHECKS := build/checks
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist, \
+  $(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v)
+CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+CHECK_TARGETS := xcheck xcheck-selftest scan-shift scan-shift-selftest
+.PHONY: checks $(CHECK_TARGETS)
+checks: $(CHECK_TARGETS)
+
+# four-state reset check: RTL files, folder
+define xcheck_sim
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@{ printf '%s\n' $(1) $(SRAM_MODELS); printf -- '-v %s\n' $(CELL_MODELS); echo tests/xcheck_tb.sv; } > $(2)/files.f
+	@$(SIM_RUN) -f $(2)/files.f +define+FUNCTIONAL --top xcheck_tb > $(2)/sim.log 2>&1; echo $$? > $(2)/exit_code
+endef
+
+xcheck: $(RTL_FILES) tests/xcheck_tb.sv
+	@echo "four-state reset check"
+	$(call xcheck_sim,$(RTL_FILES),$(CHECKS)/xcheck)
+	@if [ "$$(cat $(CHECKS)/xcheck/exit_code)" = 0 ] && grep -q '^XCHECK PASS$$' $(CHECKS)/xcheck/sim.log; then \
+	  grep '^xcheck:' $(CHECKS)/xcheck/sim.log; \
+	else tail -30 $(CHECKS)/xcheck/sim.log; echo "four-state reset check failed"; exit 1; fi
+
+# The deliberate fault must make the check fail on an unknown output, not on a compile error or a time-out.
+XCHECK_FAULT := tests/faults/dfct_valid_no_reset.patch
+XCHECK_BROKEN := $(CHECKS)/xcheck_selftest
+
+xcheck-selftest: xcheck $(XCHECK_FAULT)
+	@echo "four-state reset check on a faulty copy of the RTL"
+	@rm -rf $(XCHECK_BROKEN)/src
+	@mkdir -p $(XCHECK_BROKEN)/src
+	@cp --parents $(RTL_FILES) $(XCHECK_BROKEN)/src/
+	@patch -s -p1 -d $(XCHECK_BROKEN)/src < $(XCHECK_FAULT) || { echo "$(XCHECK_FAULT) does not apply"; exit 1; }
+	$(call xcheck_sim,$(addprefix $(XCHECK_BROKEN)/src/,$(RTL_FILES)),$(XCHECK_BROKEN)/run)
+	@if [ "$$(cat $(XCHECK_BROKEN)/run/exit_code)" = 1 ] && grep -q 'XCHECK FAIL' $(XCHECK_BROKEN)/run/sim.log \
+	  && grep -q 'dfct_valid is unknown after reset' $(XCHECK_BROKEN)/run/sim.log; then \
+	  echo "caught: $$(grep -m1 -o 'dfct_valid is unknown after reset.*' $(XCHECK_BROKEN)/run/sim.log)"; \
+	else tail -30 $(XCHECK_BROKEN)/run/sim.log; echo "not caught: $(XCHECK_FAULT)"; exit 1; fi
+
+# Scan shift through every chain. The netlist and the chain listing are copied first, since the flow can
+# rewrite them during the run. NETLIST=build/hds_top/finish/hds_top.v takes the routed netlist.
+NETLIST ?= $(BUILD)/place/$(TOP).v
+CHAIN_LIST ?= $(BUILD)/scan_stitch/chains.txt
+SCAN_SHIFT := $(CHECKS)/scan_shift
+SCAN_BROKEN := $(CHECKS)/scan_shift_selftest
+SCAN_BROKEN_CHAIN := 3
+
+$(BUILD)/place/$(TOP).v: $(BUILD)/place/$(TOP).odb
+$(BUILD)/scan_stitch/chains.txt: $(BUILD)/scan_stitch/$(TOP).odb
+
+# netlist, folder
+define scan_shift_sim
+	@python3 -B scripts/scan_chains.py --chains $(2)/chains.txt --netlist $(1) --out $(2)/chains.svh > $(2)/chains.log 2>&1 \
+	  || { cat $(2)/chains.log; exit 1; }
+	@{ printf '%s\n' $(1) $(SRAM_MODELS) $(CELL_MODELS); echo tests/scan_shift_tb.sv; } > $(2)/files.f
+	@$(SIM_RUN) -f $(2)/files.f +define+FUNCTIONAL +incdir+$(2) -nospecify --timescale 1ns/1ps --top scan_shift_tb \
+	  > $(2)/sim.log 2>&1; echo $$? > $(2)/exit_code
+endef
+
+scan-shift: $(NETLIST) $(CHAIN_LIST) tests/scan_shift_tb.sv scripts/scan_chains.py
+	@echo "scan shift on $(NETLIST)"
+	@rm -rf $(SCAN_SHIFT)
+	@mkdir -p $(SCAN_SHIFT)
+	@cp $(NETLIST) $(SCAN_SHIFT)/$(TOP).v
+	@cp $(CHAIN_LIST) $(SCAN_SHIFT)/chains.txt
+	@sha256sum $(NETLIST) $(CHAIN_LIST) > $(SCAN_SHIFT)/inputs.sha256
+	$(call scan_shift_sim,$(SCAN_SHIFT)/$(TOP).v,$(SCAN_SHIFT))
+	@if [ "$$(cat $(SCAN_SHIFT)/exit_code)" = 0 ] && grep -q '^SCAN SHIFT PASS$$' $(SCAN_SHIFT)/sim.log; then \
+	  grep '^chain .*pass$$' $(SCAN_SHIFT)/sim.log; \
+	else grep -v '^ *Time:' $(SCAN_SHIFT)/sim.log | tail -30; echo "scan shift failed"; exit 1; fi
+
+# One link of a chain is rewired in a copy of the netlist that passed. Only that chain may fail.
+scan-shift-selftest: scan-shift scripts/break_scan_link.py
+	@echo "scan shift on a netlist with a broken chain"
+	@rm -rf $(SCAN_BROKEN)
+	@mkdir -p $(SCAN_BROKEN)
+	@cp $(SCAN_SHIFT)/chains.txt $(SCAN_BROKEN)/chains.txt
+	@python3 -B scripts/break_scan_link.py --chains $(SCAN_BROKEN)/chains.txt --netlist $(SCAN_SHIFT)/$(TOP).v \
+	  --chain $(SCAN_BROKEN_CHAIN) --out $(SCAN_BROKEN)/$(TOP).v > $(SCAN_BROKEN)/break.log 2>&1 \
+	  || { cat $(SCAN_BROKEN)/break.log; exit 1; }
+	$(call scan_shift_sim,$(SCAN_BROKEN)/$(TOP).v,$(SCAN_BROKEN))
+	@if [ "$$(cat $(SCAN_BROKEN)/exit_code)" = 1 ] && grep -q 'SCAN SHIFT FAIL: 1 of' $(SCAN_BROKEN)/sim.log \
+	  && grep -q 'chain $(SCAN_BROKEN_CHAIN): .* FAIL$$' $(SCAN_BROKEN)/sim.log; then \
+	  echo "caught: $$(cat $(SCAN_BROKEN)/break.log)"; \
+	else grep -v '^ *Time:' $(SCAN_BROKEN)/sim.log | tail -30; echo "not caught: a broken link in chain $(SCAN_BROKEN_CHAIN)"; \
+	  exit 1; fi
