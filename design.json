@@ -10,6 +10,7 @@
     "rtl/hds_sram_1p_512x32.sv",
     "rtl/hds_channel.sv",
     "rtl/hds_run_builder.sv",
+    "rtl/hds_first_set.sv",
     "rtl/hds_grouper.sv",
     "rtl/hds_obj_slice.sv",
     "rtl/hds_classifier.sv",
@@ -20,18 +21,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_apb", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hds_tb",
-    "files": ["model/hds_model.sv", "tb/hds_tb.sv"],
+    "files": [
+      "model/hds_model.sv",
+      "tb/hds_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/hds_model.sv",
@@ -41,7 +67,18 @@
     "RM_IHPSG13_1P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_sets_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sets_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -215,7 +215,6 @@ module hds_top
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .mac_rst_n  (mac_rst_n),
-    .sweep      (ctl.sweep),
     .run_head   (run_head),
     .run_avail  (run_avail),
     .run_pop    (run_pop),

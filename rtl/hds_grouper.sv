@@ -1,0 +1,610 @@
+module hds_grouper
+  import hds_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             mac_rst_n,
+  input  run_t             run_head,
+  input  logic             run_avail,
+  output logic             run_pop,
+  input  logic [POS_W-1:0] retire_pos,
+  input  logic             retire_ok,
+  output obj_cmd_t         obj_cmd,
+  output logic [3:0][31:0] obj_operand,
+  output logic             ev_window,
+  output logic             ev_alias,
+  output logic             ev_ids,
+  output logic             ev_store
+);
+
+  localparam int W = GROUP_WINDOW;
+  localparam int PICK_W = $clog2(W);
+  localparam int SLOT_W = $clog2(ALIAS_ENTRIES);
+  localparam int COUNT_W = $clog2(W + 2);
+  localparam int HALF_W = $clog2(STORE_HALF);
+
+  typedef struct packed {
+    logic cont;
+    logic [POS_W-1:0] start;
+    logic [POS_W-1:0] stop;
+    logic [3:0][SUM_W-1:0] sum;
+    logic [EXT_W-1:0] peak;
+  } queued_run_t;
+
+  typedef enum logic [1:0] {
+    DRAIN_IDLE,
+    DRAIN_FOLD,
+    DRAIN_CLOSE
+  } drain_phase_e;
+
+  // run slots: the older one is grouped while the newer one is compared
+  queued_run_t head;
+  queued_run_t slot_old;
+  queued_run_t slot_new;
+  logic old_valid;
+  logic new_valid;
+  logic [POS_W-1:0] compare_start;
+  logic [POS_W-1:0] compare_stop;
+  logic compare_valid;
+  logic marker_held;
+  logic push;
+  logic advance;
+  logic done;
+  logic boundary;
+
+  // compare window and store prefetch
+  logic [W-1:0] window_valid;
+  logic [W-1:0][POS_W-1:0] window_start;
+  logic [W-1:0][POS_W:0] window_reach;
+  logic [W-1:0][ID_W-1:0] window_id;
+  logic [W-1:0] window_over;
+  logic [W-1:0] leading;
+  logic unbroken;
+  logic [W-1:0] shifted_valid;
+  logic [W-1:0][POS_W-1:0] shifted_start;
+  logic [W-1:0][POS_W:0] shifted_reach;
+  logic [W-1:0][ID_W-1:0] shifted_id;
+  logic [W-1:0] place;
+  logic window_full;
+  logic [POS_W:0] reach;
+  logic [POS_W-1:0] retire_key;
+  logic retire_active;
+  logic [1:0] behind;
+  logic retire;
+  logic load;
+  logic next_over;
+  logic none_left;
+  logic ready;
+
+  logic rd_en;
+  logic [8:0] rd_addr;
+  logic [31:0] rd_data;
+  logic wr_en;
+  logic [8:0] wr_addr;
+  logic rd_pending;
+  logic [31:0] store_word;
+  logic store_word_valid;
+  logic [ID_W-1:0] store_id;
+  logic [POS_W-1:0] store_stop;
+  logic [POS_W-1:0] store_start;
+  logic [ALIAS_ENTRIES-1:0] store_hit;
+  logic [ID_W-1:0] store_root;
+  logic [ID_W-1:0] loaded_id;
+  logic read;
+  logic [HALF_W:0] read_count;
+  logic [HALF_W:0] prev_count;
+  logic [HALF_W:0] write_count;
+  logic [COUNT_W-1:0] outstanding;
+  logic write_half;
+  logic store;
+
+  // group stage
+  logic group_valid;
+  logic [W-1:0] cand_valid;
+  logic [W-1:0][ID_W-1:0] cand_id;
+  logic cont_valid;
+  logic [ID_W-1:0] cont_id;
+  logic track_grouped;
+  logic cont_hit;
+  logic any_cand;
+  logic [ID_W-1:0] join_id;
+  logic [W-1:0] need;
+  logic merging;
+  logic [W-1:0] pending;
+  logic [W-1:0] merged;
+  logic [PICK_W-1:0] pending_pick;
+  logic pending_any;
+  logic [ID_W-1:0] merge_child;
+  logic first;
+  logic merge;
+  logic issue;
+  logic issue_new;
+  logic drop;
+  logic [ID_W-1:0] issue_id;
+
+  // object numbers; the step counts down at each boundary to free (0)
+  logic [OBJECTS-1:0] obj_child;
+  logic [OBJECTS-1:0][1:0] obj_step;
+  logic [ID_W-1:0] target_id;
+  logic [OBJECTS-1:0] target_hot;
+  logic free_search;
+  logic [OBJECTS-1:0] search_set;
+  logic search_found;
+  logic [ID_W-1:0] search_id;
+  logic free_found;
+  logic [ID_W-1:0] free_id;
+
+  // alias table
+  logic [ALIAS_ENTRIES-1:0] alias_valid;
+  logic [ALIAS_ENTRIES-1:0][ID_W-1:0] alias_child;
+  logic [ALIAS_ENTRIES-1:0][ID_W-1:0] alias_root;
+  logic [ALIAS_ENTRIES-1:0][1:0] alias_age;
+  logic alias_space;
+  logic [SLOT_W-1:0] alias_slot;
+
+  // folds and closes
+  drain_phase_e drain_phase;
+  logic fold_pending;
+  logic [ALIAS_ENTRIES-1:0] fold_hit;
+  logic [ID_W-1:0] fold_root;
+  logic drain_issued;
+  logic [ID_W-1:0] drain_last;
+  logic [15:0] upper_above;
+  logic [15:0] upper_equal;
+  logic [15:0] lower_above;
+  obj_op_e drain_op;
+  logic [ID_W-1:0] drain_cmd_id;
+
+  // run slots
+  assign head = '{cont: run_head.cont, start: run_head.start, stop: run_head.stop, sum: run_head.sum, peak: run_head.peak};
+
+  // a popped boundary stops further pops until it has been handled
+  assign run_pop = run_avail && !new_valid && !marker_held;
+  assign push = run_pop && run_head.is_run;
+
+  assign compare_start = group_valid ? slot_new.start : slot_old.start;
+  assign compare_stop = group_valid ? slot_new.stop : slot_old.stop;
+  assign compare_valid = group_valid ? new_valid : old_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_valid <= 1'b0;
+      new_valid <= 1'b0;
+      marker_held <= 1'b0;
+    end else begin
+      if (done) begin
+        old_valid <= new_valid || push;
+        new_valid <= 1'b0;
+      end else begin
+        old_valid <= old_valid || push;
+        new_valid <= new_valid || (push && old_valid);
+      end
+      marker_held <= (marker_held && !boundary) || (run_pop && run_head.marker);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done) begin
+      slot_old <= new_valid ? slot_new : head;
+    end else if (!old_valid) begin
+      slot_old <= head;
+    end
+    if (done || !new_valid) begin
+      slot_new <= head;
+    end
+  end
+
+  // compare
+  assign reach = {1'b0, compare_stop} + 1'b1;
+  assign store_id = store_word[31:24];
+  assign store_stop = store_word[23:12];
+  assign store_start = store_word[11:0];
+
+  // retire against the oldest run not yet compared, one run per cycle
+  assign retire_active = compare_valid || (retire_ok && !marker_held);
+  assign retire_key = compare_valid ? compare_start : retire_pos;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      behind[i] = window_valid[i] && retire_active && window_reach[i] < {1'b0, retire_key};
+    end
+  end
+
+  assign retire = behind[0];
+
+  // the run is compared with the window as it stands after this cycle's retirement
+  always_comb begin
+    for (int i = 0; i < W; i++) begin
+      window_over[i] = shifted_valid[i] && ({1'b0, shifted_start[i]} <= reach);
+    end
+  end
+
+  // candidates are the leading overlapping entries, which keeps them in order after a lost boundary
+  always_comb begin
+    unbroken = 1'b1;
+    for (int i = 0; i < W; i++) begin
+      unbroken = unbroken && window_over[i];
+      leading[i] = unbroken;
+    end
+  end
+
+  assign window_full = shifted_valid[W-1];
+  assign next_over = {1'b0, store_start} <= reach;
+  assign none_left = !store_word_valid && !rd_en && !rd_pending && read_count == prev_count;
+
+  // a loaded run beyond this one means no later previous run can meet it
+  assign ready = compare_valid && !(retire && behind[1])
+                 && (|(shifted_valid & ~window_over) || (store_word_valid ? (!next_over || window_full) : none_left));
+  assign advance = ready && (!group_valid || done);
+
+  // window refill
+  always_comb begin
+    shifted_valid = window_valid;
+    shifted_start = window_start;
+    shifted_reach = window_reach;
+    shifted_id = window_id;
+    if (retire) begin
+      shifted_valid = window_valid >> 1;
+      for (int i = 0; i < W - 1; i++) begin
+        shifted_start[i] = window_start[i+1];
+        shifted_reach[i] = window_reach[i+1];
+        shifted_id[i] = window_id[i+1];
+      end
+    end
+  end
+
+  assign load = store_word_valid && !shifted_valid[W-1];
+  assign place = load ? (~shifted_valid & {shifted_valid[W-2:0], 1'b1}) : '0;
+
+  always_comb begin
+    store_root = '0;
+    for (int e = 0; e < ALIAS_ENTRIES; e++) begin
+      store_hit[e] = alias_valid[e] && alias_child[e] == store_id;
+      store_root = store_root | (store_hit[e] ? alias_root[e] : '0);
+    end
+    loaded_id = |store_hit ? store_root : store_id;
+    if (merge && loaded_id == merge_child) begin
+      loaded_id = join_id;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= '0;
+    end else if (boundary) begin
+      window_valid <= '0;
+    end else begin
+      window_valid <= shifted_valid | place;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < W; i++) begin
+      if (place[i]) begin
+        window_start[i] <= store_start;
+        window_reach[i] <= {1'b0, store_stop} + 1'b1;
+        window_id[i] <= loaded_id;
+      end else begin
+        window_start[i] <= shifted_start[i];
+        window_reach[i] <= shifted_reach[i];
+        window_id[i] <= (merge && shifted_id[i] == merge_child) ? join_id : shifted_id[i];
+      end
+    end
+  end
+
+  // run store; reads stay at most one run ahead of a full window
+  assign read = read_count != prev_count && (outstanding <= COUNT_W'(W) || retire) && !boundary;
+
+  always_ff @(posedge clk) begin
+    if (!mac_rst_n) begin
+      rd_en <= 1'b0;
+      wr_en <= 1'b0;
+    end else begin
+      rd_en <= read;
+      wr_en <= store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_addr <= {!write_half, read_count[HALF_W-1:0]};
+    wr_addr <= {write_half, write_count[HALF_W-1:0]};
+  end
+
+  hds_sram_2p_512x32 u_store (
+    .clk    (clk),
+    .rd_en  (rd_en),
+    .rd_addr(rd_addr),
+    .rd_data(rd_data),
+    .wr_en  (wr_en),
+    .wr_addr(wr_addr),
+    .wr_data({obj_cmd.id, obj_operand[1][31:20], obj_operand[0][31:20]})
+  );
+
+  // capture beside the macro, no logic in front of it
+  always_ff @(posedge clk) begin
+    store_word <= rd_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_pending <= 1'b0;
+      store_word_valid <= 1'b0;
+      read_count <= '0;
+      prev_count <= '0;
+      write_count <= '0;
+      outstanding <= '0;
+      write_half <= 1'b0;
+    end else if (boundary) begin
+      rd_pending <= 1'b0;
+      store_word_valid <= 1'b0;
+      read_count <= '0;
+      prev_count <= write_count;
+      write_count <= '0;
+      outstanding <= '0;
+      write_half <= !write_half;
+    end else begin
+      rd_pending <= rd_en;
+      store_word_valid <= rd_pending || (store_word_valid && !load);
+      read_count <= read_count + read;
+      write_count <= write_count + store;
+      outstanding <= outstanding + read - retire;
+    end
+  end
+
+  // group stage; a run that needs merges registers them in its first cycle
+  assign cont_hit = slot_old.cont && cont_valid;
+  assign any_cand = cont_hit || cand_valid[0];
+  assign join_id = cont_hit ? cont_id : cand_id[0];
+
+  always_comb begin
+    for (int j = 0; j < W; j++) begin
+      need[j] = cand_valid[j] && cand_id[j] != join_id;
+      merged[j] = cand_id[j] == merge_child;
+    end
+  end
+
+  hds_first_set #(.WIDTH(W)) u_merge_pick (
+    .bits (pending),
+    .found(pending_any),
+    .index(pending_pick)
+  );
+
+  assign merge_child = cand_id[pending_pick];
+  assign first = group_valid && !merging;
+  assign merge = merging && pending_any && alias_space;
+
+  assign issue_new = first && !any_cand && free_found;
+  assign drop = first && !any_cand && !free_found;
+  assign issue = (first && any_cand && !(|need)) || issue_new || (merging && !merge);
+  assign done = issue || drop;
+  assign issue_id = any_cand ? join_id : free_id;
+  assign store = issue && !write_count[HALF_W];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+      merging <= 1'b0;
+      pending <= '0;
+      cand_valid <= '0;
+    end else begin
+      group_valid <= advance || (group_valid && !done);
+      merging <= (first && |need) || merge;
+      if (first) begin
+        pending <= need;
+      end else if (merge) begin
+        pending <= pending & ~merged;
+      end
+      if (advance) begin
+        cand_valid <= leading;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < W; j++) begin
+      if (advance) begin
+        cand_id[j] <= shifted_id[j];
+      end else if (merge && merged[j]) begin
+        cand_id[j] <= join_id;
+      end
+    end
+  end
+
+  // continuation object
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cont_valid <= 1'b0;
+      cont_id <= '0;
+      track_grouped <= 1'b0;
+    end else if (boundary) begin
+      cont_valid <= cont_valid && track_grouped;
+      track_grouped <= 1'b0;
+    end else if (issue) begin
+      cont_valid <= 1'b1;
+      cont_id <= issue_id;
+      track_grouped <= 1'b1;
+    end else if (drop) begin
+      cont_valid <= 1'b0;
+    end
+  end
+
+  // object numbers; a run operation and a merge never meet in one cycle
+  assign target_id = merge ? merge_child : issue_id;
+
+  always_comb begin
+    for (int i = 0; i < OBJECTS; i++) begin
+      target_hot[i] = target_id == ID_W'(i);
+    end
+  end
+
+  // a run operation makes a number an open root, a merge a child, both at step 3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      obj_child <= '0;
+      obj_step <= '0;
+    end else begin
+      for (int i = 0; i < OBJECTS; i++) begin
+        if (boundary) begin
+          obj_step[i] <= (obj_step[i] == 2'd0) ? 2'd0 : obj_step[i] - 2'd1;
+        end else if ((issue || merge) && target_hot[i]) begin
+          obj_child[i] <= merge;
+          obj_step[i] <= 2'd3;
+        end
+      end
+    end
+  end
+
+  // one search serves the free numbers, and the folds and closes in other cycles
+  assign free_search = boundary || (first && !any_cand);
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      upper_above[k] = !drain_issued || 4'(k) > drain_last[7:4];
+      upper_equal[k] = 4'(k) == drain_last[7:4];
+      lower_above[k] = 4'(k) > drain_last[3:0];
+    end
+    for (int i = 0; i < OBJECTS; i++) begin
+      if (boundary) begin
+        search_set[i] = !obj_step[i][1];
+      end else if (free_search) begin
+        search_set[i] = obj_step[i] == 2'd0 && !target_hot[i];
+      end else begin
+        search_set[i] = obj_step[i] == 2'd1 && obj_child[i] == (drain_phase == DRAIN_FOLD)
+                        && (upper_above[i/16] || (upper_equal[i/16] && lower_above[i%16]));
+      end
+    end
+  end
+
+  hds_first_set #(.WIDTH(OBJECTS)) u_search (
+    .bits (search_set),
+    .found(search_found),
+    .index(search_id)
+  );
+
+  // the current free number is skipped, since it is taken only by a new object
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_found <= 1'b1;
+      free_id <= '0;
+    end else if (boundary || issue_new) begin
+      free_found <= search_found;
+      free_id <= search_id;
+    end
+  end
+
+  // alias table
+  hds_first_set #(.WIDTH(ALIAS_ENTRIES)) u_slot_pick (
+    .bits (~alias_valid),
+    .found(alias_space),
+    .index(alias_slot)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alias_valid <= '0;
+    end else begin
+      for (int e = 0; e < ALIAS_ENTRIES; e++) begin
+        if (boundary) begin
+          alias_valid[e] <= alias_valid[e] && alias_age[e] != 2'd2;
+        end else if (merge && alias_slot == SLOT_W'(e)) begin
+          alias_valid[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ALIAS_ENTRIES; e++) begin
+      if (boundary) begin
+        alias_age[e] <= alias_age[e] + 2'd1;
+      end else if (merge && alias_slot == SLOT_W'(e)) begin
+        alias_child[e] <= merge_child;
+        alias_root[e] <= join_id;
+        alias_age[e] <= 2'd0;
+      end else if (merge && alias_root[e] == merge_child) begin
+        alias_root[e] <= join_id;
+      end
+    end
+  end
+
+  // folds, then closes, in cycles without a run operation or a search for a free number
+  always_comb begin
+    fold_root = '0;
+    for (int e = 0; e < ALIAS_ENTRIES; e++) begin
+      fold_hit[e] = alias_valid[e] && alias_child[e] == drain_last;
+      fold_root = fold_root | (fold_hit[e] ? alias_root[e] : '0);
+    end
+  end
+
+  always_comb begin
+    drain_op = OP_NONE;
+    drain_cmd_id = search_id;
+    if (drain_phase == DRAIN_FOLD && fold_pending) begin
+      drain_op = OP_FOLD_ADD;
+      drain_cmd_id = fold_root;
+    end else if (drain_phase == DRAIN_FOLD && search_found) begin
+      drain_op = OP_FOLD_READ;
+    end else if (drain_phase == DRAIN_CLOSE && search_found) begin
+      drain_op = OP_CLOSE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_phase <= DRAIN_IDLE;
+      fold_pending <= 1'b0;
+      drain_issued <= 1'b0;
+      drain_last <= '0;
+    end else if (boundary) begin
+      drain_phase <= DRAIN_FOLD;
+      drain_issued <= 1'b0;
+    end else if (!free_search && drain_op == OP_NONE) begin
+      drain_phase <= drain_phase == DRAIN_FOLD ? DRAIN_CLOSE : DRAIN_IDLE;
+      drain_issued <= 1'b0;
+    end else if (!free_search && !issue) begin
+      fold_pending <= drain_op == OP_FOLD_READ;
+      if (drain_op != OP_FOLD_ADD) begin
+        drain_issued <= 1'b1;
+        drain_last <= search_id;
+      end
+    end
+  end
+
+  assign boundary = marker_held && !old_valid && drain_phase == DRAIN_IDLE;
+
+  // slice commands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      obj_cmd <= '{op: OP_NONE, id: '0};
+    end else if (issue) begin
+      obj_cmd <= '{op: any_cand ? OP_ADD : OP_NEW, id: issue_id};
+    end else begin
+      obj_cmd <= '{op: free_search ? OP_NONE : drain_op, id: drain_cmd_id};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      obj_operand[0] <= {slot_old.start, slot_old.sum[0]};
+      obj_operand[1] <= {slot_old.stop, slot_old.sum[1]};
+      obj_operand[2] <= {EXT_W'(1), slot_old.sum[2]};
+      obj_operand[3] <= {slot_old.peak, slot_old.sum[3]};
+    end
+  end
+
+  // status events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_window <= 1'b0;
+      ev_alias <= 1'b0;
+      ev_ids <= 1'b0;
+      ev_store <= 1'b0;
+    end else begin
+      ev_window <= advance && window_full && store_word_valid && next_over;
+      ev_alias <= merging && pending_any && !alias_space;
+      ev_ids <= drop;
+      ev_store <= issue && write_count[HALF_W];
+    end
+  end
+
+endmodule
