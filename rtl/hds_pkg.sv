@@ -1,7 +1,7 @@
 package hds_pkg;
 
   // sizing
-  localparam int GROUP_WINDOW = 4;
+  localparam int GROUP_WINDOW = 2;
 
   // sample and profile
   localparam int SMP_W = 16;
