@@ -54,9 +54,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 8,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=seam",
+      "+test=merges",
+      "+test=ids",
+      "+test=burst",
+      "+test=backpressure",
+      "+test=filter",
+      "+test=config",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=table"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,2245 @@
+`timescale 1ns/1ps
+
+module hds_tb;
+
+  import hds_model_pkg::*;
+
+  localparam int A_CTRL   = 'h000;
+  localparam int A_SHIFT  = 'h004;
+  localparam int A_MASK   = 'h008;
+  localparam int A_REFCH  = 'h00c;
+  localparam int A_K0     = 'h010;
+  localparam int A_INFO   = 'h020;
+  localparam int A_STATUS = 'h100;
+  localparam int A_SETS   = 'h104;
+  localparam int A_OVF    = 'h108;
+  localparam int A_TABLE  = 'h800;
+
+  // a strobe needs this many clk_core cycles after a configuration transfer starts
+  localparam int CFG_MARGIN = 100;
+
+  // SETS may run on this many sets past the set that caused the first loss
+  localparam int LOSS_LAG = 400;
+
+  // clocks, resets and ports
+
+  real core_period = 8.333;
+  real apb_period = 25.0;
+
+  logic        clk_core = 1'b0;
+  logic        clk_apb = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        apb_presetn = 1'b0;
+
+  logic        smp_valid = 1'b0;
+  logic [15:0] smp_ch0 = '0;
+  logic [15:0] smp_ch1 = '0;
+  logic [15:0] smp_ch2 = '0;
+  logic [15:0] smp_ch3 = '0;
+  logic [15:0] smp_angle = '0;
+  logic        smp_track = 1'b0;
+
+  logic        dfct_valid;
+  logic [63:0] dfct_data;
+  logic        dfct_ready = 1'b1;
+  logic        haze_valid;
+  logic [63:0] haze_data;
+  logic        haze_ready = 1'b1;
+
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  // every input reaches the design through a copy made by a module process, because the simulator
+  // wakes no other process on a write from a class method, so the design would see it late
+  logic pin_rst_core_n;
+  logic pin_apb_presetn;
+  logic pin_smp_valid;
+  logic [15:0] pin_smp_ch0;
+  logic [15:0] pin_smp_ch1;
+  logic [15:0] pin_smp_ch2;
+  logic [15:0] pin_smp_ch3;
+  logic [15:0] pin_smp_angle;
+  logic pin_smp_track;
+  logic pin_dfct_ready;
+  logic pin_haze_ready;
+  logic pin_apb_psel;
+  logic pin_apb_penable;
+  logic pin_apb_pwrite;
+  logic [11:0] pin_apb_paddr;
+  logic [31:0] pin_apb_pwdata;
+  logic pin_scan_en;
+  logic [7:0]  pin_scan_in;
+
+  always begin
+    pin_rst_core_n = rst_core_n;
+    pin_apb_presetn = apb_presetn;
+    pin_smp_valid = smp_valid;
+    pin_smp_ch0 = smp_ch0;
+    pin_smp_ch1 = smp_ch1;
+    pin_smp_ch2 = smp_ch2;
+    pin_smp_ch3 = smp_ch3;
+    pin_smp_angle = smp_angle;
+    pin_smp_track = smp_track;
+    pin_dfct_ready = dfct_ready;
+    pin_haze_ready = haze_ready;
+    pin_apb_psel = apb_psel;
+    pin_apb_penable = apb_penable;
+    pin_apb_pwrite = apb_pwrite;
+    pin_apb_paddr = apb_paddr;
+    pin_apb_pwdata = apb_pwdata;
+    pin_scan_en = scan_en;
+    pin_scan_in = scan_in;
+    #0.25;
+  end
+
+  hds_top dut (
+    .clk_core   (clk_core),
+    .rst_core_n (pin_rst_core_n),
+    .clk_apb    (clk_apb),
+    .apb_presetn(pin_apb_presetn),
+    .smp_valid  (pin_smp_valid),
+    .smp_ch0    (pin_smp_ch0),
+    .smp_ch1    (pin_smp_ch1),
+    .smp_ch2    (pin_smp_ch2),
+    .smp_ch3    (pin_smp_ch3),
+    .smp_angle  (pin_smp_angle),
+    .smp_track  (pin_smp_track),
+    .dfct_valid (dfct_valid),
+    .dfct_data  (dfct_data),
+    .dfct_ready (pin_dfct_ready),
+    .haze_valid (haze_valid),
+    .haze_data  (haze_data),
+    .haze_ready (pin_haze_ready),
+    .apb_psel   (pin_apb_psel),
+    .apb_penable(pin_apb_penable),
+    .apb_pwrite (pin_apb_pwrite),
+    .apb_paddr  (pin_apb_paddr),
+    .apb_pwdata (pin_apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en    (pin_scan_en),
+    .scan_in    (pin_scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // bench state
+
+  string test = "workload";
+  int errors = 0;
+  int max_errors = 8;
+  longint cycle = 0;
+  longint drive_cycle = -1;
+  longint driven = 0;
+  longint cfg_cycle = -1000;
+  bit cfg_guard = 1'b1;
+  int window = 4;
+
+  hds_model models [$];
+  hds_cfg_t host = CFG_RESET;
+
+  bit [31:0] table_image [512];
+
+  bit monitor_on = 1'b0;
+  int dfct_ready_mode = 0;
+  int haze_ready_mode = 0;
+  bit dfct_lossy = 1'b0;
+  bit haze_lossy = 1'b0;
+  bit dfct_stall = 1'b0;
+  bit haze_stall = 1'b0;
+  bit [63:0] dfct_stall_data = '0;
+  bit [63:0] haze_stall_data = '0;
+  longint last_output_cycle = 0;
+  longint dfct_seen = 0;
+  longint haze_seen = 0;
+  int core_reset_edges = 0;
+  longint core_release_cycle = 0;
+
+  bit traffic_stop = 1'b0;
+  bit trace_apb = 1'b0;
+  bit apb_abort = 1'b0;
+  int apb_reset_edges = 0;
+
+  // stimulus and timing-dependent noise (idle inputs, ready patterns) draw from separate generators,
+  // so that the stimulus does not depend on the design's timing
+  int unsigned rng = 32'h2545_f491;
+  int unsigned port_rng = 32'h6c07_8965;
+
+  // background and defect shapes
+  int bg_mode = 0;
+  int noise = 0;
+  int noisy_bin = -1;
+  int ratio [4][4] = '{'{8, 6, 10, 7}, '{8, 8, 8, 8}, '{6, 9, 7, 11}, '{10, 7, 6, 9}};
+  int pattern = 0;
+  int threshold [4] = '{'h40, 'h40, 'h40, 'h40};
+
+  typedef struct {
+    bit strobe;
+    bit [15:0] angle;
+    int x [4];
+  } sample_t;
+
+  // clocks and watchdog
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    void'($value$plusargs("apb_period_ns=%f", apb_period));
+    #3.1;
+    forever #(apb_period / 2.0) clk_apb = ~clk_apb;
+  end
+
+  initial begin
+    int limit_us;
+    limit_us = 1500;
+    void'($value$plusargs("timeout_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    bench.fail($sformatf("watchdog: the run did not end within %0d us", limit_us));
+    bench.finish_bench();
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // the bench drives and samples a quarter period after each rising edge, clear of both edges
+  // (the clock gates' latches are open while a clock is low)
+  event core_tick;
+  event apb_tick;
+
+  always @(posedge clk_core) begin
+    #(core_period / 4.0);
+    -> core_tick;
+  end
+
+  always @(posedge clk_apb) begin
+    #(apb_period / 4.0);
+    -> apb_tick;
+  end
+
+  // a set is presented for one edge only; without a new one the port goes idle and carries
+  // noise on every sample input, which must be ignored without smp_valid
+  always @(core_tick) begin
+    #0.1;
+    if (drive_cycle != cycle + 1) begin
+      smp_valid = 1'b0;
+      smp_track = bench.port_rand32() % 2 == 0;
+      smp_angle = bench.port_rand32();
+      smp_ch0 = bench.port_rand32();
+      smp_ch1 = bench.port_rand32();
+      smp_ch2 = bench.port_rand32();
+      smp_ch3 = bench.port_rand32();
+    end
+  end
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      core_reset_edges <= core_reset_edges + 1;
+    else
+      core_reset_edges <= 0;
+  end
+
+  always @(posedge clk_apb or negedge apb_presetn) begin
+    if (!apb_presetn)
+      apb_reset_edges <= apb_reset_edges + 1;
+    else
+      apb_reset_edges <= 0;
+  end
+
+  class hds_bench;
+
+    // reporting
+
+    function automatic void fail(string text);
+      $display("ERROR %0.3f ns [%s] %s", $realtime, test, text);
+      errors++;
+      if (errors >= max_errors)
+        finish_bench();
+    endfunction
+
+    function automatic void note(string text);
+      $display("NOTE %0.3f ns [%s] %s", $realtime, test, text);
+    endfunction
+
+    function automatic void finish_bench();
+      foreach (models[i])
+        foreach (models[i].errors[j]) begin
+          $display("ERROR model %s", models[i].errors[j]);
+          errors++;
+        end
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    endfunction
+
+    function automatic int unsigned rand32();
+      rng ^= rng << 13;
+      rng ^= rng >> 17;
+      rng ^= rng << 5;
+      return rng;
+    endfunction
+
+    function automatic int unsigned port_rand32();
+      port_rng ^= port_rng << 13;
+      port_rng ^= port_rng >> 17;
+      port_rng ^= port_rng << 5;
+      return port_rng;
+    endfunction
+
+    function automatic int urand(int n);
+      return int'(rand32() % n);
+    endfunction
+
+    function automatic string dfct_text(bit [63:0] r);
+      return $sformatf("runs %0d peak %0d size %0d type %0d stop %0d start %0d",
+                       r[63:56], r[55:44], r[43:28], r[27:24], r[23:12], r[11:0]);
+    endfunction
+
+    function automatic string haze_text(bit [63:0] r);
+      return $sformatf("%0d %0d %0d %0d", r[15:0], r[31:16], r[47:32], r[63:48]);
+    endfunction
+
+    // scoreboard
+
+    function automatic bit match_one(hds_model m, bit defect, bit [63:0] data, bit lossy, output string why);
+      int at;
+      if (defect ? m.dfct_q.size() == 0 : m.haze_q.size() == 0) begin
+        why = $sformatf("%s: unexpected %s record %s", m.name, defect ? "defect" : "haze",
+                        defect ? dfct_text(data) : haze_text(data));
+        return 0;
+      end
+      at = -1;
+      if (defect) begin
+        if (m.dfct_q[0] == data)
+          at = 0;
+        else if (lossy)
+          foreach (m.dfct_q[i])
+            if (at < 0 && m.dfct_q[i] == data)
+              at = i;
+        if (at < 0) begin
+          why = $sformatf("%s: defect record %0d is %s, expected %s", m.name, dfct_seen, dfct_text(data), dfct_text(m.dfct_q[0]));
+          return 0;
+        end
+        m.ovf[OVF_DFCT] += at;
+        repeat (at + 1)
+          void'(m.dfct_q.pop_front());
+      end else begin
+        if (m.haze_q[0] == data)
+          at = 0;
+        else if (lossy)
+          foreach (m.haze_q[i])
+            if (at < 0 && m.haze_q[i] == data)
+              at = i;
+        if (at < 0) begin
+          why = $sformatf("%s: haze record %0d is %s, expected %s", m.name, haze_seen, haze_text(data), haze_text(m.haze_q[0]));
+          return 0;
+        end
+        m.ovf[OVF_HAZE] += at;
+        repeat (at + 1)
+          void'(m.haze_q.pop_front());
+      end
+      return 1;
+    endfunction
+
+    function automatic void check_record(bit defect, bit [63:0] data);
+      hds_model alive [$];
+      string why;
+      string first;
+      foreach (models[i]) begin
+        if (match_one(models[i], defect, data, defect ? dfct_lossy : haze_lossy, why))
+          alive.push_back(models[i]);
+        else if (first == "")
+          first = why;
+      end
+      if (alive.size() == 0) begin
+        fail(first);
+        if (defect)
+          void'(models[0].dfct_q.pop_front());
+        else
+          void'(models[0].haze_q.pop_front());
+      end else begin
+        if (alive.size() != models.size())
+          note($sformatf("%0d of %0d candidates fit, %s", alive.size(), models.size(), first));
+        models = alive;
+      end
+      if (defect)
+        dfct_seen++;
+      else
+        haze_seen++;
+    endfunction
+
+    function automatic bit pick_ready(int mode);
+      case (mode)
+        0: return 1'b1;
+        1: return 1'b0;
+        2: return port_rand32() % 2 == 0;
+        default: return port_rand32() % 8 != 0;
+      endcase
+    endfunction
+
+    // sample port
+
+    task automatic drive(bit strobe, bit [15:0] angle, int x [4]);
+      @(core_tick);
+      if (traffic_stop)
+        return;
+      if (strobe && cfg_guard && cycle + 1 - cfg_cycle < CFG_MARGIN)
+        fail($sformatf("bench: strobe %0d cycles after a configuration transfer", cycle + 1 - cfg_cycle));
+      smp_valid = 1'b1;
+      smp_track = strobe;
+      smp_angle = angle;
+      smp_ch0 = x[0][15:0];
+      smp_ch1 = x[1][15:0];
+      smp_ch2 = x[2][15:0];
+      smp_ch3 = x[3][15:0];
+      drive_cycle = cycle + 1;
+      foreach (models[i])
+        models[i].present(strobe, angle, x);
+      driven++;
+    endtask
+
+    task automatic idle(int n);
+      repeat (n)
+        @(core_tick);
+    endtask
+
+    function automatic void background(bit [15:0] angle, output int x [4]);
+      int bin;
+      bin = angle[15:7];
+      for (int c = 0; c < 4; c++) begin
+        case (bg_mode)
+          0: x[c] = 0;
+          default: x[c] = 150 + 5 * bin + 60 * c;
+        endcase
+        // noise of at least half its size, so that no deviation settles at zero
+        if (bg_mode == 2)
+          x[c] += (urand(2) == 0 ? 1 : -1) * (noise / 2 + urand(noise / 2 + 1));
+        if (bin == noisy_bin && c == 0)
+          x[c] += (rand32() % 2 == 0) ? 6 : -6;
+      end
+    endfunction
+
+    task automatic present(bit strobe, int angle, int amp);
+      int x [4];
+      background(angle[15:0], x);
+      for (int c = 0; c < 4; c++) begin
+        x[c] += amp * ratio[pattern][c] / 8;
+        if (x[c] > 65535)
+          x[c] = 65535;
+        if (x[c] < 0)
+          x[c] = 0;
+      end
+      drive(strobe, angle[15:0], x);
+    endtask
+
+    // a set with its own amplitude on each channel
+    task automatic present_each(bit strobe, int angle, int a0, int a1, int a2, int a3);
+      int x [4];
+      background(angle[15:0], x);
+      x[0] += a0;
+      x[1] += a1;
+      x[2] += a2;
+      x[3] += a3;
+      drive(strobe, angle[15:0], x);
+    endtask
+
+    function automatic void span(ref int list [$], input int first, input int last);
+      for (int p = first; p <= last; p++)
+        list.push_back(p);
+    endfunction
+
+    function automatic void mark(ref int marks [int], input int first, input int last, input int amp);
+      for (int p = first; p <= last; p++)
+        marks[p] = amp;
+    endfunction
+
+    // a track of sets at the listed positions from a strobe at the base angle; long forward
+    // jumps are split so that each step stays below half a turn
+    task automatic dtrack(int base, int positions [$], int marks [int]);
+      int last;
+      last = 0;
+      foreach (positions[i]) begin
+        if (i == 0) begin
+          present(1, base, marks.exists(positions[0]) ? marks[positions[0]] : 0);
+        end else begin
+          while (positions[i] - last > 1500) begin
+            last += 1500;
+            present(0, base + 16 * last + 8, 0);
+          end
+          present(0, base + 16 * positions[i] + 8, marks.exists(positions[i]) ? marks[positions[i]] : 0);
+        end
+        last = positions[i];
+      end
+    endtask
+
+    task automatic clean_tracks(int base, int n, int length = 8);
+      int pos [$];
+      int marks [int];
+      span(pos, 0, length - 1);
+      repeat (n)
+        dtrack(base, pos, marks);
+    endtask
+
+    // APB
+
+    task automatic apb_access(bit write, int addr, bit [31:0] wdata, output bit [31:0] rdata, output bit err,
+                              input bit at_once = 0, output bit done);
+      int waited;
+      done = 0;
+      err = 0;
+      rdata = '0;
+      if (!at_once)
+        @(apb_tick);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = addr[11:0];
+      apb_pwdata = wdata;
+      @(apb_tick);
+      apb_penable = 1'b1;
+      if (apb_pready)
+        fail($sformatf("APB access to 0x%03x completed without a wait state", addr));
+      waited = 0;
+      while (!apb_pready && !apb_abort) begin
+        @(apb_tick);
+        waited++;
+        if (waited > 3000) begin
+          fail($sformatf("APB access to 0x%03x did not complete", addr));
+          apb_abort = 1;
+        end
+      end
+      if (apb_pready) begin
+        done = 1;
+        rdata = apb_prdata;
+        err = apb_pslverr;
+        if (trace_apb)
+          note($sformatf("APB %s 0x%03x data 0x%08x err %0d after %0d wait states", write ? "write" : "read", addr,
+                         write ? wdata : rdata, err, waited));
+      end
+      @(apb_tick);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = 12'(port_rand32());
+      apb_pwdata = port_rand32();
+    endtask
+
+    task automatic reg_write(int addr, bit [31:0] data);
+      bit [31:0] rdata;
+      bit err;
+      bit done;
+      apb_access(1, addr, data, rdata, err, 0, done);
+      if (err)
+        fail($sformatf("write to 0x%03x ended with PSLVERR", addr));
+    endtask
+
+    task automatic reg_read(int addr, output bit [31:0] data);
+      bit err;
+      bit done;
+      apb_access(0, addr, 0, data, err, 0, done);
+      if (err)
+        fail($sformatf("read of 0x%03x ended with PSLVERR", addr));
+    endtask
+
+    task automatic reg_expect(int addr, bit [31:0] expected, string what);
+      bit [31:0] data;
+      reg_read(addr, data);
+      if (data !== expected)
+        fail($sformatf("%s: 0x%03x reads 0x%08x, expected 0x%08x", what, addr, data, expected));
+    endtask
+
+    function automatic void send_config();
+      foreach (models[i])
+        models[i].config_received(host);
+      host.clear = 0;
+      cfg_cycle = cycle;
+    endfunction
+
+    task automatic cfg_write(int addr, bit [31:0] data);
+      reg_write(addr, data);
+      case (addr)
+        A_CTRL: begin
+          host.enable = data[0];
+          if (data[1])
+            host.clear = 1;
+        end
+        A_SHIFT: host.shift = data[3:0];
+        A_MASK: host.mask = data[3:0];
+        A_REFCH: host.refch = data[1:0];
+        default: host.k[(addr - A_K0) / 4] = data[7:0];
+      endcase
+      send_config();
+    endtask
+
+    task automatic table_load(int index, bit [31:0] word);
+      reg_write(A_TABLE + 4 * index, word);
+      foreach (models[i])
+        models[i].table_write(index, word);
+    endtask
+
+    // the entries that directed objects reach: ratio codes 2 to 5 between channels that carry
+    // the defect, 0 and 7 against a channel that carries none
+    task automatic load_directed_table();
+      for (int i = 0; i < 512; i++) begin
+        bit reach;
+        reach = 1;
+        for (int f = 0; f < 3; f++)
+          reach &= ((i >> (3 * f)) & 7) != 1 && ((i >> (3 * f)) & 7) != 6;
+        if (reach)
+          table_load(i, table_image[i]);
+      end
+    endtask
+
+    function automatic void check_table_use();
+      foreach (models[i])
+        while (models[i].unknown_table.size() > 0) begin
+          fail($sformatf("bench: a record uses response table entry %0d, which the run did not load",
+                         models[i].unknown_table.pop_front()));
+        end
+    endfunction
+
+    // status
+
+    task automatic check_status(string where, longint drop_floor = -1);
+      bit [31:0] status;
+      bit [31:0] sets;
+      bit [31:0] ovf [7];
+      hds_model alive [$];
+      string first;
+      reg_read(A_STATUS, status);
+      reg_read(A_SETS, sets);
+      for (int i = 0; i < 7; i++)
+        reg_read(A_OVF + 4 * i, ovf[i]);
+      foreach (models[m]) begin
+        bit [31:0] want_status;
+        bit [6:0] flags;
+        bit loss;
+        longint low;
+        longint high;
+        string why;
+        why = "";
+        for (int i = 0; i < 7; i++) begin
+          flags[i] = models[m].ovf[i] > 0;
+          if (ovf[i] != models[m].ovf[i])
+            why = {why, $sformatf(" counter 0x%03x is %0d, expected %0d;", A_OVF + 4 * i, ovf[i], models[m].ovf[i])};
+        end
+        loss = flags != 0;
+        want_status = {21'b0, flags, loss, models[m].processing, models[m].processing && models[m].learning,
+                       !models[m].sweeping};
+        if (status != want_status)
+          why = {why, $sformatf(" STATUS is 0x%03x, expected 0x%03x;", status, want_status)};
+        if (!loss) begin
+          if (sets != models[m].taken)
+            why = {why, $sformatf(" SETS is %0d, expected %0d;", sets, models[m].taken)};
+        end else begin
+          high = models[m].taken;
+          low = high;
+          if (models[m].loss) begin
+            low = models[m].loss_sets;
+            if (low + LOSS_LAG < high)
+              high = low + LOSS_LAG;
+          end
+          if (drop_floor >= 0 && drop_floor < low)
+            low = drop_floor;
+          if (sets < low || sets > high)
+            why = {why, $sformatf(" SETS is %0d, expected %0d to %0d after a loss;", sets, low, high)};
+        end
+        if (why == "")
+          alive.push_back(models[m]);
+        else if (first == "")
+          first = {models[m].name, ":", why};
+      end
+      if (alive.size() == 0)
+        fail($sformatf("status at %s:%s", where, first));
+      else
+        models = alive;
+    endtask
+
+    task automatic read_sets(output bit [31:0] sets);
+      reg_read(A_SETS, sets);
+    endtask
+
+    // waits until every expected record has come out and the outputs have been quiet for a while;
+    // in lossy mode the records still missing then were dropped
+    task automatic drain(int quiet = 300, int limit = 30000);
+      longint start;
+      start = cycle;
+      forever begin
+        bit empty;
+        @(core_tick);
+        empty = 0;
+        foreach (models[i])
+          if (models[i].dfct_q.size() == 0 && models[i].haze_q.size() == 0)
+            empty = 1;
+        if (cycle - last_output_cycle >= quiet && (empty || dfct_lossy || haze_lossy))
+          break;
+        if (cycle - start > limit)
+          break;
+      end
+      foreach (models[i]) begin
+        if (dfct_lossy) begin
+          models[i].ovf[OVF_DFCT] += models[i].dfct_q.size();
+          models[i].dfct_q.delete();
+        end
+        if (haze_lossy) begin
+          models[i].ovf[OVF_HAZE] += models[i].haze_q.size();
+          models[i].haze_q.delete();
+        end
+      end
+      begin
+        hds_model alive [$];
+        foreach (models[i])
+          if (models[i].dfct_q.size() == 0 && models[i].haze_q.size() == 0)
+            alive.push_back(models[i]);
+        if (alive.size() == 0) begin
+          if (models[0].dfct_q.size() > 0)
+            fail($sformatf("%0d defect records missing, the next expected is %s", models[0].dfct_q.size(),
+                           dfct_text(models[0].dfct_q[0])));
+          if (models[0].haze_q.size() > 0)
+            fail($sformatf("%0d haze records missing, the next expected is %s", models[0].haze_q.size(),
+                           haze_text(models[0].haze_q[0])));
+          foreach (models[i]) begin
+            models[i].dfct_q.delete();
+            models[i].haze_q.delete();
+          end
+        end else begin
+          models = alive;
+        end
+      end
+      check_table_use();
+      foreach (models[i])
+        while (models[i].errors.size() > 0)
+          fail(models[i].errors.pop_front());
+    endtask
+
+    // resets and bring-up
+
+    task automatic core_reset_assert();
+      rst_core_n = 1'b0;
+      traffic_stop = 1;
+      foreach (models[i]) begin
+        models[i].dfct_q.delete();
+        models[i].haze_q.delete();
+        models[i].reset_core();
+        models[i].config_received(host);
+      end
+      host.clear = 0;
+    endtask
+
+    task automatic core_reset_release();
+      rst_core_n = 1'b1;
+      core_release_cycle = cycle;
+      cfg_cycle = cycle;
+    endtask
+
+    task automatic wait_sweep(bit expect_running = 1);
+      bit [31:0] status;
+      int polls;
+      polls = 0;
+      reg_read(A_STATUS, status);
+      while (!status[0] && polls < 400) begin
+        polls++;
+        reg_read(A_STATUS, status);
+      end
+      if (!status[0])
+        fail("the clear sweep did not end");
+      if (expect_running && polls == 0)
+        fail("SWEEP_DONE was already set at the first poll after the sweep started");
+      if (cycle - core_release_cycle < 516 && expect_running)
+        fail($sformatf("the sweep ended %0d cycles after the core reset was released", cycle - core_release_cycle));
+      foreach (models[i])
+        models[i].sweep_end();
+      traffic_stop = 0;
+    endtask
+
+    task automatic reset_all();
+      hds_model model;
+      rst_core_n = 1'b0;
+      apb_presetn = 1'b0;
+      models.delete();
+      model = new("model");
+      model.tracing = $test$plusargs("trace_model");
+      model.echo = $test$plusargs("echo_model");
+      models.push_back(model);
+      host = CFG_RESET;
+      idle(8);
+      monitor_on = 1;
+      idle(4);
+      @(apb_tick);
+      apb_presetn = 1'b1;
+      @(core_tick);
+      core_reset_release();
+      repeat (10)
+        @(apb_tick);
+    endtask
+
+    task automatic read_info();
+      bit [31:0] data;
+      reg_read(A_INFO, data);
+      window = data[3:0];
+      if (data[31:4] != 0 || window < 2 || window > 8)
+        fail($sformatf("INFO reads 0x%08x, GROUP_WINDOW must lie in 2 to 8", data));
+      foreach (models[i])
+        models[i].window = window;
+    endtask
+
+    // common start of a run: the first track after the sweep learns, with the background
+    // visited 64 times in each of the given bin_count (or only a few sets when it is zero)
+    task automatic bring_up(int shift, int first_bin, int bin_count);
+      reset_all();
+      read_info();
+      wait_sweep();
+      cfg_write(A_SHIFT, shift);
+      for (int c = 0; c < 4; c++)
+        if (threshold[c] != 'h40)
+          cfg_write(A_K0 + 4 * c, threshold[c]);
+      load_directed_table();
+      cfg_write(A_CTRL, 1);
+      idle(CFG_MARGIN);
+      learning_track(first_bin, bin_count);
+    endtask
+
+    task automatic learning_track(int first_bin, int bin_count);
+      int base;
+      base = first_bin * 128;
+      if (bg_mode == 0) begin
+        present(1, base, 0);
+        for (int i = 1; i < 16; i++)
+          present(0, base + 16 * i, 0);
+      end else begin
+        present(1, base, 0);
+        for (int i = 1; i < bin_count * 64; i++)
+          present(0, base + 2 * i, 0);
+      end
+    endtask
+
+    // scenario checks against the intent of a directed part
+
+    longint part_records;
+
+    function automatic void part_begin();
+      part_records = models[0].dfct_total;
+    endfunction
+
+    function automatic void part_end(string name, int records);
+      longint made;
+      made = models[0].dfct_total - part_records;
+      if (made != records) begin
+        fail($sformatf("bench: %s predicts %0d defect records, the scenario is built for %0d", name, made, records));
+        foreach (models[0].trace[i])
+          $display("  %s", models[0].trace[i]);
+      end
+      models[0].trace.delete();
+    endfunction
+
+    function automatic bit [63:0] last_record();
+      return models[0].dfct_q[models[0].dfct_q.size() - 1];
+    endfunction
+
+    // workload
+
+    task automatic build_workload(ref sample_t sets [$]);
+      int tracks;
+      int per_track;
+      int strobe_angle;
+      int base [4];
+      int spread [4];
+      int particle_angle [6];
+      int particle_track [6];
+      int particle_width [6];
+      int particle_amp [6][4];
+      int k;
+      sample_t s;
+
+      base = '{900, 1300, 700, 1600};
+      spread = '{6, 8, 5, 10};
+      strobe_angle = 'h1234;
+      tracks = 6;
+      per_track = 2048;
+
+      particle_angle = '{'h3000, 'h7a40, 'hb100, 'h1200, 'he000, 'h5555};
+      particle_track = '{1, 2, 2, 3, 4, 4};
+      particle_width = '{4, 10, 3, 6, 16, 5};
+      particle_amp[0] = '{400, 250, 600, 300};
+      particle_amp[1] = '{2000, 3000, 1500, 2500};
+      particle_amp[2] = '{300, 800, 200, 500};
+      particle_amp[3] = '{5000, 4000, 6000, 7000};
+      particle_amp[4] = '{150, 220, 180, 260};
+      particle_amp[5] = '{900, 450, 1800, 700};
+
+      k = 0;
+      for (int t = 0; t < tracks; t++) begin
+        // the learning track turns slower, so that each bin gets 16 sets
+        int n;
+        int step;
+        n = (t == 0) ? per_track * 4 : per_track;
+        step = (t == 0) ? 8 : 32;
+        for (int i = 0; i < n; i++) begin
+          int angle;
+          int bin;
+          int jitter;
+          jitter = (i == 0) ? 0 : urand(41) - 20;
+          angle = strobe_angle + step * i + jitter;
+          bin = (angle >> 7) & 511;
+          s.strobe = i == 0;
+          s.angle = angle[15:0];
+          for (int c = 0; c < 4; c++) begin
+            int slope;
+            slope = (bin < 256) ? bin : 511 - bin;
+            s.x[c] = base[c] + (slope * (c + 1)) / 4 + urand(2 * spread[c] + 1) - spread[c];
+          end
+          // particles spread over three tracks, the middle one widest
+          for (int p = 0; p < 6; p++) begin
+            int d;
+            int width;
+            d = t - particle_track[p];
+            width = particle_width[p] * ((d == 0) ? 2 : 1);
+            if (d >= -1 && d <= 1) begin
+              int offset;
+              offset = (angle - particle_angle[p]) & 'hffff;
+              if (offset < width * step)
+                for (int c = 0; c < 4; c++)
+                  s.x[c] += particle_amp[p][c] * ((d == 0) ? 2 : 1) / 2;
+            end
+          end
+          // a particle on the seam of tracks 2 and 3
+          if ((t == 2 && i >= n - 3) || (t == 3 && i < 3))
+            for (int c = 0; c < 4; c++)
+              s.x[c] += 700 + 100 * c;
+          for (int c = 0; c < 4; c++)
+            if (s.x[c] > 65535)
+              s.x[c] = 65535;
+          sets.push_back(s);
+          k++;
+        end
+      end
+    endtask
+
+    task automatic test_workload();
+      sample_t sets [$];
+      hds_model scratch;
+      bit used [512];
+      int loaded;
+      bit [31:0] taken;
+      longint start_cycle;
+      real rate;
+
+      reset_all();
+      read_info();
+      cfg_write(A_SHIFT, 4);
+      cfg_write(A_K0 + 0, 'h50);
+      cfg_write(A_K0 + 4, 'h50);
+      cfg_write(A_K0 + 8, 'h50);
+      cfg_write(A_K0 + 12, 'h50);
+      cfg_write(A_REFCH, 1);
+      cfg_write(A_CTRL, 1);
+
+      // load the response table entries that the workload reaches, found by a dry run of the model
+      build_workload(sets);
+      scratch = models[0].clone("scratch");
+      scratch.sweep_end();
+      foreach (sets[i])
+        scratch.present(sets[i].strobe, sets[i].angle, sets[i].x);
+      scratch.present(1, sets[0].angle, sets[0].x);
+      foreach (scratch.unknown_table[i])
+        used[scratch.unknown_table[i]] = 1;
+      loaded = 0;
+      for (int i = 0; i < 512; i++)
+        if (used[i] || i % 37 == 0) begin
+          table_load(i, table_image[i]);
+          loaded++;
+        end
+      note($sformatf("workload: %0d sets, %0d defect and %0d haze records expected, %0d table entries loaded",
+                     sets.size(), scratch.dfct_total, scratch.haze_total, loaded));
+
+      wait_sweep(0);
+      idle(CFG_MARGIN);
+
+      // one set per cycle from the first strobe to the end, both ready inputs high
+      driven = 0;
+      start_cycle = cycle;
+      $display("FIGURE workload_start_ns %0d", longint'($realtime));
+      foreach (sets[i])
+        drive(sets[i].strobe, sets[i].angle, sets[i].x);
+      $display("FIGURE workload_end_ns %0d", longint'($realtime));
+      idle(64);
+      read_sets(taken);
+      rate = real'(taken) / real'(driven);
+      $display("FIGURE sets_per_cycle %0.4f", rate);
+      $display("FIGURE workload_cycles %0d", cycle - start_cycle);
+      if (taken != driven)
+        fail($sformatf("SETS is %0d after %0d sets driven", taken, driven));
+
+      // the last track's objects close at one more strobe
+      drive(1, sets[0].angle, sets[0].x);
+      idle(200);
+      drain();
+      check_status("end of workload");
+    endtask
+
+    // seam, positions and long runs (DR-1, DR-5)
+
+    task automatic test_seam();
+      int base;
+      int pos [$];
+      int marks [int];
+
+      bg_mode = 0;
+      bring_up(15, 0, 0);
+      base = 'h5000;
+
+      // DR-1: one particle on the seam over tracks t0 to t3; t1 and t2 also check that a run cut by
+      // the strobe is compared with the track before and stored in its own track's half
+      part_begin();
+      for (int t = 0; t < 6; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 3);
+        span(pos, 4088, 4095);
+        if (t <= 2)
+          mark(marks, 4094, 4095, 400 + 50 * t);
+        if (t >= 1 && t <= 3)
+          mark(marks, 0, 1, 500 + 30 * t);
+        dtrack(base, pos, marks);
+      end
+      part_end("DR-1 seam particle", 1);
+
+      // DR-1: a continuation that also meets another object of the track before
+      part_begin();
+      for (int t = 0; t < 4; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 3);
+        span(pos, 4088, 4095);
+        if (t == 0)
+          mark(marks, 4094, 4095, 800);
+        if (t <= 1)
+          mark(marks, 0, 1, 600);
+        dtrack(base, pos, marks);
+      end
+      part_end("DR-1 seam with a merge", 1);
+
+      // DR-5: dither at a position edge, the angle stepping back between two runs
+      part_begin();
+      pos.delete();
+      marks.delete();
+      span(pos, 0, 3);
+      span(pos, 236, 260);
+      mark(marks, 240, 255, 500);
+      dtrack(base, pos, marks);
+      present(1, base, 0);
+      for (int p = 1; p < 4; p++)
+        present(0, base + 16 * p + 8, 0);
+      for (int p = 250; p <= 255; p++)
+        present(0, base + 16 * p + 8, 0);
+      present(0, base + 16 * 256 + 2, 700);
+      present(0, base + 16 * 255 + 14, 0);
+      present(0, base + 16 * 256 + 1, 650);
+      present(0, base + 16 * 257 + 3, 620);
+      for (int p = 258; p <= 262; p++)
+        present(0, base + 16 * p + 8, 0);
+      // backward steps inside one run
+      for (int p = 295; p <= 299; p++)
+        present(0, base + 16 * p + 8, 0);
+      present(0, base + 16 * 300 + 8, 500);
+      present(0, base + 16 * 301 + 8, 510);
+      present(0, base + 16 * 299 + 8, 520);
+      present(0, base + 16 * 302 + 8, 530);
+      present(0, base + 16 * 300 + 3, 540);
+      present(0, base + 16 * 303 + 8, 550);
+      present(0, base + 16 * 304 + 8, 0);
+      present(0, base + 16 * 305 + 8, 0);
+      pos.delete();
+      marks.delete();
+      span(pos, 0, 3);
+      span(pos, 296, 310);
+      mark(marks, 303, 306, 450);
+      dtrack(base, pos, marks);
+      clean_tracks(base, 2);
+      part_end("DR-5 dither and backward steps", 2);
+
+      // DR-5: a strobe near the top of the turn, so that the angle wraps inside the track
+      part_begin();
+      for (int t = 0; t < 4; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 20);
+        span(pos, 3995, 4010);
+        if (t == 0)
+          mark(marks, 10, 12, 600);
+        if (t == 1)
+          mark(marks, 11, 13, 600);
+        if (t == 0)
+          mark(marks, 4000, 4005, 300);
+        if (t == 1) begin
+          mark(marks, 5, 6, 300);
+          mark(marks, 4003, 4008, 300);
+        end
+        dtrack('hff80, pos, marks);
+      end
+      part_end("DR-5 strobe at a high angle", 3);
+
+      // strobe at 0x2000 with the next set at 0x1fff: the position holds at 0
+      part_begin();
+      for (int t = 0; t < 4; t++) begin
+        present(1, 'h2000, 0);
+        present(0, 'h1fff, (t <= 1) ? 500 : 0);
+        present(0, 'h2008, (t <= 1) ? 510 : 0);
+        present(0, 'h2014, (t <= 1) ? 520 : 0);
+        for (int p = 2; p <= 12; p++)
+          present(0, 'h2000 + 16 * p + 5, (p >= 5 && p <= 8 && t <= 1) ? 400 : 0);
+      end
+      part_end("strobe at 0x2000 with dither back", 2);
+
+      // a run [105,200] meets [100,110] of the track before
+      part_begin();
+      for (int t = 0; t < 4; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 3);
+        span(pos, 95, 205);
+        if (t == 0)
+          mark(marks, 100, 110, 350);
+        if (t == 1)
+          mark(marks, 105, 200, 250);
+        dtrack(base, pos, marks);
+      end
+      part_end("run joining an overlapped run", 1);
+
+      // scratches longer than a run: 1024, 1025, 1500 and 2100 sets
+      part_begin();
+      for (int n = 0; n < 4; n++) begin
+        int length;
+        length = (n == 0) ? 1024 : (n == 1) ? 1025 : (n == 2) ? 1500 : 2100;
+        present(1, base, 0);
+        for (int i = 0; i < 4; i++)
+          present(0, base + 2 * i + 1, 0);
+        for (int i = 0; i < length; i++)
+          present(0, base + 8 + 2 * i, 300 + (i % 7) * 10);
+        for (int i = 0; i < 8; i++)
+          present(0, base + 8 + 2 * (length + i), 0);
+        clean_tracks(base, 1);
+      end
+      clean_tracks(base, 1);
+      part_end("scratches at the run length limit", 4);
+
+      idle(300);
+      drain();
+      check_status("end of seam run");
+    endtask
+
+    // merges (DR-2) and the compare window
+
+    task automatic test_merges();
+      int base;
+      int pos [$];
+      int marks [int];
+
+      bg_mode = 0;
+      bring_up(15, 0, 0);
+      base = 'h6000;
+
+      // DR-2: runs take D, A, B; track 2 merges B into A, track 3 merges A into D
+      part_begin();
+      for (int t = 0; t < 5; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 40);
+        if (t == 0) begin
+          mark(marks, 10, 12, 300);
+          mark(marks, 20, 22, 400);
+          mark(marks, 30, 32, 500);
+        end
+        if (t == 1) begin
+          mark(marks, 10, 12, 310);
+          mark(marks, 20, 32, 320);
+        end
+        if (t == 2)
+          mark(marks, 10, 22, 330);
+        dtrack(base, pos, marks);
+      end
+      part_end("DR-2 nested merges", 1);
+
+      // DR-2 in one track: B merges into A, then A into D, and A folds before B at the same
+      // boundary, so B's sums reach D only through the re-pointed alias entry
+      part_begin();
+      for (int t = 0; t < 7; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 30);
+        case (t)
+          0: mark(marks, 10, 26, 200);
+          1: begin
+            mark(marks, 10, 12, 210);
+            mark(marks, 24, 26, 220);
+          end
+          2: begin
+            mark(marks, 10, 12, 230);
+            mark(marks, 14, 16, 240);
+            mark(marks, 20, 22, 250);
+            mark(marks, 24, 26, 260);
+          end
+          3: begin
+            mark(marks, 10, 16, 270);
+            mark(marks, 20, 26, 280);
+          end
+          default: ;
+        endcase
+        dtrack(base, pos, marks);
+      end
+      part_end("DR-2 nested merges in one track", 1);
+
+      // a folded child's number stays taken until the boundary after its fold, which decides the
+      // number of a new object and so the order in which two objects close
+      part_begin();
+      for (int t = 0; t < 7; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 70);
+        case (t)
+          0: begin
+            mark(marks, 10, 12, 300);
+            mark(marks, 14, 16, 310);
+            mark(marks, 40, 42, 320);
+          end
+          1: begin
+            mark(marks, 10, 16, 330);
+            mark(marks, 40, 42, 340);
+          end
+          2: begin
+            mark(marks, 10, 12, 350);
+            mark(marks, 40, 42, 360);
+          end
+          3: begin
+            mark(marks, 40, 42, 370);
+            mark(marks, 60, 61, 380);
+          end
+          default: ;
+        endcase
+        dtrack(base, pos, marks);
+      end
+      part_end("number reuse after a fold", 3);
+
+      // a store word written before its object became a child is renamed as it is read
+      part_begin();
+      for (int t = 0; t < 7; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 70);
+        case (t)
+          0: mark(marks, 10, 42, 200);
+          1: begin
+            mark(marks, 10, 12, 210);
+            mark(marks, 40, 42, 220);
+          end
+          2: begin
+            mark(marks, 10, 12, 230);
+            mark(marks, 30, 32, 240);
+            mark(marks, 40, 42, 250);
+          end
+          3: begin
+            mark(marks, 10, 12, 260);
+            mark(marks, 30, 42, 270);
+            mark(marks, 60, 61, 280);
+          end
+          4: mark(marks, 10, 12, 290);
+          default: ;
+        endcase
+        dtrack(base, pos, marks);
+      end
+      part_end("renamed store words", 2);
+
+      // exactly GROUP_WINDOW previous runs, and one more
+      part_begin();
+      for (int t = 0; t < 4; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 3);
+        span(pos, 95, 100 + 3 * window + 5);
+        span(pos, 195, 200 + 3 * window + 5);
+        if (t == 0)
+          for (int i = 0; i <= window; i++) begin
+            mark(marks, 100 + 3 * i, 100 + 3 * i, 300 + 10 * i);
+            mark(marks, 200 + 3 * i, 200 + 3 * i, 400 + 10 * i);
+          end
+        if (t == 1) begin
+          mark(marks, 100, 100 + 3 * (window - 1), 350);
+          mark(marks, 200, 200 + 3 * window, 450);
+        end
+        dtrack(base, pos, marks);
+      end
+      part_end("window of GROUP_WINDOW and GROUP_WINDOW+1", 4);
+      if (models[0].ovf[OVF_WINDOW] != 1)
+        fail("bench: the window part should give one window overflow");
+      idle(200);
+      drain();
+      check_status("after the window overflow");
+
+      // more merges than the alias table holds
+      part_begin();
+      for (int t = 0; t < 4; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 3);
+        span(pos, 296, 384);
+        if (t == 0)
+          for (int i = 0; i < 40; i++)
+            mark(marks, 300 + 2 * i, 300 + 2 * i, 200 + 5 * i);
+        if (t == 1)
+          for (int j = 0; j < 20; j++)
+            mark(marks, 300 + 4 * j, 302 + 4 * j, 300);
+        dtrack(base, pos, marks);
+      end
+      part_end("alias table overflow", 24);
+      if (models[0].ovf[OVF_ALIAS] != 4)
+        fail($sformatf("bench: the alias part gives %0d alias overflows, built for 4", models[0].ovf[OVF_ALIAS]));
+
+      idle(300);
+      drain();
+      check_status("end of merges run");
+    endtask
+
+    // object numbers (DR-3), 256 open objects, store half
+
+    task automatic test_ids();
+      int base;
+      int pos [$];
+      int marks [int];
+      int most;
+
+      bg_mode = 0;
+      bring_up(15, 0, 0);
+
+      // DR-3: a scratch drifting 4 positions a track, broken once a track, over 270 tracks;
+      // the strobe angle moves back 64 counts a track while the scratch stays in place
+      part_begin();
+      most = 0;
+      base = 'h4000;
+      for (int t = 0; t < 273; t++) begin
+        int strobe;
+        strobe = base - 64 * t;
+        present(1, strobe, 0);
+        for (int u = 17; u <= 27; u++) begin
+          int amp;
+          amp = 0;
+          if ((t < 270 && u >= 18 && u <= 22) || (t < 269 && u >= 24 && u <= 26))
+            amp = 600 + (t % 5) * 20;
+          present(0, base + 16 * u + 8, amp);
+        end
+        if (models[0].numbers_in_use() > most)
+          most = models[0].numbers_in_use();
+      end
+      clean_tracks(base, 1);
+      part_end("DR-3 drifting scratch", 1);
+      note($sformatf("DR-3: at most %0d object numbers in use", most));
+      if (most > 6)
+        fail($sformatf("bench: the drifting scratch held %0d numbers", most));
+
+      // 256 open objects, then a 257th run with no number left; the later parts use bins that the
+      // scratch has not raised
+      base = 'hb000;
+      part_begin();
+      pos.delete();
+      marks.delete();
+      span(pos, 0, 520);
+      for (int i = 0; i < 256; i++)
+        mark(marks, 2 + 2 * i, 2 + 2 * i, 200 + (i % 13) * 20);
+      dtrack(base, pos, marks);
+      pos.delete();
+      marks.delete();
+      span(pos, 0, 3);
+      span(pos, 596, 604);
+      mark(marks, 600, 601, 500);
+      dtrack(base, pos, marks);
+      clean_tracks(base, 3);
+      part_end("256 objects", 256);
+      if (models[0].ovf[OVF_IDS] != 1)
+        fail("bench: the 257th run should find no free number");
+      idle(300);
+      drain();
+      check_status("after the number overflow");
+
+      // 257 runs in one track fill the store half; the last is grouped but not stored
+      part_begin();
+      for (int t = 0; t < 5; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 610);
+        if (t == 0)
+          mark(marks, 1, 600, 400);
+        if (t == 1)
+          for (int i = 0; i < 257; i++)
+            mark(marks, 2 + 2 * i, 2 + 2 * i, 500);
+        if (t == 2) begin
+          mark(marks, 2, 2, 310);
+          mark(marks, 514, 514, 320);
+        end
+        dtrack(base, pos, marks);
+      end
+      part_end("full store half", 2);
+      if (models[0].ovf[OVF_STORE] != 1)
+        fail("bench: the 257th run of a track should overflow the store half");
+
+      idle(300);
+      drain();
+      check_status("end of ids run");
+    endtask
+
+    // back-to-back runs on one object from a full run FIFO (DR-4)
+
+    task automatic test_burst();
+      int base;
+      int pos [$];
+      int marks [int];
+
+      bg_mode = 0;
+      bring_up(15, 0, 0);
+      base = 'h3000;
+
+      for (int round = 0; round < 2; round++) begin
+        part_begin();
+        // t0: F wide, X wide
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 3);
+        span(pos, 96, 344);
+        span(pos, 996, 1034);
+        mark(marks, 100, 340, 100 + 20 * round);
+        mark(marks, 1000, 1030, 150);
+        dtrack(base, pos, marks);
+        // t1: F wide, X in four pieces
+        marks.delete();
+        mark(marks, 100, 340, 110);
+        mark(marks, 1000, 1001, 160);
+        mark(marks, 1008, 1009, 170);
+        mark(marks, 1016, 1017, 180);
+        mark(marks, 1028, 1029, 190);
+        dtrack(base, pos, marks);
+        // t2: sixty fillers on F, and X Y X X B C X
+        marks.delete();
+        for (int i = 0; i < 60; i++)
+          mark(marks, 100 + 4 * i, 100 + 4 * i, 120);
+        mark(marks, 1000, 1001, 200);
+        mark(marks, 1004, 1005, 210);
+        mark(marks, 1008, 1009, 220);
+        mark(marks, 1016, 1017, 230);
+        mark(marks, 1020, 1021, 240);
+        mark(marks, 1024, 1025, 250);
+        mark(marks, 1028, 1029, 260);
+        dtrack(base, pos, marks);
+        // t3: the grouper walks the sixty fillers while the burst queues; runs every second cycle
+        // on X Y X X B C X, each with its own sums
+        present(1, base, 0);
+        for (int p = 1000; p <= 1030; p += 2) begin
+          int amp;
+          case (p)
+            1000: amp = 301;
+            1004: amp = 517;
+            1008: amp = 733;
+            1016: amp = 419;
+            1020: amp = 887;
+            1024: amp = 613;
+            1028: amp = 971;
+            default: amp = 0;
+          endcase
+          present(0, base + 16 * p + 8, amp);
+        end
+        clean_tracks(base, 3);
+        part_end("DR-4 burst", 5);
+      end
+
+      idle(300);
+      drain();
+      check_status("end of burst run");
+    endtask
+
+    // long back-pressure on both outputs, and a forced loss (DR-9)
+
+    task automatic ramp_track(int amp_at [int], int first_bin = 40, int bin_count = 24, int step = 16);
+      int base;
+      base = first_bin * 128;
+      present(1, base, amp_at.exists(0) ? amp_at[0] : 0);
+      for (int i = 1; i < bin_count * 128 / step; i++)
+        present(0, base + step * i, amp_at.exists(i) ? amp_at[i] : 0);
+    endtask
+
+    task automatic test_backpressure();
+      int marks [int];
+      longint floor_sets;
+      longint first_driven;
+      bit [31:0] frozen;
+      bit [31:0] later;
+      longint dfct_before;
+      longint dfct_made;
+
+      bg_mode = 1;
+      bring_up(15, 40, 24);
+      first_driven = driven - 24 * 64;
+
+      // random ready on both streams, no drop expected
+      dfct_ready_mode = 2;
+      haze_ready_mode = 2;
+      for (int t = 0; t < 8; t++) begin
+        marks.delete();
+        mark(marks, 10 + t, 12 + t, 500);
+        mark(marks, 60, 61 + t % 3, 800);
+        if (t % 2 == 0)
+          mark(marks, 120, 125, 300);
+        ramp_track(marks);
+      end
+      marks.delete();
+      ramp_track(marks);
+      ramp_track(marks);
+      idle(100);
+      drain();
+      dfct_ready_mode = 0;
+      haze_ready_mode = 0;
+      check_status("after random ready");
+
+      // thirty objects close at one strobe while the defect stream is held
+      marks.delete();
+      for (int i = 0; i < 30; i++)
+        mark(marks, 4 + 6 * i, 4 + 6 * i, 400 + 10 * i);
+      ramp_track(marks);
+      marks.delete();
+      ramp_track(marks);
+      dfct_ready_mode = 1;
+      dfct_lossy = 1;
+      floor_sets = models[0].taken;
+      dfct_before = models[0].dfct_total;
+      ramp_track(marks);
+      dfct_made = models[0].dfct_total - dfct_before;
+      idle(600);
+      dfct_ready_mode = 0;
+      ramp_track(marks);
+      idle(100);
+      drain();
+      note($sformatf("defect stream held: %0d records made, %0d dropped", dfct_made, models[0].ovf[OVF_DFCT]));
+      if (dfct_made - models[0].ovf[OVF_DFCT] < 8)
+        fail($sformatf("only %0d of %0d held defect records were kept, the FIFO holds 8",
+                       dfct_made - models[0].ovf[OVF_DFCT], dfct_made));
+      if (models[0].ovf[OVF_DFCT] == 0)
+        fail("bench: holding the defect stream dropped nothing");
+      dfct_lossy = 0;
+      check_status("after the defect stream was held", floor_sets);
+      read_sets(frozen);
+
+      // the haze stream held for three tracks
+      haze_ready_mode = 1;
+      haze_lossy = 1;
+      marks.delete();
+      ramp_track(marks);
+      ramp_track(marks);
+      ramp_track(marks);
+      haze_ready_mode = 0;
+      ramp_track(marks);
+      idle(100);
+      drain();
+      haze_lossy = 0;
+      note($sformatf("haze stream held: %0d records dropped", models[0].ovf[OVF_HAZE]));
+      if (models[0].ovf[OVF_HAZE] < 30)
+        fail("bench: holding the haze stream dropped too few records");
+      check_status("after the haze stream was held", floor_sets);
+      read_sets(later);
+      if (later != frozen)
+        fail($sformatf("SETS moved from %0d to %0d after the first loss", frozen, later));
+      $display("FIGURE sets_per_cycle_loss %0.4f", real'(later) / real'(driven - first_driven));
+      if (later >= driven - first_driven)
+        fail("the loss run shows no loss in its sets per cycle");
+    endtask
+
+    // background filter settling, and flag rules
+
+    task automatic filter_track(int level [4], int swing);
+      int base;
+      base = 100 * 128;
+      for (int i = 0; i < 256; i++) begin
+        int x [4];
+        for (int c = 0; c < 4; c++)
+          x[c] = level[c] + ((i % 2 == 0) ? -swing : swing);
+        drive(i == 0, base + 2 * i, x);
+      end
+    endtask
+
+    task automatic test_filter();
+      int level [4];
+      int high [4];
+      longint flagged_before;
+      bit [31:0] status;
+
+      bg_mode = 0;
+      reset_all();
+      read_info();
+      wait_sweep();
+      cfg_write(A_SHIFT, 6);
+      load_directed_table();
+      cfg_write(A_CTRL, 1);
+      idle(CFG_MARGIN);
+      for (int c = 0; c < 4; c++) begin
+        level[c] = 1000 + 100 * c;
+        high[c] = 1040 + 100 * c;
+      end
+
+      // learning track: estimates at the level, deviations near 4
+      fork
+        filter_track(level, 4);
+        begin
+          repeat (60)
+            @(core_tick);
+          reg_read(A_STATUS, status);
+          if (status[2:0] != 3'b111)
+            fail($sformatf("STATUS reads 0x%03x in the learning track", status));
+        end
+      join
+      note($sformatf("filter: bin 100 estimate %0d deviation %0d after learning", models[0].est[0], models[0].mad[0]));
+
+      // MASK and K: only channels 0 and 2 start runs, and channel 2 needs 16 deviations
+      fork
+        filter_track(level, 4);
+        begin
+          repeat (20)
+            @(core_tick);
+          reg_read(A_STATUS, status);
+          if (status[2:0] != 3'b101)
+            fail($sformatf("STATUS reads 0x%03x after the learning track", status));
+          cfg_write(A_MASK, 'h5);
+          cfg_write(A_K0 + 8, 'hff);
+        end
+      join
+      part_begin();
+      begin
+        int base;
+        base = 100 * 128;
+        for (int i = 0; i < 256; i++) begin
+          int x [4];
+          for (int c = 0; c < 4; c++)
+            x[c] = level[c] + ((i % 2 == 0) ? -4 : 4);
+          if (i >= 20 && i < 24)
+            x[1] += 900;
+          if (i >= 60 && i < 64)
+            x[2] += 30;
+          if (i >= 100 && i < 104) begin
+            x[0] += 1000;
+            x[1] += 1100;
+            x[2] += 2000;
+            x[3] += 1200;
+          end
+          if (i >= 140 && i < 144) begin
+            x[0] += 300;
+            x[1] += 200;
+            x[2] += 250;
+            x[3] += 350;
+          end
+          drive(i == 0, base + 2 * i, x);
+        end
+      end
+      fork
+        filter_track(level, 4);
+        begin
+          repeat (20)
+            @(core_tick);
+          cfg_write(A_MASK, 'hf);
+          cfg_write(A_K0 + 8, 'h40);
+        end
+      join
+      filter_track(level, 4);
+      part_end("MASK and K", 2);
+
+      // a steady level 40 above: the dither lets the estimate reach it, and the flags stop
+      for (int t = 0; t < 16; t++) begin
+        if (t == 13)
+          flagged_before = models[0].flagged_sets;
+        filter_track(high, 0);
+      end
+      for (int c = 0; c < 4; c++)
+        for (int b = 100; b < 103; b++)
+          if (models[0].profile[c][b][31:16] != high[c])
+            fail($sformatf("bench: the model's estimate of channel %0d bin %0d is %0d, not %0d", c, b,
+                           models[0].profile[c][b][31:16], high[c]));
+      if (models[0].flagged_sets != flagged_before)
+        fail("bench: the clean bin_count still flag after thirteen tracks at the new level");
+      filter_track(high, 0);
+      filter_track(high, 0);
+
+      idle(300);
+      drain();
+      check_status("end of filter run");
+    endtask
+
+    // configuration changes mid-track, ENABLE and CLEAR
+
+    // a track of the ramp background with a defect on channel 2 alone and one on all channels
+    task automatic config_track();
+      int base;
+      base = 40 * 128;
+      present(1, base, 0);
+      for (int i = 1; i < 192; i++)
+        if (i >= 150 && i < 153)
+          present_each(0, base + 16 * i, 0, 0, 700, 0);
+        else
+          present(0, base + 16 * i, (i >= 40 && i < 43) ? 600 : 0);
+    endtask
+
+    task automatic test_config();
+      int marks [int];
+      bit [31:0] data;
+
+      // noise keeps the deviations above zero, and a threshold of 12 deviations keeps it from flagging
+      bg_mode = 2;
+      noise = 6;
+      threshold = '{'hc0, 'hc0, 'hc0, 'hc0};
+      bring_up(4, 40, 24);
+
+      marks.delete();
+      mark(marks, 30, 33, 400);
+      mark(marks, 100, 101, 900);
+      ramp_track(marks);
+      ramp_track(marks);
+
+      // four writes in quick succession in mid-track; the sets after them still run on the old
+      // configuration, so the channel 2 defect late in this track flags under MASK 0xf
+      fork
+        config_track();
+        begin
+          repeat (10)
+            @(core_tick);
+          cfg_write(A_SHIFT, 2);
+          cfg_write(A_K0 + 4, 'he0);
+          cfg_write(A_MASK, 'hb);
+          cfg_write(A_REFCH, 2);
+        end
+      join
+      // from this strobe on MASK 0xb leaves the channel 2 defect unflagged
+      config_track();
+      marks.delete();
+      ramp_track(marks);
+      ramp_track(marks);
+      reg_expect(A_SHIFT, 2, "SHIFT after quick writes");
+      reg_expect(A_MASK, 'hb, "MASK after quick writes");
+      reg_expect(A_REFCH, 2, "REFCH after quick writes");
+      reg_expect(A_K0 + 4, 'he0, "K1 after quick writes");
+
+      // ENABLE low for one track
+      fork
+        ramp_track(marks);
+        begin
+          repeat (20)
+            @(core_tick);
+          cfg_write(A_CTRL, 0);
+        end
+      join
+      fork
+        ramp_track(marks);
+        begin
+          repeat (20)
+            @(core_tick);
+          cfg_write(A_CTRL, 1);
+        end
+      join
+      marks.delete();
+      mark(marks, 70, 72, 700);
+      ramp_track(marks);
+      marks.delete();
+      ramp_track(marks);
+      ramp_track(marks);
+      idle(200);
+      drain();
+      check_status("before the clear");
+
+      // CLEAR with ENABLE: the next strobe starts a sweep and is not taken; the counters restart
+      cfg_write(A_CTRL, 3);
+      reg_read(A_CTRL, data);
+      if (data[0] != 1)
+        fail($sformatf("CTRL reads 0x%08x after writing ENABLE and CLEAR", data));
+      idle(CFG_MARGIN);
+      present(1, 40 * 128, 0);
+      core_release_cycle = cycle;
+      idle(30);
+      reg_read(A_CTRL, data);
+      if (data != 1)
+        fail($sformatf("CTRL reads 0x%08x after the clear was sent", data));
+      wait_sweep();
+      check_status("after the clear sweep");
+      idle(CFG_MARGIN);
+      learning_track(40, 24);
+      marks.delete();
+      mark(marks, 80, 84, 600);
+      ramp_track(marks);
+      marks.delete();
+      ramp_track(marks);
+      ramp_track(marks);
+      idle(300);
+      drain();
+      check_status("end of config run");
+    endtask
+
+    // APB reset alone (DR-6)
+
+    task automatic apb_reset_hold(int cycles);
+      apb_presetn = 1'b0;
+      host = CFG_RESET;
+      repeat (cycles) begin
+        @(apb_tick);
+        if (apb_reset_edges > 0 && (apb_pready || apb_pslverr || apb_prdata != 0))
+          fail("an APB output is active while the APB logic is in reset");
+      end
+    endtask
+
+    // releases the APB reset and starts a read in the first cycle after it
+    task automatic apb_reset_release_read(int addr, output bit [31:0] data);
+      bit err;
+      bit done;
+      @(apb_tick);
+      apb_presetn = 1'b1;
+      send_config();
+      apb_abort = 0;
+      apb_access(0, addr, 0, data, err, 1, done);
+      if (err || !done)
+        fail($sformatf("the read of 0x%03x in the first cycle after the APB reset did not complete", addr));
+    endtask
+
+    task automatic restore_config(int shift);
+      cfg_write(A_SHIFT, shift);
+      cfg_write(A_CTRL, 1);
+    endtask
+
+    task automatic probe_track();
+      int base;
+      base = 40 * 128;
+      present(1, base, 0);
+      for (int i = 1; i < 192; i++) begin
+        if (i >= 20 && i < 22)
+          present_each(0, base + 16 * i, 0, 300, 0, 0);
+        else if (i >= 64 && i < 66)
+          present(0, base + 16 * i, 2000);
+        else if (i >= 104 && i < 106)
+          present_each(0, base + 16 * i, 40, 0, 0, 0);
+        else
+          present(0, base + 16 * i, 0);
+      end
+    endtask
+
+    task automatic test_apb_reset();
+      int marks [int];
+      bit [31:0] data;
+      bit [31:0] word;
+      bit err;
+      bit done;
+
+      bg_mode = 1;
+      noisy_bin = 53;
+      bring_up(15, 40, 24);
+      marks.delete();
+      mark(marks, 30, 32, 500);
+      ramp_track(marks);
+      ramp_track(marks);
+      marks.delete();
+
+      // mid-traffic: the core runs on; after the release the defaults stop it at the next strobe
+      fork
+        ramp_track(marks);
+        begin
+          repeat (10)
+            @(core_tick);
+          apb_reset_hold(8);
+          apb_reset_release_read(A_SHIFT, data);
+          if (data != 6)
+            fail($sformatf("SHIFT reads %0d after the APB reset", data));
+          reg_expect(A_CTRL, 0, "CTRL after the APB reset");
+        end
+      join
+      ramp_track(marks);
+      fork
+        ramp_track(marks);
+        begin
+          repeat (10)
+            @(core_tick);
+          restore_config(15);
+        end
+      join
+      mark(marks, 50, 52, 600);
+      ramp_track(marks);
+      marks.delete();
+      ramp_track(marks);
+      ramp_track(marks);
+      idle(100);
+      drain();
+      check_status("after the mid-traffic APB reset");
+
+      // mid-table-write: the write may land or not, no other entry changes
+      word = 32'h7000_1234;
+      fork
+        apb_access(1, A_TABLE + 4 * 146, word, data, err, 0, done);
+        begin
+          repeat (2)
+            @(apb_tick);
+          apb_abort = 1;
+          apb_reset_hold(6);
+        end
+      join
+      if (done)
+        fail("a table write completed across an APB reset");
+      apb_reset_release_read(A_TABLE + 4 * 146, data);
+      if (data == word) begin
+        foreach (models[i])
+          models[i].table_write(146, word);
+      end else if (data != table_image[146]) begin
+        fail($sformatf("table entry 146 reads 0x%08x after an APB reset in its write", data));
+      end
+      for (int a = 2; a <= 5; a++)
+        for (int b = 2; b <= 5; b++)
+          reg_expect(A_TABLE + 4 * (a + 8 * b + 64 * 3), models[0].table_word[a + 8 * b + 64 * 3], "table after APB reset");
+      reg_expect(A_TABLE, models[0].table_word[0], "table entry 0 after APB reset");
+      restore_config(15);
+      idle(CFG_MARGIN);
+
+      // the reset meets a configuration on its way, and the core must keep a whole word, old or new
+      for (int offset = 0; offset < 4; offset++) begin
+        hds_cfg_t step [4];
+        hds_model next [$];
+        ramp_track(marks);
+        step[0] = host;
+        step[1] = host;
+        step[1].shift = 1;
+        step[2] = step[1];
+        step[2].mask = 'hd;
+        step[3] = step[2];
+        step[3].k[0] = 'hff;
+        cfg_guard = 0;
+        reg_write(A_SHIFT, 1);
+        reg_write(A_MASK, 'hd);
+        reg_write(A_K0, 'hff);
+        #(offset * 53.0);
+        foreach (models[i])
+          for (int s = 1; s < 4; s++) begin
+            hds_model copy;
+            copy = models[i].clone($sformatf("%s/w%0d", models[i].name, s));
+            copy.config_received(step[s]);
+            next.push_back(copy);
+          end
+        foreach (next[i])
+          models.push_back(next[i]);
+        cfg_cycle = cycle;
+        fork
+          apb_reset_hold(60);
+          begin
+            idle(CFG_MARGIN);
+            probe_track();
+          end
+        join
+        apb_reset_release_read(A_CTRL, data);
+        cfg_guard = 1;
+        idle(CFG_MARGIN);
+        // the defaults stop processing at this strobe
+        ramp_track(marks);
+        restore_config(15);
+        idle(CFG_MARGIN);
+        ramp_track(marks);
+        ramp_track(marks);
+        ramp_track(marks);
+        idle(100);
+        drain();
+        begin
+          string names;
+          foreach (models[i])
+            names = {names, " ", models[i].name};
+          note($sformatf("offset %0d: the outputs fit%s", offset, names));
+        end
+        // keep one candidate: survivors agree on every output so far
+        models = '{models[0]};
+        models[0].name = "model";
+      end
+      check_status("end of APB reset run");
+    endtask
+
+    // core reset alone (DR-7)
+
+    task automatic test_core_reset();
+      int marks [int];
+      bit [31:0] data;
+      bit err;
+      bit done;
+      int entry;
+
+      bg_mode = 1;
+      bring_up(15, 40, 24);
+      mark(marks, 30, 32, 500);
+      mark(marks, 90, 95, 900);
+      ramp_track(marks);
+      ramp_track(marks);
+      entry = 2 + 8 * 3 + 64 * 4;
+
+      for (int round = 0; round < 3; round++) begin
+        // mid-traffic, with records on their way and a table read waiting; in the first round the
+        // reset comes in the setup phase, so the core cannot have performed the read
+        fork
+          begin
+            marks.delete();
+            mark(marks, 40, 41, 700);
+            mark(marks, 150, 152, 600);
+            ramp_track(marks);
+            marks.delete();
+            ramp_track(marks);
+          end
+          begin
+            repeat (200 + 37 * round)
+              @(core_tick);
+            fork
+              apb_access(0, A_TABLE + 4 * entry, 0, data, err, 0, done);
+              begin
+                if (round == 0) begin
+                  @(posedge apb_psel);
+                  #2.0;
+                end else begin
+                  @(posedge apb_penable);
+                  #(4.0 + 6.0 * round);
+                end
+                core_reset_assert();
+              end
+            join
+            if (round == 0 && (!err || data != 0))
+              fail($sformatf("a table read that met a core reset ended with PSLVERR %0d data 0x%08x", err, data));
+            if (round > 0 && !(err && data == 0) && !(!err && data == models[0].table_word[entry]))
+              fail($sformatf("a table read across a core reset ended with PSLVERR %0d data 0x%08x", err, data));
+          end
+        join
+        idle(4);
+
+        // status fails and configuration works while the core is in reset
+        apb_access(0, A_SETS, 0, data, err, 0, done);
+        if (!err || data != 0)
+          fail($sformatf("a status read during a core reset ended with PSLVERR %0d data 0x%08x", err, data));
+        apb_access(0, A_TABLE + 4 * entry, 0, data, err, 0, done);
+        if (!err || data != 0)
+          fail($sformatf("a table read during a core reset ended with PSLVERR %0d data 0x%08x", err, data));
+        cfg_write(A_K0 + 8, 'h30 + 8 * round);
+        reg_expect(A_K0 + 8, 'h30 + 8 * round, "K2 written during a core reset");
+
+        // the release, with a table read in the first cycle after it
+        @(apb_tick);
+        core_reset_release();
+        apb_access(0, A_TABLE + 4 * entry, 0, data, err, 1, done);
+        if (!err && data != models[0].table_word[entry])
+          fail($sformatf("a table read just after a core reset returned 0x%08x", data));
+        if (err && data != 0)
+          fail($sformatf("a failed table read just after a core reset returned 0x%08x", data));
+        repeat (10)
+          @(apb_tick);
+        wait_sweep();
+        check_status($sformatf("after the sweep of core reset %0d", round));
+        idle(CFG_MARGIN);
+        learning_track(40, 24);
+        marks.delete();
+        mark(marks, 60, 62, 800);
+        ramp_track(marks);
+        marks.delete();
+        ramp_track(marks);
+        ramp_track(marks);
+        idle(100);
+        drain();
+        check_status($sformatf("after core reset %0d", round));
+      end
+    endtask
+
+    // response table over APB, and resets during table writes (DR-10, DR-6)
+
+    task automatic test_table();
+      bit [31:0] data;
+      bit err;
+      bit done;
+      bit [31:0] allowed [512];
+      bit [31:0] other [512];
+
+      bg_mode = 0;
+      reset_all();
+      read_info();
+
+      // register reset values and the empty part of the map
+      reg_expect(A_CTRL, 0, "CTRL reset value");
+      reg_expect(A_SHIFT, 6, "SHIFT reset value");
+      reg_expect(A_MASK, 'hf, "MASK reset value");
+      reg_expect(A_REFCH, 0, "REFCH reset value");
+      for (int c = 0; c < 4; c++)
+        reg_expect(A_K0 + 4 * c, 'h40, "K reset value");
+      reg_expect('h024, 0, "unmapped address");
+      reg_expect('h0fc, 0, "unmapped address");
+      reg_expect('h124, 0, "unmapped address");
+      reg_expect('h7fc, 0, "unmapped address");
+      reg_write('h024, 'hffff_ffff);
+      reg_expect('h024, 0, "unmapped address after a write");
+      reg_write(A_INFO, 'hffff_ffff);
+      reg_expect(A_INFO, window, "INFO after a write");
+      cfg_write(A_SHIFT, 'hffff_fff9);
+      reg_expect(A_SHIFT, 9, "SHIFT keeps its field");
+      reg_expect(A_SHIFT + 2, 9, "SHIFT with address bits 1:0 set");
+      cfg_write(A_MASK, 'h0000_00a3);
+      reg_expect(A_MASK, 3, "MASK keeps its field");
+      cfg_write(A_REFCH, 'hffff_fffe);
+      reg_expect(A_REFCH, 2, "REFCH keeps its field");
+      cfg_write(A_K0 + 12, 'hffff_ff5a);
+      reg_expect(A_K0 + 12, 'h5a, "K3 keeps its field");
+      for (int v = 0; v < 16; v++) begin
+        cfg_write(A_SHIFT, v);
+        reg_expect(A_SHIFT, v, "SHIFT");
+      end
+      for (int v = 0; v < 4; v++) begin
+        cfg_write(A_REFCH, v);
+        reg_expect(A_REFCH, v, "REFCH");
+      end
+      for (int v = 0; v < 16; v++) begin
+        cfg_write(A_MASK, 15 - v);
+        reg_expect(A_MASK, 15 - v, "MASK");
+      end
+      for (int c = 0; c < 4; c++) begin
+        cfg_write(A_K0 + 4 * c, 8'h11 << c);
+        reg_expect(A_K0 + 4 * c, 8'h11 << c, "K");
+      end
+      wait_sweep(0);
+
+      // whole table
+      for (int i = 0; i < 512; i++)
+        table_load(i, table_image[i]);
+      for (int i = 0; i < 512; i++) begin
+        allowed[i] = table_image[i];
+        other[i] = table_image[i];
+      end
+
+      // DR-10: core resets at many phases of a table write
+      for (int k = 0; k < 24; k++) begin
+        int index;
+        bit [31:0] word;
+        index = (k * 83 + 5) % 512;
+        word = ~table_image[index] & 32'hf000_ffff;
+        other[index] = word;
+        fork
+          apb_access(1, A_TABLE + 4 * index, word, data, err, 0, done);
+          begin
+            @(posedge apb_penable);
+            #(2.7 * k);
+            rst_core_n = 1'b0;
+          end
+        join
+        if (done && !err)
+          allowed[index] = word;
+        repeat (3)
+          @(core_tick);
+        core_reset_release();
+        repeat (12)
+          @(apb_tick);
+      end
+
+      // DR-6: APB resets at many phases of a table write
+      for (int k = 0; k < 12; k++) begin
+        int index;
+        bit [31:0] word;
+        index = (k * 131 + 77) % 512;
+        word = ~table_image[index] & 32'hf000_ffff;
+        other[index] = word;
+        fork
+          apb_access(1, A_TABLE + 4 * index, word, data, err, 0, done);
+          begin
+            @(posedge apb_penable);
+            #(4.1 * k);
+            apb_abort = 1;
+            apb_reset_hold(3);
+          end
+        join
+        apb_reset_release_read(A_INFO, data);
+        if (data != window)
+          fail($sformatf("INFO reads 0x%08x in the first access after an APB reset", data));
+        repeat (4)
+          @(apb_tick);
+      end
+
+      for (int i = 0; i < 512; i++) begin
+        reg_read(A_TABLE + 4 * i, data);
+        if (data != allowed[i] && data != other[i])
+          fail($sformatf("table entry %0d reads 0x%08x, expected 0x%08x", i, data, allowed[i]));
+      end
+    endtask
+
+  endclass
+
+  hds_bench bench = new;
+
+  always @(core_tick) begin
+    bit ready;
+    if (monitor_on) begin
+      if (!rst_core_n) begin
+        if (core_reset_edges > 0 && (dfct_valid || haze_valid))
+          bench.fail("a record valid is high while the core is in reset");
+        dfct_stall = 0;
+        haze_stall = 0;
+      end else begin
+        if (dfct_stall && (!dfct_valid || dfct_data != dfct_stall_data))
+          bench.fail("the defect record changed before it was taken");
+        if (haze_stall && (!haze_valid || haze_data != haze_stall_data))
+          bench.fail("the haze record changed before it was taken");
+
+        ready = bench.pick_ready(dfct_ready_mode);
+        dfct_ready = ready;
+        if (dfct_valid && ready) begin
+          bench.check_record(1, dfct_data);
+          last_output_cycle = cycle;
+        end
+        dfct_stall = dfct_valid && !ready;
+        dfct_stall_data = dfct_data;
+
+        ready = bench.pick_ready(haze_ready_mode);
+        haze_ready = ready;
+        if (haze_valid && ready) begin
+          bench.check_record(0, haze_data);
+          last_output_cycle = cycle;
+        end
+        haze_stall = haze_valid && !ready;
+        haze_stall_data = haze_data;
+      end
+    end
+  end
+
+  // run selection
+
+  initial begin
+    $readmemh("tests/cases/table.hex", table_image);
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    trace_apb = $test$plusargs("trace_apb");
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed))
+        rng = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
+    end
+    case (test)
+      "workload": bench.test_workload();
+      "seam": bench.test_seam();
+      "merges": bench.test_merges();
+      "ids": bench.test_ids();
+      "burst": bench.test_burst();
+      "backpressure": bench.test_backpressure();
+      "filter": bench.test_filter();
+      "config": bench.test_config();
+      "apb_reset": bench.test_apb_reset();
+      "core_reset": bench.test_core_reset();
+      "table": bench.test_table();
+      default: bench.fail($sformatf("unknown test %s", test));
+    endcase
+    bench.idle(50);
+    bench.finish_bench();
+  end
+
+endmodule
