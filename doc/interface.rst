@@ -112,7 +112,7 @@ Sample sets and tracks
 
 A sample set is presented when ``smp_valid`` is high at a rising clock edge. ``smp_track`` high on a presented set marks the first set of a new track (a strobe set). ``smp_track`` is ignored in cycles without ``smp_valid``. Sets are taken one per cycle at most, with no stall.
 
-Processing follows three states. After a core reset, or when the configuration asks for a clear, the block runs the clear sweep for 516 cycles and takes no sets. It then idles until a strobe set. At each strobe set, a configuration that the core has received since the previous strobe set becomes active. If that configuration has ``CLEAR`` set, a new clear sweep starts and the strobe set is not taken. Otherwise the block processes from this set on if ``ENABLE`` is set, and idles if not. While processing, every presented set is taken. A configuration write completed on APB at least 64 clk_core cycles before a strobe set takes effect at that strobe set.
+Processing follows three states. After a core reset, or when the configuration asks for a clear, the block runs the clear sweep for 516 cycles and takes no sets. It then idles until a strobe set. At each strobe set, a configuration that the core has received since the previous strobe set becomes active. If that configuration has ``CLEAR`` set, a new clear sweep starts and the strobe set is not taken. Otherwise the block processes from this set on if ``ENABLE`` is set, and idles if not. While processing, every presented set is taken. A configuration write completed on APB at least 64 clk_core cycles before a strobe set takes effect at that strobe set. Strobe sets that arrive during a sweep are ignored, so a configuration that arrives then waits for the first strobe set after it. A strobe set that stops processing ends the open run and queues a track boundary.
 
 The first track processed after a clear sweep is the learning track. No sample is flagged in it, and the background filters use a shift of 2 in place of ``SHIFT``.
 
@@ -148,7 +148,7 @@ A defect record is produced when an object closes. Objects and their closing are
      - ``start``
      - smallest start position of the object's runs
 
-The objects that close at one track boundary leave in ascending order of their object number, and after every record of the boundary before. The defect FIFO holds 8 records. A record that finds 8 records held is dropped and counted (``OVF_DFCT``), even if one leaves in the same cycle.
+The objects that close at one track boundary leave in ascending order of their object number, and after every record of the boundary before. The defect FIFO holds 8 records, counting the one presented at the port. A record that finds 8 records held is dropped and counted (``OVF_DFCT``), even if one leaves in the same cycle.
 
 Haze records
 ------------
@@ -158,12 +158,12 @@ A haze record is ``{haze_ch3, haze_ch2, haze_ch1, haze_ch0}``, the 16-bit haze e
 - no record has been given yet in this track, or b minus the bin of the last record, modulo 512, lies between 1 and 255;
 - fewer than 512 records have been given in this track.
 
-At a strobe set the judgement above is made first, and the track's record state is then cleared. After a clear sweep there is no previous taken set. A bin that the angle jumps over gives no record. Under dither or backward steps a bin gives at most one record in a track. The haze FIFO holds 8 records, and a record that finds it full is dropped and counted (``OVF_HAZE``).
+At a strobe set the judgement above is made first, and the track's record state is then cleared. After a clear sweep there is no previous taken set. A bin that the angle jumps over gives no record. Under dither or backward steps a bin gives at most one record in a track. The haze FIFO holds 8 records, counting the one presented at the port, and a record that finds it full is dropped and counted (``OVF_HAZE``).
 
 Register map
 ------------
 
-Every access has one wait state at least (``apb_pready`` is low in the first cycle of the access phase), and read data always comes from a register. Addresses not listed read as 0, ignore writes and end with ``apb_pslverr`` low.
+Every access has one wait state at least (``apb_pready`` is low in the first cycle of the access phase), and read data always comes from a register. Addresses not listed read as 0, ignore writes and end with ``apb_pslverr`` low. Unused bits of a register read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ Every access has one wait state at least (``apb_pready`` is low in the first cyc
      - ``TABLE[0..511]``
      - rw, core
      - none
-     - response table word: 31:28 type, 15:0 coefficient, 27:16 unused
+     - response table word: 31:28 type, 15:0 coefficient, 27:16 unused; all 32 bits read back as written
 
 Registers marked core are held in the clk_core domain and reached through the crossing. A read of a status register copies that one register in the core at one clock edge and returns the copy, so a 32-bit counter is always read whole. An event in the cycle of the copy may or may not be counted in it. ``SETS``, the overflow counters, ``LOSS`` and the sticky flags are cleared by a core reset and at the start of every clear sweep. ``SWEEP_DONE`` is cleared when a sweep starts and set when it ends. ``LEARN`` is set while the learning track runs and ``ACTIVE`` while sets are taken. ``LOSS`` is set by the first overflow event of any kind.
 
@@ -231,7 +231,7 @@ A table access holds ``apb_pready`` low until the core has performed it. The tab
 Configuration
 -------------
 
-The configuration registers live in the APB domain. Whenever one of them is written, and once after each reset of either domain ends, the whole configuration is sent to the core as one word by a request and acknowledge handshake. It becomes active at the next strobe set, as above. The value that APB reads back is therefore always the value that the core runs, from the strobe set after the transfer. ``CLEAR`` is sent once, and reads 0 once sent.
+The configuration registers live in the APB domain. Whenever one of them is written, and once after each reset of either domain ends, the whole configuration is sent to the core as one word by a request and acknowledge handshake. It becomes active at the next strobe set, as above. The value that APB reads back is therefore always the value that the core runs, from the strobe set after the transfer. ``CLEAR`` is sent once, and reads 0 once sent. The core keeps a received clear until the next strobe set applies it, so a later configuration word without it does not cancel it. A clear sweep leaves the open objects as they are. They close at the boundaries that follow, since the learning track makes no runs.
 
 Resets
 ------
@@ -247,6 +247,8 @@ Resets
      - The core runs a clear sweep, and the APB side sends the whole configuration again, so the core runs what APB reads back. Processing starts at the first strobe set after the sweep with ``ENABLE`` set. A status or table access that starts within 8 clk_apb cycles of the release can end with ``apb_pslverr`` high and no effect, or complete normally. Later ones complete normally.
    * - ``apb_presetn`` low, ``rst_core_n`` high
      - The APB registers take their reset values, ``apb_prdata`` is 0 and ``apb_pready`` and ``apb_pslverr`` are low, so no access completes. The core ignores the crossing and runs on with its active configuration. A configuration transfer that was under way delivers either the whole previous word or nothing.
+   * - a table write waiting when ``apb_presetn`` asserts
+     - The write may or may not be performed. No other entry changes.
    * - ``apb_presetn`` released
      - The APB side sends its reset configuration (``ENABLE`` low) once, which stops processing at the next strobe set. An access that starts in the first cycle after the release waits (``apb_pready`` low) until the APB logic has left reset, then completes normally.
 

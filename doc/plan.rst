@@ -85,7 +85,7 @@ The sequencer also keeps the position of each taken set, by the rule in the inte
 Background tracker
 ------------------
 
-Each channel keeps, for each of 512 bins, a 16-bit haze estimate and a 16-bit mean absolute deviation (MAD). The profile word of a bin is ``{estimate, mad}`` with the estimate in bits 31:16. A visit is a sequence of taken sets in one bin with no taken set of another bin between them. The state of a visit is held in the filter registers (``filt_est``, ``filt_mad``), loaded from the profile at the first set of the visit and written back through port B when the visit ends.
+Each channel keeps, for each of 512 bins, a 16-bit haze estimate and a 16-bit mean absolute deviation (MAD). The profile word of a bin is ``{estimate, mad}`` with the estimate in bits 31:16. A visit is a sequence of taken sets in one bin with no taken set of another bin between them. Idle cycles and pauses in processing do not end a visit. The state of a visit is held in the filter registers (``filt_est``, ``filt_mad``), loaded from the profile at the first set of the visit and written back through port B when the visit ends.
 
 For a taken set with sample x, let e and m be the estimate and MAD before the set, s the shift (``SHIFT``, or 2 in the learning track) and r the dither value of the set. Then:
 
@@ -143,7 +143,7 @@ Objects have numbers 0 to 255. Each number is free, an open object (a root), a c
 
 Comparison. Two runs overlap when their position ranges overlap or touch, so a previous run p and the current run c overlap when ``p.start <= c.stop + 1`` and ``p.stop + 1 >= c.start``. For each current run, in queue order, the grouper forms a list of candidate objects: first, for a continuation, the object of the run grouped just before it; then the objects of the previous-track runs that overlap it, in position order, at most ``GROUP_WINDOW`` of them. If more previous runs overlap it, only the first ``GROUP_WINDOW`` are used and one window overflow is counted (``OVF_WINDOW``). Every candidate is taken to its root through the alias table.
 
-Joining and merging. With no candidate, the run takes the lowest free number as a new object. With none free, the run is dropped and counted (``OVF_IDS``). Otherwise the run joins the root of the first candidate. Each later candidate with another root is merged into that root, one merge per cycle: an alias entry from the other root (the child) to the joined root is written, every alias entry that pointed to the child is re-pointed to the root in the same cycle, and window entries carrying the child's number are renamed at once. Store words are renamed as they are read. With the alias table full (16 entries), the run's remaining merges are skipped and one event is counted (``OVF_ALIAS``). The run's sums are then added to the root's record, the root is marked as joined in this track, and the store word ``{root, stop, start}`` is written. A run beyond the 256th of its track is grouped but not stored, and counted (``OVF_STORE``). A run therefore costs one object read and one write, however many objects it meets.
+Joining and merging. With no candidate, the run takes the lowest free number as a new object. With none free, the run is dropped and counted (``OVF_IDS``). Otherwise the run joins the root of the first candidate. Each later candidate with another root is merged into that root, one merge per cycle: an alias entry from the other root (the child) to the joined root is written, every alias entry that pointed to the child is re-pointed to the root in the same cycle, and window entries carrying the child's number are renamed at once. Store words are renamed as they are read. With the alias table full (16 entries), the run's remaining merges are skipped and one event is counted (``OVF_ALIAS``). The run's sums are then added to the root's record, the root is marked as joined in this track, and the store word ``{root, stop, start}`` is written. A run beyond the 256th stored run of its track is grouped but not stored, and counted (``OVF_STORE``). A dropped run is not stored and does not count. A run therefore costs one object read and one write, however many objects it meets.
 
 Window. The window holds up to ``GROUP_WINDOW`` previous runs in position order. Each cycle it retires runs that end more than one position behind the retire position given by the run builder, and loads one run from the store. A current run is compared once every previous run that could overlap it has been loaded, or the window is full. Since retirement counts from the oldest run not yet grouped, a previous run is never retired before every current run it overlaps has been compared.
 

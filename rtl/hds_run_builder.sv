@@ -46,6 +46,8 @@ module hds_run_builder
   logic [9:0] sweep_count;
   logic processing;
   logic pending;
+  logic clear_pending;
+  logic clear_request;
   logic learning;
   logic learn_due;
   cfg_t active_x;
@@ -148,7 +150,9 @@ module hds_run_builder
   assign live = started && !sweep;
   assign strobe = live && valid0 && track0;
   assign apply = strobe && (pending || cfg_new);
-  assign sweep_start = !started || (apply && cfg.clear);
+  // a clear stays requested until a strobe applies it, so a later word without it can't cancel it
+  assign clear_request = clear_pending || (cfg_new && cfg.clear);
+  assign sweep_start = !started || (apply && clear_request);
   assign sweep_next = sweep_start || (sweep && sweep_count != 10'(SWEEP_CYCLES - 1));
   assign count_next = sweep_start ? '0 : sweep_count + 10'd1;
 
@@ -183,6 +187,7 @@ module hds_run_builder
       sweep <= 1'b0;
       processing <= 1'b0;
       pending <= 1'b0;
+      clear_pending <= 1'b0;
       learning <= 1'b0;
       learn_due <= 1'b0;
       active_x <= '0;
@@ -191,6 +196,7 @@ module hds_run_builder
       sweep <= sweep_next;
       processing <= processing_next;
       pending <= !apply && (pending || cfg_new);
+      clear_pending <= !apply && clear_request;
       learning <= learn_set && !sweep_start;
       learn_due <= sweep_start || (learn_due && !(strobe && processing_next));
       active_x <= active_next ^ CFG_DEFAULT;
