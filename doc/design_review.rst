@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second set of cases was worked through the plan and the requirements later. Every case below held for the plan as it was written. The fixes are in the specification, and the bench runs named in the last column cover them (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A particle across the track seam gives a run cut at position 4095 and one starting at 0 that overlaps nothing of the track before, so one defect closes as two records with half the sums each.
+     - serious
+     - A run that the strobe cuts while the next set is flagged marks the next run as its continuation, and the grouper merges the two objects.
+     - ``seam``
+   * - DR-2
+     - Ids D, A, B; B is merged into A in one track and A into D in the next. Nothing re-points B to D, so B closes alone or leaks its id.
+     - serious
+     - Every alias entry that points to a new child is re-pointed to the root in the same cycle.
+     - ``merges``
+   * - DR-3
+     - A drifting scratch broken once a track makes a child each track. Children held until the root closes exhaust the 256 ids after 255 tracks.
+     - serious
+     - A child is folded into its root at the second boundary after the merge, and its id and alias entry are freed at the next.
+     - ``ids``
+   * - DR-4
+     - Runs on X, Y, X back to back: the third reads X at the edge of the first's write, and a one-stage forward does not cover it.
+     - serious
+     - A read compares its number with every write in flight and takes the newest value.
+     - ``burst``
+   * - DR-5
+     - Dither at a position edge retires a previous run too early, a backward step gives start after end, and a strobe away from angle 0 keeps runs near 4095 in the window all track.
+     - serious
+     - Positions are the running maximum of the angle from the strobe, adjacent positions overlap, and a run retires only when more than one position behind.
+     - ``seam``
+   * - DR-6
+     - An APB reset clears a transfer toggle, the core sees an edge and copies the APB defaults. A pending table write can see its address clear inside the capture window.
+     - serious
+     - A four-phase level handshake that a reset can only withdraw, each domain's reset state synchronized into the other, and the APB defaults sent once after an APB reset.
+     - ``apb_reset``, ``table``
+   * - DR-7
+     - Two configuration writes return a toggle to 0 and a core reset then leaves the core on defaults while APB reads the host's values. A table read pending at the reset ends OKAY with cleared data.
+     - serious
+     - The APB side sends the whole configuration after a core reset, and an access that meets the core in reset ends with PSLVERR.
+     - ``core_reset``
+   * - DR-8
+     - Run store port B data with the macro clock at -0.8 ns: about -0.1 ns hold slack at the slow corner and about 0 at the fast corner, so a fast-only repair inserts nothing.
+     - serious
+     - Hold is repaired with the slow and fast corners active together.
+     - slow-corner hold in the full sign-off run
+   * - DR-9
+     - Counting from reset gives 0.9974 for a correct design, and counting after the sweep every set is taken, so the figure cannot fail.
+     - moderate
+     - The workload counts from the end of the sweep, and ``SETS`` stops at the first loss of any kind.
+     - ``workload``, ``backpressure``
+   * - DR-10
+     - ``rst_core_n`` asserting just before a table write's clock edge clears address, data and enables inside the macro's setup window.
+     - moderate
+     - Registers that drive macro enables take a reset whose assertion is synchronized to clk_core.
+     - ``table``, crossings in sign-off
+   * - DR-11
+     - With one scan clock on both ports, every configuration crossing is a hold path in shift, about 110 bits of hold buffers on paths that are asynchronous in function.
+     - moderate
+     - Two scan clocks, asynchronous to each other.
+     - shift-mode timing in sign-off
+   * - DR-12
+     - The run store and the response table cover the centre of both long edges, and the macros block Metal1 to Metal4, so centre pins detour 200 to 350 um.
+     - moderate
+     - Pins only in channels, with the channels beside the table at least 70 um wide.
+     - floorplan check in CI, first global route
+   * - R-1
+     - Estimate 1000, MAD 4, shift 6, K = 4, haze rising to a steady 1040: both steps floor to zero, so the bin is flagged on every revolution.
+     - serious
+     - A pseudo-random value below 2^shift is added to the sample ahead of the filter, so the mean step is exact.
+     - ``filter``
+   * - R-2
+     - A strobe at angle 0x2000 and a step back to 0x1FFF make the relative angle 0xFFFF, so every later run of the track sits at position 4095.
+     - serious
+     - The step is taken from the furthest angle as a signed value, and only positive steps move the position.
+     - ``seam``
+   * - R-3
+     - A current run [105,200] enters the queue only when it ends, after the window has retired the previous run [100,110] of its object. A run cut by the strobe is still queued when the halves swap.
+     - serious
+     - The track boundary is queued in the run FIFO, and the window retires against the start of the oldest run not yet grouped.
+     - ``merges``, ``seam``
+   * - R-4
+     - Runs on objects 7, 8, 9, 7 back to back: the fourth reads 7 at the edge of the first's write, when the two forwarded values belong to 9 and 8.
+     - serious
+     - Each written value is kept for one more cycle as a third forwarded value, newest first, for folds and closes too.
+     - ``burst``
+   * - R-5
+     - ``apb_presetn`` falls just before the core captures a configuration whose request it has already synchronized, so the shadow registers take a mixture of old and default bits.
+     - serious
+     - The configuration is sent from transfer registers without reset, loaded only outside reset while request and acknowledge are low.
+     - ``apb_reset``
+   * - R-6
+     - A scratch flagged for longer than the longest run ends one run at the limit and starts another that nothing merges, so two records leave with parts of the sums.
+     - moderate
+     - A run cut at the length limit while the next set is flagged also marks the next run as its continuation.
+     - ``seam``
