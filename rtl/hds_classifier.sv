@@ -4,6 +4,7 @@ module hds_classifier
   input  logic             clk,
   input  logic             rst_n,
   input  logic             mac_rst_n,
+  input  logic             scan_en,
   input  logic [1:0]       refch,
 
   input  logic [3:0]       close_valid,
@@ -255,10 +256,23 @@ module hds_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      buf_mem[buf_wr] <= record;
+  // one clock gate an entry, so the stored bits need no hold mux
+  for (genvar i = 0; i < BUF_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    hds_clock_gate u_gate (
+      .clk    (clk),
+      .en     (take && buf_wr == 3'(i)),
+      .test_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buf_mem[i] <= record;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (from_buf) begin
       dfct_data <= buf_mem[buf_rd];
     end

@@ -3,6 +3,7 @@ module hds_haze_out
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  ctl_t                  ctl,
   input  logic [3:0][SMP_W-1:0] leave_est,
@@ -90,9 +91,19 @@ module hds_haze_out
   assign push = fire3 && !full;
   assign pop = haze_valid && haze_ready;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_mem[wr_ptr] <= leave_est;
+  // one clock gate an entry, so the stored bits need no hold mux
+  for (genvar i = 0; i < HAZE_FIFO_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    hds_clock_gate u_gate (
+      .clk    (clk),
+      .en     (push && wr_ptr == FIFO_AW'(i)),
+      .test_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_mem[i] <= leave_est;
     end
   end
 

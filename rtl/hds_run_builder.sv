@@ -3,6 +3,7 @@ module hds_run_builder
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   smp_valid,
   input  logic [15:0]            smp_angle,
@@ -367,9 +368,19 @@ module hds_run_builder
   assign entry.sum = sum_run;
   assign entry.peak = peak_run;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_mem[wr_ptr] <= entry;
+  // one clock gate an entry, so the stored bits need no hold mux
+  for (genvar i = 0; i < RUN_FIFO_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    hds_clock_gate u_gate (
+      .clk    (clk),
+      .en     (push && wr_ptr == FIFO_AW'(i)),
+      .test_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_mem[i] <= entry;
     end
   end
 

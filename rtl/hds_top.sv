@@ -187,6 +187,7 @@ module hds_top
   hds_run_builder u_runb (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .smp_valid      (smp_valid),
     .smp_angle      (smp_angle),
     .smp_track      (smp_track),
@@ -274,6 +275,7 @@ module hds_top
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .mac_rst_n  (mac_rst_n),
+    .scan_en    (scan_en),
     .refch      (ctl_refch),
     .close_valid(close_valid),
     .close_data (close_data),
@@ -293,6 +295,7 @@ module hds_top
   hds_haze_out u_haze (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .ctl       (ctl),
     .leave_est (ch_leave_est),
     .haze_valid(haze_valid),
