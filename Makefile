@@ -1,0 +1,124 @@
+SHELL := /bin/bash
+include tools/tools.mk
+
+DESIGN_JSON ?= design.json
+TOP := hds_top
+BUILD := build/$(TOP)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+.PHONY: all synth floorplan place picture ci-flow equivalence early check-floorplan check-floorplan-selftest \
+  signoff-ci ci clean FORCE
+all: ci-flow
+
+# A stage is redone when the content of its inputs changes. Its key file is rewritten only when the hashes of its
+# inputs and the tool versions differ from those that built it, and make compares the key's date alone.
+define content_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(TOOL_VERSIONS); } 2>&1 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/func.sdc constraints/environment.sdc
+
+$(BUILD)/synth/inputs.key: FORCE
+	$(call content_key,$(SYNTH_INPUTS))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.key
+	@echo "synthesis"
+	@$(SYNTH_RUN) $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/summary.txt
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# floorplan, scan swap, pins, power grid, global placement, scan stitch, placement
+FLOW_INPUTS := flow/settings.tcl flow/load.tcl tools/stage.tcl constraints/func.sdc constraints/environment.sdc
+
+# stage, database it starts from
+define stage
+$(BUILD)/$(1)/inputs.key: $(2) FORCE
+	$$(call content_key,$(2) flow/$(1).tcl $(FLOW_INPUTS))
+
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.key
+	@echo "$(1)"
+	@$$(call PNR_SCRIPT,flow/$(1).tcl) > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,floorplan,$(BUILD)/synth/$(TOP).v))
+$(eval $(call stage,scan_swap,$(BUILD)/floorplan/$(TOP).odb))
+$(eval $(call stage,pins,$(BUILD)/scan_swap/$(TOP).odb))
+$(eval $(call stage,power_grid,$(BUILD)/pins/$(TOP).odb))
+$(eval $(call stage,global_place,$(BUILD)/power_grid/$(TOP).odb))
+$(eval $(call stage,scan_stitch,$(BUILD)/global_place/$(TOP).odb))
+$(eval $(call stage,place,$(BUILD)/scan_stitch/$(TOP).odb))
+
+floorplan: $(BUILD)/power_grid/$(TOP).odb
+
+place: $(BUILD)/place/$(TOP).odb
+	@cat $(BUILD)/place/summary.txt
+
+$(BUILD)/picture/inputs.key: $(BUILD)/place/$(TOP).odb FORCE
+	$(call content_key,$(BUILD)/place/$(TOP).def flow/picture.tcl flow/settings.tcl)
+
+$(BUILD)/place/layout.png: $(BUILD)/picture/inputs.key
+	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture/picture.log; exit 1; }
+
+picture: $(BUILD)/place/layout.png
+
+ci-flow: place picture
+
+# equivalence of the placed netlist (scan_en at 0) with the RTL
+EQUIVALENCE_INPUTS := $(RTL_FILES) $(BUILD)/synth/$(TOP).v $(BUILD)/place/$(TOP).v tools/eqcheck.tcl flow/settings.tcl
+
+$(BUILD)/equivalence.key: $(BUILD)/place/$(TOP).odb FORCE
+	$(call content_key,$(EQUIVALENCE_INPUTS))
+
+$(BUILD)/equivalence/passed: $(BUILD)/equivalence.key
+	@echo "equivalence"
+	@$(EQUIV_RUN) $(BUILD)/synth/$(TOP).v $(BUILD)/place/$(TOP).v $(BUILD)/synth/stages $(RTL_FILES) \
+	  > $(BUILD)/equivalence.log 2>&1 || { tail -20 $(BUILD)/equivalence.log; exit 1; }
+	@touch $@
+
+equivalence: $(BUILD)/equivalence/passed
+
+# sign-off's early checks on the placed layout
+early: $(BUILD)/place/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff-early
+
+# the placed layout and the settings against the floorplan and scan targets
+check-floorplan: $(BUILD)/place/$(TOP).odb scripts/check_floorplan.tcl
+	@openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO ODB\|^\[WARNING ODB"; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# each broken layout must fail the check, and each broken constraints file the flow's constraints check
+SELFTEST := $(BUILD)/check_selftest
+check-floorplan-selftest: $(BUILD)/place/$(TOP).odb scripts/make_bad_inputs.tcl scripts/check_floorplan.tcl
+	@rm -rf $(SELFTEST)
+	@openroad -no_splash -exit scripts/make_bad_inputs.tcl > build/make_bad_inputs.log 2>&1 \
+	  || { tail -20 build/make_bad_inputs.log; exit 1; }
+	@mv build/make_bad_inputs.log $(SELFTEST)/make_bad_inputs.log
+	@for layout in $(SELFTEST)/*.def; do \
+	  if LAYOUT=$$layout openroad -no_splash -exit scripts/check_floorplan.tcl > $${layout%.def}.log 2>&1; then \
+	    echo "not caught: $$layout"; exit 1; fi; \
+	  echo "caught: $$(basename $$layout) ($$(grep -m1 FAIL $${layout%.def}.log))"; \
+	done
+	@SDC=constraints/func.sdc $(call PNR_SCRIPT,scripts/check_constraints.tcl) > $(SELFTEST)/func.log 2>&1 \
+	  || { echo "the functional constraints fail the constraints check"; exit 1; }
+	@for sdc in $(SELFTEST)/*.sdc; do \
+	  if SDC=$$sdc $(call PNR_SCRIPT,scripts/check_constraints.tcl) > $${sdc%.sdc}.log 2>&1; then \
+	    echo "not caught: $$sdc"; exit 1; fi; \
+	  echo "caught: $$(basename $$sdc)"; \
+	done
+
+# what CI runs on every landing
+signoff-ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff-ci
+
+ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest
+
+clean:
+	rm -rf $(BUILD) build/signoff-early build/signoff-ci
+
+# own checks: four-state reset check and scan shift
+-include tools/checks.mk

@@ -1,0 +1,194 @@
+source flow/settings.tcl
+source flow/load.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_libraries
+read_verilog $build_dir/synth/$top.v
+link_design $top
+set block [ord::get_db_block]
+file mkdir $build_dir/floorplan
+
+# macro rows, each instance found by its path and master
+proc find_macro {path master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $path.* [$inst getName]] && [[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] instances of $master under $path"
+  }
+  return [lindex $found 0]
+}
+
+set south_macros {}
+foreach {path master} $south_row {
+  lappend south_macros [find_macro $path $master]
+}
+set north_macros {}
+foreach {path master} $north_row {
+  lappend north_macros [find_macro $path $master]
+}
+
+# cell and macro area of the synthesized netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# core from the starting utilization, a strip of the planned aspect unless the south row needs more width
+lassign [site_size] site_width row_height
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set south_length [expr {(([llength $south_macros] - 1) * $channel_width)}]
+foreach inst $south_macros {
+  set south_length [expr {$south_length + [microns [[$inst getMaster] getWidth]]}]
+}
+set row_width [expr {$south_length + 2 * $end_channel_width}]
+set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+if {$core_width < $row_width} {
+  set core_width $row_width
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+set core_lx $die_margin_x
+set core_ly $die_margin_y
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_ux + $die_margin_x}] [expr {$core_uy + $die_margin_y}]] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+proc snap {value grid} {
+  expr {round(ceil($value / $grid - 1e-9) * $grid * 1000) / 1000.0}
+}
+
+# south row, flush with the south edge, centred in the core width
+set x [snap [expr {$core_lx + ($core_width - $south_length) / 2}] $site_width]
+foreach inst $south_macros {
+  place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation $south_orient -exact
+  set x [snap [expr {$x + [microns [[$inst getMaster] getWidth]] + $channel_width}] $site_width]
+}
+set row_lx [microns [[[lindex $south_macros 0] getBBox] xMin]]
+set row_ux [microns [[[lindex $south_macros end] getBBox] xMax]]
+
+# north row, flush with the north edge and as long as the south row: macros west of the response table are
+# placed from the west end, the others from the east end, and the table is centred in the spare length between
+set table_index -1
+for {set i 0} {$i < [llength $north_macros]} {incr i} {
+  if {[string match $table_macro.* [[lindex $north_macros $i] getName]]} {
+    set table_index $i
+  }
+}
+proc place_north {inst x} {
+  set height [microns [[$inst getMaster] getHeight]]
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$::core_uy - $height}]] -orientation $::north_orient -exact
+}
+set x $row_lx
+foreach inst [lrange $north_macros 0 [expr {$table_index - 1}]] {
+  place_north $inst $x
+  set x [snap [expr {$x + [microns [[$inst getMaster] getWidth]] + $channel_width}] $site_width]
+}
+set gap_lx [expr {$x - $channel_width}]
+set x $row_ux
+foreach inst [lreverse [lrange $north_macros [expr {$table_index + 1}] end]] {
+  set x [expr {floor(($x - [microns [[$inst getMaster] getWidth]]) / $site_width) * $site_width}]
+  place_north $inst $x
+  set x [expr {$x - $channel_width}]
+}
+set gap_ux [expr {$x + $channel_width}]
+set table_inst [lindex $north_macros $table_index]
+set table_width [microns [[$table_inst getMaster] getWidth]]
+set table_channel [expr {($gap_ux - $gap_lx - $table_width) / 2}]
+if {$table_channel < $table_channel_min} {
+  error "floorplan: channels beside the response table are $table_channel um, under $table_channel_min"
+}
+place_north $table_inst [snap [expr {$gap_lx + $table_channel}] $site_width]
+
+# Keep-outs: no rows inside the halo, and no cells in the channels between macros. A gap at a row end is blocked
+# too while it is a channel; a wider one is placement area of the band.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $topmetal1_strap_pitch
+proc block_channel {lx ly ux uy {end 0}} {
+  if {$ux - $lx > 0.01 && (!$end || $ux - $lx <= 2 * $::channel_width)} {
+    odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $lx] [ord::microns_to_dbu $ly] \
+      [ord::microns_to_dbu $ux] [ord::microns_to_dbu $uy]
+  }
+}
+foreach row [list $south_macros $north_macros] {
+  set boxes [lmap inst $row { $inst getBBox }]
+  set ly [tcl::mathfunc::min {*}[lmap box $boxes { microns [$box yMin] }]]
+  set uy [tcl::mathfunc::max {*}[lmap box $boxes { microns [$box yMax] }]]
+  block_channel $core_lx $ly [microns [[lindex $boxes 0] xMin]] $uy 1
+  for {set i 1} {$i < [llength $boxes]} {incr i} {
+    block_channel [microns [[lindex $boxes [expr {$i - 1}]] xMax]] $ly [microns [[lindex $boxes $i] xMin]] $uy
+  }
+  block_channel [microns [[lindex $boxes end] xMax]] $ly $core_ux $uy 1
+}
+
+# rows wholly inside a channel would only carry rails that no strap reaches
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach blockage [$block getBlockages] {
+    set keepout [$blockage getBBox]
+    if {[$box xMin] >= [$keepout xMin] && [$box xMax] <= [$keepout xMax]
+        && [$box yMin] >= [$keepout yMin] && [$box yMax] <= [$keepout yMax]} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+
+# macro legality: inside the core, on the manufacturing grid, no overlap
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros [concat $south_macros $north_macros]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: [$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "floorplan: [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  $inst setPlacementStatus FIRM
+}
+
+set band [expr {$core_height - [microns [[[lindex $south_macros 0] getBBox] dy]] - [tcl::mathfunc::max {*}[lmap inst $north_macros { microns [[$inst getBBox] dy] }]]}]
+set report [open $build_dir/floorplan/floorplan.txt w]
+puts $report "cell_area_um2 [format %.1f $cell_area]"
+puts $report "macro_area_um2 [format %.1f $macro_area]"
+puts $report "core_width_um [format %.2f $core_width]"
+puts $report "core_height_um [format %.2f $core_height]"
+puts $report "aspect [format %.2f [expr {$core_width / $core_height}]]"
+puts $report "utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"
+puts $report "table_channel_um [format %.1f $table_channel]"
+puts $report "logic_band_um [format %.1f $band]"
+close $report
+
+save_stage floorplan

@@ -1,0 +1,115 @@
+# kit views: the standard cells' technology LEF, LEF and Liberty are those of the flow platform, which sign-off
+# reads too, so the layout is judged with the vias and layers it was made with; the SRAM views are the kit's own
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set slow_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+set macro_lefs {}
+set macro_slow_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+  lappend macro_slow_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set wire_rc_file $platform_dir/setRC.tcl
+set site CoreSite
+set thread_count 4
+
+# synthesis
+set top hds_top
+set build_dir build/hds_top
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+
+# scan flops are swapped in after the floorplan and clock gates come only from the wrapper, so synthesis picks neither
+set dont_use_cells {
+  sg13g2_IOPad*
+  sg13g2_sdf*
+  sg13g2_slgcp_1
+  sg13g2_lgcp_1
+  sg13g2_sighold
+  sg13g2_dlygate*
+}
+
+# floorplan
+set core_utilization 0.52
+set aspect_ratio 4.0
+set channel_width 40.0
+set end_channel_width 20.0
+set table_channel_min 70.0
+set die_margin_x 9.6
+set die_margin_y 7.56
+set macro_halo 10.0
+
+# the platform's tracks miss the cells' grid; these put the vertical layers on the site pitch and the horizontal
+# ones on the rows' 0.42 um subdivision
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set placed_utilization_max 0.65
+
+# south row, west to east, pins facing north
+set south_row {
+  u_ch0.u_prof    RM_IHPSG13_2P_512x32_c2_bm_bist
+  u_ch1.u_prof    RM_IHPSG13_2P_512x32_c2_bm_bist
+  u_group.u_store RM_IHPSG13_2P_512x32_c2_bm_bist
+  u_ch2.u_prof    RM_IHPSG13_2P_512x32_c2_bm_bist
+  u_ch3.u_prof    RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set south_orient MX
+
+# north row, west to east, pins facing south
+set north_row {
+  u_obj0.u_rec    RM_IHPSG13_2P_256x32_c2_bm_bist
+  u_obj1.u_rec    RM_IHPSG13_2P_256x32_c2_bm_bist
+  u_class.u_tbl   RM_IHPSG13_1P_512x32_c2_bm_bist
+  u_obj2.u_rec    RM_IHPSG13_2P_256x32_c2_bm_bist
+  u_obj3.u_rec    RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+set north_orient R0
+set table_macro u_class.u_tbl
+
+# pins: edge, the two macros around the channel, ports in order
+set channel_pins {
+  south {u_ch0.u_prof u_ch1.u_prof}       {smp_ch0* smp_ch1*}
+  south {u_ch1.u_prof u_group.u_store}    {smp_angle*}
+  south {u_group.u_store u_ch2.u_prof}    {smp_valid smp_track clk_core}
+  south {u_ch2.u_prof u_ch3.u_prof}       {smp_ch2* smp_ch3*}
+  north {u_obj1.u_rec u_class.u_tbl}      {dfct_valid dfct_ready dfct_data*}
+  north {u_class.u_tbl u_obj2.u_rec}      {haze_valid haze_ready haze_data*}
+}
+set west_pins {
+  rst_core_n apb_presetn clk_apb
+  apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr
+  scan_en scan_in* scan_out*
+}
+set pin_pitch 0.96
+set vertical_pin_layer Metal4
+set horizontal_pin_layer Metal3
+set signal_layers Metal2-Metal5
+
+# power grid
+set rail_width 0.44
+set metal5_strap_width 2.0
+set metal5_strap_pitch 37.8
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 75.6
+set supply_pin_layer TopMetal1
+
+# placement
+set place_density 0.60
+
+# scan
+set scan_chain_count 8
+set scan_apb_chain 7
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set sync_first_stages {*.meta *.meta$*}

@@ -1,0 +1,368 @@
+# the layout is the DEF named by LAYOUT, else the placed one
+source flow/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build_dir/place/$top.def"}]
+read_def $layout
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures {}
+
+proc fail {text} {
+  lappend ::failures $text
+}
+
+proc um {dbu} {
+  expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc find_macro {path} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $path.* [$inst getName]]} {
+      return $inst
+    }
+  }
+  fail "no macro under $path"
+  return ""
+}
+
+# a DEF holds no core box, so it is the die less the margins that the floorplan left
+set die [$block getDieArea]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + [ord::microns_to_dbu $die_margin_x]}] [expr {[$die yMin] + [ord::microns_to_dbu $die_margin_y]}] \
+  [expr {[$die xMax] - [ord::microns_to_dbu $die_margin_x]}] [expr {[$die yMax] - [ord::microns_to_dbu $die_margin_y]}]
+
+# utilization and outline
+set floorplan_report $build_dir/floorplan/floorplan.txt
+if {[file exists $floorplan_report]} {
+  set file [open $floorplan_report]
+  set figures [read $file]
+  close $file
+  set starting [dict get $figures utilization_pct]
+  if {abs($starting - 100 * $core_utilization) > 1.0} {
+    fail "starting utilization $starting% is not [expr {100 * $core_utilization}]%"
+  }
+} else {
+  fail "no floorplan report $floorplan_report"
+}
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
+if {$utilization > $placed_utilization_max} {
+  fail "placed utilization [format %.3f $utilization] over $placed_utilization_max"
+}
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {$aspect < $aspect_ratio * 0.9} {
+  fail "core aspect [format %.2f $aspect] is not a strip of about $aspect_ratio:1"
+}
+
+# macro rows: orientation, order, edge and channels
+foreach {row orient} [list $south_row $south_orient $north_row $north_orient] {
+  set previous ""
+  foreach {path master} $row {
+    set inst [find_macro $path]
+    if {$inst eq ""} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] ne $master} {
+      fail "[$inst getName] is a [[$inst getMaster] getName], not a $master"
+    }
+    if {[$inst getOrient] ne $orient} {
+      fail "[$inst getName] is placed [$inst getOrient], not $orient"
+    }
+    if {$orient eq $south_orient && [$box yMin] != [$core yMin]} {
+      fail "[$inst getName] is not on the south edge of the core"
+    }
+    if {$orient eq $north_orient && [$box yMax] != [$core yMax]} {
+      fail "[$inst getName] is not on the north edge of the core"
+    }
+    if {$previous ne ""} {
+      set gap [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
+      set least [expr {[string match $table_macro.* [$inst getName]] || [string match $table_macro.* [$previous getName]]
+        ? $table_channel_min : $channel_width}]
+      if {$gap < $least - 0.5} {
+        fail "channel of $gap um west of [$inst getName], under $least"
+      }
+    }
+    set previous $inst
+  }
+}
+
+# macro legality: inside the core, on the manufacturing grid, apart from each other
+set grid [$tech getManufacturingGrid]
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "[$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail "[$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      fail "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# keep-outs: no cell in a macro's halo or in a channel between macros
+set keepouts {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [ord::microns_to_dbu $macro_halo]
+  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] "halo of [$inst getName]"]
+}
+foreach row [list $south_row $north_row] {
+  set boxes [lmap {path master} $row { [find_macro $path] getBBox }]
+  set ly [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set uy [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  for {set i 1} {$i < [llength $boxes]} {incr i} {
+    set lx [[lindex $boxes [expr {$i - 1}]] xMax]
+    set ux [[lindex $boxes $i] xMin]
+    lappend keepouts [list $lx $ly $ux $uy "channel at [um $lx] um"]
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+      set b [$blockage getBBox]
+      if {[$b xMin] <= $lx && [$b xMax] >= $ux && [$b yMin] <= $ly && [$b yMax] >= $uy} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      fail "the channel at [um $lx] um has no placement blockage"
+    }
+  }
+}
+set inner_ly [tcl::mathfunc::max {*}[lmap keepout $keepouts { expr {[lindex $keepout 1] < [$core yMin] + [$core dy] / 2 ? [lindex $keepout 3] : 0} }]]
+set inner_uy [tcl::mathfunc::min {*}[lmap keepout $keepouts { expr {[lindex $keepout 1] >= [$core yMin] + [$core dy] / 2 ? [lindex $keepout 1] : [$core yMax]} }]]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] || ([$box yMin] >= $inner_ly && [$box yMax] <= $inner_uy)} {
+    continue
+  }
+  foreach keepout $keepouts {
+    lassign $keepout lx ly ux uy name
+    if {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
+      fail "[$inst getName] lies in the $name"
+    }
+  }
+}
+
+# supply pins on their nets
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} {
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $expected} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+      }
+    }
+  }
+}
+
+# pins: edge, channel and layer
+proc pin_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return $box
+    }
+  }
+  fail "pin $name is not placed"
+  return ""
+}
+proc ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  return $names
+}
+foreach {edge pair patterns} $channel_pins {
+  set lx [[[find_macro [lindex $pair 0]] getBBox] xMax]
+  set ux [[[find_macro [lindex $pair 1]] getBBox] xMin]
+  set edge_y [expr {$edge eq "south" ? [$die yMin] : [$die yMax]}]
+  foreach name [ports $patterns] {
+    set box [pin_box $name]
+    if {$box eq ""} {
+      continue
+    }
+    if {[$box xMin] < $lx || [$box xMax] > $ux || ([$box yMin] != $edge_y && [$box yMax] != $edge_y)} {
+      fail "pin $name is not on the $edge edge between $pair"
+    }
+    if {[[$box getTechLayer] getName] ne $vertical_pin_layer} {
+      fail "pin $name is on [[$box getTechLayer] getName], not $vertical_pin_layer"
+    }
+  }
+}
+foreach name [ports $west_pins] {
+  set box [pin_box $name]
+  if {$box ne "" && [$box xMin] != [$die xMin]} {
+    fail "pin $name is not on the west edge"
+  }
+  if {$box ne "" && [[$box getTechLayer] getName] ne $horizontal_pin_layer} {
+    fail "pin $name is on [[$box getTechLayer] getName], not $horizontal_pin_layer"
+  }
+}
+
+# routing layers: signals up to Metal5, supply pins on TopMetal1, nothing on TopMetal2
+set top_signal [$tech findLayer [lindex [split $signal_layers -] end]]
+if {[$top_signal getRoutingLevel] > [[$tech findLayer Metal5] getRoutingLevel]} {
+  fail "signals may route on [$top_signal getName], above Metal5"
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        if {$layer ne $supply_pin_layer} {
+          fail "supply pin [$bterm getName] has a shape on $layer"
+        }
+      } elseif {[[$box getTechLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
+        fail "pin [$bterm getName] is on $layer"
+      }
+    }
+  }
+}
+set supply_layers {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        dict set supply_layers [[$wire getTechLayer] getName] 1
+      }
+    }
+  }
+}
+if {[dict exists $supply_layers TopMetal2]} {
+  fail "the supply grid uses TopMetal2"
+}
+if {![dict exists $supply_layers $supply_pin_layer] || ![dict exists $supply_layers Metal5]} {
+  fail "the supply grid lacks Metal5 or $supply_pin_layer straps"
+}
+
+# scan chains: each from scan_in to scan_out through SCD and Q, one clock per chain, the clk_apb flops on their own
+proc next_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      set output ""
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          set output $other
+        }
+      }
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend loads [list flop $inst]
+      } elseif {[llength [$inst getITerms]] <= 4 && $output ne "" && [$output getNet] ne "NULL"} {
+        foreach load [next_loads [$output getNet]] {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend loads [list port [$bterm getName]]
+    }
+  }
+  return $loads
+}
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [[$driver getInst] findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set scan_masters [dict values $scan_twins]
+set stitched {}
+set chains 0
+for {set chain 0} {[$block findBTerm scan_in\[$chain\]] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set clocks {}
+  set last ""
+  set length 0
+  while {$net ne "NULL"} {
+    set loads [next_loads $net]
+    if {[llength $loads] != 1} {
+      fail "chain $chain forks or breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$chain\]"} {
+        fail "chain $chain ends at $object"
+      }
+      break
+    }
+    dict set clocks [clock_of $object] 1
+    dict incr stitched $object
+    set last $object
+    incr length
+    set net [[$object findITerm Q] getNet]
+  }
+  if {$length} {
+    incr chains
+  }
+  foreach pattern $sync_first_stages {
+    if {$last ne "" && [string match $pattern [$last getName]]} {
+      fail "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+  }
+  set expected [expr {$chain == $scan_apb_chain ? "clk_apb" : "clk_core"}]
+  if {[dict keys $clocks] ne [list $expected]} {
+    fail "chain $chain holds flops of [join [dict keys $clocks] { and }], not of $expected alone"
+  }
+}
+if {$chains != $scan_chain_count} {
+  fail "$chains chains, not $scan_chain_count"
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $scan_twins $master]} {
+    fail "[$inst getName] is still a $master"
+  } elseif {$master in $scan_masters && (![dict exists $stitched $inst] || [dict get $stitched $inst] != 1)} {
+    fail "[$inst getName] is not on exactly one chain"
+  }
+}
+
+if {[llength $failures]} {
+  foreach text [lrange $failures 0 19] {
+    puts "FAIL: $text"
+  }
+  puts "check of $layout: [llength $failures] failures"
+  exit 1
+}
+puts "check of $layout: floorplan, pins, grid layers and $chains scan chains as set"

@@ -1,0 +1,144 @@
+# scratch copies of the placed DEF and of the functional constraints, each broken in one way
+source flow/settings.tcl
+
+set out_dir $build_dir/check_selftest
+file mkdir $out_dir
+
+proc load_layout {} {
+  if {[[ord::get_db] getChip] ne "NULL"} {
+    odb::dbChip_destroy [[ord::get_db] getChip]
+  }
+  read_def $::build_dir/place/$::top.def
+  return [ord::get_db_block]
+}
+
+proc macro {path} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $path.* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      return $inst
+    }
+  }
+}
+
+# a flop some way down a chain, whose Q feeds the next SCD directly
+proc scd_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc next_scd {net} {
+  set nets [list $net]
+  for {set hop 0} {$hop < 64 && [llength $nets]} {incr hop} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set scd [scd_load $net]
+    if {$scd ne ""} {
+      return $scd
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      foreach output {X Y} {
+        if {[$iterm isInputSignal] && [$inst findITerm A] eq $iterm && [$inst findITerm $output] ne "NULL"} {
+          lappend nets [[$inst findITerm $output] getNet]
+        }
+      }
+    }
+  }
+  error "no scan flop behind [$net getName]"
+}
+proc chain_flop {chain} {
+  set scd [next_scd [[[ord::get_db_block] findBTerm scan_in\[$chain\]] getNet]]
+  for {set step 0} {$step < 40} {incr step} {
+    set inst [$scd getInst]
+    set direct [scd_load [[$inst findITerm Q] getNet]]
+    if {$step >= 10 && $direct ne ""} {
+      return [list $inst $direct]
+    }
+    set scd [next_scd [[$inst findITerm Q] getNet]]
+  }
+  error "no flop to swap on chain $chain"
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+
+# a south macro turned with its pins away from the band
+set block [load_layout]
+[macro [lindex $south_row 2]] setOrient R0
+write_def $out_dir/orientation.def
+
+# a north macro moved onto its neighbour
+set block [load_layout]
+set inst [macro [lindex $north_row 2]]
+set neighbour [[macro [lindex $north_row 0]] getBBox]
+$inst setLocation [expr {[$neighbour xMax] - 1000}] [[$inst getBBox] yMin]
+write_def $out_dir/overlap.def
+
+# a record pin moved to the west edge
+set block [load_layout]
+set bterm [$block findBTerm dfct_valid]
+foreach bpin [$bterm getBPins] {
+  odb::dbBPin_destroy $bpin
+}
+set bpin [odb::dbBPin_create $bterm]
+set die [$block getDieArea]
+odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $horizontal_pin_layer] [$die xMin] 500000 [expr {[$die xMin] + 500}] 500300
+$bpin setPlacementStatus PLACED
+write_def $out_dir/pin_side.def
+
+# a cell placed in the channel west of the run store
+set block [load_layout]
+set box [[macro [lindex $south_row 4]] getBBox]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "sg13g2_buf_1"} {
+    $inst setLocation [expr {[$box xMin] - 20000}] [expr {[$box yMin] + 100000}]
+    break
+  }
+}
+write_def $out_dir/channel_cell.def
+
+# a macro's array supply left unconnected
+set block [load_layout]
+[[macro [lindex $north_row 6]] findITerm VDDARRAY!] disconnect
+write_def $out_dir/supply_pin.def
+
+# a supply strap on TopMetal2
+set block [load_layout]
+set swire [lindex [[$block findNet VDD] getSWires] 0]
+odb::dbSBox_create $swire [[ord::get_db_tech] findLayer TopMetal2] 100000 100000 600000 104000 STRIPE
+write_def $out_dir/topmetal2.def
+
+# a clk_apb flop swapped into a clk_core chain
+set block [load_layout]
+lassign [chain_flop 0] core_flop core_next
+lassign [chain_flop $scan_apb_chain] apb_flop apb_next
+set core_in [[$core_flop findITerm SCD] getNet]
+set apb_in [[$apb_flop findITerm SCD] getNet]
+[$core_flop findITerm SCD] connect $apb_in
+[$apb_flop findITerm SCD] connect $core_in
+$core_next connect [[$apb_flop findITerm Q] getNet]
+$apb_next connect [[$core_flop findITerm Q] getNet]
+write_def $out_dir/chain_clocks.def
+
+# constraints naming a port that does not exist, and constraints that leave the reset pins untimed
+set file [open $func_sdc]
+set constraints [read $file]
+close $file
+set file [open $out_dir/unmatched.sdc w]
+puts $file $constraints
+puts $file "set_false_path -from \[get_ports smp_phase\]"
+close $file
+set file [open $out_dir/untimed.sdc w]
+foreach line [split $constraints \n] {
+  if {![string match "set_input_delay*rst_core_n*" $line] && ![string match "set_input_delay*apb_presetn*" $line]} {
+    puts $file $line
+  }
+}
+close $file
