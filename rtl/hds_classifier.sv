@@ -106,7 +106,7 @@ module hds_classifier
   logic [15:0] size;
   logic [63:0] record;
 
-  logic [63:0] buf_mem [BUF_DEPTH];
+  logic [BUF_DEPTH-1:0][63:0] buf_mem;
   logic [2:0] buf_wr;
   logic [2:0] buf_rd;
   logic [2:0] buf_count;
@@ -267,9 +267,13 @@ module hds_classifier
       .gclk   (entry_clk)
     );
 
+    logic [63:0] stored;
+
     always_ff @(posedge entry_clk) begin
-      buf_mem[i] <= record;
+      stored <= record;
     end
+
+    assign buf_mem[i] = stored;
   end
 
   always_ff @(posedge clk) begin

@@ -34,7 +34,7 @@ module hds_haze_out
   logic fire3;
 
   // haze fifo
-  logic [63:0] fifo_mem [HAZE_FIFO_DEPTH];
+  logic [HAZE_FIFO_DEPTH-1:0][63:0] fifo_mem;
   logic [FIFO_AW-1:0] wr_ptr;
   logic [FIFO_AW-1:0] rd_ptr;
   logic [FIFO_AW:0] used;
@@ -102,9 +102,13 @@ module hds_haze_out
       .gclk   (entry_clk)
     );
 
+    logic [63:0] stored;
+
     always_ff @(posedge entry_clk) begin
-      fifo_mem[i] <= leave_est;
+      stored <= leave_est;
     end
+
+    assign fifo_mem[i] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

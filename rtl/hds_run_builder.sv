@@ -119,7 +119,7 @@ module hds_run_builder
   logic [POS_W-1:0] last_pos;
 
   // run fifo
-  run_t fifo_mem [RUN_FIFO_DEPTH];
+  run_t [RUN_FIFO_DEPTH-1:0] fifo_mem;
   logic [FIFO_AW-1:0] wr_ptr;
   logic [FIFO_AW-1:0] rd_ptr;
   logic [FIFO_AW:0] used;
@@ -379,9 +379,13 @@ module hds_run_builder
       .gclk   (entry_clk)
     );
 
+    run_t stored;
+
     always_ff @(posedge entry_clk) begin
-      fifo_mem[i] <= entry;
+      stored <= entry;
     end
+
+    assign fifo_mem[i] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
