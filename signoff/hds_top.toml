@@ -40,8 +40,13 @@ to_ns = "workload_end_ns"
 
 [files]
 synth = "build/hds_top/synth/hds_top.v"
-def = "build/hds_top/final/hds_top.def"
-gds = "build/hds_top/final/hds_top.gds"
+def = "build/hds_top/finish/hds_top.def"
+gds = "build/hds_top/gds/hds_top.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits are ignored, as the interface states"
 
 [[inserted]]
 hold = { scan_en = 0 }

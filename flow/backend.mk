@@ -1,0 +1,102 @@
+BACKEND_INPUTS := flow/backend_settings.tcl flow/backend_load.tcl flow/skew_schedule.tsv tools/backend_hooks.tcl
+
+.PHONY: cts route finish gds views backend-picture loop-slack check-backend check-clock-tree check-hold-buffers \
+  check-schedule check-backend-selftest
+
+# clock tree, skew schedule, timing repair, routing, ECO and the final database
+$(eval $(call stage,cts,$(BUILD)/place/$(TOP).odb $(BACKEND_INPUTS)))
+$(eval $(call stage,schedule,$(BUILD)/cts/$(TOP).odb $(BACKEND_INPUTS)))
+$(eval $(call stage,cts_repair,$(BUILD)/schedule/$(TOP).odb $(BACKEND_INPUTS)))
+$(eval $(call stage,global_route,$(BUILD)/cts_repair/$(TOP).odb $(BACKEND_INPUTS)))
+$(eval $(call stage,detail_route,$(BUILD)/global_route/$(TOP).odb $(BACKEND_INPUTS)))
+$(eval $(call stage,eco,$(BUILD)/detail_route/$(TOP).odb $(BACKEND_INPUTS)))
+$(eval $(call stage,finish,$(BUILD)/eco/$(TOP).odb $(BACKEND_INPUTS)))
+
+cts: $(BUILD)/cts_repair/$(TOP).odb
+	@cat $(BUILD)/cts_repair/summary.txt
+
+route: $(BUILD)/detail_route/$(TOP).odb
+	@cat $(BUILD)/detail_route/summary.txt
+
+finish: $(BUILD)/finish/$(TOP).odb
+	@cat $(BUILD)/finish/summary.txt
+
+# register groups of the schedule: worst slack into and out of each on the placed design
+loop-slack: $(BUILD)/place/$(TOP).odb
+	@mkdir -p $(BUILD)/loop_slack
+	@$(call PNR_SCRIPT,scripts/loop_slack.tcl) > $(BUILD)/loop_slack/loop_slack.log 2>&1 \
+	  || { tail -20 $(BUILD)/loop_slack/loop_slack.log; exit 1; }
+	@cat $(BUILD)/loop_slack/loop_slack.txt
+
+# stream-out with the kit's layouts
+$(BUILD)/gds/$(TOP).gds: $(BUILD)/finish/$(TOP).odb flow/gds.py
+	@echo "gds"
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) flow/gds.py $(BUILD)/finish/$(TOP).def $(BUILD)/finish/layout_views.txt $(TOP) $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+
+gds: $(BUILD)/gds/$(TOP).gds
+
+# hand-off views: abstract, Liberty of each corner in a session of its own, netlist, parasitics, constraints
+VIEW_CORNERS := slow typ fast
+$(BUILD)/views/$(TOP).lef: $(BUILD)/finish/$(TOP).odb flow/views.tcl $(BACKEND_INPUTS)
+	@echo "views"
+	@mkdir -p $(@D)
+	@for mode in func shift; do \
+	  VIEW_MODE=$$mode $(call PNR_SCRIPT,flow/views.tcl) > $(@D)/views_$$mode.log 2>&1 \
+	    || { tail -20 $(@D)/views_$$mode.log; exit 1; }; \
+	done
+
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/finish/$(TOP).odb flow/timing_view.tcl $(BACKEND_INPUTS)
+	@echo "timing view $*"
+	@mkdir -p $(@D)
+	@VIEW_CORNER=$* $(call PNR_SCRIPT,flow/timing_view.tcl) > $(@D)/timing_view_$*.log 2>&1 \
+	  || { tail -20 $(@D)/timing_view_$*.log; exit 1; }
+
+views: $(BUILD)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) gds
+	@ls $(BUILD)/views
+
+# picture of the routed block
+$(BUILD)/finish/layout.png: $(BUILD)/finish/$(TOP).odb flow/backend_picture.tcl
+	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/backend_picture.tcl > $(BUILD)/finish/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/finish/picture.log; exit 1; }
+
+backend-picture: $(BUILD)/finish/layout.png
+
+# the project's own checks on the routed layout, at the slow corner with its extracted parasitics
+CHECK_RUN = openroad -no_splash -exit
+ROUTED := $(BUILD)/finish/$(TOP).odb scripts/routed_timing.tcl
+
+check-clock-tree: $(ROUTED) scripts/check_clock_tree.tcl
+	@$(CHECK_RUN) scripts/check_clock_tree.tcl > $(BUILD)/finish/check_clock_tree.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|median|skew)" $(BUILD)/finish/check_clock_tree.log; exit $$status
+
+check-hold-buffers: $(ROUTED) scripts/check_hold_buffers.tcl
+	@$(CHECK_RUN) scripts/check_hold_buffers.tcl > $(BUILD)/finish/check_hold_buffers.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|hold_share)" $(BUILD)/finish/check_hold_buffers.log; exit $$status
+
+# also writes the schedule table with the achieved offsets, runs/skew_schedule.tsv
+check-schedule: $(ROUTED) scripts/check_schedule.tcl flow/skew_schedule.tsv
+	@$(CHECK_RUN) scripts/check_schedule.tcl > $(BUILD)/finish/check_schedule.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL)" $(BUILD)/finish/check_schedule.log; exit $$status
+
+check-backend: check-clock-tree check-hold-buffers check-schedule
+
+# each check must fail on the broken input made for it, for the reason made
+BAD := $(BUILD)/check_selftest_backend
+define expect_failure
+	@if $(1) $(CHECK_RUN) $(2) > $(BAD)/$(3).log 2>&1; then echo "not caught: $(3)"; exit 1; fi; \
+	  if ! grep -q "$(4)" $(BAD)/$(3).log; then echo "failed otherwise: $(3)"; tail -5 $(BAD)/$(3).log; exit 1; fi; \
+	  echo "caught: $(3) ($$(grep -m1 FAIL $(BAD)/$(3).log))"
+endef
+
+check-backend-selftest: $(ROUTED) scripts/make_bad_backend.tcl scripts/check_clock_tree.tcl scripts/check_hold_buffers.tcl \
+  scripts/check_schedule.tcl
+	@rm -rf $(BAD)
+	@mkdir -p $(BAD)
+	@$(CHECK_RUN) scripts/make_bad_backend.tcl > $(BAD)/make_bad_backend.log 2>&1 \
+	  || { tail -20 $(BAD)/make_bad_backend.log; exit 1; }
+	$(call expect_failure,PARASITICS=$(BAD)/slow_tree.spef,scripts/check_clock_tree.tcl,slow_tree,median insertion delay)
+	$(call expect_failure,LAYOUT=$(BAD)/late_leaf.def,scripts/check_clock_tree.tcl,late_leaf,skew)
+	$(call expect_failure,LAYOUT=$(BAD)/hold_area.def,scripts/check_hold_buffers.tcl,hold_area,hold cells take)
+	$(call expect_failure,SCHEDULE_TABLE=$(BAD)/off_plan.tsv SCHEDULE_OUT=$(BAD)/off_plan_achieved.tsv,scripts/check_schedule.tcl,off_plan,misses its plan)

@@ -1,0 +1,172 @@
+# a saved stage with the libraries of the named corners; the first corner is the one of reports
+proc load_corners {db corners {sdc ""}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $db
+  read_sdc [expr {$sdc eq "" ? $::func_sdc : $sdc}]
+  source $::wire_rc_file
+}
+
+# steps that belong to one tool alone, defined by the run's own setup where the tool has them
+proc run_hook {name args} {
+  if {[info procs ::hook_$name] ne ""} {
+    return [::hook_$name {*}$args]
+  }
+}
+
+proc stage_settings {} {
+  set_thread_count $::thread_count
+  set_routing_layers -signal $::signal_layers -clock $::signal_layers
+  set_dont_use [get_lib_cells -quiet $::repair_dont_use]
+  run_hook settings
+}
+
+# more hold uncertainty at the macro clock pins while hold is repaired, and the constraints' own after it
+proc macro_hold_margin {on} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [clock_iterms [list $inst]] {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$on} {
+          set_clock_uncertainty -hold $::macro_hold_uncertainty $pin
+        } else {
+          unset_clock_uncertainty -hold $pin
+        }
+      }
+    }
+  }
+}
+
+# instances whose names match any of the patterns
+proc match_insts {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# clock pins of sequential instances, by their Liberty
+proc clock_iterms {insts} {
+  set found {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne "" && [get_property $pin is_register_clock]} {
+          lappend found $iterm
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# the planned schedule: group, instance patterns, offset in ns, reason
+proc read_schedule {} {
+  set file [open $::schedule_table]
+  set groups {}
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 4} {
+      error "schedule: a line of $::schedule_table does not hold four fields: $line"
+    }
+    lassign $fields name query offset reason
+    if {$name eq "group"} {
+      continue
+    }
+    if {![string is double -strict $offset]} {
+      error "schedule: group $name has no planned offset"
+    }
+    lappend groups [list $name $query $offset $reason]
+  }
+  close $file
+  return $groups
+}
+
+# late and early arrival of the rising clock edge at a pin, at one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+  foreach line [split $text \n] {
+    if {[regexp {\(\S+ \^\) r ([-0-9.eE]+):([-0-9.eE]+)} $line -> early late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  return ""
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  if {$count % 2} {
+    return [lindex $sorted [expr {$count / 2}]]
+  }
+  expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2}
+}
+
+# markers of a router report
+proc markers {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[string match "violation type*" [string tolower [string trim $line]]]} {
+        incr count
+      }
+    }
+    close $file
+  }
+  return $count
+}
+
+proc stage_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# worst setup and hold slack and setup TNS of each corner
+proc timing_summary {file corners} {
+  foreach corner $corners {
+    puts $file "setup_wns_${corner}_ns [format %.3f [worst_slack -max -corner $corner]]"
+    puts $file "setup_tns_${corner}_ns [format %.3f [total_negative_slack -max -corner $corner]]"
+    puts $file "hold_wns_${corner}_ns [format %.3f [worst_slack -min -corner $corner]]"
+    puts $file "hold_tns_${corner}_ns [format %.3f [total_negative_slack -min -corner $corner]]"
+  }
+}
+
+# Extracted parasitics of the routed design, one SPEF for each corner with the capacitance scaled as sign-off
+# scales it. Extraction drops the router's patches, so the stage is saved before this.
+proc routed_parasitics {dir corners} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $dir/nominal.spef
+  set file [open $dir/nominal.spef]
+  set text [read $file]
+  close $file
+  file delete $dir/nominal.spef
+  foreach corner $corners {
+    set scale [dict get $::corner_capacitance $corner]
+    set file [open $dir/$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner $dir/$corner.spef
+  }
+}

@@ -1,0 +1,9 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $build_dir/finish/$top.def
+save_image -width 2400 $build_dir/finish/layout.png

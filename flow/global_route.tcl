@@ -1,0 +1,70 @@
+source flow/settings.tcl
+source flow/load.tcl
+source flow/backend_settings.tcl
+source flow/backend_load.tcl
+
+set ::clock_tree_built 1
+load_corners $build_dir/cts_repair/$top.odb {slow fast}
+stage_settings
+set block [ord::get_db_block]
+set out_dir $build_dir/global_route
+file mkdir $out_dir
+
+file delete -force $out_dir/congestion.rpt
+
+# Detailed routing slows most where Metal2 is crowded, so the lower layers keep more of their tracks in hand.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+set file [open $out_dir/before.txt w]
+timing_summary $file {slow fast}
+close $file
+
+# what the routes cost, mended in place where it misses
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+  macro_hold_margin 1
+  repair_timing -hold -hold_margin $hold_margin
+  macro_hold_margin 0
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# antennas by diodes, before the detailed route
+set diodes [repair_antennas $diode_cell -ratio_margin 10]
+detailed_placement
+check_placement
+run_hook failing_paths $out_dir/failing_paths.tsv
+
+set overflow 0
+if {[file exists $out_dir/congestion.rpt]} {
+  set file [open $out_dir/congestion.rpt]
+  foreach line [split [read $file] \n] {
+    if {[regexp -nocase {overflow} $line]} {
+      incr overflow
+    }
+  }
+  close $file
+}
+set file [open $out_dir/summary.txt w]
+timing_summary $file {slow fast}
+puts $file "congestion_markers $overflow"
+puts $file "diodes $diodes"
+puts $file "cell_area_um2 [format %.1f [stage_area]]"
+close $file
+report_checks -path_delay max -group_path_count 20 -format summary > $out_dir/setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -format summary > $out_dir/hold_paths.txt
+
+# detailed routing starts only from routes without overflow and with timing nearly met
+if {$overflow} {
+  error "global route: overflow at $overflow places, see $out_dir/congestion.rpt"
+}
+if {[worst_slack -max] < $route_setup_floor} {
+  error "global route: setup misses by [format %.3f [expr {-[worst_slack -max]}]] ns, see $out_dir/setup_paths.txt"
+}
+save_stage global_route
