@@ -206,9 +206,14 @@ package hds_model_pkg;
       start_sweep();
     endfunction
 
-    // the host configuration as the core receives it
+    // the host configuration as the core receives it; a clear stays pending until a strobe set
+    // applies it, so a later word without CLEAR does not cancel it
     function void config_received(hds_cfg_t cfg);
+      bit clear_pending;
+      clear_pending = received_new && received.clear;
       received = cfg;
+      if (clear_pending)
+        received.clear = 1;
       received_new = 1;
     endfunction
 

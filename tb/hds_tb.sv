@@ -153,8 +153,6 @@ module hds_tb;
   bit monitor_on = 1'b0;
   int dfct_ready_mode = 0;
   int haze_ready_mode = 0;
-  bit dfct_lossy = 1'b0;
-  bit haze_lossy = 1'b0;
   bit dfct_stall = 1'b0;
   bit haze_stall = 1'b0;
   bit [63:0] dfct_stall_data = '0;
@@ -182,6 +180,7 @@ module hds_tb;
   int ratio [4][4] = '{'{8, 6, 10, 7}, '{8, 8, 8, 8}, '{6, 9, 7, 11}, '{10, 7, 6, 9}};
   int pattern = 0;
   int threshold [4] = '{'h40, 'h40, 'h40, 'h40};
+  bit exact_size = 1'b0;
 
   typedef struct {
     bit strobe;
@@ -316,44 +315,43 @@ module hds_tb;
 
     // scoreboard
 
-    function automatic bit match_one(hds_model m, bit defect, bit [63:0] data, bit lossy, output string why);
-      int at;
+    function automatic bit match_one(hds_model m, bit defect, bit [63:0] data, output string why);
       if (defect ? m.dfct_q.size() == 0 : m.haze_q.size() == 0) begin
         why = $sformatf("%s: unexpected %s record %s", m.name, defect ? "defect" : "haze",
                         defect ? dfct_text(data) : haze_text(data));
         return 0;
       end
-      at = -1;
       if (defect) begin
-        if (m.dfct_q[0] == data)
-          at = 0;
-        else if (lossy)
-          foreach (m.dfct_q[i])
-            if (at < 0 && m.dfct_q[i] == data)
-              at = i;
-        if (at < 0) begin
+        if (m.dfct_q[0] != data) begin
           why = $sformatf("%s: defect record %0d is %s, expected %s", m.name, dfct_seen, dfct_text(data), dfct_text(m.dfct_q[0]));
           return 0;
         end
-        m.ovf[OVF_DFCT] += at;
-        repeat (at + 1)
-          void'(m.dfct_q.pop_front());
+        void'(m.dfct_q.pop_front());
       end else begin
-        if (m.haze_q[0] == data)
-          at = 0;
-        else if (lossy)
-          foreach (m.haze_q[i])
-            if (at < 0 && m.haze_q[i] == data)
-              at = i;
-        if (at < 0) begin
+        if (m.haze_q[0] != data) begin
           why = $sformatf("%s: haze record %0d is %s, expected %s", m.name, haze_seen, haze_text(data), haze_text(m.haze_q[0]));
           return 0;
         end
-        m.ovf[OVF_HAZE] += at;
-        repeat (at + 1)
-          void'(m.haze_q.pop_front());
+        void'(m.haze_q.pop_front());
       end
       return 1;
+    endfunction
+
+    // a stream held from before its first record keeps the records that fill its FIFO and drops
+    // the later ones
+    function automatic void keep_first(bit defect, int kept);
+      foreach (models[i])
+        if (defect) begin
+          while (models[i].dfct_q.size() > kept) begin
+            void'(models[i].dfct_q.pop_back());
+            models[i].ovf[OVF_DFCT]++;
+          end
+        end else begin
+          while (models[i].haze_q.size() > kept) begin
+            void'(models[i].haze_q.pop_back());
+            models[i].ovf[OVF_HAZE]++;
+          end
+        end
     endfunction
 
     function automatic void check_record(bit defect, bit [63:0] data);
@@ -361,7 +359,7 @@ module hds_tb;
       string why;
       string first;
       foreach (models[i]) begin
-        if (match_one(models[i], defect, data, defect ? dfct_lossy : haze_lossy, why))
+        if (match_one(models[i], defect, data, why))
           alive.push_back(models[i]);
         else if (first == "")
           first = why;
@@ -563,6 +561,15 @@ module hds_tb;
         fail($sformatf("%s: 0x%03x reads 0x%08x, expected 0x%08x", what, addr, data, expected));
     endtask
 
+    task automatic check_config(string what);
+      reg_expect(A_CTRL, {31'b0, host.enable}, what);
+      reg_expect(A_SHIFT, host.shift, what);
+      reg_expect(A_MASK, host.mask, what);
+      reg_expect(A_REFCH, host.refch, what);
+      for (int c = 0; c < 4; c++)
+        reg_expect(A_K0 + 4 * c, host.k[c], what);
+    endtask
+
     function automatic void send_config();
       foreach (models[i])
         models[i].config_received(host);
@@ -601,7 +608,7 @@ module hds_tb;
         for (int f = 0; f < 3; f++)
           reach &= ((i >> (3 * f)) & 7) != 1 && ((i >> (3 * f)) & 7) != 6;
         if (reach)
-          table_load(i, table_image[i]);
+          table_load(i, exact_size ? {table_image[i][31:16], 16'hffff} : table_image[i]);
       end
     endtask
 
@@ -674,8 +681,7 @@ module hds_tb;
       reg_read(A_SETS, sets);
     endtask
 
-    // waits until every expected record has come out and the outputs have been quiet for a while;
-    // in lossy mode the records still missing then were dropped
+    // waits until every expected record has come out and the outputs have been quiet for a while
     task automatic drain(int quiet = 300, int limit = 30000);
       longint start;
       start = cycle;
@@ -686,20 +692,10 @@ module hds_tb;
         foreach (models[i])
           if (models[i].dfct_q.size() == 0 && models[i].haze_q.size() == 0)
             empty = 1;
-        if (cycle - last_output_cycle >= quiet && (empty || dfct_lossy || haze_lossy))
+        if (cycle - last_output_cycle >= quiet && empty)
           break;
         if (cycle - start > limit)
           break;
-      end
-      foreach (models[i]) begin
-        if (dfct_lossy) begin
-          models[i].ovf[OVF_DFCT] += models[i].dfct_q.size();
-          models[i].dfct_q.delete();
-        end
-        if (haze_lossy) begin
-          models[i].ovf[OVF_HAZE] += models[i].haze_q.size();
-          models[i].haze_q.delete();
-        end
       end
       begin
         hds_model alive [$];
@@ -1034,6 +1030,32 @@ module hds_tb;
       end
       part_end("DR-1 seam with a merge", 1);
 
+      // DR-1 while the closes of the boundary before are still being issued, so that the seam's
+      // boundary waits behind them after the cut run has been grouped; once with an even and once
+      // with an odd number of closes
+      for (int n = 20; n < 22; n++) begin
+        int seam_pos [$];
+        part_begin();
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 3);
+        span(pos, 96, 100 + 4 * n);
+        for (int i = 0; i < n; i++)
+          mark(marks, 100 + 4 * i, 100 + 4 * i, 300 + 5 * i);
+        dtrack(base, pos, marks);
+        span(seam_pos, 0, 3);
+        span(seam_pos, 4088, 4095);
+        for (int t = 0; t < 5; t++) begin
+          marks.delete();
+          if (t == 1)
+            mark(marks, 4094, 4095, 450);
+          if (t == 2)
+            mark(marks, 0, 1, 480);
+          dtrack(base, seam_pos, marks);
+        end
+        part_end("DR-1 seam behind closes", n + 1);
+      end
+
       // DR-5: dither at a position edge, the angle stepping back between two runs
       part_begin();
       pos.delete();
@@ -1138,6 +1160,17 @@ module hds_tb;
       clean_tracks(base, 1);
       part_end("scratches at the run length limit", 4);
 
+      // a short run of large residuals, whose sums saturate at 2^20 - 1 within the run
+      part_begin();
+      pos.delete();
+      marks.delete();
+      span(pos, 0, 3);
+      span(pos, 196, 230);
+      mark(marks, 200, 223, 60000);
+      dtrack(base, pos, marks);
+      clean_tracks(base, 2);
+      part_end("saturated run sums", 1);
+
       idle(300);
       drain();
       check_status("end of seam run");
@@ -1204,6 +1237,47 @@ module hds_tb;
       end
       part_end("DR-2 nested merges in one track", 1);
 
+      // the same in eight places at once, so that the re-pointed entries take every alias entry
+      // but the last; the second pass starts with one merge more, which moves them by one
+      for (int pass = 0; pass < 2; pass++) begin
+        part_begin();
+        for (int t = 0; t < 7; t++) begin
+          pos.delete();
+          marks.delete();
+          span(pos, 0, 330);
+          if (pass == 1 && t == 2) begin
+            mark(marks, 2, 3, 150);
+            mark(marks, 6, 7, 160);
+          end
+          if (pass == 1 && t == 3)
+            mark(marks, 2, 7, 170);
+          for (int k = pass; k < 8; k++) begin
+            int o;
+            o = 40 * k;
+            case (t)
+              0: mark(marks, o + 10, o + 26, 200 + k);
+              1: begin
+                mark(marks, o + 10, o + 12, 210 + k);
+                mark(marks, o + 24, o + 26, 220 + k);
+              end
+              2: begin
+                mark(marks, o + 10, o + 12, 230 + k);
+                mark(marks, o + 14, o + 16, 240 + k);
+                mark(marks, o + 20, o + 22, 250 + k);
+                mark(marks, o + 24, o + 26, 260 + k);
+              end
+              3: begin
+                mark(marks, o + 10, o + 16, 270 + k);
+                mark(marks, o + 20, o + 26, 280 + k);
+              end
+              default: ;
+            endcase
+          end
+          dtrack(base, pos, marks);
+        end
+        part_end("DR-2 nested merges in every alias entry", 8);
+      end
+
       // a folded child's number stays taken until the boundary after its fold, which decides the
       // number of a new object and so the order in which two objects close
       part_begin();
@@ -1264,6 +1338,27 @@ module hds_tb;
       end
       part_end("renamed store words", 2);
 
+      // a track of two sets follows six objects, so that its boundary comes while the store words of
+      // the six are still being read; the track after it starts six objects at the same positions,
+      // which must meet nothing of the short track
+      part_begin();
+      for (int t = 0; t < 5; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 3);
+        span(pos, 996, 1064);
+        if (t == 0 || t == 2)
+          for (int k = 0; k < 6; k++)
+            mark(marks, 1000 + 10 * k, 1001 + 10 * k, 300 + 20 * k + 5 * t);
+        if (t == 1) begin
+          present(1, base, 0);
+          present(0, base + 24, 0);
+        end else begin
+          dtrack(base, pos, marks);
+        end
+      end
+      part_end("store words never read", 12);
+
       // exactly GROUP_WINDOW previous runs, and one more
       part_begin();
       for (int t = 0; t < 4; t++) begin
@@ -1321,6 +1416,7 @@ module hds_tb;
       int pos [$];
       int marks [int];
       int most;
+      int children [$];
 
       bg_mode = 0;
       bring_up(15, 0, 0);
@@ -1360,19 +1456,67 @@ module hds_tb;
       for (int i = 0; i < 256; i++)
         mark(marks, 2 + 2 * i, 2 + 2 * i, 200 + (i % 13) * 20);
       dtrack(base, pos, marks);
+      // the 257th run is cut by the strobe, and its continuation must not join the object of an
+      // earlier run; it finds no free number either
       pos.delete();
       marks.delete();
       span(pos, 0, 3);
-      span(pos, 596, 604);
-      mark(marks, 600, 601, 500);
+      span(pos, 4088, 4095);
+      mark(marks, 4094, 4095, 500);
+      dtrack(base, pos, marks);
+      marks.delete();
+      mark(marks, 0, 1, 520);
       dtrack(base, pos, marks);
       clean_tracks(base, 3);
       part_end("256 objects", 256);
-      if (models[0].ovf[OVF_IDS] != 1)
-        fail("bench: the 257th run should find no free number");
+      if (models[0].ovf[OVF_IDS] != 2)
+        fail("bench: the 257th run and its continuation should find no free number");
       idle(300);
       drain();
       check_status("after the number overflow");
+
+      // objects 0 to 215, of which the lowest 214 stay open for two more tracks while 214 and 215
+      // close; sixteen merges in the first of them fill the alias table with children spread up to
+      // the top of that range; at the boundary after the second, 214 is the lowest free number with
+      // every lower one held, so two new objects take 214 and 215 in position order and close in
+      // that order
+      children = '{4, 19, 33, 47, 62, 70, 92, 107, 121, 141, 156, 170, 185, 198, 206, 210};
+      part_begin();
+      for (int t = 0; t < 6; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 4 * 216 + 8);
+        case (t)
+          0: for (int k = 0; k < 216; k++)
+            mark(marks, 4 + 4 * k, 4 + 4 * k, 200 + (k % 11) * 20);
+          1: begin
+            for (int k = 0; k < 214; k++)
+              mark(marks, 4 + 4 * k, 4 + 4 * k, 250 + (k % 7) * 20);
+            foreach (children[i])
+              mark(marks, 4 * children[i], 4 + 4 * children[i], 300 + 7 * i);
+          end
+          2: for (int k = 0; k < 214; k++)
+            mark(marks, 4 + 4 * k, 4 + 4 * k, 270 + (k % 5) * 20);
+          3: begin
+            mark(marks, 4 + 4 * 214, 4 + 4 * 214, 410);
+            mark(marks, 4 + 4 * 215, 4 + 4 * 215, 430);
+          end
+          default: ;
+        endcase
+        dtrack(base, pos, marks);
+      end
+      part_end("numbers at the top of the range", 202);
+      if (models[0].ovf[OVF_ALIAS] != 0)
+        fail("bench: the sixteen merges should just fill the alias table");
+      idle(300);
+      drain();
+      check_status("after the numbers at the top of the range");
+
+      child_rotation(base, 80);
+      clean_tracks(base, 3);
+      idle(300);
+      drain();
+      check_status("after every number was a child");
 
       // 257 runs in one track fill the store half; the last is grouped but not stored
       part_begin();
@@ -1400,67 +1544,180 @@ module hds_tb;
       check_status("end of ids run");
     endtask
 
-    // back-to-back runs on one object from a full run FIFO (DR-4)
+    // every object number in turn as a child that folds and frees (DR-3): each track starts
+    // single-set objects, which close at the next strobe, and merges up to five neighbouring pairs
+    // of the track before, picked so that the later one's number has not been a child yet; a lead
+    // object joined in every track lets the first new object of a track be a child as well
+    typedef struct {
+      int start;
+      int stop;
+    } span_t;
+
+    task automatic child_rotation(int base, int tracks);
+      bit covered [256];
+      int count;
+      int stalled;
+      count = 0;
+      stalled = 0;
+      for (int t = 0; t < tracks && count < 256 && stalled < 6; t++) begin
+        hds_word_t prev [$];
+        span_t runs [$];
+        span_t run;
+        int pairs [$];
+        bit used [int];
+        int children [$];
+        int room;
+        int p;
+        int made;
+        int had;
+
+        // bridges, highest uncovered numbers first, as far as the alias table has room after the
+        // next boundary
+        prev = models[0].cur_words;
+        room = ALIASES;
+        foreach (models[0].aliases[i])
+          if (!models[0].aliases[i].folded)
+            room--;
+        for (int i = 0; i + 1 < prev.size(); i++)
+          if (models[0].resolve(prev[i].obj) != models[0].resolve(prev[i + 1].obj)
+              && !covered[models[0].resolve(prev[i + 1].obj)])
+            pairs.push_back(i);
+        pairs.sort() with (-models[0].resolve(prev[item + 1].obj));
+        foreach (pairs[j]) begin
+          int i;
+          i = pairs[j];
+          if (children.size() < 5 && children.size() < room && !used.exists(i) && !used.exists(i + 1)) begin
+            used[i] = 1;
+            used[i + 1] = 1;
+            run.start = prev[i].start;
+            run.stop = prev[i + 1].stop;
+            runs.push_back(run);
+            children.push_back(models[0].resolve(prev[i + 1].obj));
+          end
+        end
+
+        // an object ahead of the lead whenever the lead's own number has not been a child yet
+        if (prev.size() > 0 && prev[0].start >= 2 && !covered[models[0].resolve(prev[0].obj)]) begin
+          run.start = 0;
+          run.stop = 0;
+          runs.push_back(run);
+        end
+
+        // the lead, then new objects clear of the track before and of the bridges; 45 a track
+        // keep about 140 numbers in use while the low ones are covered, and 83 then reach the top
+        made = 0;
+        p = 2;
+        while (made < ((count < 110) ? 45 : 83)) begin
+          bit clash;
+          clash = 0;
+          foreach (prev[i])
+            if (prev[i].start <= p + 1 && prev[i].stop + 1 >= p && p != 2)
+              clash = 1;
+          foreach (runs[i])
+            if (runs[i].start <= p + 1 && runs[i].stop + 1 >= p)
+              clash = 1;
+          if (clash) begin
+            p++;
+          end else begin
+            run.start = p;
+            run.stop = p;
+            runs.push_back(run);
+            made++;
+            p = (p == 2) ? 8 : p + 4;
+          end
+        end
+        runs.sort() with (item.start);
+
+        present(1, base, 0);
+        foreach (runs[i]) begin
+          int amp;
+          amp = 200 + (37 * t + 13 * i) % 300;
+          present(0, base + 16 * runs[i].start + 8, amp);
+          if (runs[i].stop != runs[i].start)
+            present(0, base + 16 * runs[i].stop + 8, amp + 5);
+          present(0, base + 16 * (runs[i].stop + 1) + 8, 0);
+          present(0, base + 16 * (runs[i].stop + 1) + 9, 0);
+        end
+
+        had = count;
+        foreach (children[i])
+          if (models[0].state[children[i]] == OBJ_CHILD && !covered[children[i]]) begin
+            covered[children[i]] = 1;
+            count++;
+          end
+        stalled = (count == had) ? stalled + 1 : 0;
+      end
+      note($sformatf("rotation: %0d object numbers were children", count));
+      if (count < 256)
+        fail($sformatf("bench: only %0d object numbers became children", count));
+    endtask
+
+    // back-to-back runs on one object from a full run FIFO (DR-4, R-4)
 
     task automatic test_burst();
       int base;
       int pos [$];
       int marks [int];
+      int burst [$];
 
+      // every unit of the sums shows in the size, so that a lost low bit of a forwarded sum fails
       bg_mode = 0;
+      exact_size = 1;
       bring_up(15, 0, 0);
       base = 'h3000;
 
-      for (int round = 0; round < 2; round++) begin
+      // X runs on the pieces of X in the track before, Y runs in the gaps between them, where each
+      // starts an object of its own
+      burst = '{1001, 1004, 1009, 1014, 1021, 1026, 1033, 1038, 1045, 1050};
+
+      for (int round = 0; round < 3; round++) begin
         part_begin();
-        // t0: F wide, X wide
         pos.delete();
-        marks.delete();
         span(pos, 0, 3);
-        span(pos, 96, 344);
-        span(pos, 996, 1034);
-        mark(marks, 100, 340, 100 + 20 * round);
-        mark(marks, 1000, 1030, 150);
-        dtrack(base, pos, marks);
-        // t1: F wide, X in four pieces
+        span(pos, 96, 164);
+        span(pos, 296, 496);
+        span(pos, 996, 1058);
+
+        // t0: X wide, five pairs P and forty-eight single objects K
         marks.delete();
-        mark(marks, 100, 340, 110);
-        mark(marks, 1000, 1001, 160);
-        mark(marks, 1008, 1009, 170);
-        mark(marks, 1016, 1017, 180);
-        mark(marks, 1028, 1029, 190);
+        mark(marks, 1000, 1054, 30 + 3 * round);
+        for (int j = 0; j < 5; j++) begin
+          mark(marks, 100 + 12 * j, 101 + 12 * j, 200 + 10 * j);
+          mark(marks, 104 + 12 * j, 105 + 12 * j, 210 + 10 * j);
+        end
+        for (int i = 0; i < 48; i++)
+          mark(marks, 300 + 4 * i, 300 + 4 * i, 150 + 7 * i);
         dtrack(base, pos, marks);
-        // t2: sixty fillers on F, and X Y X X B C X
+
+        // t1: X in five pieces, each pair P merged by one run; the K close at the next strobe
         marks.delete();
-        for (int i = 0; i < 60; i++)
-          mark(marks, 100 + 4 * i, 100 + 4 * i, 120);
-        mark(marks, 1000, 1001, 200);
-        mark(marks, 1004, 1005, 210);
-        mark(marks, 1008, 1009, 220);
-        mark(marks, 1016, 1017, 230);
-        mark(marks, 1020, 1021, 240);
-        mark(marks, 1024, 1025, 250);
-        mark(marks, 1028, 1029, 260);
+        for (int j = 0; j < 5; j++) begin
+          mark(marks, 1000 + 12 * j, 1006 + 12 * j, 35 + round + j);
+          mark(marks, 100 + 12 * j, 105 + 12 * j, 250 + 10 * j);
+        end
         dtrack(base, pos, marks);
-        // t3: the grouper walks the sixty fillers while the burst queues; runs every second cycle
-        // on X Y X X B C X, each with its own sums
+
+        // t2: X again, with few sets, so that the strobe of t3 and its burst queue behind this track's
+        // boundary while the grouper still closes the K; the P fold at that boundary, and their
+        // fold adds fall between the burst's runs
         present(1, base, 0);
-        for (int p = 1000; p <= 1030; p += 2) begin
-          int amp;
-          case (p)
-            1000: amp = 301;
-            1004: amp = 517;
-            1008: amp = 733;
-            1016: amp = 419;
-            1020: amp = 887;
-            1024: amp = 613;
-            1028: amp = 971;
-            default: amp = 0;
-          endcase
-          present(0, base + 16 * p + 8, amp);
+        for (int j = 0; j < 5; j++) begin
+          present(0, base + 16 * (1000 + 12 * j) + 8, 40 + 5 * j + round);
+          present(0, base + 16 * (1003 + 12 * j) + 8, 41 + 5 * j);
+          present(0, base + 16 * (1006 + 12 * j) + 8, 42 + 5 * j);
+          present(0, base + 16 * (1008 + 12 * j) + 8, 0);
+        end
+
+        // t3: the burst, one run every second set and each with its own sums: X X Y X Y X Y X Y X,
+        // so that X Y X meet back to back (DR-4), and with a fold add of a P between Y and the
+        // next X, X Y P X (R-4)
+        present(1, base, 0);
+        foreach (burst[i]) begin
+          present(0, base + 16 * burst[i] + 8, 301 + 97 * i + 34 * round);
+          present(0, base + 16 * (burst[i] + 1) + 8, 0);
         end
         clean_tracks(base, 3);
-        part_end("DR-4 burst", 5);
+        part_end("DR-4 and R-4 burst", 58);
       end
 
       idle(300);
@@ -1511,7 +1768,8 @@ module hds_tb;
       haze_ready_mode = 0;
       check_status("after random ready");
 
-      // thirty objects close at one strobe while the defect stream is held
+      // thirty objects close at one strobe while the defect stream is held; the FIFO keeps exactly
+      // the first 8 and drops the rest
       marks.delete();
       for (int i = 0; i < 30; i++)
         mark(marks, 4 + 6 * i, 4 + 6 * i, 400 + 10 * i);
@@ -1519,38 +1777,43 @@ module hds_tb;
       marks.delete();
       ramp_track(marks);
       dfct_ready_mode = 1;
-      dfct_lossy = 1;
       floor_sets = models[0].taken;
       dfct_before = models[0].dfct_total;
-      ramp_track(marks);
+      // a table read meets the classifier's reads of the closes, and must wait for them
+      fork
+        ramp_track(marks);
+        begin
+          repeat (12)
+            @(core_tick);
+          reg_expect(A_TABLE + 4 * 2, models[0].table_word[2], "table entry 2 read while objects close");
+        end
+      join
       dfct_made = models[0].dfct_total - dfct_before;
+      keep_first(1, 8);
       idle(600);
       dfct_ready_mode = 0;
       ramp_track(marks);
       idle(100);
       drain();
       note($sformatf("defect stream held: %0d records made, %0d dropped", dfct_made, models[0].ovf[OVF_DFCT]));
-      if (dfct_made - models[0].ovf[OVF_DFCT] < 8)
-        fail($sformatf("only %0d of %0d held defect records were kept, the FIFO holds 8",
-                       dfct_made - models[0].ovf[OVF_DFCT], dfct_made));
       if (models[0].ovf[OVF_DFCT] == 0)
         fail("bench: holding the defect stream dropped nothing");
-      dfct_lossy = 0;
       check_status("after the defect stream was held", floor_sets);
       read_sets(frozen);
 
-      // the haze stream held for three tracks
+      // the haze stream held for three tracks; the FIFO keeps the first 8 records, and the last
+      // records of the third track reach it before it is released
       haze_ready_mode = 1;
-      haze_lossy = 1;
       marks.delete();
       ramp_track(marks);
       ramp_track(marks);
       ramp_track(marks);
+      idle(20);
+      keep_first(0, 8);
       haze_ready_mode = 0;
       ramp_track(marks);
       idle(100);
       drain();
-      haze_lossy = 0;
       note($sformatf("haze stream held: %0d records dropped", models[0].ovf[OVF_HAZE]));
       if (models[0].ovf[OVF_HAZE] < 30)
         fail("bench: holding the haze stream dropped too few records");
@@ -1698,6 +1961,8 @@ module hds_tb;
     task automatic test_config();
       int marks [int];
       bit [31:0] data;
+      int polls;
+      longint floor_sets;
 
       // noise keeps the deviations above zero, and a threshold of 12 deviations keeps it from flagging
       bg_mode = 2;
@@ -1785,6 +2050,51 @@ module hds_tb;
       ramp_track(marks);
       idle(300);
       drain();
+      check_status("after the learning track");
+
+      // the haze stream held for a track, so that the clear below has counters, sticky flags and
+      // LOSS to clear; the FIFO keeps the first 8 records
+      floor_sets = models[0].taken;
+      haze_ready_mode = 1;
+      ramp_track(marks);
+      idle(20);
+      keep_first(0, 8);
+      haze_ready_mode = 0;
+      ramp_track(marks);
+      idle(100);
+      drain();
+      if (models[0].ovf[OVF_HAZE] == 0)
+        fail("bench: holding the haze stream dropped nothing");
+      check_status("before the clear with a later K0 write", floor_sets);
+
+      // CLEAR, then K0 and REFCH once CTRL shows the clear sent: the words without CLEAR must not
+      // cancel it, so the next strobe still starts a sweep, the counters clear and a learning track
+      // follows
+      cfg_write(A_CTRL, 3);
+      polls = 0;
+      do begin
+        reg_read(A_CTRL, data);
+        polls++;
+      end while (data[1] && polls < 50);
+      if (data != 1)
+        fail($sformatf("CTRL reads 0x%08x after the clear had time to be sent", data));
+      cfg_write(A_K0, 'hb0);
+      cfg_write(A_REFCH, 3);
+      idle(CFG_MARGIN);
+      present(1, 40 * 128, 0);
+      core_release_cycle = cycle;
+      wait_sweep();
+      check_status("after the clear sweep with a later K0 write");
+      idle(CFG_MARGIN);
+      learning_track(40, 24);
+      marks.delete();
+      mark(marks, 60, 63, 600);
+      ramp_track(marks);
+      marks.delete();
+      ramp_track(marks);
+      ramp_track(marks);
+      idle(300);
+      drain();
       check_status("end of config run");
     endtask
 
@@ -1836,6 +2146,8 @@ module hds_tb;
 
     task automatic test_apb_reset();
       int marks [int];
+      int defect [int];
+      int many [int];
       bit [31:0] data;
       bit [31:0] word;
       bit err;
@@ -1849,14 +2161,20 @@ module hds_tb;
       ramp_track(marks);
       ramp_track(marks);
       marks.delete();
+      mark(defect, 70, 72, 650);
 
-      // mid-traffic: the core runs on; after the release the defaults stop it at the next strobe
+      // DR-6: mid-traffic, held across a strobe with no transfer under way; the core runs on with
+      // its active configuration through that strobe, and the defaults sent at the release stop
+      // it at the strobe after
       fork
-        ramp_track(marks);
+        begin
+          ramp_track(marks);
+          ramp_track(defect);
+        end
         begin
           repeat (10)
             @(core_tick);
-          apb_reset_hold(8);
+          apb_reset_hold(80);
           apb_reset_release_read(A_SHIFT, data);
           if (data != 6)
             fail($sformatf("SHIFT reads %0d after the APB reset", data));
@@ -1907,6 +2225,42 @@ module hds_tb;
       reg_expect(A_TABLE, models[0].table_word[0], "table entry 0 after APB reset");
       restore_config(15);
       idle(CFG_MARGIN);
+
+      // a table write that waits for the classifier's reads of eighty closes when the APB reset
+      // asserts; it writes the word already held, so that entry 0 is the same either way, and a
+      // read of another entry right after the release, while the write may still wait, must return
+      // that entry
+      for (int i = 0; i < 80; i++)
+        mark(many, 4 + 2 * i, 4 + 2 * i, 500 + 5 * i);
+      ramp_track(many);
+      ramp_track(marks);
+      word = models[0].table_word[0];
+      fork
+        ramp_track(marks);
+        begin
+          repeat (6)
+            @(core_tick);
+          fork
+            apb_access(1, A_TABLE, word, data, err, 0, done);
+            begin
+              @(posedge apb_penable);
+              #60.0;
+              apb_abort = 1;
+              apb_reset_hold(2);
+            end
+          join
+          apb_reset_release_read(A_TABLE + 4 * 2, data);
+          if (data != models[0].table_word[2])
+            fail($sformatf("table entry 2 reads 0x%08x after an APB reset in a waiting write", data));
+          reg_expect(A_TABLE, word, "table entry 0 after an APB reset in its waiting write");
+        end
+      join
+      restore_config(15);
+      idle(CFG_MARGIN);
+      ramp_track(marks);
+      idle(100);
+      drain();
+      check_status("after an APB reset in a waiting table write");
 
       // the reset meets a configuration on its way, and the core must keep a whole word, old or new
       for (int offset = 0; offset < 4; offset++) begin
@@ -2027,8 +2381,12 @@ module hds_tb;
         apb_access(0, A_TABLE + 4 * entry, 0, data, err, 0, done);
         if (!err || data != 0)
           fail($sformatf("a table read during a core reset ended with PSLVERR %0d data 0x%08x", err, data));
-        cfg_write(A_K0 + 8, 'h30 + 8 * round);
-        reg_expect(A_K0 + 8, 'h30 + 8 * round, "K2 written during a core reset");
+        // DR-7: round 0 writes no configuration during the reset, so that only the word that the
+        // APB side sends after the release can bring back the host's values (ENABLE among them)
+        if (round > 0) begin
+          cfg_write(A_K0 + 8, 'h30 + 8 * round);
+          reg_expect(A_K0 + 8, 'h30 + 8 * round, "K2 written during a core reset");
+        end
 
         // the release, with a table read in the first cycle after it
         @(apb_tick);
@@ -2109,6 +2467,16 @@ module hds_tb;
         cfg_write(A_K0 + 4 * c, 8'h11 << c);
         reg_expect(A_K0 + 4 * c, 8'h11 << c, "K");
       end
+
+      // every register at once with a value of its own, so that no register reads through another
+      cfg_write(A_SHIFT, 'h9);
+      cfg_write(A_MASK, 'h6);
+      cfg_write(A_REFCH, 'h1);
+      cfg_write(A_K0, 'hfc);
+      cfg_write(A_K0 + 4, 'h3d);
+      cfg_write(A_K0 + 8, 'hc6);
+      cfg_write(A_K0 + 12, 'h5b);
+      check_config("all configuration registers");
       wait_sweep(0);
 
       // whole table
