@@ -113,9 +113,9 @@ check-floorplan-selftest: $(BUILD)/place/$(TOP).odb scripts/make_bad_inputs.tcl 
 
 # what CI runs on every landing
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest
+ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks
 
 clean:
 	rm -rf $(BUILD) build/signoff-early build/signoff-ci
