@@ -6,7 +6,7 @@ TOP := hds_top
 BUILD := build/$(TOP)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-.PHONY: all synth floorplan place picture ci-flow equivalence early check-floorplan check-floorplan-selftest \
+.PHONY: signoff all synth floorplan place picture ci-flow equivalence early check-floorplan check-floorplan-selftest \
   signoff-ci ci clean FORCE
 all: ci-flow
 
@@ -116,6 +116,11 @@ signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks
+
+# the whole sign-off from the sources: layout to GDS, the hand-off views, the command and the project's own checks
+signoff: gds views check-backend
+	$(MAKE) xcheck xcheck-selftest scan-shift scan-shift-selftest NETLIST=$(BUILD)/finish/$(TOP).v
+	signoff run signoff/$(TOP).toml
 
 clean:
 	rm -rf $(BUILD) build/signoff-early build/signoff-ci

@@ -310,3 +310,24 @@ Test
 ----
 
 Scan flip-flops (sg13g2_sdfrbp) are swapped in after the floorplan, and eight chains are stitched by location after the first global placement. The clk_apb flip-flops have a chain of their own, no chain ends on the first stage of a synchronizer, and ``scan_en`` gets a buffer tree. The macros stay outside the chains. The ``shift`` mode holds ``scan_en`` at 1 and has two scan clocks of 40 ns, ``scan_clk_core`` on ``clk_core`` and ``scan_clk_apb`` on ``clk_apb``, asynchronous to each other, so the crossings stay untimed in shift as in ``func``. The scan data ports have a budget of a quarter of the scan period.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen from the commit that adds this section. The outline was set then from the synthesized netlist (709,701 um2 of standard cells and 1,218,037 um2 of macros) at 52% starting utilization, measured by the floorplan script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 3,851.04 x 963.90 um (3,712,017 um2)
+   * - die
+     - 3,870.24 x 979.02 um (3,789,042 um2)
+   * - aspect
+     - 4.00
+   * - starting utilization
+     - 51.9%
+
+At this size the 4:1 strip is wider than the south row needs, so the rows are centred with 40 um channels and the ends are left to the logic. The outline is fixed in the flow settings and does not grow. A later change of the RTL needs a reason from a report, a review or a failing test, and the floorplan stops if a netlist fills more than 54% of the outline.

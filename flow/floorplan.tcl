@@ -62,6 +62,15 @@ if {$core_width < $row_width} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+puts "outline from [expr {round(100 * $core_utilization)}]%: [format %.2f $core_width] x [format %.2f $core_height] um"
+
+# after RTL freeze the outline stays as it was set, and a netlist that no longer fits it stops the flow
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+  if {($cell_area + $macro_area) / ($core_width * $core_height) > $core_utilization + 0.02} {
+    error "floorplan: the netlist fills more than [expr {round(100 * $core_utilization) + 2}]% of the frozen outline"
+  }
+}
 
 set core_lx $die_margin_x
 set core_ly $die_margin_y

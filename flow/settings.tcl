@@ -39,6 +39,9 @@ set dont_use_cells {
 # floorplan
 set core_utilization 0.52
 set aspect_ratio 4.0
+
+# core outline in um, fixed at RTL freeze from the synthesized area at 52% starting utilization; it never grows
+set frozen_core {3851.04 963.90}
 set channel_width 40.0
 set end_channel_width 20.0
 set table_channel_min 70.0

@@ -38,6 +38,10 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# over 10,000 cells the kit's extra rules take hours on one core each, and a release leaves them out too
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/hds_top/synth/hds_top.v"
 def = "build/hds_top/finish/hds_top.def"
