@@ -125,5 +125,8 @@ signoff: gds views check-backend
 clean:
 	rm -rf $(BUILD) build/signoff-early build/signoff-ci
 
+# clock tree, routing, finish and hand-off views
+include flow/backend.mk
+
 # own checks: four-state reset check and scan shift
--include tools/checks.mk
+include tools/checks.mk
