@@ -215,7 +215,7 @@ module xcheck_tb;
     checking = 1'b1;
 
     // local registers
-    apb_read(A_INFO, 32'd4, 32'hF);
+    apb_read(A_INFO, 32'(hds_pkg::GROUP_WINDOW), 32'hF);
     apb_read(A_SHIFT, 32'd6, 32'hF);
     apb_write(A_SHIFT, 32'd5);
     apb_read(A_SHIFT, 32'd5, 32'hF);
