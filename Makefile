@@ -6,7 +6,7 @@ TOP := hds_top
 BUILD := build/$(TOP)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-.PHONY: signoff all synth floorplan place picture ci-flow equivalence early check-floorplan check-floorplan-selftest \
+.PHONY: signoff readme-picture all synth floorplan place picture ci-flow equivalence early check-floorplan check-floorplan-selftest \
   signoff-ci ci clean FORCE
 all: ci-flow
 
@@ -121,6 +121,10 @@ ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftes
 signoff: gds views check-backend
 	$(MAKE) xcheck xcheck-selftest scan-shift scan-shift-selftest NETLIST=$(BUILD)/finish/$(TOP).v
 	signoff run signoff/$(TOP).toml
+
+# the small picture in the README, made from the routed layout's picture
+readme-picture: $(BUILD)/finish/layout.png
+	convert $< -resize 900x -colors 64 PNG8:runs/layout.png
 
 clean:
 	rm -rf $(BUILD) build/signoff-early build/signoff-ci

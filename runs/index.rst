@@ -1,0 +1,87 @@
+Runs
+====
+
+Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty in ``func`` mode, unless the column says otherwise. Hold is the worst of the slow and fast corners. Setup and hold before routing come from placement or global-route estimates, and from extracted parasitics after it. DRC counts are the router's own checker, except where the sign-off run gives the deck's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - source
+     - stage reached
+     - setup WNS ns
+     - TNS ns
+     - hold WNS ns
+     - overflow
+     - DRC
+     - cell area um2
+     - cells
+     - record
+   * - place-w4
+     - RTL before 0253f6e, GROUP_WINDOW 4
+     - placement
+     - 0.000
+     - 0
+     -
+     -
+     -
+     - 958,684
+     - 53,725
+     - :doc:`group_window`
+   * - place-w2
+     - 0253f6e
+     - placement
+     - -0.506 before repair, +0.632 after
+     - -6.448, 0
+     -
+     -
+     -
+     - 948,636
+     - 52,996
+     - :doc:`placement_repair`
+   * - pass-w4
+     - RTL before 0253f6e, GROUP_WINDOW 4
+     - GDS
+     - +0.272
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 988,206
+     - 55,670
+     -
+   * - place-gated
+     - 890a22a
+     - placement
+     - +0.186 before repair, +0.770 after
+     - 0
+     -
+     -
+     -
+     - 891,941
+     - 45,778
+     - :doc:`clock_gating`
+   * - pass-1
+     - 890a22a with the back-end scripts of e4c3e98
+     - GDS and sign-off (stopped in the extra DRC rules)
+     - +1.076
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 940,716
+     - 49,443
+     - :doc:`first_full_pass`
+   * - signoff-2
+     - dd4727c, clean checkout
+     - sign-off
+     - +1.115 (shift +0.436)
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 940,716
+     - 49,443
+     - :doc:`signoff_2`
+
+The runs before pass-1 were made from the working tree while the RTL and the flow were being written; the source column names the nearest commit.

@@ -1,0 +1,65 @@
+# Tikopia-HDS
+
+Tikopia-HDS is the four-channel haze and defect separator of a wafer-surface scanner's detection ASIC. It takes one set of four 16-bit samples, a spindle angle and a track strobe per cycle at 120 MHz, keeps a background profile of 512 bins per channel, flags samples that stand out from it, groups flagged runs of neighbouring tracks into objects and classifies each object through a response table. It sends 64-bit defect and haze records, and the host configures it over APB on its own clock. It is one flat block, `hds_top`, in IHP SG13G2, with ten SRAM macros, taken from RTL to GDS here.
+
+![Routed layout of hds_top](runs/layout.png)
+
+The strip is 3,870 x 979 um. The profiles and the run store lie along the south edge, the object slices and the response table along the north edge, and the logic between them (picture made by `make readme-picture`).
+
+## Targets
+
+Figures come from the sign-off run `signoff-2` of commit dd4727c (`make signoff` in a clean checkout), at the slow corner (1.08 V, 125 C) with 5% OCV unless stated. The own checks ran in the same `make signoff`.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| setup, clk_core and clk_apb, func | >= 0 | +1.115 ns | sign-off `slack` |
+| setup, shift | >= 0 | +0.436 ns | sign-off `slack` |
+| hold, both modes, slow and fast | >= 0 | +0.084 ns (fast), +0.263 ns (slow) | sign-off `slack` |
+| clk_core median insertion delay | <= 3.0 ns | 2.238 ns (sign-off's mean latency 2.262 ns) | `make check-clock-tree` |
+| skew among unscheduled clk_core flops | <= 0.6 ns | 0.219 ns (sign-off 0.294 ns) | `make check-clock-tree` |
+| scheduled offsets | within 1.2 ns of the median, within 100 ps of plan | every group within 50 ps of plan, see `runs/skew_schedule.tsv` | `make check-schedule` |
+| hold buffers | < 8% of standard-cell area | 1.83% (2,202 cells) | `make check-hold-buffers` |
+| static IR drop per rail | < 3% | 0.056% (0.67 mV), fed over the TopMetal1 pins | sign-off `ir` |
+| sustained rate | >= 1.0 sets per cycle | 1.0000 | bench `workload` |
+| DRC, LVS | no marker | 0, pass (main rules; extra rules not run) | sign-off `drc`, `lvs` |
+| placed cells (estimate) | about 31,000 | 45,778 placed, 49,443 after finish, at GROUP_WINDOW 2 | flow, `runs/group_window.rst` |
+
+Power in the workload run is 61.7 mW (sign-off `power`, typical corner).
+
+## Status
+
+Closed, at commit dd4727c: the whole sign-off passes every check but `record`, which needs the committed `runs/signoff.csv` of a recorded run (added in the commit after it). The RTL is frozen (see the specification, RTL freeze and outline), and the outline is fixed at 3,851 x 964 um of core. The bench has eleven runs, covers every line and 99.4% of the branches, and catches 29 of 30 mutants and 18 of 20 in control logic.
+
+Open:
+
+- The placed cell count is well above the plan's estimate of 31,000 at every window size (see `runs/group_window.rst`); the window is set to 2, the nearest value.
+- The kit's extra DRC rules are not run by sign-off at this size (`[decks] extra_rules = false`, as at a release). In the first full pass four of the six groups finished clean and two were stopped after 40 minutes.
+- The shift mode is timed but not repaired by the flow, so its setup slack (+0.44 ns on the reset recovery path) moves from run to run.
+- A clean bin's mean absolute deviation can decay to 0, after which any positive residual flags. Real samples carry noise, and the bench uses noise and thresholds that keep the MAD above 0.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check and its self-test; the reset and scan shift checks |
+| `make signoff` | the whole flow to GDS and the views, the own checks on the routed netlist, then the sign-off command |
+| `make views` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC in `build/hds_top/views` |
+| `tests/run_bench.sh [run ...]` | the bench runs in the simulator |
+
+`.ci/run` installs what CI needs and calls `make ci`. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
+
+The project needs the installed sign-off command `signoff` (configured in `signoff/hds_top.toml`, with the locked limits in `signoff/hds_top.limits.toml`) and the four design tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout and Verilator.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, `hds_pkg.sv` with `GROUP_WINDOW` |
+| `tb/`, `model/`, `tests/` | the testbench, the reference model, the macro models, and the project's own checks and their inputs |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | one Tcl script per stage, the skew schedule plan `skew_schedule.tsv`, settings by stage |
+| `scripts/` | the project's own checks |
+| `tools/` | everything that names the design tools |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `doc/` | specification (`plan.rst`), interface, review table, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
