@@ -18,7 +18,12 @@ Sign-off from a clean checkout
             error run: runs/signoff.csv has no row for hds_top: run once with --record, and commit it
     SIGNOFF FAIL hds_top (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-The only failure was the missing record of the figures. The same checkout was then signed off again with ``--record``, and ``runs/signoff.csv`` was committed from that run.
+The only failure was the missing record of the figures. The same checkout was then signed off again with ``--record`` (run ``signoff-3``), which wrote ``runs/signoff.csv`` and ended:
+
+::
+
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hds_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +60,32 @@ The only failure was the missing record of the figures. The same checkout was th
      - 0.056
 
 The routed layout of the clean checkout equals that of the first full pass in every figure above, since the RTL, the outline and the scripts were unchanged. The own checks in the same run: median insertion delay 2.238 ns, skew 0.219 ns, hold buffers 1.83%, every scheduled group within 50 ps of plan, the reset check and the scan shift through all eight chains of the routed netlist passed, and each self-test caught its broken input.
+
+Worst paths of signoff-2 by mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup (ns), from, to
+     - worst hold (ns), from, to
+   * - func, slow
+     - +1.115, ``u_group.cont_valid``, ``u_group.obj_cmd[0]``
+     - +0.263, ``u_obj1.wr_en``, ``u_obj1.fwd_rec[17]``
+   * - func, typical
+     - +2.807, ``smp_angle[8]``, ``u_ch3.rd_addr[1]``
+     - +0.156, ``u_obj2.w2_rec[24]``, ``u_obj2.fwd_rec[23]``
+   * - func, fast
+     - +3.429, ``smp_angle[8]``, ``u_ch3.rd_addr[1]``
+     - +0.084, ``u_obj3.close_data[21]``, ``u_class.c2_fields[25]``
+   * - shift, slow
+     - +0.436, ``rst_core_n``, ``u_group.obj_child[112]`` (recovery)
+     - +0.263, ``u_obj1.wr_en``, ``u_obj1.fwd_rec[17]``
+   * - shift, typical
+     - +3.527, ``rst_core_n``, ``u_group.obj_child[112]`` (recovery)
+     - +0.156, ``u_obj2.w2_rec[24]``, ``u_obj2.fwd_rec[23]``
+   * - shift, fast
+     - +5.288, ``rst_core_n``, ``u_group.obj_child[112]`` (recovery)
+     - +0.084, ``u_obj3.close_data[21]``, ``u_class.c2_fields[25]``
+
+The func setup limit is the grouper's command register, fed by the continuation flag, and the fast-corner hold limit is the transport register between slice 3 and the classifier. In shift the reset pin drives every flip-flop through the synchronizer bypass within the 8.333 ns bound of an asynchronous input, and its tree of about 9,000 loads sets the smallest slack; it calls for repair in the shift mode too if it ever goes negative. Global routing had no overflow. Power in the workload window was 61.7 mW (53.5 internal and 8.3 switching, of which the macros take 18.1 and the clock 11.6), and the static drop was 0.67 mV on VDD.
