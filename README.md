@@ -28,7 +28,7 @@ Power in the workload run is 61.7 mW (sign-off `power`, typical corner).
 
 ## Status
 
-Closed, at commit dd4727c: the whole sign-off passes every check but `record`, which needs the committed `runs/signoff.csv` of a recorded run (added in the commit after it). The RTL is frozen (see the specification, RTL freeze and outline), and the outline is fixed at 3,851 x 964 um of core. The bench has eleven runs, covers every line and 99.4% of the branches, and catches 29 of 30 mutants and 18 of 20 in control logic.
+Signed off: `make signoff` on a clean checkout of commit dd4727c, followed by the same sign-off with `--record` (run `signoff-3`), ended in SIGNOFF PASS, with 29 checks passed and none pending. The figures above come from those runs, and `runs/signoff.csv` holds the recorded ones. The RTL is frozen (see the specification, RTL freeze and outline), and the outline is fixed at 3,851 x 964 um of core. The bench has eleven runs, covers every line and 99.4% of the branches, and catches 29 of 30 mutants and 18 of 20 in control logic.
 
 Open:
 
@@ -36,6 +36,13 @@ Open:
 - The kit's extra DRC rules are not run by sign-off at this size (`[decks] extra_rules = false`, as at a release). In the first full pass four of the six groups finished clean and two were stopped after 40 minutes.
 - The shift mode is timed but not repaired by the flow, so its setup slack (+0.44 ns on the reset recovery path) moves from run to run.
 - A clean bin's mean absolute deviation can decay to 0, after which any positive residual flags. Real samples carry noise, and the bench uses noise and thresholds that keep the MAD above 0.
+- The grouper takes 1.5 cycles for a run without merges and m + 2 cycles for one with m merges. Runs end at most every second cycle except at cuts, which leaves 25% margin, and the 16-entry run FIFO absorbs the cuts.
+- A track boundary lost to a full run FIFO joins two tracks, and grouping in the next track then degrades, as the specification states.
+- The profile write-backs in flight are forwarded by address alone, without valid bits. This is correct because the clear sweep after every reset fills all three write registers.
+- IR drop is measured with every TopMetal1 pin of the block as an ideal source; the chip's TopMetal2 feed sets the real figure.
+- The tree holds the registers back with a delay cell so that the macros can be clocked early, which adds some variation pessimism to paths that do not share it.
+- Sign-off's RTL check rests 48 of 30,043 compare points (the channel flags) on 20,000 random cycles, not on a proof. Three mutants survive the bar: a consistently inverted address bit of slice 3 (probably equivalent), an update that cannot meet a boundary, and the saturation of the 16-bit overflow counters, which no short run reaches.
+- The four-state reset check runs on the RTL, where an unknown condition takes the else branch, so it can miss some unknowns.
 
 ## Use
 
