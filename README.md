@@ -24,7 +24,7 @@ Figures come from the sign-off run `signoff-2` of commit dd4727c (`make signoff`
 | DRC, LVS | no marker | 0, pass (main rules; extra rules not run) | sign-off `drc`, `lvs` |
 | placed cells (estimate) | about 31,000 | 45,778 placed, 49,443 after finish, at GROUP_WINDOW 2 | flow, `runs/group_window.rst` |
 
-Power in the workload run is 61.7 mW (sign-off `power`, typical corner).
+Power in the workload run is 61.7 mW (sign-off `power`, typical corner). The design is one flat level, so flat timing across a hierarchy has nothing to judge; sign-off times the whole flat layout in both modes at all three corners.
 
 ## Status
 
