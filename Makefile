@@ -69,7 +69,7 @@ picture: $(BUILD)/place/layout.png
 ci-flow: place picture
 
 # equivalence of the placed netlist (scan_en at 0) with the RTL
-EQUIVALENCE_INPUTS := $(RTL_FILES) $(BUILD)/synth/$(TOP).v $(BUILD)/place/$(TOP).v tools/eqcheck.tcl flow/settings.tcl
+EQUIVALENCE_INPUTS := $(RTL_FILES) $(BUILD)/synth/$(TOP).v $(BUILD)/place/$(TOP).v $(EQUIV_SCRIPT) flow/settings.tcl
 
 $(BUILD)/equivalence.key: $(BUILD)/place/$(TOP).odb FORCE
 	$(call content_key,$(EQUIVALENCE_INPUTS))
