@@ -12,5 +12,5 @@ SYNTH_RUN = EDA_NO_STAMP=1 $(SYNTH) tools/synth.tcl
 # tools/stage.tcl names for it
 PNR_SCRIPT = FLOW_SCRIPT=$(1) $(PNR) --no-guess -exit tools/stage.tcl
 
-EQUIV_SCRIPT := tools/eqcheck.tcl
+EQUIV_SCRIPT := tools/equivalence.tcl
 EQUIV_RUN = tclsh $(EQUIV_SCRIPT)
