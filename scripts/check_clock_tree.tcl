@@ -1,4 +1,3 @@
-# Median clk_core insertion delay and skew among the registers outside the skew schedule, at the slow corner.
 source scripts/routed_timing.tcl
 
 run_check "clk_core insertion delay and skew" {

@@ -1,4 +1,3 @@
-# The flow's constraints check on the placed design, with the constraints named by the environment variable SDC.
 source flow/settings.tcl
 source flow/load.tcl
 

@@ -1,5 +1,4 @@
-# Area of the hold repair's cells against the standard-cell area of the routed layout. The repair names its
-# cells with the prefix hold; fill cells and macros are no standard-cell area.
+# the hold repair names its cells with the prefix hold
 source scripts/routed_timing.tcl
 
 run_check "hold buffer area" {

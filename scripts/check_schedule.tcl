@@ -1,6 +1,3 @@
-# The skew schedule against the routed layout at the slow corner: each group's mean clock arrival, counted from
-# the median arrival of the unscheduled clk_core registers, must lie within the limit of the median and within
-# the tolerance of its plan. The table with the achieved offsets goes to SCHEDULE_OUT.
 source scripts/routed_timing.tcl
 
 set out [expr {[info exists ::env(SCHEDULE_OUT)] ? $::env(SCHEDULE_OUT) : "runs/skew_schedule.tsv"}]

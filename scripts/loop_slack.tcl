@@ -1,6 +1,5 @@
-# Worst slack into and out of each register group of the skew schedule, on the placed design with ideal clocks.
-# Paths that meet a scheduled macro count with that macro's planned offset. Moving a group's clock later by d
-# gives its inputs d more setup slack and its outputs d less, so (out - in) / 2 balances the two.
+# paths that meet a scheduled macro count with that macro's planned offset. moving a group's clock later by d
+# gives its inputs d more setup slack and its outputs d less, so (out - in) / 2 balances the two
 source flow/settings.tcl
 source flow/load.tcl
 source flow/backend_settings.tcl

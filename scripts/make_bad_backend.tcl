@@ -1,5 +1,3 @@
-# Writes broken copies of the routed layout, its slow-corner parasitics and the skew schedule, each of which one
-# of the project's own clock, schedule and hold-area checks must fail.
 source flow/settings.tcl
 source flow/backend_settings.tcl
 

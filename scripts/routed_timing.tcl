@@ -1,5 +1,4 @@
-# The routed layout at the slow corner with its extracted parasitics, in OpenROAD, for the project's own checks.
-# LAYOUT and PARASITICS name other files than the finish stage's DEF and slow SPEF.
+# LAYOUT and PARASITICS can name other files than the finish stage's DEF and slow SPEF
 source flow/settings.tcl
 source flow/backend_settings.tcl
 

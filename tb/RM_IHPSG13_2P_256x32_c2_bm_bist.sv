@@ -1,4 +1,4 @@
-// A read on one port of the address that the other port writes at the same edge returns the
+// a read on one port of the address that the other port writes at the same edge returns the
 // inverse of the old word, so that a missing forward in the design shows. Both ports run on
 // clk_core here, so each port checks the other port's pins at its own edge.
 
