@@ -39,7 +39,7 @@ Units
      - ``hds_cdc``
      - configuration transfer, status and table access between the domains, status counters
 
-The macros, clock gates and synchronizers are reached through wrappers: ``hds_sram_2p_512x32``, ``hds_sram_2p_256x32``, ``hds_sram_1p_512x32``, ``hds_clock_gate`` (sg13g2_slgcp_1 with its test enable on ``scan_en``), ``hds_sync`` (two flip-flops) and ``hds_reset_sync`` (asynchronous assertion, two-flop release, bypassed under ``scan_en``). The package ``hds_pkg`` holds the sizes, among them ``GROUP_WINDOW`` (4, accepted 2 to 8).
+The macros, clock gates and synchronizers are reached through wrappers: ``hds_sram_2p_512x32``, ``hds_sram_2p_256x32``, ``hds_sram_1p_512x32``, ``hds_clock_gate`` (sg13g2_slgcp_1 with its test enable on ``scan_en``), ``hds_sync`` (two flip-flops) and ``hds_reset_sync`` (asynchronous assertion, two-flop release, bypassed under ``scan_en``). The package ``hds_pkg`` holds the sizes, among them ``GROUP_WINDOW`` (planned 4, accepted 2 to 8, set to 2 as the value nearest the planned cell count). Each entry of the run FIFO and of the two output FIFOs is written through its own clock gate, so its bits need no hold mux.
 
 Pipeline
 --------
