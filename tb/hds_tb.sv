@@ -344,12 +344,14 @@ module hds_tb;
         if (defect) begin
           while (models[i].dfct_q.size() > kept) begin
             void'(models[i].dfct_q.pop_back());
-            models[i].ovf[OVF_DFCT]++;
+            if (models[i].ovf[OVF_DFCT] < 65535)
+              models[i].ovf[OVF_DFCT]++;
           end
         end else begin
           while (models[i].haze_q.size() > kept) begin
             void'(models[i].haze_q.pop_back());
-            models[i].ovf[OVF_HAZE]++;
+            if (models[i].ovf[OVF_HAZE] < 65535)
+              models[i].ovf[OVF_HAZE]++;
           end
         end
     endfunction
@@ -1824,6 +1826,29 @@ module hds_tb;
       $display("FIGURE sets_per_cycle_loss %0.4f", real'(later) / real'(driven - first_driven));
       if (later >= driven - first_driven)
         fail("the loss run shows no loss in its sets per cycle");
+
+      // the haze stream held for 129 whole turns with a new bin at every set, so that over 65,535
+      // records are dropped and the haze overflow counter must stop at its maximum
+      bg_mode = 0;
+      haze_ready_mode = 1;
+      repeat (129)
+        turn_track();
+      idle(20);
+      keep_first(0, 8);
+      haze_ready_mode = 0;
+      idle(100);
+      drain();
+      note($sformatf("haze stream held for 129 turns: counter expected at %0d", models[0].ovf[OVF_HAZE]));
+      if (models[0].ovf[OVF_HAZE] != 65535)
+        fail("bench: the long hold did not reach the haze counter's maximum");
+      check_status("after the haze overflow counter saturated", floor_sets);
+    endtask
+
+    // one turn from a strobe at angle 0, a bin a set
+    task automatic turn_track();
+      present(1, 0, 0);
+      for (int bin = 1; bin < 512; bin++)
+        present(0, 128 * bin, 0);
     endtask
 
     // background filter settling, and flag rules
