@@ -1,0 +1,23 @@
+Sign-off on a new machine
+=========================
+
+``make signoff`` ran in a fresh clone of commit 63e4910 on a newly installed machine, with an empty build folder and the same tool versions. It rebuilt the block from synthesis to GDS and the views, ran the own checks on the routed netlist and then the sign-off command (run ``signoff-4``). The whole run took about 32 minutes, of which the sign-off command took 25.
+
+::
+
+    median_insertion_delay_ns 2.238 (at most 3.0)
+    skew_ns 0.219 (at most 0.6)
+    PASS: clk_core insertion delay and skew
+    PASS: hold buffer area
+    PASS: skew schedule
+    xcheck: 18564 core and 6188 apb cycles checked, 521 apb transfers, 3 defect and 92 haze records
+    chain 0: 1246 flops, 2620 bits shifted through, pass
+    ...
+    PASS  lvs          12 of 12 items passed, 1354 s
+    PASS  drc          3 of 3 items passed, 1492 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS hds_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equalled that of signoff-2 and signoff-3: synthesis gave 37,935 cells, placement 45,778 cells with a WNS of +0.770 ns, and the sign-off figures (setup +0.436 ns in shift and +1.115 ns in func, hold +0.084 ns, cell area 940,716 um2, power 61.7 mW) were those recorded in ``signoff.csv``, so the check ``record`` passed. The flow therefore repeats exactly from the committed files, with the thread counts pinned.
+
+The kit's extra DRC rules were again not run (``[decks] extra_rules = false``), and the density rules were not run either.

@@ -28,7 +28,7 @@ Power in the workload run is 61.7 mW (sign-off `power`, typical corner). The des
 
 ## Status
 
-Signed off: `make signoff` on a clean checkout of commit dd4727c, followed by the same sign-off with `--record` (run `signoff-3`), ended in SIGNOFF PASS, with 29 checks passed and none pending. The figures above come from those runs, and `runs/signoff.csv` holds the recorded ones. The RTL is frozen (see the specification, RTL freeze and outline), and the outline is fixed at 3,851 x 964 um of core. The bench has eleven runs, covers every line and 99.4% of the branches, and catches 29 of 30 mutants and 18 of 20 in control logic.
+Signed off: `make signoff` on a clean checkout of commit dd4727c, followed by the same sign-off with `--record` (run `signoff-3`), ended in SIGNOFF PASS, with 29 checks passed and none pending. The figures above come from those runs, and `runs/signoff.csv` holds the recorded ones. The RTL is frozen (see the specification, RTL freeze and outline), and the outline is fixed at 3,851 x 964 um of core. The bench has eleven runs, covers every line and 99.4% of the branches, and catches 29 of 30 mutants and 19 of 20 in control logic (`runs/mutant_survivors.rst`).
 
 Open:
 
@@ -42,7 +42,7 @@ Open:
 - The profile write-backs in flight are forwarded by address alone, without valid bits. This is correct because the clear sweep after every reset fills all three write registers.
 - IR drop is measured with every TopMetal1 pin of the block as an ideal source; the chip's TopMetal2 feed sets the real figure.
 - The tree holds the registers back with a delay cell so that the macros can be clocked early, which adds some variation pessimism to paths that do not share it.
-- Sign-off's RTL check rests 48 of 30,043 compare points (the channel flags) on 20,000 random cycles, not on a proof. Three mutants survive the bar: a consistently inverted address bit of slice 3 (probably equivalent), an update that cannot meet a boundary, and the saturation of the 16-bit overflow counters, which no short run reaches.
+- Sign-off's RTL check rests 48 of 30,043 compare points (the channel flags) on 20,000 random cycles, not on a proof. Two mutants survive the bar, and both change no output by the reasoning in `runs/mutant_survivors.rst` (an object number bit inverted at every use inside slice 3, and a boundary term in a condition that a boundary never meets). Neither was proved by a tool.
 - The four-state reset check runs on the RTL, where an unknown condition takes the else branch, so it can miss some unknowns.
 
 ## Use
