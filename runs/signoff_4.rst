@@ -21,3 +21,5 @@ Sign-off on a new machine
 Every figure equalled that of signoff-2 and signoff-3: synthesis gave 37,935 cells, placement 45,778 cells with a WNS of +0.770 ns, and the sign-off figures (setup +0.436 ns in shift and +1.115 ns in func, hold +0.084 ns, cell area 940,716 um2, power 61.7 mW) were those recorded in ``signoff.csv``, so the check ``record`` passed. The flow therefore repeats exactly from the committed files, with the thread counts pinned.
 
 The kit's extra DRC rules were again not run (``[decks] extra_rules = false``), and the density rules were not run either.
+
+The same ``make signoff`` on a clean clone of commit bdc10f3, whose bench holds the haze stream long enough to saturate its overflow counter (run ``signoff-5``), ended alike: SIGNOFF PASS with 30 checks passed, the same layout figures, and the bench at 23 s of simulation in all (15.6 s before). The mutant check caught 29 of 30 mutants and 19 of 20 in control logic, against 18 of 20 in signoff-4.
