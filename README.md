@@ -28,7 +28,7 @@ Power in the workload run is 61.7 mW (sign-off `power`, typical corner). The des
 
 ## Status
 
-Signed off: `make signoff` on a clean checkout of commit bdc10f3 (run `signoff-5`) ended in SIGNOFF PASS, with 30 checks passed and none pending. Its check `record` held the figures to `runs/signoff.csv`, which was written by the run `signoff-3` of commit dd4727c. The RTL is frozen (see the specification, RTL freeze and outline), and the outline is fixed at 3,851 x 964 um of core. The bench has eleven runs, covers every line and 99.4% of the branches, and catches 29 of 30 mutants and 19 of 20 in control logic (`runs/mutant_survivors.rst`).
+Signed off: `make signoff` on a clean checkout of commit bdc10f3 (run `signoff-5`) ended in SIGNOFF PASS, with 30 checks passed and none pending. Its check `record` held the figures to `runs/signoff.csv`, which was written by the run `signoff-3` of commit dd4727c. The same build also passed the release bars (`signoff run --release`, run `release-1`). The RTL is frozen (see the specification, RTL freeze and outline), and the outline is fixed at 3,851 x 964 um of core. The bench has eleven runs, covers every line and 99.4% of the branches, and catches 29 of 30 mutants and 19 of 20 in control logic (`runs/mutant_survivors.rst`).
 
 Open:
 
