@@ -7,7 +7,7 @@ BUILD := build/$(TOP)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .PHONY: signoff readme-picture all synth floorplan place picture ci-flow equivalence early check-floorplan check-floorplan-selftest \
-  signoff-ci ci clean FORCE
+  prove-grouper prove-grouper-selftest signoff-ci ci clean FORCE
 all: ci-flow
 
 # A stage is redone when the content of its inputs changes. Its key file is rewritten only when the hashes of its
@@ -111,11 +111,40 @@ check-floorplan-selftest: $(BUILD)/place/$(TOP).odb scripts/make_bad_inputs.tcl 
 	  echo "caught: $$(basename $$sdc)"; \
 	done
 
+# proof that a track boundary never meets a run operation or a merge in the grouper
+PROOF := build/checks/grouper_boundary
+PROOF_FILES := tests/formal/grouper_boundary.sby tests/formal/grouper_boundary.sv \
+  tests/formal/RM_IHPSG13_2P_512x32_c2_bm_bist.sv rtl/hds_pkg.sv rtl/hds_first_set.sv rtl/hds_sram_2p_512x32.sv \
+  rtl/hds_grouper.sv
+
+prove-grouper: $(PROOF_FILES)
+	@echo "grouper boundary proof"
+	@mkdir -p $(PROOF)
+	@timeout 600 sby -f -d $(PROOF)/run tests/formal/grouper_boundary.sby > $(PROOF)/sby.log 2>&1; \
+	  if grep -q 'DONE (PASS, rc=0)' $(PROOF)/sby.log; then grep 'summary: engine_0' $(PROOF)/sby.log | head -1; \
+	  else tail -20 $(PROOF)/sby.log; echo "grouper boundary proof failed or did not finish"; exit 1; fi
+
+# The deliberate fault must end in a counterexample, not in an error or a time-out.
+PROOF_FAULT := tests/faults/grouper_boundary_early.patch
+
+prove-grouper-selftest: prove-grouper $(PROOF_FAULT)
+	@echo "grouper boundary proof on a faulty copy of the RTL"
+	@rm -rf $(PROOF)/selftest
+	@mkdir -p $(PROOF)/selftest/src
+	@cp --parents rtl/hds_grouper.sv $(PROOF)/selftest/src/
+	@patch -s -p1 -d $(PROOF)/selftest/src < $(PROOF_FAULT) || { echo "$(PROOF_FAULT) does not apply"; exit 1; }
+	@sed 's|^rtl/hds_grouper.sv$$|$(PROOF)/selftest/src/rtl/hds_grouper.sv|' tests/formal/grouper_boundary.sby \
+	  > $(PROOF)/selftest/faulty.sby
+	@timeout 600 sby -f -d $(PROOF)/selftest/run $(PROOF)/selftest/faulty.sby > $(PROOF)/selftest/sby.log 2>&1; \
+	  if grep -q 'DONE (FAIL, rc=2)' $(PROOF)/selftest/sby.log && grep -q 'failed assertion' $(PROOF)/selftest/sby.log; then \
+	    echo "caught: $$(grep -m1 -o 'failed assertion.*' $(PROOF)/selftest/sby.log)"; \
+	  else tail -20 $(PROOF)/selftest/sby.log; echo "not caught: $(PROOF_FAULT)"; exit 1; fi
+
 # what CI runs on every landing
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks
+ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks prove-grouper prove-grouper-selftest
 
 # the whole sign-off from the sources: layout to GDS, the hand-off views, the command and the project's own checks
 signoff: gds views check-backend

@@ -11,10 +11,12 @@ The mutant check of commit 63e4910 (CI on a clean clone) caught 29 of 30 mutants
 
 Survivor 110 removes the saturation of the haze overflow counter (the mutated reduction is bit range 111:96 of the counter vector, the seventh kind). No run dropped more than a few dozen records, so the counter never came near 65,535. The backpressure run now holds the haze stream for 129 whole turns, with a new bin at every set, so that 66,039 records are dropped, and then reads every status counter against the model. The bench's own count of dropped records was made to saturate as the interface states. The mutant check on commit e428c21 (``signoff run --only lock,design,bench,coverage,mutants``) caught survivor 110 in the backpressure run, which now takes 7.9 s instead of 1.2 s. The whole bench took 35 s including its build.
 
-Survivors 29 and 99 were examined by reading the RTL, and no run was made for them. No test can catch either, for these reasons:
+Survivors 29 and 99 were examined by reading the RTL. No test can catch either, for these reasons:
 
 - Survivor 29 inverts one bit of the object number at the first stage of slice 3. Every later use of the number in that slice comes from this register: the macro's read address, the three forwarding compares (through ``s1_id``, ``s2_id``, ``fwd_id`` and ``w2_id``) and the macro's write address. The number leaves the slice nowhere, and the macro is never read before an object's first write. The mutant therefore only moves slice 3's records to other words of its own macro.
 - Survivor 99 lets a run operation or a merge change ``obj_child`` in a boundary cycle. A boundary needs ``old_valid`` low. A run operation (``issue``) needs ``first`` or ``merging``, and a merge needs ``merging``. From reset on, ``merging`` implies ``group_valid``, and ``group_valid`` implies ``old_valid``, since a run stays in the compare slot until its group stage is done, and a run only advances from a valid slot. The two never meet, so the boundary term in that condition changes nothing.
+
+The claim for survivor 99 was then proved. ``make prove-grouper`` binds the assertion that ``boundary`` never meets ``issue`` or ``merge`` into the grouper alone, with every input free after a reset in the first cycle and the run store's read data free, and proves it by property-directed reachability in 14 s. Its self-test applies a fault that lets the boundary fire with a run in the compare slot, and the proof then fails with a counterexample three cycles long. Both joined CI. No proof was made for survivor 29, whose argument needs the contents of two macros.
 
 .. list-table::
    :header-rows: 1

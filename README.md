@@ -42,14 +42,14 @@ Open:
 - The profile write-backs in flight are forwarded by address alone, without valid bits. This is correct because the clear sweep after every reset fills all three write registers.
 - IR drop is measured with every TopMetal1 pin of the block as an ideal source; the chip's TopMetal2 feed sets the real figure.
 - The tree holds the registers back with a delay cell so that the macros can be clocked early, which adds some variation pessimism to paths that do not share it.
-- Sign-off's RTL check rests 48 of 30,043 compare points (the channel flags) on 20,000 random cycles, not on a proof. Two mutants survive the bar, and both change no output by the reasoning in `runs/mutant_survivors.rst` (an object number bit inverted at every use inside slice 3, and a boundary term in a condition that a boundary never meets). Neither was proved by a tool.
+- Sign-off's RTL check rests 48 of 30,043 compare points (the channel flags) on 20,000 random cycles, not on a proof. Two mutants survive the bar and change no output (`runs/mutant_survivors.rst`). One is a boundary term in a condition that a boundary never meets, which `make prove-grouper` proves. The other inverts an object number bit at every use inside slice 3, which was shown by reading the RTL and not by a tool.
 - The four-state reset check runs on the RTL, where an unknown condition takes the else branch, so it can miss some unknowns.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check and its self-test; the reset and scan shift checks |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check and its self-test; the reset and scan shift checks; the grouper boundary proof and its self-test |
 | `make signoff` | the whole flow to GDS and the views, the own checks on the routed netlist, then the sign-off command |
 | `make views` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC in `build/hds_top/views` |
 | `tests/run_bench.sh [run ...]` | the bench runs in the simulator |
