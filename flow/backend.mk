@@ -1,6 +1,6 @@
 BACKEND_INPUTS := flow/backend_settings.tcl flow/backend_load.tcl flow/skew_schedule.tsv tools/backend_hooks.tcl
 
-.PHONY: cts route finish gds views backend-picture loop-slack check-backend check-clock-tree check-hold-buffers \
+.PHONY: cts route finish gds views backend-picture congestion-picture loop-slack check-backend check-clock-tree check-hold-buffers \
   check-schedule check-backend-selftest
 
 # clock tree, skew schedule, timing repair, routing, ECO and the final database
@@ -62,6 +62,16 @@ $(BUILD)/finish/layout.png: $(BUILD)/finish/$(TOP).odb flow/backend_picture.tcl
 	  || { tail -20 $(BUILD)/finish/picture.log; exit 1; }
 
 backend-picture: $(BUILD)/finish/layout.png
+
+# global-route congestion of the final placement, as a picture in runs/
+$(BUILD)/finish/congestion.csv: $(BUILD)/finish/$(TOP).odb flow/congestion.tcl
+	@QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/congestion.tcl > $(BUILD)/finish/congestion.log 2>&1 \
+	  || { tail -20 $(BUILD)/finish/congestion.log; exit 1; }
+	@test -s $@ || { tail -20 $(BUILD)/finish/congestion.log; echo "no heat map written"; exit 1; }
+
+congestion-picture: $(BUILD)/finish/congestion.csv scripts/congestion_picture.py
+	@python3 -B scripts/congestion_picture.py --csv $< --out runs/congestion.png
+	@grep -A9 'Final congestion report' $(BUILD)/finish/congestion.log
 
 # the project's own checks on the routed layout, at the slow corner with its extracted parasitics
 CHECK_RUN = openroad -no_splash -exit

@@ -141,4 +141,6 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
 
 ``signoff.csv`` holds the main figures of the recorded sign-off run ``signoff-3`` (the same clean checkout as signoff-2, with ``--record``), which ended in SIGNOFF PASS. The sign-off command writes it, and its check ``record`` holds later runs to it.
 
+``congestion.rst`` gives the global router's use of each layer and its heat map for the final placement.
+
 The runs before pass-1 were made from the working tree while the RTL and the flow were being written; the source column names the nearest commit.
