@@ -318,6 +318,34 @@ module xcheck_macro_1p (
 
 endmodule
 
+// a netlist keeps the macros but not their wrappers
+`ifdef XCHECK_NETLIST
+
+bind RM_IHPSG13_2P_512x32_c2_bm_bist xcheck_macro_2p #(.ADDR_W(9)) u_xcheck (
+  .clk    (A_CLK),
+  .rd_en  (A_MEN),
+  .rd_addr(A_ADDR),
+  .wr_en  (B_MEN),
+  .wr_addr(B_ADDR)
+);
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist xcheck_macro_2p #(.ADDR_W(8)) u_xcheck (
+  .clk    (A_CLK),
+  .rd_en  (A_MEN),
+  .rd_addr(A_ADDR),
+  .wr_en  (B_MEN),
+  .wr_addr(B_ADDR)
+);
+
+bind RM_IHPSG13_1P_512x32_c2_bm_bist xcheck_macro_1p u_xcheck (
+  .clk  (A_CLK),
+  .en   (A_MEN),
+  .write(A_WEN),
+  .addr (A_ADDR)
+);
+
+`else
+
 bind hds_sram_2p_512x32 xcheck_macro_2p #(.ADDR_W(9)) u_xcheck (
   .clk    (clk),
   .rd_en  (rd_en),
@@ -340,3 +368,5 @@ bind hds_sram_1p_512x32 xcheck_macro_1p u_xcheck (
   .write(write),
   .addr (addr)
 );
+
+`endif
