@@ -9,7 +9,7 @@ SRAM_MODELS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256
   $(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v)
 CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-CHECK_TARGETS := xcheck xcheck-selftest scan-shift scan-shift-selftest
+CHECK_TARGETS := xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest
 .PHONY: checks $(CHECK_TARGETS)
 checks: $(CHECK_TARGETS)
 
@@ -44,9 +44,49 @@ xcheck-selftest: xcheck $(XCHECK_FAULT)
 	  echo "caught: $$(grep -m1 -o 'dfct_valid is unknown after reset.*' $(XCHECK_BROKEN)/run/sim.log)"; \
 	else tail -30 $(XCHECK_BROKEN)/run/sim.log; echo "not caught: $(XCHECK_FAULT)"; exit 1; fi
 
-# Scan shift through every chain. The netlist and the chain listing are copied first, since the flow can
-# rewrite them during the run. NETLIST=build/hds_top/finish/hds_top.v takes the routed netlist.
+# The same check on a netlist, where the kit's cell models carry unknowns gate by gate. The netlist is
+# copied first, since the flow can rewrite it during the run. NETLIST=build/hds_top/finish/hds_top.v takes
+# the routed netlist, here and in the scan shift.
 NETLIST ?= $(BUILD)/place/$(TOP).v
+XCHECK_NET := $(CHECKS)/xcheck_netlist
+XCHECK_NET_BROKEN := $(CHECKS)/xcheck_netlist_selftest
+XCHECK_HELD := u_class.dfct_valid
+
+# netlist, folder
+define xcheck_netlist_sim
+	@{ echo $(1); printf '%s\n' $(SRAM_MODELS); printf -- '-v %s\n' $(CELL_MODELS); echo rtl/hds_pkg.sv; echo tests/xcheck_tb.sv; } \
+	  > $(2)/files.f
+	@$(SIM_RUN) -f $(2)/files.f +define+FUNCTIONAL +define+XCHECK_NETLIST -nospecify --timescale 1ns/1ps --top xcheck_tb \
+	  > $(2)/sim.log 2>&1; echo $$? > $(2)/exit_code
+endef
+
+xcheck-netlist: $(NETLIST) tests/xcheck_tb.sv rtl/hds_pkg.sv
+	@echo "four-state reset check on $(NETLIST)"
+	@rm -rf $(XCHECK_NET)
+	@mkdir -p $(XCHECK_NET)
+	@cp $(NETLIST) $(XCHECK_NET)/$(TOP).v
+	@sha256sum $(NETLIST) > $(XCHECK_NET)/inputs.sha256
+	$(call xcheck_netlist_sim,$(XCHECK_NET)/$(TOP).v,$(XCHECK_NET))
+	@if [ "$$(cat $(XCHECK_NET)/exit_code)" = 0 ] && grep -q '^XCHECK PASS$$' $(XCHECK_NET)/sim.log; then \
+	  grep '^xcheck:' $(XCHECK_NET)/sim.log; \
+	else tail -30 $(XCHECK_NET)/sim.log; echo "four-state reset check on the netlist failed"; exit 1; fi
+
+# A register without reset that only ever takes its own output keeps its unknown start, which the check
+# must report.
+xcheck-netlist-selftest: xcheck-netlist scripts/hold_register.py
+	@echo "four-state reset check on a netlist with a register that never loads"
+	@rm -rf $(XCHECK_NET_BROKEN)
+	@mkdir -p $(XCHECK_NET_BROKEN)
+	@python3 -B scripts/hold_register.py --netlist $(XCHECK_NET)/$(TOP).v --register $(XCHECK_HELD) \
+	  --out $(XCHECK_NET_BROKEN)/$(TOP).v > $(XCHECK_NET_BROKEN)/hold.log 2>&1 || { cat $(XCHECK_NET_BROKEN)/hold.log; exit 1; }
+	$(call xcheck_netlist_sim,$(XCHECK_NET_BROKEN)/$(TOP).v,$(XCHECK_NET_BROKEN))
+	@if [ "$$(cat $(XCHECK_NET_BROKEN)/exit_code)" = 1 ] && grep -q 'XCHECK FAIL' $(XCHECK_NET_BROKEN)/sim.log \
+	  && grep -q 'dfct_valid is unknown after reset' $(XCHECK_NET_BROKEN)/sim.log; then \
+	  echo "caught: $$(grep -m1 -o 'dfct_valid is unknown after reset.*' $(XCHECK_NET_BROKEN)/sim.log)"; \
+	else tail -30 $(XCHECK_NET_BROKEN)/sim.log; echo "not caught: $$(cat $(XCHECK_NET_BROKEN)/hold.log)"; exit 1; fi
+
+# Scan shift through every chain. The netlist and the chain listing are copied first, since the flow can
+# rewrite them during the run.
 CHAIN_LIST ?= $(BUILD)/scan_stitch/chains.txt
 SCAN_SHIFT := $(CHECKS)/scan_shift
 SCAN_BROKEN := $(CHECKS)/scan_shift_selftest
