@@ -43,18 +43,18 @@ Open:
 - IR drop is measured with every TopMetal1 pin of the block as an ideal source; the chip's TopMetal2 feed sets the real figure.
 - The tree holds the registers back with a delay cell so that the macros can be clocked early, which adds some variation pessimism to paths that do not share it.
 - Sign-off's RTL check rests 48 of 30,043 compare points (the channel flags) on 20,000 random cycles, not on a proof. Two mutants survive the bar and change no output (`runs/mutant_survivors.rst`). One is a boundary term in a condition that a boundary never meets, which `make prove-grouper` proves. The other inverts an object number bit at every use inside slice 3, which was shown by reading the RTL and not by a tool.
-- The four-state reset check runs on the RTL, where an unknown condition takes the else branch, so it can miss some unknowns.
+- The four-state reset check runs on the RTL, where an unknown condition takes the else branch, and on the placed (CI) and routed (`make signoff`) netlists, where the kit's cell models carry unknowns gate by gate. Both cover one reset sequence with one set of traffic.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check and its self-test; the reset and scan shift checks; the grouper boundary proof and its self-test |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check and its self-test; the reset check on the RTL and the placed netlist, and the scan shift, each with its self-test; the grouper boundary proof and its self-test |
 | `make signoff` | the whole flow to GDS and the views, the own checks on the routed netlist, then the sign-off command |
 | `make views` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC in `build/hds_top/views` |
 | `tests/run_bench.sh [run ...]` | the bench runs in the simulator |
 
-`.ci/run` installs what CI needs and calls `make ci`. On a clean clone of commit 1733c94, with an empty HOME, it passed in 8.5 minutes. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
+`.ci/run` installs what CI needs and calls `make ci`. On a clean clone of commit dcb3ace, with an empty HOME, it passed in 9.5 minutes. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/hds_top.toml`, with the locked limits in `signoff/hds_top.limits.toml`) and the four design tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout and Verilator.
 
