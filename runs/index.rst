@@ -138,6 +138,17 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 940,716
      - 49,443
      - :doc:`signoff_4`
+   * - signoff-6
+     - dcb3ace, clean checkout
+     - sign-off, PASS (``record`` passed against signoff-3)
+     - +1.115 (shift +0.436)
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 940,716
+     - 49,443
+     - :doc:`signoff_4`
 
 ``signoff.csv`` holds the main figures of the recorded sign-off run ``signoff-3`` (the same clean checkout as signoff-2, with ``--record``), which ended in SIGNOFF PASS. The sign-off command writes it, and its check ``record`` holds later runs to it.
 

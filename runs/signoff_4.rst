@@ -25,3 +25,5 @@ The kit's extra DRC rules were again not run (``[decks] extra_rules = false``), 
 The same ``make signoff`` on a clean clone of commit bdc10f3, whose bench holds the haze stream long enough to saturate its overflow counter (run ``signoff-5``), ended alike: SIGNOFF PASS with 30 checks passed, the same layout figures, and the bench at 23 s of simulation in all (15.6 s before). The mutant check caught 29 of 30 mutants and 19 of 20 in control logic, against 18 of 20 in signoff-4.
 
 The sign-off command was then run once more on the same build with ``--release`` (run ``release-1``), which applies the release bars and allows nothing open. It ended in SIGNOFF PASS with 30 checks passed. Its DRC note reads ``the kit's extra rules were not run: this is a release of over 10,000 cells``.
+
+After the four-state reset check was extended to netlists, ``make signoff`` on a clean clone of commit dcb3ace (run ``signoff-6``) ran it on the routed netlist as well. It passed with the same counts as on the RTL (18,564 core and 6,188 APB cycles, 3 defect and 92 haze records), and its self-test, the routed netlist with the ``dfct_valid`` register held without reset, failed as it must. The sign-off command again ended in SIGNOFF PASS with 30 checks passed and the recorded figures.

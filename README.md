@@ -8,7 +8,7 @@ The strip is 3,870 x 979 um. The profiles and the run store lie along the south 
 
 ## Targets
 
-Figures come from the sign-off run `signoff-5` of commit bdc10f3 (`make signoff` in a clean checkout), at the slow corner (1.08 V, 125 C) with 5% OCV unless stated. The own checks ran in the same `make signoff`. Every layout figure equals that of the earlier runs `signoff-2` to `signoff-4`, since the RTL, the outline and the layout scripts have not changed since commit dd4727c.
+Figures come from the sign-off run `signoff-6` of commit dcb3ace (`make signoff` in a clean checkout), at the slow corner (1.08 V, 125 C) with 5% OCV unless stated. The own checks ran in the same `make signoff`. Every layout figure equals that of the earlier runs `signoff-2` to `signoff-5`, since the RTL, the outline and the layout scripts have not changed since commit dd4727c.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -28,7 +28,7 @@ Power in the workload run is 61.7 mW (sign-off `power`, typical corner). The des
 
 ## Status
 
-Signed off: `make signoff` on a clean checkout of commit bdc10f3 (run `signoff-5`) ended in SIGNOFF PASS, with 30 checks passed and none pending. Its check `record` held the figures to `runs/signoff.csv`, which was written by the run `signoff-3` of commit dd4727c. The same build also passed the release bars (`signoff run --release`, run `release-1`). The RTL is frozen (see the specification, RTL freeze and outline), and the outline is fixed at 3,851 x 964 um of core. The bench has eleven runs, covers every line and 99.4% of the branches, and catches 29 of 30 mutants and 19 of 20 in control logic (`runs/mutant_survivors.rst`).
+Signed off: `make signoff` on a clean checkout of commit dcb3ace (run `signoff-6`) ended in SIGNOFF PASS, with 30 checks passed and none pending, and every own check passed. Its check `record` held the figures to `runs/signoff.csv`, which was written by the run `signoff-3` of commit dd4727c. The build of commit bdc10f3, with the same layout and bench, also passed the release bars (`signoff run --release`, run `release-1`). The RTL is frozen (see the specification, RTL freeze and outline), and the outline is fixed at 3,851 x 964 um of core. The bench has eleven runs, covers every line and 99.4% of the branches, and catches 29 of 30 mutants and 19 of 20 in control logic (`runs/mutant_survivors.rst`).
 
 Open:
 
