@@ -149,6 +149,17 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 940,716
      - 49,443
      - :doc:`signoff_4`
+   * - drc-extra
+     - 63e4910, the GDS of signoff-4
+     - DRC with the kit's extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`extra_drc`
 
 ``signoff.csv`` holds the main figures of the recorded sign-off run ``signoff-3`` (the same clean checkout as signoff-2, with ``--record``), which ended in SIGNOFF PASS. The sign-off command writes it, and its check ``record`` holds later runs to it.
 

@@ -1,0 +1,39 @@
+Extra DRC rules
+===============
+
+Sign-off leaves the kit's extra DRC rules out for a design of over 10,000 cells (``[decks] extra_rules = false``, as a release does), and the first full pass had stopped them after 45 minutes. They were run once on the GDS of run ``signoff-4`` (commit 63e4910, the same layout as every run since dd4727c), with a copy of the sign-off configuration that differed only in ``extra_rules = true`` and ``patience = 6``, by ``signoff run --only drc`` (run ``drc-extra``).
+
+::
+
+    PASS  drc          3 of 3 items passed, 7320 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck ran 862 rules, against 590 with the main rules alone, and found no marker. Each of the six groups of extra rules runs on one core, and two of them set the run time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - time s
+     - markers
+   * - extra 0
+     - 6,684
+     - 0
+   * - extra 1
+     - 737
+     - 0
+   * - extra 2
+     - 1,443
+     - 0
+   * - extra 3
+     - 1,428
+     - 0
+   * - extra 4
+     - 4,532
+     - 0
+   * - extra 5
+     - 920
+     - 0
+
+The density rules were not run, since the block carries no metal fill.

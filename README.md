@@ -21,7 +21,7 @@ Figures come from the sign-off run `signoff-6` of commit dcb3ace (`make signoff`
 | hold buffers | < 8% of standard-cell area | 1.83% (2,202 cells) | `make check-hold-buffers` |
 | static IR drop per rail | < 3% | 0.056% (0.67 mV), fed over the TopMetal1 pins | sign-off `ir` |
 | sustained rate | >= 1.0 sets per cycle | 1.0000 | bench `workload` |
-| DRC, LVS | no marker | 0, pass (main rules; extra rules not run) | sign-off `drc`, `lvs` |
+| DRC, LVS | no marker | 0, pass (the kit's main rules; the extra rules gave 0 too in run `drc-extra`, `runs/extra_drc.rst`) | sign-off `drc`, `lvs` |
 | placed cells (estimate) | about 31,000 | 45,778 placed, 49,443 after finish, at GROUP_WINDOW 2 | flow, `runs/group_window.rst` |
 
 Power in the workload run is 61.7 mW (sign-off `power`, typical corner). The design is one flat level, so flat timing across a hierarchy has nothing to judge; sign-off times the whole flat layout in both modes at all three corners.
@@ -33,7 +33,7 @@ Signed off: `make signoff` on a clean checkout of commit dcb3ace (run `signoff-6
 Open:
 
 - The placed cell count is well above the plan's estimate of 31,000 at every window size (see `runs/group_window.rst`); the window is set to 2, the nearest value.
-- The kit's extra DRC rules are not run by sign-off at this size (`[decks] extra_rules = false`, as at a release). In the first full pass four of the six groups finished clean and two were stopped after 40 minutes.
+- Sign-off leaves the kit's extra DRC rules out at this size (`[decks] extra_rules = false`, as at a release). They were run once, on the layout of commit 63e4910, which has not changed since, and found no marker in two hours (`runs/extra_drc.rst`). They are not part of `make signoff`.
 - The block carries filler cells but no metal fill, and sign-off's density rules were not run (`[decks] density` is off); metal fill is left to the chip.
 - The shift mode is timed but not repaired by the flow, so its setup slack (+0.44 ns on the reset recovery path) moves from run to run.
 - A clean bin's mean absolute deviation can decay to 0, after which any positive residual flags. Real samples carry noise, and the bench uses noise and thresholds that keep the MAD above 0.
