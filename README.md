@@ -35,7 +35,7 @@ Open:
 - The placed cell count is well above the plan's estimate of 31,000 at every window size (see `runs/group_window.rst`); the window is set to 2, the nearest value.
 - Sign-off leaves the kit's extra DRC rules out at this size (`[decks] extra_rules = false`, as at a release). They were run once, on the layout of commit 63e4910, which has not changed since, and found no marker in two hours (`runs/extra_drc.rst`). They are not part of `make signoff`.
 - The block carries filler cells but no metal fill, and sign-off's density rules were not run (`[decks] density` is off); metal fill is left to the chip.
-- The shift mode is timed but not repaired by the flow, so its setup slack (+0.44 ns on the reset recovery path) moves from run to run.
+- The shift mode is timed but not repaired by the flow, so nothing holds its setup slack (+0.44 ns on the reset recovery path) if the layout changes.
 - A clean bin's mean absolute deviation can decay to 0, after which any positive residual flags. Real samples carry noise, and the bench uses noise and thresholds that keep the MAD above 0.
 - The grouper takes 1.5 cycles for a run without merges and m + 2 cycles for one with m merges. Runs end at most every second cycle except at cuts, which leaves 25% margin, and the 16-entry run FIFO absorbs the cuts.
 - A track boundary lost to a full run FIFO joins two tracks, and grouping in the next track then degrades, as the specification states.
