@@ -58,3 +58,8 @@ top_supply_layer = "TopMetal1"   # TopMetal2 belongs to the chip
 [[goal]]
 figure = "bench_sets_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze from 52% starting utilization (die 3,870.24 x 979.02 um); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 3789043
