@@ -9,6 +9,40 @@ proc load_corners {db corners {sdc ""}} {
   read_db $db
   read_sdc [expr {$sdc eq "" ? $::func_sdc : $sdc}]
   source $::wire_rc_file
+  set ::scenes $corners
+}
+
+# A saved stage timed in both modes: the functional constraints at the named corners, and the shift
+# constraints in scenes of their own (shift_slow and so on). The shift scenes are made before their
+# constraints are read, because the port budgets are taken from the mean clock arrival in that mode.
+proc load_modes {db corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $db
+  read_sdc -mode func $::func_sdc
+  set_mode shift
+  foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty [dict get $::corner_libs $corner]
+  }
+  read_sdc -mode shift $::shift_sdc
+  set_mode func
+  source $::wire_rc_file
+  set ::scenes [concat $corners [lmap corner $corners { string cat shift_ $corner }]]
+}
+
+# The stage stops where a mode misses. Setup may miss by the floor given, where a later stage repairs.
+proc check_modes {stage {setup_floor 0.0}} {
+  foreach scene $::scenes {
+    set setup [worst_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    if {$setup < $setup_floor || $hold < 0} {
+      error "$stage: $scene misses, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+    }
+  }
 }
 
 # steps that belong to one tool alone, defined by the run's own setup where the tool has them
@@ -142,13 +176,13 @@ proc stage_area {} {
   return $area
 }
 
-# worst setup and hold slack and setup TNS of each corner
-proc timing_summary {file corners} {
-  foreach corner $corners {
-    puts $file "setup_wns_${corner}_ns [format %.3f [worst_slack -max -corner $corner]]"
-    puts $file "setup_tns_${corner}_ns [format %.3f [total_negative_slack -max -corner $corner]]"
-    puts $file "hold_wns_${corner}_ns [format %.3f [worst_slack -min -corner $corner]]"
-    puts $file "hold_tns_${corner}_ns [format %.3f [total_negative_slack -min -corner $corner]]"
+# worst setup and hold slack and TNS of each scene
+proc timing_summary {file scenes} {
+  foreach scene $scenes {
+    puts $file "setup_wns_${scene}_ns [format %.3f [worst_slack -max -scene $scene]]"
+    puts $file "setup_tns_${scene}_ns [format %.3f [total_negative_slack -max -scene $scene]]"
+    puts $file "hold_wns_${scene}_ns [format %.3f [worst_slack -min -scene $scene]]"
+    puts $file "hold_tns_${scene}_ns [format %.3f [total_negative_slack -min -scene $scene]]"
   }
 }
 
@@ -168,5 +202,8 @@ proc routed_parasitics {dir corners} {
     puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
     close $file
     read_spef -corner $corner $dir/$corner.spef
+    if {"shift_$corner" in $::scenes} {
+      read_spef -corner shift_$corner $dir/$corner.spef
+    }
   }
 }

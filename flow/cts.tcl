@@ -4,7 +4,7 @@ source flow/backend_settings.tcl
 source flow/backend_load.tcl
 source flow/schedule_procs.tcl
 
-load_corners $build_dir/place/$top.odb {slow fast}
+load_modes $build_dir/place/$top.odb {slow fast}
 stage_settings
 set block [ord::get_db_block]
 set out_dir $build_dir/cts
@@ -88,12 +88,14 @@ detailed_placement
 check_placement
 
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
 estimate_parasitics -placement
 report_clock_skew > $out_dir/clock_skew.txt
 report_clock_latency > $out_dir/clock_latency.txt
 set file [open $out_dir/summary.txt w]
 puts $file "tree_levels [llength $levels]"
 puts $file "delayed_nets [llength $split]"
+timing_summary $file $scenes
 close $file
 save_stage cts

@@ -4,7 +4,7 @@ source flow/backend_settings.tcl
 source flow/backend_load.tcl
 
 set ::clock_tree_built 1
-load_corners $build_dir/global_route/$top.odb {slow fast}
+load_modes $build_dir/global_route/$top.odb {slow fast}
 stage_settings
 set block [ord::get_db_block]
 set out_dir $build_dir/detail_route
@@ -33,7 +33,7 @@ save_stage detail_route
 routed_parasitics $out_dir {slow fast}
 
 set file [open $out_dir/summary.txt w]
-timing_summary $file {slow fast}
+timing_summary $file $scenes
 puts $file "antennas_first_route $antennas"
 puts $file "antennas [ant::antenna_violation_count]"
 puts $file "drc_markers [markers $out_dir/drc.rpt]"

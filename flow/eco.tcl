@@ -5,7 +5,7 @@ source flow/backend_load.tcl
 source flow/schedule_procs.tcl
 
 set ::clock_tree_built 1
-load_corners $build_dir/detail_route/$top.odb {slow fast}
+load_modes $build_dir/detail_route/$top.odb {slow fast}
 stage_settings
 set block [ord::get_db_block]
 set out_dir $build_dir/eco
@@ -13,7 +13,7 @@ file mkdir $out_dir
 routed_parasitics $out_dir {slow fast}
 
 set file [open $out_dir/before.txt w]
-timing_summary $file {slow fast}
+timing_summary $file $scenes
 close $file
 
 # groups of the skew schedule that the routed clock moved off their plan, where a trim brings them nearer
@@ -95,10 +95,11 @@ if {!$rounds} {
   file mtime $out_dir/$top.odb [clock seconds]
 }
 set file [open $out_dir/summary.txt w]
-timing_summary $file {slow fast}
+timing_summary $file $scenes
 puts $file "eco_rounds $rounds"
 puts $file "max_slew_violations [sta::max_slew_violation_count]"
 puts $file "max_capacitance_violations [sta::max_capacitance_violation_count]"
 puts $file "max_fanout_violations [sta::max_fanout_violation_count]"
 puts $file "cell_area_um2 [format %.1f [stage_area]]"
 close $file
+check_modes eco

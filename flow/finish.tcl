@@ -4,7 +4,7 @@ source flow/backend_settings.tcl
 source flow/backend_load.tcl
 
 set ::clock_tree_built 1
-load_corners $build_dir/eco/$top.odb {slow typ fast}
+load_modes $build_dir/eco/$top.odb {slow typ fast}
 stage_settings
 set block [ord::get_db_block]
 set out_dir $build_dir/finish
@@ -38,6 +38,10 @@ foreach corner {slow typ fast} {
   report_checks -scene $corner -path_delay min -group_path_count 20 -format summary > $out_dir/hold_$corner.txt
 }
 report_checks -scene slow -path_delay max -fields {slew cap fanout} -digits 3 > $out_dir/worst_path.txt
+report_checks -scene shift_slow -path_delay max -group_path_count 20 -format summary > $out_dir/shift_setup_slow.txt
+report_checks -scene shift_fast -path_delay min -group_path_count 20 -format summary > $out_dir/shift_hold_fast.txt
+report_checks -scene shift_slow -path_delay max -from [get_ports rst_core_n] -fields {slew cap fanout} -digits 3 \
+  > $out_dir/shift_reset_path.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/limits.txt
 
 set cells 0
@@ -52,7 +56,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set file [open $out_dir/summary.txt w]
-timing_summary $file {slow typ fast}
+timing_summary $file $scenes
 puts $file "placed_cells $cells"
 puts $file "cell_area_um2 [format %.1f [stage_area]]"
 puts $file "fill_area_um2 [format %.1f $fill_area]"
@@ -64,3 +68,4 @@ puts $file "max_slew_violations [sta::max_slew_violation_count]"
 puts $file "max_capacitance_violations [sta::max_capacitance_violation_count]"
 puts $file "max_fanout_violations [sta::max_fanout_violation_count]"
 close $file
+check_modes finish

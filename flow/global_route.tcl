@@ -4,7 +4,7 @@ source flow/backend_settings.tcl
 source flow/backend_load.tcl
 
 set ::clock_tree_built 1
-load_corners $build_dir/cts_repair/$top.odb {slow fast}
+load_modes $build_dir/cts_repair/$top.odb {slow fast}
 stage_settings
 set block [ord::get_db_block]
 set out_dir $build_dir/global_route
@@ -19,7 +19,7 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 set file [open $out_dir/before.txt w]
-timing_summary $file {slow fast}
+timing_summary $file $scenes
 close $file
 
 # what the routes cost, mended in place where it misses
@@ -52,19 +52,19 @@ if {[file exists $out_dir/congestion.rpt]} {
   close $file
 }
 set file [open $out_dir/summary.txt w]
-timing_summary $file {slow fast}
+timing_summary $file $scenes
 puts $file "congestion_markers $overflow"
 puts $file "diodes $diodes"
 puts $file "cell_area_um2 [format %.1f [stage_area]]"
 close $file
 report_checks -path_delay max -group_path_count 20 -format summary > $out_dir/setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -format summary > $out_dir/hold_paths.txt
+report_checks -scene shift_slow -path_delay max -group_path_count 20 -format summary > $out_dir/shift_setup_paths.txt
+report_checks -scene shift_fast -path_delay min -group_path_count 20 -format summary > $out_dir/shift_hold_paths.txt
 
 # detailed routing starts only from routes without overflow and with timing nearly met
 if {$overflow} {
   error "global route: overflow at $overflow places, see $out_dir/congestion.rpt"
 }
-if {[worst_slack -max] < $route_setup_floor} {
-  error "global route: setup misses by [format %.3f [expr {-[worst_slack -max]}]] ns, see $out_dir/setup_paths.txt"
-}
+check_modes "global route" $route_setup_floor
 save_stage global_route

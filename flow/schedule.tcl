@@ -5,7 +5,7 @@ source flow/backend_load.tcl
 source flow/schedule_procs.tcl
 
 set ::clock_tree_built 1
-load_corners $build_dir/cts/$top.odb {slow}
+load_modes $build_dir/cts/$top.odb {slow}
 stage_settings
 set block [ord::get_db_block]
 set out_dir $build_dir/schedule
@@ -240,5 +240,7 @@ set file [open $out_dir/summary.txt w]
 puts $file "unscheduled_median_ns [format %.3f $median]"
 puts $file "schedule_cells [llength $cells]"
 puts $file "groups_off_plan $missed"
+estimate_parasitics -placement
+timing_summary $file $scenes
 close $file
 save_stage schedule
