@@ -54,7 +54,7 @@ proc run_hook {name args} {
 
 proc stage_settings {} {
   set_thread_count $::thread_count
-  set_routing_layers -signal $::signal_layers -clock $::signal_layers
+  set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
   set_dont_use [get_lib_cells -quiet $::repair_dont_use]
   run_hook settings
 }

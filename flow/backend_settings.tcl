@@ -63,8 +63,10 @@ set hold_share_max 0.08
 set macro_hold_uncertainty 0.12
 set eco_rounds 3
 
-# routing
+# routing; the clock nets above the leaf buffers keep to the two upper layers, at twice the spacing
 set route_setup_floor -0.1
+set clock_trunk_layers Metal4-Metal5
+set clock_trunk_spacing *2
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

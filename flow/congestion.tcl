@@ -20,7 +20,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

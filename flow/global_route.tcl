@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/backend_settings.tcl
 source flow/backend_load.tcl
+source flow/schedule_procs.tcl
 
 set ::clock_tree_built 1
 load_modes $build_dir/cts_repair/$top.odb {slow fast}
@@ -11,6 +12,35 @@ set out_dir $build_dir/global_route
 file mkdir $out_dir
 
 file delete -force $out_dir/congestion.rpt
+
+# The clock nets that drive only repeaters (the tree's levels above its leaf buffers, the delayed level and the
+# schedule's feeds) run long and switch every cycle, so they get double spacing against crosstalk and lie on
+# the upper layers, which the tree's range above gives them.
+create_ndr -name clock_trunk -spacing $clock_trunk_spacing -width *1
+set trunk_nets 0
+foreach port {clk_core clk_apb} {
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set trunk 1
+    foreach iterm [loads $net] {
+      if {[is_repeater [$iterm getInst]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        set trunk 0
+      }
+    }
+    if {$trunk} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunk_nets
+    }
+  }
+}
 
 # Detailed routing slows most where Metal2 is crowded, so the lower layers keep more of their tracks in hand.
 foreach {layer adjustment} $layer_adjustments {
@@ -55,6 +85,7 @@ set file [open $out_dir/summary.txt w]
 timing_summary $file $scenes
 puts $file "congestion_markers $overflow"
 puts $file "diodes $diodes"
+puts $file "clock_trunk_nets $trunk_nets"
 puts $file "cell_area_um2 [format %.1f [stage_area]]"
 close $file
 report_checks -path_delay max -group_path_count 20 -format summary > $out_dir/setup_paths.txt
