@@ -420,15 +420,19 @@ module hds_tb;
 
     function automatic void background(bit [15:0] angle, output int x [4]);
       int bin;
+      int size;
       bin = angle[15:7];
       for (int c = 0; c < 4; c++) begin
         case (bg_mode)
           0: x[c] = 0;
           default: x[c] = 150 + 5 * bin + 60 * c;
         endcase
-        // noise of at least half its size, so that no deviation settles at zero
-        if (bg_mode == 2)
-          x[c] += (urand(2) == 0 ? 1 : -1) * (noise / 2 + urand(noise / 2 + 1));
+        // noise of at least half its size, so that no deviation settles at zero; the two draws stand in
+        // separate statements, since the order of calls within one expression is left to the simulator
+        if (bg_mode == 2) begin
+          size = noise / 2 + urand(noise / 2 + 1);
+          x[c] += (urand(2) == 0 ? 1 : -1) * size;
+        end
         if (bin == noisy_bin && c == 0)
           x[c] += (rand32() % 2 == 0) ? 6 : -6;
       end
