@@ -144,12 +144,13 @@ prove-grouper-selftest: prove-grouper $(PROOF_FAULT)
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks prove-grouper prove-grouper-selftest
+ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
+  prove-grouper prove-grouper-selftest
 
 # the whole sign-off from the sources: layout to GDS, the hand-off views, the command and the project's own checks
 signoff: gds views check-backend
 	$(MAKE) xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest \
-	  NETLIST=$(BUILD)/finish/$(TOP).v
+	  equivalence-final equivalence-final-selftest NETLIST=$(BUILD)/finish/$(TOP).v
 	signoff run signoff/$(TOP).toml
 
 # the small picture in the README, made from the routed layout's picture
@@ -164,3 +165,9 @@ include flow/backend.mk
 
 # own checks: four-state reset check and scan shift
 include tools/checks.mk
+
+# the bench in the four-state simulator
+include tools/bench.mk
+
+# equivalence of the finished netlist with the placed one
+include tools/final_equivalence.mk
