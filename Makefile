@@ -150,7 +150,8 @@ ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftes
 # the whole sign-off from the sources: layout to GDS, the hand-off views, the command and the project's own checks
 signoff: gds views check-backend
 	$(MAKE) xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest \
-	  equivalence-final equivalence-final-selftest NETLIST=$(BUILD)/finish/$(TOP).v
+	  equivalence-final equivalence-final-selftest check-view-sdc-selftest pin-table-selftest clock-latency \
+	  NETLIST=$(BUILD)/finish/$(TOP).v
 	signoff run signoff/$(TOP).toml
 
 # the small picture in the README, made from the routed layout's picture

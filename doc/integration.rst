@@ -1,62 +1,177 @@
 Integration notes
 =================
 
-Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. This page lists what the chip level must provide and what it receives.
+Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. The chip level receives the views below and the GDS, and this page gives what it must provide in return. Each figure names its run, or the command that measured it on the layout of signoff-6.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from a clean checkout. Nothing below is committed, because each is rebuilt from the RTL and the scripts.
+The views are rebuilt from the RTL and the scripts and are not committed. Files are under ``build/hds_top``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file under build/hds_top
+     - file
+     - make target
      - use
    * - layout
      - ``gds/hds_top.gds``
+     - ``gds``
      - the block's GDS, with the kit's cells and SRAM layouts merged
    * - abstract
      - ``views/hds_top.lef``
+     - ``views``
      - placement and routing at the chip level
    * - timing
-     - ``views/hds_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``views/hds_top_slow.lib``, ``hds_top_typ.lib``, ``hds_top_fast.lib``
+     - ``views``
      - one Liberty view for each corner, each written in a session of its own
    * - netlist
-     - ``finish/hds_top.v``
+     - ``views/hds_top.v``
+     - ``views``
      - the routed netlist, with scan
    * - parasitics
-     - ``finish/slow.spef``, ``typ.spef``, ``fast.spef``
+     - ``views/hds_top_slow.spef``, ``hds_top_typ.spef``, ``hds_top_fast.spef``
+     - ``views``
      - extracted from the routed layout
    * - constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - the block's constraints for both modes
+     - ``views/hds_top_func.sdc``, ``views/hds_top_shift.sdc``
+     - ``views``
+     - the constraints of both modes as written from the routed block
+   * - pin table
+     - Pins of hds_top (:doc:`pins`, committed, generated)
+     - ``pin-table``
+     - every signal pin and the supply straps, from the abstract
    * - skew schedule
      - ``runs/skew_schedule.tsv`` (committed, generated)
+     - ``check-schedule``
      - planned and achieved clock offsets of the macros and loop registers
 
-Clocks and resets
------------------
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the SRAM macros). The parasitics are extracted with the kit's nominal rules, and their capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast one.
 
-``clk_core`` must arrive at its pin in the centre of the south edge with the framer's timing. The block's own median insertion delay is at most 3.0 ns at the slow corner, so the chip tree balances the block as one sink with that latency. The macro clock pins run early by the skew schedule, which is internal to the block and needs nothing from the chip. ``clk_apb`` comes from the host interface and is asynchronous to ``clk_core``. In scan shift both clock pins take 25 MHz scan clocks, which are also asynchronous to each other.
+The written constraints hold plain numbers and SDC commands alone. They read no other file, name no path, and give every port delay with the register it is counted from (``-reference_pin``). ``make views`` stops unless both files pass ``scripts/check_view_sdc.tcl``, which rejects a path of the build machine or a command outside SDC and reads each file back against the routed netlist at the slow corner, where any error or warning fails. The Liberty views are written from the functional constraints without the board's driving cells. They leave out the bounds that end inside the block (the crossings and the reset pins), so those arcs read tighter than in the block's constraints.
 
-Both resets are asynchronous and active low, and are synchronized inside the block. Either can be asserted alone: the interface document gives the outcome. A core reset does not clear the response table, so the host loads it once after power-up.
+In signoff-6 the block met its constraints in both modes at all three corners, with a worst setup slack of +1.115 ns in ``func`` and +0.436 ns in ``shift`` and a worst hold slack of +0.084 ns.
 
-Pins and edges
---------------
+Pins
+----
 
-The sample inputs, angle, track strobe and ``clk_core`` enter on the south edge, each in the routing channel between two macros of the south row. The record outputs and their ready inputs leave on the north edge, in the two channels beside the response table. APB, the resets, ``clk_apb`` and scan sit on the west edge. Pins lie only in channels because the macros block Metal1 to Metal4. Port budgets are 3.7 ns on the south inputs, 3.3 ns on the north edge and 10 ns on APB, counted from the mean clock arrival at the port registers.
+Every signal pin, with its edge, layer, centre and direction, is listed in Pins of hds_top (:doc:`pins`). Pins lie only in the routing channels between macros, because the macros block Metal1 to Metal4. The south edge holds the samples, angle, track strobe and ``clk_core`` on Metal4, in the channels of the south row. The record outputs and their ready inputs leave on the north edge, on Metal4, in the two channels beside the response table. APB, the resets, ``clk_apb`` and scan sit on the west edge on Metal3. The east edge has no pin. ``clk_core`` enters at x = 2,300.16 um on the south edge, in the channel east of the run store.
+
+Clocks and port budgets
+-----------------------
+
+``clk_core`` runs at 120 MHz. ``clk_apb`` comes from the host interface at 40 MHz and is asynchronous to ``clk_core``. In scan shift both clock pins take 25 MHz scan clocks, which are also asynchronous to each other.
+
+The port budgets are 3.7 ns on the south inputs, 3.3 ns on the north edge and 10 ns on APB, with a minimum of 0 ns, in ``func`` mode. Each is counted from the clock's arrival at one reference register, the register whose arrival is nearest the mean of all registers of its clock. The written constraints name it with ``-reference_pin``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register clock pin
+     - ports
+   * - ``clk_core``
+     - ``u_class.c6_fields[28]$_DFF_P_/CLK``
+     - samples, angle, track strobe, records and ready inputs, ``scan_in[6:0]``, ``scan_out[6:0]``, ``rst_core_n``
+   * - ``clk_apb``
+     - ``u_apb.acc_req$_DFFE_PP0P_/CLK``
+     - APB, ``scan_in[7]``, ``scan_out[7]``, ``apb_presetn``
+
+The chip's clock tree must therefore treat each clock pin of the block as one sink whose insertion delay is the arrival at the reference register. The figures below were measured with ``make clock-latency`` on the layout of signoff-6, which loads one corner in each session. The slow median equals that of ``make check-clock-tree`` in signoff-6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk_core median insertion delay
+     - clk_core at the reference register
+     - clk_apb at the reference register
+   * - slow
+     - 2.238 ns
+     - 2.246 ns
+     - 0.706 ns
+   * - typical
+     - 1.389 ns
+     - 1.384 ns
+     - 0.442 ns
+   * - fast
+     - 0.916 ns
+     - 0.907 ns
+     - 0.292 ns
+
+The median is taken over the clk_core registers outside the skew schedule and must stay at or below 3.0 ns at the slow corner. The skew schedule clocks the macro pins up to 0.8 ns early and the two loop register groups about 0.2 ns late. It is internal to the block and needs nothing from the chip. The Liberty views give the whole range of the tree, the scheduled macro pins included, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk_core`` (about 1.32 ns and 2.35 ns at the slow corner and the smallest input slew). A chip tool that balances the block to either end of that range would place the port budgets wrong by up to about 0.9 ns, so the sink delay must be set to the reference figure.
+
+Both resets are asynchronous and active low, and are synchronized inside the block. Either can be asserted alone, and the interface document gives the outcome (Resets). A core reset does not clear the response table, so the host loads it once after power-up.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps (``VDD``, ``VSS``), which run across the whole strip. The chip's TopMetal2 feeds them along the length. The block uses no TopMetal2. The macros' array supply is tied to ``VDD`` inside the block. Static IR drop must stay under 3% per rail in the block, which is the block's share of the chip's budget.
+The block's supply pins are its TopMetal1 straps, which run upright across the whole height of the strip. The chip's TopMetal2 feeds them along the length, with vias where it crosses them. The block uses no TopMetal2, and the macros' array supply is tied to ``VDD`` inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - first centre x
+     - last centre x
+     - pitch
+     - width
+     - y covered by every strap
+   * - ``VSS``
+     - 51
+     - 28.5 um
+     - 3,808.5 um
+     - 75.6 um
+     - 2.2 um
+     - 7.34 to 971.68 um
+   * - ``VDD``
+     - 51
+     - 66.3 um
+     - 3,846.3 um
+     - 75.6 um
+     - 2.2 um
+     - 7.34 to 971.68 um
+
+The two nets alternate every 37.8 um. The same figures are generated from the abstract in Pins of hds_top (Supply straps).
+
+Static IR drop must stay under 3% per rail in the block, which is the block's share of the chip's budget. Sign-off measured 0.056% (0.67 mV) in signoff-6, with every TopMetal1 strap held at its supply as an ideal source. The real drop depends on the chip's TopMetal2 feed, so the chip's analysis must include the block, and a feed that reaches fewer straps raises the block's share.
+
+Power is 61.7 mW at the typical corner over the bench's workload, which presents one sample set per cycle (sign-off ``power``, signoff-6). In signoff-2, which gave the same total, the macros took 18.1 mW and the clock 11.6 mW.
+
+What the chip adds
+------------------
+
+- The TopMetal2 feed over the straps above.
+- Metal fill over the block's area. The block carries filler cells but no metal fill, and the density rules were never run on it. The abstract blocks Metal1 to TopMetal1 over the whole block, so fill and the density check must be done on the merged GDS.
+- The chip's own DRC and LVS over the block. The block passed the kit's main DRC rules and LVS in signoff-6, and the kit's extra DRC rules found no marker in run drc-extra, on a layout that has not changed since.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` high. Chain 7 holds the clk_apb flip-flops alone, and chains 0 to 6 the clk_core ones. The SRAM macros are outside the chains, and their BIST pins are tied off. In shift, both resets must be held high, since the reset synchronizers are bypassed under ``scan_en``.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths below were counted from the scan stitch listing, which ``scripts/scan_chains.py`` matched against the routed netlist of the layout of signoff-6 with every scan flip-flop on one chain. The scan shift check of signoff-6 shifted through all eight chains of the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops in each chain
+   * - 0, 2, 4
+     - ``clk_core``
+     - 1,246
+   * - 1, 3, 5, 6
+     - ``clk_core``
+     - 1,245
+   * - 7
+     - ``clk_apb``
+     - 259
+
+The chains hold 8,977 flip-flops in all. In shift, ``scan_en`` must be high and both resets (``rst_core_n``, ``apb_presetn``) must be held high, because the reset synchronizers are bypassed under ``scan_en`` and the reset pins then reach the flip-flops directly. The clock gates are enabled by ``scan_en``, so every register shifts. The ``shift`` constraints time a 40 ns period on both clocks and give each scan port a quarter of it. Capture runs with ``scan_en`` low and is timed by the ``func`` constraints. Paths between the two clocks have no hold check in either mode, so a capture cycle should pulse one clock at a time. No test patterns were generated for the block and no fault coverage was measured.
+
+The ten SRAM macros are outside the chains, and their BIST pins are tied off, so production scan test does not test them. Scan reaches the standard-cell logic between scan flip-flops. It does not reach the macros' arrays and decoders, the logic whose only loads are macro inputs (addresses, write data and enables between the last flip-flop and the macro pins), which no scan flip-flop observes, or the read data from the macro outputs into the capture registers beside the macro pins, which scan cannot set. The response table can be tested over APB, since every ``TABLE`` word reads back as written. The profiles, the run store and the object slices have no host access and are reached only through processing, and the block has no test for them.
 
 Start-up
 --------

@@ -53,7 +53,7 @@ $(BUILD)/views/$(TOP)_%.lib: $(BUILD)/finish/$(TOP).odb flow/timing_view.tcl $(B
 	@VIEW_CORNER=$* $(call PNR_SCRIPT,flow/timing_view.tcl) > $(@D)/timing_view_$*.log 2>&1 \
 	  || { tail -20 $(@D)/timing_view_$*.log; exit 1; }
 
-views: $(BUILD)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) gds
+views: $(BUILD)/views/$(TOP).lef $(BUILD)/views/sdc_checked $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) gds
 	@ls $(BUILD)/views
 
 # picture of the routed block
@@ -110,3 +110,69 @@ check-backend-selftest: $(ROUTED) scripts/make_bad_backend.tcl scripts/check_clo
 	$(call expect_failure,LAYOUT=$(BAD)/late_leaf.def,scripts/check_clock_tree.tcl,late_leaf,skew)
 	$(call expect_failure,LAYOUT=$(BAD)/hold_area.def,scripts/check_hold_buffers.tcl,hold_area,hold cells take)
 	$(call expect_failure,SCHEDULE_TABLE=$(BAD)/off_plan.tsv SCHEDULE_OUT=$(BAD)/off_plan_achieved.tsv,scripts/check_schedule.tcl,off_plan,misses its plan)
+
+# hand-off checks, reports and the pin table, with their runs and broken inputs in build/handoff
+HANDOFF := build/handoff
+VIEW_MODES := func shift
+
+.PHONY: check-view-sdc-selftest pin-table pin-table-selftest clock-latency
+
+# command, log, reason
+define expect_view_failure
+	@if $(1) > $(2) 2>&1; then echo "not caught: $(2)"; exit 1; fi; \
+	  if ! grep -q "^FAIL.*$(3)" $(2); then echo "failed otherwise: $(2)"; tail -5 $(2); exit 1; fi; \
+	  echo "caught: $$(grep -m1 "^FAIL.*$(3)" $(2))"
+endef
+
+# the written constraints of both modes: no path of this machine, SDC commands alone, and a clean read-back
+# against the routed netlist
+$(BUILD)/views/sdc_checked: $(BUILD)/views/$(TOP).lef scripts/check_view_sdc.tcl
+	@for mode in $(VIEW_MODES); do \
+	  VIEW_SDC=$(@D)/$(TOP)_$$mode.sdc $(CHECK_RUN) scripts/check_view_sdc.tcl > $(@D)/check_sdc_$$mode.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(@D)/check_sdc_$$mode.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS" $(@D)/check_sdc_$$mode.log; then \
+	    tail -3 $(@D)/check_sdc_$$mode.log; exit 1; fi; \
+	done
+	@touch $@
+
+VIEW_SDC_SELFTEST := $(HANDOFF)/sdc_selftest
+VIEW_SDC_RUN = VIEW_SDC=$(VIEW_SDC_SELFTEST)/$(1).sdc $(CHECK_RUN) scripts/check_view_sdc.tcl
+VIEW_SDC_LOG = $(VIEW_SDC_SELFTEST)/$(1).log
+
+check-view-sdc-selftest: $(BUILD)/views/sdc_checked scripts/make_bad_views.py
+	@rm -rf $(VIEW_SDC_SELFTEST)
+	@mkdir -p $(VIEW_SDC_SELFTEST)
+	@python3 -B scripts/make_bad_views.py --sdc $(BUILD)/views/$(TOP)_func.sdc --lef $(BUILD)/views/$(TOP).lef \
+	  --layout $(BUILD)/finish/$(TOP).def --out $(VIEW_SDC_SELFTEST)
+	$(call expect_view_failure,$(call VIEW_SDC_RUN,sdc_path),$(call VIEW_SDC_LOG,sdc_path),names a path of this machine)
+	$(call expect_view_failure,$(call VIEW_SDC_RUN,sdc_source),$(call VIEW_SDC_LOG,sdc_source),calls source)
+	$(call expect_view_failure,$(call VIEW_SDC_RUN,sdc_helper),$(call VIEW_SDC_LOG,sdc_helper),calls at_mean_arrival)
+	$(call expect_view_failure,$(call VIEW_SDC_RUN,sdc_port),$(call VIEW_SDC_LOG,sdc_port),port 'dfct_vld' not found)
+	$(call expect_view_failure,$(call VIEW_SDC_RUN,sdc_reference),$(call VIEW_SDC_LOG,sdc_reference),pin '.*_stale/CLK' not found)
+
+# pin table of the abstract, committed
+pin-table: $(BUILD)/views/$(TOP).lef scripts/pin_table.py
+	@python3 -B scripts/pin_table.py --lef $< --out doc/pins.rst
+
+PIN_SELFTEST := $(HANDOFF)/pin_selftest
+PIN_TABLE_RUN = python3 -B scripts/pin_table.py --lef $(PIN_SELFTEST)/$(1).lef --out $(PIN_SELFTEST)/$(1).rst
+
+pin-table-selftest: $(BUILD)/views/$(TOP).lef scripts/pin_table.py scripts/make_bad_views.py
+	@rm -rf $(PIN_SELFTEST)
+	@mkdir -p $(PIN_SELFTEST)
+	@python3 -B scripts/make_bad_views.py --sdc $(BUILD)/views/$(TOP)_func.sdc --lef $< \
+	  --layout $(BUILD)/finish/$(TOP).def --out $(PIN_SELFTEST)
+	@python3 -B scripts/pin_table.py --lef $< --out $(PIN_SELFTEST)/pins.rst > $(PIN_SELFTEST)/pins.log 2>&1 \
+	  || { cat $(PIN_SELFTEST)/pins.log; echo "the abstract itself fails"; exit 1; }
+	$(call expect_view_failure,$(call PIN_TABLE_RUN,lef_no_shape),$(PIN_SELFTEST)/lef_no_shape.log,has no shape)
+	$(call expect_view_failure,$(call PIN_TABLE_RUN,lef_off_edge),$(PIN_SELFTEST)/lef_off_edge.log,on no edge)
+
+# clk_core and clk_apb insertion delay, and the arrival at the port budgets' reference register, one corner a session
+clock-latency: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef scripts/clock_latency.tcl \
+  scripts/routed_timing.tcl
+	@mkdir -p $(HANDOFF)
+	@for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner $(CHECK_RUN) scripts/clock_latency.tcl > $(HANDOFF)/clock_latency_$$corner.log 2>&1; status=$$?; \
+	  grep -E "^(corner|clk_|FAIL)" $(HANDOFF)/clock_latency_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
