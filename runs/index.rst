@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty in ``func`` mode, unless the column says otherwise. Hold is the worst of the slow and fast corners. Setup and hold before routing come from placement or global-route estimates, and from extracted parasitics after it. DRC counts are the router's own checker, except where the sign-off run gives the deck's count.
+Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty in ``func`` mode, unless the column says otherwise. Hold is the worst of the slow and fast corners. The shift columns give the same figures in ``shift`` mode. The flow times that mode from commit 3d540ac on, and sign-off reports its setup slack alone, because its hold slack is the worst of both modes. Setup and hold before routing come from placement or global-route estimates, and from extracted parasitics after it. DRC counts are the router's own checker, except where the sign-off run gives the deck's count.
 
 .. list-table::
    :header-rows: 1
@@ -12,6 +12,8 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - setup WNS ns
      - TNS ns
      - hold WNS ns
+     - shift setup WNS ns
+     - shift hold WNS ns
      - overflow
      - DRC
      - cell area um2
@@ -26,6 +28,8 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      -
      -
      - 958,684
+     - 
+     - 
      - 53,725
      - :doc:`group_window`
    * - place-w2
@@ -37,6 +41,8 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      -
      -
      - 948,636
+     - 
+     - 
      - 52,996
      - :doc:`placement_repair`
    * - pass-w4
@@ -45,6 +51,8 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - +0.272
      - 0
      - +0.077
+     - 
+     - 
      - 0
      - 0
      - 988,206
@@ -59,6 +67,8 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      -
      -
      - 891,941
+     - 
+     - 
      - 45,778
      - :doc:`clock_gating`
    * - pass-1
@@ -67,6 +77,8 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - +1.076
      - 0
      - +0.064
+     - 
+     - 
      - 0
      - 0
      - 940,716
@@ -75,9 +87,11 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
    * - signoff-2
      - dd4727c, clean checkout
      - sign-off
-     - +1.115 (shift +0.436)
+     - +1.115
      - 0
      - +0.084
+     - +0.436
+     - 
      - 0
      - 0
      - 940,716
@@ -86,9 +100,11 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
    * - signoff-3
      - dd4727c, clean checkout, with ``--record``
      - sign-off, PASS
-     - +1.115 (shift +0.436)
+     - +1.115
      - 0
      - +0.084
+     - +0.436
+     - 
      - 0
      - 0
      - 940,716
@@ -97,9 +113,11 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
    * - signoff-4
      - 63e4910, clean checkout on a newly installed machine
      - sign-off, PASS (``record`` passed against signoff-3)
-     - +1.115 (shift +0.436)
+     - +1.115
      - 0
      - +0.084
+     - +0.436
+     - 
      - 0
      - 0
      - 940,716
@@ -116,12 +134,16 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      -
      -
      - :doc:`mutant_survivors`
+     - 
+     - 
    * - signoff-5
      - bdc10f3, clean checkout
      - sign-off, PASS (``record`` passed against signoff-3)
-     - +1.115 (shift +0.436)
+     - +1.115
      - 0
      - +0.084
+     - +0.436
+     - 
      - 0
      - 0
      - 940,716
@@ -130,9 +152,11 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
    * - release-1
      - bdc10f3, the layout of signoff-5, with ``--release``
      - sign-off, PASS
-     - +1.115 (shift +0.436)
+     - +1.115
      - 0
      - +0.084
+     - +0.436
+     - 
      - 0
      - 0
      - 940,716
@@ -141,9 +165,11 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
    * - signoff-6
      - dcb3ace, clean checkout
      - sign-off, PASS (``record`` passed against signoff-3)
-     - +1.115 (shift +0.436)
+     - +1.115
      - 0
      - +0.084
+     - +0.436
+     - 
      - 0
      - 0
      - 940,716
@@ -160,6 +186,34 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      -
      -
      - :doc:`extra_drc`
+     - 
+     - 
+   * - flow-modes
+     - 3d540ac, from the placed layout of a989bac
+     - GDS (flow only)
+     - +1.062
+     - 0
+     - +0.071
+     - +3.208
+     - +0.071
+     - 0
+     - 0
+     - 943,639
+     - 49,593
+     - :doc:`modes_and_trunk`
+   * - flow-trunk
+     - 4a51c4b, from the placed layout of a989bac
+     - GDS (flow only)
+     - +0.950
+     - 0
+     - +0.065
+     - +3.160
+     - +0.065
+     - 0
+     - 0
+     - 942,737
+     - 49,648
+     - :doc:`modes_and_trunk`
 
 ``signoff.csv`` holds the main figures of the recorded sign-off run ``signoff-3`` (the same clean checkout as signoff-2, with ``--record``), which ended in SIGNOFF PASS. The sign-off command writes it, and its check ``record`` holds later runs to it.
 
