@@ -147,12 +147,12 @@ signoff-ci:
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
   prove-grouper prove-grouper-selftest
 
-# the whole sign-off from the sources: layout to GDS, the hand-off views, the command and the project's own checks
+# the whole sign-off from the sources; SIGNOFF_FLAGS=--record writes the recorded figures anew: layout to GDS, the hand-off views, the command and the project's own checks
 signoff: gds views check-backend
 	$(MAKE) xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest \
 	  equivalence-final equivalence-final-selftest check-view-sdc-selftest pin-table-selftest clock-latency \
 	  NETLIST=$(BUILD)/finish/$(TOP).v
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 # the small picture in the README, made from the routed layout's picture
 readme-picture: $(BUILD)/finish/layout.png
