@@ -9,7 +9,8 @@ SRAM_MODELS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256
   $(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v)
 CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-CHECK_TARGETS := xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest
+CHECK_TARGETS := xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest \
+  scan-shift-reset-selftest
 .PHONY: checks $(CHECK_TARGETS)
 checks: $(CHECK_TARGETS)
 
@@ -131,3 +132,26 @@ scan-shift-selftest: scan-shift scripts/break_scan_link.py
 	  echo "caught: $$(cat $(SCAN_BROKEN)/break.log)"; \
 	else grep -v '^ *Time:' $(SCAN_BROKEN)/sim.log | tail -30; echo "not caught: a broken link in chain $(SCAN_BROKEN_CHAIN)"; \
 	  exit 1; fi
+
+# The scan shift bench drops rst_core_n for one edge in mid-shift and pulses scan_en meanwhile, on the
+# netlist that passed. It must fail on each shift protocol assertion, whatever the chains then do.
+SCAN_RESET_BROKEN := $(CHECKS)/scan_shift_reset_selftest
+
+.PHONY: scan-shift-reset-selftest
+scan-shift-reset-selftest: scan-shift
+	@echo "scan shift with a reset pin dropped in mid-shift"
+	@rm -rf $(SCAN_RESET_BROKEN)
+	@mkdir -p $(SCAN_RESET_BROKEN)
+	@cp $(SCAN_SHIFT)/chains.txt $(SCAN_SHIFT)/$(TOP).v $(SCAN_RESET_BROKEN)/
+	@python3 -B scripts/scan_chains.py --chains $(SCAN_RESET_BROKEN)/chains.txt --netlist $(SCAN_RESET_BROKEN)/$(TOP).v \
+	  --out $(SCAN_RESET_BROKEN)/chains.svh > $(SCAN_RESET_BROKEN)/chains.log 2>&1 || { cat $(SCAN_RESET_BROKEN)/chains.log; exit 1; }
+	@{ printf '%s\n' $(SCAN_RESET_BROKEN)/$(TOP).v $(SRAM_MODELS) $(CELL_MODELS); echo tests/scan_shift_tb.sv; } \
+	  > $(SCAN_RESET_BROKEN)/files.f
+	@$(SIM_RUN) -f $(SCAN_RESET_BROKEN)/files.f +define+FUNCTIONAL +define+SHIFT_RESET_FAULT +incdir+$(SCAN_RESET_BROKEN) \
+	  -nospecify --timescale 1ns/1ps --top scan_shift_tb > $(SCAN_RESET_BROKEN)/sim.log 2>&1; \
+	  echo $$? > $(SCAN_RESET_BROKEN)/exit_code
+	@if [ "$$(cat $(SCAN_RESET_BROKEN)/exit_code)" = 1 ] && grep -q 'shift_resets_steady: a reset pin changed' $(SCAN_RESET_BROKEN)/sim.log \
+	  && grep -q 'shift_resets_high: a reset pin is low' $(SCAN_RESET_BROKEN)/sim.log \
+	  && grep -q 'shift_enable_steady: scan_en changed' $(SCAN_RESET_BROKEN)/sim.log; then \
+	  grep -o 'shift_[a-z_]*: .*' $(SCAN_RESET_BROKEN)/sim.log | sed 's/ at [0-9]* / /' | sort -u | sed 's/^/caught: /'; \
+	else grep -v '^ *Time:' $(SCAN_RESET_BROKEN)/sim.log | tail -30; echo "not caught: a reset pin dropped in mid-shift"; exit 1; fi
