@@ -3,7 +3,9 @@ Tikopia-HDS specification
 
 Tikopia-HDS separates haze from defects in the four collection channels of a wafer-surface scanner. It takes one set of four 16-bit samples per cycle of the 120 MHz sample clock, with the spindle angle and a track strobe. For each channel it keeps a background profile of 512 angular bins, flags samples that stand out from the background, builds runs of flagged samples, groups runs of neighbouring tracks into objects, and classifies each object when it closes. It sends a 64-bit defect record for each object and a 64-bit haze record for each bin of each track. The host configures it over APB on its own clock.
 
-The block is one flat level, ``hds_top``, in IHP SG13G2. It holds about 31,000 placed cells and ten SRAM macros. The ports, registers and record formats are in the interface document. This document gives the function exactly, the pipeline, the clocks and resets, and the physical plan.
+The block is one flat level, ``hds_top``, in IHP SG13G2. It has ten SRAM macros and an estimate of about 31,000 placed cells, which stays the target. As built at GROUP_WINDOW 2 (run ``signoff-6``), it has 37,935 cells after synthesis (36,350 without buffers), 45,778 after placement and 49,443 after finish, and CI gives the same counts through placement. The ports, registers and record formats are in the interface document. This document gives the function exactly, the pipeline, the clocks and resets, and the physical plan.
+
+The measured counts are above the estimate for several reasons. The synthesized netlist holds 8,977 flip-flops, of which the entries of the run FIFO and the two output FIFOs make 2,864 and the grouper's object and alias tables 1,152. Every register is kept by name and polarity so that equivalence can pair it with the RTL, and none is merged. The placed layout adds 2,407 tie cells, one on each tied BIST and delay pin of the macros, and about 5,400 buffers and inverters from port buffering, repair and the scan enable tree. The scan flip-flops replace the plain ones one for one and add area, not cells. Finish adds the clock tree with its delay cells and 2,202 hold buffers. The window changes the count by about 300 cells a step, so no value in the accepted range comes near the estimate (run record *Choice of GROUP_WINDOW*).
 
 Units
 -----
@@ -229,6 +231,42 @@ Configuration crossing. The APB side holds the configuration registers. When one
 Access crossing. A status read or a table access holds its index, direction and data in the APB domain and raises a second request. The core performs it (a status copy, or a table access through the classifier's port arbitration), places the result in a holding register and raises the acknowledge. The APB side then returns the held data and completes the access. If the APB side sees the core in reset while the access waits or when it starts, the access ends with ``apb_pslverr`` and no effect, and the request is withdrawn.
 
 Resets. ``rst_core_n`` resets the core logic through ``hds_reset_sync``. The registers that drive macro enables are reset synchronously by a separately synchronized copy of ``rst_core_n``, so a reset never changes a macro pin away from a clock edge. ``apb_presetn`` resets the APB logic likewise.
+
+Timing exceptions. Both modes carry the same six path exceptions and one case analysis. In ``shift`` the clocks are ``scan_clk_apb`` and ``scan_clk_core`` on the same ports, and the bounds keep the functional 8.333 ns because the wires are the same. No arc is disabled, and there are no clock groups and no clocks on inner pins. The endpoint counts come from the sign-off timing of the routed layout in run ``exceptions-1``, which gave the totals of ``signoff-6`` (14 exceptions, 3,620 excepted endpoints of 40,448 timed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - endpoints, func / shift
+     - reason
+     - proof or check
+   * - ``set_max_delay 8.333 -ignore_clock_latency``, clk_apb to clk_core
+     - 92 / 92
+     - The clocks are asynchronous. One clk_core period lets every bit of a held word settle before the core sees its request through two flip-flops.
+     - Two-flop synchronizers (``hds_sync``) carry the request, acknowledge and reset-state levels, and each held word is stable while the other side can capture it (configuration and access crossings above). Sign-off's crossings check found 7 synchronized levels and 280 qualified crossings in the routed netlist of ``signoff-6``, in ``func`` only. The bench runs ``config``, ``table``, ``apb_reset`` and ``core_reset`` check the words that cross.
+   * - ``set_max_delay 8.333 -ignore_clock_latency``, clk_core to clk_apb
+     - 35 / 35
+     - The acknowledges, the core's reset state and the read word (``hold`` into ``acc_rdata``) are bounded alike.
+     - as above
+   * - ``set_false_path -hold``, clk_apb to clk_core and clk_core to clk_apb
+     - 92 and 35 / 92 and 35
+     - There is no hold relation between asynchronous clocks.
+     - as above
+   * - ``set_max_delay 8.333 -ignore_clock_latency`` from ``rst_core_n`` and ``apb_presetn``
+     - 7 / 1,549
+     - The resets are asynchronous to both clocks. In ``func`` they reach both stages of each reset synchronizer, the first stage of the macro reset synchronizer and the two reset mux inputs that case analysis leaves without a path. In ``shift`` they reach every reset pin past the synchronizers.
+     - In ``func``, sign-off's crossings check found the reset scheme (5 crossings, ``signoff-6``), and the four-state reset check covers one reset sequence on the RTL and the routed netlist. The testbench asserts that each synchronized reset falls with its pin before any clock edge (``core_reset_clears_at_once``, ``apb_reset_clears_at_once``), rises only on a clock edge (``core_reset_releases_on_edge``, ``apb_reset_releases_on_edge``) and only after the pin was high at two edges (``core_reset_release_depth``, ``apb_reset_release_depth``), and that the macro reset is the pin two clk_core edges late (``macro_reset_depth``). In ``shift`` the scan shift bench asserts that both reset pins are high at every edge while ``scan_en`` is high and that neither pin nor ``scan_en`` changes otherwise (``shift_resets_high_core``, ``shift_resets_high_apb``, ``shift_resets_steady``, ``shift_enable_steady``). Sign-off lists the shift crossing as scheme ``other``, which it does not verify.
+   * - ``set_false_path -hold`` from ``rst_core_n`` and ``apb_presetn``
+     - 7 / 1,549
+     - The reset pins have no hold relation to either clock.
+     - as above
+   * - ``set_case_analysis`` on ``scan_en``, 0 in ``func`` and 1 in ``shift``
+     - not counted
+     - It selects the mode.
+     - The mode definitions under Test. Equivalence holds ``scan_en`` at 0, and the scan shift check drives it at 1.
+
+Between registers, no exception covers a path that one clock launches and captures, in either mode (``make report-exceptions``, run ``exceptions-1``). The reset pins differ. Each pin's input delay names the clock of its own synchronizer, so the timer sees their bounds and hold cuts as paths inside one clock: 3 endpoints on clk_core and 2 on clk_apb in ``func``, and 1,377 and 172 in ``shift``. They pass the report because the table of backed exceptions (``tests/exceptions.tsv``) lists each of these clock pairs with its endpoints and the assertions above, which the report finds by label in the benches (run ``exceptions-2``). Every other exception inside one clock still fails the report.
 
 Memories
 --------

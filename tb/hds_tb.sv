@@ -167,6 +167,7 @@ module hds_tb;
   bit trace_apb = 1'b0;
   bit apb_abort = 1'b0;
   int apb_reset_edges = 0;
+  int release_count = 0;
 
   // stimulus and timing-dependent noise (idle inputs, ready patterns) draw from separate generators,
   // so that the stimulus does not depend on the design's timing
@@ -257,6 +258,51 @@ module hds_tb;
       apb_reset_edges <= 0;
   end
 
+  // reset synchronizers in function mode
+
+  // The reset pins are timed on their own clocks with a bound and no hold check. These assertions
+  // back that: the pin clears without a clock and is released only through the synchronizer's stages.
+  real core_edge_time = -1.0;
+  real apb_edge_time = -1.0;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  always @(posedge clk_apb)
+    apb_edge_time = $realtime;
+
+  core_reset_clears_at_once: assert property (@(posedge clk_core) disable iff (pin_scan_en)
+    !pin_rst_core_n |-> !dut.u_core_rst.rst_out_n)
+    else $error("core_reset_clears_at_once: rst_core_n is low and the synchronized core reset is still released");
+
+  apb_reset_clears_at_once: assert property (@(posedge clk_apb) disable iff (pin_scan_en)
+    !pin_apb_presetn |-> !dut.u_apb_rst.rst_out_n)
+    else $error("apb_reset_clears_at_once: apb_presetn is low and the synchronized APB reset is still released");
+
+  always @(posedge dut.u_core_rst.rst_out_n)
+    if (!pin_scan_en)
+      core_reset_releases_on_edge: assert ($realtime == core_edge_time)
+        else $error("core_reset_releases_on_edge: the synchronized core reset rose at %0t, off the clk_core edge at %0t",
+                    $realtime, core_edge_time);
+
+  always @(posedge dut.u_apb_rst.rst_out_n)
+    if (!pin_scan_en)
+      apb_reset_releases_on_edge: assert ($realtime == apb_edge_time)
+        else $error("apb_reset_releases_on_edge: the synchronized APB reset rose at %0t, off the clk_apb edge at %0t",
+                    $realtime, apb_edge_time);
+
+  core_reset_release_depth: assert property (@(posedge clk_core) disable iff (pin_scan_en)
+    $rose(dut.u_core_rst.rst_out_n) |-> $past(pin_rst_core_n, 1) && $past(pin_rst_core_n, 2))
+    else $error("core_reset_release_depth: the synchronized core reset rose before rst_core_n was high at two clk_core edges");
+
+  apb_reset_release_depth: assert property (@(posedge clk_apb) disable iff (pin_scan_en)
+    $rose(dut.u_apb_rst.rst_out_n) |-> $past(pin_apb_presetn, 1) && $past(pin_apb_presetn, 2))
+    else $error("apb_reset_release_depth: the synchronized APB reset rose before apb_presetn was high at two clk_apb edges");
+
+  // the macro reset takes both edges of rst_core_n through two stages
+  macro_reset_depth: assert property (@(posedge clk_core) cycle >= 2 |-> dut.mac_rst_n == $past(pin_rst_core_n, 2))
+    else $error("macro_reset_depth: the macro reset is not rst_core_n as it was two clk_core edges before");
+
   class hds_bench;
 
     // reporting
@@ -298,6 +344,14 @@ module hds_tb;
       port_rng ^= port_rng >> 17;
       port_rng ^= port_rng << 5;
       return port_rng;
+    endfunction
+
+    // steps by the golden ratio through the window, so that the reset releases spread over its phases
+    function automatic real release_delay(real window);
+      real step;
+      step = 0.618034 * release_count;
+      release_count++;
+      return window * (step - $floor(step));
     endfunction
 
     function automatic int urand(int n);
@@ -2143,8 +2197,10 @@ module hds_tb;
     task automatic apb_reset_release_read(int addr, output bit [31:0] data);
       bit err;
       bit done;
-      @(apb_tick);
+      @(posedge clk_apb);
+      #(0.3 + release_delay(apb_period / 4.0 - 0.6));
       apb_presetn = 1'b1;
+      @(apb_tick);
       send_config();
       apb_abort = 0;
       apb_access(0, addr, 0, data, err, 1, done);
@@ -2418,8 +2474,10 @@ module hds_tb;
         end
 
         // the release, with a table read in the first cycle after it
-        @(apb_tick);
+        @(posedge clk_apb);
+        #(0.3 + release_delay(apb_period / 4.0 - 0.6));
         core_reset_release();
+        @(apb_tick);
         apb_access(0, A_TABLE + 4 * entry, 0, data, err, 1, done);
         if (!err && data != models[0].table_word[entry])
           fail($sformatf("a table read just after a core reset returned 0x%08x", data));
@@ -2535,6 +2593,7 @@ module hds_tb;
           allowed[index] = word;
         repeat (3)
           @(core_tick);
+        #(release_delay(core_period));
         core_reset_release();
         repeat (12)
           @(apb_tick);

@@ -10,6 +10,9 @@ module scan_shift_tb;
 
   logic        clk_core = 1'b0;
   logic        clk_apb = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        apb_presetn = 1'b1;
+  logic        scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
@@ -24,9 +27,9 @@ module scan_shift_tb;
   // scan_en high, both resets released, every other input at 0
   hds_top dut (
     .clk_core   (clk_core),
-    .rst_core_n (1'b1),
+    .rst_core_n (rst_core_n),
     .clk_apb    (clk_apb),
-    .apb_presetn(1'b1),
+    .apb_presetn(apb_presetn),
     .smp_valid  (1'b0),
     .smp_ch0    (16'd0),
     .smp_ch1    (16'd0),
@@ -48,7 +51,7 @@ module scan_shift_tb;
     .apb_prdata (apb_prdata),
     .apb_pready (apb_pready),
     .apb_pslverr(apb_pslverr),
-    .scan_en    (1'b1),
+    .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
@@ -56,6 +59,26 @@ module scan_shift_tb;
   // both clocks at the shift period, rising together
   initial forever #(SHIFT_PERIOD / 2.0) clk_core = ~clk_core;
   initial forever #(SHIFT_PERIOD / 2.0) clk_apb = ~clk_apb;
+
+  // shift protocol
+
+  // The reset pins carry no timing relation to the scan clocks, which holds only while both pins stay
+  // high for as long as scan_en is high and scan_en changes with both pins high.
+  shift_resets_high_core: assert property (@(posedge clk_core) scan_en |-> rst_core_n && apb_presetn)
+    else $error("shift_resets_high: a reset pin is low at a clk_core edge while scan_en is high");
+
+  shift_resets_high_apb: assert property (@(posedge clk_apb) scan_en |-> rst_core_n && apb_presetn)
+    else $error("shift_resets_high: a reset pin is low at a clk_apb edge while scan_en is high");
+
+  always @(rst_core_n, apb_presetn)
+    if ($time > 0)
+      shift_resets_steady: assert (scan_en === 1'b0)
+        else $error("shift_resets_steady: a reset pin changed at %0t while scan_en is high", $time);
+
+  always @(scan_en)
+    if ($time > 0)
+      shift_enable_steady: assert (rst_core_n === 1'b1 && apb_presetn === 1'b1)
+        else $error("shift_enable_steady: scan_en changed at %0t while a reset pin is low", $time);
 
   // Each chain gets its own stream: 0011 0101, then a 16-bit LFSR sequence seeded per chain,
   // then the inverse of all of it. The LFSR part has no short period, so a chain that is
@@ -110,6 +133,17 @@ module scan_shift_tb;
         end
         scan_in[chain] = edges < 2 * span ? stream[chain][edges] : 1'b0;
       end
+`ifdef SHIFT_RESET_FAULT
+      // deliberate protocol fault for the self-test: rst_core_n drops for one edge in mid-shift, and
+      // scan_en pulses low while it is down
+      if (edges == span) begin
+        rst_core_n = 1'b0;
+        #1.0 scan_en = 1'b0;
+        #1.0 scan_en = 1'b1;
+      end
+      if (edges == span + 1)
+        rst_core_n = 1'b1;
+`endif
     end
 
     foreach (stream[chain]) begin
