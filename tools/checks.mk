@@ -10,7 +10,7 @@ SRAM_MODELS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256
 CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 CHECK_TARGETS := xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest \
-  scan-shift-reset-selftest
+  scan-shift-reset-selftest reset-sync reset-sync-selftest
 .PHONY: checks $(CHECK_TARGETS)
 checks: $(CHECK_TARGETS)
 
@@ -155,3 +155,45 @@ scan-shift-reset-selftest: scan-shift
 	  && grep -q 'shift_enable_steady: scan_en changed' $(SCAN_RESET_BROKEN)/sim.log; then \
 	  grep -o 'shift_[a-z_]*: .*' $(SCAN_RESET_BROKEN)/sim.log | sed 's/ at [0-9]* / /' | sort -u | sed 's/^/caught: /'; \
 	else grep -v '^ *Time:' $(SCAN_RESET_BROKEN)/sim.log | tail -30; echo "not caught: a reset pin dropped in mid-shift"; exit 1; fi
+
+# Reset synchronizers: pulses at spread phases on the RTL, with the assertions that back the reset pins'
+# timing exceptions. Each fault must fail the assertions it names, not a compile or a time-out.
+RESET_SYNC := $(CHECKS)/reset_sync
+RESET_FAULTS := reset_sync_clear_on_edge reset_sync_one_stage_short reset_sync_release_unclocked
+reset_sync_clear_on_edge_LABELS := core_reset_clears_at_once apb_reset_clears_at_once
+reset_sync_one_stage_short_LABELS := core_reset_release_depth apb_reset_release_depth macro_reset_depth
+reset_sync_release_unclocked_LABELS := core_reset_releases_on_edge apb_reset_releases_on_edge
+
+# RTL files, folder
+define reset_sync_sim
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@{ printf '%s\n' $(1) $(SRAM_MODELS); printf -- '-v %s\n' $(CELL_MODELS); echo tests/reset_sync_tb.sv; } > $(2)/files.f
+	@$(SIM_RUN) -f $(2)/files.f +define+FUNCTIONAL --top reset_sync_tb > $(2)/sim.log 2>&1; echo $$? > $(2)/exit_code
+endef
+
+.PHONY: reset-sync reset-sync-selftest $(addprefix reset-sync-selftest-,$(RESET_FAULTS))
+reset-sync: $(RTL_FILES) tests/reset_sync_tb.sv
+	@echo "reset synchronizers"
+	$(call reset_sync_sim,$(RTL_FILES),$(RESET_SYNC)/run)
+	@if [ "$$(cat $(RESET_SYNC)/run/exit_code)" = 0 ] && grep -q '^RESET SYNC DONE$$' $(RESET_SYNC)/run/sim.log \
+	  && ! grep -q 'Assertion failed\|ERROR' $(RESET_SYNC)/run/sim.log; then \
+	  grep '^reset_sync:' $(RESET_SYNC)/run/sim.log; \
+	else tail -30 $(RESET_SYNC)/run/sim.log; echo "reset synchronizer check failed"; exit 1; fi
+
+reset-sync-selftest: $(addprefix reset-sync-selftest-,$(RESET_FAULTS))
+
+$(addprefix reset-sync-selftest-,$(RESET_FAULTS)): reset-sync-selftest-%: reset-sync tests/faults/%.patch
+	@echo "reset synchronizers on a copy of the RTL with $*"
+	@rm -rf $(RESET_SYNC)/$*
+	@mkdir -p $(RESET_SYNC)/$*/src
+	@cp --parents $(RTL_FILES) $(RESET_SYNC)/$*/src/
+	@patch -s -p1 -d $(RESET_SYNC)/$*/src < tests/faults/$*.patch || { echo "tests/faults/$*.patch does not apply"; exit 1; }
+	$(call reset_sync_sim,$(addprefix $(RESET_SYNC)/$*/src/,$(RTL_FILES)),$(RESET_SYNC)/$*/run)
+	@if [ "$$(cat $(RESET_SYNC)/$*/run/exit_code)" != 1 ]; then \
+	  tail -20 $(RESET_SYNC)/$*/run/sim.log; echo "not caught: $* (exit $$(cat $(RESET_SYNC)/$*/run/exit_code))"; exit 1; fi
+	@for label in $($*_LABELS); do \
+	  found=$$(grep -m1 -o "$$label: .*" $(RESET_SYNC)/$*/run/sim.log); \
+	  if [ -z "$$found" ]; then tail -20 $(RESET_SYNC)/$*/run/sim.log; echo "not caught by $$label: $*"; exit 1; fi; \
+	  echo "caught: $$found"; \
+	done
