@@ -140,50 +140,12 @@ prove-grouper-selftest: prove-grouper $(PROOF_FAULT)
 	    echo "caught: $$(grep -m1 -o 'failed assertion.*' $(PROOF)/selftest/sby.log)"; \
 	  else tail -20 $(PROOF)/selftest/sby.log; echo "not caught: $(PROOF_FAULT)"; exit 1; fi
 
-# bench assertions behind the reset pins' exceptions, each seen to fire on a faulty synchronizer
-# Each fault is applied to a copy of the RTL, and the bench's two reset runs must stop on the
-# assertions that the patch names, not on a compile error or a time-out.
-RESET_FAULTS := reset_sync_clear_on_edge reset_sync_one_stage_short reset_sync_release_unclocked
-RESET_BROKEN := build/checks/reset_assertions
-BENCH_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-
-reset_sync_clear_on_edge_LABELS := core_reset_clears_at_once apb_reset_clears_at_once
-reset_sync_one_stage_short_LABELS := core_reset_release_depth apb_reset_release_depth macro_reset_depth
-reset_sync_release_unclocked_LABELS := core_reset_releases_on_edge apb_reset_releases_on_edge
-
-.PHONY: reset-assertions-selftest $(addprefix reset-assertions-selftest-,$(RESET_FAULTS))
-reset-assertions-selftest: $(addprefix reset-assertions-selftest-,$(RESET_FAULTS))
-
-$(addprefix reset-assertions-selftest-,$(RESET_FAULTS)): reset-assertions-selftest-%: tests/faults/%.patch $(RTL_FILES) model/hds_model.sv tb/hds_tb.sv
-	@echo "bench reset assertions on a copy of the RTL with $*"
-	@rm -rf $(RESET_BROKEN)/$*
-	@mkdir -p $(RESET_BROKEN)/$*/src
-	@cp --parents $(RTL_FILES) $(RESET_BROKEN)/$*/src/
-	@patch -s -p1 -d $(RESET_BROKEN)/$*/src < $< || { echo "$< does not apply"; exit 1; }
-	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 --top-module hds_tb \
-	  -Mdir $(RESET_BROKEN)/$*/obj $(addprefix $(RESET_BROKEN)/$*/src/,$(RTL_FILES)) model/hds_model.sv \
-	  tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv \
-	  tb/hds_tb.sv -v $(BENCH_CELLS)/sg13g2_udp.v -v $(BENCH_CELLS)/sg13g2_stdcell.v \
-	  > $(RESET_BROKEN)/$*/verilate.log 2>&1 || { tail -20 $(RESET_BROKEN)/$*/verilate.log; exit 1; }
-	@for run in core_reset apb_reset; do \
-	  timeout 300 $(RESET_BROKEN)/$*/obj/Vhds_tb +test=$$run +period_ns=8.333 +verilator+error+limit+1000 \
-	    > $(RESET_BROKEN)/$*/$$run.log 2>&1; echo $$? > $(RESET_BROKEN)/$*/$$run.exit_code; \
-	done
-	@for label in $($*_LABELS); do \
-	  found=$$(grep -h -m1 -o "Assertion failed in hds_tb.$$label: .*" $(RESET_BROKEN)/$*/core_reset.log \
-	    $(RESET_BROKEN)/$*/apb_reset.log | head -1); \
-	  if [ -z "$$found" ]; then \
-	    tail -5 $(RESET_BROKEN)/$*/core_reset.log $(RESET_BROKEN)/$*/apb_reset.log; echo "not caught by $$label: $*"; exit 1; \
-	  fi; \
-	  echo "caught: $$found"; \
-	done
-
 # what CI runs on every landing
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
-  reset-assertions-selftest prove-grouper prove-grouper-selftest
+  prove-grouper prove-grouper-selftest
 
 # the whole sign-off from the sources; SIGNOFF_FLAGS=--record writes the recorded figures anew: layout to GDS, the hand-off views, the command and the project's own checks
 signoff: gds views check-backend
@@ -207,7 +169,7 @@ include flow/backend.mk
 # each mode's timing exceptions by launch and capture clock, on the routed layout at the slow corner
 EXCEPTIONS := build/exceptions
 
-report-exceptions: $(ROUTED) scripts/report_exceptions.tcl tests/exceptions.tsv tb/hds_tb.sv tests/scan_shift_tb.sv
+report-exceptions: $(ROUTED) scripts/report_exceptions.tcl tests/exceptions.tsv tests/reset_sync_tb.sv tests/scan_shift_tb.sv
 	@mkdir -p $(EXCEPTIONS)
 	@status=0; for mode in func shift; do \
 	  SDC=constraints/$$mode.sdc OUT_DIR=$(EXCEPTIONS) $(CHECK_RUN) scripts/report_exceptions.tcl > $(EXCEPTIONS)/$$mode.log 2>&1 || status=1; \

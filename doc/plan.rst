@@ -256,7 +256,7 @@ Timing exceptions. Both modes carry the same six path exceptions and one case an
    * - ``set_max_delay 8.333 -ignore_clock_latency`` from ``rst_core_n`` and ``apb_presetn``
      - 7 / 1,549
      - The resets are asynchronous to both clocks. In ``func`` they reach both stages of each reset synchronizer, the first stage of the macro reset synchronizer and the two reset mux inputs that case analysis leaves without a path. In ``shift`` they reach every reset pin past the synchronizers.
-     - In ``func``, sign-off's crossings check found the reset scheme (5 crossings, ``signoff-6``), and the four-state reset check covers one reset sequence on the RTL and the routed netlist. The testbench asserts that each synchronized reset falls with its pin before any clock edge (``core_reset_clears_at_once``, ``apb_reset_clears_at_once``), rises only on a clock edge (``core_reset_releases_on_edge``, ``apb_reset_releases_on_edge``) and only after the pin was high at two edges (``core_reset_release_depth``, ``apb_reset_release_depth``), and that the macro reset is the pin two clk_core edges late (``macro_reset_depth``). In ``shift`` the scan shift bench asserts that both reset pins are high at every edge while ``scan_en`` is high and that neither pin nor ``scan_en`` changes otherwise (``shift_resets_high_core``, ``shift_resets_high_apb``, ``shift_resets_steady``, ``shift_enable_steady``). Sign-off lists the shift crossing as scheme ``other``, which it does not verify.
+     - In ``func``, sign-off's crossings check found the reset scheme (5 crossings, ``signoff-6``), and the four-state reset check covers one reset sequence on the RTL and the routed netlist. The reset synchronizer testbench (``make reset-sync``) pulses both pins at spread phases and asserts that each synchronized reset falls with its pin before any clock edge (``core_reset_clears_at_once``, ``apb_reset_clears_at_once``), rises only on a clock edge (``core_reset_releases_on_edge``, ``apb_reset_releases_on_edge``) and only after the pin was high at two edges (``core_reset_release_depth``, ``apb_reset_release_depth``), and that the macro reset is the pin two clk_core edges late (``macro_reset_depth``). In ``shift`` the scan shift bench asserts that both reset pins are high at every edge while ``scan_en`` is high and that neither pin nor ``scan_en`` changes otherwise (``shift_resets_high_core``, ``shift_resets_high_apb``, ``shift_resets_steady``, ``shift_enable_steady``). Sign-off lists the shift crossing as scheme ``other``, which it does not verify.
    * - ``set_false_path -hold`` from ``rst_core_n`` and ``apb_presetn``
      - 7 / 1,549
      - The reset pins have no hold relation to either clock.
@@ -266,7 +266,7 @@ Timing exceptions. Both modes carry the same six path exceptions and one case an
      - It selects the mode.
      - The mode definitions under Test. Equivalence holds ``scan_en`` at 0, and the scan shift check drives it at 1.
 
-Between registers, no exception covers a path that one clock launches and captures, in either mode (``make report-exceptions``, run ``exceptions-1``). The reset pins differ. Each pin's input delay names the clock of its own synchronizer, so the timer sees their bounds and hold cuts as paths inside one clock: 3 endpoints on clk_core and 2 on clk_apb in ``func``, and 1,377 and 172 in ``shift``. They pass the report because the table of backed exceptions (``tests/exceptions.tsv``) lists each of these clock pairs with its endpoints and the assertions above, which the report finds by label in the benches (run ``exceptions-2``). Every other exception inside one clock still fails the report.
+Between registers, no exception covers a path that one clock launches and captures, in either mode (``make report-exceptions``, run ``exceptions-1``). The reset pins differ. Each pin's input delay names the clock of its own synchronizer, so the timer sees their bounds and hold cuts as paths inside one clock: 3 endpoints on clk_core and 2 on clk_apb in ``func``, and 1,377 and 172 in ``shift``. They pass the report because the table of backed exceptions (``tests/exceptions.tsv``) lists each of these clock pairs with its endpoints and the assertions above, which the report finds by label in the testbenches (run ``exceptions-2``). Every other exception inside one clock still fails the report.
 
 Memories
 --------

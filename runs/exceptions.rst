@@ -86,11 +86,11 @@ Their reason is the reset synchronizers, not a proof that the paths are false. I
 Backed reset exceptions
 -----------------------
 
-Run ``exceptions-2`` repeats the report on the same routed layout with a table of backed exceptions (``tests/exceptions.tsv``). A pair inside one clock now passes only when a row of that table names its mode, exception, clock and every one of its endpoints, and when each assertion that the row names stands with its label in the bench file it gives. The func rows take only the synchronizers' own pins (``u_core_rst.*``, ``u_apb_rst.*`` and ``u_mac_rst.meta``'s D), so a new direct use of a reset pin would fail the report. The shift rows take every ``RESET_B`` pin and ``u_mac_rst.meta``'s D.
+Run ``exceptions-2`` repeats the report with a table of backed exceptions (``tests/exceptions.tsv``), on the routed layout of commit 5895c59, whose flow is that of 4a51c4b. A pair inside one clock now passes only when a row of that table names its mode, exception, clock and every one of its endpoints, and when each assertion that the row names stands with its label in the testbench file it gives. The func rows take only the synchronizers' own pins (``u_core_rst.*``, ``u_apb_rst.*`` and ``u_mac_rst.meta``'s D), so a new direct use of a reset pin would fail the report. The shift rows take every ``RESET_B`` pin and ``u_mac_rst.meta``'s D.
 
 ::
 
-    make report-exceptions report-exceptions-selftest
+    make reset-sync reset-sync-selftest scan-shift-reset-selftest report-exceptions report-exceptions-selftest
 
 .. list-table::
    :header-rows: 1
@@ -107,26 +107,27 @@ Run ``exceptions-2`` repeats the report on the same routed layout with a table o
 
 Lines from the report::
 
-      backed: 3 endpoints on clk_core by core_reset_clears_at_once, core_reset_releases_on_edge, core_reset_release_depth, macro_reset_depth in tb/hds_tb.sv
-      backed: 2 endpoints on clk_apb by apb_reset_clears_at_once, apb_reset_releases_on_edge, apb_reset_release_depth in tb/hds_tb.sv
+      backed: 3 endpoints on clk_core by core_reset_clears_at_once, core_reset_releases_on_edge, core_reset_release_depth, macro_reset_depth in tests/reset_sync_tb.sv
+      backed: 2 endpoints on clk_apb by apb_reset_clears_at_once, apb_reset_releases_on_edge, apb_reset_release_depth in tests/reset_sync_tb.sv
     PASS: same-clock timing exceptions, func
       backed: 1377 endpoints on scan_clk_core by shift_resets_high_core, shift_resets_steady, shift_enable_steady in tests/scan_shift_tb.sv
       backed: 172 endpoints on scan_clk_apb by shift_resets_high_apb, shift_resets_steady, shift_enable_steady in tests/scan_shift_tb.sv
     PASS: same-clock timing exceptions, shift
 
-The self-test now reads its copy of the constraints as mode ``func`` (``MODE=func``), so the reset pairs are backed there too, and it passes only when the added false path is the one failing pair::
+The func assertions stand in a testbench of their own (``tests/reset_sync_tb.sv``, ``make reset-sync``), which runs the RTL in the simulator and pulses either reset pin or both 64 times, asserting and releasing each at phases that step by the golden ratio through the clock periods. The assertions were first written into the main testbench, where sign-off's design check rejects references inside the design and the mutant check could not build the bench, so they moved. The run saw 85 clears and 44 core and 43 APB releases, and each of the seven assertions failed with its message on a copy of the RTL with one of three faults (``reset_sync_clear_on_edge``, ``reset_sync_one_stage_short`` and ``reset_sync_release_unclocked`` under ``tests/faults``)::
+
+    reset_sync: 85 clears, 44 core and 43 APB releases
+    caught: core_reset_clears_at_once: rst_core_n fell at 165600 and the synchronized core reset is still released
+    caught: macro_reset_depth: the macro reset is not rst_core_n as it was two clk_core edges before
+    caught: apb_reset_releases_on_edge: the synchronized APB reset rose at 106051, off the clk_apb edge at 90600
+
+The shift assertions stand in the scan shift bench. The scan shift check passed on the placed netlist, and the bench built with ``SHIFT_RESET_FAULT`` (``rst_core_n`` low for one edge in mid-shift, ``scan_en`` pulsed low meanwhile) failed on all four. The main testbench kept one change from this work: its ``core_reset``, ``apb_reset`` and ``table`` runs release the resets at stepped phases.
+
+The self-test reads its copy of the constraints as mode ``func`` (``MODE=func``), so the reset pairs are backed there too, and it passes only when the added false path is the one failing pair::
 
     caught: same_clock.sdc (FAIL: func: set_false_path -from u_cdc.u_cfg_req.meta$_DFF_PP0_ -to u_cdc.u_cfg_req.q$_DFF_PP0_ covers 2 endpoints launched and captured by clk_core, e.g. u_cdc.u_cfg_req.meta$_DFF_PP0_/Q to u_cdc.u_cfg_req.q$_DFF_PP0_/SCD)
 
-The bench runs ``core_reset``, ``apb_reset``, ``workload`` and ``table`` passed in Verilator with the assertions, and their reset releases now come at stepped phases of the clock edge before. Each of the seven func assertions failed with its message on a copy of the RTL with one of three faults (``reset_sync_clear_on_edge``, ``reset_sync_one_stage_short`` and ``reset_sync_release_unclocked`` under ``tests/faults``)::
-
-    caught: Assertion failed in hds_tb.core_reset_clears_at_once: core_reset_clears_at_once: rst_core_n is low and the synchronized core reset is still released
-    caught: Assertion failed in hds_tb.macro_reset_depth: macro_reset_depth: the macro reset is not rst_core_n as it was two clk_core edges before
-    caught: Assertion failed in hds_tb.apb_reset_releases_on_edge: apb_reset_releases_on_edge: the synchronized APB reset rose at 98000, off the clk_apb edge at 90600
-
-The scan shift check and its self-test passed on the placed netlist, and the bench built with ``SHIFT_RESET_FAULT`` (``rst_core_n`` low for one edge in mid-shift, ``scan_en`` pulsed low meanwhile) failed on all four shift assertions.
-
-The assertions check the reset sequences that the benches drive, not every sequence. Assertion phases come from the existing runs (``table`` steps them across clk_core), and the ``core_reset`` and ``apb_reset`` releases are stepped only over the quarter period before the tick that starts the next access, to keep that access in the first cycle after the release. The bench in the four-state simulator was not run with the new assertions. The make rules ran from makefiles in the build folder, not from the project's Makefile.
+The assertions check the reset sequences that the testbenches drive, not every sequence.
 
 Self-test
 ---------
@@ -135,9 +136,9 @@ A copy of the functional constraints with one false path added between the two s
 
     caught: same_clock.sdc (FAIL: same_clock: set_false_path -from u_cdc.u_cfg_req.meta$_DFF_PP0_ -to u_cdc.u_cfg_req.q$_DFF_PP0_ covers 2 endpoints launched and captured by clk_core, e.g. u_cdc.u_cfg_req.meta$_DFF_PP0_/Q to u_cdc.u_cfg_req.q$_DFF_PP0_/SCD)
 
-Because the report also fails on the committed constraints, the self-test passes only on the FAIL line that names the added false path, not on the exit code.
+In ``exceptions-1`` the report also failed on the committed constraints, so the self-test passed only on the FAIL line that names the added false path, not on the exit code.
 
 Not checked
 -----------
 
-The report ran at the slow corner only. The crossings check was not run again, and its counts are those of ``signoff-6`` on the same DEF. That check judges structure only and, in ``signoff-6``, did not search the shift mode. The stability of the held words is not covered by any bench assertion, and the bench runs ``config``, ``table``, ``apb_reset`` and ``core_reset`` check only the values that arrive. The two make rules ran with their recipes in a makefile in the build folder, because the project's Makefile did not hold them yet.
+The report ran at the slow corner only. The crossings check was not run again, and its counts are those of ``signoff-6`` on the same DEF. That check judges structure only and, in ``signoff-6``, did not search the shift mode. The stability of the held words is not covered by any bench assertion, and the bench runs ``config``, ``table``, ``apb_reset`` and ``core_reset`` check only the values that arrive. In ``exceptions-1`` the two make rules ran from a makefile in the build folder. Both are in the project's Makefile from commit 5895c59 on, and ``make signoff`` runs them.

@@ -258,51 +258,6 @@ module hds_tb;
       apb_reset_edges <= 0;
   end
 
-  // reset synchronizers in function mode
-
-  // The reset pins are timed on their own clocks with a bound and no hold check. These assertions
-  // back that: the pin clears without a clock and is released only through the synchronizer's stages.
-  real core_edge_time = -1.0;
-  real apb_edge_time = -1.0;
-
-  always @(posedge clk_core)
-    core_edge_time = $realtime;
-
-  always @(posedge clk_apb)
-    apb_edge_time = $realtime;
-
-  core_reset_clears_at_once: assert property (@(posedge clk_core) disable iff (pin_scan_en)
-    !pin_rst_core_n |-> !dut.u_core_rst.rst_out_n)
-    else $error("core_reset_clears_at_once: rst_core_n is low and the synchronized core reset is still released");
-
-  apb_reset_clears_at_once: assert property (@(posedge clk_apb) disable iff (pin_scan_en)
-    !pin_apb_presetn |-> !dut.u_apb_rst.rst_out_n)
-    else $error("apb_reset_clears_at_once: apb_presetn is low and the synchronized APB reset is still released");
-
-  always @(posedge dut.u_core_rst.rst_out_n)
-    if (!pin_scan_en)
-      core_reset_releases_on_edge: assert ($realtime == core_edge_time)
-        else $error("core_reset_releases_on_edge: the synchronized core reset rose at %0t, off the clk_core edge at %0t",
-                    $realtime, core_edge_time);
-
-  always @(posedge dut.u_apb_rst.rst_out_n)
-    if (!pin_scan_en)
-      apb_reset_releases_on_edge: assert ($realtime == apb_edge_time)
-        else $error("apb_reset_releases_on_edge: the synchronized APB reset rose at %0t, off the clk_apb edge at %0t",
-                    $realtime, apb_edge_time);
-
-  core_reset_release_depth: assert property (@(posedge clk_core) disable iff (pin_scan_en)
-    $rose(dut.u_core_rst.rst_out_n) |-> $past(pin_rst_core_n, 1) && $past(pin_rst_core_n, 2))
-    else $error("core_reset_release_depth: the synchronized core reset rose before rst_core_n was high at two clk_core edges");
-
-  apb_reset_release_depth: assert property (@(posedge clk_apb) disable iff (pin_scan_en)
-    $rose(dut.u_apb_rst.rst_out_n) |-> $past(pin_apb_presetn, 1) && $past(pin_apb_presetn, 2))
-    else $error("apb_reset_release_depth: the synchronized APB reset rose before apb_presetn was high at two clk_apb edges");
-
-  // the macro reset takes both edges of rst_core_n through two stages
-  macro_reset_depth: assert property (@(posedge clk_core) cycle >= 2 |-> dut.mac_rst_n == $past(pin_rst_core_n, 2))
-    else $error("macro_reset_depth: the macro reset is not rst_core_n as it was two clk_core edges before");
-
   class hds_bench;
 
     // reporting
