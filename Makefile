@@ -150,8 +150,8 @@ ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftes
 # the whole sign-off from the sources; SIGNOFF_FLAGS=--record writes the recorded figures anew: layout to GDS, the hand-off views, the command and the project's own checks
 signoff: gds views check-backend
 	$(MAKE) xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest \
-	  scan-shift-reset-selftest equivalence-final equivalence-final-selftest check-view-sdc-selftest pin-table-selftest \
-	  clock-latency report-exceptions report-exceptions-selftest \
+	  scan-shift-reset-selftest reset-sync reset-sync-selftest equivalence-final equivalence-final-selftest \
+	  check-view-sdc-selftest pin-table-selftest clock-latency report-exceptions report-exceptions-selftest \
 	  NETLIST=$(BUILD)/finish/$(TOP).v
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
