@@ -319,7 +319,7 @@ Metal1 follow-pins run along the rows. Metal5 horizontal and TopMetal1 vertical 
 Clock tree and skew schedule
 ----------------------------
 
-clk_core enters at the centre of the south edge and runs along the strip on a balanced spine. At the slow corner its median insertion delay must be at most 3.0 ns, to match the framer, and the skew among flip-flops that are not scheduled at most 0.6 ns.
+clk_core enters on the south edge near its middle, in the channel east of the run store (x = 2,300 um), because the south macros leave room for pins only in their channels. The tree's levels above its leaf buffers run along the strip on Metal4 and Metal5 at twice the usual spacing. At the slow corner its median insertion delay must be at most 3.0 ns, to match the framer, and the skew among flip-flops that are not scheduled at most 0.6 ns.
 
 An SRAM read takes most of the period. The macro clock pins are therefore clocked early by a planned schedule, and the loop register groups can be moved to balance the slack into and out of them. Offsets are counted from the median arrival of the unscheduled flip-flops.
 
