@@ -7,7 +7,7 @@ BUILD := build/$(TOP)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .PHONY: signoff readme-picture all synth floorplan place picture ci-flow equivalence early check-floorplan check-floorplan-selftest \
-  prove-grouper prove-grouper-selftest signoff-ci ci clean FORCE
+  prove-grouper prove-grouper-selftest prove-object-id prove-object-id-selftest signoff-ci ci clean FORCE
 all: ci-flow
 
 # A stage is redone when the content of its inputs changes. Its key file is rewritten only when the hashes of its
@@ -140,12 +140,60 @@ prove-grouper-selftest: prove-grouper $(PROOF_FAULT)
 	    echo "caught: $$(grep -m1 -o 'failed assertion.*' $(PROOF)/selftest/sby.log)"; \
 	  else tail -20 $(PROOF)/selftest/sby.log; echo "not caught: $(PROOF_FAULT)"; exit 1; fi
 
+# object number survivor: the slice against a copy with bit 1 of s0_id inverted at the register output
+OBJECT_ID := build/checks/object_id
+OBJECT_ID_FILES := tests/formal/object_id_miter.sby tests/formal/object_id_miter.sv \
+  tests/formal/RM_IHPSG13_2P_256x32_c2_bm_bist.sv tests/formal/object_id_mutant.patch \
+  rtl/hds_pkg.sv rtl/hds_sram_2p_256x32.sv rtl/hds_obj_slice.sv
+
+prove-object-id: $(OBJECT_ID_FILES)
+	@echo "object number proof"
+	@rm -rf $(OBJECT_ID)/mutant
+	@mkdir -p $(OBJECT_ID)/mutant/src
+	@cp --parents rtl/hds_obj_slice.sv $(OBJECT_ID)/mutant/src/
+	@patch -s -p1 -d $(OBJECT_ID)/mutant/src < tests/formal/object_id_mutant.patch \
+	  || { echo "tests/formal/object_id_mutant.patch does not apply"; exit 1; }
+	@sed -i 's/^module hds_obj_slice$$/module hds_obj_slice_mutant/' $(OBJECT_ID)/mutant/src/rtl/hds_obj_slice.sv
+	@grep -q '^module hds_obj_slice_mutant$$' $(OBJECT_ID)/mutant/src/rtl/hds_obj_slice.sv \
+	  || { echo "the slice's module line was not found"; exit 1; }
+	@OBJECT_ID_COPY=$(OBJECT_ID)/mutant/src/rtl/hds_obj_slice.sv \
+	  timeout 1500 sby -f -d $(OBJECT_ID)/run tests/formal/object_id_miter.sby proof > $(OBJECT_ID)/sby.log 2>&1; \
+	  if grep -q 'DONE (PASS, rc=0)' $(OBJECT_ID)/sby.log; then grep 'summary: Elapsed clock' $(OBJECT_ID)/sby.log; \
+	    grep 'summary: successful proof' $(OBJECT_ID)/sby.log; \
+	  else tail -20 $(OBJECT_ID)/sby.log; echo "object number proof failed or did not finish"; exit 1; fi
+
+# The deliberate fault must end in a counterexample of the proof and in a difference at the outputs.
+OBJECT_ID_FAULT := tests/faults/object_id_read_address.patch
+
+prove-object-id-selftest: prove-object-id $(OBJECT_ID_FAULT)
+	@echo "object number proof on a faulty copy of the RTL"
+	@rm -rf $(OBJECT_ID)/selftest
+	@mkdir -p $(OBJECT_ID)/selftest/src
+	@cp --parents rtl/hds_obj_slice.sv $(OBJECT_ID)/selftest/src/
+	@patch -s -p1 -d $(OBJECT_ID)/selftest/src < $(OBJECT_ID_FAULT) || { echo "$(OBJECT_ID_FAULT) does not apply"; exit 1; }
+	@sed -i 's/^module hds_obj_slice$$/module hds_obj_slice_mutant/' $(OBJECT_ID)/selftest/src/rtl/hds_obj_slice.sv
+	@grep -q '^module hds_obj_slice_mutant$$' $(OBJECT_ID)/selftest/src/rtl/hds_obj_slice.sv \
+	  || { echo "the slice's module line was not found"; exit 1; }
+	@export OBJECT_ID_COPY=$(OBJECT_ID)/selftest/src/rtl/hds_obj_slice.sv; \
+	  timeout 600 sby -f -d $(OBJECT_ID)/selftest/proof tests/formal/object_id_miter.sby proof \
+	    > $(OBJECT_ID)/selftest/proof.log 2>&1; \
+	  timeout 600 sby -f -d $(OBJECT_ID)/selftest/outputs tests/formal/object_id_miter.sby outputs \
+	    > $(OBJECT_ID)/selftest/outputs.log 2>&1; \
+	  if grep -q 'DONE (FAIL, rc=2)' $(OBJECT_ID)/selftest/proof.log \
+	    && grep -q 'failed assertion' $(OBJECT_ID)/selftest/proof.log \
+	    && grep -q 'DONE (FAIL, rc=2)' $(OBJECT_ID)/selftest/outputs.log \
+	    && grep -Eq 'failed assertion object_id_miter\.same_(valid|data) ' $(OBJECT_ID)/selftest/outputs.log; then \
+	    echo "caught: $$(grep -m1 -o 'failed assertion.*' $(OBJECT_ID)/selftest/proof.log)"; \
+	    echo "caught: $$(grep -m1 -o 'failed assertion.*' $(OBJECT_ID)/selftest/outputs.log)"; \
+	  else tail -20 $(OBJECT_ID)/selftest/proof.log $(OBJECT_ID)/selftest/outputs.log; \
+	    echo "not caught: $(OBJECT_ID_FAULT)"; exit 1; fi
+
 # what CI runs on every landing
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
-  prove-grouper prove-grouper-selftest
+  prove-grouper prove-grouper-selftest prove-object-id prove-object-id-selftest
 
 # the whole sign-off from the sources; SIGNOFF_FLAGS=--record writes the recorded figures anew: layout to GDS, the hand-off views, the command and the project's own checks
 signoff: gds views check-backend

@@ -16,7 +16,7 @@ Survivors 29 and 99 were examined by reading the RTL. No test can catch either, 
 - Survivor 29 inverts one bit of the object number at the first stage of slice 3. Every later use of the number in that slice comes from this register: the macro's read address, the three forwarding compares (through ``s1_id``, ``s2_id``, ``fwd_id`` and ``w2_id``) and the macro's write address. The number leaves the slice nowhere, and the macro is never read before an object's first write. The mutant therefore only moves slice 3's records to other words of its own macro.
 - Survivor 99 lets a run operation or a merge change ``obj_child`` in a boundary cycle. A boundary needs ``old_valid`` low. A run operation (``issue``) needs ``first`` or ``merging``, and a merge needs ``merging``. From reset on, ``merging`` implies ``group_valid``, and ``group_valid`` implies ``old_valid``, since a run stays in the compare slot until its group stage is done, and a run only advances from a valid slot. The two never meet, so the boundary term in that condition changes nothing.
 
-The claim for survivor 99 was then proved. ``make prove-grouper`` binds the assertion that ``boundary`` never meets ``issue`` or ``merge`` into the grouper alone, with every input free after a reset in the first cycle and the run store's read data free, and proves it by property-directed reachability in 14 s. Its self-test applies a fault that lets the boundary fire with a run in the compare slot, and the proof then fails with a counterexample three cycles long. Both joined CI. No proof was made for survivor 29, whose argument needs the contents of two macros.
+The claim for survivor 99 was then proved. ``make prove-grouper`` binds the assertion that ``boundary`` never meets ``issue`` or ``merge`` into the grouper alone, with every input free after a reset in the first cycle and the run store's read data free, and proves it by property-directed reachability in 14 s. Its self-test applies a fault that lets the boundary fire with a run in the compare slot, and the proof then fails with a counterexample three cycles long. Both joined CI.
 
 .. list-table::
    :header-rows: 1
@@ -33,3 +33,5 @@ The claim for survivor 99 was then proved. ``make prove-grouper`` binds the asse
      - 29 of 30
      - 19 of 20
      - 29, 99
+
+The claim for survivor 29 was then proved. ``make prove-object-id`` builds the mutant from a copy of the RTL (``tests/formal/object_id_mutant.patch``, bit 1 of ``s0_id`` inverted at the register output) and compares it with the original slice in a miter, with every input free at every cycle, no reset assumed, and each slice holding its own model of the record macro with contents (``tests/formal/RM_IHPSG13_2P_256x32_c2_bm_bist.sv``; a read that meets a write of the same word returns a free value, which covers the kit's model and the bench's). Power-up contents are unknown, so the mutant starts in the state that corresponds to the original's: object numbers with bit 1 inverted, and word a at a ^ 2. k-induction of depth 2 (smtbmc with Yices) proves the outputs equal, together with that relation on every register and macro word, in 664 s. The result is that both slices have the same set of possible output sequences. It does not rest on the macro never being read before an object's first write, and does not prove that claim either. Its self-test inverts the bit at the read address alone (``tests/faults/object_id_read_address.patch``). The proof then fails at step 1, and a bounded check of the outputs alone finds them different at step 4. Both targets joined CI. PDR did not close in 15 minutes, and neither did induction with the macros as arrays of the solver; the time goes into the relation between two 256-word memories whose words are swapped.
