@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. The chip level receives the views below and the GDS, and this page gives what it must provide in return. Each figure names its run, or the command that measured it on the layout of signoff-6.
+Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. The chip level receives the views below and the GDS, and this page gives what it must provide in return. Each figure names its run, or the command that measured it on the layout of signoff-8 (commit 2d89dc6).
 
 Hand-off views
 --------------
@@ -52,7 +52,7 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -
 
 The written constraints hold plain numbers and SDC commands alone. They read no other file, name no path, and give every port delay with the register it is counted from (``-reference_pin``). ``make views`` stops unless both files pass ``scripts/check_view_sdc.tcl``, which rejects a path of the build machine or a command outside SDC and reads each file back against the routed netlist at the slow corner, where any error or warning fails. The Liberty views are written from the functional constraints without the board's driving cells. They leave out the bounds that end inside the block (the crossings and the reset pins), so those arcs read tighter than in the block's constraints.
 
-In signoff-6 the block met its constraints in both modes at all three corners, with a worst setup slack of +1.115 ns in ``func`` and +0.436 ns in ``shift`` and a worst hold slack of +0.084 ns.
+In signoff-8 the block met its constraints in both modes at all three corners, with a worst setup slack of +1.007 ns in ``func`` and +3.066 ns in ``shift`` and a worst hold slack of +0.069 ns.
 
 Pins
 ----
@@ -73,13 +73,13 @@ The port budgets are 3.7 ns on the south inputs, 3.3 ns on the north edge and 10
      - reference register clock pin
      - ports
    * - ``clk_core``
-     - ``u_class.c6_fields[28]$_DFF_P_/CLK``
+     - ``u_ch1.pres[0]$_DFF_P_/CLK``
      - samples, angle, track strobe, records and ready inputs, ``scan_in[6:0]``, ``scan_out[6:0]``, ``rst_core_n``
    * - ``clk_apb``
-     - ``u_apb.acc_req$_DFFE_PP0P_/CLK``
+     - ``u_apb.acc_index[0]$_DFFE_PP0P_/CLK``
      - APB, ``scan_in[7]``, ``scan_out[7]``, ``apb_presetn``
 
-The chip's clock tree must therefore treat each clock pin of the block as one sink whose insertion delay is the arrival at the reference register. The figures below were measured with ``make clock-latency`` on the layout of signoff-6, which loads one corner in each session. The slow median equals that of ``make check-clock-tree`` in signoff-6.
+The chip's clock tree must therefore treat each clock pin of the block as one sink whose insertion delay is the arrival at the reference register. The figures below were measured with ``make clock-latency`` in signoff-8, which loads one corner in each session. The slow median equals that of ``make check-clock-tree`` in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -89,19 +89,19 @@ The chip's clock tree must therefore treat each clock pin of the block as one si
      - clk_core at the reference register
      - clk_apb at the reference register
    * - slow
-     - 2.238 ns
-     - 2.246 ns
-     - 0.706 ns
+     - 2.251 ns
+     - 2.228 ns
+     - 0.576 ns
    * - typical
-     - 1.389 ns
-     - 1.384 ns
-     - 0.442 ns
+     - 1.394 ns
+     - 1.377 ns
+     - 0.365 ns
    * - fast
      - 0.916 ns
-     - 0.907 ns
-     - 0.292 ns
+     - 0.902 ns
+     - 0.248 ns
 
-The median is taken over the clk_core registers outside the skew schedule and must stay at or below 3.0 ns at the slow corner. The skew schedule clocks the macro pins up to 0.8 ns early and the two loop register groups about 0.2 ns late. It is internal to the block and needs nothing from the chip. The Liberty views give the whole range of the tree, the scheduled macro pins included, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk_core`` (about 1.32 ns and 2.35 ns at the slow corner and the smallest input slew). A chip tool that balances the block to either end of that range would place the port budgets wrong by up to about 0.9 ns, so the sink delay must be set to the reference figure.
+The median is taken over the clk_core registers outside the skew schedule and must stay at or below 3.0 ns at the slow corner. The skew schedule clocks the macro pins up to 0.8 ns early and the two loop register groups about 0.2 ns late. It is internal to the block and needs nothing from the chip. The Liberty views give the whole range of the tree, the scheduled macro pins included, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk_core`` (about 1.27 ns and 2.31 ns at the slow corner and the smallest input slew). A chip tool that balances the block to either end of that range would place the port budgets wrong by up to about 1.0 ns, so the sink delay must be set to the reference figure.
 
 Both resets are asynchronous and active low, and are synchronized inside the block. Either can be asserted alone, and the interface document gives the outcome (Resets). A core reset does not clear the response table, so the host loads it once after power-up.
 
@@ -137,21 +137,21 @@ The block's supply pins are its TopMetal1 straps, which run upright across the w
 
 The two nets alternate every 37.8 um. The same figures are generated from the abstract in Pins of hds_top (Supply straps).
 
-Static IR drop must stay under 3% per rail in the block, which is the block's share of the chip's budget. Sign-off measured 0.056% (0.67 mV) in signoff-6, with every TopMetal1 strap held at its supply as an ideal source. The real drop depends on the chip's TopMetal2 feed, so the chip's analysis must include the block, and a feed that reaches fewer straps raises the block's share.
+Static IR drop must stay under 3% per rail in the block, which is the block's share of the chip's budget. Sign-off measured 0.069% (0.83 mV) in signoff-8, with every TopMetal1 strap held at its supply as an ideal source. The real drop depends on the chip's TopMetal2 feed, so the chip's analysis must include the block, and a feed that reaches fewer straps raises the block's share.
 
-Power is 61.7 mW at the typical corner over the bench's workload, which presents one sample set per cycle (sign-off ``power``, signoff-6). In signoff-2, which gave the same total, the macros took 18.1 mW and the clock 11.6 mW.
+Power is 61.8 mW at the typical corner over the bench's workload, which presents one sample set per cycle (sign-off ``power``, signoff-8). Of this the macros take 18.1 mW and the clock 11.6 mW.
 
 What the chip adds
 ------------------
 
 - The TopMetal2 feed over the straps above.
 - Metal fill over the block's area. The block carries filler cells but no metal fill, and the density rules were never run on it. The abstract blocks Metal1 to TopMetal1 over the whole block, so fill and the density check must be done on the merged GDS.
-- The chip's own DRC and LVS over the block. The block passed the kit's main DRC rules and LVS in signoff-6, and the kit's extra DRC rules found no marker in run drc-extra, on a layout that has not changed since.
+- The chip's own DRC and LVS over the block. The block passed the kit's main DRC rules and LVS in signoff-8, and the kit's extra DRC rules were run once on the same layout (run drc-extra-2).
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths below were counted from the scan stitch listing, which ``scripts/scan_chains.py`` matched against the routed netlist of the layout of signoff-6 with every scan flip-flop on one chain. The scan shift check of signoff-6 shifted through all eight chains of the routed netlist.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths below were counted from the scan stitch listing, which ``scripts/scan_chains.py`` matched against the routed netlist of signoff-8 with every scan flip-flop on one chain. The scan shift check of signoff-8 shifted through all eight chains of the routed netlist.
 
 .. list-table::
    :header-rows: 1

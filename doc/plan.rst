@@ -3,9 +3,9 @@ Tikopia-HDS specification
 
 Tikopia-HDS separates haze from defects in the four collection channels of a wafer-surface scanner. It takes one set of four 16-bit samples per cycle of the 120 MHz sample clock, with the spindle angle and a track strobe. For each channel it keeps a background profile of 512 angular bins, flags samples that stand out from the background, builds runs of flagged samples, groups runs of neighbouring tracks into objects, and classifies each object when it closes. It sends a 64-bit defect record for each object and a 64-bit haze record for each bin of each track. The host configures it over APB on its own clock.
 
-The block is one flat level, ``hds_top``, in IHP SG13G2. It has ten SRAM macros and an estimate of about 31,000 placed cells, which stays the target. As built at GROUP_WINDOW 2 (run ``signoff-6``), it has 37,935 cells after synthesis (36,350 without buffers), 45,778 after placement and 49,443 after finish, and CI gives the same counts through placement. The ports, registers and record formats are in the interface document. This document gives the function exactly, the pipeline, the clocks and resets, and the physical plan.
+The block is one flat level, ``hds_top``, in IHP SG13G2. It has ten SRAM macros and an estimate of about 31,000 placed cells, which stays the target. As built at GROUP_WINDOW 2 (run ``signoff-8``), it has 37,935 cells after synthesis (36,350 without buffers), 45,778 after placement and 49,648 after finish, and CI gives the same counts through placement. The ports, registers and record formats are in the interface document. This document gives the function exactly, the pipeline, the clocks and resets, and the physical plan.
 
-The measured counts are above the estimate for several reasons. The synthesized netlist holds 8,977 flip-flops, of which the entries of the run FIFO and the two output FIFOs make 2,864 and the grouper's object and alias tables 1,152. Every register is kept by name and polarity so that equivalence can pair it with the RTL, and none is merged. The placed layout adds 2,407 tie cells, one on each tied BIST and delay pin of the macros, and about 5,400 buffers and inverters from port buffering, repair and the scan enable tree. The scan flip-flops replace the plain ones one for one and add area, not cells. Finish adds the clock tree with its delay cells and 2,202 hold buffers. The window changes the count by about 300 cells a step, so no value in the accepted range comes near the estimate (run record *Choice of GROUP_WINDOW*).
+The measured counts are above the estimate for several reasons. The synthesized netlist holds 8,977 flip-flops, of which the entries of the run FIFO and the two output FIFOs make 2,864 and the grouper's object and alias tables 1,152. Every register is kept by name and polarity so that equivalence can pair it with the RTL, and none is merged. The placed layout adds 2,407 tie cells, one on each tied BIST and delay pin of the macros, and about 5,400 buffers and inverters from port buffering, repair and the scan enable tree. The scan flip-flops replace the plain ones one for one and add area, not cells. Finish adds the clock tree with its delay cells, the reset trees and 2,140 hold buffers. The window changes the count by about 300 cells a step, so no value in the accepted range comes near the estimate (run record *Choice of GROUP_WINDOW*).
 
 Units
 -----
@@ -232,7 +232,7 @@ Access crossing. A status read or a table access holds its index, direction and 
 
 Resets. ``rst_core_n`` resets the core logic through ``hds_reset_sync``. The registers that drive macro enables are reset synchronously by a separately synchronized copy of ``rst_core_n``, so a reset never changes a macro pin away from a clock edge. ``apb_presetn`` resets the APB logic likewise.
 
-Timing exceptions. Both modes carry the same six path exceptions and one case analysis. In ``shift`` the clocks are ``scan_clk_apb`` and ``scan_clk_core`` on the same ports, and the bounds keep the functional 8.333 ns because the wires are the same. No arc is disabled, and there are no clock groups and no clocks on inner pins. The endpoint counts come from the sign-off timing of the routed layout in run ``exceptions-1``, which gave the totals of ``signoff-6`` (14 exceptions, 3,620 excepted endpoints of 40,448 timed).
+Timing exceptions. Both modes carry the same six path exceptions and one case analysis. In ``shift`` the clocks are ``scan_clk_apb`` and ``scan_clk_core`` on the same ports, and the bounds keep the functional 8.333 ns because the wires are the same. No arc is disabled, and there are no clock groups and no clocks on inner pins. The endpoint counts come from the sign-off timing of the routed layout in run ``exceptions-1``, which gave the totals of ``signoff-6``, and ``signoff-8`` gave them again on the final layout (14 exceptions, 3,620 excepted endpoints of 40,448 timed).
 
 .. list-table::
    :header-rows: 1

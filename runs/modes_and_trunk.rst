@@ -109,6 +109,38 @@ Results
      - 49,593
      - 49,648
 
-Clock figures come from ``make check-clock-tree check-hold-buffers check-schedule`` on each finished layout, and the congestion from ``make congestion-picture``. Every target still holds, so both changes stay. The sign-off figures of the final layout are in the run table.
+Clock figures come from ``make check-clock-tree check-hold-buffers check-schedule`` on each finished layout, and the congestion from ``make congestion-picture``. Every target still holds, so both changes stay.
+
+Sign-off on the final layout (runs ``signoff-7`` and ``signoff-8``, the same layout as ``flow-trunk``) gave, against ``signoff-6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - signoff-6
+     - signoff-8
+   * - setup slack func, slow corner, ns
+     - +1.115
+     - +1.007
+   * - setup slack shift, slow corner, ns
+     - +0.436
+     - +3.066
+   * - hold slack, fast corner, func / shift, ns
+     - +0.084
+     - +0.069 / +0.069
+   * - clock skew, ns
+     - 0.294
+     - 0.332
+   * - mean clock latency, ns
+     - 2.262
+     - 2.283
+   * - IR drop
+     - 0.056%
+     - 0.069%
+   * - power, mW
+     - 61.7
+     - 61.8
+
+Sign-off's routing check notes that nets with a non-default rule were held to the LEF's spacing, not to the rule's, so the double spacing itself is checked by no tool here; the router was given the rule and reported no violation.
 
 Not done: the tree builder still runs with ``-apply_ndr none``, because repair after the tree stopped with ODB-0445 on a tree with a rule. The rule is given after the repair, at global route. No check here measures crosstalk or electromigration on the trunk, so the gain of the spacing is not measured.
