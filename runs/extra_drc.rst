@@ -37,3 +37,15 @@ The deck ran 862 rules, against 590 with the main rules alone, and found no mark
      - 0
 
 The density rules were not run, since the block carries no metal fill.
+
+Final layout
+------------
+
+The layout changed at commits 3d540ac and 4a51c4b (reset trees and clock trunk), so the extra rules were run again (run ``drc-extra-2``) on the GDS of ``signoff-7`` (commit 6691587), whose routed DEF and netlist are byte for byte those of ``signoff-8`` and release 1.0. The configuration copy again differed only in ``extra_rules = true`` and ``patience = 6``, and the run shared the machine with ``signoff-8`` and ``release-2``::
+
+    signoff run build/drc_extra.toml --only drc --out build/signoff-drc-extra
+    PASS  drc          3 of 3 items passed, 6696 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck ran 862 rules and found no marker in any group. The density rules were not run.

@@ -214,8 +214,99 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 942,737
      - 49,648
      - :doc:`modes_and_trunk`
+   * - exceptions-1
+     - a989bac, the layout of signoff-6
+     - sign-off timing group (PARTIAL, 8 passed); the exceptions report fails on the reset pins
+     - +1.115
+     - 0
+     - +0.084
+     - +0.436
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`exceptions`
+   * - exceptions-2
+     - 5895c59, the flow of 4a51c4b
+     - the exceptions report, PASS in both modes with the reset pins backed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`exceptions`
+   * - signoff-7
+     - 6691587, clean checkout, with ``--record``
+     - sign-off, PASS (figures written to ``signoff.csv``)
+     - +1.007
+     - 0
+     - +0.069
+     - +3.066
+     - +0.069
+     - 0
+     - 0
+     - 942,737
+     - 49,648
+     - :doc:`release_1_0`
+   * - signoff-8
+     - 2d89dc6, clean checkout into an empty build folder
+     - sign-off, PASS (``record`` passed against signoff-7)
+     - +1.007
+     - 0
+     - +0.069
+     - +3.066
+     - +0.069
+     - 0
+     - 0
+     - 942,737
+     - 49,648
+     - :doc:`release_1_0`
+   * - release-2
+     - 2d89dc6, the build of signoff-8, with ``--release``
+     - sign-off, PASS
+     - +1.007
+     - 0
+     - +0.069
+     - +3.066
+     - +0.069
+     - 0
+     - 0
+     - 942,737
+     - 49,648
+     - :doc:`release_1_0`
+   * - drc-extra-2
+     - 6691587, the GDS of signoff-7 (same DEF as signoff-8)
+     - DRC with the kit's extra rules, PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`extra_drc`
+   * - ci-2d89dc6
+     - 2d89dc6, clean clone, empty HOME, ``.ci/run``
+     - make ci, passed in 20 minutes
+     - +0.770 (placement)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 891,941
+     - 45,778
+     - 
 
-``signoff.csv`` holds the main figures of the recorded sign-off run ``signoff-3`` (the same clean checkout as signoff-2, with ``--record``), which ended in SIGNOFF PASS. The sign-off command writes it, and its check ``record`` holds later runs to it.
+``signoff.csv`` holds the main figures of the recorded sign-off run ``signoff-7`` (commit 6691587, with ``--record``), which ended in SIGNOFF PASS. Up to signoff-6 it held those of ``signoff-3``. The sign-off command writes it, and its check ``record`` holds later runs to it.
 
 ``congestion.rst`` gives the global router's use of each layer and its heat map for the final placement.
 
