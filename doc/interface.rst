@@ -203,6 +203,11 @@ Every access has one wait state at least (``apb_pready`` is low in the first cyc
      - r
      - 
      - 3:0: ``GROUP_WINDOW``
+   * - 0x030 .. 0x03C
+     - ``MINRES0`` .. ``MINRES3``
+     - rw
+     - 0x0
+     - 15:0: minimum residual of channel 0 to 3, in sample counts (release 1.1)
    * - 0x100
      - ``STATUS``
      - r, core
@@ -224,6 +229,8 @@ Every access has one wait state at least (``apb_pready`` is low in the first cyc
      - none
      - response table word: 31:28 type, 15:0 coefficient, 27:16 unused; all 32 bits read back as written
 
+Release 1.0 has no ``MINRES`` registers: there 0x030 .. 0x03C read as 0 and ignore writes, and the flag rule is that of ``MINRESn`` at 0. Addresses 0x024 .. 0x02C are unmapped in both releases.
+
 Registers marked core are held in the clk_core domain and reached through the crossing. A read of a status register copies that one register in the core at one clock edge and returns the copy, so a 32-bit counter is always read whole. An event in the cycle of the copy may or may not be counted in it. ``SETS``, the overflow counters, ``LOSS`` and the sticky flags are cleared by a core reset and at the start of every clear sweep. ``SWEEP_DONE`` is cleared when a sweep starts and set when it ends. ``LEARN`` is set while the learning track runs and ``ACTIVE`` while sets are taken. ``LOSS`` is set by the first overflow event of any kind.
 
 A table access holds ``apb_pready`` low until the core has performed it. The table has one port, shared with the classifier, and the classifier goes first: the access takes the first cycle in which the classifier does not read, and the order is decided by that cycle. A record classified in the same cycle as a table write, or earlier, uses the old word, and any later record the new one. The host is expected to load the table while no object closes, for example with ``ENABLE`` low.
@@ -231,7 +238,7 @@ A table access holds ``apb_pready`` low until the core has performed it. The tab
 Configuration
 -------------
 
-The configuration registers live in the APB domain. Whenever one of them is written, and once after each reset of either domain ends, the whole configuration is sent to the core as one word by a request and acknowledge handshake. It becomes active at the next strobe set, as above. The value that APB reads back is therefore always the value that the core runs, from the strobe set after the transfer. ``CLEAR`` is sent once, and reads 0 once sent. The core keeps a received clear until the next strobe set applies it, so a later configuration word without it does not cancel it. A clear sweep leaves the open objects as they are. They close at the boundaries that follow, since the learning track makes no runs.
+The configuration registers (0x000 .. 0x01C and, in release 1.1, ``MINRES0`` .. ``MINRES3``) live in the APB domain. Whenever one of them is written, and once after each reset of either domain ends, the whole configuration is sent to the core as one word by a request and acknowledge handshake. It becomes active at the next strobe set, as above. The value that APB reads back is therefore always the value that the core runs, from the strobe set after the transfer. ``CLEAR`` is sent once, and reads 0 once sent. The core keeps a received clear until the next strobe set applies it, so a later configuration word without it does not cancel it. A clear sweep leaves the open objects as they are. They close at the boundaries that follow, since the learning track makes no runs.
 
 Resets
 ------

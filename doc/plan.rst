@@ -80,7 +80,7 @@ Sequencer
 
 The sequencer in ``u_runb`` decides at E1 for each presented set whether it is taken. Its states are sweep, idle and processing, as the interface document describes. A clear sweep lasts 516 cycles: 4 cycles in which write-backs already in flight finish, then one write of zero to every profile word, bin 0 first. The filter state of every channel is discarded at the start of a sweep, the dither generators are reloaded, and the status counters are cleared. After the sweep the sequencer idles until a strobe set.
 
-At a strobe set the configuration that ``u_cdc`` has delivered since the previous strobe set becomes active. The active configuration travels with the set: the shift and K values are broadcast at E1 with the set and registered by the channels for E2, and ``MASK`` is applied at E4 to the sets taken under it. A track boundary is queued in the run FIFO at every strobe set at which processing was on before the set or is on from the set. The learning track is the first track processed after a sweep. In it no flag is raised and the filters use a shift of 2.
+At a strobe set the configuration that ``u_cdc`` has delivered since the previous strobe set becomes active. The active configuration travels with the set: the shift, K and (release 1.1) MINRES values are broadcast at E1 with the set and registered by the channels for E2, and ``MASK`` is applied at E4 to the sets taken under it. A track boundary is queued in the run FIFO at every strobe set at which processing was on before the set or is on from the set. The learning track is the first track processed after a sweep. In it no flag is raised and the filters use a shift of 2.
 
 The sequencer also keeps the position of each taken set, by the rule in the interface document, and passes it to the run builder at E4.
 
@@ -95,7 +95,7 @@ For a taken set with sample x, let e and m be the estimate and MAD before the se
 - positive residual ``pres = max(res, 0)`` and deviation ``dev = |res|``, both 16 bits;
 - new estimate ``e' = e + ((x + r - e) >>> s)``, with an arithmetic (flooring) shift;
 - new MAD ``m' = m + ((dev_prev + r - m) >>> s)``, where ``dev_prev`` is the deviation of the previous taken set; at the first set of a visit the MAD is not updated (``m' = m``);
-- flag, outside the learning track, when ``res > 0`` and ``16 * res > K * m``, with K the channel's 8-bit threshold multiple (4 fraction bits).
+- flag, outside the learning track, when ``res > 0`` and ``16 * res > K * m``, with K the channel's 8-bit threshold multiple (4 fraction bits), and, from release 1.1, also ``res > MINRES``, with MINRES the channel's 16-bit minimum residual.
 
 Neither update leaves the 0 to 65535 range, so no clamp is needed. The MAD thus takes one step for each set of a visit after the first, from the deviation of the set before it, and the deviation of the last set of a visit is not used. This keeps the MAD update two adders long.
 
@@ -107,6 +107,8 @@ Residual detector
 -----------------
 
 The residual, positive residual and flag of each channel are registered at E3 and again at E4 in ``u_runb``. A set is flagged when any channel enabled in ``MASK`` flags.
+
+In release 1.1 each channel also registers at E3 whether ``res > MINRES`` (``above``), a bit of its own beside the 1.0 flag, so the filter loop, the profile read and the flag's cone with its multiplier are as in 1.0. The run builder ANDs each channel's flag with its ``above`` bit at the input of its E4 flag register, one stage ahead of the ``MASK`` combine, so that only those four registers take a new cone. The latency stays at 4 cycles. With every ``MINRESn`` at 0 the AND changes nothing, because a flag already implies ``res > 0``, and the records are exactly those of 1.0.
 
 Run builder
 -----------
@@ -369,3 +371,37 @@ The RTL is frozen from the commit that adds this section. The outline was set th
      - 51.9%
 
 At this size the 4:1 strip is wider than the south row needs, so the rows are centred with 40 um channels and the ends are left to the logic. The outline is fixed in the flow settings and does not grow. A later change of the RTL needs a reason from a report, a review or a failing test, and the floorplan stops if a netlist fills more than 54% of the outline.
+
+Release 1.1: minimum residual
+-----------------------------
+
+In a bin that sees no haze noise the MAD decays to 0, and every positive residual then flags. A clean and quiet surface then gives a stream of one-sample defect records that fills the defect FIFO and sets ``LOSS``. Release 1.1 adds a programmable minimum residual per channel: a sample of channel n flags only when its residual exceeds both the multiple of the deviation, as in 1.0, and ``MINRESn``.
+
+Each ``MINRESn`` field takes the path that ``Kn`` takes. It is held in the APB register, sent in the configuration word (the transfer register in the APB domain and the held word in the core), loaded into the active configuration at the strobe set with the rest of the word, and registered in the channel for E2 beside K. One strobe set therefore switches K and MINRES together, and a set is never judged by a new MINRES and an old K. A MINRES write starts a configuration transfer like any other configuration write. The registers sit at 0x030 .. 0x03C with a decode of their own, so the decode of 0x000 .. 0x01C and ``INFO`` are as in 1.0 and 0x024 .. 0x02C stay unmapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - bits
+   * - ``MINRES0`` .. ``MINRES3`` in ``u_apb``
+     - clk_apb
+     - 64
+   * - transfer word ``u_cdc.cfg_xfer``
+     - clk_apb
+     - 64
+   * - held word ``u_cdc.cfg_core``
+     - clk_core
+     - 64
+   * - active word ``u_runb.active_x``
+     - clk_core
+     - 64
+   * - ``minres2`` in each channel
+     - clk_core
+     - 64
+   * - ``above`` in each channel
+     - clk_core
+     - 4
+
+The change is made as an engineering change order on the routed database of release 1.0, which stays as released and is rebuilt by the same flow. The RTL, model and bench changes are patches in ``eco/eco1`` that make applies to a copy in the build folder.
