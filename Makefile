@@ -247,3 +247,6 @@ include tools/bench.mk
 
 # equivalence of the finished netlist with the placed one
 include tools/final_equivalence.mk
+
+# ECO 1 on the routed database of release 1.0
+include eco/eco1/eco1.mk
