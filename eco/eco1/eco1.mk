@@ -77,6 +77,7 @@ $(ECO1_NETLIST)/$(TOP).odb: $(ECO1_NETLIST)/inputs.key
 eco1-netlist: $(ECO1_NETLIST)/$(TOP).odb
 	@cat $(ECO1_NETLIST)/summary.txt
 
+include eco/eco1/backend.mk
 
 # the edited netlist against the fresh synthesis, register by register, scan_en held at 0
 include tools/eco.mk
