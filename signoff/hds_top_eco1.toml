@@ -80,3 +80,59 @@ reason = "each domain's reset state seen by the other, and the four-phase reques
 scheme = "qualified"
 from = ["u_cdc.cfg_xfer", "u_cdc.xfer_table", "u_cdc.xfer_write", "u_cdc.xfer_index", "u_cdc.xfer_wdata", "u_cdc.hold"]
 reason = "held words, stable from before the request rises until after the acknowledge falls"
+
+# the ECO starts from the routed database of release 1.0
+[frozen]
+start = "build/hds_top/finish/hds_top.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = [
+  "_30442_", "_30454_", "_30456_", "_30635_", "_30636_", "_30638_", "_30650_", "_30651_", "_30652_", "_30659_",
+  "_30663_", "_30680_", "_30681_", "_30682_", "_30683_", "_30687_", "_30688_", "_30690_", "_30691_", "_30692_",
+  "_30693_", "_30694_", "_30695_", "_30696_", "_30697_", "_30698_", "_30699_", "_30701_", "_30702_", "_30703_",
+  "_30704_", "_30705_", "_30706_", "_30707_", "_30711_", "_30712_", "_30713_", "_30714_", "_30715_", "_30716_",
+  "_30717_", "_30718_", "_30719_", "_30720_", "_30721_", "_30722_", "_30725_", "_30726_", "_30727_", "_30728_",
+  "_30729_", "_30730_", "_30731_", "_30732_", "_30733_", "_30734_", "_30735_", "_30736_", "_30737_", "_30738_",
+  "_56074_", "rebuffer12807", "rebuffer6748"
+]
+reason = "the 63 cells removed are the gates and repair buffers of the changed registers' old cones (listed by the place stage in removed_cells.txt), which drive nothing once the fresh cones are in"
+
+# about 900 cells in the plan; the per-bit enable multiplexers (two cells a bit for 256 bits), a tie cell per flip-flop
+# without reset, the leaf buffers of the new flip-flops and the repair's buffers come on top
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# faulty copies of the patched RTL, each caught by the bench run minres
+[[fault]]
+name = "eco1_minres_ignored"
+build = "patch -s -p1 -d build/hds_top_eco1/src < tests/faults/eco1_minres_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_minres_at_arrival"
+build = "patch -s -p1 -d build/hds_top_eco1/src < tests/faults/eco1_minres_at_arrival.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_minres_one_set_late"
+build = "patch -s -p1 -d build/hds_top_eco1/src < tests/faults/eco1_minres_one_set_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_minres_signed"
+build = "patch -s -p1 -d build/hds_top_eco1/src < tests/faults/eco1_minres_signed.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_decode_alias_024"
+build = "patch -s -p1 -d build/hds_top_eco1/src < tests/faults/eco1_decode_alias_024.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco1_minres_apb_no_reset"
+build = "patch -s -p1 -d build/hds_top_eco1/src < tests/faults/eco1_minres_apb_no_reset.patch"
+fails = "bench"

@@ -25,6 +25,9 @@ endef
 
 # the place stage reads the released layout from its DEF, beside the database
 $(eval $(call eco1_stage,place,$(ECO1)/netlist/$(TOP).odb $(BUILD)/finish/$(TOP).odb))
+
+# no placement before the edited netlist is proved equal to the fresh synthesis
+$(ECO1)/place/inputs.key: $(ECO1)/equivalence/passed
 $(eval $(call eco1_stage,clock,$(ECO1)/place/$(TOP).odb))
 $(eval $(call eco1_stage,scan,$(ECO1)/clock/$(TOP).odb))
 $(eval $(call eco1_stage,repair,$(ECO1)/scan/$(TOP).odb))
