@@ -43,3 +43,11 @@ eco1-early: $(ECO1)/synth/$(TOP).v
 # the ECO's sign-off, after its layout, views and own checks
 signoff-eco1: eco1-gds eco1-views eco1-checks
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS)
+
+# where the ECO's cells went, as a picture in runs/
+ECO1_MACRO_LEFS := $(shell echo 'source flow/settings.tcl; puts $$macro_lefs' | tclsh)
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/finish/$(TOP).def scripts/eco_cells_picture.py
+	@python3 -B scripts/eco_cells_picture.py --def $(ECO1)/finish/$(TOP).def --cells $(ECO1)/finish/eco_cells.tsv \
+	  $(addprefix --lef ,$(ECO1_MACRO_LEFS)) --out runs/eco1_cells.png
