@@ -118,14 +118,14 @@ The change of release 1.1 (minimum residual) was reviewed in the same way before
      - With MINRES held only in the APB register and the core's active word, a MINRES write one APB cycle after a K write changes bits while the core captures the held word (0x00FF to 0x0100 caught as 0x0000 for a whole track). Without a copy in the channel, the set before a strobe set is judged with the new MINRES and the old K.
      - serious
      - Each MINRES field takes the path of K: APB register, transfer word, held word, active word and a copy in the channel beside K (320 flip-flops and four compare bits). The ECO's size and its cells-added goal are derived from this.
-     - bench runs of the minimum residual (back-to-back K and MINRES writes, a change at a strobe set)
+     - ``minres`` (back-to-back K and MINRES writes, a change at a strobe set)
    * - DR-14
      - A compare that gates the 1.0 flag puts the multiplier in the changed register's cone, so equivalence must prove the kept multiplier gates against a freshly synthesized one, and copying the fresh cones instead removes 1.0 cells in every channel tile.
      - moderate
      - The compare is a registered bit of its own, ANDed with the flag at the run builder's E4 flag register, and the ECO copies the fresh cones of changed registers only.
-     - equivalence of the patched netlist with the fresh synthesis before placement
+     - ``make eco1-equivalence``, before placement: every point proved
    * - DR-15
      - The configuration decode of 0x000 to 0x01C is full. Widening it aliases ``INFO`` onto ``CTRL``, and MINRES0 at 0x024 breaks the unmapped-address test there and leaves channel 0 unable to flag after it.
      - moderate
      - MINRES0 to MINRES3 at 0x030 to 0x03C with a decode of their own. 0x024 to 0x02C stay unmapped.
-     - the released bench's register tests unchanged on release 1.1, and the register run of the minimum residual
+     - the eleven released runs unchanged on release 1.1, and ``minres``

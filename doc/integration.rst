@@ -177,3 +177,32 @@ Start-up
 --------
 
 After power-up and both resets, the host writes the response table (``TABLE``), sets ``SHIFT``, ``MASK``, ``REFCH`` and ``K0`` to ``K3``, and sets ``CTRL.ENABLE``. The core has run its clear sweep by then. Processing starts at the next track strobe, and the first track is the learning track. ``SETS`` then counts every set, and stops at the first loss, which the host sees in ``STATUS.LOSS``.
+
+Release 1.1
+-----------
+
+Release 1.1 is the same block after an engineering change order that adds the registers ``MINRES0`` .. ``MINRES3`` (interface document, register map). Its views carry the same names and lie under ``build/hds_top_eco1`` (``make eco1-views``, GDS by ``make eco1-gds``). The pins, their order, the outline and the placement of every cell of release 1.0 are unchanged, which sign-off's ``frozen`` check confirmed in signoff-9, so the abstract's pins and the TopMetal1 straps are those of release 1.0 and the pin table holds for both. The ports and their budgets are unchanged.
+
+The chip must take the new clock latency and reference registers. The written constraints of release 1.1 count the clk_core port budgets from ``u_ch3.wr_data[12]$_DFFE_PP_/CLK``, the register nearest the new mean arrival, and those of clk_apb from the same register as before. The figures were measured by ``make eco1-clock-latency`` on the build of signoff-9, one corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk_core median insertion delay
+     - clk_core at the reference register
+     - clk_apb at the reference register
+   * - slow
+     - 2.269 ns
+     - 2.252 ns
+     - 0.635 ns
+   * - typical
+     - 1.405 ns
+     - 1.397 ns
+     - 0.400 ns
+   * - fast
+     - 0.924 ns
+     - 0.920 ns
+     - 0.268 ns
+
+The scan chains of release 1.1 hold 1,345, 1,285, 1,283, 1,263, 1,247, 1,246 and 1,245 flip-flops on clk_core (chains 0 to 6) and 387 on clk_apb (chain 7), 9,301 in all, so the longest shift is 1,345 cycles. Workload power is 63.8 mW and the static drop 0.069% (signoff-9). The host must program each ``MINRESn`` above the residual noise of its channel. At the reset value of 0 the block flags as release 1.0 does.

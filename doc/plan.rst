@@ -405,3 +405,35 @@ Each ``MINRESn`` field takes the path that ``Kn`` takes. It is held in the APB r
      - 4
 
 The change is made as an engineering change order on the routed database of release 1.0, which stays as released and is rebuilt by the same flow. The RTL, model and bench changes are patches in ``eco/eco1`` that make applies to a copy in the build folder.
+
+Release 1.0 has no spare cells, so the change is an all-layer functional ECO, made in stages by make, each saving its database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - ``eco1-synth``
+     - the patched copy synthesized with the released synthesis script, as the reference for equivalence
+   * - ``eco1-changes``
+     - both synthesized netlists compared register by register: cones that differ in structure are compared by value, exhaustively up to 20 leaves and over random words above that, and every register whose cone changed and every new register is listed with the edits that copy its fresh cone
+   * - ``eco1-netlist``
+     - the routed 1.0 database opened, the fresh cones copied in (new cells named ``eco1_*``), the new registers added as scan flip-flops, and the old cones' cells that drive nothing removed
+   * - ``eco1-equivalence``
+     - the edited netlist proved equal to the fresh synthesis, register by register with ``scan_en`` at 0, before any placement; an undecided point fails it
+   * - ``eco1-place``
+     - fill removed, every start cell locked, the new cells legalized next to their logic
+   * - ``eco1-clock``
+     - each new flip-flop hung on a leaf buffer of its clock near it within the fanout limit of 8, or on a new leaf buffer from a nearby branch, so that it lands near the median arrival
+   * - ``eco1-scan``
+     - the new flip-flops stitched by location into the nearest chain of their clock, with scan enable and reset from the nearest tree nets that have room
+   * - ``eco1-repair``
+     - both modes loaded, design rules, setup and hold repaired with every start cell fixed in place
+   * - ``eco1-route``
+     - incremental global route of the nets whose pins changed, fill put back, detailed route and antenna check
+   * - ``eco1-finish``
+     - parasitics and timing of every scene, DEF, netlist, GDS and the hand-off views
+
+The synthesized patched copy has 39,018 cells, 1,083 more than release 1.0 (run signoff-9). Only 21 registers change their cone (``u_apb.cfg_changed``, ``u_apb.prdata[15:0]`` and ``u_runb.flag4[3:0]``), and 324 are new. The plan's estimate of about 900 added cells left out two kinds: synthesis gives each of the 256 new bits with a load enable a multiplexer of two cells, and each new flip-flop without a reset takes a tie cell on its reset pin (128), as every flip-flop of release 1.0 has a reset pin. With the leaf buffers and the repair's buffers the ECO added 1,654 cells and removed 63 (run signoff-9). Its goals are therefore at most 2,000 cells added, about 4% of the routed cells of release 1.0, and no start cell moved. The level ``hds_top_eco1`` holds the layout of release 1.0 as its frozen start: its pins, their order, the outline and the placement of every start cell are kept, and only the 63 cells of the old cones may go.
+
+``make signoff`` builds release 1.0, then the ECO on its database, and runs sign-off on both levels. The clock tree, the schedule, the hold buffers, the reset check and the scan chains are measured again on the ECO's layout by the same scripts as for release 1.0.

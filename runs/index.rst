@@ -279,6 +279,32 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 942,737
      - 49,648
      - :doc:`release_1_0`
+   * - signoff-9
+     - 8bbfe47, clean checkout into an empty build folder, ``--record``, level ``hds_top``
+     - sign-off, PASS (figures as signoff-8)
+     - +1.007
+     - 0
+     - +0.069
+     - +3.066
+     - +0.069
+     - 0
+     - 0
+     - 942,737
+     - 49,648
+     - :doc:`eco1`
+   * - signoff-9
+     - the same run, level ``hds_top_eco1`` (ECO 1 on the routed database of 1.0)
+     - sign-off, PASS (frozen and goals passed, figures recorded)
+     - +0.808
+     - 0
+     - +0.067
+     - +2.381
+     - +0.068
+     - 0
+     - 0
+     - 974,418
+     - 51,239
+     - :doc:`eco1`
    * - drc-extra-2
      - 6691587, the GDS of signoff-7 (same DEF as signoff-8)
      - DRC with the kit's extra rules, PASS
@@ -306,7 +332,7 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 45,778
      - 
 
-``signoff.csv`` holds the main figures of the recorded sign-off run ``signoff-7`` (commit 6691587, with ``--record``), which ended in SIGNOFF PASS. Up to signoff-6 it held those of ``signoff-3``. The sign-off command writes it, and its check ``record`` holds later runs to it.
+``signoff.csv`` holds the main figures of both levels as the recorded run ``signoff-9`` (commit 8bbfe47, with ``--record``) wrote them; its ``hds_top`` rows equal those that ``signoff-7`` (commit 6691587) had written, and those of ``hds_top_eco1`` are new. Up to signoff-6 it held those of ``signoff-3``. The sign-off command writes it, and its check ``record`` holds later runs to it.
 
 ``congestion.rst`` gives the global router's use of each layer and its heat map for the final placement.
 

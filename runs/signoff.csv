@@ -18,3 +18,22 @@ hds_top,setup_slack_ns,1.00711
 hds_top,synth_cells,37935
 hds_top,timed_endpoints,40448
 hds_top,wire_length_um,3.05321e+06
+hds_top_eco1,bench_cycles,20055
+hds_top_eco1,bench_sets_per_cycle,1
+hds_top_eco1,bench_sets_per_cycle_loss,0.7748
+hds_top_eco1,bench_workload_cycles,18517
+hds_top_eco1,bench_workload_end_ns,161311
+hds_top_eco1,bench_workload_start_ns,7699
+hds_top_eco1,cell_area_um2,974418
+hds_top_eco1,core_area_um2,3.71202e+06
+hds_top_eco1,die_area_um2,3.78904e+06
+hds_top_eco1,excepted_endpoints,4268
+hds_top_eco1,exceptions,14
+hds_top_eco1,hold_slack_ns,0.067497
+hds_top_eco1,max_delays_ns,8.333
+hds_top_eco1,period_ns,8.333
+hds_top_eco1,power_mw,63.7646
+hds_top_eco1,setup_slack_ns,0.808019
+hds_top_eco1,synth_cells,39018
+hds_top_eco1,timed_endpoints,42136
+hds_top_eco1,wire_length_um,3.27586e+06

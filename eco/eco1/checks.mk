@@ -28,10 +28,22 @@ eco1-check-backend: eco1-check-clock-tree eco1-check-hold-buffers eco1-check-sch
 
 # the edited netlist's proof, the reset check on the patched RTL and the ECO's netlist, and scan shift through
 # the ECO's chains
-eco1-checks: eco1-check-backend eco1-equivalence eco1-equivalence-selftest
+eco1-checks: eco1-check-backend eco1-equivalence eco1-equivalence-selftest eco1-clock-latency
 	$(MAKE) --no-print-directory xcheck DESIGN_JSON=design_eco1.json CHECKS=$(ECO1_CHECKS)
 	$(MAKE) --no-print-directory xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest \
 	  NETLIST=$(ECO1)/finish/$(TOP).v CHAIN_LIST=$(ECO1_CHAIN_LIST) CHECKS=$(ECO1_CHECKS)
+
+# the clock latency that the chip balances against, at each corner in a session of its own, as in release 1.0
+.PHONY: eco1-clock-latency
+eco1-clock-latency: $(ECO1_ROUTED) $(ECO1)/views/$(TOP).lef scripts/clock_latency.tcl scripts/routed_timing.tcl
+	@mkdir -p $(ECO1_CHECKS)
+	@for corner in slow typ fast; do \
+	  CORNER=$$corner LAYOUT=$(ECO1)/finish/$(TOP).def PARASITICS=$(ECO1)/finish/$$corner.spef \
+	    VIEW_SDC=$(ECO1)/views/$(TOP)_func.sdc $(CHECK_RUN) scripts/clock_latency.tcl \
+	    > $(ECO1_CHECKS)/clock_latency_$$corner.log 2>&1; status=$$?; \
+	  grep -E "^(corner|clk_|FAIL)" $(ECO1_CHECKS)/clock_latency_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 
 # CI: the ECO's function, and its constraints on the fresh synthesis
 eco1-signoff-ci: eco1-src
