@@ -116,6 +116,16 @@ The reset check ran on the patched RTL and on the ECO's routed netlist, and the 
 
 The worst setup path is now a channel flag (``u_ch2.sel_w3`` to ``u_ch2.flag``, +0.808 ns, against +1.007 ns on a grouper path in 1.0), because the residual bits also drive the new compare. Shift setup is a recovery path from ``rst_core_n`` in both releases (to ``u_obj3.fwd_close`` in 1.0, to ``u_haze.rd_ptr[1]`` in 1.1). It fell from +3.066 to +2.381 ns, with the core reset tree now also driving the reset pins of 196 new flip-flops. Its cause was not traced further. Power rose from 61.8 to 63.8 mW, of which 0.6 mW is clock. The mutants that survive are the two of release 1.0, in files that the ECO does not change, so their proofs stand.
 
+Release 1.1 was then signed off by the release bars on the same build (run ``release-3``, ``signoff run signoff/hds_top_eco1.toml --release``, with the checkout moved beside the lock folder and brought to commit bb04cc0, which adds only records)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 542 s
+    PASS  faults       6 of 6 items passed, 107 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS hds_top_eco1: 32 passed; not applicable: rebuilt, levels
+
+CI (``.ci/run`` on a clean clone of bb04cc0, empty HOME) passed in 30 minutes beside that run, with the ECO's lock, design, bench, coverage and mutants, its early checks on the fresh synthesis and its twelve bench runs in the four-state simulator.
+
 Failures on the way
 -------------------
 

@@ -305,6 +305,32 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 974,418
      - 51,239
      - :doc:`eco1`
+   * - release-3
+     - bb04cc0, the build of signoff-9, level ``hds_top_eco1``, with ``--release``
+     - sign-off, PASS (``lock`` and ``record`` passed)
+     - +0.808
+     - 0
+     - +0.067
+     - +2.381
+     - +0.068
+     - 0
+     - 0
+     - 974,418
+     - 51,239
+     - :doc:`eco1`
+   * - ci-bb04cc0
+     - bb04cc0, ``.ci/run`` on a clean clone with an empty HOME
+     - CI, passed in 30 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - drc-extra-2
      - 6691587, the GDS of signoff-7 (same DEF as signoff-8)
      - DRC with the kit's extra rules, PASS

@@ -51,6 +51,10 @@ It is made as an all-layer functional ECO on the routed database of release 1.0,
 | run | what | verdict |
 |---|---|---|
 | `signoff-9` | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 8bbfe47 into an empty build folder: release 1.0, the ECO on its database, every own check of both, and sign-off of both levels (65 minutes) | `hds_top` SIGNOFF PASS, 28 checks passed; `hds_top_eco1` SIGNOFF PASS, 30 checks passed (frozen, goals and the six faults included); both figures recorded in `runs/signoff.csv` |
+| `release-3` | `signoff run signoff/hds_top_eco1.toml --release` on the build of `signoff-9`, the checkout moved beside the lock folder and brought to bb04cc0 (records only) | SIGNOFF PASS by the release bars, 32 checks passed, `lock` and `record` included, nothing open |
+| `ci-bb04cc0` | `.ci/run` on a clean clone of bb04cc0 with an empty HOME | passed in 30 minutes, beside `release-3` on the same machine |
+
+Release 1.1 is tagged `v1.1`. The commits after 8bbfe47 add only the records of these runs, the figures taken from them, and the report target `eco1-clock-latency`, which builds nothing.
 
 Signed off for release 1.1: the layout of `hds_top_eco1` to GDS and its hand-off views (`make eco1-views`, in `build/hds_top_eco1/views`). Its frozen table holds the pins, their order, the outline and the placement of release 1.0, and lets only the 63 cells of the old cones go. The bench has twelve runs, the new `minres` among them, and six faulty copies of the patched RTL each fail it (sign-off `faults`).
 
@@ -91,7 +95,7 @@ Open:
 | `make pin-table` | writes `doc/pins.rst` from the abstract |
 | `tests/run_bench.sh [run ...]` | the bench runs in Verilator, as sign-off runs them |
 
-`.ci/run` installs what CI needs and calls `make ci`. On a clean clone of commit 2d89dc6, with an empty HOME, it passed in 20 minutes, 11 of them in the object number proof. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
+`.ci/run` installs what CI needs and calls `make ci`. On a clean clone of commit bb04cc0, with an empty HOME, it passed in 30 minutes (run `ci-bb04cc0`, beside a sign-off run), 11 of them in the object number proof; the ECO's part adds about 8. On 2d89dc6, before the ECO and alone on the machine, it took 20. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/hds_top.toml` and `signoff/hds_top_eco1.toml`, with the locked limits in `signoff/hds_top.limits.toml` and `signoff/hds_top_eco1.limits.toml`) and the four design tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and SymbiYosys.
 
