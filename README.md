@@ -65,7 +65,7 @@ Closed: both levels pass sign-off with nothing pending, release 1.0 in `signoff-
 Open:
 
 - The placed cell count is well above the plan's estimate of 31,000 at every window size (see `runs/group_window.rst` and the specification); the window is set to 2, the nearest value.
-- Sign-off leaves the kit's extra DRC rules out at this size (`[decks] extra_rules = false`, as at a release). They were run once, outside `make signoff`, on the final layout, and found no marker over 862 rules in 1.9 hours (run `drc-extra-2`, `runs/extra_drc.rst`).
+- Sign-off leaves the kit's extra DRC rules out at this size (`[decks] extra_rules = false`, as at a release). They were run once, outside `make signoff`, on the final layout, and found no marker over 862 rules in 1.9 hours (run `drc-extra-2`, `runs/extra_drc.rst`). No run of them on the layout of release 1.1 has finished.
 - The block carries filler cells but no metal fill, and sign-off's density rules were not run (`[decks] density` is off); metal fill and the density check are left to the chip.
 - IR drop is measured with every TopMetal1 pin of the block as an ideal source; the chip's TopMetal2 feed sets the real figure.
 - In release 1.0 a clean bin's mean absolute deviation can decay to 0, after which any positive residual flags. Release 1.1 closes this with `MINRESn`, which the host must program above the residual noise; at its reset value of 0 release 1.1 behaves as 1.0.
