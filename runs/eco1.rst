@@ -59,6 +59,19 @@ Layout
 
 ``runs/eco1_cells.png`` (``make eco1-picture``) shows where the added cells lie: flip-flops red, logic yellow, clock buffers blue and repair buffers green. Most sit at the west end, where the APB registers and the crossing are, and along the band to the channel tiles and the run builder.
 
+Each stage stops on a failure of its own kind, and ``make eco1-layout-selftest`` (run on the working build at f917faf, outside ``make signoff``) shows it on a broken input made for each::
+
+    caught: moved_start (place: the netlist moved 1 and resized 0 start cells)
+    caught: open_clock (clock: new flop u_apb.cfg\[100\]$_DFFE_PP0P_ has no clock)
+    caught: crowded_leaf (clock: 1 clock nets over 8 loads, first clknet_leaf_8_clk_core)
+    caught: broken_chain (scan: chain 3 forks or breaks after 0 flops (0 pins reached))
+    caught: slow_path (repair: slow misses, setup -7.619 ns, hold 0.202 ns)
+    caught: blocked_pins (route: global route overflow at 85 places, see build/hds_top_eco1/selftest/blocked_pins/route/congestion.rpt)
+    caught: blocked_access (route: 11 router markers and 0 wiring faults, see build/hds_top_eco1/selftest/blocked_access/route/drc.rpt)
+    caught: dull_clock (finish: clock slew 0.081 ns at u_obj1.fwd_rec[16]$_DFF_P_/CLK, over 0.05 ns)
+
+The last case lowers the limit rather than breaking the clock, and two of the clock stage's stops (a new flip-flop more than 0.2 ns from the median, and a new clock edge duller than the start's worst) have not been seen to fire.
+
 Against release 1.0
 -------------------
 
