@@ -70,7 +70,7 @@ Open:
 - IR drop is measured with every TopMetal1 pin of the block as an ideal source; the chip's TopMetal2 feed sets the real figure.
 - In release 1.0 a clean bin's mean absolute deviation can decay to 0, after which any positive residual flags. Release 1.1 closes this with `MINRESn`, which the host must program above the residual noise; at its reset value of 0 release 1.1 behaves as 1.0.
 - The SRAM macros are outside the scan chains, with their BIST pins tied off, so production test does not reach their arrays or the logic that only feeds or reads them. No test patterns were generated and no fault coverage was measured.
-- Sign-off's RTL check rests 48 of 30,043 compare points (the channel flags) on 20,000 random cycles, not on a proof. The delivered netlist is proven gate for gate against the placed one (`make equivalence-final`), and the placed one against the RTL (`make equivalence`).
+- Sign-off's RTL check rests 48 of 30,043 compare points (the channel flags) on 20,000 random cycles, not on a proof, and 48 of 31,015 in release 1.1. The delivered netlist is proven gate for gate against the placed one (`make equivalence-final`), and the placed one against the RTL (`make equivalence`).
 - The proof of survivor 29 starts the mutant in the state that corresponds to the original's, since power-up contents are unknown. It shows that both have the same possible outputs, and does not prove that the record macro is never read before an object's first write.
 - No check here measures crosstalk or electromigration on the clock trunk, and sign-off's routing check holds the trunk's nets to the layer spacing, not to their double spacing.
 - The grouper takes 1.5 cycles for a run without merges and m + 2 cycles for one with m merges. Runs end at most every second cycle except at cuts, which leaves 25% margin, and the 16-entry run FIFO absorbs the cuts.
@@ -90,12 +90,12 @@ Open:
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check; the reset check on the RTL and the placed netlist, the scan shift and the reset synchronizer testbench; the bench's runs in the four-state simulator; the grouper boundary and object number proofs; each with its self-test; and for ECO 1 sign-off's lock, design, bench, coverage and mutants, its early checks on the fresh synthesis and the bench's runs in the four-state simulator |
 | `make signoff` | the whole flow to GDS and the views, the own checks on the routed netlist (clock tree, hold buffers, schedule, reset check, scan shift, reset synchronizers, equivalence of the finished netlist with the placed one, the written constraints, the pin table, clock latency, timing exceptions, each with its self-test), then the sign-off command; then ECO 1 (`make signoff-eco1`): its stages on the routed database, its own checks and its sign-off; `SIGNOFF_FLAGS=--record` writes the recorded figures anew |
-| `make eco1-layout` | ECO 1 from the patched sources to GDS and views, printing each stage's figures; `make eco1-equivalence` proves its edited netlist, `make eco1-picture` draws where its cells went (`runs/eco1_cells.png`) |
+| `make eco1-layout` | ECO 1 from the patched sources to GDS and views, printing each stage's figures; `make eco1-equivalence` proves its edited netlist, `make eco1-checks` runs its own checks, `make eco1-layout-selftest` stops each stage on a broken input, `make eco1-picture` draws where its cells went (`runs/eco1_cells.png`) |
 | `make views` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC in `build/hds_top/views`; stops unless both written SDCs pass their check |
 | `make pin-table` | writes `doc/pins.rst` from the abstract |
 | `tests/run_bench.sh [run ...]` | the bench runs in Verilator, as sign-off runs them |
 
-`.ci/run` installs what CI needs and calls `make ci`. On a clean clone of commit bb04cc0, with an empty HOME, it passed in 30 minutes (run `ci-bb04cc0`, beside a sign-off run), 11 of them in the object number proof; the ECO's part adds about 8. On 2d89dc6, before the ECO and alone on the machine, it took 20. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
+`.ci/run` installs what CI needs and calls `make ci`. On a clean clone of commit bb04cc0, with an empty HOME, it passed in 30 minutes (run `ci-bb04cc0`), beside a sign-off run on the same machine, against the aim of 20; the object number proof takes about 11 of them. On 2d89dc6, before the ECO and alone on the machine, it took 20. The ECO's part was not timed alone. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/hds_top.toml` and `signoff/hds_top_eco1.toml`, with the locked limits in `signoff/hds_top.limits.toml` and `signoff/hds_top_eco1.limits.toml`) and the four design tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and SymbiYosys.
 
