@@ -49,3 +49,15 @@ The layout changed at commits 3d540ac and 4a51c4b (reset trees and clock trunk),
             note: density was not checked
 
 The deck ran 862 rules and found no marker in any group. The density rules were not run.
+
+Release 1.1
+-----------
+
+The extra rules were run on the GDS of ``signoff-9``, the layout of release 1.1 (level ``hds_top_eco1``), with a copy of its configuration, made in the checkout and not committed, that differed only in ``extra_rules = true`` and ``patience = 6`` (run ``drc-extra-3``). It shared the machine with ``release-3`` and CI for its first half hour::
+
+    signoff run signoff/drc_extra_eco1.toml --only drc --out build/drc-extra-eco1
+    PASS  drc          3 of 3 items passed, 5817 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck ran 862 rules and found no marker in any group. The density rules were not run.

@@ -344,6 +344,19 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - 
      - :doc:`extra_drc`
+   * - drc-extra-3
+     - the GDS of signoff-9, level ``hds_top_eco1``
+     - DRC with the kit's extra rules, PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`extra_drc`
    * - ci-2d89dc6
      - 2d89dc6, clean clone, empty HOME, ``.ci/run``
      - make ci, passed in 20 minutes

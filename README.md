@@ -22,7 +22,7 @@ Release 1.0 figures come from the sign-off run `signoff-8` of commit 2d89dc6, an
 | static IR drop per rail | < 3% | 0.069% (0.83 mV), fed over the TopMetal1 pins | 0.069% (0.83 mV) | sign-off `ir` |
 | die area (goal) | <= 3,789,043 um2 | 3,789,042 um2 (3,870.24 x 979.02 um) | 3,789,042 um2, outline frozen | sign-off `goals` |
 | sustained rate | >= 1.0 sets per cycle | 1.0000 | 1.0000 | bench `workload` |
-| DRC, LVS | no marker | 0, pass (the kit's main rules; the extra rules gave 0 on the same layout in run `drc-extra-2`) | 0, pass (main rules) | sign-off `drc`, `lvs` |
+| DRC, LVS | no marker | 0, pass (the kit's main rules; the extra rules gave 0 on the same layout in run `drc-extra-2`) | 0, pass (the kit's main rules; the extra rules gave 0 in run `drc-extra-3`) | sign-off `drc`, `lvs` |
 | placed cells (estimate) | about 31,000 | 45,778 placed, 49,648 after finish, at GROUP_WINDOW 2 | 51,239 after finish | flow, `runs/group_window.rst` |
 | ECO cells added, moved (goals) | at most 2,000, none | | 1,654 added, 63 removed, none moved | sign-off `frozen`, `goals` |
 
@@ -65,7 +65,7 @@ Closed: both levels pass sign-off with nothing pending, release 1.0 in `signoff-
 Open:
 
 - The placed cell count is well above the plan's estimate of 31,000 at every window size (see `runs/group_window.rst` and the specification); the window is set to 2, the nearest value.
-- Sign-off leaves the kit's extra DRC rules out at this size (`[decks] extra_rules = false`, as at a release). They were run once, outside `make signoff`, on the final layout, and found no marker over 862 rules in 1.9 hours (run `drc-extra-2`, `runs/extra_drc.rst`). No run of them on the layout of release 1.1 has finished.
+- Sign-off leaves the kit's extra DRC rules out at this size (`[decks] extra_rules = false`, as at a release). They were run once, outside `make signoff`, on the final layout, and found no marker over 862 rules in 1.9 hours (run `drc-extra-2`, `runs/extra_drc.rst`). On the layout of release 1.1 (the GDS of `signoff-9`) they again found no marker over 862 rules, in 1.6 hours (run `drc-extra-3`).
 - The block carries filler cells but no metal fill, and sign-off's density rules were not run (`[decks] density` is off); metal fill and the density check are left to the chip.
 - IR drop is measured with every TopMetal1 pin of the block as an ideal source; the chip's TopMetal2 feed sets the real figure.
 - In release 1.0 a clean bin's mean absolute deviation can decay to 0, after which any positive residual flags. Release 1.1 closes this with `MINRESn`, which the host must program above the residual noise; at its reset value of 0 release 1.1 behaves as 1.0.
