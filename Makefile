@@ -193,7 +193,7 @@ signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
-  prove-grouper prove-grouper-selftest prove-object-id prove-object-id-selftest eco1-signoff-ci eco1-early eco1-bench-sim
+  prove-grouper prove-grouper-selftest prove-object-id prove-object-id-selftest
 
 # the whole sign-off from the sources; SIGNOFF_FLAGS=--record writes the recorded figures anew: layout to GDS, the hand-off views, the command and the project's own checks
 signoff: gds views check-backend
@@ -202,7 +202,6 @@ signoff: gds views check-backend
 	  check-view-sdc-selftest pin-table-selftest clock-latency report-exceptions report-exceptions-selftest \
 	  NETLIST=$(BUILD)/finish/$(TOP).v
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-eco1
 
 # the small picture in the README, made from the routed layout's picture
 readme-picture: $(BUILD)/finish/layout.png
@@ -248,8 +247,3 @@ include tools/bench.mk
 
 # equivalence of the finished netlist with the placed one
 include tools/final_equivalence.mk
-
-# ECO 1 on the routed database of release 1.0
-include eco/eco1/eco1.mk
-include eco/eco1/checks.mk
-include tools/eco1_bench.mk

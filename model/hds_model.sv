@@ -7,6 +7,7 @@ package hds_model_pkg;
     logic [3:0]      mask;
     logic [1:0]      refch;
     logic [3:0][7:0] k;
+    logic [3:0][15:0] minres;
   } hds_cfg_t;
 
   localparam hds_cfg_t CFG_RESET = '{
@@ -15,7 +16,8 @@ package hds_model_pkg;
     shift:  4'd6,
     mask:   4'hf,
     refch:  2'd0,
-    k:      {4{8'h40}}
+    k:      {4{8'h40}},
+    minres: {4{16'h0}}
   };
 
   // status counter order, as in the register map
@@ -420,7 +422,7 @@ package hds_model_pkg;
         res = x[c] - e;
         pres[c] = (res > 0) ? res : 0;
         dev = (res < 0) ? -res : res;
-        flag[c] = !learning && res > 0 && 16 * res > int'(active.k[c]) * m;
+        flag[c] = !learning && res > 0 && 16 * res > int'(active.k[c]) * m && res > int'(active.minres[c]);
         est[c] = e + ((x[c] + r - e) >>> s);
         if (!first)
           mad[c] = m + ((dev_prev[c] + r - m) >>> s);
@@ -662,6 +664,19 @@ package hds_model_pkg;
       if (tracing)
         log($sformatf("close %0d runs %0d sums %0d %0d %0d %0d table %0d", id, rec[id].runs,
                                   rec[id].sum[0], rec[id].sum[1], rec[id].sum[2], rec[id].sum[3], address));
+    endfunction
+
+    // the estimate and deviation that the next set in this bin is judged against
+    function int estimate(int c, bit [8:0] bin);
+      if (visit_open && bin == visit_bin)
+        return est[c];
+      return int'(profile[c][bin][31:16]);
+    endfunction
+
+    function int deviation(int c, bit [8:0] bin);
+      if (visit_open && bin == visit_bin)
+        return mad[c];
+      return int'(profile[c][bin][15:0]);
     endfunction
 
     // open roots and children, for scenario checks

@@ -29,12 +29,14 @@ module hds_apb_regs
 
   logic [9:0] word;
   logic is_cfg;
+  logic is_minres;
   logic is_info;
   logic is_status;
   logic is_table;
   logic start;
   logic remote;
   logic cfg_write;
+  logic minres_write;
   logic set_clear;
   logic [31:0] local_rdata;
 
@@ -42,6 +44,7 @@ module hds_apb_regs
   assign word = paddr[11:2];
   assign is_cfg = word[9:3] == 7'd0;
   assign is_info = word == 10'h008;
+  assign is_minres = word[9:2] == 8'h03;
   assign is_status = (word[9:6] == 4'h1) & (word[5:0] <= 6'(STAT_COUNT - 1));
   assign is_table = word[9];
 
@@ -49,6 +52,7 @@ module hds_apb_regs
   assign start = psel & penable & !pready & !acc_req;
   assign remote = is_table | (is_status & !pwrite);
   assign cfg_write = start & pwrite & is_cfg;
+  assign minres_write = start & pwrite & is_minres;
   assign set_clear = cfg_write & (word[2:0] == 3'd0) & pwdata[1];
 
   // local read data
@@ -64,6 +68,8 @@ module hds_apb_regs
       endcase
     end else if (is_info) begin
       local_rdata[3:0] = 4'(GROUP_WINDOW);
+    end else if (is_minres) begin
+      local_rdata[15:0] = cfg.minres[word[1:0]];
     end
   end
 
@@ -86,6 +92,15 @@ module hds_apb_regs
     end
   end
 
+  // minimum residuals
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg.minres <= CFG_DEFAULT.minres;
+    end else if (minres_write) begin
+      cfg.minres[word[1:0]] <= pwdata[15:0];
+    end
+  end
+
   // a clear request stays pending until the crossing has sent it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,7 +116,7 @@ module hds_apb_regs
     if (!rst_n) begin
       cfg_changed <= 1'b0;
     end else begin
-      cfg_changed <= cfg_write;
+      cfg_changed <= cfg_write | minres_write;
     end
   end
 

@@ -13,8 +13,10 @@ module hds_channel
 
   input  ctl_t             ctl,
   input  logic [7:0]       k,
+  input  logic [15:0]      minres,
 
   output logic             flag,
+  output logic             above,
   output logic [SMP_W-1:0] pres,
   output logic [SMP_W-1:0] leave_est
 );
@@ -46,6 +48,7 @@ module hds_channel
   logic [BIN_W-1:0] leave_addr2;
   logic [3:0] shift2;
   logic [7:0] k2;
+  logic [15:0] minres2;
   logic [SMP_W-1:0] x2;
   logic [SMP_W:0] xr2;
   logic [14:0] r2;
@@ -183,6 +186,7 @@ module hds_channel
     leave_addr2 <= last_bin;
     shift2 <= ctl.shift;
     k2 <= k;
+    minres2 <= minres;
     x2 <= x1;
     xr2 <= x1 + dither;
     r2 <= dither[14:0];
@@ -227,6 +231,15 @@ module hds_channel
       flag <= 1'b0;
     end else begin
       flag <= take2 && !learn2 && !res[SMP_W] && over;
+    end
+  end
+
+  // minimum residual, a bit of its own so that the flag's cone stays as it is
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above <= 1'b0;
+    end else begin
+      above <= !res[SMP_W] && res[SMP_W-1:0] > minres2;
     end
   end
 

@@ -45,6 +45,7 @@ package hds_pkg;
 
   // configuration, as held on both sides of the crossing
   typedef struct packed {
+    logic [3:0][15:0] minres;
     logic [3:0][7:0] k;
     logic [1:0] refch;
     logic [3:0] mask;
@@ -53,7 +54,7 @@ package hds_pkg;
     logic enable;
   } cfg_t;
 
-  localparam cfg_t CFG_DEFAULT = '{k: {4{8'h40}}, refch: 2'd0, mask: 4'hF, shift: 4'd6, clear: 1'b0, enable: 1'b0};
+  localparam cfg_t CFG_DEFAULT = '{minres: '0, k: {4{8'h40}}, refch: 2'd0, mask: 4'hF, shift: 4'd6, clear: 1'b0, enable: 1'b0};
 
   // per-set control broadcast by the sequencer, aligned with stage E1
   typedef struct packed {

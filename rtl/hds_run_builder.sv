@@ -14,9 +14,11 @@ module hds_run_builder
 
   output ctl_t                   ctl,
   output logic [3:0][7:0]        ctl_k,
+  output logic [3:0][15:0]       ctl_minres,
   output logic [1:0]             ctl_refch,
 
   input  logic [3:0]             ch_flag,
+  input  logic [3:0]             ch_above,
   input  logic [3:0][SMP_W-1:0]  ch_pres,
 
   output run_t                   run_head,
@@ -258,6 +260,7 @@ module hds_run_builder
   assign ctl.sweep_write = sweep_write1;
   assign ctl.sweep_addr = sweep_addr1;
   assign ctl_k = active.k;
+  assign ctl_minres = active.minres;
   assign ctl_refch = active.refch;
 
   // status
@@ -292,7 +295,7 @@ module hds_run_builder
       boundary2 <= boundary1;
       boundary3 <= boundary2;
       boundary4 <= boundary3;
-      flag4 <= ch_flag;
+      flag4 <= ch_flag & ch_above;
     end
   end
 

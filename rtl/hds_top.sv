@@ -46,9 +46,11 @@ module hds_top
 
   ctl_t ctl;
   logic [3:0][7:0] ctl_k;
+  logic [3:0][15:0] ctl_minres;
   logic [1:0] ctl_refch;
 
   logic [3:0] ch_flag;
+  logic [3:0] ch_above;
   logic [3:0][15:0] ch_pres;
   logic [3:0][15:0] ch_leave_est;
 
@@ -136,7 +138,9 @@ module hds_top
     .smp_bin  (smp_angle[15:7]),
     .ctl      (ctl),
     .k        (ctl_k[0]),
+    .minres   (ctl_minres[0]),
     .flag     (ch_flag[0]),
+    .above    (ch_above[0]),
     .pres     (ch_pres[0]),
     .leave_est(ch_leave_est[0])
   );
@@ -150,7 +154,9 @@ module hds_top
     .smp_bin  (smp_angle[15:7]),
     .ctl      (ctl),
     .k        (ctl_k[1]),
+    .minres   (ctl_minres[1]),
     .flag     (ch_flag[1]),
+    .above    (ch_above[1]),
     .pres     (ch_pres[1]),
     .leave_est(ch_leave_est[1])
   );
@@ -164,7 +170,9 @@ module hds_top
     .smp_bin  (smp_angle[15:7]),
     .ctl      (ctl),
     .k        (ctl_k[2]),
+    .minres   (ctl_minres[2]),
     .flag     (ch_flag[2]),
+    .above    (ch_above[2]),
     .pres     (ch_pres[2]),
     .leave_est(ch_leave_est[2])
   );
@@ -178,7 +186,9 @@ module hds_top
     .smp_bin  (smp_angle[15:7]),
     .ctl      (ctl),
     .k        (ctl_k[3]),
+    .minres   (ctl_minres[3]),
     .flag     (ch_flag[3]),
+    .above    (ch_above[3]),
     .pres     (ch_pres[3]),
     .leave_est(ch_leave_est[3])
   );
@@ -195,8 +205,10 @@ module hds_top
     .cfg_new        (cfg_core_new),
     .ctl            (ctl),
     .ctl_k          (ctl_k),
+    .ctl_minres     (ctl_minres),
     .ctl_refch      (ctl_refch),
     .ch_flag        (ch_flag),
+    .ch_above       (ch_above),
     .ch_pres        (ch_pres),
     .run_head       (run_head),
     .run_avail      (run_avail),

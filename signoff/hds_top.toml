@@ -79,3 +79,28 @@ reason = "each domain's reset state seen by the other, and the four-phase reques
 scheme = "qualified"
 from = ["u_cdc.cfg_xfer", "u_cdc.xfer_table", "u_cdc.xfer_write", "u_cdc.xfer_index", "u_cdc.xfer_wdata", "u_cdc.hold"]
 reason = "held words, stable from before the request rises until after the acknowledge falls"
+
+# faulty copies of the RTL, each caught by the bench run minres
+[[fault]]
+patch = "tests/faults/minres_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/minres_at_arrival.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/minres_one_set_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/minres_signed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/minres_decode_alias_024.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/minres_apb_no_reset.patch"
+fails = "bench"

@@ -1,6 +1,6 @@
 # Tikopia-HDS
 
-Tikopia-HDS is the four-channel haze and defect separator of a wafer-surface scanner's detection ASIC. It takes one set of four 16-bit samples, a spindle angle and a track strobe per cycle at 120 MHz, keeps a background profile of 512 bins per channel, flags samples that stand out from it, groups flagged runs of neighbouring tracks into objects and classifies each object through a response table. It sends 64-bit defect and haze records, and the host configures it over APB on its own clock. It is one flat block, `hds_top`, in IHP SG13G2, with ten SRAM macros, taken from RTL to GDS here. Release 1.1 adds a programmable minimum residual per channel (`MINRES0` .. `MINRES3`), made as an engineering change order on the routed database of release 1.0 (level `hds_top_eco1`).
+Tikopia-HDS is the four-channel haze and defect separator of a wafer-surface scanner's detection ASIC. It takes one set of four 16-bit samples, a spindle angle and a track strobe per cycle at 120 MHz, keeps a background profile of 512 bins per channel, flags samples that stand out from it, groups flagged runs of neighbouring tracks into objects and classifies each object through a response table. It sends 64-bit defect and haze records, and the host configures it over APB on its own clock. It is one flat block, `hds_top`, in IHP SG13G2, with ten SRAM macros, taken from RTL to GDS here. Release 1.1 added a programmable minimum residual per channel (`MINRES0` .. `MINRES3`), made as an engineering change order on the routed database of release 1.0. The trunk now holds the RTL of release 1.1 with the change folded in, and its next full-layer revision is release 1.2 (area and power recovery).
 
 ![Routed layout of hds_top](runs/layout.png)
 
@@ -28,9 +28,18 @@ Release 1.0 figures come from the sign-off run `signoff-8` of commit 2d89dc6, an
 
 Power in the workload run is 61.8 mW for release 1.0 and 63.8 mW for release 1.1 (sign-off `power`, typical corner). The design is one flat level, so flat timing across a hierarchy has nothing to judge; sign-off times the whole flat layout in both modes at all three corners.
 
+## Releases
+
+Each release is rebuilt from a checkout of the last commit that builds it, with no lock folder beside the checkout, by `make signoff` into an empty build folder. At b43dc46 that command builds release 1.0 (level `hds_top`), then the ECO on its routed database and sign-off of release 1.1 (level `hds_top_eco1`). The trunk after b43dc46 holds only the folded design.
+
+| release | sign-off ran on | runs | last commit that rebuilds it | command |
+|---|---|---|---|---|
+| 1.0 | 2d89dc6 | `signoff-8`, `release-2` | b43dc46 | `make signoff` |
+| 1.1 | 8bbfe47 (`release-3` on bb04cc0, records only) | `signoff-9`, `release-3` | b43dc46 | `make signoff` |
+
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its sign-off ran on commit 2d89dc6, and the commits from there to the tag add only the records of these runs and the figures taken from them:
+Release 1.0's sign-off ran on commit 2d89dc6. The commits from there to ae018b2 add only the records of these runs and the figures taken from them:
 
 | run | what | verdict |
 |---|---|---|
@@ -46,7 +55,7 @@ Signed off: the RTL, the layout to GDS and the hand-off views (`make views`), wi
 
 Release 1.1 adds `MINRES0` .. `MINRES3` at 0x030 .. 0x03C (interface document, register map; specification, Release 1.1: minimum residual). A sample then flags only when its residual also exceeds its channel's minimum, so a quiet bin whose deviation has decayed to 0 no longer turns every positive residual into a defect record. With every `MINRESn` at 0 the block behaves as release 1.0. Each field follows K through the configuration word and is copied in its channel, so one strobe set switches both.
 
-It is made as an all-layer functional ECO on the routed database of release 1.0, whose RTL, bench, constraints and flow are unchanged. The RTL and bench changes are the patches `eco/eco1/rtl.patch` and `eco/eco1/bench.patch`, which make applies to a copy in the build folder. The patched copy is synthesized with the released script. The 21 registers whose cones changed and the 324 new registers take their fresh cones into the routed database, and the edited netlist is proved equal to the fresh synthesis before placement. Then the new cells are placed with every start cell locked, hung on the clock tree, stitched into the scan chains, repaired in both modes and routed incrementally. Record: `runs/eco1.rst`.
+It was made as an all-layer functional ECO on the routed database of release 1.0, whose RTL, bench, constraints and flow were unchanged. The RTL and bench changes were the patches `eco/eco1/rtl.patch` and `eco/eco1/bench.patch` (at b43dc46), which make applied to a copy in the build folder; both are now folded into `rtl/`, `tb/` and `model/`. The patched copy is synthesized with the released script. The 21 registers whose cones changed and the 324 new registers take their fresh cones into the routed database, and the edited netlist is proved equal to the fresh synthesis before placement. Then the new cells are placed with every start cell locked, hung on the clock tree, stitched into the scan chains, repaired in both modes and routed incrementally. Record: `runs/eco1.rst`.
 
 | run | what | verdict |
 |---|---|---|
@@ -54,9 +63,9 @@ It is made as an all-layer functional ECO on the routed database of release 1.0,
 | `release-3` | `signoff run signoff/hds_top_eco1.toml --release` on the build of `signoff-9`, the checkout moved beside the lock folder and brought to bb04cc0 (records only) | SIGNOFF PASS by the release bars, 32 checks passed, `lock` and `record` included, nothing open |
 | `ci-bb04cc0` | `.ci/run` on a clean clone of bb04cc0 with an empty HOME | passed in 30 minutes, beside `release-3` on the same machine |
 
-Release 1.1 is tagged `v1.1`. The commits after 8bbfe47 add only the records of these runs, the figures taken from them, and the report target `eco1-clock-latency`, which builds nothing.
+The commits from 8bbfe47 to b43dc46 add only the records of these runs, the figures taken from them, and the report target `eco1-clock-latency`, which builds nothing.
 
-Signed off for release 1.1: the layout of `hds_top_eco1` to GDS and its hand-off views (`make eco1-views`, in `build/hds_top_eco1/views`). Its frozen table holds the pins, their order, the outline and the placement of release 1.0, and lets only the 63 cells of the old cones go. The bench has twelve runs, the new `minres` among them, and six faulty copies of the patched RTL each fail it (sign-off `faults`).
+Signed off for release 1.1: the layout of `hds_top_eco1` to GDS and its hand-off views (`make eco1-views` at b43dc46, in `build/hds_top_eco1/views`). Its frozen table holds the pins, their order, the outline and the placement of release 1.0, and lets only the 63 cells of the old cones go. The bench has twelve runs, the new `minres` among them, and six faulty copies of the patched RTL each fail it (sign-off `faults`).
 
 ## Status
 
@@ -88,23 +97,21 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check; the reset check on the RTL and the placed netlist, the scan shift and the reset synchronizer testbench; the bench's runs in the four-state simulator; the grouper boundary and object number proofs; each with its self-test; and for ECO 1 sign-off's lock, design, bench, coverage and mutants, its early checks on the fresh synthesis and the bench's runs in the four-state simulator |
-| `make signoff` | the whole flow to GDS and the views, the own checks on the routed netlist (clock tree, hold buffers, schedule, reset check, scan shift, reset synchronizers, equivalence of the finished netlist with the placed one, the written constraints, the pin table, clock latency, timing exceptions, each with its self-test), then the sign-off command; then ECO 1 (`make signoff-eco1`): its stages on the routed database, its own checks and its sign-off; `SIGNOFF_FLAGS=--record` writes the recorded figures anew |
-| `make eco1-layout` | ECO 1 from the patched sources to GDS and views, printing each stage's figures; `make eco1-equivalence` proves its edited netlist, `make eco1-checks` runs its own checks, `make eco1-layout-selftest` stops each stage on a broken input, `make eco1-picture` draws where its cells went (`runs/eco1_cells.png`) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check; the reset check on the RTL and the placed netlist, the scan shift and the reset synchronizer testbench; the bench's runs in the four-state simulator; the grouper boundary and object number proofs; each with its self-test |
+| `make signoff` | the whole flow to GDS and the views, the own checks on the routed netlist (clock tree, hold buffers, schedule, reset check, scan shift, reset synchronizers, equivalence of the finished netlist with the placed one, the written constraints, the pin table, clock latency, timing exceptions, each with its self-test), then the sign-off command; `SIGNOFF_FLAGS=--record` writes the recorded figures anew |
 | `make views` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC in `build/hds_top/views`; stops unless both written SDCs pass their check |
 | `make pin-table` | writes `doc/pins.rst` from the abstract |
 | `tests/run_bench.sh [run ...]` | the bench runs in Verilator, as sign-off runs them |
 
 `.ci/run` installs what CI needs and calls `make ci`. On a clean clone of commit bb04cc0, with an empty HOME, it passed in 30 minutes (run `ci-bb04cc0`), beside a sign-off run on the same machine, against the aim of 20; the object number proof takes about 11 of them. On 2d89dc6, before the ECO and alone on the machine, it took 20. The ECO's part was not timed alone. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
 
-The project needs the installed sign-off command `signoff` (configured in `signoff/hds_top.toml` and `signoff/hds_top_eco1.toml`, with the locked limits in `signoff/hds_top.limits.toml` and `signoff/hds_top_eco1.limits.toml`) and the four design tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and SymbiYosys.
+The project needs the installed sign-off command `signoff` (configured in `signoff/hds_top.toml`, with the locked limits in `signoff/hds_top.limits.toml`) and the four design tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and SymbiYosys.
 
 ## Contents
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.0, one module per file, `hds_pkg.sv` with `GROUP_WINDOW` |
-| `eco/eco1/` | ECO 1: the RTL and bench patches of release 1.1, its stage scripts and make files |
+| `rtl/` | SystemVerilog RTL, one module per file, `hds_pkg.sv` with `GROUP_WINDOW` |
 | `tb/`, `model/`, `tests/` | the testbench, the reference model, the macro models, and the project's own checks, proofs and their inputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | one Tcl script per stage, the skew schedule plan `skew_schedule.tsv`, settings by stage |
