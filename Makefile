@@ -31,7 +31,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.key
 
 synth: $(BUILD)/synth/$(TOP).v
 
-# floorplan, scan swap, pins, power grid, global placement, scan stitch, placement
+# floorplan, scan swap, pins, power grid, global placement, scan stitch, tie cells, placement
 FLOW_INPUTS := flow/settings.tcl flow/load.tcl tools/stage.tcl constraints/func.sdc constraints/environment.sdc
 
 # stage, database it starts from
@@ -50,7 +50,8 @@ $(eval $(call stage,pins,$(BUILD)/scan_swap/$(TOP).odb))
 $(eval $(call stage,power_grid,$(BUILD)/pins/$(TOP).odb))
 $(eval $(call stage,global_place,$(BUILD)/power_grid/$(TOP).odb))
 $(eval $(call stage,scan_stitch,$(BUILD)/global_place/$(TOP).odb))
-$(eval $(call stage,place,$(BUILD)/scan_stitch/$(TOP).odb))
+$(eval $(call stage,ties,$(BUILD)/scan_stitch/$(TOP).odb))
+$(eval $(call stage,place,$(BUILD)/ties/$(TOP).odb))
 
 floorplan: $(BUILD)/power_grid/$(TOP).odb
 

@@ -3,8 +3,9 @@ BACKEND_INPUTS := flow/backend_settings.tcl flow/backend_load.tcl flow/skew_sche
 .PHONY: cts route finish gds views backend-picture congestion-picture loop-slack check-backend check-clock-tree check-hold-buffers \
   check-schedule check-backend-selftest
 
-# clock tree, skew schedule, timing repair, routing, ECO and the final database
-$(eval $(call stage,cts,$(BUILD)/place/$(TOP).odb $(BACKEND_INPUTS)))
+# spare cells, clock tree, skew schedule, timing repair, routing, ECO and the final database
+$(eval $(call stage,spare_cells,$(BUILD)/place/$(TOP).odb $(BACKEND_INPUTS)))
+$(eval $(call stage,cts,$(BUILD)/spare_cells/$(TOP).odb $(BACKEND_INPUTS)))
 $(eval $(call stage,schedule,$(BUILD)/cts/$(TOP).odb $(BACKEND_INPUTS)))
 $(eval $(call stage,cts_repair,$(BUILD)/schedule/$(TOP).odb $(BACKEND_INPUTS)))
 $(eval $(call stage,global_route,$(BUILD)/cts_repair/$(TOP).odb $(BACKEND_INPUTS)))

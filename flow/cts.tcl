@@ -4,7 +4,7 @@ source flow/backend_settings.tcl
 source flow/backend_load.tcl
 source flow/schedule_procs.tcl
 
-load_modes $build_dir/place/$top.odb {slow fast}
+load_modes $build_dir/spare_cells/$top.odb {slow fast}
 stage_settings
 set block [ord::get_db_block]
 set out_dir $build_dir/cts

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 
-load_stage $build_dir/scan_stitch/$top.odb
+load_stage $build_dir/ties/$top.odb
 set_thread_count $thread_count
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
