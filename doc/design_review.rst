@@ -129,3 +129,30 @@ The change of release 1.1 (minimum residual) was reviewed in the same way before
      - moderate
      - MINRES0 to MINRES3 at 0x030 to 0x03C with a decode of their own. 0x024 to 0x02C stay unmapped.
      - the eleven released runs unchanged on release 1.1, and ``minres``
+
+Release 1.2 (area and power recovery) was reviewed in the same way, with the whole plan, before its changes were made. Its three cases follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-16
+     - A table write to word 37 is performed at a clk_core edge and acknowledged. ``rst_core_n`` asserts 2 ns later and clears the acknowledge before the APB side's synchronizer sees it, so the access ends with ``apb_pslverr`` although the word was written. In the mirror case a reset 1 ns after the APB side has seen the acknowledge ends the access normally while the core entered reset during it. The rule "error and no effect" cannot hold across the crossing.
+     - moderate
+     - The outcome is decided on the APB side by what it sees first: the acknowledge (normal end, write performed) or the core's reset state (``apb_pslverr``, a table write may have been performed). The host reloads the table after a core reset (interface document, Resets).
+     - ``make table-reset``: both windows in a sweep of the reset's assertion time
+   * - DR-17
+     - With the table's enables reset at a clock edge but its address and data registers cleared asynchronously, a core reset 3 ns after the edge that sets up a write leaves the enables active while address and data read 0, and the table writes 0 into word 0.
+     - serious
+     - The RTL already holds every macro's address, data and mask registers without reset. The recovery gives no register a reset that it lacks.
+     - ``make table-reset``: a core reset around a table write leaves the other 511 words unchanged
+   * - DR-18
+     - A spare cluster with its 32 input pins on one tie cell breaks the limit of eight pins a tie cell and the library's fanout of 8, and its inverters and buffer sit on a constant net. 40 clusters take 10,016 um2, about 2% of standard-cell area, and at 1% two rows cannot keep every flip-flop within 200 um of a cluster.
+     - moderate
+     - Four tie cells a cluster, spare inputs as the one named exception to the constants rule, and a budget of about 2%.
+     - ``make check-spares`` and ``make check-constants`` in ``make signoff``

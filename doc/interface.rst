@@ -249,7 +249,7 @@ Resets
    * - event
      - outcome
    * - ``rst_core_n`` low, ``apb_presetn`` high
-     - The core stops at once. No set is taken, both valid outputs are low, both output FIFOs, the run FIFO, all open runs and objects and the status counters are emptied. The response table keeps its contents. A table or status access that starts while the core is in reset ends with ``apb_pslverr`` high, read data 0 and no effect. An access that is waiting when the reset asserts also ends with ``apb_pslverr`` high and read data 0, and a table write among them may already have been performed. Configuration accesses work. The table is never written by a reset (the macro enables are reset only at a clock edge).
+     - The core stops at once. No set is taken, both valid outputs are low, both output FIFOs, the run FIFO, all open runs and objects and the status counters are emptied. The response table keeps its contents. A table or status access that starts while the core is in reset ends with ``apb_pslverr`` high, read data 0 and no effect. For an access that is waiting when the reset asserts, the outcome is decided on the APB side by what it sees first. If it sees the core's acknowledge first, the access ends normally (``apb_pslverr`` low, a read returns its word) and a table write was performed, although the core may have entered reset during the access. If it sees the core's reset state first, the access ends with ``apb_pslverr`` high and read data 0, and a table write may already have been performed. When both are seen in the same clk_apb cycle, the acknowledge decides. Configuration accesses work. The table is never written by a reset, and a reset never changes any word but the one that a waiting write addresses (the macro enables are reset only at a clock edge, and the table's address and data registers have no reset). The host reloads the table after a core reset, since a table write that ended with ``apb_pslverr`` may or may not have been performed.
    * - ``rst_core_n`` released
      - The core runs a clear sweep, and the APB side sends the whole configuration again, so the core runs what APB reads back. Processing starts at the first strobe set after the sweep with ``ENABLE`` set. A status or table access that starts within 8 clk_apb cycles of the release can end with ``apb_pslverr`` high and no effect, or complete normally. Later ones complete normally.
    * - ``apb_presetn`` low, ``rst_core_n`` high
