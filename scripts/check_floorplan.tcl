@@ -309,6 +309,7 @@ proc clock_of {inst} {
 set scan_masters [dict values $scan_twins]
 set stitched {}
 set chains 0
+set core_lengths {}
 for {set chain 0} {[$block findBTerm scan_in\[$chain\]] ne "NULL"} {incr chain} {
   set net [[$block findBTerm scan_in\[$chain\]] getNet]
   set clocks {}
@@ -336,6 +337,9 @@ for {set chain 0} {[$block findBTerm scan_in\[$chain\]] ne "NULL"} {incr chain} 
   if {$length} {
     incr chains
   }
+  if {$chain != $scan_apb_chain} {
+    dict set core_lengths $chain $length
+  }
   foreach pattern $sync_first_stages {
     if {$last ne "" && [string match $pattern [$last getName]]} {
       fail "chain $chain ends on the synchronizer stage [$last getName]"
@@ -348,6 +352,12 @@ for {set chain 0} {[$block findBTerm scan_in\[$chain\]] ne "NULL"} {incr chain} 
 }
 if {$chains != $scan_chain_count} {
   fail "$chains chains, not $scan_chain_count"
+}
+
+# the clk_core chains within one flop of each other, so the shift takes no longer than it must
+set lengths [dict values $core_lengths]
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fail "clk_core chains hold from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, more than one apart"
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -365,4 +375,4 @@ if {[llength $failures]} {
   puts "check of $layout: [llength $failures] failures"
   exit 1
 }
-puts "check of $layout: floorplan, pins, grid layers and $chains scan chains as set"
+puts "check of $layout: floorplan, pins, grid layers and $chains scan chains as set, clk_core chains of [join [lsort -integer -unique $lengths] { and }] flops"

@@ -127,6 +127,24 @@ $core_next connect [[$apb_flop findITerm Q] getNet]
 $apb_next connect [[$core_flop findITerm Q] getNet]
 write_def $out_dir/chain_clocks.def
 
+# a flop taken from the shortest clk_core chain into the longest, two flops apart or more
+set block [load_layout]
+set file [open $build_dir/scan_stitch/chains.txt]
+set counts {}
+foreach line [split [string trim [read $file]] \n] {
+  dict incr counts [lindex [split $line] 0]
+}
+close $file
+dict unset counts $scan_apb_chain
+set lengths [lsort -integer -index 1 -stride 2 $counts]
+set lengths [lmap {chain count} $lengths { list $chain $count }]
+lassign [chain_flop [lindex $lengths 0 0]] moved moved_next
+lassign [chain_flop [lindex $lengths end 0]] host host_next
+$moved_next connect [[$moved findITerm SCD] getNet]
+[$moved findITerm SCD] connect [[$host findITerm Q] getNet]
+$host_next connect [[$moved findITerm Q] getNet]
+write_def $out_dir/chain_lengths.def
+
 # constraints naming a port that does not exist, and constraints that leave the reset pins untimed
 set file [open $func_sdc]
 set constraints [read $file]
