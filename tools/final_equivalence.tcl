@@ -1,6 +1,6 @@
-# Cells with no output pin (the antenna diodes) are the only cells left out, and result.txt names them. eqcheck
-# refuses paths through a link and inputs in its own folder, so the job runs in the real build folder with its
-# inputs one folder below.
+# Cells with no output pin (the antenna diodes) and unused spare cells are the only cells left out, and
+# result.txt names them. eqcheck refuses paths through a link and inputs in its own folder, so the job runs in
+# the real build folder with its inputs one folder below.
 package require json
 
 lassign $argv placed_netlist finished_netlist work
@@ -10,7 +10,91 @@ set work [exec realpath -m $work]
 file delete -force $work
 file mkdir $work/in
 
-# copies without the scan outputs, as in the jobs against the RTL
+# output pins of each standard cell, and the cells with none: antenna diodes, fillers and decaps
+set outputs {}
+set passive {}
+set cell ""
+set file [open $slow_lib]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} {
+    if {$cell ne "" && ![dict exists $outputs $cell]} {
+      lappend passive $cell
+    }
+    set cell $name
+  } elseif {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {direction\s*:\s*"?(output|inout)} $line]} {
+    dict lappend outputs $cell $pin
+  }
+}
+if {$cell ne "" && ![dict exists $outputs $cell]} {
+  lappend passive $cell
+}
+close $file
+
+# Spare cells (spare*) are added after placement with tied inputs and open outputs, so the finished netlist
+# would hold extra registers and gates that nothing reads. A spare gate or flop whose outputs are all open is
+# taken out of the copy, and then a spare tie whose net reaches nothing else, with that net. A spare that a
+# change has put to use stays, with its ties, and is compared.
+proc cut {text ranges} {
+  set kept ""
+  set start 0
+  foreach range [lsort -integer -index 0 $ranges] {
+    append kept [string range $text $start [expr {[lindex $range 0] - 1}]]
+    set start [expr {[lindex $range 1] + 1}]
+  }
+  append kept [string range $text $start end]
+}
+
+proc spare_statements {text} {
+  set found {}
+  foreach {match master name body} [regexp -all -inline -indices {\n[ \t]*(\w+)[ \t]+(spare\w*)[ \t]*\(([^;]*)\);} $text] {
+    set pins {}
+    foreach {all pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} [string range $text {*}$body]] {
+      lappend pins $pin [string trim $net]
+    }
+    lappend found [list $match [string range $text {*}$master] $pins]
+  }
+  return $found
+}
+
+proc drop_spares {text} {
+  set ranges {}
+  foreach statement [spare_statements $text] {
+    lassign $statement range master pins
+    if {[string match sg13g2_tie* $master]} {
+      continue
+    }
+    set used 0
+    foreach {pin net} $pins {
+      if {[dict exists $::outputs $master] && $pin in [dict get $::outputs $master] && $net ne ""} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      lappend ranges $range
+    }
+  }
+  set dropped [llength $ranges]
+  set text [cut $text $ranges]
+
+  set ranges {}
+  foreach statement [spare_statements $text] {
+    lassign $statement range master pins
+    if {![string match sg13g2_tie* $master]} {
+      continue
+    }
+    set net [lindex $pins 1]
+    if {[regexp {^\w+$} $net] && [regexp -all "\\m$net\\M" $text] == 2
+        && [regexp -indices -line "^\\s*wire\\s+$net;\\n" $text declaration]} {
+      lappend ranges $range $declaration
+      incr dropped
+    }
+  }
+  list [cut $text $ranges] $dropped
+}
+
+# copies without the scan outputs, as in the jobs against the RTL, and without unused spares
 proc copy_netlist {from to} {
   set file [open $from]
   set text [read $file]
@@ -20,13 +104,14 @@ proc copy_netlist {from to} {
   if {![regsub {output\s+\[7:0\]\s+scan_out;} $text {wire [7:0] scan_out;} text]} {
     error "$from declares no output scan_out"
   }
+  lassign [drop_spares $text] text spares
   set file [open $to w]
   puts -nonewline $file $text
   close $file
-  return $text
+  return [list $text $spares]
 }
-set placed_text [copy_netlist $placed_netlist $work/in/placed.v]
-set finished_text [copy_netlist $finished_netlist $work/in/finished.v]
+lassign [copy_netlist $placed_netlist $work/in/placed.v] placed_text placed_spares
+lassign [copy_netlist $finished_netlist $work/in/finished.v] finished_text finished_spares
 
 # every clock of the functional constraints
 set file [open $func_sdc]
@@ -36,26 +121,6 @@ set clocks [lsort -unique [lmap {match port} $matches { set port }]]
 if {![llength $clocks]} {
   error "no clock found in $func_sdc"
 }
-
-# cells of the standard-cell Liberty with no output pin: antenna diodes, fillers and decaps
-set passive {}
-set cell ""
-set file [open $slow_lib]
-while {[gets $file line] >= 0} {
-  if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} {
-    if {$cell ne "" && !$driven} {
-      lappend passive $cell
-    }
-    set cell $name
-    set driven 0
-  } elseif {[regexp {direction\s*:\s*"?(output|inout)} $line]} {
-    set driven 1
-  }
-}
-if {$cell ne "" && !$driven} {
-  lappend passive $cell
-}
-close $file
 
 # the passive cells that either netlist holds, and how many of each
 set ignored {}
@@ -160,6 +225,7 @@ puts $result "registers [dict get $counted stores]"
 foreach {master placed finished} $ignored {
   puts $result "left_out $master placed $placed finished $finished"
 }
+puts $result "left_out spare* placed $placed_spares finished $finished_spares"
 puts $result "wall_s [format %.1f [dict get $report resources wall_s]]"
 puts $result "claim [dict get $report claim]"
 if {[dict get $report why] ne ""} {
