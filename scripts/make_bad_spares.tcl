@@ -27,15 +27,60 @@ proc cell {name} {
   return $inst
 }
 
-# cluster spare10, in the middle of the south row, taken out with its tie nets
+# The cluster whose loss leaves a register farthest from the rest is taken out, with its tie nets. A register
+# is a scan flop here, and a cluster's place is the centre of its cells.
 set block [load_layout]
+set scan_masters [dict values $scan_twins]
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+set boxes [dict create]
 foreach inst [$block getInsts] {
-  if {[string match spare10_* [$inst getName]]} {
+  if {[regexp {^(spare\d+)_} [$inst getName] -> name]} {
+    lassign [centre $inst] x y
+    if {![dict exists $boxes $name]} {
+      dict set boxes $name [list $x $y $x $y]
+    }
+    lassign [dict get $boxes $name] lx ly ux uy
+    dict set boxes $name [list [expr {min($lx, $x)}] [expr {min($ly, $y)}] [expr {max($ux, $x)}] [expr {max($uy, $y)}]]
+  }
+}
+set centres [dict map {name box} $boxes {
+  lassign $box lx ly ux uy
+  list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]
+}]
+set loss [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters || [string match spare* [$inst getName]]} {
+    continue
+  }
+  lassign [centre $inst] fx fy
+  set first {Inf ""}
+  set second Inf
+  dict for {name centre} $centres {
+    set distance [expr {hypot($fx - [lindex $centre 0], $fy - [lindex $centre 1])}]
+    if {$distance < [lindex $first 0]} {
+      set second [lindex $first 0]
+      set first [list $distance $name]
+    } elseif {$distance < $second} {
+      set second $distance
+    }
+  }
+  set name [lindex $first 1]
+  if {![dict exists $loss $name] || $second > [dict get $loss $name]} {
+    dict set loss $name $second
+  }
+}
+set removed [lindex [lsort -real -decreasing -stride 2 -index 1 $loss] 0]
+puts "cluster_removed: $removed, a register then [format %.1f [expr {[dict get $loss $removed] / [$block getDbUnitsPerMicron]}]] um from the nearest cluster"
+foreach inst [$block getInsts] {
+  if {[string match ${removed}_* [$inst getName]]} {
     odb::dbInst_destroy $inst
   }
 }
 foreach net [$block getNets] {
-  if {[string match spare10_* [$net getName]]} {
+  if {[string match ${removed}_* [$net getName]]} {
     odb::dbNet_destroy $net
   }
 }
