@@ -90,7 +90,7 @@ proc input_iterms {inst} {
 
 # A cluster's cells are set down in short rows around its place, ties in the middle, and legalized
 # afterwards. Each input goes to a tie of its own cluster. The two NAND and two NOR gates hang on a tie-high
-# cell, so every cluster offers both constants to a metal-only change; the flops sit in reset with the clock low.
+# cell, so every cluster offers both constants to a metal-only change. The flops sit in reset with the clock low.
 set row_height [lindex [site_size] 1]
 set cluster_width 30.0
 set clusters {}

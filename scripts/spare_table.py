@@ -15,7 +15,7 @@ class LayoutError(Exception):
 
 
 def statements(path):
-    """(line number, words) of each statement, with ';' taken off; END lines stand alone."""
+    """(line number, words) of each statement, with ';' taken off. END lines stand alone."""
     text = []
     start = None
     with open(path) as layout:
