@@ -39,7 +39,7 @@ table-reset: $(RTL_FILES) $(TABLE_RESET_BENCH) $(TABLE_RESET_MODELS)
 	  log=$(TABLE_RESET)/run/$$run.log; \
 	  if [ "$$(cat $(TABLE_RESET)/run/$$run.exit)" = 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] \
 	    && ! grep -q '^ERROR\|%Error\|%Fatal' $$log; then \
-	    grep '^table \|^status ' $$log; \
+	    grep '^clocks: \|^table \|^status ' $$log; \
 	  else grep '^ERROR' $$log | head -10; tail -3 $$log; echo "run $$run failed, log: $$log"; status=1; fi; \
 	done; exit $$status
 

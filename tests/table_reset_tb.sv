@@ -96,7 +96,7 @@ module table_reset_tb;
 
   initial begin
     int limit_us;
-    limit_us = 20000;
+    limit_us = 10000;
     void'($value$plusargs("timeout_us=%d", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run did not end within %0d us", limit_us));
@@ -205,8 +205,6 @@ module table_reset_tb;
 
   // resets
 
-  real release_time = 0.0;
-
   task automatic start_up();
     rst_core_n = 1'b0;
     apb_presetn = 1'b0;
@@ -216,7 +214,6 @@ module table_reset_tb;
     apb_presetn = 1'b1;
     #(spread(core_period));
     rst_core_n = 1'b1;
-    release_time = $realtime;
     repeat (9)
       @(posedge clk_apb);
   endtask
@@ -229,7 +226,6 @@ module table_reset_tb;
       @(posedge clk_apb);
     #(spread(apb_period));
     rst_core_n = 1'b1;
-    release_time = $realtime;
     repeat (9)
       @(posedge clk_apb);
   endtask
@@ -548,6 +544,9 @@ module table_reset_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test));
+    #0;
+    $display("clocks: clk_core %0.3f ns, clk_apb %0.3f ns with its edges %0.3f ns late", core_period, apb_period,
+             apb_phase);
     case (test)
       "sweep": run_sweep();
       "words": run_words();
