@@ -46,7 +46,7 @@ table-reset: $(RTL_FILES) $(TABLE_RESET_BENCH) $(TABLE_RESET_MODELS)
 # Each faulty copy must fail its run with the message named here, not with a build error or a time-out.
 TABLE_RESET_FAULTS := table_address_reset table_data_reset access_down_ends_okay access_error_after_ack
 table_address_reset_RUN := words
-table_address_reset_CAUGHT := entry 0 reads 0x[0-9a-f]*, unchanged 0x[0-9a-f]* expected
+table_address_reset_CAUGHT := entry 0 reads 0x[0-9a-f]* (the word written to entry [0-9]*), unchanged 0x[0-9a-f]* expected
 table_data_reset_RUN := words
 table_data_reset_CAUGHT := reads 0x00000000, the old 0x[0-9a-f]* or the new 0x[0-9a-f]* expected
 access_down_ends_okay_RUN := sweep

@@ -434,6 +434,15 @@ module table_reset_tb;
 
   bit [31:0] image [512];
 
+  int probes = 0;
+
+  function automatic string origin(bit [31:0] data);
+    for (int round = 1; round <= probes; round++)
+      if (data == entry_value(PROBE_ENTRY, round))
+        return $sformatf(" (the word of probe write %0d to entry %0d)", round, PROBE_ENTRY);
+    return "";
+  endfunction
+
   task automatic check_image(string what, int target, bit [31:0] written, bit must_be_written, output int changed);
     bit [31:0] data;
     changed = 0;
@@ -446,7 +455,9 @@ module table_reset_tb;
           fail($sformatf("%s: entry %0d reads 0x%08x, %s0x%08x expected", what, i, data,
                          must_be_written ? "" : $sformatf("the old 0x%08x or the new ", image[i]), written));
       end else if (data != image[i]) begin
-        fail($sformatf("%s: entry %0d reads 0x%08x, unchanged 0x%08x expected", what, i, data, image[i]));
+        fail($sformatf("%s: entry %0d reads 0x%08x%s, unchanged 0x%08x expected", what, i, data,
+                       target >= 0 && data == written ? $sformatf(" (the word written to entry %0d)", target) : origin(data),
+                       image[i]));
         changed++;
       end
     end
@@ -461,6 +472,7 @@ module table_reset_tb;
     bit [31:0] data;
     string text;
     wdata = entry_value(PROBE_ENTRY, round);
+    probes = round;
     reset_during(KIND_WRITE, A_TABLE + 4 * PROBE_ENTRY, wdata, offset, result);
     text = outcome_text(KIND_WRITE, round, result);
     read_ok(A_TABLE + 4 * PROBE_ENTRY, data, text);
