@@ -530,8 +530,9 @@ module table_reset_tb;
           low = middle;
       end
 
-      // The write is performed at the clk_core edge one period after that time. The reset falls in the
-      // middle of a clk_core cycle, cycles[t] periods after the one that ends with the write.
+      // The table's enables are registered one clk_core edge ahead of the write, so the write is performed
+      // one period after that time. Each trial's reset falls in the middle of a clk_core cycle, cycles[t]
+      // periods after the cycle that ends with the write.
       performed = (low + high) / 2.0 + core_period;
       offset = performed + (cycles[t] - 0.5) * core_period;
       targets[t] = (SWEEP_ENTRY + 97 * (t + 1)) % 512;
