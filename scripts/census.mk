@@ -1,0 +1,55 @@
+# census of a routed level: cells, area and workload power by class, register groups with their load enables' duty
+CENSUS_LEVEL ?= $(TOP)
+CENSUS_BUILD ?= build/$(CENSUS_LEVEL)/finish
+CENSUS_SIGNOFF ?= build/signoff/$(CENSUS_LEVEL)
+CENSUS_OUT ?= build/census
+CENSUS_ACTIVITY ?=
+CENSUS_SOURCE ?= scripts/census.py on $(CENSUS_BUILD)/$(CENSUS_LEVEL).v and the sign-off run in $(CENSUS_SIGNOFF)
+
+# the slow corner's Liberty, as flow/settings.tcl names it
+CENSUS_MACROS := $(shell sed -n '/^set macro_masters {/,/^}/p' flow/settings.tcl | grep -v '[{}]')
+CENSUS_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach master,$(CENSUS_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+
+census_command = python3 scripts/census.py --netlist $(1)/$(CENSUS_LEVEL).v --def $(1)/$(CENSUS_LEVEL).def \
+  $(foreach lib,$(CENSUS_LIBERTY),--liberty $(lib)) --signoff $(2) \
+  $(if $(CENSUS_ACTIVITY),--activity $(CENSUS_ACTIVITY)) --out $(3) --source "$(CENSUS_SOURCE)"
+
+.PHONY: census census-selftest
+census:
+	$(call census_command,$(CENSUS_BUILD),$(CENSUS_SIGNOFF),$(CENSUS_OUT))
+
+# Each broken input must stop the census with its own message. The good inputs run first, so that a failure
+# below cannot come from the inputs as they are.
+CENSUS_BAD := build/census_selftest
+census-selftest:
+	@rm -rf $(CENSUS_BAD) && mkdir -p $(CENSUS_BAD)/unknown $(CENSUS_BAD)/signoff
+	@$(call census_command,$(CENSUS_BUILD),$(CENSUS_SIGNOFF),$(CENSUS_BAD)/good) > $(CENSUS_BAD)/good.log 2>&1 \
+	  || { cat $(CENSUS_BAD)/good.log; echo "census-selftest: FAIL: the census fails on good inputs"; exit 1; }
+	@echo "census-selftest: good inputs pass"
+	@sed '0,/^ *sg13g2_a22oi_1 _\([0-9]*\)_ /s//  sg13g2_a22oi_1 mystery\1 /' $(CENSUS_BUILD)/$(CENSUS_LEVEL).v \
+	  > $(CENSUS_BAD)/unknown/$(CENSUS_LEVEL).v
+	@ln -s $(abspath $(CENSUS_BUILD))/$(CENSUS_LEVEL).def $(CENSUS_BAD)/unknown/
+	@if $(call census_command,$(CENSUS_BAD)/unknown,$(CENSUS_SIGNOFF),$(CENSUS_BAD)/unknown/out) \
+	  > $(CENSUS_BAD)/unknown.log 2>&1; then echo "census-selftest: FAIL: a cell of no class passed"; exit 1; fi
+	@grep -q 'no class for mystery' $(CENSUS_BAD)/unknown.log \
+	  || { cat $(CENSUS_BAD)/unknown.log; echo "census-selftest: FAIL: wrong reason"; exit 1; }
+	@echo "census-selftest: a cell of no known name stops it: $$(grep FAIL $(CENSUS_BAD)/unknown.log)"
+	@ln -s $(abspath $(CENSUS_SIGNOFF))/power $(abspath $(CENSUS_SIGNOFF))/activity $(CENSUS_BAD)/signoff/
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["figures"] = {k: v for k, v in report["figures"].items() if not k.endswith("power_mw")}; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(CENSUS_SIGNOFF)/report.json $(CENSUS_BAD)/signoff/report.json
+	@if $(call census_command,$(CENSUS_BUILD),$(CENSUS_BAD)/signoff,$(CENSUS_BAD)/nopower/out) \
+	  > $(CENSUS_BAD)/nopower.log 2>&1; then echo "census-selftest: FAIL: a report without power passed"; exit 1; fi
+	@grep -q 'no power figures' $(CENSUS_BAD)/nopower.log \
+	  || { cat $(CENSUS_BAD)/nopower.log; echo "census-selftest: FAIL: wrong reason"; exit 1; }
+	@echo "census-selftest: a report without its power figures stops it: $$(grep FAIL $(CENSUS_BAD)/nopower.log)"
+	@rm -f $(CENSUS_BAD)/signoff/report.json
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 1.02; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(CENSUS_SIGNOFF)/report.json $(CENSUS_BAD)/signoff/report.json
+	@if $(call census_command,$(CENSUS_BUILD),$(CENSUS_BAD)/signoff,$(CENSUS_BAD)/offset/out) \
+	  > $(CENSUS_BAD)/offset.log 2>&1; then echo "census-selftest: FAIL: a 2% power offset passed"; exit 1; fi
+	@grep -q "from sign-off's" $(CENSUS_BAD)/offset.log \
+	  || { cat $(CENSUS_BAD)/offset.log; echo "census-selftest: FAIL: wrong reason"; exit 1; }
+	@echo "census-selftest: a power total 2% off sign-off's stops it: $$(grep FAIL $(CENSUS_BAD)/offset.log)"
+	@echo "census-selftest: PASS"
