@@ -552,6 +552,10 @@ def classify(design, components):
 WIDTH = 256
 
 
+# synthesis names a register with a load enable after its enable flop
+ENABLE_FLOP = re.compile(r"\$_(DFFE|SDFFE|SDFFCE|DFFSRE|ALDFFE)_")
+
+
 def register_name(flop):
     name = re.sub(r"\$_[A-Z0-9_]+_$", "", flop)
     return re.sub(r"\[\d+\]$", "", name)
@@ -590,7 +594,7 @@ def clock_source(design, net):
     return None, net
 
 
-def data_cone(design, net, leaf_limit=24, cell_limit=80):
+def data_cone(design, net, leaf_limit=40, cell_limit=160):
     cells = []
     leaves = []
     seen = set()
@@ -699,6 +703,8 @@ def register_groups(design, seed=1):
         if found:
             best = min(found, key=lambda entry: (-shared[register][entry[:3]], entry[3], entry[1]))
             key = (register,) + best[:3]
+        elif ENABLE_FLOP.search(name):
+            key = (register, "not found", None, False)
         else:
             key = (register, "none", None, False)
         group = groups.setdefault(key, {"flops": 0, "clock": clock, "names": []})
@@ -888,13 +894,14 @@ def census(args):
     registers = register_groups(design)
     rows = []
     for (register, kind, enable, inverted), group in registers.items():
-        duty = net_duty(design, activity, enable, inverted) if enable else 1.0
+        duty = net_duty(design, activity, enable, inverted) if enable else None if kind == "not found" else 1.0
         rows.append((duty, register, group["flops"], kind, (("!" if inverted else "") + enable) if enable else "",
                      group["clock"]))
-    rows.sort(key=lambda row: (row[0], row[1]))
+    rows.sort(key=lambda row: (row[0] is None, row[0] or 0, row[1]))
     write_table(os.path.join(args.out, "register_groups.tsv"), source,
                 ["register", "flip-flops", "load_enable", "enable_net", "clock", "duty", "under_10pct"],
-                [(register, flops, kind, enable, clock, f"{duty:.4f}", "yes" if duty < 0.1 else "")
+                [(register, flops, kind, enable, clock, "" if duty is None else f"{duty:.4f}",
+                  "unknown" if duty is None else "yes" if duty < 0.1 else "")
                  for duty, register, flops, kind, enable, clock in rows])
 
     # summary
@@ -905,9 +912,11 @@ def census(args):
                  f" SRAM macros {area['SRAM macros']:.1f} um2")
     lines.append(f"power {total_mw:.3f} mW from the instance report, sign-off {figures['power_mw']:.3f} mW,"
                  f" {deviation * 100:.2f}% apart")
-    under = [row for row in rows if row[0] < 0.1]
+    under = [row for row in rows if row[0] is not None and row[0] < 0.1]
+    unknown = [row for row in rows if row[0] is None]
     lines.append(f"register groups {len(rows)}, {sum(row[2] for row in rows)} flip-flops;"
-                 f" under 10% duty: {len(under)} groups, {sum(row[2] for row in under)} flip-flops")
+                 f" under 10% duty: {len(under)} groups, {sum(row[2] for row in under)} flip-flops;"
+                 f" enable not found: {len(unknown)} groups, {sum(row[2] for row in unknown)} flip-flops")
     with open(os.path.join(args.out, "summary.txt"), "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))
