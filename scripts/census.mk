@@ -1,17 +1,18 @@
 # census of a routed level: cells, area and workload power by class, register groups with their load enables' duty
-CENSUS_LEVEL ?= $(TOP)
+CENSUS_TOP ?= $(TOP)
+CENSUS_LEVEL ?= $(CENSUS_TOP)
 CENSUS_BUILD ?= build/$(CENSUS_LEVEL)/finish
 CENSUS_SIGNOFF ?= build/signoff/$(CENSUS_LEVEL)
 CENSUS_OUT ?= build/census
 CENSUS_ACTIVITY ?=
-CENSUS_SOURCE ?= scripts/census.py on $(CENSUS_BUILD)/$(CENSUS_LEVEL).v and the sign-off run in $(CENSUS_SIGNOFF)
+CENSUS_SOURCE ?= scripts/census.py on $(CENSUS_BUILD)/$(CENSUS_TOP).v and the sign-off run in $(CENSUS_SIGNOFF)
 
 # the slow corner's Liberty, as flow/settings.tcl names it
 CENSUS_MACROS := $(shell sed -n '/^set macro_masters {/,/^}/p' flow/settings.tcl | grep -v '[{}]')
 CENSUS_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach master,$(CENSUS_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 
-census_command = python3 scripts/census.py --netlist $(1)/$(CENSUS_LEVEL).v --def $(1)/$(CENSUS_LEVEL).def \
+census_command = python3 scripts/census.py --netlist $(1)/$(CENSUS_TOP).v --def $(1)/$(CENSUS_TOP).def \
   $(foreach lib,$(CENSUS_LIBERTY),--liberty $(lib)) --signoff $(2) \
   $(if $(CENSUS_ACTIVITY),--activity $(CENSUS_ACTIVITY)) --out $(3) --source "$(CENSUS_SOURCE)"
 
@@ -27,9 +28,9 @@ census-selftest:
 	@$(call census_command,$(CENSUS_BUILD),$(CENSUS_SIGNOFF),$(CENSUS_BAD)/good) > $(CENSUS_BAD)/good.log 2>&1 \
 	  || { cat $(CENSUS_BAD)/good.log; echo "census-selftest: FAIL: the census fails on good inputs"; exit 1; }
 	@echo "census-selftest: good inputs pass"
-	@sed '0,/^ *sg13g2_a22oi_1 _\([0-9]*\)_ /s//  sg13g2_a22oi_1 mystery\1 /' $(CENSUS_BUILD)/$(CENSUS_LEVEL).v \
-	  > $(CENSUS_BAD)/unknown/$(CENSUS_LEVEL).v
-	@ln -s $(abspath $(CENSUS_BUILD))/$(CENSUS_LEVEL).def $(CENSUS_BAD)/unknown/
+	@sed '0,/^ *sg13g2_a22oi_1 _\([0-9]*\)_ /s//  sg13g2_a22oi_1 mystery\1 /' $(CENSUS_BUILD)/$(CENSUS_TOP).v \
+	  > $(CENSUS_BAD)/unknown/$(CENSUS_TOP).v
+	@ln -s $(abspath $(CENSUS_BUILD))/$(CENSUS_TOP).def $(CENSUS_BAD)/unknown/
 	@if $(call census_command,$(CENSUS_BAD)/unknown,$(CENSUS_SIGNOFF),$(CENSUS_BAD)/unknown/out) \
 	  > $(CENSUS_BAD)/unknown.log 2>&1; then echo "census-selftest: FAIL: a cell of no class passed"; exit 1; fi
 	@grep -q 'no class for mystery' $(CENSUS_BAD)/unknown.log \
