@@ -214,6 +214,9 @@ clean:
 # clock tree, routing, finish and hand-off views
 include flow/backend.mk
 
+# spare cells of the finished layout: their check and the table of the integration notes
+include flow/spare_cells.mk
+
 .PHONY: report-exceptions report-exceptions-selftest
 # each mode's timing exceptions by launch and capture clock, on the routed layout at the slow corner
 EXCEPTIONS := build/exceptions
@@ -248,3 +251,9 @@ include tools/bench.mk
 
 # equivalence of the finished netlist with the placed one
 include tools/final_equivalence.mk
+
+# core resets during table and status accesses, and around a table write
+include tests/table_reset.mk
+
+# cells, area and workload power of the finished level by class and unit, and each register group's load enable
+include scripts/census.mk

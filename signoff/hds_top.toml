@@ -80,6 +80,12 @@ scheme = "qualified"
 from = ["u_cdc.cfg_xfer", "u_cdc.xfer_table", "u_cdc.xfer_write", "u_cdc.xfer_index", "u_cdc.xfer_wdata", "u_cdc.hold"]
 reason = "held words, stable from before the request rises until after the acknowledge falls"
 
+# core resets during table and status accesses, and around a table write
+[[extra_bench]]
+top = "table_reset_tb"
+files = ["tests/table_reset_tb.sv"]
+plusargs = ["+test=sweep", "+test=words"]
+
 # faulty copies of the RTL, each caught by the bench run minres
 [[fault]]
 patch = "tests/faults/minres_ignored.patch"
