@@ -3,6 +3,7 @@ module hds_apb_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        psel,
   input  logic        penable,
@@ -38,7 +39,19 @@ module hds_apb_regs
   logic cfg_write;
   logic minres_write;
   logic set_clear;
+  logic [7:0] word_write;
+  logic [3:0] minres_load;
+  logic acc_load;
+  logic reply;
   logic [31:0] local_rdata;
+  cfg_t cfg_x;
+
+  // gated clocks
+  logic shift_clk;
+  logic mask_clk;
+  logic refch_clk;
+  logic acc_clk;
+  logic reply_clk;
 
   // address decode, word addresses
   assign word = paddr[11:2];
@@ -73,42 +86,120 @@ module hds_apb_regs
     end
   end
 
-  // configuration registers
+  // configuration registers, a clock gate a word. they hold the difference from the default, as the
+  // active configuration does, so that every flip-flop resets to zero
+  assign cfg = cfg_x ^ CFG_DEFAULT;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      word_write[w] = cfg_write & (word[2:0] == 3'(w));
+    end
+    for (int j = 0; j < 4; j++) begin
+      minres_load[j] = minres_write & (word[1:0] == 2'(j));
+    end
+  end
+
+  // the enable bit alone is not worth a gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg.enable <= CFG_DEFAULT.enable;
-      cfg.shift <= CFG_DEFAULT.shift;
-      cfg.mask <= CFG_DEFAULT.mask;
-      cfg.refch <= CFG_DEFAULT.refch;
-      cfg.k <= CFG_DEFAULT.k;
-    end else if (cfg_write) begin
-      case (word[2:0])
-        3'd0: cfg.enable <= pwdata[0];
-        3'd1: cfg.shift <= pwdata[3:0];
-        3'd2: cfg.mask <= pwdata[3:0];
-        3'd3: cfg.refch <= pwdata[1:0];
-        default: cfg.k[word[1:0]] <= pwdata[7:0];
-      endcase
+      cfg_x.enable <= 1'b0;
+    end else if (word_write[0]) begin
+      cfg_x.enable <= pwdata[0] ^ CFG_DEFAULT.enable;
+    end
+  end
+
+  hds_clock_gate u_shift_gate (
+    .clk    (clk),
+    .en     (word_write[1]),
+    .test_en(scan_en),
+    .gclk   (shift_clk)
+  );
+
+  hds_clock_gate u_mask_gate (
+    .clk    (clk),
+    .en     (word_write[2]),
+    .test_en(scan_en),
+    .gclk   (mask_clk)
+  );
+
+  hds_clock_gate u_refch_gate (
+    .clk    (clk),
+    .en     (word_write[3]),
+    .test_en(scan_en),
+    .gclk   (refch_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_x.shift <= '0;
+    end else begin
+      cfg_x.shift <= pwdata[3:0] ^ CFG_DEFAULT.shift;
+    end
+  end
+
+  always_ff @(posedge mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_x.mask <= '0;
+    end else begin
+      cfg_x.mask <= pwdata[3:0] ^ CFG_DEFAULT.mask;
+    end
+  end
+
+  always_ff @(posedge refch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_x.refch <= '0;
+    end else begin
+      cfg_x.refch <= pwdata[1:0] ^ CFG_DEFAULT.refch;
+    end
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_k
+    logic k_clk;
+
+    hds_clock_gate u_gate (
+      .clk    (clk),
+      .en     (word_write[4+j]),
+      .test_en(scan_en),
+      .gclk   (k_clk)
+    );
+
+    always_ff @(posedge k_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_x.k[j] <= '0;
+      end else begin
+        cfg_x.k[j] <= pwdata[7:0] ^ CFG_DEFAULT.k[j];
+      end
     end
   end
 
   // minimum residuals
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg.minres <= CFG_DEFAULT.minres;
-    end else if (minres_write) begin
-      cfg.minres[word[1:0]] <= pwdata[15:0];
+  for (genvar j = 0; j < 4; j++) begin : g_minres
+    logic minres_clk;
+
+    hds_clock_gate u_gate (
+      .clk    (clk),
+      .en     (minres_load[j]),
+      .test_en(scan_en),
+      .gclk   (minres_clk)
+    );
+
+    always_ff @(posedge minres_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_x.minres[j] <= '0;
+      end else begin
+        cfg_x.minres[j] <= pwdata[15:0] ^ CFG_DEFAULT.minres[j];
+      end
     end
   end
 
   // a clear request stays pending until the crossing has sent it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg.clear <= 1'b0;
+      cfg_x.clear <= 1'b0;
     end else if (set_clear) begin
-      cfg.clear <= 1'b1;
+      cfg_x.clear <= 1'b1;
     end else if (cfg_clear_sent) begin
-      cfg.clear <= 1'b0;
+      cfg_x.clear <= 1'b0;
     end
   end
 
@@ -121,40 +212,67 @@ module hds_apb_regs
   end
 
   // status and table accesses go through the crossing
+  assign acc_load = start & remote;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_req <= 1'b0;
-      acc_table <= 1'b0;
-      acc_write <= 1'b0;
-      acc_index <= '0;
-      acc_wdata <= '0;
-    end else if (start & remote) begin
+    end else if (acc_load) begin
       acc_req <= 1'b1;
-      acc_table <= is_table;
-      acc_write <= pwrite;
-      acc_index <= is_table ? word[8:0] : {5'd0, word[3:0]};
-      acc_wdata <= pwdata;
     end else if (acc_done) begin
       acc_req <= 1'b0;
     end
   end
 
+  hds_clock_gate u_acc_gate (
+    .clk    (clk),
+    .en     (acc_load),
+    .test_en(scan_en),
+    .gclk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_table <= 1'b0;
+      acc_write <= 1'b0;
+      acc_index <= '0;
+      acc_wdata <= '0;
+    end else begin
+      acc_table <= is_table;
+      acc_write <= pwrite;
+      acc_index <= is_table ? word[8:0] : {5'd0, word[3:0]};
+      acc_wdata <= pwdata;
+    end
+  end
+
   // completion, one cycle after the start at the earliest
+  assign reply = (start & !remote) | acc_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pready <= 1'b0;
+    end else begin
+      pready <= reply;
+    end
+  end
+
+  hds_clock_gate u_reply_gate (
+    .clk    (clk),
+    .en     (reply),
+    .test_en(scan_en),
+    .gclk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pslverr <= 1'b0;
       prdata <= '0;
     end else if (start & !remote) begin
-      pready <= 1'b1;
       pslverr <= 1'b0;
       prdata <= local_rdata;
-    end else if (acc_done) begin
-      pready <= 1'b1;
+    end else begin
       pslverr <= acc_err;
       prdata <= acc_rdata;
-    end else begin
-      pready <= 1'b0;
     end
   end
 

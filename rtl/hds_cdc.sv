@@ -4,6 +4,7 @@ module hds_cdc
   // apb side
   input  logic        clk_apb,
   input  logic        apb_rst_n,
+  input  logic        scan_en,
   input  cfg_t        cfg_apb,
   input  logic        cfg_apb_changed,
   output logic        cfg_clear_sent,
@@ -62,6 +63,10 @@ module hds_cdc
   logic xfer_write;
   logic [8:0] xfer_index;
   logic [31:0] xfer_wdata;
+  logic acc_finish;
+  logic cfg_xfer_clk;
+  logic xfer_clk;
+  logic result_clk;
 
   // core side state
   logic apb_up;
@@ -73,6 +78,12 @@ module hds_cdc
   logic acc_ack;
   logic acc_dropped;
   logic core_start;
+  logic cfg_take;
+  logic hold_load;
+  logic cfg_core_clk;
+  cfg_t cfg_core_x;
+  logic addr_clk;
+  logic hold_clk;
   logic [31:0] hold;
   logic [31:0] status_word;
   logic [31:0] sets;
@@ -168,66 +179,108 @@ module hds_cdc
     end
   end
 
-  always_ff @(posedge clk_apb) begin
-    if (cfg_load) begin
-      cfg_xfer <= cfg_apb;
-    end
+  hds_clock_gate u_cfg_xfer_gate (
+    .clk    (clk_apb),
+    .en     (cfg_load),
+    .test_en(scan_en),
+    .gclk   (cfg_xfer_clk)
+  );
+
+  always_ff @(posedge cfg_xfer_clk) begin
+    cfg_xfer <= cfg_apb;
   end
 
   // configuration transfer, core side
+  assign cfg_take = cfg_req_seen & apb_up & !cfg_ack;
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_ack <= 1'b0;
       cfg_core_new <= 1'b0;
-      cfg_core <= CFG_DEFAULT;
     end else begin
       cfg_ack <= cfg_req_seen & (cfg_ack | apb_up);
-      cfg_core_new <= cfg_req_seen & apb_up & !cfg_ack;
-      if (cfg_req_seen & apb_up & !cfg_ack) begin
-        cfg_core <= cfg_xfer;
-      end
+      cfg_core_new <= cfg_take;
     end
   end
+
+  // the gate opens on the synchronized request. the word is held as its difference from the default,
+  // so that every flip-flop resets to zero
+  hds_clock_gate u_cfg_core_gate (
+    .clk    (clk_core),
+    .en     (cfg_take),
+    .test_en(scan_en),
+    .gclk   (cfg_core_clk)
+  );
+
+  always_ff @(posedge cfg_core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_core_x <= '0;
+    end else begin
+      cfg_core_x <= cfg_xfer ^ CFG_DEFAULT;
+    end
+  end
+
+  assign cfg_core = cfg_core_x ^ CFG_DEFAULT;
 
   // access, apb side
   // an access that meets the core in reset ends with an error and withdraws its request,
   // which has no effect because the core ignores a request raised before its reset
   assign acc_start = acc_req & apb_settled & !acc_pending & !acc_ack_seen & !acc_done;
 
+  assign acc_finish = acc_pending & (acc_ack_seen | !core_up);
+
   always_ff @(posedge clk_apb or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       acc_pending <= 1'b0;
       acc_done <= 1'b0;
-      acc_err <= 1'b0;
-      acc_rdata <= '0;
     end else begin
       acc_done <= 1'b0;
       if (acc_start) begin
         acc_pending <= core_up;
         acc_done <= !core_up;
-        acc_err <= !core_up;
-        acc_rdata <= '0;
-      end else if (acc_pending & acc_ack_seen) begin
+      end else if (acc_finish) begin
         acc_pending <= 1'b0;
         acc_done <= 1'b1;
-        acc_err <= 1'b0;
-        acc_rdata <= hold;
-      end else if (acc_pending & !core_up) begin
-        acc_pending <= 1'b0;
-        acc_done <= 1'b1;
-        acc_err <= 1'b1;
-        acc_rdata <= '0;
       end
     end
   end
 
-  always_ff @(posedge clk_apb) begin
-    if (acc_start) begin
-      xfer_table <= acc_table;
-      xfer_write <= acc_write;
-      xfer_index <= acc_index;
-      xfer_wdata <= acc_wdata;
+  // result of the access; the acknowledge wins over a core seen down
+  hds_clock_gate u_result_gate (
+    .clk    (clk_apb),
+    .en     (acc_start | acc_finish),
+    .test_en(scan_en),
+    .gclk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      acc_err <= 1'b0;
+      acc_rdata <= '0;
+    end else if (acc_start) begin
+      acc_err <= !core_up;
+      acc_rdata <= '0;
+    end else if (acc_ack_seen) begin
+      acc_err <= 1'b0;
+      acc_rdata <= hold;
+    end else begin
+      acc_err <= 1'b1;
+      acc_rdata <= '0;
     end
+  end
+
+  hds_clock_gate u_xfer_gate (
+    .clk    (clk_apb),
+    .en     (acc_start),
+    .test_en(scan_en),
+    .gclk   (xfer_clk)
+  );
+
+  always_ff @(posedge xfer_clk) begin
+    xfer_table <= acc_table;
+    xfer_write <= acc_write;
+    xfer_index <= acc_index;
+    xfer_wdata <= acc_wdata;
   end
 
   // access, core side
@@ -259,17 +312,32 @@ module hds_cdc
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (core_start) begin
-      tbl_addr <= xfer_index;
-    end
+  // both gates open on the synchronized request, as the loads did before
+  hds_clock_gate u_addr_gate (
+    .clk    (clk_core),
+    .en     (core_start),
+    .test_en(scan_en),
+    .gclk   (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
+    tbl_addr <= xfer_index;
   end
 
   // holding register, write data of a table write and then the result
-  always_ff @(posedge clk_core) begin
+  assign hold_load = core_start | (tbl_req & tbl_done & !tbl_write);
+
+  hds_clock_gate u_hold_gate (
+    .clk    (clk_core),
+    .en     (hold_load),
+    .test_en(scan_en),
+    .gclk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (core_start) begin
       hold <= xfer_table ? xfer_wdata : status_word;
-    end else if (tbl_req & tbl_done & !tbl_write) begin
+    end else begin
       hold <= tbl_rdata;
     end
   end

@@ -55,6 +55,8 @@ module hds_run_builder
   logic learn_due;
   cfg_t active_x;
   cfg_t active;
+  cfg_t incoming;
+  logic active_clk;
 
   // sequencer decision
   logic live;
@@ -160,12 +162,11 @@ module hds_run_builder
   assign count_next = sweep_start ? '0 : sweep_count + 10'd1;
 
   always_comb begin
-    active_next = active;
-    if (apply) begin
-      active_next = cfg;
-      active_next.clear = 1'b0;
-    end
+    incoming = cfg;
+    incoming.clear = 1'b0;
   end
+
+  assign active_next = apply ? incoming : active;
 
   always_comb begin
     processing_next = processing;
@@ -193,7 +194,6 @@ module hds_run_builder
       clear_pending <= 1'b0;
       learning <= 1'b0;
       learn_due <= 1'b0;
-      active_x <= '0;
     end else begin
       started <= 1'b1;
       sweep <= sweep_next;
@@ -202,7 +202,21 @@ module hds_run_builder
       clear_pending <= !apply && clear_request;
       learning <= learn_set && !sweep_start;
       learn_due <= sweep_start || (learn_due && !(strobe && processing_next));
-      active_x <= active_next ^ CFG_DEFAULT;
+    end
+  end
+
+  hds_clock_gate u_active_gate (
+    .clk    (clk),
+    .en     (apply),
+    .test_en(scan_en),
+    .gclk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_x <= '0;
+    end else begin
+      active_x <= incoming ^ CFG_DEFAULT;
     end
   end
 

@@ -320,6 +320,7 @@ module hds_top
   hds_apb_regs u_apb (
     .clk            (clk_apb),
     .rst_n          (apb_rst_n),
+    .scan_en        (scan_en),
     .psel           (apb_psel),
     .penable        (apb_penable),
     .pwrite         (apb_pwrite),
@@ -345,6 +346,7 @@ module hds_top
   hds_cdc u_cdc (
     .clk_apb        (clk_apb),
     .apb_rst_n      (apb_rst_n),
+    .scan_en        (scan_en),
     .cfg_apb        (cfg_apb),
     .cfg_apb_changed(cfg_apb_changed),
     .cfg_clear_sent (cfg_clear_sent),
