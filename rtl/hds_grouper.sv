@@ -4,6 +4,7 @@ module hds_grouper
   input  logic             clk,
   input  logic             rst_n,
   input  logic             mac_rst_n,
+  input  logic             scan_en,
   input  run_t             run_head,
   input  logic             run_avail,
   output logic             run_pop,
@@ -437,19 +438,27 @@ module hds_grouper
     end
   end
 
-  // a run operation makes a number an open root, a merge a child, both at step 3
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      obj_child <= '0;
-      obj_step <= '0;
-    end else begin
-      for (int i = 0; i < OBJECTS; i++) begin
-        if (boundary) begin
-          obj_step[i] <= (obj_step[i] == 2'd0) ? 2'd0 : obj_step[i] - 2'd1;
-        end else if ((issue || merge) && target_hot[i]) begin
-          obj_child[i] <= merge;
-          obj_step[i] <= 2'd3;
-        end
+  // a run operation makes a number an open root, a merge a child, both at step 3.
+  // one gate a number; the boundary also clocks the child bit, which holds its value then
+  for (genvar i = 0; i < OBJECTS; i++) begin : g_obj
+    logic obj_clk;
+
+    hds_clock_gate u_gate (
+      .clk    (clk),
+      .en     (boundary || ((issue || merge) && target_hot[i])),
+      .test_en(scan_en),
+      .gclk   (obj_clk)
+    );
+
+    always_ff @(posedge obj_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        obj_child[i] <= 1'b0;
+        obj_step[i] <= '0;
+      end else if (boundary) begin
+        obj_step[i] <= (obj_step[i] == 2'd0) ? 2'd0 : obj_step[i] - 2'd1;
+      end else begin
+        obj_child[i] <= merge;
+        obj_step[i] <= 2'd3;
       end
     end
   end
@@ -499,31 +508,60 @@ module hds_grouper
     .index(alias_slot)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      alias_valid <= '0;
-    end else begin
-      for (int e = 0; e < ALIAS_ENTRIES; e++) begin
-        if (boundary) begin
-          alias_valid[e] <= alias_valid[e] && alias_age[e] != 2'd2;
-        end else if (merge && alias_slot == SLOT_W'(e)) begin
-          alias_valid[e] <= 1'b1;
-        end
+  // three gates an entry: age and valid, child, root
+  for (genvar e = 0; e < ALIAS_ENTRIES; e++) begin : g_alias
+    logic taken;
+    logic age_clk;
+    logic child_clk;
+    logic root_clk;
+
+    assign taken = merge && alias_slot == SLOT_W'(e);
+
+    hds_clock_gate u_age_gate (
+      .clk    (clk),
+      .en     (boundary || taken),
+      .test_en(scan_en),
+      .gclk   (age_clk)
+    );
+
+    hds_clock_gate u_child_gate (
+      .clk    (clk),
+      .en     (!boundary && taken),
+      .test_en(scan_en),
+      .gclk   (child_clk)
+    );
+
+    hds_clock_gate u_root_gate (
+      .clk    (clk),
+      .en     (!boundary && (taken || (merge && alias_root[e] == merge_child))),
+      .test_en(scan_en),
+      .gclk   (root_clk)
+    );
+
+    always_ff @(posedge age_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        alias_valid[e] <= 1'b0;
+      end else if (boundary) begin
+        alias_valid[e] <= alias_valid[e] && alias_age[e] != 2'd2;
+      end else begin
+        alias_valid[e] <= 1'b1;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ALIAS_ENTRIES; e++) begin
+    always_ff @(posedge age_clk) begin
       if (boundary) begin
         alias_age[e] <= alias_age[e] + 2'd1;
-      end else if (merge && alias_slot == SLOT_W'(e)) begin
-        alias_child[e] <= merge_child;
-        alias_root[e] <= join_id;
+      end else begin
         alias_age[e] <= 2'd0;
-      end else if (merge && alias_root[e] == merge_child) begin
-        alias_root[e] <= join_id;
       end
+    end
+
+    always_ff @(posedge child_clk) begin
+      alias_child[e] <= merge_child;
+    end
+
+    always_ff @(posedge root_clk) begin
+      alias_root[e] <= join_id;
     end
   end
 

@@ -228,6 +228,7 @@ module hds_top
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .mac_rst_n  (mac_rst_n),
+    .scan_en    (scan_en),
     .run_head   (run_head),
     .run_avail  (run_avail),
     .run_pop    (run_pop),
