@@ -44,7 +44,6 @@ module hds_apb_regs
   logic acc_load;
   logic reply;
   logic [31:0] local_rdata;
-  cfg_t cfg_x;
 
   // gated clocks
   logic shift_clk;
@@ -86,10 +85,9 @@ module hds_apb_regs
     end
   end
 
-  // configuration registers, a clock gate a word. they hold the difference from the default, as the
-  // active configuration does, so that every flip-flop resets to zero
-  assign cfg = cfg_x ^ CFG_DEFAULT;
-
+  // configuration registers, a clock gate a word. every gate in front of registers with a reset
+  // stays open while the reset is low, because a simulator applies a reset that is low from the
+  // start only at a clock edge
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       word_write[w] = cfg_write & (word[2:0] == 3'(w));
@@ -102,54 +100,54 @@ module hds_apb_regs
   // the enable bit alone is not worth a gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_x.enable <= 1'b0;
+      cfg.enable <= CFG_DEFAULT.enable;
     end else if (word_write[0]) begin
-      cfg_x.enable <= pwdata[0] ^ CFG_DEFAULT.enable;
+      cfg.enable <= pwdata[0];
     end
   end
 
   hds_clock_gate u_shift_gate (
     .clk    (clk),
-    .en     (word_write[1]),
+    .en     (word_write[1] | !rst_n),
     .test_en(scan_en),
     .gclk   (shift_clk)
   );
 
   hds_clock_gate u_mask_gate (
     .clk    (clk),
-    .en     (word_write[2]),
+    .en     (word_write[2] | !rst_n),
     .test_en(scan_en),
     .gclk   (mask_clk)
   );
 
   hds_clock_gate u_refch_gate (
     .clk    (clk),
-    .en     (word_write[3]),
+    .en     (word_write[3] | !rst_n),
     .test_en(scan_en),
     .gclk   (refch_clk)
   );
 
   always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_x.shift <= '0;
+      cfg.shift <= CFG_DEFAULT.shift;
     end else begin
-      cfg_x.shift <= pwdata[3:0] ^ CFG_DEFAULT.shift;
+      cfg.shift <= pwdata[3:0];
     end
   end
 
   always_ff @(posedge mask_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_x.mask <= '0;
+      cfg.mask <= CFG_DEFAULT.mask;
     end else begin
-      cfg_x.mask <= pwdata[3:0] ^ CFG_DEFAULT.mask;
+      cfg.mask <= pwdata[3:0];
     end
   end
 
   always_ff @(posedge refch_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_x.refch <= '0;
+      cfg.refch <= CFG_DEFAULT.refch;
     end else begin
-      cfg_x.refch <= pwdata[1:0] ^ CFG_DEFAULT.refch;
+      cfg.refch <= pwdata[1:0];
     end
   end
 
@@ -158,16 +156,16 @@ module hds_apb_regs
 
     hds_clock_gate u_gate (
       .clk    (clk),
-      .en     (word_write[4+j]),
+      .en     (word_write[4+j] | !rst_n),
       .test_en(scan_en),
       .gclk   (k_clk)
     );
 
     always_ff @(posedge k_clk or negedge rst_n) begin
       if (!rst_n) begin
-        cfg_x.k[j] <= '0;
+        cfg.k[j] <= CFG_DEFAULT.k[j];
       end else begin
-        cfg_x.k[j] <= pwdata[7:0] ^ CFG_DEFAULT.k[j];
+        cfg.k[j] <= pwdata[7:0];
       end
     end
   end
@@ -178,16 +176,16 @@ module hds_apb_regs
 
     hds_clock_gate u_gate (
       .clk    (clk),
-      .en     (minres_load[j]),
+      .en     (minres_load[j] | !rst_n),
       .test_en(scan_en),
       .gclk   (minres_clk)
     );
 
     always_ff @(posedge minres_clk or negedge rst_n) begin
       if (!rst_n) begin
-        cfg_x.minres[j] <= '0;
+        cfg.minres[j] <= CFG_DEFAULT.minres[j];
       end else begin
-        cfg_x.minres[j] <= pwdata[15:0] ^ CFG_DEFAULT.minres[j];
+        cfg.minres[j] <= pwdata[15:0];
       end
     end
   end
@@ -195,11 +193,11 @@ module hds_apb_regs
   // a clear request stays pending until the crossing has sent it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_x.clear <= 1'b0;
+      cfg.clear <= 1'b0;
     end else if (set_clear) begin
-      cfg_x.clear <= 1'b1;
+      cfg.clear <= 1'b1;
     end else if (cfg_clear_sent) begin
-      cfg_x.clear <= 1'b0;
+      cfg.clear <= 1'b0;
     end
   end
 
@@ -226,7 +224,7 @@ module hds_apb_regs
 
   hds_clock_gate u_acc_gate (
     .clk    (clk),
-    .en     (acc_load),
+    .en     (acc_load | !rst_n),
     .test_en(scan_en),
     .gclk   (acc_clk)
   );
@@ -258,7 +256,7 @@ module hds_apb_regs
 
   hds_clock_gate u_reply_gate (
     .clk    (clk),
-    .en     (reply),
+    .en     (reply | !rst_n),
     .test_en(scan_en),
     .gclk   (reply_clk)
   );

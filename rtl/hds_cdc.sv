@@ -81,7 +81,6 @@ module hds_cdc
   logic cfg_take;
   logic hold_load;
   logic cfg_core_clk;
-  cfg_t cfg_core_x;
   logic addr_clk;
   logic hold_clk;
   logic [31:0] hold;
@@ -203,24 +202,22 @@ module hds_cdc
     end
   end
 
-  // the gate opens on the synchronized request. the word is held as its difference from the default,
-  // so that every flip-flop resets to zero
+  // the gate opens on the synchronized request, and stays open in reset so that a simulator
+  // applies a reset that is low from the start
   hds_clock_gate u_cfg_core_gate (
     .clk    (clk_core),
-    .en     (cfg_take),
+    .en     (cfg_take | !core_rst_n),
     .test_en(scan_en),
     .gclk   (cfg_core_clk)
   );
 
   always_ff @(posedge cfg_core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      cfg_core_x <= '0;
+      cfg_core <= CFG_DEFAULT;
     end else begin
-      cfg_core_x <= cfg_xfer ^ CFG_DEFAULT;
+      cfg_core <= cfg_xfer;
     end
   end
-
-  assign cfg_core = cfg_core_x ^ CFG_DEFAULT;
 
   // access, apb side
   // an access that meets the core in reset ends with an error and withdraws its request,
@@ -245,10 +242,10 @@ module hds_cdc
     end
   end
 
-  // result of the access; the acknowledge wins over a core seen down
+  // access result, open in reset too; the acknowledge wins over a core seen down
   hds_clock_gate u_result_gate (
     .clk    (clk_apb),
-    .en     (acc_start | acc_finish),
+    .en     (acc_start | acc_finish | !apb_rst_n),
     .test_en(scan_en),
     .gclk   (result_clk)
   );

@@ -127,6 +127,7 @@ module hds_grouper
   logic [OBJECTS-1:0] obj_child;
   logic [OBJECTS-1:0][1:0] obj_step;
   logic [ID_W-1:0] target_id;
+  logic boundary_or_reset;
   logic [OBJECTS-1:0] target_hot;
   logic free_search;
   logic [OBJECTS-1:0] search_set;
@@ -438,14 +439,18 @@ module hds_grouper
     end
   end
 
-  // a run operation makes a number an open root, a merge a child, both at step 3.
-  // one gate a number; the boundary also clocks the child bit, which holds its value then
+  // a run operation makes a number an open root, a merge a child, both at step 3. each number has
+  // a clock gate, which a boundary opens too, so the child bit keeps its value then. these gates and
+  // the alias age gates stay open in reset, because a simulator applies a reset that is low from
+  // the start only at a clock edge
+  assign boundary_or_reset = boundary || !rst_n;
+
   for (genvar i = 0; i < OBJECTS; i++) begin : g_obj
     logic obj_clk;
 
     hds_clock_gate u_gate (
       .clk    (clk),
-      .en     (boundary || ((issue || merge) && target_hot[i])),
+      .en     (boundary_or_reset || ((issue || merge) && target_hot[i])),
       .test_en(scan_en),
       .gclk   (obj_clk)
     );
@@ -519,7 +524,7 @@ module hds_grouper
 
     hds_clock_gate u_age_gate (
       .clk    (clk),
-      .en     (boundary || taken),
+      .en     (boundary_or_reset || taken),
       .test_en(scan_en),
       .gclk   (age_clk)
     );

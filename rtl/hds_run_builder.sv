@@ -205,9 +205,10 @@ module hds_run_builder
     end
   end
 
+  // open in reset too, so that a simulator applies a reset that is low from the start
   hds_clock_gate u_active_gate (
     .clk    (clk),
-    .en     (apply),
+    .en     (apply || !rst_n),
     .test_en(scan_en),
     .gclk   (active_clk)
   );
