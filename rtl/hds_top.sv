@@ -228,6 +228,7 @@ module hds_top
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .mac_rst_n  (mac_rst_n),
+    .scan_en    (scan_en),
     .run_head   (run_head),
     .run_avail  (run_avail),
     .run_pop    (run_pop),
@@ -320,6 +321,7 @@ module hds_top
   hds_apb_regs u_apb (
     .clk            (clk_apb),
     .rst_n          (apb_rst_n),
+    .scan_en        (scan_en),
     .psel           (apb_psel),
     .penable        (apb_penable),
     .pwrite         (apb_pwrite),
@@ -345,6 +347,7 @@ module hds_top
   hds_cdc u_cdc (
     .clk_apb        (clk_apb),
     .apb_rst_n      (apb_rst_n),
+    .scan_en        (scan_en),
     .cfg_apb        (cfg_apb),
     .cfg_apb_changed(cfg_apb_changed),
     .cfg_clear_sent (cfg_clear_sent),
