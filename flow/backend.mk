@@ -1,4 +1,5 @@
-BACKEND_INPUTS := flow/backend_settings.tcl flow/backend_load.tcl flow/skew_schedule.tsv tools/backend_hooks.tcl
+BACKEND_INPUTS := flow/backend_settings.tcl flow/backend_load.tcl flow/schedule_procs.tcl flow/skew_schedule.tsv \
+  tools/backend_hooks.tcl
 
 .PHONY: cts route finish gds views backend-picture congestion-picture loop-slack check-backend check-clock-tree check-hold-buffers \
   check-schedule check-backend-selftest

@@ -75,6 +75,13 @@ while {[misses] && $rounds < $eco_rounds} {
       }
     }
   }
+  foreach name $::trim_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set changed $name $net
+    }
+  }
+  set ::trim_nets {}
   dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -103,10 +103,35 @@ proc trim_group {index driver error} {
     insert_buffer -buffer_cell $object -load_pins [list [sta_pin [$head findITerm A]]] \
       -buffer_name sched${index}_trim -net_name sched${index}_trim -location [list [microns $x] [microns $y]]
   } else {
-    unset_dont_touch [get_cells $object]
-    remove_buffers [list $object]
+    remove_trim $object
   }
   return "$action $object"
+}
+
+# The resizer refuses to remove a trim cell whose load is a dont_touch tap of the schedule (RSZ-0097), so the
+# loads lose their dont_touch while it goes, and get it back after. Both nets are listed, so that a routed
+# stage reroutes the one that is left.
+set ::trim_nets {}
+proc remove_trim {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]]
+  set held {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst && [$load isDoNotTouch]} {
+      lappend held [$load getName]
+    }
+  }
+  foreach load $held {
+    unset_dont_touch [get_cells $load]
+  }
+  unset_dont_touch [get_cells $name]
+  remove_buffers [list $name]
+  foreach load $held {
+    set_dont_touch [get_cells $load]
+  }
+  lappend ::trim_nets {*}$nets
 }
 
 # Each group of the planned schedule as it stands: index, name, driver, clock pins, planned and achieved offset
