@@ -17,20 +17,14 @@ set file [open $out_dir/before.txt w]
 timing_summary $file $scenes
 close $file
 
-# The placement's repairs leave the reset and tie nets as chains of buffers and inverter pairs, one of them
-# 2.5 mm from a tie cell on a single buf_1. In shift the reset reaches the registers from its pin through
-# twenty cells of such chains, on the way to the bypass multiplexer and behind it. Every reset pin, and every
-# load of a reset port, goes back onto the net at the head of its chain (never behind a port buffer), the
-# emptied repeaters go, and each reset net is buffered anew as one tree. Tied pins leave only their buffers,
-# since a tie cell for each pin behind an inverter pair would add thousands of cells, and every tied pin then
-# gets a tie cell of its own.
+# The placement's repairs leave the reset nets as chains of buffers and inverter pairs, one of them 2.5 mm long.
+# In shift the reset reaches the registers from its pin through twenty cells of such chains, on the way to the
+# bypass multiplexer and behind it. Every reset pin, and every load of a reset port, goes back onto the net at the
+# head of its chain (never behind a port buffer), the emptied repeaters go, and each reset net is buffered anew as
+# one tree. A reset pin held high hangs on a tie cell of the ties stage, which ends its chain at once.
 proc is_inverter {inst} {
   set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
   expr {$cell ne "" && [get_property $cell is_inverter]}
-}
-proc is_tie {net} {
-  set driver [$net getFirstOutput]
-  expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
 }
 
 set targets [lmap pin [all_registers -async_pins] {
@@ -61,9 +55,7 @@ set moved 0
 foreach iterm $targets {
   set net [$iterm getNet]
   set head $net
-  set buffer_head $net
   set inverted 0
-  set through_buffers 1
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch] || ![is_repeater [$driver getInst]]} {
@@ -77,21 +69,13 @@ foreach iterm $targets {
     dict set chained [$repeater getName] $repeater
     if {[is_inverter $repeater]} {
       set inverted [expr {!$inverted}]
-      set through_buffers 0
     }
     set net $input
     if {!$inverted} {
       set head $net
     }
-    if {$through_buffers} {
-      set buffer_head $net
-    }
   }
-  if {$net ne "NULL" && [is_tie $net]} {
-    set head $buffer_head
-  } else {
-    dict set heads [$head getName] $head
-  }
+  dict set heads [$head getName] $head
   if {$head ne [$iterm getNet]} {
     $iterm disconnect
     $iterm connect $head
@@ -116,9 +100,6 @@ while {$found} {
       set found 1
     }
   }
-}
-foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
-  repair_tie_fanout -separation 1 */$tie
 }
 
 # A reset tree is built from the pins up. The loads are halved across the longer side of their box until each
@@ -174,7 +155,7 @@ dict for {name net} $heads {
   incr trees
 }
 detailed_placement
-puts "reset and tie nets: $moved pins moved to the head of their chain, $removed repeaters removed, $trees trees"
+puts "reset nets: $moved pins moved to the head of their chain, $removed repeaters removed, $trees trees"
 
 # setup at the slow corner
 repair_design
