@@ -4,6 +4,11 @@ source flow/backend_settings.tcl
 source flow/backend_load.tcl
 source flow/schedule_procs.tcl
 
+# the self-test runs the stage on a broken copy of its input in a folder of its own
+if {[info exists ::env(ROUTE_BUILD)]} {
+  set build_dir $::env(ROUTE_BUILD)
+}
+
 set ::clock_tree_built 1
 load_modes $build_dir/cts_repair/$top.odb {slow fast}
 stage_settings
@@ -42,11 +47,42 @@ foreach port {clk_core clk_apb} {
   }
 }
 
+# The router writes its congestion report only where overflow is left: a marker for each gcell edge short of
+# tracks ("violation type: Horizontal congestion", then its srcs, comment and bbox lines). A line of any other
+# form stops the stage, so that a changed report never reads as no overflow.
+proc overflow_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set count 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {[string match "violation type: *" $line]} {
+      incr count
+    } elseif {$line ne "" && ![regexp {^(srcs: |comment: |bbox = )} $line]} {
+      error "global route: unparsed line in $report: $line"
+    }
+  }
+  return $count
+}
+
+# detailed routing starts only from routes without overflow
+proc check_overflow {report} {
+  set overflow [overflow_markers $report]
+  if {$overflow} {
+    error "global route: overflow at $overflow places, see $report"
+  }
+}
+
 # Detailed routing slows most where Metal2 is crowded, so the lower layers keep more of their tracks in hand.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
+check_overflow $out_dir/congestion.rpt
 estimate_parasitics -global_routing
 set file [open $out_dir/before.txt w]
 timing_summary $file $scenes
@@ -54,7 +90,7 @@ close $file
 
 # what the routes cost, mended in place where it misses
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-  global_route -start_incremental
+  global_route -start_incremental -congestion_report_file $out_dir/congestion.rpt
   repair_design
   repair_timing -setup -setup_margin 0 -skip_last_gasp
   macro_hold_margin 1
@@ -62,6 +98,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   macro_hold_margin 0
   detailed_placement
   global_route -end_incremental
+  check_overflow $out_dir/congestion.rpt
   estimate_parasitics -global_routing
 }
 
@@ -71,19 +108,9 @@ detailed_placement
 check_placement
 run_hook failing_paths $out_dir/failing_paths.tsv
 
-set overflow 0
-if {[file exists $out_dir/congestion.rpt]} {
-  set file [open $out_dir/congestion.rpt]
-  foreach line [split [read $file] \n] {
-    if {[regexp -nocase {overflow} $line]} {
-      incr overflow
-    }
-  }
-  close $file
-}
 set file [open $out_dir/summary.txt w]
 timing_summary $file $scenes
-puts $file "congestion_markers $overflow"
+puts $file "congestion_markers [overflow_markers $out_dir/congestion.rpt]"
 puts $file "diodes $diodes"
 puts $file "clock_trunk_nets $trunk_nets"
 puts $file "cell_area_um2 [format %.1f [stage_area]]"
@@ -93,9 +120,6 @@ report_checks -path_delay min -group_path_count 20 -format summary > $out_dir/ho
 report_checks -scene shift_slow -path_delay max -group_path_count 20 -format summary > $out_dir/shift_setup_paths.txt
 report_checks -scene shift_fast -path_delay min -group_path_count 20 -format summary > $out_dir/shift_hold_paths.txt
 
-# detailed routing starts only from routes without overflow and with timing nearly met
-if {$overflow} {
-  error "global route: overflow at $overflow places, see $out_dir/congestion.rpt"
-}
+# detailed routing starts only with timing nearly met
 check_modes "global route" $route_setup_floor
 save_stage global_route
