@@ -1,0 +1,199 @@
+# the layout is the DEF named by LAYOUT, else the finished one
+source flow/settings.tcl
+
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build_dir/finish/$top.def"}]
+set tie_masters {sg13g2_tiehi sg13g2_tielo}
+set tie_fanout_max 8
+set tie_reach_max 50.0
+
+# spare cells bring tie cells of their own, and their inputs alone may sit on any constant net
+proc is_spare {inst} {
+  string match spare* [$inst getName]
+}
+
+proc is_tie {inst} {
+  expr {[[$inst getMaster] getName] in $::tie_masters}
+}
+
+proc is_repeater {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc output_net {inst} {
+  set iterm [output_iterm $inst]
+  expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}
+}
+
+proc um {dbu} {
+  expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc location {object} {
+  if {[$object getObjectType] eq "dbBTerm"} {
+    set box [$object getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  lassign [$object getAvgXY] ok x y
+  if {!$ok} {
+    error "[[$object getInst] getName]/[[$object getMTerm] getName] has no placed shape"
+  }
+  list [um $x] [um $y]
+}
+
+proc object_name {object} {
+  if {[$object getObjectType] eq "dbBTerm"} {
+    return "port [$object getName]"
+  }
+  return "[[$object getInst] getName]/[[$object getMTerm] getName]"
+}
+
+proc check {} {
+  if {![file exists $::layout]} {
+    error "no layout $::layout"
+  }
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  read_liberty $::slow_lib
+  foreach lib $::macro_slow_libs {
+    read_liberty $lib
+  }
+  read_def $::layout
+  set block [ord::get_db_block]
+  set failures {}
+
+  # constant nets from every tie cell, through buffers and inverters
+  set constant [dict create]
+  set queue {}
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[is_tie $inst]} {
+      lappend ties $inst
+      set net [output_net $inst]
+      if {$net ne "NULL"} {
+        lappend queue $net
+      }
+    }
+  }
+  if {![llength $ties]} {
+    error "no tie cell in $::layout"
+  }
+  set repeaters 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $constant [$net getName]]} {
+      continue
+    }
+    dict set constant [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_repeater $inst]} {
+        continue
+      }
+      if {![is_spare $inst]} {
+        lappend failures "[$inst getName] ([[$inst getMaster] getName]) has the constant net [$net getName] at its input"
+        incr repeaters
+      }
+      set output [output_net $inst]
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+  }
+
+  # each tie cell: its pins and how far they lie
+  set pins 0
+  set crowded 0
+  set far 0
+  set fanout_max 0
+  set reach_max 0.0
+  foreach inst $ties {
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [concat [$net getBTerms] [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && ![is_spare [$iterm getInst]] ? $iterm : [continue]}
+    }]]
+    set fanout [llength $loads]
+    incr pins $fanout
+    set fanout_max [expr {max($fanout_max, $fanout)}]
+    if {$fanout > $::tie_fanout_max} {
+      lappend failures "tie cell [$inst getName] drives $fanout pins, over $::tie_fanout_max"
+      incr crowded
+    }
+    lassign [location [output_iterm $inst]] tx ty
+    foreach load $loads {
+      lassign [location $load] x y
+      set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+      set reach_max [expr {max($reach_max, $distance)}]
+      if {$distance > $::tie_reach_max} {
+        lappend failures "[object_name $load] lies [format %.1f $distance] um from its tie cell [$inst getName],\
+          over $::tie_reach_max"
+        incr far
+      }
+    }
+  }
+
+  # a constant reset pin hangs on a tie cell itself
+  set tied_resets 0
+  set untied_resets 0
+  foreach pin [all_registers -async_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      lappend failures "the reset pin [object_name $iterm] is not driven"
+      incr untied_resets
+      continue
+    }
+    if {![dict exists $constant [$net getName]]} {
+      continue
+    }
+    if {[is_tie [[$net getFirstOutput] getInst]]} {
+      incr tied_resets
+    } else {
+      lappend failures "the constant reset pin [object_name $iterm] is driven by\
+        [[[$net getFirstOutput] getInst] getName], no tie cell"
+      incr untied_resets
+    }
+  }
+
+  puts "tie_cells [llength $ties]"
+  puts "constant_nets [dict size $constant]"
+  puts "tied_pins $pins"
+  puts "tied_reset_pins $tied_resets"
+  puts "repeaters_on_constant_nets $repeaters"
+  puts "reset_pins_not_on_a_tie $untied_resets"
+  puts "tie_fanout_max $fanout_max (at most $::tie_fanout_max)"
+  puts "ties_over_fanout $crowded"
+  puts "tie_reach_max_um [format %.1f $reach_max] (at most $::tie_reach_max)"
+  puts "pins_out_of_reach $far"
+  return $failures
+}
+
+if {[catch check failures]} {
+  puts "FAIL: the constants check of $layout could not run: $failures"
+  exit 1
+}
+if {[llength $failures]} {
+  foreach text [lrange $failures 0 19] {
+    puts "FAIL: $text"
+  }
+  puts "FAIL: constants of $layout: [llength $failures] failures"
+  exit 1
+}
+puts "PASS: constants of $layout: every constant pin on a tie cell of at most $tie_fanout_max pins within\
+  $tie_reach_max um, no buffer or inverter on a constant net"
