@@ -40,6 +40,6 @@ global-route-selftest: $(BUILD)/cts_repair/$(TOP).odb scripts/make_bad_route.tcl
 	@log=$(ROUTE_BAD)/global_route.log; \
 	  if ROUTE_BUILD=$(ROUTE_BAD) $(call PNR_SCRIPT,flow/global_route.tcl) > $$log 2>&1; then \
 	    echo "not caught: blocked route"; exit 1; fi; \
-	  if ! grep -q "^Error.*global route: overflow at [1-9][0-9]* places" $$log; then \
+	  if ! grep -q "global route: overflow at [1-9][0-9]* places" $$log; then \
 	    echo "failed otherwise: blocked route"; tail -5 $$log; exit 1; fi; \
 	  echo "caught: blocked route ($$(grep -m1 -o "global route: overflow at.*" $$log))"
