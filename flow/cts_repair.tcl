@@ -17,6 +17,14 @@ set file [open $out_dir/before.txt w]
 timing_summary $file $scenes
 close $file
 
+# Tie cells keep the places that placement gave them: the legalization after repair had moved one 12 um,
+# beyond the 50 um that a tie cell may lie from its pins.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # The placement's repairs leave the reset nets as chains of buffers and inverter pairs, one of them 2.5 mm long.
 # In shift the reset reaches the registers from its pin through twenty cells of such chains, on the way to the
 # bypass multiplexer and behind it. Every reset pin, and every load of a reset port, goes back onto the net at the
