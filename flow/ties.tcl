@@ -236,11 +236,10 @@ foreach value {1 0} {
   set master [[ord::get_db] findMaster [dict get $tie_masters $value]]
   foreach part [parts [dict get $items $value]] {
     lassign [tie_place $part] x y
-    set name [dict get $tie_masters $value]_$ties
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master tie_$ties]
     $inst setLocation [ord::microns_to_dbu [expr {$x - $tie_width / 2}]] [ord::microns_to_dbu [expr {$y - $row_height / 2}]]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block const_$ties]
     [$inst findITerm [dict get $tie_outputs $value]] connect $net
     foreach item $part {
       [lindex $item 0] connect $net

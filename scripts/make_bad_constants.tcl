@@ -68,7 +68,7 @@ if {$inst eq ""} {
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] selftest_tie_buffer]
 $buffer setLocation {*}[$inst getLocation]
 $buffer setPlacementStatus PLACED
-set net [odb::dbNet_create $block selftest_tie_buffer]
+set net [odb::dbNet_create $block selftest_tie_buffer_out]
 foreach load $loads {
   $load disconnect
   $load connect $net
