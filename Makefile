@@ -114,7 +114,7 @@ check-floorplan-selftest: $(BUILD)/place/$(TOP).odb scripts/make_bad_inputs.tcl 
 
 # proof that a track boundary never meets a run operation or a merge in the grouper
 PROOF := build/checks/grouper_boundary
-PROOF_FILES := tests/formal/grouper_boundary.sby tests/formal/grouper_boundary.sv \
+PROOF_FILES := tests/formal/grouper_boundary.sby tests/formal/grouper_boundary.sv tests/formal/clock_gate_cell.sv rtl/hds_clock_gate.sv \
   tests/formal/RM_IHPSG13_2P_512x32_c2_bm_bist.sv rtl/hds_pkg.sv rtl/hds_first_set.sv rtl/hds_sram_2p_512x32.sv \
   rtl/hds_grouper.sv
 
@@ -216,6 +216,9 @@ include flow/backend.mk
 
 # spare cells of the finished layout: their check and the table of the integration notes
 include flow/spare_cells.mk
+
+# tie cells and constant nets, and the global-route stage's overflow stop on a blocked input
+include flow/constants.mk
 
 .PHONY: report-exceptions report-exceptions-selftest
 # each mode's timing exceptions by launch and capture clock, on the routed layout at the slow corner

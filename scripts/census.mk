@@ -5,6 +5,8 @@ CENSUS_BUILD ?= build/$(CENSUS_LEVEL)/finish
 CENSUS_SIGNOFF ?= build/signoff/$(CENSUS_LEVEL)
 CENSUS_OUT ?= build/census
 CENSUS_ACTIVITY ?=
+# release 1.2's goal: at least 4,000 standard cells fewer than the 51,239 of release 1.1 (empty: no goal)
+CENSUS_MAX_CELLS ?= 47239
 CENSUS_SOURCE ?= scripts/census.py on $(CENSUS_BUILD)/$(CENSUS_TOP).v and the sign-off run in $(CENSUS_SIGNOFF)
 
 # the slow corner's Liberty, as flow/settings.tcl names it
@@ -14,7 +16,8 @@ CENSUS_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08
 
 census_command = python3 scripts/census.py --netlist $(1)/$(CENSUS_TOP).v --def $(1)/$(CENSUS_TOP).def \
   $(foreach lib,$(CENSUS_LIBERTY),--liberty $(lib)) --signoff $(2) \
-  $(if $(CENSUS_ACTIVITY),--activity $(CENSUS_ACTIVITY)) --out $(3) --source "$(CENSUS_SOURCE)"
+  $(if $(CENSUS_ACTIVITY),--activity $(CENSUS_ACTIVITY)) --out $(3) --source "$(CENSUS_SOURCE)" \
+  $(if $(CENSUS_MAX_CELLS),--max-cells $(CENSUS_MAX_CELLS))
 
 .PHONY: census census-selftest
 census:
@@ -53,4 +56,9 @@ census-selftest:
 	@grep -q "from sign-off's" $(CENSUS_BAD)/offset.log \
 	  || { cat $(CENSUS_BAD)/offset.log; echo "census-selftest: FAIL: wrong reason"; exit 1; }
 	@echo "census-selftest: a power total 2% off sign-off's stops it: $$(grep FAIL $(CENSUS_BAD)/offset.log)"
+	@if $(call census_command,$(CENSUS_BUILD),$(CENSUS_SIGNOFF),$(CENSUS_BAD)/goal/out) --max-cells 1 \
+	  > $(CENSUS_BAD)/goal.log 2>&1; then echo "census-selftest: FAIL: a cell count over its goal passed"; exit 1; fi
+	@grep -q "over the goal of 1" $(CENSUS_BAD)/goal.log \
+	  || { cat $(CENSUS_BAD)/goal.log; echo "census-selftest: FAIL: wrong reason"; exit 1; }
+	@echo "census-selftest: a goal of one cell stops it: $$(grep FAIL $(CENSUS_BAD)/goal.log)"
 	@echo "census-selftest: PASS"

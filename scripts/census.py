@@ -797,6 +797,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--source", default="", help="line naming the build, written atop every table")
     parser.add_argument("--tolerance", type=float, default=0.01)
+    parser.add_argument("--max-cells", type=int, help="at most this many standard cells, spares, fill and taps apart")
     args = parser.parse_args()
     try:
         census(args)
@@ -908,6 +909,9 @@ def census(args):
     lines = [source, ""]
     lines.append(f"cells {total} in {len(CLASSES)} classes, netlist {len(instances) - count['spare cells']}"
                  f" without spare cells; fill and tap {count['fill and tap']}, spare {count['spare cells']} apart")
+    standard_cells = total - count["SRAM macros"]
+    lines.append(f"standard cells {standard_cells}, SRAM macros, spare cells, fill and tap apart"
+                 + (f" (at most {args.max_cells})" if args.max_cells is not None else ""))
     lines.append(f"standard-cell area {sum(area[kind] for kind in CLASSES if kind != 'SRAM macros'):.1f} um2,"
                  f" SRAM macros {area['SRAM macros']:.1f} um2")
     lines.append(f"power {total_mw:.3f} mW from the instance report, sign-off {figures['power_mw']:.3f} mW,"
@@ -920,6 +924,8 @@ def census(args):
     with open(os.path.join(args.out, "summary.txt"), "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if args.max_cells is not None and standard_cells > args.max_cells:
+        raise CensusError(f"{standard_cells} standard cells, over the goal of {args.max_cells}")
     if deviation > args.tolerance:
         raise CensusError(f"power {total_mw:.3f} mW is {deviation * 100:.2f}% from sign-off's {figures['power_mw']:.3f}")
 
