@@ -200,9 +200,11 @@ ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftes
 signoff: gds views check-backend
 	$(MAKE) xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest \
 	  scan-shift-reset-selftest reset-sync reset-sync-selftest equivalence-final equivalence-final-selftest \
-	  check-view-sdc-selftest pin-table-selftest clock-latency report-exceptions report-exceptions-selftest \
-	  NETLIST=$(BUILD)/finish/$(TOP).v
+	  check-view-sdc-selftest pin-table-selftest pin-table-unchanged clock-latency report-exceptions \
+	  report-exceptions-selftest check-constants check-constants-selftest check-spares check-spares-selftest \
+	  spare-table-selftest global-route-selftest table-reset table-reset-selftest NETLIST=$(BUILD)/finish/$(TOP).v
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+	$(MAKE) census census-selftest
 
 # the small picture in the README, made from the routed layout's picture
 readme-picture: $(BUILD)/finish/layout.png

@@ -117,7 +117,7 @@ check-backend-selftest: $(ROUTED) scripts/make_bad_backend.tcl scripts/check_clo
 HANDOFF := build/handoff
 VIEW_MODES := func shift
 
-.PHONY: check-view-sdc-selftest pin-table pin-table-selftest clock-latency
+.PHONY: check-view-sdc-selftest pin-table pin-table-selftest pin-table-unchanged clock-latency
 
 # command, log, reason
 define expect_view_failure
@@ -155,6 +155,17 @@ check-view-sdc-selftest: $(BUILD)/views/sdc_checked scripts/make_bad_views.py
 # pin table of the abstract, committed
 pin-table: $(BUILD)/views/$(TOP).lef scripts/pin_table.py
 	@python3 -B scripts/pin_table.py --lef $< --out doc/pins.rst
+
+# The pins, their order and the outline are those of release 1.1, so the table from the new abstract must equal
+# the committed one. A copy with one pin moved must fail the comparison.
+pin-table-unchanged: $(BUILD)/views/$(TOP).lef scripts/pin_table.py
+	@mkdir -p $(HANDOFF)/pin_compare
+	@python3 -B scripts/pin_table.py --lef $< --out $(HANDOFF)/pin_compare/pins.rst
+	@sed '0,/1626\.240 /s//1626.720 /' $(HANDOFF)/pin_compare/pins.rst > $(HANDOFF)/pin_compare/moved.rst
+	@if cmp -s $(HANDOFF)/pin_compare/moved.rst doc/pins.rst; then echo "FAIL: a pin table with dfct_valid moved compares equal"; exit 1; fi
+	@echo "caught: a pin table with dfct_valid moved by half a track differs from doc/pins.rst"
+	@if cmp -s $(HANDOFF)/pin_compare/pins.rst doc/pins.rst; then echo "PASS: the abstract's pin table equals doc/pins.rst"; \
+	  else diff doc/pins.rst $(HANDOFF)/pin_compare/pins.rst | head -20; echo "FAIL: the abstract's pin table differs from doc/pins.rst"; exit 1; fi
 
 PIN_SELFTEST := $(HANDOFF)/pin_selftest
 PIN_TABLE_RUN = python3 -B scripts/pin_table.py --lef $(PIN_SELFTEST)/$(1).lef --out $(PIN_SELFTEST)/$(1).rst
