@@ -368,6 +368,168 @@ foreach inst [$block getInsts] {
   }
 }
 
+# die, core, macros and pins exactly where release 1.1 has them
+set floorplan_table tests/cases/floorplan_1_1.tsv
+set floorplan_failures [llength $failures]
+set recorded_boxes {}
+set recorded_macros {}
+set recorded_pins {}
+set recorded_shapes {}
+set recorded_places {}
+if {[file exists $floorplan_table]} {
+  set file [open $floorplan_table]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+} else {
+  set lines {}
+  fail "no floorplan table $floorplan_table"
+}
+set number_columns {die/5 {1 4} core/5 {1 4} macro/6 {3 4} pin/11 {4 9}}
+foreach line $lines {
+  set fields [split $line \t]
+  set kind [lindex $fields 0]/[llength $fields]
+  set values [lrange $fields 1 end]
+  lassign [expr {[dict exists $number_columns $kind] ? [dict get $number_columns $kind] : {1 0}}] first last
+  set readable 1
+  for {set index $first} {$index <= $last} {incr index} {
+    set value [lindex $fields $index]
+    if {![string is double -strict $value]} {
+      set readable 0
+      break
+    }
+    lset values [expr {$index - 1}] [expr {round($value * [$block getDbUnitsPerMicron])}]
+  }
+  if {!$readable} {
+    fail "cannot read '$line' in $floorplan_table"
+    continue
+  }
+  switch -- $kind {
+    die/5 - core/5 {
+      dict set recorded_boxes [lindex $fields 0] $values
+    }
+    macro/6 {
+      dict set recorded_macros [lindex $values 0] [lrange $values 1 end]
+    }
+    pin/11 {
+      lassign $values name direction layer xl yl xh yh x y
+      dict set recorded_pins $name $direction
+      dict lappend recorded_shapes $name [list $layer $xl $yl $xh $yh]
+      dict lappend recorded_places $name [list $x $y]
+    }
+    default {
+      if {![string match #* $line]} {
+        fail "cannot read '$line' in $floorplan_table"
+      }
+    }
+  }
+}
+
+proc um_list {values} {
+  join [lmap value $values { expr {[string is integer -strict $value] ? [um $value] : $value} }]
+}
+proc shape_text {shape} {
+  return "[lindex $shape 0] ([um_list [lrange $shape 1 end]]) um"
+}
+proc recorded_box {name box} {
+  if {![dict exists $::recorded_boxes $name]} {
+    fail "$::floorplan_table holds no $name box"
+  } elseif {[dict get $::recorded_boxes $name] ne $box} {
+    fail "$name is ([um_list $box]) um, not ([um_list [dict get $::recorded_boxes $name]])"
+  }
+}
+recorded_box die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set rows [$block getRows]
+if {[llength $rows]} {
+  set row_boxes [lmap row $rows { $row getBBox }]
+  recorded_box core [list [tcl::mathfunc::min {*}[lmap box $row_boxes { $box xMin }]] \
+    [tcl::mathfunc::min {*}[lmap box $row_boxes { $box yMin }]] \
+    [tcl::mathfunc::max {*}[lmap box $row_boxes { $box xMax }]] [tcl::mathfunc::max {*}[lmap box $row_boxes { $box yMax }]]]
+} else {
+  fail "the layout has no rows, so no core"
+}
+
+# the table holds DEF orientations
+set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+set layout_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set layout_macros [$inst getName] $inst
+  }
+}
+dict for {name recorded} $recorded_macros {
+  lassign $recorded master x y orient
+  if {![dict exists $layout_macros $name]} {
+    fail "macro $name of release 1.1 is missing"
+    continue
+  }
+  set inst [dict get $layout_macros $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    fail "macro $name is a [[$inst getMaster] getName], not a $master"
+  }
+  if {[$inst getLocation] ne [list $x $y]} {
+    fail "macro $name is placed at ([um_list [$inst getLocation]]) um, not ([um_list [list $x $y]])"
+  }
+  if {![dict exists $def_orients $orient] || [$inst getOrient] ne [dict get $def_orients $orient]} {
+    fail "macro $name is placed [$inst getOrient], not $orient"
+  }
+}
+foreach name [dict keys $layout_macros] {
+  if {![dict exists $recorded_macros $name]} {
+    fail "macro $name is not in release 1.1"
+  }
+}
+
+set shape_count 0
+dict for {name direction} $recorded_pins {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "pin $name of release 1.1 is missing"
+    continue
+  }
+  if {[$bterm getIoType] ne $direction} {
+    fail "pin $name has the direction [$bterm getIoType], not $direction"
+  }
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set shapes [lsort $shapes]
+  set expected [lsort [dict get $recorded_shapes $name]]
+  incr shape_count [llength $expected]
+  if {$shapes ne $expected} {
+    set extra [lmap shape $shapes { expr {$shape in $expected ? [continue] : $shape} }]
+    set lacking [lmap shape $expected { expr {$shape in $shapes ? [continue] : $shape} }]
+    if {[llength $extra] == 1 && [llength $lacking] == 1} {
+      fail "pin $name is on [shape_text [lindex $extra 0]], not [shape_text [lindex $lacking 0]]"
+    } else {
+      fail "pin $name has [llength $extra] shapes that release 1.1 lacks and lacks [llength $lacking] of its\
+        [llength $expected], the first [shape_text [lindex [concat $extra $lacking] 0]]"
+    }
+    continue
+  }
+
+  # The database keeps no placement point of a pin. The DEF writer puts it at the middle of a shape, so that is
+  # where it is looked for.
+  set middles [lmap shape $shapes { list [expr {[lindex $shape 1] + [lindex $shape 3]}] [expr {[lindex $shape 2] + [lindex $shape 4]}] }]
+  foreach place [lsort -unique [dict get $recorded_places $name]] {
+    lassign $place x y
+    if {[list [expr {2 * $x}] [expr {2 * $y}]] ni $middles} {
+      fail "pin $name has no shape around its place ([um_list $place]) um"
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {![dict exists $recorded_pins [$bterm getName]]} {
+    fail "pin [$bterm getName] is not in release 1.1"
+  }
+}
+if {[llength $failures] == $floorplan_failures} {
+  puts "PASS: die, core, [dict size $recorded_macros] macros and [dict size $recorded_pins] pins ($shape_count shapes)\
+    as release 1.1 has them in $floorplan_table"
+}
+
 if {[llength $failures]} {
   foreach text [lrange $failures 0 19] {
     puts "FAIL: $text"
