@@ -93,6 +93,30 @@ odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $horizontal_pin_layer] [$d
 $bpin setPlacementStatus PLACED
 write_def $out_dir/pin_side.def
 
+# the westmost south macro moved east by one placement site, which keeps its channel blocked
+set block [load_layout]
+set inst [macro [lindex $south_row 0]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+lassign [$inst getLocation] x y
+$inst setLocation [expr {$x + $site_width}] $y
+write_def $out_dir/macro_site.def
+
+# a west pin moved north along its edge by one track
+set block [load_layout]
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $horizontal_pin_layer]] getGridY]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set bterm [$block findBTerm apb_penable]
+set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+set layer [$box getTechLayer]
+set moved [list [$box xMin] [expr {[$box yMin] + $track_pitch}] [$box xMax] [expr {[$box yMax] + $track_pitch}]]
+foreach bpin [$bterm getBPins] {
+  odb::dbBPin_destroy $bpin
+}
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin $layer {*}$moved
+$bpin setPlacementStatus PLACED
+write_def $out_dir/pin_track.def
+
 # a cell placed in the channel west of the run store
 set block [load_layout]
 set box [[macro [lindex $south_row 4]] getBBox]
