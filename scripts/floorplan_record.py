@@ -6,7 +6,7 @@ import hashlib
 import sys
 from decimal import Decimal
 
-# DEF orientation: (x, y) of a shape relative to the pin's place
+# a shape corner relative to its pin's place, turned by each DEF orientation
 TURNS = {
     "N": lambda x, y: (x, y),
     "S": lambda x, y: (-x, -y),
