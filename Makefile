@@ -262,3 +262,6 @@ include tests/table_reset.mk
 
 # cells, area and workload power of the finished level by class and unit, and each register group's load enable
 include scripts/census.mk
+
+# the die, core, macros and pins of release 1.1, as the floorplan check compares them
+include flow/floorplan_record.mk
