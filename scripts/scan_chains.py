@@ -61,9 +61,13 @@ def main():
                 problems.append(f"chain {chain}: {name} is not a scan flop of the netlist")
             seen.add(name)
 
-    # every scan flop must sit on a chain
-    for name in sorted(set(flops) - seen):
+    # every scan flop must sit on a chain, except the spare cells' flops, which stay off them until a change uses them
+    spares = {name for name in flops if name.startswith("spare")}
+    for name in sorted(set(flops) - seen - spares):
         problems.append(f"{name} is on no chain")
+    for name in sorted(spares & seen):
+        problems.append(f"spare flop {name} is on a chain")
+    print(f"scan chains: {len(spares)} spare flops left off the chains")
 
     for problem in problems[:20]:
         print(f"scan chains: {problem}", file=sys.stderr)
@@ -76,7 +80,7 @@ def main():
         include.write(f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
     for chain, length in enumerate(lengths):
         print(f"chain {chain}: {length} flops")
-    print(f"{sum(lengths)} scan flops, all on a chain")
+    print(f"{sum(lengths)} scan flops on the chains, {len(spares)} spare flops off them")
 
 
 if __name__ == "__main__":
