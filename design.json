@@ -67,7 +67,8 @@
       "+test=config",
       "+test=apb_reset",
       "+test=core_reset",
-      "+test=table"
+      "+test=table",
+      "+test=minres"
     ]
   },
   "spec": "doc/plan.rst",

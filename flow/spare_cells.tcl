@@ -92,7 +92,7 @@ proc input_iterms {inst} {
 # afterwards. Each input goes to a tie of its own cluster. The two NAND and two NOR gates hang on a tie-high
 # cell, so every cluster offers both constants to a metal-only change. The flops sit in reset with the clock low.
 set row_height [lindex [site_size] 1]
-set cluster_width 30.0
+set cluster_width 20.0
 set clusters {}
 set index 0
 foreach place $places {
@@ -195,7 +195,7 @@ proc centre_of {inst} {
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# cluster places after legalization, and each tie's farthest pin
+# cluster places after legalization, and each tie's farthest pin along the routing directions
 set table [open $out_dir/spares.tsv w]
 puts $table "cluster\tx_um\ty_um\tcells"
 set centres {}
@@ -214,10 +214,11 @@ foreach cluster $clusters {
   lappend centres [list $name $x $y]
   puts $table "$name\t[format %.2f $x]\t[format %.2f $y]\t[join [lmap inst $cells { $inst getName }] { }]"
   foreach tie $ties {
-    lassign [centre_of $tie] tx ty
-    foreach iterm [[[$tie findITerm [expr {[[$tie getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet] getITerms] {
-      lassign [centre_of [$iterm getInst]] px py
-      set tie_worst [expr {max($tie_worst, hypot($px - $tx, $py - $ty))}]
+    set output [$tie findITerm [expr {[[$tie getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+    lassign [$output getAvgXY] found tx ty
+    foreach iterm [[$output getNet] getITerms] {
+      lassign [$iterm getAvgXY] found px py
+      set tie_worst [expr {max($tie_worst, [microns [expr {abs($px - $tx) + abs($py - $ty)}]])}]
     }
   }
 }

@@ -6,7 +6,8 @@ set tie_masters {sg13g2_tiehi sg13g2_tielo}
 set tie_fanout_max 8
 set tie_reach_max 50.0
 
-# spare cells bring tie cells of their own, and their inputs alone may sit on any constant net
+# Spare cells bring tie cells of their own, held to the same fanout and reach. Their buffers and inverters alone
+# may sit on a constant net.
 proc is_spare {inst} {
   string match spare* [$inst getName]
 }
@@ -126,7 +127,7 @@ proc check {} {
       continue
     }
     set loads [concat [$net getBTerms] [lmap iterm [$net getITerms] {
-      expr {[$iterm isInputSignal] && ![is_spare [$iterm getInst]] ? $iterm : [continue]}
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
     }]]
     set fanout [llength $loads]
     incr pins $fanout

@@ -5,7 +5,7 @@ set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/tb
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-runs=${*:-"workload seam merges ids burst backpressure filter config apb_reset core_reset table"}
+runs=${*:-"workload seam merges ids burst backpressure filter config apb_reset core_reset table minres"}
 
 mkdir -p "$build"
 cd "$root"
