@@ -12,7 +12,7 @@ while [ $# -gt 0 ]; do
     *) break ;;
   esac
 done
-runs=${*:-"workload seam merges ids burst backpressure filter config apb_reset core_reset table"}
+runs=${*:-"workload seam merges ids burst backpressure filter config apb_reset core_reset table minres"}
 
 cd "$root"
 command -v poppy > /dev/null || { echo "poppy is not installed"; exit 1; }
