@@ -47,6 +47,7 @@ module hds_run_builder
   logic started;
   logic sweep;
   logic [9:0] sweep_count;
+  logic sweep_clk;
   logic processing;
   logic pending;
   logic clear_pending;
@@ -121,6 +122,8 @@ module hds_run_builder
   logic [EXT_W-1:0] peak_run;
   logic [COUNT_W-1:0] sets_run;
   logic [POS_W-1:0] last_pos;
+  logic start_clk;
+  logic run_clk;
 
   // run fifo
   run_t [RUN_FIFO_DEPTH-1:0] fifo_mem;
@@ -221,10 +224,15 @@ module hds_run_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sweep_next) begin
-      sweep_count <= count_next;
-    end
+  hds_clock_gate u_sweep_gate (
+    .clk    (clk),
+    .en     (sweep_next),
+    .test_en(scan_en),
+    .gclk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
+    sweep_count <= count_next;
   end
 
   // position within the track
@@ -343,24 +351,44 @@ module hds_run_builder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // run registers: the start fields load at a run's first set, the others at every flagged set
+  hds_clock_gate u_start_gate (
+    .clk    (clk),
+    .en     (run_start),
+    .test_en(scan_en),
+    .gclk   (start_clk)
+  );
+
+  hds_clock_gate u_run_gate (
+    .clk    (clk),
+    .en     (flagged),
+    .test_en(scan_en),
+    .gclk   (run_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    cont_run <= run_end;
+    start_run <= pos4;
+  end
+
+  always_ff @(posedge run_clk) begin
+    stop_run <= pos4;
     if (run_start) begin
-      cont_run <= run_end;
-      start_run <= pos4;
-      stop_run <= pos4;
       for (int c = 0; c < 4; c++) begin
         sum_run[c] <= SUM_W'(pres4[c]);
       end
       peak_run <= set_peak;
       sets_run <= COUNT_W'(1);
-    end else if (flagged) begin
-      stop_run <= pos4;
+    end else begin
       for (int c = 0; c < 4; c++) begin
         sum_run[c] <= saturate_add(sum_run[c], pres4[c]);
       end
       peak_run <= set_peak > peak_run ? set_peak : peak_run;
       sets_run <= sets_run + COUNT_W'(1);
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (take4) begin
       last_pos <= pos4;
     end
