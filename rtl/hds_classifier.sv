@@ -116,6 +116,9 @@ module hds_classifier
   logic take;
   logic load_out;
   logic from_buf;
+  logic wr_clk;
+  logic rd_clk;
+  logic out_clk;
 
   // C2 log values of the closing record
   for (genvar c = 0; c < 4; c++) begin : g_log
@@ -237,22 +240,45 @@ module hds_classifier
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dfct_valid <= 1'b0;
-      buf_wr <= '0;
-      buf_rd <= '0;
       buf_count <= '0;
       ev_dfct <= 1'b0;
     end else begin
       if (load_out) begin
         dfct_valid <= !buf_empty;
       end
-      if (take) begin
-        buf_wr <= (buf_wr == 3'(BUF_DEPTH - 1)) ? 3'd0 : buf_wr + 3'd1;
-      end
-      if (from_buf) begin
-        buf_rd <= (buf_rd == 3'(BUF_DEPTH - 1)) ? 3'd0 : buf_rd + 3'd1;
-      end
       buf_count <= buf_count + 3'(take) - 3'(from_buf);
       ev_dfct <= c6_valid & full;
+    end
+  end
+
+  // buffer pointers, gates open in reset too
+  hds_clock_gate u_wr_gate (
+    .clk    (clk),
+    .en     (take | !rst_n),
+    .test_en(scan_en),
+    .gclk   (wr_clk)
+  );
+
+  hds_clock_gate u_rd_gate (
+    .clk    (clk),
+    .en     (from_buf | !rst_n),
+    .test_en(scan_en),
+    .gclk   (rd_clk)
+  );
+
+  always_ff @(posedge wr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buf_wr <= '0;
+    end else begin
+      buf_wr <= (buf_wr == 3'(BUF_DEPTH - 1)) ? 3'd0 : buf_wr + 3'd1;
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buf_rd <= '0;
+    end else begin
+      buf_rd <= (buf_rd == 3'(BUF_DEPTH - 1)) ? 3'd0 : buf_rd + 3'd1;
     end
   end
 
@@ -276,10 +302,16 @@ module hds_classifier
     assign buf_mem[i] = stored;
   end
 
-  always_ff @(posedge clk) begin
-    if (from_buf) begin
-      dfct_data <= buf_mem[buf_rd];
-    end
+  // output register
+  hds_clock_gate u_out_gate (
+    .clk    (clk),
+    .en     (from_buf),
+    .test_en(scan_en),
+    .gclk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    dfct_data <= buf_mem[buf_rd];
   end
 
 endmodule
