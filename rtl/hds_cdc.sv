@@ -364,20 +364,38 @@ module hds_cdc
     if (!core_rst_n) begin
       sets <= '0;
       sticky <= '0;
-      ovf_count <= '0;
     end else if (ev_sweep_start) begin
       sets <= '0;
       sticky <= '0;
-      ovf_count <= '0;
     end else begin
       if (ev_take & !loss) begin
         sets <= sets + 32'd1;
       end
       sticky <= sticky | ovf_event;
-      for (int i = 0; i < OVF_KINDS; i++) begin
-        if (ovf_event[i] & !(&ovf_count[i])) begin
-          ovf_count[i] <= ovf_count[i] + 16'd1;
-        end
+    end
+  end
+
+  // overflow counters, a gate each, opened by a count, a sweep start or the reset
+  for (genvar i = 0; i < OVF_KINDS; i++) begin : g_ovf
+    logic count;
+    logic ovf_clk;
+
+    assign count = ovf_event[i] & !(&ovf_count[i]);
+
+    hds_clock_gate u_gate (
+      .clk    (clk_core),
+      .en     (count | ev_sweep_start | !core_rst_n),
+      .test_en(scan_en),
+      .gclk   (ovf_clk)
+    );
+
+    always_ff @(posedge ovf_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        ovf_count[i] <= '0;
+      end else if (ev_sweep_start) begin
+        ovf_count[i] <= '0;
+      end else begin
+        ovf_count[i] <= ovf_count[i] + 16'd1;
       end
     end
   end
