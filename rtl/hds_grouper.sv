@@ -156,6 +156,11 @@ module hds_grouper
   logic [15:0] lower_above;
   obj_op_e drain_op;
   logic [ID_W-1:0] drain_cmd_id;
+  logic drain_step;
+  logic drain_clk;
+  logic cont_clk;
+  logic free_clk;
+  logic operand_clk;
 
   // run slots
   assign head = '{cont: run_head.cont, start: run_head.start, stop: run_head.stop, sum: run_head.sum, peak: run_head.peak};
@@ -280,16 +285,47 @@ module hds_grouper
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < W; i++) begin
-      if (place[i]) begin
+  // window entries; a retirement moves every entry but the last down one place
+  for (genvar i = 0; i < W; i++) begin : g_window
+    logic move;
+    logic rename;
+    logic span_clk;
+    logic id_clk;
+
+    assign move = place[i] || (retire && i < W - 1);
+    assign rename = merge && shifted_id[i] == merge_child;
+
+    hds_clock_gate u_span_gate (
+      .clk    (clk),
+      .en     (move),
+      .test_en(scan_en),
+      .gclk   (span_clk)
+    );
+
+    hds_clock_gate u_id_gate (
+      .clk    (clk),
+      .en     (move || rename),
+      .test_en(scan_en),
+      .gclk   (id_clk)
+    );
+
+    if (i < W - 1) begin : g_move
+      always_ff @(posedge span_clk) begin
+        window_start[i] <= place[i] ? store_start : window_start[i+1];
+        window_reach[i] <= place[i] ? {1'b0, store_stop} + 1'b1 : window_reach[i+1];
+      end
+    end else begin : g_last
+      always_ff @(posedge span_clk) begin
         window_start[i] <= store_start;
         window_reach[i] <= {1'b0, store_stop} + 1'b1;
+      end
+    end
+
+    always_ff @(posedge id_clk) begin
+      if (place[i]) begin
         window_id[i] <= loaded_id;
       end else begin
-        window_start[i] <= shifted_start[i];
-        window_reach[i] <= shifted_reach[i];
-        window_id[i] <= (merge && shifted_id[i] == merge_child) ? join_id : shifted_id[i];
+        window_id[i] <= rename ? join_id : shifted_id[i];
       end
     end
   end
@@ -402,13 +438,18 @@ module hds_grouper
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < W; j++) begin
-      if (advance) begin
-        cand_id[j] <= shifted_id[j];
-      end else if (merge && merged[j]) begin
-        cand_id[j] <= join_id;
-      end
+  for (genvar j = 0; j < W; j++) begin : g_cand
+    logic cand_clk;
+
+    hds_clock_gate u_gate (
+      .clk    (clk),
+      .en     (advance || (merge && merged[j])),
+      .test_en(scan_en),
+      .gclk   (cand_clk)
+    );
+
+    always_ff @(posedge cand_clk) begin
+      cand_id[j] <= advance ? shifted_id[j] : join_id;
     end
   end
 
@@ -416,17 +457,30 @@ module hds_grouper
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cont_valid <= 1'b0;
-      cont_id <= '0;
       track_grouped <= 1'b0;
     end else if (boundary) begin
       cont_valid <= cont_valid && track_grouped;
       track_grouped <= 1'b0;
     end else if (issue) begin
       cont_valid <= 1'b1;
-      cont_id <= issue_id;
       track_grouped <= 1'b1;
     end else if (drop) begin
       cont_valid <= 1'b0;
+    end
+  end
+
+  hds_clock_gate u_cont_gate (
+    .clk    (clk),
+    .en     ((issue && !boundary) || !rst_n),
+    .test_en(scan_en),
+    .gclk   (cont_clk)
+  );
+
+  always_ff @(posedge cont_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cont_id <= '0;
+    end else begin
+      cont_id <= issue_id;
     end
   end
 
@@ -496,11 +550,18 @@ module hds_grouper
   );
 
   // the current free number is skipped, since it is taken only by a new object
-  always_ff @(posedge clk or negedge rst_n) begin
+  hds_clock_gate u_free_gate (
+    .clk    (clk),
+    .en     (boundary || issue_new || !rst_n),
+    .test_en(scan_en),
+    .gclk   (free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       free_found <= 1'b1;
       free_id <= '0;
-    end else if (boundary || issue_new) begin
+    end else begin
       free_found <= search_found;
       free_id <= search_id;
     end
@@ -597,7 +658,6 @@ module hds_grouper
       drain_phase <= DRAIN_IDLE;
       fold_pending <= 1'b0;
       drain_issued <= 1'b0;
-      drain_last <= '0;
     end else if (boundary) begin
       drain_phase <= DRAIN_FOLD;
       drain_issued <= 1'b0;
@@ -608,8 +668,25 @@ module hds_grouper
       fold_pending <= drain_op == OP_FOLD_READ;
       if (drain_op != OP_FOLD_ADD) begin
         drain_issued <= 1'b1;
-        drain_last <= search_id;
       end
+    end
+  end
+
+  // last number a fold read or close was issued for
+  assign drain_step = !boundary && !free_search && !issue && drain_op inside {OP_FOLD_READ, OP_CLOSE};
+
+  hds_clock_gate u_drain_gate (
+    .clk    (clk),
+    .en     (drain_step || !rst_n),
+    .test_en(scan_en),
+    .gclk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_last <= '0;
+    end else begin
+      drain_last <= search_id;
     end
   end
 
@@ -626,13 +703,19 @@ module hds_grouper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      obj_operand[0] <= {slot_old.start, slot_old.sum[0]};
-      obj_operand[1] <= {slot_old.stop, slot_old.sum[1]};
-      obj_operand[2] <= {EXT_W'(1), slot_old.sum[2]};
-      obj_operand[3] <= {slot_old.peak, slot_old.sum[3]};
-    end
+  // no reset, since part of the operands is the store's write data
+  hds_clock_gate u_operand_gate (
+    .clk    (clk),
+    .en     (issue),
+    .test_en(scan_en),
+    .gclk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    obj_operand[0] <= {slot_old.start, slot_old.sum[0]};
+    obj_operand[1] <= {slot_old.stop, slot_old.sum[1]};
+    obj_operand[2] <= {EXT_W'(1), slot_old.sum[2]};
+    obj_operand[3] <= {slot_old.peak, slot_old.sum[3]};
   end
 
   // status events
