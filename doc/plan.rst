@@ -404,9 +404,9 @@ Each ``MINRESn`` field takes the path that ``Kn`` takes. It is held in the APB r
      - clk_core
      - 4
 
-The change is made as an engineering change order on the routed database of release 1.0, which stays as released and is rebuilt by the same flow. The RTL, model and bench changes are patches in ``eco/eco1`` that make applies to a copy in the build folder.
+The change was made as an engineering change order on the routed database of release 1.0, which stayed as released and was rebuilt by the same flow. The RTL, model and bench changes were patches in ``eco/eco1`` that make applied to a copy in the build folder. For release 1.2 the patches are folded into the RTL, model and bench, and the ECO's stages and level left the trunk with them. Commit b43dc46 is the last that rebuilds release 1.1 (``make signoff``).
 
-Release 1.0 has no spare cells, so the change is an all-layer functional ECO, made in stages by make, each saving its database:
+Release 1.0 has no spare cells, so the change was an all-layer functional ECO, made in stages by make, each saving its database:
 
 .. list-table::
    :header-rows: 1
@@ -436,4 +436,4 @@ Release 1.0 has no spare cells, so the change is an all-layer functional ECO, ma
 
 The synthesized patched copy has 39,018 cells, 1,083 more than release 1.0 (run signoff-9). Only 21 registers change their cone (``u_apb.cfg_changed``, ``u_apb.prdata[15:0]`` and ``u_runb.flag4[3:0]``), and 324 are new. The plan's estimate of about 900 added cells left out two kinds: synthesis gives each of the 256 new bits with a load enable a multiplexer of two cells, and each new flip-flop without a reset takes a tie cell on its reset pin (128), as every flip-flop of release 1.0 has a reset pin. With the leaf buffers and the repair's buffers the ECO added 1,654 cells and removed 63 (run signoff-9). Its goals are therefore at most 2,000 cells added, about 4% of the routed cells of release 1.0, and no start cell moved. The level ``hds_top_eco1`` holds the layout of release 1.0 as its frozen start: its pins, their order, the outline and the placement of every start cell are kept, and only the 63 cells of the old cones may go.
 
-``make signoff`` builds release 1.0, then the ECO on its database, and runs sign-off on both levels. The clock tree, the schedule, the hold buffers, the reset check and the scan chains are measured again on the ECO's layout by the same scripts as for release 1.0.
+At b43dc46, ``make signoff`` builds release 1.0, then the ECO on its database, and runs sign-off on both levels. The clock tree, the schedule, the hold buffers, the reset check and the scan chains were measured again on the ECO's layout by the same scripts as for release 1.0.
