@@ -80,6 +80,16 @@ scheme = "qualified"
 from = ["u_cdc.cfg_xfer", "u_cdc.xfer_table", "u_cdc.xfer_write", "u_cdc.xfer_index", "u_cdc.xfer_wdata", "u_cdc.hold"]
 reason = "held words, stable from before the request rises until after the acknowledge falls"
 
+# release 1.2 recovers power: at most 60.6 mW in the workload run, 5% below release 1.1's 63.8 mW
+[[goal]]
+figure = "power_mw"
+max = 60.6
+
+# release 1.2 downsizes cells on paths with margin, but keeps func setup at least +0.4 ns at the slow corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.4
+
 # core resets during table and status accesses, and around a table write
 [[extra_bench]]
 top = "table_reset_tb"
