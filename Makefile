@@ -6,7 +6,7 @@ TOP := hds_top
 BUILD := build/$(TOP)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-.PHONY: signoff readme-picture all synth floorplan place picture ci-flow equivalence early check-floorplan check-floorplan-selftest \
+.PHONY: signoff readme-picture recovery-picture all synth floorplan place picture ci-flow equivalence early check-floorplan check-floorplan-selftest \
   prove-grouper prove-grouper-selftest prove-object-id prove-object-id-selftest signoff-ci ci clean FORCE
 all: ci-flow
 
@@ -209,6 +209,12 @@ signoff: gds views check-backend
 # the small picture in the README, made from the routed layout's picture
 readme-picture: $(BUILD)/finish/layout.png
 	convert $< -resize 900x -colors 64 PNG8:runs/layout.png
+
+# the routed layout with the clock gates and the spare clusters marked, for the record of release 1.2
+MACRO_MASTERS := $(shell sed -n '/^set macro_masters {/,/^}/p' flow/settings.tcl | grep -v '[{}]')
+recovery-picture: $(BUILD)/finish/$(TOP).def scripts/marked_picture.py
+	python3 -B scripts/marked_picture.py --def $< \
+	  $(foreach master,$(MACRO_MASTERS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef) --out runs/recovery.png
 
 clean:
 	rm -rf $(BUILD) build/signoff-early build/signoff-ci

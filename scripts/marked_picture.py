@@ -40,18 +40,24 @@ def paint(x0, y0, x1, y1, rgb):
             pixels[3 * (start + column):3 * (start + column) + 3] = rgb
 
 
-# logic density in the background, macros in grey
-density = [0] * (columns * rows)
+# standard-cell density in the background, over bins of 8 x 8 pixels, macros in grey
+bin_size = 8
+bin_columns = columns // bin_size + 1
+bin_rows = rows // bin_size + 1
+density = [0] * (bin_columns * bin_rows)
 for name, master, x, y, orient in placed:
     if master in sizes or master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_tap")):
         continue
-    column = min(int(int(x) / units / scale), columns - 1)
-    row = min(int(int(y) / units / scale), rows - 1)
-    density[(rows - 1 - row) * columns + column] += 1
+    column = min(int(int(x) / units / scale), columns - 1) // bin_size
+    row = min(int(int(y) / units / scale), rows - 1) // bin_size
+    density[row * bin_columns + column] += 1
+densest = max(density)
 for index, count in enumerate(density):
     if count:
-        level = min(0x30 + 0x18 * count, 0x90)
-        pixels[3 * index:3 * index + 3] = bytes((level // 2, level // 2, level))
+        level = 0x30 + int(0x90 * count / densest)
+        x0 = (index % bin_columns) * bin_size * scale
+        y0 = (index // bin_columns) * bin_size * scale
+        paint(x0, y0, x0 + (bin_size - 1) * scale, y0 + (bin_size - 1) * scale, bytes((level // 3, level * 2 // 3, level // 3)))
 macros = 0
 for name, master, x, y, orient in placed:
     if master in sizes:
