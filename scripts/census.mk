@@ -62,3 +62,32 @@ census-selftest:
 	  || { cat $(CENSUS_BAD)/goal.log; echo "census-selftest: FAIL: wrong reason"; exit 1; }
 	@echo "census-selftest: a goal of one cell stops it: $$(grep FAIL $(CENSUS_BAD)/goal.log)"
 	@echo "census-selftest: PASS"
+
+# the specification's table of gated register groups, from the census of release 1.1 and that of this build
+GATING_BEFORE ?= runs/census_1_1/register_groups.tsv
+GATING_REASONS ?= doc/ungated_groups.tsv
+gating_command = python3 -B scripts/gating_table.py --before $(GATING_BEFORE) --after $(1) --reasons $(2) --out $(3)
+
+.PHONY: gating-table gating-table-selftest
+gating-table:
+	@$(call gating_command,$(CENSUS_OUT)/register_groups.tsv,$(GATING_REASONS),doc/clock_gating.rst)
+
+# a register left ungated without its reason, a reason for no such register, and a cut census must each stop it
+GATING_BAD := build/gating_selftest
+gating-table-selftest:
+	@rm -rf $(GATING_BAD) && mkdir -p $(GATING_BAD)
+	@$(call gating_command,$(CENSUS_OUT)/register_groups.tsv,$(GATING_REASONS),$(GATING_BAD)/good.rst) > $(GATING_BAD)/good.log 2>&1 \
+	  || { cat $(GATING_BAD)/good.log; echo "gating-table-selftest: FAIL: the census of this build does not pass"; exit 1; }
+	@grep -v '^u_cdc.sets	' $(GATING_REASONS) > $(GATING_BAD)/no_reason.tsv
+	@{ cat $(GATING_REASONS); printf 'u_nowhere.data\tno such register\n'; } > $(GATING_BAD)/stale.tsv
+	@head -c 2000 $(CENSUS_OUT)/register_groups.tsv > $(GATING_BAD)/cut.tsv
+	@for case in no_reason:$(GATING_BAD)/no_reason.tsv:$(CENSUS_OUT)/register_groups.tsv:'no reason is given' \
+	  stale:$(GATING_BAD)/stale.tsv:$(CENSUS_OUT)/register_groups.tsv:'matches no register' \
+	  cut:$(GATING_REASONS):$(GATING_BAD)/cut.tsv:'unparsed line'; do \
+	  IFS=: read -r name reasons groups message <<< "$$case"; \
+	  if $(call gating_command,$$groups,$$reasons,$(GATING_BAD)/$$name.rst) > $(GATING_BAD)/$$name.log 2>&1; then \
+	    echo "gating-table-selftest: not caught: $$name"; exit 1; fi; \
+	  grep -q "$$message" $(GATING_BAD)/$$name.log || { cat $(GATING_BAD)/$$name.log; echo "gating-table-selftest: failed otherwise: $$name"; exit 1; }; \
+	  echo "gating-table-selftest: caught $$name: $$(cat $(GATING_BAD)/$$name.log)"; \
+	done
+	@echo "gating-table-selftest: PASS"
