@@ -434,7 +434,17 @@ module hds_run_builder
     assign fifo_mem[i] = stored;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // pointers and fill count move only on a push or a pop
+  logic pointer_clk;
+
+  hds_clock_gate u_pointer_gate (
+    .clk    (clk),
+    .en     (push || run_pop || !rst_n),
+    .test_en(scan_en),
+    .gclk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr <= '0;
       rd_ptr <= '0;
