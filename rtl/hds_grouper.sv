@@ -156,6 +156,8 @@ module hds_grouper
   logic [15:0] lower_above;
   obj_op_e drain_op;
   logic [ID_W-1:0] drain_cmd_id;
+  obj_op_e cmd_op;
+  logic [ID_W-1:0] cmd_id;
   logic drain_step;
   logic drain_clk;
   logic cont_clk;
@@ -355,7 +357,7 @@ module hds_grouper
     .rd_data(rd_data),
     .wr_en  (wr_en),
     .wr_addr(wr_addr),
-    .wr_data({obj_cmd.id, obj_operand[1][31:20], obj_operand[0][31:20]})
+    .wr_data({cmd_id, obj_operand[1][31:20], obj_operand[0][31:20]})
   );
 
   // capture beside the macro, no logic in front of it
@@ -695,13 +697,24 @@ module hds_grouper
   // slice commands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      obj_cmd <= '{op: OP_NONE, id: '0};
+      cmd_op <= OP_NONE;
     end else if (issue) begin
-      obj_cmd <= '{op: any_cand ? OP_ADD : OP_NEW, id: issue_id};
+      cmd_op <= any_cand ? OP_ADD : OP_NEW;
     end else begin
-      obj_cmd <= '{op: free_search ? OP_NONE : drain_op, id: drain_cmd_id};
+      cmd_op <= free_search ? OP_NONE : drain_op;
     end
   end
+
+  // the object number is also the store's write data, so it has no reset
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      cmd_id <= issue_id;
+    end else begin
+      cmd_id <= drain_cmd_id;
+    end
+  end
+
+  assign obj_cmd = '{op: cmd_op, id: cmd_id};
 
   // no reset, since part of the operands is the store's write data
   hds_clock_gate u_operand_gate (
