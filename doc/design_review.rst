@@ -149,8 +149,8 @@ Release 1.2 (area and power recovery) was reviewed in the same way, with the who
    * - DR-17
      - With the table's enables reset at a clock edge but its address and data registers cleared asynchronously, a core reset 3 ns after the edge that sets up a write leaves the enables active while address and data read 0, and the table writes 0 into word 0.
      - serious
-     - The RTL already holds every macro's address, data and mask registers without reset. The recovery gives no register a reset that it lacks.
-     - ``make table-reset``: a core reset around a table write leaves the other 511 words unchanged
+     - Every register that drives a macro's address, data or mask pin has no reset. The object number of the slice commands, which is also part of the run store's write data, had one and loses it in release 1.2. No other register gains or loses a reset.
+     - ``make table-reset``: a core reset around a table write leaves the other 511 words unchanged. ``make reset-compare``: the registers of release 1.1 and 1.2 by reset, and those on macro pins
    * - DR-18
      - A spare cluster with its 32 input pins on one tie cell breaks the limit of eight pins a tie cell and the library's fanout of 8, and its inverters and buffer sit on a constant net. 40 clusters take 10,016 um2, about 2% of standard-cell area, and at 1% two rows cannot keep every flip-flop within 200 um of a cluster.
      - moderate

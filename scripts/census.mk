@@ -91,3 +91,37 @@ gating-table-selftest:
 	  echo "gating-table-selftest: caught $$name: $$(cat $(GATING_BAD)/$$name.log)"; \
 	done
 	@echo "gating-table-selftest: PASS"
+
+# Resets against release 1.1: its RTL as folded into the trunk, synthesized from that commit in the build folder.
+# The slices' object number became a register of its own without reset, beside the command with its reset.
+RESET_REFERENCE_COMMIT ?= df5440e
+RESET_REFERENCE := build/reference_1_1
+RESET_RENAMES := u_group.obj_cmd[7:0]=u_group.cmd_id[7:0] u_group.obj_cmd[10:8]=u_group.cmd_op[2:0]
+reset_compare_command = python3 -B scripts/reset_compare.py --before $(1) --after $(2) $(foreach rename,$(RESET_RENAMES),--rename '$(rename)')
+
+.PHONY: reset-compare reset-compare-selftest
+$(RESET_REFERENCE)/src/build/hds_top/synth/hds_top.v:
+	@rm -rf $(RESET_REFERENCE) && mkdir -p $(RESET_REFERENCE)/src
+	@git archive $(RESET_REFERENCE_COMMIT) | tar -x -C $(RESET_REFERENCE)/src
+	@echo "synthesis of release 1.1 ($(RESET_REFERENCE_COMMIT))"
+	@$(MAKE) -s -C $(RESET_REFERENCE)/src build/hds_top/synth/hds_top.v > $(RESET_REFERENCE)/synth.log 2>&1 \
+	  || { tail -20 $(RESET_REFERENCE)/synth.log; exit 1; }
+
+reset-compare: $(RESET_REFERENCE)/src/build/hds_top/synth/hds_top.v $(BUILD)/synth/$(TOP).v
+	@$(call reset_compare_command,$<,$(BUILD)/synth/$(TOP).v)
+
+# a macro data register given a reset, and a reference without one register, must each fail
+RESET_BAD := build/reset_compare_selftest
+reset-compare-selftest: $(RESET_REFERENCE)/src/build/hds_top/synth/hds_top.v $(BUILD)/synth/$(TOP).v
+	@rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
+	@sed 's/\\u_class.tbl_d\[5\]\$$_DFF_P_ /\\u_class.tbl_d[5]$$_DFF_PN0_ /' $(BUILD)/synth/$(TOP).v > $(RESET_BAD)/data_reset.v
+	@sed '/\\u_cdc.sets\[3\]\$$_/s/sets\[3\]/lost_sets/' $< > $(RESET_BAD)/missing.v
+	@for case in data_reset:$<:$(RESET_BAD)/data_reset.v:'tbl_d.5., which has an asynchronous reset' \
+	  missing:$(RESET_BAD)/missing.v:$(BUILD)/synth/$(TOP).v:'is new in this release'; do \
+	  IFS=: read -r name before after message <<< "$$case"; \
+	  if $(call reset_compare_command,$$before,$$after) > $(RESET_BAD)/$$name.log 2>&1; then \
+	    echo "reset-compare-selftest: not caught: $$name"; exit 1; fi; \
+	  grep -q "$$message" $(RESET_BAD)/$$name.log || { cat $(RESET_BAD)/$$name.log; echo "reset-compare-selftest: failed otherwise: $$name"; exit 1; }; \
+	  echo "reset-compare-selftest: caught $$name: $$(grep FAIL $(RESET_BAD)/$$name.log | head -1)"; \
+	done
+	@echo "reset-compare-selftest: PASS"
