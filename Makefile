@@ -202,9 +202,10 @@ signoff: gds views check-backend
 	  scan-shift-reset-selftest reset-sync reset-sync-selftest equivalence-final equivalence-final-selftest \
 	  check-view-sdc-selftest pin-table-selftest pin-table-unchanged clock-latency report-exceptions \
 	  report-exceptions-selftest check-constants check-constants-selftest check-spares check-spares-selftest \
-	  spare-table-selftest global-route-selftest table-reset table-reset-selftest NETLIST=$(BUILD)/finish/$(TOP).v
+	  spare-table-selftest global-route-selftest table-reset table-reset-selftest reset-compare reset-compare-selftest \
+	  NETLIST=$(BUILD)/finish/$(TOP).v
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
-	$(MAKE) census census-selftest
+	$(MAKE) census census-selftest gating-table-selftest
 
 # the small picture in the README, made from the routed layout's picture
 readme-picture: $(BUILD)/finish/layout.png
