@@ -437,3 +437,73 @@ Release 1.0 has no spare cells, so the change was an all-layer functional ECO, m
 The synthesized patched copy has 39,018 cells, 1,083 more than release 1.0 (run signoff-9). Only 21 registers change their cone (``u_apb.cfg_changed``, ``u_apb.prdata[15:0]`` and ``u_runb.flag4[3:0]``), and 324 are new. The plan's estimate of about 900 added cells left out two kinds: synthesis gives each of the 256 new bits with a load enable a multiplexer of two cells, and each new flip-flop without a reset takes a tie cell on its reset pin (128), as every flip-flop of release 1.0 has a reset pin. With the leaf buffers and the repair's buffers the ECO added 1,654 cells and removed 63 (run signoff-9). Its goals are therefore at most 2,000 cells added, about 4% of the routed cells of release 1.0, and no start cell moved. The level ``hds_top_eco1`` holds the layout of release 1.0 as its frozen start: its pins, their order, the outline and the placement of every start cell are kept, and only the 63 cells of the old cones may go.
 
 At b43dc46, ``make signoff`` builds release 1.0, then the ECO on its database, and runs sign-off on both levels. The clock tree, the schedule, the hold buffers, the reset check and the scan chains were measured again on the ECO's layout by the same scripts as for release 1.0.
+
+Release 1.2: area and power recovery
+------------------------------------
+
+Release 1.2 is a full-layer revision of release 1.1. It keeps the function, the register map, the pins and their order, the outline, the macro places, the modes, the clocks and the limits of release 1.1, takes back area and power that release 1.0 left, and holds spare cells so that a later functional change can be made in the metal layers alone. The census of release 1.1 (run record *Census of release 1.1*) counted its cells, area and workload power by class and the duty of every register group's load enable, and each change below is made at the cause that it found. The RTL changes of this release are the clock gates. The figures of release 1.2 come from run ``signoff-11``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.1 cells
+     - release 1.2 cells
+   * - flip-flops
+     - 9,301
+     - @FLOPS@
+   * - logic
+     - 27,547
+     - @LOGIC@
+   * - clock buffers and gates
+     - 1,627
+     - @CLOCK@
+   * - tie cells
+     - 2,537
+     - @TIES@
+   * - buffers and inverters on constant nets
+     - 1,496
+     - @CONSTBUF@
+   * - hold buffers
+     - 2,140
+     - @HOLD@
+   * - repair buffers
+     - 4,261
+     - @REPAIR@
+   * - standard cells in all, spare cells apart
+     - 51,239
+     - @CELLS@
+
+Constants
+~~~~~~~~~
+
+Every scan flip-flop of the kit has a reset pin, so a register without a reset has its pin held high. In release 1.1 synthesis and repair left these pins, the macros' tied BIST and delay pins and the few other constant pins on 2,537 tie cells and 1,496 buffers and inverters. A stage after the scan stitch (``flow/ties.tcl``) rebuilds every constant net. It removes each buffer and inverter on a constant net, so that every constant pin takes its tie cell directly, and gives each group of at most eight pins within 50 um of each other a tie cell of its own at their centre. Pins of several macros along one pin edge share tie cells. The stage names the cells ``tie_N`` and their nets ``const_N`` and marks both so that later repair leaves them alone, and the reset-tree stage then has no special case for tied pins. In ``signoff-11`` it replaced @TIES_BEFORE@ tie cells and @REPEATERS@ buffers and inverters by @TIES_AFTER@ tie cells for @TIED_FLOPS@ flip-flop reset pins, @TIED_MACRO@ macro pins and @TIED_OTHER@ other pins, with at most @TIE_FANOUT@ pins a tie cell and a worst distance of @TIE_REACH@ um. ``make check-constants`` holds the finished netlist to these rules, spare inputs included, and finds no buffer or inverter on a constant net outside the spare clusters.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register group whose load enable is active in under a tenth of the workload's cycles, and that is not in the skew schedule, is clocked through ``hds_clock_gate`` with that enable and loses its load multiplexers. The gated groups, their flip-flops and the duty of their enables are listed in Clock-gated register groups (:doc:`clock_gating`), which is generated from the census of both releases, together with every low-duty register that keeps its multiplexer and the reason. Registers of one or two flip-flops keep their multiplexers, because a gate cell (30.8 um2) is larger than two multiplexers (18.1 um2 each). The filter state and the forward sums are scheduled and stay ungated.
+
+A gate that clocks registers with a reset also opens while its reset is asserted, so that a reset that is low from time 0 reaches the registers in simulation. No register gains or loses a reset, and the registers that drive a macro's address, data and mask have none. The placer puts each gate beside its registers, to which its output net pulls it, and the timer checks its enable at the gate's own clock pin with the propagated clock. The configuration crossing's held word (``u_cdc.cfg_core``) now loads through a gate that the synchronized request opens, so it stays qualified by that request, and the access crossing's result registers load through a gate opened at the start and end of an access.
+
+In ``signoff-11`` @GATED_FLOPS@ flip-flops load through @GATED_GATES@ gates added in this release, beside the 31 gates of the FIFO entries, and the clock network and flip-flops take @POWER_SEQ_CLOCK@ mW of the workload power against 43.4 mW in release 1.1.
+
+Sizing
+~~~~~~
+
+After setup repair at the clock-tree stage, cells on paths with slack to spare are sized down, down to a setup slack of 0.6 ns on the placement's wire estimates. Routing and extraction took up to 0.2 ns from that, which leaves the 0.4 ns that this release keeps at the slow corner in ``func``, a goal of the sign-off configuration. In ``signoff-11`` the step took the standard-cell area from @SIZING_BEFORE@ to @SIZING_AFTER@ um2, and the routed block has a worst ``func`` setup slack of @SETUP@ ns at the slow corner. Hold is repaired after sizing with the slow and fast corners active, as before.
+
+Spare cells
+~~~~~~~~~~~
+
+A stage after placement (``flow/spare_cells.tcl``) places 40 clusters in two rows along the logic band, at y = @ROW_LOW@ um and y = @ROW_HIGH@ um, with a pitch of @PITCH@ um and the rows staggered by half a pitch. Every flip-flop lies within 200 um of a cluster (worst @FLOP_REACH@ um). A cluster holds two scan flip-flops (sg13g2_sdfrbpq_1), two each of nand2, nor2 and inv, and one each of mux2, a21oi, o21ai, xor2 and buf_4, with four tie cells. One tie-high drives the eight inputs of the NAND and NOR gates, and three tie-lows drive the other 24 inputs, so the flip-flops are held in reset and the outputs are open. A cluster takes @CLUSTER_AREA@ um2 and the 40 take @SPARE_AREA@ um2, @SPARE_SHARE@% of the standard-cell area. The 2% of the plan followed from a smaller area of standard cells, and 40 clusters of this content cover the band at 200 um. The spare cells are named ``spareN_*``, are on no clock net and no scan chain, and are counted apart from the block's cells. Their place and contents are listed in Spare cells of hds_top (:doc:`spares`), which ``make spare-table`` generates from the finished layout, and ``make check-spares`` checks them there.
+
+Scan chains
+~~~~~~~~~~~
+
+The clk_core flip-flops are stitched into seven chains that differ by at most one flip-flop (@CHAIN_CORE@), and the clk_apb flip-flops form chain 7 on their own (@CHAIN_APB@ flip-flops).
+
+Flow
+~~~~
+
+The global-route stage stops on overflow by counting the markers that the router writes into its congestion report, and ``make global-route-selftest`` shows it stopping on a layout whose routing layers are blocked.

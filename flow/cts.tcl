@@ -84,6 +84,29 @@ foreach net $split {
     incr index
   }
 }
+
+# The builder may hang a clock gate above that level to make up for the tree behind it, and the gate's registers
+# would then miss the delay. Each load above the level takes the same delay cells in front of it.
+set early {}
+foreach level [lrange $levels 0 [expr {[lsearch -exact $levels $split] - 1}]] {
+  foreach net $level {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]]} {
+        lappend early $iterm
+      }
+    }
+  }
+}
+foreach iterm $early {
+  set load [sta_pin $iterm]
+  foreach cell $tree_delay_cells {
+    set delay [insert_buffer -buffer_cell $cell -load_pins $load -buffer_name tree_delay$index -net_name tree_delay$index]
+    set load [get_pins [get_full_name $delay]/A]
+    incr index
+  }
+}
+puts "cts: [llength $early] loads above the delayed level take the delay, such as [lmap iterm [lrange $early 0 2] { [$iterm getInst] getName }]"
+
 detailed_placement
 check_placement
 
@@ -96,6 +119,7 @@ report_clock_latency > $out_dir/clock_latency.txt
 set file [open $out_dir/summary.txt w]
 puts $file "tree_levels [llength $levels]"
 puts $file "delayed_nets [llength $split]"
+puts $file "delayed_loads [llength $early]"
 timing_summary $file $scenes
 close $file
 save_stage cts
