@@ -6,6 +6,7 @@ module hds_obj_slice
   input  logic        clk,
   input  logic        rst_n,
   input  logic        mac_rst_n,
+  input  logic        scan_en,
   input  obj_cmd_t    cmd,
   input  logic [31:0] operand,
   output logic        close_valid,
@@ -52,6 +53,7 @@ module hds_obj_slice
   logic [31:0] w3_rec;
 
   logic [31:0] fold_rec;
+  logic fold_clk;
 
   logic [31:0] base_rec;
   logic [31:0] add_rec;
@@ -204,10 +206,15 @@ module hds_obj_slice
   end
 
   // child record of a fold, held until its fold add
-  always_ff @(posedge clk) begin
-    if (s2_fold_read) begin
-      fold_rec <= base_rec;
-    end
+  hds_clock_gate u_fold_gate (
+    .clk    (clk),
+    .en     (s2_fold_read),
+    .test_en(scan_en),
+    .gclk   (fold_clk)
+  );
+
+  always_ff @(posedge fold_clk) begin
+    fold_rec <= base_rec;
   end
 
   // record macro
