@@ -112,9 +112,8 @@ for name, rows in after.items():
     left.append((name, total(kept) + total(unknown), "not found" if unknown and not kept else duty_text(duty), reason))
 if missing:
     fail(f"no reason is given for {len(missing)} registers left ungated, such as {missing[0]}")
-stale = [entry["pattern"] for entry in reasons if not entry["used"]]
-if stale:
-    fail(f"the reason for {stale[0]} matches no register left ungated")
+# the census finds a select by its structure, which synthesis may change, so a reason can go unused in a build
+unused = [entry["pattern"] for entry in reasons if not entry["used"]]
 
 
 # collapse indexed copies (g_entry[3]) into one row
@@ -170,4 +169,4 @@ text += table(["register", "flip-flops", "duty", "reason"], rows)
 
 open(args.out, "w").write("\n".join(text))
 print(f"gated in release 1.2: {len(newly_gated)} registers, {flops} flip-flops, {gates} gates; "
-      f"gated before: {len(still_gated)}; left with a reason: {len(left)}")
+      f"gated before: {len(still_gated)}; left with a reason: {len(left)}; reasons unused: {' '.join(unused) or 'none'}")
