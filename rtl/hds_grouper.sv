@@ -369,25 +369,71 @@ module hds_grouper
     if (!rst_n) begin
       rd_pending <= 1'b0;
       store_word_valid <= 1'b0;
-      read_count <= '0;
-      prev_count <= '0;
-      write_count <= '0;
       outstanding <= '0;
-      write_half <= 1'b0;
     end else if (boundary) begin
       rd_pending <= 1'b0;
       store_word_valid <= 1'b0;
-      read_count <= '0;
-      prev_count <= write_count;
-      write_count <= '0;
       outstanding <= '0;
-      write_half <= !write_half;
     end else begin
       rd_pending <= rd_en;
       store_word_valid <= rd_pending || (store_word_valid && !load);
-      read_count <= read_count + read;
-      write_count <= write_count + store;
       outstanding <= outstanding + read - retire;
+    end
+  end
+
+  // store counts, each behind a gate that opens on its own step or a boundary
+  logic boundary_clk;
+  logic read_count_clk;
+  logic write_count_clk;
+
+  hds_clock_gate u_boundary_gate (
+    .clk    (clk),
+    .en     (boundary_or_reset),
+    .test_en(scan_en),
+    .gclk   (boundary_clk)
+  );
+
+  hds_clock_gate u_read_count_gate (
+    .clk    (clk),
+    .en     (read || boundary_or_reset),
+    .test_en(scan_en),
+    .gclk   (read_count_clk)
+  );
+
+  hds_clock_gate u_write_count_gate (
+    .clk    (clk),
+    .en     (store || boundary_or_reset),
+    .test_en(scan_en),
+    .gclk   (write_count_clk)
+  );
+
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_count <= '0;
+      write_half <= 1'b0;
+    end else begin
+      prev_count <= write_count;
+      write_half <= !write_half;
+    end
+  end
+
+  always_ff @(posedge read_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_count <= '0;
+    end else if (boundary) begin
+      read_count <= '0;
+    end else begin
+      read_count <= read_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge write_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_count <= '0;
+    end else if (boundary) begin
+      write_count <= '0;
+    end else begin
+      write_count <= write_count + 1'b1;
     end
   end
 
