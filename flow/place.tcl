@@ -15,6 +15,24 @@ check_constraints $out_dir/check_setup.txt
 # because a long wire from a capture register beside a macro to its logic in the band stays unbuffered while it
 # keeps within the slew and load limits
 buffer_ports -inputs -outputs
+
+# Setup repair may take a port buffer out as one of its moves, and every signal port must keep one, so the
+# buffers on the port nets are held as they are.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_apb}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers held"
+
 estimate_parasitics -placement
 repair_design
 set unrepaired [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
