@@ -129,13 +129,14 @@ proc weak {net} {
 # A tap is a net of the tree with room for one more load. Near taps come first: the nearest ring of nets that
 # holds one whose clock, through the feed and the group's own buffers, comes at or a little before the plan. Of
 # those the latest is taken, so that trim cells make up the least.
-proc pick_tap {wanted place own before} {
+proc pick_tap {wanted place own before {tried {}}} {
   set fallback ""
   foreach radius {300 600 1200 2400 1e9} {
     set best ""
     foreach net $::nets {
       set arrival [dict get $::arrivals $net]
-      if {[llength [loads $net]] >= $::cts_cluster_size || ($before ne "" && $arrival >= $before) || [weak $net]} {
+      if {[llength [loads $net]] >= $::cts_cluster_size || ($before ne "" && $arrival >= $before) || [weak $net]
+          || [$net getName] in $tried} {
         continue
       }
       set from [net_place $net]
@@ -170,6 +171,7 @@ measure
 puts "unscheduled median arrival before the schedule [format %.3f $median] ns"
 
 set entries {}
+set tried {}
 set index 0
 foreach group [read_schedule] {
   lassign $group name query offset
@@ -209,11 +211,15 @@ for {set round 1} {$round <= $schedule_rounds} {incr round} {
       if {$change eq ""} {
         set change -
       }
+      # The feed's delay is only estimated, so an earlier tap can bring a later clock. Each tap that a group
+      # has tried is kept with its error and not tried again, and the best of them is taken back at the end.
       if {$change eq "-" && $error > 0} {
         set tap [[[head $driver] findITerm A] getNet]
+        dict lappend tried $index [list [$tap getName] $error]
         set earlier [expr {[dict get $arrivals $tap] - $schedule_tolerance}]
         unfeed $driver
-        set tap [pick_tap [expr {$median + $offset}] $place $own $earlier]
+        set tap [pick_tap [expr {$median + $offset}] $place $own $earlier \
+          [lmap try [dict get $tried $index] { lindex $try 0 }]]
         feed $index $driver $tap
         set change "tap [$tap getName]"
       }
@@ -225,6 +231,39 @@ for {set round 1} {$round <= $schedule_rounds} {incr round} {
     break
   }
   detailed_placement
+}
+
+# a group that still misses goes back to the best tap it tried, if that came nearer
+if {$missed} {
+  measure
+  set moved 0
+  foreach entry $entries {
+    lassign $entry index name driver iterms offset place own
+    set error [expr {[group_arrival $iterms] - $median - $offset}]
+    if {abs($error) <= $schedule_tolerance || ![dict exists $tried $index]} {
+      continue
+    }
+    set best [lindex [lsort -real -index 1 [lmap try [dict get $tried $index] { list [lindex $try 0] [expr {abs([lindex $try 1])}] }]] 0]
+    if {[lindex $best 1] < abs($error)} {
+      unfeed $driver
+      feed $index $driver [[ord::get_db_block] findNet [lindex $best 0]]
+      puts $log [join [list end $name [format %.3f $offset] - [format %+.3f $error] "back to tap [lindex $best 0]"] \t]
+      incr moved
+    }
+  }
+  if {$moved} {
+    detailed_placement
+    measure
+    set missed 0
+    foreach entry $entries {
+      lassign $entry index name driver iterms offset place own
+      set error [expr {[group_arrival $iterms] - $median - $offset}]
+      puts $log [join [list end $name [format %.3f $offset] [format %.3f [expr {$error + $offset}]] [format %+.3f $error] -] \t]
+      if {abs($error) > $schedule_tolerance} {
+        incr missed
+      }
+    }
+  }
 }
 close $log
 if {$missed} {
