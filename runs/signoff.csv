@@ -5,19 +5,19 @@ hds_top,bench_sets_per_cycle_loss,0.7748
 hds_top,bench_workload_cycles,18517
 hds_top,bench_workload_end_ns,161311
 hds_top,bench_workload_start_ns,7699
-hds_top,cell_area_um2,942737
+hds_top,cell_area_um2,931417
 hds_top,core_area_um2,3.71202e+06
 hds_top,die_area_um2,3.78904e+06
-hds_top,excepted_endpoints,3620
+hds_top,excepted_endpoints,4860
 hds_top,exceptions,14
-hds_top,hold_slack_ns,0.068839
+hds_top,hold_slack_ns,0.022968
 hds_top,max_delays_ns,8.333
 hds_top,period_ns,8.333
-hds_top,power_mw,61.7768
-hds_top,setup_slack_ns,1.00711
-hds_top,synth_cells,37935
-hds_top,timed_endpoints,40448
-hds_top,wire_length_um,3.05321e+06
+hds_top,power_mw,51.6554
+hds_top,setup_slack_ns,1.19338
+hds_top,synth_cells,34449
+hds_top,timed_endpoints,42806
+hds_top,wire_length_um,2.92778e+06
 hds_top_eco1,bench_cycles,20055
 hds_top_eco1,bench_sets_per_cycle,1
 hds_top_eco1,bench_sets_per_cycle_loss,0.7748
