@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. The chip level receives the views below and the GDS, and this page gives what it must provide in return. Each figure names its run, or the command that measured it on the layout of signoff-8 (commit 2d89dc6).
+Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. The chip level receives the views below and the GDS, and this page gives what it must provide in return. This page describes release 1.2. Each figure names its run, or the command that measured it on the layout of signoff-11 (commit c6826c6). Release 1.2 keeps the pins, their order, the outline, the macro places and the supply straps of releases 1.0 and 1.1, so an integration of either stands, with the new clock latency and reference registers below.
 
 Hand-off views
 --------------
@@ -47,12 +47,16 @@ The views are rebuilt from the RTL and the scripts and are not committed. Files 
      - ``runs/skew_schedule.tsv`` (committed, generated)
      - ``check-schedule``
      - planned and achieved clock offsets of the macros and loop registers
+   * - spare cells
+     - Spare cells of hds_top (:doc:`spares`, committed, generated)
+     - ``spare-table``
+     - place and contents of each spare cluster, for a change in the metal layers
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the SRAM macros). The parasitics are extracted with the kit's nominal rules, and their capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast one.
 
 The written constraints hold plain numbers and SDC commands alone. They read no other file, name no path, and give every port delay with the register it is counted from (``-reference_pin``). ``make views`` stops unless both files pass ``scripts/check_view_sdc.tcl``, which rejects a path of the build machine or a command outside SDC and reads each file back against the routed netlist at the slow corner, where any error or warning fails. The Liberty views are written from the functional constraints without the board's driving cells. They leave out the bounds that end inside the block (the crossings and the reset pins), so those arcs read tighter than in the block's constraints.
 
-In signoff-8 the block met its constraints in both modes at all three corners, with a worst setup slack of +1.007 ns in ``func`` and +3.066 ns in ``shift`` and a worst hold slack of +0.069 ns.
+In signoff-11 the block met its constraints in both modes at all three corners, with a worst setup slack of +1.193 ns in ``func`` and +2.181 ns in ``shift`` and a worst hold slack of +0.023 ns.
 
 Pins
 ----
@@ -73,13 +77,13 @@ The port budgets are 3.7 ns on the south inputs, 3.3 ns on the north edge and 10
      - reference register clock pin
      - ports
    * - ``clk_core``
-     - ``u_ch1.pres[0]$_DFF_P_/CLK``
+     - ``u_runb.g_entry[9].stored[1]$_DFF_P_/CLK``
      - samples, angle, track strobe, records and ready inputs, ``scan_in[6:0]``, ``scan_out[6:0]``, ``rst_core_n``
    * - ``clk_apb``
-     - ``u_apb.acc_index[0]$_DFFE_PP0P_/CLK``
+     - ``u_cdc.acc_rdata[0]$_DFF_PP0_/CLK``
      - APB, ``scan_in[7]``, ``scan_out[7]``, ``apb_presetn``
 
-The chip's clock tree must therefore treat each clock pin of the block as one sink whose insertion delay is the arrival at the reference register. The figures below were measured with ``make clock-latency`` in signoff-8, which loads one corner in each session. The slow median equals that of ``make check-clock-tree`` in the same run.
+The chip's clock tree must therefore treat each clock pin of the block as one sink whose insertion delay is the arrival at the reference register. The figures below were measured with ``make clock-latency`` in signoff-11, which loads one corner in each session. The slow median equals that of ``make check-clock-tree`` in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -89,19 +93,19 @@ The chip's clock tree must therefore treat each clock pin of the block as one si
      - clk_core at the reference register
      - clk_apb at the reference register
    * - slow
-     - 2.251 ns
-     - 2.228 ns
-     - 0.576 ns
+     - 2.355 ns
+     - 2.324 ns
+     - 1.075 ns
    * - typical
-     - 1.394 ns
-     - 1.377 ns
-     - 0.365 ns
+     - 1.468 ns
+     - 1.457 ns
+     - 0.681 ns
    * - fast
-     - 0.916 ns
-     - 0.902 ns
-     - 0.248 ns
+     - 0.966 ns
+     - 0.964 ns
+     - 0.456 ns
 
-The median is taken over the clk_core registers outside the skew schedule and must stay at or below 3.0 ns at the slow corner. The skew schedule clocks the macro pins up to 0.8 ns early and the two loop register groups about 0.2 ns late. It is internal to the block and needs nothing from the chip. The Liberty views give the whole range of the tree, the scheduled macro pins included, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk_core`` (about 1.27 ns and 2.31 ns at the slow corner and the smallest input slew). A chip tool that balances the block to either end of that range would place the port budgets wrong by up to about 1.0 ns, so the sink delay must be set to the reference figure.
+The median is taken over the clk_core registers outside the skew schedule and must stay at or below 3.0 ns at the slow corner. The skew schedule clocks the macro pins up to 0.8 ns early and the two loop register groups about 0.2 ns late. It is internal to the block and needs nothing from the chip. The Liberty views give the whole range of the tree, the scheduled macro pins included, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk_core`` (about 1.35 ns and 2.38 ns at the slow corner and the smallest input slew). A chip tool that balances the block to either end of that range would place the port budgets wrong by up to about 1.0 ns, so the sink delay must be set to the reference figure.
 
 Both resets are asynchronous and active low, and are synchronized inside the block. Either can be asserted alone, and the interface document gives the outcome (Resets). A core reset does not clear the response table, so the host loads it once after power-up.
 
@@ -137,21 +141,21 @@ The block's supply pins are its TopMetal1 straps, which run upright across the w
 
 The two nets alternate every 37.8 um. The same figures are generated from the abstract in Pins of hds_top (Supply straps).
 
-Static IR drop must stay under 3% per rail in the block, which is the block's share of the chip's budget. Sign-off measured 0.069% (0.83 mV) in signoff-8, with every TopMetal1 strap held at its supply as an ideal source. The real drop depends on the chip's TopMetal2 feed, so the chip's analysis must include the block, and a feed that reaches fewer straps raises the block's share.
+Static IR drop must stay under 3% per rail in the block, which is the block's share of the chip's budget. Sign-off measured 0.056% (0.67 mV) in signoff-11, with every TopMetal1 strap held at its supply as an ideal source. The real drop depends on the chip's TopMetal2 feed, so the chip's analysis must include the block, and a feed that reaches fewer straps raises the block's share.
 
-Power is 61.8 mW at the typical corner over the bench's workload, which presents one sample set per cycle (sign-off ``power``, signoff-8). Of this the macros take 18.1 mW and the clock 11.6 mW.
+Power is 51.7 mW at the typical corner over the bench's workload, which presents one sample set per cycle (sign-off ``power``, signoff-11). Of this the macros take 18.1 mW, the clock network 11.0 mW and the flip-flops 20.4 mW (census of signoff-11). Release 1.1 took 63.8 mW.
 
 What the chip adds
 ------------------
 
 - The TopMetal2 feed over the straps above.
 - Metal fill over the block's area. The block carries filler cells but no metal fill, and the density rules were never run on it. The abstract blocks Metal1 to TopMetal1 over the whole block, so fill and the density check must be done on the merged GDS.
-- The chip's own DRC and LVS over the block. The block passed the kit's main DRC rules and LVS in signoff-8, and the kit's extra DRC rules were run once on the same layout (run drc-extra-2).
+- The chip's own DRC and LVS over the block. The block passed the kit's main DRC rules and LVS in signoff-11, and the kit's extra DRC rules were run once on the same layout (run drc-extra-4).
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths below were counted from the scan stitch listing, which ``scripts/scan_chains.py`` matched against the routed netlist of signoff-8 with every scan flip-flop on one chain. The scan shift check of signoff-8 shifted through all eight chains of the routed netlist.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths below were counted from the scan stitch listing, which ``scripts/scan_chains.py`` matched against the routed netlist of signoff-11 with every scan flip-flop on one chain. The scan shift check of signoff-11 shifted through all eight chains of the routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -161,15 +165,15 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths 
      - flip-flops in each chain
    * - 0, 2, 4
      - ``clk_core``
-     - 1,246
+     - 1,274
    * - 1, 3, 5, 6
      - ``clk_core``
-     - 1,245
+     - 1,273
    * - 7
      - ``clk_apb``
-     - 259
+     - 387
 
-The chains hold 8,977 flip-flops in all. In shift, ``scan_en`` must be high and both resets (``rst_core_n``, ``apb_presetn``) must be held high, because the reset synchronizers are bypassed under ``scan_en`` and the reset pins then reach the flip-flops directly. The clock gates are enabled by ``scan_en``, so every register shifts. The ``shift`` constraints time a 40 ns period on both clocks and give each scan port a quarter of it. Capture runs with ``scan_en`` low and is timed by the ``func`` constraints. Paths between the two clocks have no hold check in either mode, so a capture cycle should pulse one clock at a time. No test patterns were generated for the block and no fault coverage was measured.
+The chains hold 9,301 flip-flops in all, so the longest shift is 1,274 cycles. The 80 flip-flops of the spare clusters are on no chain. In shift, ``scan_en`` must be high and both resets (``rst_core_n``, ``apb_presetn``) must be held high, because the reset synchronizers are bypassed under ``scan_en`` and the reset pins then reach the flip-flops directly. The clock gates are enabled by ``scan_en``, so every register shifts. The ``shift`` constraints time a 40 ns period on both clocks and give each scan port a quarter of it. Capture runs with ``scan_en`` low and is timed by the ``func`` constraints. Paths between the two clocks have no hold check in either mode, so a capture cycle should pulse one clock at a time. No test patterns were generated for the block and no fault coverage was measured.
 
 The ten SRAM macros are outside the chains, and their BIST pins are tied off, so production scan test does not test them. Scan reaches the standard-cell logic between scan flip-flops. It does not reach the macros' arrays and decoders, the logic whose only loads are macro inputs (addresses, write data and enables between the last flip-flop and the macro pins), which no scan flip-flop observes, or the read data from the macro outputs into the capture registers beside the macro pins, which scan cannot set. The response table can be tested over APB, since every ``TABLE`` word reads back as written. The profiles, the run store and the object slices have no host access and are reached only through processing, and the block has no test for them.
 
@@ -178,31 +182,40 @@ Start-up
 
 After power-up and both resets, the host writes the response table (``TABLE``), sets ``SHIFT``, ``MASK``, ``REFCH`` and ``K0`` to ``K3``, and sets ``CTRL.ENABLE``. The core has run its clear sweep by then. Processing starts at the next track strobe, and the first track is the learning track. ``SETS`` then counts every set, and stops at the first loss, which the host sees in ``STATUS.LOSS``.
 
-Release 1.1
+Spare cells
 -----------
 
-Release 1.1 is the same block after an engineering change order that adds the registers ``MINRES0`` .. ``MINRES3`` (interface document, register map). Its views carry the same names and lie under ``build/hds_top_eco1`` (``make eco1-views``, GDS by ``make eco1-gds``). The pins, their order, the outline and the placement of every cell of release 1.0 are unchanged, which sign-off's ``frozen`` check confirmed in signoff-9, so the abstract's pins and the TopMetal1 straps are those of release 1.0 and the pin table holds for both. The ports and their budgets are unchanged.
+The block holds 40 clusters of spare cells for a later change in the metal layers alone. Their place and contents are listed in Spare cells of hds_top (:doc:`spares`). Every input of a cluster sits on one of its four tie cells and every output is open. The spare flip-flops take their clock, data and scan pins from ties and are held in reset, so a change that uses one must reconnect its clock pin to a leaf net of its clock tree and its reset pin to the block's reset net. The chip's tools must keep the cells named ``spareN_*`` and their tie cells.
 
-The chip must take the new clock latency and reference registers. The written constraints of release 1.1 count the clk_core port budgets from ``u_ch3.wr_data[12]$_DFFE_PP_/CLK``, the register nearest the new mean arrival, and those of clk_apb from the same register as before. The figures were measured by ``make eco1-clock-latency`` on the build of signoff-9, one corner a session.
+Earlier releases
+----------------
+
+Release 1.0 (signoff-8, commit 2d89dc6) and release 1.1 (signoff-9, commit 8bbfe47) have the same pins, pin order, outline, macro places and supply straps as release 1.2, so the pin table holds for all three. Release 1.1 added the registers ``MINRES0`` .. ``MINRES3`` (interface document, register map) by an engineering change order on the layout of release 1.0. The host must program each ``MINRESn`` above the residual noise of its channel. At the reset value of 0 the block flags as release 1.0 does.
+
+For each release the chip must take its own clock latency and reference registers:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - clk_core median insertion delay
-     - clk_core at the reference register
-     - clk_apb at the reference register
-   * - slow
-     - 2.269 ns
+   * - release
+     - clk_core reference register
+     - clk_core at it, slow
+     - clk_apb reference register
+     - clk_apb at it, slow
+   * - 1.0 (signoff-8)
+     - ``u_ch1.pres[0]$_DFF_P_/CLK``
+     - 2.228 ns
+     - ``u_apb.acc_index[0]$_DFFE_PP0P_/CLK``
+     - 0.576 ns
+   * - 1.1 (signoff-9)
+     - ``u_ch3.wr_data[12]$_DFFE_PP_/CLK``
      - 2.252 ns
+     - ``u_apb.acc_index[0]$_DFFE_PP0P_/CLK``
      - 0.635 ns
-   * - typical
-     - 1.405 ns
-     - 1.397 ns
-     - 0.400 ns
-   * - fast
-     - 0.924 ns
-     - 0.920 ns
-     - 0.268 ns
+   * - 1.2 (signoff-11)
+     - ``u_runb.g_entry[9].stored[1]$_DFF_P_/CLK``
+     - 2.324 ns
+     - ``u_cdc.acc_rdata[0]$_DFF_PP0_/CLK``
+     - 1.075 ns
 
-The scan chains of release 1.1 hold 1,345, 1,285, 1,283, 1,263, 1,247, 1,246 and 1,245 flip-flops on clk_core (chains 0 to 6) and 387 on clk_apb (chain 7), 9,301 in all, so the longest shift is 1,345 cycles. Workload power is 63.8 mW and the static drop 0.069% (signoff-9). The host must program each ``MINRESn`` above the residual noise of its channel. At the reset value of 0 the block flags as release 1.0 does.
+Release 1.2 clocks 2,418 more flip-flops through clock gates. Scan shift works as before, since every gate is open while ``scan_en`` is high. Its clk_apb reference register sees the clock 0.44 ns later than that of release 1.1 at the slow corner.
