@@ -370,9 +370,102 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 891,941
      - 45,778
      - 
+   * - signoff-10
+     - b43dc46, clean checkout, no lock folder beside it, levels ``hds_top`` and ``hds_top_eco1``
+     - sign-off, PASS on both levels (figures as signoff-8 and signoff-9)
+     - +0.808 (1.1)
+     - 0
+     - +0.068 (1.1)
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 51,239 (1.1)
+     - 
+   * - spare-allow-1
+     - a trial build of release 1.2, copy of the configuration that allows ``constant_output`` on ``spare*``, ``--only structure``
+     - sign-off, FAIL: the entry matches no finding
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`recovery`
+   * - mutant-91-probe
+     - release 1.2 RTL with the access result gate's enable held open, ``make table-reset`` sweep
+     - not caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`recovery`
+   * - ci-7ddbf71
+     - 7ddbf71, ``.ci/run`` on a clean clone with an empty HOME, alone on the machine
+     - CI, passed in 26 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-11
+     - c6826c6, clean checkout into an empty build folder, ``--record``, release 1.2
+     - sign-off, PASS, 30 checks passed, goals and faults included
+     - +1.193
+     - 0
+     - +0.023
+     - +2.181
+     - +0.023
+     - 0
+     - 0
+     - 931,417
+     - 42,923
+     - :doc:`recovery`
+   * - release-4
+     - c6826c6, the build of signoff-11, ``--release``
+     - SIGNOFF PASS by the release bars, 31 checks passed, ``lock`` and ``record`` included, nothing open
+     - +1.193
+     - 0
+     - +0.023
+     - +2.181
+     - +0.023
+     - 0
+     - 0
+     - 931,417
+     - 42,923
+     - :doc:`recovery`
+   * - drc-extra-4
+     - the GDS of signoff-11, release 1.2
+     - still running when this was written: five of the six groups of extra rules (extra1 to extra5) finished with 0 markers, and group extra0, which took 1.9 hours on earlier layouts, had not finished
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - running (no marker in five of six groups so far)
+     - 
+     - 
+     - :doc:`extra_drc`
 
-``signoff.csv`` holds the main figures of both levels as the recorded run ``signoff-9`` (commit 8bbfe47, with ``--record``) wrote them; its ``hds_top`` rows equal those that ``signoff-7`` (commit 6691587) had written, and those of ``hds_top_eco1`` are new. Up to signoff-6 it held those of ``signoff-3``. The sign-off command writes it, and its check ``record`` holds later runs to it.
+``signoff.csv`` holds the main figures of release 1.2 (level ``hds_top``) as the recorded run ``signoff-11`` (commit c6826c6, with ``--record``) wrote them, and those of release 1.1 (level ``hds_top_eco1``) as ``signoff-9`` (commit 8bbfe47) wrote them. Before release 1.2 its ``hds_top`` rows held release 1.0, as ``signoff-7`` and ``signoff-9`` wrote them. The sign-off command writes it, and its check ``record`` holds later runs to it.
 
 ``congestion.rst`` gives the global router's use of each layer and its heat map for the final placement.
 
 The runs before pass-1 were made from the working tree while the RTL and the flow were being written; the source column names the nearest commit.
+
+``census_1_1`` and ``census_1_2`` hold the census of release 1.1 (a build of b43dc46, level ``hds_top_eco1``) and of release 1.2 (the build of ``signoff-11``), as ``scripts/census.py`` wrote them, and ``recovery.rst`` compares them.

@@ -1,109 +1,110 @@
 # Tikopia-HDS
 
-Tikopia-HDS is the four-channel haze and defect separator of a wafer-surface scanner's detection ASIC. It takes one set of four 16-bit samples, a spindle angle and a track strobe per cycle at 120 MHz, keeps a background profile of 512 bins per channel, flags samples that stand out from it, groups flagged runs of neighbouring tracks into objects and classifies each object through a response table. It sends 64-bit defect and haze records, and the host configures it over APB on its own clock. It is one flat block, `hds_top`, in IHP SG13G2, with ten SRAM macros, taken from RTL to GDS here. Release 1.1 added a programmable minimum residual per channel (`MINRES0` .. `MINRES3`), made as an engineering change order on the routed database of release 1.0. The trunk now holds the RTL of release 1.1 with the change folded in, and its next full-layer revision is release 1.2 (area and power recovery).
+Tikopia-HDS is the four-channel haze and defect separator of a wafer-surface scanner's detection ASIC. It takes one set of four 16-bit samples, a spindle angle and a track strobe per cycle at 120 MHz, keeps a background profile of 512 bins per channel, flags samples that stand out from it, groups flagged runs of neighbouring tracks into objects and classifies each object through a response table. It sends 64-bit defect and haze records, and the host configures it over APB on its own clock. It is one flat block, `hds_top`, in IHP SG13G2, with ten SRAM macros, taken from RTL to GDS here. The trunk holds release 1.2, a full-layer revision of release 1.1 with the same function, registers, pins, outline and macro places, which takes back area and power and carries spare cells for a later change in the metal layers alone.
 
-![Routed layout of hds_top](runs/layout.png)
+![Routed layout of hds_top, release 1.2](runs/layout.png)
 
-The strip is 3,870 x 979 um. The profiles and the run store lie along the south edge, the object slices and the response table along the north edge, and the logic between them (picture made by `make readme-picture` from the layout of run `signoff-8`).
+The strip is 3,870 x 979 um. The profiles and the run store lie along the south edge, the object slices and the response table along the north edge, and the logic between them (picture made by `make readme-picture` from the layout of run `signoff-11`). The clock gates and the 40 spare clusters are marked in the record of release 1.2 (`runs/recovery.rst`).
 
 ## Targets
 
-Release 1.0 figures come from the sign-off run `signoff-8` of commit 2d89dc6, and release 1.1 figures from `signoff-9` of commit 8bbfe47, each `make signoff` in a clean checkout into an empty build folder; `signoff-9` built and signed off both levels, and gave release 1.0 the same figures as `signoff-8`. All are at the slow corner (1.08 V, 125 C) with 5% OCV unless stated. The own checks ran in the same `make signoff`.
+Release 1.1 figures come from the sign-off run `signoff-9` of commit 8bbfe47 and release 1.2 figures from `signoff-11` of commit c6826c6, each `make signoff SIGNOFF_FLAGS=--record` in a clean checkout into an empty build folder, with the own checks in the same run. All are at the slow corner (1.08 V, 125 C) with 5% OCV unless stated.
 
-| target | limit | release 1.0 (`hds_top`) | release 1.1 (`hds_top_eco1`) | source |
+| target | limit | release 1.1 (`signoff-9`) | release 1.2 (`signoff-11`) | source |
 |---|---|---|---|---|
-| setup, clk_core and clk_apb, func | >= 0 | +1.007 ns | +0.808 ns | sign-off `slack` |
-| setup, shift | >= 0 | +3.066 ns | +2.381 ns | sign-off `slack` |
-| hold, both modes, slow and fast | >= 0 | +0.069 ns (fast), +0.241 ns (slow) | +0.067 ns (fast), +0.237 ns (slow) | sign-off `slack` |
-| clk_core median insertion delay | <= 3.0 ns | 2.251 ns (sign-off's mean latency 2.283 ns) | 2.269 ns (sign-off 2.305 ns) | `make check-clock-tree`, `make eco1-check-clock-tree` |
-| skew among unscheduled clk_core flops | <= 0.6 ns | 0.247 ns (sign-off 0.332 ns) | 0.241 ns (sign-off 0.329 ns) | the same |
-| scheduled offsets | within 1.2 ns of the median, within 100 ps of plan | every group within 50 ps of plan (`runs/skew_schedule.tsv`) | every group within 50 ps of plan (`runs/skew_schedule_eco1.tsv`) | `make check-schedule`, `make eco1-check-schedule` |
-| hold buffers | < 8% of standard-cell area | 1.81% (2,140 cells) | 1.75% | `make check-hold-buffers`, `make eco1-check-hold-buffers` |
-| static IR drop per rail | < 3% | 0.069% (0.83 mV), fed over the TopMetal1 pins | 0.069% (0.83 mV) | sign-off `ir` |
-| die area (goal) | <= 3,789,043 um2 | 3,789,042 um2 (3,870.24 x 979.02 um) | 3,789,042 um2, outline frozen | sign-off `goals` |
+| setup, clk_core and clk_apb, func | >= 0; release 1.2 keeps +0.4 ns (goal) | +0.808 ns | +1.193 ns | sign-off `slack`, `goals` |
+| setup, shift | >= 0 | +2.381 ns | +2.181 ns | sign-off `slack` |
+| hold, both modes, slow and fast | >= 0 | +0.067 ns (fast), +0.237 ns (slow) | +0.023 ns (fast), +0.199 ns (slow) | sign-off `slack` |
+| clk_core median insertion delay | <= 3.0 ns | 2.269 ns | 2.355 ns | `make check-clock-tree` |
+| skew among unscheduled clk_core flops | <= 0.6 ns | 0.241 ns | 0.227 ns | the same |
+| scheduled offsets | within 1.2 ns of the median, within 100 ps of plan | every group within 50 ps of plan | every group within 32 ps of plan (`runs/skew_schedule.tsv`) | `make check-schedule` |
+| hold buffers | < 8% of standard-cell area | 1.75% | 0.54% | `make check-hold-buffers` |
+| static IR drop per rail | < 3% | 0.069% (0.83 mV) | 0.056% (0.67 mV) | sign-off `ir` |
+| die area (goal) | <= 3,789,043 um2 | 3,789,042 um2 | 3,789,042 um2, outline of release 1.1 | sign-off `goals`, `make check-floorplan` |
 | sustained rate | >= 1.0 sets per cycle | 1.0000 | 1.0000 | bench `workload` |
-| DRC, LVS | no marker | 0, pass (the kit's main rules; the extra rules gave 0 on the same layout in run `drc-extra-2`) | 0, pass (the kit's main rules; the extra rules gave 0 in run `drc-extra-3`) | sign-off `drc`, `lvs` |
-| placed cells (estimate) | about 31,000 | 45,778 placed, 49,648 after finish, at GROUP_WINDOW 2 | 51,239 after finish | flow, `runs/group_window.rst` |
-| ECO cells added, moved (goals) | at most 2,000, none | | 1,654 added, 63 removed, none moved | sign-off `frozen`, `goals` |
+| DRC, LVS | no marker | 0, pass (extra rules: 0 in `drc-extra-3`) | 0, pass (extra rules: running (no marker in five of six groups so far) in `drc-extra-4`) | sign-off `drc`, `lvs` |
+| workload power (goal) | <= 60.6 mW, 5% below 63.8 mW | 63.8 mW | 51.7 mW | sign-off `power`, typical corner |
+| cells after finish, spare cells, fill and taps apart | <= 47,239, 4,000 below 51,239 | 51,239 | 42,923 | `make census` |
+| pins, pin order, outline, macro places | those of release 1.1 | | unchanged | `make pin-table-unchanged`, `make check-floorplan` |
+| placed cells (estimate) | about 31,000 | | 43,603 placed at GROUP_WINDOW 2 | flow, `runs/group_window.rst` |
 
-Power in the workload run is 61.8 mW for release 1.0 and 63.8 mW for release 1.1 (sign-off `power`, typical corner). The design is one flat level, so flat timing across a hierarchy has nothing to judge; sign-off times the whole flat layout in both modes at all three corners.
+Figures of release 1.0 (`signoff-8`) are in `runs/release_1_0.rst`. The design is one flat level, so flat timing across a hierarchy has nothing to judge; sign-off times the whole flat layout in both modes at all three corners.
 
 ## Releases
 
-Each release is rebuilt from a checkout of the last commit that builds it, with no lock folder beside the checkout, by `make signoff` into an empty build folder. At b43dc46 that command builds release 1.0 (level `hds_top`), then the ECO on its routed database and sign-off of release 1.1 (level `hds_top_eco1`). The trunk after b43dc46 holds only the folded design.
+Each release is rebuilt from a checkout of the last commit that builds it, by `make signoff` into an empty build folder. At b43dc46 that command builds release 1.0 (level `hds_top`), then the ECO on its routed database and sign-off of release 1.1 (level `hds_top_eco1`), with no lock folder beside the checkout (run `signoff-10`). The trunk after b43dc46 holds only the folded design, which is release 1.2.
 
 | release | sign-off ran on | runs | last commit that rebuilds it | command |
 |---|---|---|---|---|
 | 1.0 | 2d89dc6 | `signoff-8`, `release-2` | b43dc46 | `make signoff` |
 | 1.1 | 8bbfe47 (`release-3` on bb04cc0, records only) | `signoff-9`, `release-3` | b43dc46 | `make signoff` |
+| 1.2 | c6826c6 | `signoff-11`, `release-4` | the trunk | `make signoff` |
 
-## Release 1.0
+Release 1.0 is the block as first signed off (`runs/release_1_0.rst`). Release 1.1 added `MINRES0` .. `MINRES3` at 0x030 .. 0x03C (interface document, register map; specification, Release 1.1: minimum residual) as an all-layer functional ECO on the routed database of release 1.0 (`runs/eco1.rst`). Its patches are now folded into `rtl/`, `tb/` and `model/`.
 
-Release 1.0's sign-off ran on commit 2d89dc6. The commits from there to ae018b2 add only the records of these runs and the figures taken from them:
+## Release 1.2
 
-| run | what | verdict |
-|---|---|---|
-| `signoff-8` | `make signoff` on a clean checkout of 2d89dc6 into an empty build folder, every own check included | SIGNOFF PASS, 30 checks passed, none pending; `record` held the figures to `runs/signoff.csv` |
-| `release-2` | `signoff run --release` on the build of `signoff-8` | SIGNOFF PASS by the release bars, 30 checks passed |
-| `signoff-7` | `make signoff SIGNOFF_FLAGS=--record` on 6691587 (same RTL, constraints and flow), which wrote `runs/signoff.csv` | SIGNOFF PASS |
-| `drc-extra-2` | the kit's extra DRC rules on the GDS of `signoff-7`, whose routed DEF and netlist are byte for byte those of `signoff-8` | PASS, 862 rules, no marker |
-| `ci-2d89dc6` | `.ci/run` on a clean clone of 2d89dc6 with an empty HOME | passed in 20 minutes |
+Release 1.2 keeps the function, the register map, the pins and their order, the outline, the macro places, the modes, the clocks and the limits of release 1.1 (specification, Release 1.2: area and power recovery). A census of release 1.1 (`runs/census_1_1`) found where its area and power went, and each change is made at that cause:
 
-Signed off: the RTL, the layout to GDS and the hand-off views (`make views`), with every check of the sign-off command and every own check listed under Use. The delivered netlist is proven equal to the placed one, and the placed one to the RTL. The integration notes (`doc/integration.rst`) give the views, pins, supply straps, clock latency, scan and memory test and what the chip adds.
-
-## Release 1.1
-
-Release 1.1 adds `MINRES0` .. `MINRES3` at 0x030 .. 0x03C (interface document, register map; specification, Release 1.1: minimum residual). A sample then flags only when its residual also exceeds its channel's minimum, so a quiet bin whose deviation has decayed to 0 no longer turns every positive residual into a defect record. With every `MINRESn` at 0 the block behaves as release 1.0. Each field follows K through the configuration word and is copied in its channel, so one strobe set switches both.
-
-It was made as an all-layer functional ECO on the routed database of release 1.0, whose RTL, bench, constraints and flow were unchanged. The RTL and bench changes were the patches `eco/eco1/rtl.patch` and `eco/eco1/bench.patch` (at b43dc46), which make applied to a copy in the build folder; both are now folded into `rtl/`, `tb/` and `model/`. The patched copy is synthesized with the released script. The 21 registers whose cones changed and the 324 new registers take their fresh cones into the routed database, and the edited netlist is proved equal to the fresh synthesis before placement. Then the new cells are placed with every start cell locked, hung on the clock tree, stitched into the scan chains, repaired in both modes and routed incrementally. Record: `runs/eco1.rst`.
+- Constants: every constant pin takes a tie cell directly, with at most eight pins within 50 um a tie cell, and no buffer or inverter is left on a constant net (`make check-constants`).
+- Clock gating: every register group of three or more flip-flops that loads in under a tenth of the workload's cycles and is not in the skew schedule is clocked through `hds_clock_gate` and lost its load multiplexer (`doc/clock_gating.rst`, generated from both censuses). The object number of the slice commands, which is also run store write data, lost its reset.
+- Sizing: a pass at the clock-tree stage gives the slack to spare to area and power, keeping +0.4 ns of func setup after routing. In `signoff-11` it found nothing to take (Open, below).
+- Spare cells: 40 clusters of 13 cells and 4 tie cells, in two rows along the logic band, every flip-flop within 200 um of one (`doc/spares.rst`, `make check-spares`).
+- Scan chains: the seven clk_core chains hold 1,273 or 1,274 flip-flops, and the clk_apb chain 387.
+- Flow: the global-route stage stops on the router's congestion markers, which its self-test shows on a blocked layout.
 
 | run | what | verdict |
 |---|---|---|
-| `signoff-9` | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 8bbfe47 into an empty build folder: release 1.0, the ECO on its database, every own check of both, and sign-off of both levels (65 minutes) | `hds_top` SIGNOFF PASS, 28 checks passed; `hds_top_eco1` SIGNOFF PASS, 30 checks passed (frozen, goals and the six faults included); both figures recorded in `runs/signoff.csv` |
-| `release-3` | `signoff run signoff/hds_top_eco1.toml --release` on the build of `signoff-9`, the checkout moved beside the lock folder and brought to bb04cc0 (records only) | SIGNOFF PASS by the release bars, 32 checks passed, `lock` and `record` included, nothing open |
-| `ci-bb04cc0` | `.ci/run` on a clean clone of bb04cc0 with an empty HOME | passed in 30 minutes, beside `release-3` on the same machine |
+| `signoff-11` | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of c6826c6 into an empty build folder, every own check included (57 minutes, beside `drc-extra-4`) | SIGNOFF PASS, 30 checks passed, none pending, goals and the six faults included; figures recorded in `runs/signoff.csv`. Every own check before and after sign-off passed except the last, the gating table's self-test, which found no written reason for one bit each of two scheduled registers (`u_ch1.filt_est`, `u_ch2.filt_est`). Commit fcb6536 added the reasons of the scheduled registers (a documentation input, no layout input), and `make census census-selftest gating-table-selftest` then passed on the same build |
+| `release-4` | `signoff run signoff/hds_top.toml --release --out build/signoff-release` on the build of `signoff-11`, the checkout at fcb6536 | SIGNOFF PASS by the release bars, 31 checks passed, `lock` and `record` included, nothing open |
+| `drc-extra-4` | the kit's extra DRC rules on the GDS of `signoff-11`, outside `make signoff` | still running when this was written: five of the six groups of extra rules (extra1 to extra5) finished with 0 markers, and group extra0, which took 1.9 hours on earlier layouts, had not finished |
+| `ci-7ddbf71` | `.ci/run` on a clean clone of 7ddbf71 with an empty HOME, alone on the machine | passed in 26 minutes, of which the object number proof and its self-test took 10; the proof then moved to `make signoff` (c6826c6) |
 
-The commits from 8bbfe47 to b43dc46 add only the records of these runs, the figures taken from them, and the report target `eco1-clock-latency`, which builds nothing.
-
-Signed off for release 1.1: the layout of `hds_top_eco1` to GDS and its hand-off views (`make eco1-views` at b43dc46, in `build/hds_top_eco1/views`). Its frozen table holds the pins, their order, the outline and the placement of release 1.0, and lets only the 63 cells of the old cones go. The bench has twelve runs, the new `minres` among them, and six faulty copies of the patched RTL each fail it (sign-off `faults`).
+The record of the release, with the census before and after, power by group, every target of both releases and a picture with the gates and spare clusters marked, is `runs/recovery.rst`.
 
 ## Status
 
-Closed: both levels pass sign-off with nothing pending, release 1.0 in `signoff-8`, `release-2` and again in `signoff-9`, and release 1.1 in `signoff-9`. Both modes are timed and repaired by the flow from the clock tree on, and the reset nets are rebuilt as trees, which took shift setup from +0.436 to +3.066 ns. The clock trunk lies on Metal4 and Metal5 at double spacing. Every timing exception is accounted for in the specification, and the reset pins' exceptions are backed by testbench assertions (`runs/modes_and_trunk.rst`, `runs/exceptions.rst`). The RTL is frozen (see the specification, RTL freeze and outline), and the outline is fixed at 3,851 x 964 um of core. The bench has eleven runs, covers every line and 99.4% of the branches, and catches 29 of 30 mutants and 19 of 20 in control logic. Both survivors are proved to change no output (`runs/mutant_survivors.rst`). On release 1.1 the bench's twelve runs keep every line and 99.4% of the branches, and the same two mutants survive; the two proofs are of files that the ECO does not change.
+Closed: release 1.2 passes sign-off with nothing pending in `signoff-11` and `release-4`, with every own check (the gating table's self-test after fcb6536), and meets every target of this release and of the mission. Releases 1.0 and 1.1 passed sign-off in `signoff-8`, `release-2`, `signoff-9` and `release-3`, and commit b43dc46 rebuilt both with SIGNOFF PASS in `signoff-10`. Both modes are timed and repaired by the flow from the clock tree on, and the reset nets are rebuilt as trees. Every timing exception is accounted for in the specification, and the reset pins' exceptions are backed by testbench assertions (`runs/exceptions.rst`). On release 1.2 the bench's twelve runs cover every line and 99.4% of the branches and catch 30 of 30 mutants and 20 of 20 in control logic.
 
 Open:
 
-- The placed cell count is well above the plan's estimate of 31,000 at every window size (see `runs/group_window.rst` and the specification); the window is set to 2, the nearest value.
-- Sign-off leaves the kit's extra DRC rules out at this size (`[decks] extra_rules = false`, as at a release). They were run once, outside `make signoff`, on the final layout, and found no marker over 862 rules in 1.9 hours (run `drc-extra-2`, `runs/extra_drc.rst`). On the layout of release 1.1 (the GDS of `signoff-9`) they again found no marker over 862 rules, in 1.6 hours (run `drc-extra-3`).
+- The placed cell count is well above the plan's estimate of 31,000 at every window size (`runs/group_window.rst` and the specification); the window is set to 2, the nearest value. Release 1.2 places 43,603 cells.
+- The spare clusters take 1.12% of the standard-cell area, not the plan's 2%: 40 clusters of the planned contents take 10,451 um2 on a block of about 932,000 um2 of standard cells, and 2% would need about 70 clusters. The planned count and contents were kept, since two rows of 40 already bring every flip-flop within 200 um of one (worst 175.1 um).
+- The spare cells are not listed by name in the sign-off configuration. Sign-off's structure check finds nothing on them, and an `[[allow]]` entry for `spare*` fails its `listed` item because it matches no finding (run `spare-allow-1`, `runs/recovery.rst`). `make check-spares` holds them instead.
+- Registers of one or two flip-flops keep their load multiplexers although they load in under a tenth of the cycles, because a gate cell is larger than two multiplexers (`doc/clock_gating.rst`). The census finds a register's load enable from the netlist's structure and finds none for 29 groups of 227 flip-flops. Their reasons, and those of two registers whose select it took wrongly (`u_cdc.sets`, `u_haze.used`), come from the RTL.
+- The sizing pass for area and power took back every move it tried in `signoff-11`, since 98.6% of the logic gates already have the smallest drive of their function. The recovery comes from the constants and the clock gates.
+- Sign-off set aside mutant 91 (the access result gate held open) by its rule, without proof. The table reset sweep does not catch it either (probe recorded in `runs/recovery.rst`). By reasoning it changes no APB reply, because the result registers reload with the same value in the cycle before the reply takes them, but this is not proven.
+- The interface document says that the acknowledge decides when the APB side sees it and the core's reset state in the same clk_apb cycle. That case cannot occur, since a core reset clears the acknowledge and the core's up state together, so no test shows it.
+- The object number proof turns the clock gate into a load enable (`formalff -declockgate`) to stay a one-clock proof. The gate's glitch behaviour is outside both proofs.
+- Sign-off leaves the kit's extra DRC rules out at this size (`[decks] extra_rules = false`, as at a release). They were run once, outside `make signoff`, on each release's layout: 0 markers over 862 rules on release 1.0 (`drc-extra-2`) and 1.1 (`drc-extra-3`). On release 1.2 (`drc-extra-4`, `runs/extra_drc.rst`) five of the six groups found no marker, and the sixth (extra0) was still running when this was written; its result is open.
 - The block carries filler cells but no metal fill, and sign-off's density rules were not run (`[decks] density` is off); metal fill and the density check are left to the chip.
 - IR drop is measured with every TopMetal1 pin of the block as an ideal source; the chip's TopMetal2 feed sets the real figure.
-- In release 1.0 a clean bin's mean absolute deviation can decay to 0, after which any positive residual flags. Release 1.1 closes this with `MINRESn`, which the host must program above the residual noise; at its reset value of 0 release 1.1 behaves as 1.0.
 - The SRAM macros are outside the scan chains, with their BIST pins tied off, so production test does not reach their arrays or the logic that only feeds or reads them. No test patterns were generated and no fault coverage was measured.
-- Sign-off's RTL check rests 48 of 30,043 compare points (the channel flags) on 20,000 random cycles, not on a proof, and 48 of 31,015 in release 1.1. The delivered netlist is proven gate for gate against the placed one (`make equivalence-final`), and the placed one against the RTL (`make equivalence`).
-- The proof of survivor 29 starts the mutant in the state that corresponds to the original's, since power-up contents are unknown. It shows that both have the same possible outputs, and does not prove that the record macro is never read before an object's first write.
+- Sign-off's RTL check rests 48 of 31,015 compare points (the channel flags) on 20,000 random cycles, not on a proof. The delivered netlist is proven gate for gate against the placed one (`make equivalence-final`), and the placed one against the RTL (`make equivalence`).
 - No check here measures crosstalk or electromigration on the clock trunk, and sign-off's routing check holds the trunk's nets to the layer spacing, not to their double spacing.
-- The grouper takes 1.5 cycles for a run without merges and m + 2 cycles for one with m merges. Runs end at most every second cycle except at cuts, which leaves 25% margin, and the 16-entry run FIFO absorbs the cuts.
-- A track boundary lost to a full run FIFO joins two tracks, and grouping in the next track then degrades, as the specification states.
+- The grouper takes 1.5 cycles for a run without merges and m + 2 cycles for one with m merges. Runs end at most every second cycle except at cuts, which leaves 25% margin, and the 16-entry run FIFO absorbs the cuts. A track boundary lost to a full run FIFO joins two tracks, and grouping in the next track then degrades, as the specification states.
 - The profile write-backs in flight are forwarded by address alone, without valid bits. This is correct because the clear sweep after every reset fills all three write registers.
-- The tree holds the registers back with a delay cell so that the macros can be clocked early, which adds some variation pessimism to paths that do not share it.
+- The tree holds the registers back with delay cells so that the macros can be clocked early, which adds some variation pessimism to paths that do not share them.
 - The four-state reset check runs on the RTL, where an unknown condition takes the else branch, and on the placed (CI) and routed (`make signoff`) netlists, where the kit's cell models carry unknowns gate by gate. Both cover one reset sequence with one set of traffic.
-- Release 1.1's scan chains are unbalanced: the new flip-flops joined the nearest chain of their clock, so chain 0 holds 1,345 flip-flops against 1,245 to 1,285 in the other core chains, and a shift takes about 8% longer. The clk_apb chain grew from 259 to 387.
-- The ECO's change finder compares cones of other structure by value, exhaustively only up to 20 leaves and over random words above that. Its result is not trusted alone: the whole edited netlist is proved equal to the fresh synthesis (`make eco1-equivalence`), and sign-off proves the final netlist again.
-- The bench's run `minres` cannot show the capture hazard that the transfer word prevents, since RTL simulation has no delays. It shows that every track runs one of the legal configuration words.
-- The released global-route stage counts the router's congestion report lines that contain "overflow", but a report of a route with overflow names it "congestion", so that stop could not fire (seen on a broken input of the ECO's route stage, whose own stop counts the report's markers). Release 1.0 routed without overflow by the router's log and the congestion map (`runs/congestion.rst`); the released flow is frozen and keeps the fault.
-- The bench's `config` run draws noise that can, with other seeds, make a small object on a response table entry that the run does not load, which the bench reports as a failure. The committed seed does not.
+- The bench's run `minres` cannot show the capture hazard that the transfer word prevents, since RTL simulation has no delays. The bench's `config` run draws noise that can, with other seeds, make a small object on a response table entry that the run does not load; the committed seed does not.
+- The released flows of 1.0 and 1.1 (b43dc46) keep a global-route overflow stop that could not fire; the trunk's stage counts the router's congestion markers and its self-test shows it stopping.
+- CI took 26 minutes alone on the machine (`ci-7ddbf71`), over the aim of 20. The object number proof moved to `make signoff`, and CI without it was not timed again.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check; the reset check on the RTL and the placed netlist, the scan shift and the reset synchronizer testbench; the bench's runs in the four-state simulator; the grouper boundary and object number proofs; each with its self-test |
-| `make signoff` | the whole flow to GDS and the views, the own checks on the routed netlist (clock tree, hold buffers, schedule, reset check, scan shift, reset synchronizers, equivalence of the finished netlist with the placed one, the written constraints, the pin table, clock latency, timing exceptions, each with its self-test), then the sign-off command; `SIGNOFF_FLAGS=--record` writes the recorded figures anew |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check, which holds the die, core, macros and pins to those of release 1.1; the reset check on the RTL and the placed netlist, the scan shift and the reset synchronizer testbench; the bench's runs in the four-state simulator; the grouper boundary proof; each with its self-test |
+| `make signoff` | the whole flow to GDS and the views, the own checks on the routed netlist (clock tree, hold buffers, schedule, reset check, scan shift through every chain, reset synchronizers, equivalence of the finished netlist with the placed one, the written constraints, the pin table and that it is unchanged, clock latency, timing exceptions, constants, spare cells, the global-route stop, the table reset bench, the reset comparison with release 1.1 and the object number proof, each with its self-test), then the sign-off command, then the census with its self-test and that of the gating table; `SIGNOFF_FLAGS=--record` writes the recorded figures anew |
 | `make views` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC in `build/hds_top/views`; stops unless both written SDCs pass their check |
 | `make pin-table` | writes `doc/pins.rst` from the abstract |
+| `make spare-table` | writes `doc/spares.rst`, the spare clusters, from the finished layout |
+| `make census` | cells, area and workload power by class, group and unit, and each register group's load enable duty, from the routed netlist and the sign-off run (`scripts/census.py`) |
+| `make gating-table` | writes `doc/clock_gating.rst` from the census of release 1.1 and that of the build |
+| `make recovery-picture`, `make readme-picture` | the layout pictures in `runs/` |
 | `tests/run_bench.sh [run ...]` | the bench runs in Verilator, as sign-off runs them |
 
-`.ci/run` installs what CI needs and calls `make ci`. On a clean clone of commit bb04cc0, with an empty HOME, it passed in 30 minutes (run `ci-bb04cc0`), beside a sign-off run on the same machine, against the aim of 20; the object number proof takes about 11 of them. On 2d89dc6, before the ECO and alone on the machine, it took 20. The ECO's part was not timed alone. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
+`.ci/run` installs what CI needs and calls `make ci`. On a clean clone of commit 7ddbf71, with an empty HOME and alone on the machine, it passed in 26 minutes (run `ci-7ddbf71`), over the aim of 20. The object number proof and its self-test took 10 of them, so the proof moved to `make signoff` in c6826c6; CI without it was not timed again. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/hds_top.toml`, with the locked limits in `signoff/hds_top.limits.toml`) and the four design tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and SymbiYosys.
 
@@ -118,5 +119,5 @@ The project needs the installed sign-off command `signoff` (configured in `signo
 | `scripts/` | the project's own checks and reports |
 | `tools/` | everything that names the design tools |
 | `signoff/` | the sign-off configuration and the locked limits |
-| `doc/` | specification (`plan.rst`), interface, review table, integration notes, pin table |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `doc/` | specification (`plan.rst`), interface, review table, integration notes, and the generated pin table, spare cell table and gating table |
+| `runs/` | the table of runs, a record of each run that decided something, and the census of releases 1.1 and 1.2 |
