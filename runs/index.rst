@@ -450,14 +450,14 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - :doc:`recovery`
    * - drc-extra-4
      - the GDS of signoff-11, release 1.2
-     - still running when this was written: five of the six groups of extra rules (extra1 to extra5) finished with 0 markers, and group extra0, which took 1.9 hours on earlier layouts, had not finished
+     - PASS, 862 rules, no marker (1.8 hours)
      - 
      - 
      - 
      - 
      - 
      - 
-     - running (no marker in five of six groups so far)
+     - 0
      - 
      - 
      - :doc:`extra_drc`

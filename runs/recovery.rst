@@ -295,7 +295,7 @@ Targets
    * - DRC, LVS
      - no marker
      - 0, pass (extra rules: 0 in ``drc-extra-3``)
-     - 0, pass (extra rules: running (no marker in five of six groups so far) in ``drc-extra-4``)
+     - 0, pass (extra rules: 0 in ``drc-extra-4``)
      - sign-off ``drc``, ``lvs``
    * - workload power (goal)
      - <= 60.6 mW, 5% below 63.8 mW
@@ -404,4 +404,4 @@ What failed or went unchecked
 - The spare cells take 1.12% of the standard-cell area, not the plan's 2% (Spare cells, above).
 - The census finds no load enable for 29 register groups of 227 flip-flops and took a wrong select for ``u_cdc.sets`` and ``u_haze.used``. Their reasons in the gating table are read from the RTL.
 - CI took 26 minutes alone on the machine (run ``ci-7ddbf71``), over the aim of 20. The object number proof moved to ``make signoff``, and CI without it was not timed again.
-- The kit's extra DRC rules ran outside ``make signoff`` on the GDS of ``signoff-11`` (run ``drc-extra-4``, Extra DRC rules).
+- The kit's extra DRC rules ran outside ``make signoff`` on the GDS of ``signoff-11`` and found no marker (run ``drc-extra-4``, 1.8 hours, Extra DRC rules).

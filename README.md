@@ -22,7 +22,7 @@ Release 1.1 figures come from the sign-off run `signoff-9` of commit 8bbfe47 and
 | static IR drop per rail | < 3% | 0.069% (0.83 mV) | 0.056% (0.67 mV) | sign-off `ir` |
 | die area (goal) | <= 3,789,043 um2 | 3,789,042 um2 | 3,789,042 um2, outline of release 1.1 | sign-off `goals`, `make check-floorplan` |
 | sustained rate | >= 1.0 sets per cycle | 1.0000 | 1.0000 | bench `workload` |
-| DRC, LVS | no marker | 0, pass (extra rules: 0 in `drc-extra-3`) | 0, pass (extra rules: running (no marker in five of six groups so far) in `drc-extra-4`) | sign-off `drc`, `lvs` |
+| DRC, LVS | no marker | 0, pass (extra rules: 0 in `drc-extra-3`) | 0, pass (extra rules: 0 in `drc-extra-4`) | sign-off `drc`, `lvs` |
 | workload power (goal) | <= 60.6 mW, 5% below 63.8 mW | 63.8 mW | 51.7 mW | sign-off `power`, typical corner |
 | cells after finish, spare cells, fill and taps apart | <= 47,239, 4,000 below 51,239 | 51,239 | 42,923 | `make census` |
 | pins, pin order, outline, macro places | those of release 1.1 | | unchanged | `make pin-table-unchanged`, `make check-floorplan` |
@@ -57,7 +57,7 @@ Release 1.2 keeps the function, the register map, the pins and their order, the 
 |---|---|---|
 | `signoff-11` | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of c6826c6 into an empty build folder, every own check included (57 minutes, beside `drc-extra-4`) | SIGNOFF PASS, 30 checks passed, none pending, goals and the six faults included; figures recorded in `runs/signoff.csv`. Every own check before and after sign-off passed except the last, the gating table's self-test, which found no written reason for one bit each of two scheduled registers (`u_ch1.filt_est`, `u_ch2.filt_est`). Commit fcb6536 added the reasons of the scheduled registers (a documentation input, no layout input), and `make census census-selftest gating-table-selftest` then passed on the same build |
 | `release-4` | `signoff run signoff/hds_top.toml --release --out build/signoff-release` on the build of `signoff-11`, the checkout at fcb6536 | SIGNOFF PASS by the release bars, 31 checks passed, `lock` and `record` included, nothing open |
-| `drc-extra-4` | the kit's extra DRC rules on the GDS of `signoff-11`, outside `make signoff` | still running when this was written: five of the six groups of extra rules (extra1 to extra5) finished with 0 markers, and group extra0, which took 1.9 hours on earlier layouts, had not finished |
+| `drc-extra-4` | the kit's extra DRC rules on the GDS of `signoff-11`, outside `make signoff` | PASS, 862 rules, no marker (1.8 hours) |
 | `ci-7ddbf71` | `.ci/run` on a clean clone of 7ddbf71 with an empty HOME, alone on the machine | passed in 26 minutes, of which the object number proof and its self-test took 10; the proof then moved to `make signoff` (c6826c6) |
 
 The record of the release, with the census before and after, power by group, every target of both releases and a picture with the gates and spare clusters marked, is `runs/recovery.rst`.
@@ -76,7 +76,7 @@ Open:
 - Sign-off set aside mutant 91 (the access result gate held open) by its rule, without proof. The table reset sweep does not catch it either (probe recorded in `runs/recovery.rst`). By reasoning it changes no APB reply, because the result registers reload with the same value in the cycle before the reply takes them, but this is not proven.
 - The interface document says that the acknowledge decides when the APB side sees it and the core's reset state in the same clk_apb cycle. That case cannot occur, since a core reset clears the acknowledge and the core's up state together, so no test shows it.
 - The object number proof turns the clock gate into a load enable (`formalff -declockgate`) to stay a one-clock proof. The gate's glitch behaviour is outside both proofs.
-- Sign-off leaves the kit's extra DRC rules out at this size (`[decks] extra_rules = false`, as at a release). They were run once, outside `make signoff`, on each release's layout: 0 markers over 862 rules on release 1.0 (`drc-extra-2`) and 1.1 (`drc-extra-3`). On release 1.2 (`drc-extra-4`, `runs/extra_drc.rst`) five of the six groups found no marker, and the sixth (extra0) was still running when this was written; its result is open.
+- Sign-off leaves the kit's extra DRC rules out at this size (`[decks] extra_rules = false`, as at a release). They were run once, outside `make signoff`, on each release's layout: 0 markers over 862 rules on release 1.0 (`drc-extra-2`) and 1.1 (`drc-extra-3`). On release 1.2 they again found no marker, in 1.8 hours (`drc-extra-4`, `runs/extra_drc.rst`).
 - The block carries filler cells but no metal fill, and sign-off's density rules were not run (`[decks] density` is off); metal fill and the density check are left to the chip.
 - IR drop is measured with every TopMetal1 pin of the block as an ideal source; the chip's TopMetal2 feed sets the real figure.
 - The SRAM macros are outside the scan chains, with their BIST pins tied off, so production test does not reach their arrays or the logic that only feeds or reads them. No test patterns were generated and no fault coverage was measured.
