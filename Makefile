@@ -272,3 +272,6 @@ include scripts/census.mk
 
 # the die, core, macros and pins of release 1.1, as the floorplan check compares them
 include flow/floorplan_record.mk
+
+# release 1.3: ECO 2, discard marking, a metal-only change on the routed database of 1.2
+include eco/eco2/eco2.mk
