@@ -5,7 +5,7 @@
 # link and inputs in its own folder, so the job runs in the real build folder with its inputs one folder below.
 package require json
 
-lassign $argv synth_netlist eco_netlist work
+lassign $argv synth_netlist eco_netlist work register_names
 source flow/settings.tcl
 
 set work [exec realpath -m $work]
@@ -29,6 +29,54 @@ proc copy_netlist {from to} {
 }
 set synth_text [copy_netlist $synth_netlist $work/in/synthesized.v]
 set eco_text [copy_netlist $eco_netlist $work/in/eco.v]
+
+# A metal-only ECO makes a register of a spare flip-flop: it takes the name that synthesis gave the register,
+# and the spare cells that the ECO left alone, with their ties, leave the copy, since they drive nothing. The
+# list has a line "keep CELL" for each spare used and "register CELL NAME" for each that became a register.
+if {$register_names ne ""} {
+  set file [open $register_names]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set used {}
+  foreach line $lines {
+    switch [lindex $line 0] {
+      keep {
+        lappend used [lindex $line 1]
+      }
+      register {
+        lassign $line - spare register
+        set start [string first "\\$register\$_" $synth_text]
+        if {$start < 0} {
+          error "$synth_netlist has no register $register"
+        }
+        set synth_name [lindex [regexp -inline -start $start {\S+} $synth_text] 0]
+        if {![regsub -line "^(\\s*sg13g2_\\w+\\s+)${spare}(\\s)" $eco_text "\\1[string map {\\ \\\\ & \\&} $synth_name] \\2" eco_text]} {
+          error "$eco_netlist has no cell $spare"
+        }
+      }
+      default {
+        error "$register_names: unread line $line"
+      }
+    }
+  }
+  set cells {}
+  foreach {whole name} [regexp -all -inline -indices {\n\s*sg13g2_\w+\s+(spare[0-9]+_\w+)\s*\([^;]*\);} $eco_text] {
+    lappend cells [list $whole $name]
+  }
+  set removed 0
+  foreach cell [lreverse $cells] {
+    lassign $cell whole name
+    if {[string range $eco_text {*}$name] in $used} {
+      continue
+    }
+    set eco_text [string replace $eco_text {*}$whole ""]
+    incr removed
+  }
+  set file [open $work/in/eco.v w]
+  puts -nonewline $file $eco_text
+  close $file
+  puts "spare cells: [llength $used] kept, $removed left out"
+}
 set scan_flops [regexp -all -line {^\s*sg13g2_sdf\w+\s} $eco_text]
 if {[regexp -all -line {^\s*sg13g2_sdf\w+\s} $synth_text]} {
   error "$synth_netlist holds scan flops"
