@@ -86,3 +86,29 @@ reason = "held words, stable from before the request rises until after the ackno
 top = "table_reset_tb"
 files = ["tests/table_reset_tb.sv"]
 plusargs = ["+test=sweep", "+test=words"]
+
+# The ECO starts from the routed database of release 1.2. Sign-off holds the layers named here unchanged: the
+# block's grid layers above Metal5. The change's wires and vias lie on Metal1 to Metal5 and Via1 to Via4.
+[frozen]
+start = "build/hds_top/finish/hds_top.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare9_flop_0"]
+reason = "spare9_flop_0 becomes the register u_cdc.discarded, the one new clock sink, on the free-running leaf clknet_leaf_296_clk_core driven by clkbuf_leaf_296_clk_core, with no clock gate between the root and that leaf"
+
+# a metal-only change: every cell stays as it is and where it is
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

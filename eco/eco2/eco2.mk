@@ -79,3 +79,61 @@ $(ECO2_EQUIV)/passed: $(ECO2_EQUIV)/inputs.key
 
 eco2-equivalence: $(ECO2_EQUIV)/passed
 	@grep -v '^claim' $(ECO2_EQUIV)/job/result.txt
+
+# the route of the changed nets on the routed database of 1.2, once the edit is proved; it writes the ECO's
+# database, layout, netlist, parasitics and scan chains in the finish folder
+.PHONY: eco2-route
+
+$(ECO2)/finish/inputs.key: $(ECO2_START) $(ECO2)/edit/$(TOP).odb $(ECO2_EQUIV)/passed FORCE
+	$(call content_key,$(ECO2_START) $(ECO2)/edit/edits.txt $(ECO2)/edit/chains.txt $(ECO2)/edit/spares_used.tsv \
+	  eco/eco2/route.tcl $(ECO2_FLOW_INPUTS))
+
+$(ECO2)/finish/$(TOP).odb: $(ECO2)/finish/inputs.key
+	@echo "ECO 2 route"
+	@$(call ECO2_PNR_SCRIPT,eco/eco2/route.tcl) > $(@D)/route.log 2>&1 || { rm -f $@; tail -20 $(@D)/route.log; exit 1; }
+
+$(ECO2)/finish/$(TOP).def $(ECO2)/finish/$(TOP).v $(ECO2)/finish/slow.spef $(ECO2)/finish/chains.txt: $(ECO2)/finish/$(TOP).odb
+
+eco2-route: $(ECO2)/finish/$(TOP).odb
+	@cat $(ECO2)/finish/summary.txt
+
+# stream-out with the kit's layouts
+.PHONY: eco2-gds eco2-views
+
+$(ECO2)/gds/$(TOP).gds: $(ECO2)/finish/$(TOP).odb flow/gds.py
+	@echo "ECO 2 gds"
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) flow/gds.py $(ECO2)/finish/$(TOP).def $(ECO2)/finish/layout_views.txt $(TOP) $@ > $(@D)/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(@D)/gds.log; exit 1; }
+
+eco2-gds: $(ECO2)/gds/$(TOP).gds
+
+# hand-off views: abstract, Liberty of each corner in a session of its own, netlist, parasitics, constraints
+# of both modes and the scan chains
+$(ECO2)/views/$(TOP).lef: $(ECO2)/finish/$(TOP).odb eco/eco2/views.tcl $(ECO2_FLOW_INPUTS)
+	@echo "ECO 2 views"
+	@mkdir -p $(@D)
+	@for mode in func shift; do \
+	  VIEW_MODE=$$mode $(call ECO2_PNR_SCRIPT,eco/eco2/views.tcl) > $(@D)/views_$$mode.log 2>&1 \
+	    || { rm -f $@; tail -20 $(@D)/views_$$mode.log; exit 1; }; \
+	done
+
+$(ECO2)/views/$(TOP)_%.lib: $(ECO2)/finish/$(TOP).odb eco/eco2/timing_view.tcl $(ECO2_FLOW_INPUTS)
+	@echo "ECO 2 timing view $*"
+	@mkdir -p $(@D)
+	@VIEW_CORNER=$* $(call ECO2_PNR_SCRIPT,eco/eco2/timing_view.tcl) > $(@D)/timing_view_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(@D)/timing_view_$*.log; exit 1; }
+
+# the written constraints of both modes against the ECO's netlist, by the released view check
+$(ECO2)/views/sdc_checked: $(ECO2)/views/$(TOP).lef scripts/check_view_sdc.tcl
+	@for mode in func shift; do \
+	  VIEW_SDC=$(@D)/$(TOP)_$$mode.sdc VIEW_NETLIST=$(@D)/$(TOP).v $(CHECK_RUN) scripts/check_view_sdc.tcl \
+	    > $(@D)/check_sdc_$$mode.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(@D)/check_sdc_$$mode.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS" $(@D)/check_sdc_$$mode.log; then \
+	    tail -3 $(@D)/check_sdc_$$mode.log; exit 1; fi; \
+	done
+	@touch $@
+
+ECO2_TIMING_VIEWS := $(foreach corner,slow typ fast,$(ECO2)/views/$(TOP)_$(corner).lib)
+eco2-views: $(ECO2)/views/$(TOP).lef $(ECO2)/views/sdc_checked $(ECO2_TIMING_VIEWS) eco2-gds
+	@ls $(ECO2)/views
