@@ -137,3 +137,30 @@ $(ECO2)/views/sdc_checked: $(ECO2)/views/$(TOP).lef scripts/check_view_sdc.tcl
 ECO2_TIMING_VIEWS := $(foreach corner,slow typ fast,$(ECO2)/views/$(TOP)_$(corner).lib)
 eco2-views: $(ECO2)/views/$(TOP).lef $(ECO2)/views/sdc_checked $(ECO2_TIMING_VIEWS) eco2-gds
 	@ls $(ECO2)/views
+
+# The gate that makes the C6 valid bit's next state, given the other function (NAND in place of NOR), must end
+# the job as not equivalent at that register, not in an error, a refusal or a time-out.
+ECO2_FAULT := $(ECO2)/equivalence_selftest
+
+eco2-equivalence-selftest: $(ECO2_EQUIV)/passed
+	@echo "ECO 2 equivalence with one spare gate of another function"
+	@rm -rf $(ECO2_FAULT)
+	@mkdir -p $(ECO2_FAULT)
+	@cell=$$(awk -F'\t' '$$4 ~ /^u_class.c6_valid next/ {print $$2}' $(ECO2)/edit/spares_used.tsv); \
+	  [ -n "$$cell" ] || { echo "no spare gate makes u_class.c6_valid's next state"; exit 1; }; \
+	  sed "s/^\( *\)sg13g2_nor2_1 $$cell /\1sg13g2_nand2_1 $$cell /" $(ECO2)/edit/$(TOP).v > $(ECO2_FAULT)/faulty.v; \
+	  if cmp -s $(ECO2)/edit/$(TOP).v $(ECO2_FAULT)/faulty.v; then echo "$$cell is no NOR2 in the netlist"; exit 1; fi; \
+	  if $(ECO_EQUIV_RUN) $(ECO2_SYNTH)/$(TOP).v $(ECO2_FAULT)/faulty.v $(ECO2_FAULT)/job $(ECO2)/edit/equivalence_names.txt \
+	    > $(ECO2_FAULT)/equivalence.log 2>&1; then echo "not caught: $$cell as NAND2 passed"; exit 1; fi; \
+	  result=$(ECO2_FAULT)/job/result.txt; \
+	  if grep -qx 'exit_code 1' $$result && grep -qx 'verdict NOT-EQUIVALENT' $$result \
+	    && grep -q '^difference u_class.c6_valid' $$result; then \
+	    echo "caught: $$cell as NAND2 ($$(grep -m1 '^difference' $$result))"; \
+	  else tail -20 $(ECO2_FAULT)/equivalence.log; cat $$result; echo "failed otherwise: not a difference at u_class.c6_valid"; exit 1; fi
+
+# where the ECO's spare cells and changed wires lie, as a picture in runs/
+.PHONY: eco2-picture
+eco2-picture: $(ECO2)/finish/$(TOP).def scripts/eco2_picture.py
+	@python3 -B scripts/eco2_picture.py --def $(ECO2)/finish/$(TOP).def --spares $(ECO2)/finish/spares_used.tsv \
+	  --nets $(ECO2)/finish/rerouted_nets.txt --start $(BUILD)/finish/$(TOP).def \
+	  $(foreach master,$(MACRO_MASTERS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef) --out runs/eco2.png
