@@ -1,0 +1,5 @@
+module initial_step (
+  output first
+);
+  assign first = $initstate;
+endmodule
