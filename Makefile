@@ -194,18 +194,20 @@ signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
-  prove-grouper prove-grouper-selftest
+  prove-grouper prove-grouper-selftest prove-result-gate prove-result-gate-selftest eco2-signoff-ci
 
-# the whole sign-off from the sources; SIGNOFF_FLAGS=--record writes the recorded figures anew: layout to GDS, the hand-off views, the command and the project's own checks
+# the whole sign-off from the sources; SIGNOFF_FLAGS=--record writes the recorded figures anew: layout to GDS, the
+# hand-off views, the command and the project's own checks, for release 1.2 and then for the ECO of release 1.3
 signoff: gds views check-backend
 	$(MAKE) xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest \
 	  scan-shift-reset-selftest reset-sync reset-sync-selftest equivalence-final equivalence-final-selftest \
 	  check-view-sdc-selftest pin-table-selftest pin-table-unchanged clock-latency report-exceptions \
 	  report-exceptions-selftest check-constants check-constants-selftest check-spares check-spares-selftest \
 	  spare-table-selftest global-route-selftest table-reset table-reset-selftest reset-compare reset-compare-selftest \
-	  prove-object-id prove-object-id-selftest NETLIST=$(BUILD)/finish/$(TOP).v
+	  prove-object-id prove-object-id-selftest prove-result-gate prove-result-gate-selftest NETLIST=$(BUILD)/finish/$(TOP).v
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 	$(MAKE) census census-selftest gating-table-selftest
+	$(MAKE) signoff-eco2
 
 # the small picture in the README, made from the routed layout's picture
 readme-picture: $(BUILD)/finish/layout.png

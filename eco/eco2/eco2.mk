@@ -164,3 +164,13 @@ eco2-picture: $(ECO2)/finish/$(TOP).def scripts/eco2_picture.py
 	@python3 -B scripts/eco2_picture.py --def $(ECO2)/finish/$(TOP).def --spares $(ECO2)/finish/spares_used.tsv \
 	  --nets $(ECO2)/finish/rerouted_nets.txt --start $(BUILD)/finish/$(TOP).def \
 	  $(foreach master,$(MACRO_MASTERS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef) --out runs/eco2.png
+
+# CI: the ECO's function on the patched copy
+.PHONY: eco2-signoff-ci signoff-eco2
+eco2-signoff-ci: eco2-src
+	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco2
+
+# the ECO's sign-off, after its proof, layout, views and own checks; make signoff runs it after release 1.2's
+signoff-eco2: eco2-views eco2-equivalence-selftest
+	$(MAKE) eco2-checks eco2-compat eco2-compat-selftest
+	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_FLAGS)
