@@ -291,3 +291,221 @@ Flow
 ~~~~
 
 The global-route stage stops on overflow by counting the markers that the router writes into its congestion report, and ``make global-route-selftest`` shows it stopping on a layout whose routing layers are blocked.
+
+Release 1.3: discard marking
+----------------------------
+
+Release 1.3 lets the host mark the response table entries whose objects it does not want reported. Bit 27 of a table word becomes ``DISCARD``, and the word still reads back as written. An object whose classification uses a word with ``DISCARD`` set gives no defect record. It takes no place in the defect FIFO, is not counted in ``OVF_DFCT``, sets neither the defect FIFO's sticky flag nor ``LOSS``, and does not stop ``SETS``. The records of the other objects keep their order. The deciding word is the one that the record uses under the rule of release 1.2 for table writes, so an object classified in the same cycle as a table write, or earlier, is decided by the old word and a later one by the new word.
+
+``STATUS`` bit 11 becomes ``DISCARDED``, a sticky flag that the first discarded object sets. It is cleared by a core reset and at the start of every clear sweep, and a discard in the cycle that a sweep starts is not recorded. An APB reset leaves it alone, and it is not part of ``LOSS``. With bit 27 at 0 in every table word the block behaves exactly as release 1.2.
+
+Three registers change their cone. The discard event is ``c5_valid & word[27]`` of the classifier, and the crossing keeps the flag beside its other sticky flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - next state in release 1.3
+     - in release 1.2
+   * - ``u_class.c6_valid``
+     - clk_core
+     - ``c5_valid & !word[27]``
+     - ``c5_valid``
+   * - ``u_cdc.discarded`` (new)
+     - clk_core
+     - 0 at a sweep start, otherwise ``discarded`` or the discard event
+     - none
+   * - ``u_cdc.hold[11]``
+     - clk_core
+     - for a ``STATUS`` read, ``DISCARDED``
+     - for a ``STATUS`` read, the constant 0
+
+Method
+~~~~~~
+
+The change is made as a functional ECO in the metal layers alone on the routed database of release 1.2, which stays as released. It uses spare cells of release 1.2 and adds no cell. The changes are patches in ``eco/eco2`` that make applies to a copy of the released RTL, model and bench in the build folder, and the released files are not edited. The stages are run by make, and each saves its results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - ``eco2-src``
+     - the RTL, model and bench of release 1.2 copied into the build folder and patched
+   * - ``eco2-synth``
+     - the patched copy synthesized with the released synthesis script, as the reference for equivalence
+   * - ``eco2-edit``
+     - the routed database of 1.2 opened, and every cell, net and pin of the change found by query from the registers of the RTL, the clock tree, the scan chains and the spare clusters. The spare cells are connected, their inputs are taken off their ties, and the new paths and the other sinks of the new flip-flop's leaf are timed before routing
+   * - ``eco2-equivalence``
+     - the edited netlist proved equal to the patched synthesis, register by register with ``scan_en`` at 0, before any routing. An undecided point fails it
+   * - ``eco2-route``
+     - the proved edits replayed inside an incremental global route, and the changed nets routed in detail, with antennas bridged in metal because a metal-only change adds no diode. It writes the database, layout, netlist, parasitics and scan chains of release 1.3
+   * - ``eco2-gds``, ``eco2-views``
+     - the layout and the hand-off views of release 1.3
+
+The patched copy synthesizes to 34,413 cells, against 34,449 for release 1.2 (``eco2-synth``). The edit stage connected 12 spare cells of 4 clusters and changed 30 nets, and added no cell. The equivalence compared 32,176 points (164 outputs, 29,064 register pins and 2,948 macro pins) over 9,688 paired registers, with no open point and no difference. It takes ``spare9_flop_0`` as the register ``u_cdc.discarded`` and leaves the 668 unused spare cells out of its copy. Its self-test (``make eco2-equivalence-selftest``) makes the C6 valid bit's gate, ``spare28_nor2_0``, a NAND2, and the checker then reports a difference at ``u_class.c6_valid``. The route stage rerouted 31 nets, the 30 changed nets and one neighbour (``u_class.c2_log_mid[0]``), with no router marker, no wiring fault and no antenna violation, and added no cell.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The edit stage takes each group of cells from the nearest cluster that still has them. The classifier's gates come from the cluster nearest ``u_class.c6_valid``, the repeater of the word bit from the one nearest ``u_class.word[27]``, the flag and its gates from the one nearest its chain pair, and the status gates from the one nearest the held register's select gate. Clusters ``spare26``, ``spare28`` and ``spare30`` lie in the north row and ``spare9`` in the south row (Spare cells of hds_top, :doc:`spares`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - cell
+     - master
+     - what it does
+   * - spare30
+     - ``spare30_buf_0``
+     - sg13g2_buf_4
+     - repeats ``u_class.word[27]`` towards the classifier's gates
+   * - spare28
+     - ``spare28_inv_0``
+     - sg13g2_inv_1
+     - ``!c5_valid``
+   * - spare28
+     - ``spare28_inv_1``
+     - sg13g2_inv_1
+     - ``!word[27]``
+   * - spare28
+     - ``spare28_nor2_0``
+     - sg13g2_nor2_1
+     - next state of ``u_class.c6_valid``, ``c5_valid & !word[27]``
+   * - spare28
+     - ``spare28_nor2_1``
+     - sg13g2_nor2_1
+     - discard event, ``c5_valid & word[27]``
+   * - spare28
+     - ``spare28_buf_0``
+     - sg13g2_buf_4
+     - drives the discard event (``ev_discard``) to the flag
+   * - spare9
+     - ``spare9_flop_0``
+     - sg13g2_sdfrbpq_1
+     - the register ``u_cdc.discarded``
+   * - spare9
+     - ``spare9_nor2_0``
+     - sg13g2_nor2_1
+     - ``!(discarded | discard event)``
+   * - spare9
+     - ``spare9_nor2_1``
+     - sg13g2_nor2_1
+     - next state of the flag, ``!sweep start & (discarded | discard event)``
+   * - spare9
+     - ``spare9_buf_0``
+     - sg13g2_buf_4
+     - repeats ``u_cdc.discarded`` towards the status gates
+   * - spare26
+     - ``spare26_a21oi_0``
+     - sg13g2_a21oi_1
+     - ``!(STATUS select & discarded | bit 11 value)``, from the select net ``_07907_`` and the value net ``_08052_``
+   * - spare26
+     - ``spare26_inv_0``
+     - sg13g2_inv_1
+     - bit 11 value with ``DISCARDED``, into pin A1 of the held register's select gate ``_32807_``
+
+The freed tie cells stay in place with fewer loads. The other 40 spare cells of these clusters, ties apart, and the other 36 clusters are left as they were.
+
+The spare flip-flop
+~~~~~~~~~~~~~~~~~~~
+
+``u_cdc.discarded`` is ``spare9_flop_0``. Its clock is the leaf net ``clknet_leaf_296_clk_core``, driven by ``clkbuf_leaf_296_clk_core``, with no clock gate between the clk_core root and the leaf. The flag must take a discard in any cycle and clear at any sweep start. A clock gate opens only for the events of its own registers, so a flag behind one would miss a discard in a cycle when its gate is closed (Design review, DR-19). The clock tree may not change, so the flip-flop needs a leaf with room within the fanout limit of 8. In the finished layout of 1.2, 438 clk_core leaves drive flip-flops alone and have fewer than 8 sinks, and 436 of them lie behind a clock gate. Of the two free-running ones, ``clknet_leaf_246_clk_core`` holds its one chain pair in chain 2, of 1,274 flip-flops, and ``clknet_leaf_296_clk_core`` holds three pairs in chain 3 of 1,273. The leaf had 7 sinks and now has 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - net
+     - chosen as
+   * - CLK
+     - ``clknet_leaf_296_clk_core``
+     - free-running clk_core leaf with room, holding a chain pair of the shorter length
+   * - RESET_B
+     - ``net13010``, from ``rebuffer13009``
+     - a net of the core reset tree with the root of the crossing's sticky flags (``u_cdc.sticky[6]``), nearest the flip-flop, 4 loads before and 5 after
+   * - SCE
+     - ``net2181``, from ``rebuffer2181``
+     - a net of the scan enable tree with the root of its chain neighbour's, nearest the flip-flop, 7 loads before and 8 after
+   * - SCD
+     - ``u_runb.pos4[6]``
+     - the chain predecessor's output
+   * - Q
+     - ``u_cdc.discarded``
+     - drives the SCD pin of ``u_runb.pos3[9]``, the chain successor
+
+The flip-flop joins chain 3 between ``u_runb.pos4[6]`` and ``u_runb.pos3[9]``, both sinks of its own leaf, so that neither scan hop has clock skew to cover and hold is met without added logic (Design review, DR-20). The edit stage takes the pair whose way through the nearest cluster with the cells needed is shortest. Chain 3 grows from 1,273 to 1,274 flip-flops, so the clk_core chains hold 1,274 (chains 0, 2, 3 and 4) or 1,273 (chains 1, 5 and 6), and chain 7 keeps 387. The sweep start comes from the net ``u_runb.ev_sweep_start`` itself, which had 2 loads.
+
+Hold of the new paths
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change can add no hold buffer. The edit stage therefore times every new path and every other sink of the leaf before routing, with the release's extracted parasitics on the nets that kept their pins and placement estimates on the 30 changed nets. Setup is taken at the slow corner and hold at the fast and slow corners, each in ``func`` and ``shift``. A scan hop with less than 0.05 ns of hold at the fast corner would take an inverter pair of spares of its cluster in front of its SCD pin. None was needed. The slacks in ns, before routing (``eco2-edit``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - end pin
+     - setup, slow, func
+     - hold, fast, func and shift
+     - hold, slow, func
+   * - ``u_cdc.discarded`` next state
+     - ``spare9_flop_0/D``
+     - +5.862
+     - +0.300
+     - +0.821
+   * - scan hop into ``u_cdc.discarded``
+     - ``spare9_flop_0/SCD``
+     - +7.075
+     - +0.265
+     - +0.759
+   * - scan hop out of ``u_cdc.discarded``
+     - ``u_runb.pos3[9]/SCD``
+     - +7.182
+     - +0.244
+     - +0.677
+   * - ``u_class.c6_valid`` next state
+     - ``u_class.c6_valid/D``
+     - +6.218
+     - +0.339
+     - +0.924
+   * - ``u_cdc.hold[11]`` next state
+     - ``u_cdc.hold[11]/D``
+     - +3.695
+     - +0.412
+     - +1.231
+   * - the leaf's seven sinks of 1.2, worst D pin
+     - 
+     - +7.095
+     - +0.162
+     - +0.492
+   * - the leaf's seven sinks of 1.2, worst SCD pin
+     - 
+     - +7.066
+     - +0.084 (``u_runb.pos4[0]``)
+     - +0.349
+
+The worst new path has +0.244 ns of hold at the fast corner, and the worst sink of the leaf +0.084 ns. Hold in ``shift`` equals hold in ``func`` at the fast corner and lies within 0.001 ns of it at the slow corner.
+
+On the routed layout, the route stage's own timing of the whole block gives a worst setup slack of +1.065 ns at the slow corner in ``func`` and a worst hold slack of +0.037 ns at the fast corner (``eco2-route``). The routed hold of the new paths is taken from sign-off's slack check on the ECO's database (level ``hds_top_eco2``). There the worst new path has FILL-IN ns of hold at the fast corner, and the worst sink of the leaf FILL-IN ns. The partial sign-off run ``eco2-trial-a`` passed its ``slack`` check, one of the 17 checks that its log records, and gives no figures.
+
+Masks
+~~~~~
+
+Only wires and vias change. New and changed wiring lies on Metal2 to Metal5, with Via1 to Via4. Metal1 changes only by the landing shapes of added and removed Via1 cuts on cell pins, since the block has no routed wire on Metal1. Six rerouted nets reach Metal5 (``_07907_``, ``clknet_leaf_296_clk_core``, ``eco2_flag_far``, ``ev_discard``, ``u_class.c5_valid`` and ``u_class.word[27]``). Two of them, ``ev_discard`` and ``eco2_flag_far``, are new nets, for which the route stage asks for Metal2 to Metal4. The router repaired one antenna violation with a jumper on one net. These layers come from a comparison of the wiring of the 31 rerouted nets in the finished DEFs of 1.2 and 1.3, and a sign-off run of the frozen check alone (``signoff-eco2-frozen``), with Metal5 and Via4 still among its frozen layers, found new Via4 cuts on six nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - release 1.3 against release 1.2
+   * - every base layer
+     - unchanged
+   * - Metal1 to Metal5, Via1 to Via4
+     - drawn anew
+   * - TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged
+
+Sign-off's frozen check holds the level ``hds_top_eco2`` to the base layers, the placement, the pins and their order, the outline, the clock tree (``spare9_flop_0`` the one allowed new sink) and the four top layers of release 1.2. It passed all 11 items in ``eco2-trial-a``. Its goals allow no cell added, removed, moved or resized.
