@@ -150,6 +150,8 @@ A defect record is produced when an object closes. Objects and their closing are
 
 The objects that close at one track boundary leave in ascending order of their object number, and after every record of the boundary before. The defect FIFO holds 8 records, counting the one presented at the port. A record that finds 8 records held is dropped and counted (``OVF_DFCT``), even if one leaves in the same cycle.
 
+From release 1.3, an object whose table word has ``DISCARD`` (bit 27) set gives no record. It takes no place in the defect FIFO, is not counted in ``OVF_DFCT``, sets neither the defect FIFO's sticky flag nor ``LOSS``, and does not stop ``SETS``. The records of the other objects keep their order. The deciding word is the one that the object's record would use by the rule for table writes (Register map), so an object classified in the same cycle as a table write, or earlier, is decided by the old word. The first discarded object sets ``DISCARDED`` (``STATUS`` bit 11). With bit 27 at 0 in every table word the block behaves exactly as release 1.2. The table has no reset, so the host must write bit 27 of every word that it loads, with 0 where objects are to be reported.
+
 Haze records
 ------------
 
@@ -212,7 +214,7 @@ Every access has one wait state at least (``apb_pready`` is low in the first cyc
      - ``STATUS``
      - r, core
      - 0x0
-     - 0: ``SWEEP_DONE``. 1: ``LEARN``. 2: ``ACTIVE``. 3: ``LOSS``. 10:4: sticky overflow flags of run FIFO, window, alias table, ids, store half, defect FIFO, haze FIFO (bit 4 to bit 10)
+     - 0: ``SWEEP_DONE``. 1: ``LEARN``. 2: ``ACTIVE``. 3: ``LOSS``. 10:4: sticky overflow flags of run FIFO, window, alias table, ids, store half, defect FIFO, haze FIFO (bit 4 to bit 10). 11: ``DISCARDED``, sticky, an object gave no record because of ``DISCARD`` (release 1.3)
    * - 0x104
      - ``SETS``
      - r, core
@@ -227,11 +229,11 @@ Every access has one wait state at least (``apb_pready`` is low in the first cyc
      - ``TABLE[0..511]``
      - rw, core
      - none
-     - response table word: 31:28 type, 15:0 coefficient, 27:16 unused; all 32 bits read back as written
+     - response table word: 31:28 type, 27 ``DISCARD`` (release 1.3), an object classified by this word gives no record, 15:0 coefficient, 26:16 unused; all 32 bits read back as written
 
-Release 1.0 has no ``MINRES`` registers: there 0x030 .. 0x03C read as 0 and ignore writes, and the flag rule is that of ``MINRESn`` at 0. Addresses 0x024 .. 0x02C are unmapped in both releases.
+Release 1.0 has no ``MINRES`` registers: there 0x030 .. 0x03C read as 0 and ignore writes, and the flag rule is that of ``MINRESn`` at 0. Addresses 0x024 .. 0x02C are unmapped in both releases. Releases 1.0 to 1.2 have no ``DISCARD`` and no ``DISCARDED``. There bit 27 of a table word is stored and read back with no effect, and ``STATUS`` bit 11 reads 0.
 
-Registers marked core are held in the clk_core domain and reached through the crossing. A read of a status register copies that one register in the core at one clock edge and returns the copy, so a 32-bit counter is always read whole. An event in the cycle of the copy may or may not be counted in it. ``SETS``, the overflow counters, ``LOSS`` and the sticky flags are cleared by a core reset and at the start of every clear sweep. ``SWEEP_DONE`` is cleared when a sweep starts and set when it ends. ``LEARN`` is set while the learning track runs and ``ACTIVE`` while sets are taken. ``LOSS`` is set by the first overflow event of any kind.
+Registers marked core are held in the clk_core domain and reached through the crossing. A read of a status register copies that one register in the core at one clock edge and returns the copy, so a 32-bit counter is always read whole. An event in the cycle of the copy may or may not be counted in it. ``SETS``, the overflow counters, ``LOSS`` and the sticky flags are cleared by a core reset and at the start of every clear sweep. ``SWEEP_DONE`` is cleared when a sweep starts and set when it ends. ``LEARN`` is set while the learning track runs and ``ACTIVE`` while sets are taken. ``LOSS`` is set by the first overflow event of any kind. ``DISCARDED`` is set by the first discarded object and cleared with the sticky flags, and a discard in the cycle that a clear sweep starts is not recorded. It is not an overflow flag and does not set ``LOSS``.
 
 A table access holds ``apb_pready`` low until the core has performed it. The table has one port, shared with the classifier, and the classifier goes first: the access takes the first cycle in which the classifier does not read, and the order is decided by that cycle. A record classified in the same cycle as a table write, or earlier, uses the old word, and any later record the new one. The host is expected to load the table while no object closes, for example with ``ENABLE`` low.
 
@@ -258,6 +260,27 @@ Resets
      - The write may or may not be performed. No other entry changes.
    * - ``apb_presetn`` released
      - The APB side sends its reset configuration (``ENABLE`` low) once, which stops processing at the next strobe set. An access that starts in the first cycle after the release waits (``apb_pready`` low) until the APB logic has left reset, then completes normally.
+
+In release 1.3 the two new bits follow the table and the sticky flags through each reset alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``DISCARD``, table word bit 27
+     - ``DISCARDED``, ``STATUS`` bit 11
+   * - ``rst_core_n`` low, ``apb_presetn`` high
+     - Kept with the rest of the word. A write waiting when the reset asserts may or may not be performed.
+     - Cleared at once.
+   * - ``rst_core_n`` released
+     - Kept. A table access that starts in the first clk_apb cycle after the release can end with ``apb_pslverr`` high and no effect, or complete normally, in which case a read returns bit 27 as last written.
+     - 0 until an object is discarded after the clear sweep. A ``STATUS`` read that starts in the first clk_apb cycle after the release can end with ``apb_pslverr`` high and read data 0, or complete normally with bit 11 at 0.
+   * - ``apb_presetn`` low, ``rst_core_n`` high
+     - Kept. A write waiting when the reset asserts may or may not be performed.
+     - Kept, and still set by a discard, since the core runs on.
+   * - ``apb_presetn`` released
+     - Kept. A table access that starts in the first cycle after the release waits until the APB logic has left reset, then completes normally, and a read returns bit 27 as last written.
+     - Kept, since the reset configuration does not request a clear. A ``STATUS`` read that starts in the first cycle after the release waits, then returns bit 11 as the core holds it.
 
 Order of requests that meet
 ---------------------------
