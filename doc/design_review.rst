@@ -154,5 +154,32 @@ Release 1.2 (area and power recovery) was reviewed in the same way, with the who
    * - DR-18
      - A spare cluster with its 32 input pins on one tie cell breaks the limit of eight pins a tie cell and the library's fanout of 8, and its inverters and buffer sit on a constant net. 40 clusters take 10,016 um2, about 2% of standard-cell area, and at 1% two rows cannot keep every flip-flop within 200 um of a cluster.
      - moderate
-     - Four tie cells a cluster, spare inputs as the one named exception to the constants rule, and a budget of about 2%.
+     - Four tie cells a cluster, and spare inputs as the one named exception to the constants rule. The count of 40 is set by the reach of 200 um, and the 2% of the plan was never a requirement of its own, so the count was kept. As built, 40 clusters of 261.3 um2 take 10,451 um2, 1.12% of 931,636 um2 of standard cells, and every flip-flop lies within 175.1 um of a cluster (signoff-11).
      - ``make check-spares`` and ``make check-constants`` in ``make signoff``
+
+The change of release 1.3 (discard marking) is made in the metal layers alone, with spare cells of release 1.2 and no added cell. Its three cases follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - The spare flip-flop that becomes ``u_cdc.discarded`` is hung on the nearest clk_core leaf with room for one more sink. Of the 438 such leaves of release 1.2 that drive flip-flops alone, 436 lie behind a clock gate that opens only for its own registers, so the flag misses a discard, or keeps its value past a sweep start, in every cycle in which that gate is closed.
+     - serious
+     - The flip-flop takes a free-running leaf, with no clock gate between the clk_core root and the leaf and fewer than 8 sinks, found by query on the routed database (``clknet_leaf_296_clk_core``, driven by ``clkbuf_leaf_296_clk_core``).
+     - ``discard`` on the ECO's routed netlist, ``make eco2-equivalence``
+   * - DR-20
+     - A metal-only change adds no hold buffer, and the flow's hold repair cannot run on it. The scan hops into and out of the spare flip-flop are bare wires from Q to SCD, and with the flip-flop on another leaf than its chain neighbours the wire alone must cover the skew between the leaves at the fast corner.
+     - serious
+     - The flip-flop joins its chain between two sinks of its own leaf (``u_runb.pos4[6]`` and ``u_runb.pos3[9]``, chain 3). Every new path and every other sink of the leaf is timed for hold at the fast corner in both modes before routing, and a scan hop with less than 0.05 ns takes an inverter pair of spares of its cluster.
+     - ``make eco2-edit``: hold before routing at the fast corner in ``func`` and ``shift`` (worst new path +0.244 ns, worst other sink of the leaf +0.084 ns, no inverter pair used). Sign-off's ``slack`` on the ECO's database (level ``hds_top_eco2``)
+   * - DR-21
+     - A change that edits the C6 valid bit and adds the flag leaves ``DISCARDED`` unread. ``STATUS`` bit 11 is a constant 0 in release 1.2, so the held status register ``u_cdc.hold[11]`` has no term for it, and a read returns 0 while the flag is set.
+     - moderate
+     - ``u_cdc.hold[11]`` is the third changed register. Where ``STATUS`` is selected, the value that it takes at the start of an access gains the flag through two spare cells in front of its select gate (``spare26_a21oi_0``, ``spare26_inv_0``).
+     - ``make eco2-equivalence`` (every register of the patched synthesis paired, no open point), and the status reads of ``discard``
