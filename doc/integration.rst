@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. The chip level receives the views below and the GDS, and this page gives what it must provide in return. This page describes release 1.2. Each figure names its run, or the command that measured it on the layout of signoff-11 (commit c6826c6). Release 1.2 keeps the pins, their order, the outline, the macro places and the supply straps of releases 1.0 and 1.1, so an integration of either stands, with the new clock latency and reference registers below.
+Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. The chip level receives the views below and the GDS, and this page gives what it must provide in return. This page describes release 1.2, and release 1.3 where it differs (Release 1.3, below). Each figure names its run, or the command that measured it on the layout of signoff-11 (commit c6826c6). Release 1.2 keeps the pins, their order, the outline, the macro places and the supply straps of releases 1.0 and 1.1, so an integration of either stands, with the new clock latency and reference registers below.
 
 Hand-off views
 --------------
@@ -186,6 +186,31 @@ Spare cells
 -----------
 
 The block holds 40 clusters of spare cells for a later change in the metal layers alone. Their place and contents are listed in Spare cells of hds_top (:doc:`spares`). Every input of a cluster sits on one of its four tie cells and every output is open. The spare flip-flops take their clock, data and scan pins from ties and are held in reset, so a change that uses one must reconnect its clock pin to a leaf net of its clock tree and its reset pin to the block's reset net. The chip's tools must keep the cells named ``spareN_*`` and their tie cells.
+
+Release 1.3
+-----------
+
+Release 1.3 adds discard marking (interface document, Defect records and Register map) by a change in the metal layers alone on the layout of release 1.2. No cell is added, removed, moved or resized and no pin changes, so the pins, their order, the outline, the macro places and the supply straps are those of release 1.2. The pin table and the abstract's pins hold unchanged. The pin table written by the same script from the abstract of release 1.3 equals Pins of hds_top (:doc:`pins`) once the abstract's name on the page is set to that of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - from release 1.2 to release 1.3
+   * - every base layer
+     - unchanged
+   * - Metal1 to Metal5, Via1 to Via4
+     - drawn anew
+   * - TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged
+
+Metal1 changes only by the landing shapes of added and removed Via1 cuts on cell pins, since the block has no routed wire on Metal1. Sign-off's frozen check holds the base layers, the placement, the pins, the outline, the clock tree and the four top layers to those of release 1.2, and passed all 11 items in the partial sign-off run eco2-trial-a.
+
+The views of release 1.3 are written by ``make eco2-views`` into ``build/hds_top_eco2/views``, with the file names of the views above and the scan chain listing ``hds_top_chains.txt``. The GDS is ``build/hds_top_eco2/gds/hds_top.gds``, written by ``make eco2-gds``, which ``make eco2-views`` runs first. Both written SDCs of release 1.3 pass the released view check.
+
+The change adds one clock sink, the spare flip-flop ``spare9_flop_0``, on the leaf ``clknet_leaf_296_clk_core``, and no clock cell. The clock latency and reference registers given above were measured on release 1.2 and not again on release 1.3. The flip-flop joins chain 3 between ``u_runb.pos4[6]`` and ``u_runb.pos3[9]``, so chains 0, 2, 3 and 4 hold 1,274 flip-flops, chains 1, 5 and 6 hold 1,273 and chain 7 holds 387. The longest shift stays 1,274 cycles, and 79 spare flip-flops are on no chain. The change uses 12 spare cells of the clusters spare9, spare26, spare28 and spare30, which Spare cells of hds_top (:doc:`spares`) marks, and the other spare cells stay tied with open outputs.
+
+Timing, power, DRC and LVS of release 1.3 come from sign-off of the level ``hds_top_eco2``, which has not yet been run in full.
 
 Earlier releases
 ----------------
