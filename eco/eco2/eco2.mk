@@ -164,3 +164,5 @@ eco2-picture: $(ECO2)/finish/$(TOP).def scripts/eco2_picture.py
 	@python3 -B scripts/eco2_picture.py --def $(ECO2)/finish/$(TOP).def --spares $(ECO2)/finish/spares_used.tsv \
 	  --nets $(ECO2)/finish/rerouted_nets.txt --start $(BUILD)/finish/$(TOP).def \
 	  $(foreach master,$(MACRO_MASTERS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef) --out runs/eco2.png
+
+include eco/eco2/docs.mk

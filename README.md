@@ -99,6 +99,7 @@ Open:
 | `make views` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC in `build/hds_top/views`; stops unless both written SDCs pass their check |
 | `make pin-table` | writes `doc/pins.rst` from the abstract |
 | `make spare-table` | writes `doc/spares.rst`, the spare clusters, from the finished layout |
+| `make eco2-spare-table` | writes `doc/spares.rst` from the finished layout of ECO 2 (release 1.3), with the spare cells that it uses marked and listed with their roles |
 | `make census` | cells, area and workload power by class, group and unit, and each register group's load enable duty, from the routed netlist and the sign-off run (`scripts/census.py`) |
 | `make gating-table` | writes `doc/clock_gating.rst` from the census of release 1.1 and that of the build |
 | `make recovery-picture`, `make readme-picture` | the layout pictures in `runs/` |
