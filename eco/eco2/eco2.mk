@@ -174,3 +174,6 @@ eco2-signoff-ci: eco2-src
 signoff-eco2: eco2-views eco2-equivalence-selftest
 	$(MAKE) eco2-checks eco2-compat eco2-compat-selftest
 	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_FLAGS)
+
+# the spare table with the cells in use
+include eco/eco2/docs.mk
