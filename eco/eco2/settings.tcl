@@ -24,5 +24,6 @@ set new_register u_cdc.discarded
 # Hold before routing, at the fast corner in both modes: a new path with less than this takes a reserved delay.
 set eco_hold_margin 0.05
 
-# changed nets are routed on these layers, and the frozen table allows changes on them alone
+# New nets ask for these layers. Long ones still climb to Metal5 where the router bridges an antenna with metal,
+# because a metal-only change has no diode to add.
 set eco_layers Metal2-Metal4
