@@ -1,14 +1,18 @@
 #!/usr/bin/env bash
-# usage: tools/bench_sim.sh [--rtl DIR] [--out DIR] [run ...]
+# usage: tools/bench_sim.sh [--rtl DIR | --netlist FILE] [--out DIR] [--limit SECONDS] [run ...]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=rtl
+netlist=
 out=build/checks/bench_sim/runs
+limit=300
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl=$2; shift 2 ;;
+    --netlist) netlist=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --limit) limit=$2; shift 2 ;;
     *) break ;;
   esac
 done
@@ -17,7 +21,9 @@ runs=${*:-"workload seam merges ids burst backpressure filter config apb_reset c
 cd "$root"
 command -v poppy > /dev/null || { echo "poppy is not installed"; exit 1; }
 cells=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-for file in "$rtl/hds_pkg.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"; do
+design="$rtl/hds_pkg.sv"
+[ -n "$netlist" ] && design=$netlist
+for file in "$design" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"; do
   [ -f "$file" ] || { echo "missing $file"; exit 1; }
 done
 
@@ -25,8 +31,12 @@ done
 rm -rf "$out"
 mkdir -p "$out"
 {
-  echo "$rtl/hds_pkg.sv"
-  ls "$rtl"/*.sv | grep -v '/hds_pkg\.sv$'
+  if [ -n "$netlist" ]; then
+    echo "$netlist"
+  else
+    echo "$rtl/hds_pkg.sv"
+    ls "$rtl"/*.sv | grep -v '/hds_pkg\.sv$'
+  fi
   echo model/hds_model.sv
   echo tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
   echo tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
@@ -39,7 +49,9 @@ mkdir -p "$out"
 # The first run builds the image into the cache and the later runs load it. The cache starts empty on
 # every call, because the simulator checks its sources only by their file status.
 sim=(poppy sim --threads 4 --build-threads 4 --seed 1 --cache "$out/cache" -f "$out/files.f" --top hds_tb)
-limit=300
+
+# a netlist has no timescale of its own, and its cells run without their delays
+[ -n "$netlist" ] && sim+=(-nospecify --timescale 1ns/1ps)
 
 status=0
 for run in $runs; do
