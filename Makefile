@@ -275,3 +275,5 @@ include flow/floorplan_record.mk
 
 # release 1.3: ECO 2, discard marking, a metal-only change on the routed database of 1.2
 include eco/eco2/eco2.mk
+
+include eco/eco2/compat.mk
