@@ -100,7 +100,7 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
          if (status != want_status)
            why = {why, $sformatf(" STATUS is 0x%03x, expected 0x%03x;", status, want_status)};
          if (!loss) begin
-@@ -3198,6 +3198,329 @@
+@@ -3198,6 +3198,330 @@
        check_status("end of the MINRES run");
      endtask
  
@@ -410,12 +410,13 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
 +      reg_read(A_STATUS, status);
 +      reg_read(A_OVF + 4 * OVF_DFCT, lost);
 +
-+      // the model clears at the strobe, before its records close, so it takes the counts read here
++      // the model clears at the strobe, before its records close, so it takes the counts read here; a
++      // burst without a discard must leave DISCARDED low
 +      foreach (models[i]) begin
 +        models[i].ovf[OVF_DFCT] = lost;
 +        models[i].loss = lost != 0;
 +        models[i].loss_sets = 0;
-+        models[i].discarded = status[11];
++        models[i].discarded = discard && status[11];
 +      end
 +      if (status != status_word(models[0]))
 +        fail($sformatf("status after a sweep among closes: STATUS is 0x%03x, expected 0x%03x", status,
@@ -430,7 +431,7 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
    endclass
  
    hds_bench bench = new;
-@@ -3262,6 +3585,7 @@
+@@ -3262,6 +3586,7 @@
        "core_reset": bench.test_core_reset();
        "table": bench.test_table();
        "minres": bench.test_minres();
