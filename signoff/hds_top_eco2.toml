@@ -86,3 +86,28 @@ reason = "held words, stable from before the request rises until after the ackno
 top = "table_reset_tb"
 files = ["tests/table_reset_tb.sv"]
 plusargs = ["+test=sweep", "+test=words"]
+
+[[fault]]
+name = "discard_counted_in_ovf"
+build = "patch -s -p1 -d build/hds_top_eco2/src < tests/faults/discard_counted_in_ovf.patch"
+fails = "bench"
+
+[[fault]]
+name = "discard_sets_loss"
+build = "patch -s -p1 -d build/hds_top_eco2/src < tests/faults/discard_sets_loss.patch"
+fails = "bench"
+
+[[fault]]
+name = "discarded_kept_at_sweep"
+build = "patch -s -p1 -d build/hds_top_eco2/src < tests/faults/discarded_kept_at_sweep.patch"
+fails = "bench"
+
+[[fault]]
+name = "discard_bit_26"
+build = "patch -s -p1 -d build/hds_top_eco2/src < tests/faults/discard_bit_26.patch"
+fails = "bench"
+
+[[fault]]
+name = "discarded_record_pushed"
+build = "patch -s -p1 -d build/hds_top_eco2/src < tests/faults/discarded_record_pushed.patch"
+fails = "bench"
