@@ -100,15 +100,15 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
          if (status != want_status)
            why = {why, $sformatf(" STATUS is 0x%03x, expected 0x%03x;", status, want_status)};
          if (!loss) begin
-@@ -3198,6 +3198,330 @@
+@@ -3198,6 +3198,332 @@
        check_status("end of the MINRES run");
      endtask
  
 +    // discard marking (release 1.3)
 +
-+    // A single set of 800 counts on each channel reaches entry 292, and 2264 counts on channel 1, 2 or 3
-+    // move that channel to ratio code 5 (entries 293, 300 and 356). The words of the kept kinds 0 and 3
-+    // set every unused bit but 27, so that a neighbour of DISCARD read in its place shows.
++    // a single set of 800 counts on each channel reaches entry 292, and 2264 counts on channel 1, 2 or 3
++    // move that channel to ratio code 5 (entries 293, 300 and 356); the words of the kept kinds 0 and 3
++    // set every unused bit but 27, so that a neighbour of DISCARD read in its place shows
 +    localparam bit [31:0] DISCARD = 32'h0800_0000;
 +    int discard_entry [4] = '{292, 293, 300, 356};
 +    bit [31:0] discard_word [4] = '{32'h37ff_ffff, 32'h5800_8000, 32'h6fff_1234, 32'h97ff_c000};
@@ -185,11 +185,13 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
 +    // them lands before the first or after the last
 +    function automatic void write_candidates(int index, bit [31:0] word, int records);
 +      hds_model next [$];
++      int lands [2];
++      lands = '{0, records};
 +      foreach (models[i])
-+        for (int k = 0; k <= records; k += records) begin
++        foreach (lands[k]) begin
 +          hds_model copy;
-+          copy = models[i].clone($sformatf("%s/after%0d", models[i].name, k));
-+          copy.table_write_after(index, word, k);
++          copy = models[i].clone($sformatf("%s/after%0d", models[i].name, lands[k]));
++          copy.table_write_after(index, word, lands[k]);
 +          next.push_back(copy);
 +        end
 +      models = next;
@@ -277,7 +279,7 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
 +        join
 +        idle(50);
 +        drain(100);
-+        if (models[0].name != "model/after40")
++        if (models[0].name != $sformatf("model/after%0d", kinds.size()))
 +          fail($sformatf("bench: the table write after %0d core cycles did not meet the closes", write_delays[w]));
 +        models = '{models[0]};
 +        models[0].name = "model";
@@ -292,7 +294,8 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
 +      if (crossed[0] == 0 || crossed[1] == 0)
 +        fail("bench: the sweep starts do not cross the discarded record");
 +
-+      // a core reset while discards close, with a status read in the first cycle after the release
++      // a core reset while sets arrive and discards close, with a status read in the first cycle after
++      // the release
 +      kinds = '{1, 0, 2};
 +      discard_track(kinds);
 +      closing_track();
@@ -304,7 +307,7 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
 +      discard_track(kinds);
 +      closing_track();
 +      fork
-+        closing_track();
++        clean_tracks(discard_base, 1, 60);
 +        begin
 +          repeat (26)
 +            @(core_tick);
@@ -352,11 +355,10 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
 +      check_status("after the APB reset");
 +    endtask
 +
-+    // Two clear sweeps at one offset after the closes of a long boundary on a held defect stream, a
-+    // record near its end discarded in the first and kept in the second. A drop or discard in the cycle
-+    // of the sweep start or before it is cleared. The discard may be seen when its word is captured, a
-+    // cycle ahead of the drop that the kept record would be, so it must count when the record before it
-+    // is lost after the start, and must not when the kept record itself is lost before it.
++    // two clear sweeps at one offset among the closes of a boundary on a held defect stream, with a record
++    // near the end discarded in the first and kept in the second; the discard may be seen when its word
++    // is captured, a cycle ahead of the drop that the kept record would be, so it must be recorded when
++    // the record before it is lost after the start, and must not when the kept record is lost before it
 +    task automatic sweep_pair(int offset, ref int crossed [2]);
 +      bit [31:0] status [2];
 +      bit [31:0] lost [2];
@@ -431,7 +433,7 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
    endclass
  
    hds_bench bench = new;
-@@ -3262,6 +3586,7 @@
+@@ -3262,6 +3588,7 @@
        "core_reset": bench.test_core_reset();
        "table": bench.test_table();
        "minres": bench.test_minres();
