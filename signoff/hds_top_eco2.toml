@@ -113,6 +113,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# faulty copies of the patched RTL, each caught by the bench run discard
 [[fault]]
 name = "discard_counted_in_ovf"
 build = "patch -s -p1 -d build/hds_top_eco2/src < tests/faults/discard_counted_in_ovf.patch"
