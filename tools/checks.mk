@@ -29,6 +29,10 @@ xcheck: $(RTL_FILES) tests/xcheck_tb.sv
 	  grep '^xcheck:' $(CHECKS)/xcheck/sim.log; \
 	else tail -30 $(CHECKS)/xcheck/sim.log; echo "four-state reset check failed"; exit 1; fi
 
+# The faults are patches of rtl/. SOURCE_ROOT names the folder that holds the rtl/ of RTL_FILES where that is
+# not the worktree, as for the patched copy of an ECO in the build folder.
+SOURCE_ROOT ?= .
+
 # The deliberate fault must make the check fail on an unknown output, not on a compile error or a time-out.
 XCHECK_FAULT := tests/faults/dfct_valid_no_reset.patch
 XCHECK_BROKEN := $(CHECKS)/xcheck_selftest
@@ -38,7 +42,7 @@ xcheck-selftest: xcheck $(XCHECK_FAULT)
 	@rm -rf $(XCHECK_BROKEN)/src
 	@mkdir -p $(XCHECK_BROKEN)/src
 	@cp --parents $(RTL_FILES) $(XCHECK_BROKEN)/src/
-	@patch -s -p1 -d $(XCHECK_BROKEN)/src < $(XCHECK_FAULT) || { echo "$(XCHECK_FAULT) does not apply"; exit 1; }
+	@patch -s -p1 -d $(XCHECK_BROKEN)/src/$(SOURCE_ROOT) < $(XCHECK_FAULT) || { echo "$(XCHECK_FAULT) does not apply"; exit 1; }
 	$(call xcheck_sim,$(addprefix $(XCHECK_BROKEN)/src/,$(RTL_FILES)),$(XCHECK_BROKEN)/run)
 	@if [ "$$(cat $(XCHECK_BROKEN)/run/exit_code)" = 1 ] && grep -q 'XCHECK FAIL' $(XCHECK_BROKEN)/run/sim.log \
 	  && grep -q 'dfct_valid is unknown after reset' $(XCHECK_BROKEN)/run/sim.log; then \
@@ -188,7 +192,7 @@ $(addprefix reset-sync-selftest-,$(RESET_FAULTS)): reset-sync-selftest-%: reset-
 	@rm -rf $(RESET_SYNC)/$*
 	@mkdir -p $(RESET_SYNC)/$*/src
 	@cp --parents $(RTL_FILES) $(RESET_SYNC)/$*/src/
-	@patch -s -p1 -d $(RESET_SYNC)/$*/src < tests/faults/$*.patch || { echo "tests/faults/$*.patch does not apply"; exit 1; }
+	@patch -s -p1 -d $(RESET_SYNC)/$*/src/$(SOURCE_ROOT) < tests/faults/$*.patch || { echo "tests/faults/$*.patch does not apply"; exit 1; }
 	$(call reset_sync_sim,$(addprefix $(RESET_SYNC)/$*/src/,$(RTL_FILES)),$(RESET_SYNC)/$*/run)
 	@if [ "$$(cat $(RESET_SYNC)/$*/run/exit_code)" != 1 ]; then \
 	  tail -20 $(RESET_SYNC)/$*/run/sim.log; echo "not caught: $* (exit $$(cat $(RESET_SYNC)/$*/run/exit_code))"; exit 1; fi
