@@ -1,4 +1,6 @@
 # the layout is the DEF named by LAYOUT, else the finished one
+# SPARES_USED names the spare cells that a change has connected. Each must drive a load, and the rules of ties,
+# open outputs, clock nets and chains hold for the other spares alone.
 source flow/settings.tcl
 
 set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build_dir/finish/$top.def"}]
@@ -87,6 +89,41 @@ foreach inst [$block getInsts] {
 }
 report "names" $failures
 
+# spare cells in use
+set used [dict create]
+set used_names [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : {}}]
+if {[llength $used_names]} {
+  set failures {}
+  foreach name $used_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare\d+_} $name] || [is_tie $inst]} {
+      lappend failures "$name is no spare gate or flop of the layout"
+      continue
+    }
+    dict set used $inst 1
+    set loaded 0
+    foreach iterm [signal_iterms $inst OUTPUT] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        set loaded 1
+      }
+    }
+    if {!$loaded} {
+      lappend failures "$name is listed as used but drives nothing"
+    }
+  }
+  set spare_count 0
+  dict for {name insts} $clusters {
+    foreach inst $insts {
+      if {![is_tie $inst]} {
+        incr spare_count
+      }
+    }
+  }
+  puts "spares used [dict size $used] of $spare_count, [expr {$spare_count - [dict size $used]}] free"
+  report "used spares drive a load" $failures
+}
+
 # count and contents
 set failures {}
 if {[dict size $clusters] != $cluster_count} {
@@ -153,6 +190,9 @@ dict for {name insts} $clusters {
       }
       continue
     }
+    if {[dict exists $used $inst]} {
+      continue
+    }
     foreach iterm [signal_iterms $inst INPUT] {
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       set net [$iterm getNet]
@@ -169,7 +209,7 @@ report "inputs on four ties a cluster, at most $tie_fanout_max pins each, within
 set failures {}
 dict for {name insts} $clusters {
   foreach inst $insts {
-    if {[is_tie $inst]} {
+    if {[is_tie $inst] || [dict exists $used $inst]} {
       continue
     }
     foreach iterm [signal_iterms $inst OUTPUT] {
@@ -227,6 +267,9 @@ while {[llength $queue]} {
 set failures {}
 dict for {name insts} $clusters {
   foreach inst $insts {
+    if {[dict exists $used $inst]} {
+      continue
+    }
     foreach iterm [concat [signal_iterms $inst INPUT] [signal_iterms $inst OUTPUT]] {
       if {[$iterm getNet] ne "NULL" && [dict exists $clock_nets [$iterm getNet]]} {
         lappend failures "[$inst getName]/[[$iterm getMTerm] getName] is on the clock net [[$iterm getNet] getName]"
@@ -263,7 +306,7 @@ set worst 0.0
 set worst_name ""
 set count 0
 dict for {inst flag} $registers {
-  if {[string match spare* [$inst getName]]} {
+  if {[string match spare* [$inst getName]] && ![dict exists $used $inst]} {
     continue
   }
   incr count
@@ -321,4 +364,4 @@ if {$failed} {
   puts "check of $layout: spare cells fail"
   exit 1
 }
-puts "check of $layout: [dict size $clusters] spare clusters as set"
+puts "check of $layout: [dict size $clusters] spare clusters as set[expr {[dict size $used] ? ", [dict size $used] spare cells in use" : ""}]"

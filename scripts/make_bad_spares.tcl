@@ -1,9 +1,10 @@
-# scratch copies of the finished DEF, each with its spare cells broken in one way
+# scratch copies of the finished DEF, or of the one that LAYOUT names, each with its spare cells broken in one
+# way, in BAD_DIR if set
 source flow/settings.tcl
 
-set out_dir $build_dir/check_selftest_spares
+set out_dir [expr {[info exists ::env(BAD_DIR)] ? $::env(BAD_DIR) : "$build_dir/check_selftest_spares"}]
 file mkdir $out_dir
-set layout $build_dir/finish/$top.def
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build_dir/finish/$top.def"}]
 
 read_lef $tech_lef
 read_lef $cell_lef
