@@ -1,5 +1,10 @@
 # the layout is the DEF named by LAYOUT, else the placed one
+# SPARES_USED marks a finished layout and names the spare cells that a change has connected. Filler cells are
+# then left out of the utilization, and of the spare flops only those in use must be on a chain.
 source flow/settings.tcl
+
+set finished [info exists ::env(SPARES_USED)]
+set spares_used [expr {$finished ? $::env(SPARES_USED) : {}}]
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -52,6 +57,9 @@ if {[file exists $floorplan_report]} {
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {$finished && [$master isFiller]} {
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
@@ -363,6 +371,10 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $scan_twins $master]} {
     fail "[$inst getName] is still a $master"
+  } elseif {$finished && [string match spare* [$inst getName]] && [$inst getName] ni $spares_used} {
+    if {[dict exists $stitched $inst]} {
+      fail "the unused spare flop [$inst getName] is on a chain"
+    }
   } elseif {$master in $scan_masters && (![dict exists $stitched $inst] || [dict get $stitched $inst] != 1)} {
     fail "[$inst getName] is not on exactly one chain"
   }
