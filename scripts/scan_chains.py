@@ -2,6 +2,7 @@
 """Check the scan chain listing against a netlist and write the chain lengths as a SystemVerilog include."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -61,13 +62,17 @@ def main():
                 problems.append(f"chain {chain}: {name} is not a scan flop of the netlist")
             seen.add(name)
 
-    # every scan flop must sit on a chain, except the spare cells' flops, which stay off them until a change uses them
-    spares = {name for name in flops if name.startswith("spare")}
+    # every scan flop must sit on a chain, except the spare cells' flops, which stay off them until a change uses them;
+    # SPARES_USED names the spare cells that a change has connected
+    used = set(os.environ.get("SPARES_USED", "").split())
+    spares = {name for name in flops if name.startswith("spare") and name not in used}
     for name in sorted(set(flops) - seen - spares):
         problems.append(f"{name} is on no chain")
     for name in sorted(spares & seen):
         problems.append(f"spare flop {name} is on a chain")
     print(f"scan chains: {len(spares)} spare flops left off the chains")
+    if used & seen:
+        print(f"scan chains: spare flops in use on the chains: {' '.join(sorted(used & seen))}")
 
     for problem in problems[:20]:
         print(f"scan chains: {problem}", file=sys.stderr)
