@@ -137,3 +137,4 @@ $(ECO2)/views/sdc_checked: $(ECO2)/views/$(TOP).lef scripts/check_view_sdc.tcl
 ECO2_TIMING_VIEWS := $(foreach corner,slow typ fast,$(ECO2)/views/$(TOP)_$(corner).lib)
 eco2-views: $(ECO2)/views/$(TOP).lef $(ECO2)/views/sdc_checked $(ECO2_TIMING_VIEWS) eco2-gds
 	@ls $(ECO2)/views
+include eco/eco2/checks.mk
