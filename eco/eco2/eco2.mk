@@ -172,8 +172,10 @@ eco2-signoff-ci: eco2-src
 
 # the ECO's sign-off, after its proof, layout, views and own checks; make signoff runs it after release 1.2's
 signoff-eco2: eco2-views eco2-equivalence-selftest
-	$(MAKE) eco2-checks eco2-compat eco2-compat-selftest
+	$(MAKE) eco2-checks eco2-compat eco2-compat-selftest eco2-spare-table-selftest
 	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_FLAGS)
 
 # the spare table with the cells in use
 include eco/eco2/docs.mk
+
+include eco/eco2/checks.mk
