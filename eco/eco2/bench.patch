@@ -100,7 +100,7 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
          if (status != want_status)
            why = {why, $sformatf(" STATUS is 0x%03x, expected 0x%03x;", status, want_status)};
          if (!loss) begin
-@@ -3198,6 +3198,332 @@
+@@ -3198,6 +3198,348 @@
        check_status("end of the MINRES run");
      endtask
  
@@ -119,6 +119,9 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
 +    // last closes
 +    localparam int SWEEP_CLOSES = 72;
 +    localparam int SWEEP_TAIL = 3;
++    localparam int SWEEP_FIRST = -3;
++    localparam int SWEEP_LAST = 0;
++    localparam int DISCARD_LEAD = 2;
 +    int sweep_at = 87;
 +
 +    // one object of a single set per kind, in ascending positions
@@ -203,7 +206,6 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
 +      bit [31:0] data;
 +      bit err;
 +      bit done;
-+      int crossed [2];
 +
 +      bg_mode = 0;
 +      reset_all();
@@ -288,11 +290,7 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
 +      table_load(discard_entry[3], discard_word[3]);
 +
 +      // discards and drops around the start of a clear sweep
-+      crossed = '{0, 0};
-+      for (int offset = -3; offset <= 0; offset++)
-+        sweep_pair(offset, crossed);
-+      if (crossed[0] == 0 || crossed[1] == 0)
-+        fail("bench: the sweep starts do not cross the discarded record");
++      sweep_starts();
 +
 +      // a core reset while sets arrive and discards close, with a status read in the first cycle after
 +      // the release
@@ -355,34 +353,52 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
 +      check_status("after the APB reset");
 +    endtask
 +
-+    // two clear sweeps at one offset among the closes of a boundary on a held defect stream, with a record
-+    // near the end discarded in the first and kept in the second; the discard may be seen when its word
-+    // is captured, a cycle ahead of the drop that the kept record would be, so it must be recorded when
-+    // the record before it is lost after the start, and must not when the kept record is lost before it
-+    task automatic sweep_pair(int offset, ref int crossed [2]);
-+      bit [31:0] status [2];
-+      bit [31:0] lost [2];
-+      bit own_after;
-+      bit previous_after;
-+      for (int pass = 0; pass < 2; pass++)
-+        sweep_trial(offset, pass == 0, status[pass], lost[pass]);
-+      own_after = lost[1] > SWEEP_TAIL;
-+      previous_after = lost[1] > SWEEP_TAIL + 1;
-+      note($sformatf("sweep at offset %0d: %0d and %0d records lost, DISCARDED %0d", offset, lost[0], lost[1],
-+                     status[0][11]));
-+      if (lost[0] + own_after != lost[1])
-+        fail($sformatf("sweep at offset %0d: %0d records lost with the discard, %0d without it", offset, lost[0],
-+                       lost[1]));
-+      if (previous_after && !status[0][11])
-+        fail($sformatf("sweep at offset %0d: the record before the discarded one is lost after the start, yet DISCARDED is low",
-+                       offset));
-+      if (!own_after && status[0][11])
-+        fail($sformatf("sweep at offset %0d: the discarded record, when kept, is lost before the start, yet DISCARDED is high",
-+                       offset));
-+      if (previous_after)
-+        crossed[1]++;
-+      if (!own_after)
-+        crossed[0]++;
++    // two clear sweeps at each offset among the closes of a boundary on a held defect stream, with a record
++    // near the end discarded in the first and kept in the second; the discard is recorded DISCARD_LEAD
++    // cycles ahead of the kept record's drop, so DISCARDED at one offset must show whether that drop is
++    // counted after a start DISCARD_LEAD cycles later
++    task automatic sweep_starts();
++      bit [31:0] status [SWEEP_LAST - SWEEP_FIRST + 1];
++      bit own_after [SWEEP_LAST - SWEEP_FIRST + 1];
++      int last_counted;
++
++      last_counted = SWEEP_FIRST - 1;
++      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
++        int i;
++        bit [31:0] kept_status;
++        bit [31:0] lost [2];
++        i = offset - SWEEP_FIRST;
++        sweep_trial(offset, 1, status[i], lost[0]);
++        sweep_trial(offset, 0, kept_status, lost[1]);
++        own_after[i] = lost[1] > SWEEP_TAIL;
++        note($sformatf("sweep at offset %0d: %0d and %0d records lost, DISCARDED %0d", offset, lost[0], lost[1],
++                       status[i][11]));
++        if (lost[0] + own_after[i] != lost[1])
++          fail($sformatf("sweep at offset %0d: %0d records lost with the discard, %0d without it", offset, lost[0],
++                         lost[1]));
++        if (own_after[i] && last_counted != offset - 1)
++          fail($sformatf("sweep at offset %0d: the kept record's drop is counted after this start but not after an earlier one",
++                         offset));
++        if (own_after[i])
++          last_counted = offset;
++      end
++
++      if (last_counted < SWEEP_FIRST + DISCARD_LEAD || last_counted >= SWEEP_LAST) begin
++        fail($sformatf("bench: the sweep starts do not pin the discard, the kept record's drop is last counted at offset %0d",
++                       last_counted));
++        return;
++      end
++
++      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
++        bit recorded;
++        recorded = status[offset - SWEEP_FIRST][11];
++        if (offset + DISCARD_LEAD <= last_counted && !recorded)
++          fail($sformatf("sweep at offset %0d: the kept record's drop is counted even after a start %0d cycles later, yet DISCARDED is low",
++                         offset, DISCARD_LEAD));
++        if (offset + DISCARD_LEAD > last_counted && recorded)
++          fail($sformatf("sweep at offset %0d: the kept record's drop is not counted after a start %0d cycles later, yet DISCARDED is high",
++                         offset, DISCARD_LEAD));
++      end
 +    endtask
 +
 +    task automatic sweep_trial(int offset, bit discard, output bit [31:0] status, output bit [31:0] lost);
@@ -433,7 +449,7 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
    endclass
  
    hds_bench bench = new;
-@@ -3262,6 +3588,7 @@
+@@ -3262,6 +3604,7 @@
        "core_reset": bench.test_core_reset();
        "table": bench.test_table();
        "minres": bench.test_minres();
