@@ -100,7 +100,7 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
          if (status != want_status)
            why = {why, $sformatf(" STATUS is 0x%03x, expected 0x%03x;", status, want_status)};
          if (!loss) begin
-@@ -3198,6 +3198,348 @@
+@@ -3198,6 +3198,351 @@
        check_status("end of the MINRES run");
      endtask
  
@@ -206,6 +206,9 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
 +      bit [31:0] data;
 +      bit err;
 +      bit done;
++
++      // the whole run table first, since this level has no room for it as a run of its own
++      test_table();
 +
 +      bg_mode = 0;
 +      reset_all();
@@ -449,7 +452,7 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
    endclass
  
    hds_bench bench = new;
-@@ -3262,6 +3604,7 @@
+@@ -3262,6 +3607,7 @@
        "core_reset": bench.test_core_reset();
        "table": bench.test_table();
        "minres": bench.test_minres();
