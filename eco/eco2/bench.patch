@@ -100,7 +100,7 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
          if (status != want_status)
            why = {why, $sformatf(" STATUS is 0x%03x, expected 0x%03x;", status, want_status)};
          if (!loss) begin
-@@ -3198,6 +3198,351 @@
+@@ -3198,6 +3198,352 @@
        check_status("end of the MINRES run");
      endtask
  
@@ -359,7 +359,8 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
 +    // two clear sweeps at each offset among the closes of a boundary on a held defect stream, with a record
 +    // near the end discarded in the first and kept in the second; the discard is recorded DISCARD_LEAD
 +    // cycles ahead of the kept record's drop, so DISCARDED at one offset must show whether that drop is
-+    // counted after a start DISCARD_LEAD cycles later
++    // counted after a start DISCARD_LEAD cycles later; a drop in the cycle that the sweep starts is taken
++    // as cleared, like a discard in that cycle
 +    task automatic sweep_starts();
 +      bit [31:0] status [SWEEP_LAST - SWEEP_FIRST + 1];
 +      bit own_after [SWEEP_LAST - SWEEP_FIRST + 1];
@@ -452,7 +453,7 @@ diff -ru a/tb/hds_tb.sv b/tb/hds_tb.sv
    endclass
  
    hds_bench bench = new;
-@@ -3262,6 +3607,7 @@
+@@ -3262,6 +3608,7 @@
        "core_reset": bench.test_core_reset();
        "table": bench.test_table();
        "minres": bench.test_minres();
