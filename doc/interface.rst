@@ -233,7 +233,7 @@ Every access has one wait state at least (``apb_pready`` is low in the first cyc
 
 Release 1.0 has no ``MINRES`` registers: there 0x030 .. 0x03C read as 0 and ignore writes, and the flag rule is that of ``MINRESn`` at 0. Addresses 0x024 .. 0x02C are unmapped in both releases. Releases 1.0 to 1.2 have no ``DISCARD`` and no ``DISCARDED``. There bit 27 of a table word is stored and read back with no effect, and ``STATUS`` bit 11 reads 0.
 
-Registers marked core are held in the clk_core domain and reached through the crossing. A read of a status register copies that one register in the core at one clock edge and returns the copy, so a 32-bit counter is always read whole. An event in the cycle of the copy may or may not be counted in it. ``SETS``, the overflow counters, ``LOSS`` and the sticky flags are cleared by a core reset and at the start of every clear sweep. ``SWEEP_DONE`` is cleared when a sweep starts and set when it ends. ``LEARN`` is set while the learning track runs and ``ACTIVE`` while sets are taken. ``LOSS`` is set by the first overflow event of any kind. ``DISCARDED`` is set by the first discarded object and cleared with the sticky flags, and a discard in the cycle that a clear sweep starts is not recorded. It is not an overflow flag and does not set ``LOSS``. A discard is recorded in the cycle that the classifier captures the object's table word (C5), two clk_core cycles before the cycle in which a drop of the same object at C6 would be counted. Around a sweep start, a discard can therefore be missed while the drop of an earlier object is counted after the start.
+Registers marked core are held in the clk_core domain and reached through the crossing. A read of a status register copies that one register in the core at one clock edge and returns the copy, so a 32-bit counter is always read whole. An event in the cycle of the copy may or may not be counted in it. ``SETS``, the overflow counters, ``LOSS`` and the sticky flags are cleared by a core reset and at the start of every clear sweep, and an overflow in the cycle that a sweep starts is not recorded. ``SWEEP_DONE`` is cleared when a sweep starts and set when it ends. ``LEARN`` is set while the learning track runs and ``ACTIVE`` while sets are taken. ``LOSS`` is set by the first overflow event of any kind. ``DISCARDED`` is set by the first discarded object and cleared with the sticky flags, and a discard in the cycle that a clear sweep starts is not recorded. It is not an overflow flag and does not set ``LOSS``. A discard is recorded in the cycle that the classifier captures the object's table word (C5), two clk_core cycles before the cycle in which a drop of the same object at C6 would be counted. Around a sweep start, a discard can therefore be missed while the drop of an earlier object is counted after the start.
 
 A table access holds ``apb_pready`` low until the core has performed it. The table has one port, shared with the classifier, and the classifier goes first: the access takes the first cycle in which the classifier does not read, and the order is decided by that cycle. A record classified in the same cycle as a table write, or earlier, uses the old word, and any later record the new one. The host is expected to load the table while no object closes, for example with ``ENABLE`` low.
 
