@@ -5,6 +5,7 @@ set name eco2_[file rootname [file tail $script]]
 set eco2_checks {
   eco2_edit {placement clocked}
   eco2_route {placement clocked routed}
+  eco2_routed_paths {}
 }
 
 # The messages that the released stages allow, for the same reasons (tools/backend_hooks.tcl). Before routing,
