@@ -179,3 +179,13 @@ signoff-eco2: eco2-views eco2-equivalence-selftest
 include eco/eco2/docs.mk
 
 include eco/eco2/checks.mk
+
+# the new paths and the sinks of the new flip-flop's leaf, timed on the routed layouts of 1.2 and of the ECO with
+# their extracted parasitics, for the record
+.PHONY: eco2-routed-paths
+eco2-routed-paths: $(ECO2)/finish/$(TOP).odb eco/eco2/routed_paths.tcl
+	@for layout in release eco; do \
+	  ROUTED_PATHS=$$layout $(call ECO2_PNR_SCRIPT,eco/eco2/routed_paths.tcl) > $(ECO2)/finish/routed_paths_$$layout.log 2>&1 \
+	    || { tail -20 $(ECO2)/finish/routed_paths_$$layout.log; exit 1; }; \
+	done
+	@paste $(ECO2)/finish/routed_paths_eco.tsv | column -t -s "$$(printf '\t')"
