@@ -489,7 +489,7 @@ A metal-only change can add no hold buffer. The edit stage therefore times every
 
 The worst new path has +0.244 ns of hold at the fast corner, and the worst sink of the leaf +0.084 ns. Hold in ``shift`` equals hold in ``func`` at the fast corner and lies within 0.001 ns of it at the slow corner.
 
-On the routed layout, the route stage's own timing of the whole block gives a worst setup slack of +1.065 ns at the slow corner in ``func`` and a worst hold slack of +0.037 ns at the fast corner (``eco2-route``). The routed hold of the new paths is taken from sign-off's slack check on the ECO's database (level ``hds_top_eco2``). There the worst new path has FILL-IN ns of hold at the fast corner, and the worst sink of the leaf FILL-IN ns. The partial sign-off run ``eco2-trial-a`` passed its ``slack`` check, one of the 17 checks that its log records, and gives no figures.
+On the routed layout, the route stage's own timing of the whole block gives a worst setup slack of +1.065 ns at the slow corner in ``func`` and a worst hold slack of +0.037 ns at the fast corner (``eco2-route``). The same paths timed on the routed layouts with their extracted parasitics (``make eco2-routed-paths``) show what the new sink costs its leaf. The leaf's other sinks lose 7 to 9 ps of hold at the fast corner, and the worst of them, ``u_runb.pos4[0]/SCD``, keeps +0.093 ns (+0.100 ns in release 1.2). The worst new path, the scan hop out of the new flip-flop into ``u_runb.pos3[9]``, has +0.221 ns. Sign-off's ``slack`` check on the ECO's database judges every path of the block at both corners in both modes.
 
 Masks
 ~~~~~
