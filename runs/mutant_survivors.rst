@@ -35,3 +35,5 @@ The claim for survivor 99 was then proved. ``make prove-grouper`` binds the asse
      - 29, 99
 
 The claim for survivor 29 was then proved. ``make prove-object-id`` builds the mutant from a copy of the RTL (``tests/formal/object_id_mutant.patch``, bit 1 of ``s0_id`` inverted at the register output) and compares it with the original slice in a miter, with every input free at every cycle, no reset assumed, and each slice holding its own model of the record macro with contents (``tests/formal/RM_IHPSG13_2P_256x32_c2_bm_bist.sv``; a read that meets a write of the same word returns a free value, which covers the kit's model and the bench's). Power-up contents are unknown, so the mutant starts in the state that corresponds to the original's: object numbers with bit 1 inverted, and word a at a ^ 2. k-induction of depth 2 (smtbmc with Yices) proves the outputs equal, together with that relation on every register and macro word, in 664 s. The result is that both slices have the same set of possible output sequences. It does not rest on the macro never being read before an object's first write, and does not prove that claim either. Its self-test inverts the bit at the read address alone (``tests/faults/object_id_read_address.patch``). The proof then fails at step 1, and a bounded check of the outputs alone finds them different at step 4. Both targets joined CI. PDR did not close in 15 minutes, and neither did induction with the macros as arrays of the solver; the time goes into the relation between two 256-word memories whose words are swapped.
+
+Mutant 91 of release 1.2 holds the access result gate open (``acc_finish`` stuck at 1 in the gate's enable). Sign-off sets it aside by its own rule, without proof, and the table reset sweep did not catch it. ``make prove-result-gate`` now proves that it changes no APB reply. The mutant is built from a copy of the crossing (``tests/formal/result_gate_mutant.patch``) and compared in two miters, with both clocks as free inputs of one formal step, both resets asserted at the first step and free after it, every other input free, and ``scan_en`` low. The first compares the crossings alone: ``acc_done`` and ``cfg_clear_sent`` at every step, ``acc_err`` and ``acc_rdata`` in the steps with ``acc_done``. The second puts the register block in front of each crossing, as the top connects them, and compares ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` at every step. Both close by k-induction of depth 4 (smtbmc with Yices) in 37 s together, and a cover of each shows a read with data after 22 steps. The mutant's ``acc_err`` does differ from the original's between accesses, from step 2, which the register block never takes. Its self-test removes ``acc_finish`` from the gate's enable (``tests/faults/result_gate_finish_dropped.patch``). Induction stays undecided on that copy, and PDR then finds a changed ``acc_err`` at step 14 and a changed ``apb_pslverr`` at step 16. Both targets run in CI and in ``make signoff``. PDR on the true mutant did not close in 600 s, so the proof rests on induction alone, and it covers the crossing of release 1.2. The crossing of release 1.3 differs only in ``STATUS`` bit 11, and the proof was not run on it.
