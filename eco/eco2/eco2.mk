@@ -172,7 +172,7 @@ eco2-signoff-ci: eco2-src
 
 # the ECO's sign-off, after its proof, layout, views and own checks; make signoff runs it after release 1.2's
 signoff-eco2: eco2-views eco2-equivalence-selftest
-	$(MAKE) eco2-checks eco2-compat eco2-compat-selftest eco2-spare-table-selftest
+	$(MAKE) eco2-cones eco2-cones-selftest eco2-checks eco2-compat eco2-compat-selftest eco2-spare-table-selftest
 	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_FLAGS)
 
 # the spare table with the cells in use
@@ -189,3 +189,44 @@ eco2-routed-paths: $(ECO2)/finish/$(TOP).odb eco/eco2/routed_paths.tcl
 	    || { tail -20 $(ECO2)/finish/routed_paths_$$layout.log; exit 1; }; \
 	done
 	@paste $(ECO2)/finish/routed_paths_eco.tsv | column -t -s "$$(printf '\t')"
+
+# The registers whose cones differ between the synthesis of 1.2 and that of the patched copy must be exactly the
+# three of the plan: the C6 valid bit, bit 11 of the held status register, and the new flag. Cones that differ in
+# structure are compared on all values of their leaves or on random words; the proof that the others are equal
+# is the edited netlist's equivalence with the patched synthesis.
+ECO2_CONES := $(ECO2)/cones
+ECO2_LIBERTY := $(shell echo 'source flow/settings.tcl; puts [concat [list $$slow_lib] $$macro_slow_libs]' | tclsh)
+
+# old netlist, new netlist, folder
+define eco2_cones
+	@mkdir -p $(3)
+	@python3 -B scripts/eco_cones.py --old $(1) --new $(2) --liberty $(ECO2_LIBERTY) --prefix eco2 \
+	  --out $(3)/registers.txt --edits $(3)/edits.txt > $(3)/cones.log 2>&1 || { cat $(3)/cones.log; exit 1; }
+	@awk '/^(changed|new|removed) [0-9]+$$/ {kind = $$1; next} /^[a-z]/ {kind = ""} kind != "" && /^  / \
+	  {name = $$1; sub(/\$$_[A-Z0-9_]+_$$/, "", name); print kind, name}' $(3)/registers.txt | sort > $(3)/found.txt
+endef
+
+.PHONY: eco2-cones eco2-cones-selftest
+eco2-cones: $(BUILD)/synth/$(TOP).v $(ECO2_SYNTH)/$(TOP).v scripts/eco_cones.py eco/eco2/changed_registers.txt
+	@echo "registers whose cones the ECO changes"
+	$(call eco2_cones,$(BUILD)/synth/$(TOP).v,$(ECO2_SYNTH)/$(TOP).v,$(ECO2_CONES))
+	@if diff <(sort eco/eco2/changed_registers.txt) $(ECO2_CONES)/found.txt > $(ECO2_CONES)/diff.txt; then \
+	  sed 's/^/PASS: /' $(ECO2_CONES)/found.txt; \
+	else cat $(ECO2_CONES)/diff.txt; echo "FAIL: the changed registers are not those of eco/eco2/changed_registers.txt"; exit 1; fi
+
+# A faulty copy in which a discard sets LOSS changes more cones, which the list must show.
+ECO2_CONES_FAULT := tests/faults/discard_sets_loss.patch
+ECO2_CONES_BROKEN := $(ECO2_CONES)/selftest
+
+eco2-cones-selftest: eco2-cones $(ECO2_CONES_FAULT)
+	@echo "registers whose cones a faulty copy changes"
+	@rm -rf $(ECO2_CONES_BROKEN)
+	@mkdir -p $(ECO2_CONES_BROKEN)/synth
+	@cp -r $(ECO2_SRC) $(ECO2_CONES_BROKEN)/src
+	@patch -s -p1 -d $(ECO2_CONES_BROKEN)/src < $(ECO2_CONES_FAULT) || { echo "$(ECO2_CONES_FAULT) does not apply"; exit 1; }
+	@$(SYNTH_RUN) $(ECO2_CONES_BROKEN)/synth $(subst $(ECO2_SRC),$(ECO2_CONES_BROKEN)/src,$(ECO2_FILES)) \
+	  > $(ECO2_CONES_BROKEN)/synth/synth.log 2>&1 || { tail -20 $(ECO2_CONES_BROKEN)/synth/synth.log; exit 1; }
+	$(call eco2_cones,$(BUILD)/synth/$(TOP).v,$(ECO2_CONES_BROKEN)/synth/$(TOP).v,$(ECO2_CONES_BROKEN))
+	@if diff <(sort eco/eco2/changed_registers.txt) $(ECO2_CONES_BROKEN)/found.txt > $(ECO2_CONES_BROKEN)/diff.txt; then \
+	  echo "not caught: $(ECO2_CONES_FAULT)"; exit 1; fi
+	@echo "caught: $(ECO2_CONES_FAULT) ($$(grep -c '^>' $(ECO2_CONES_BROKEN)/diff.txt) more registers, such as $$(grep -m1 '^>' $(ECO2_CONES_BROKEN)/diff.txt | cut -c3-))"
