@@ -30,6 +30,10 @@ flatten
 # recognize leaves a gated clock or a latch and stops the proof here.
 formalff -declockgate
 opt_clean
+# the search for a counterexample keeps the output comparisons alone, so that its trace ends at an output
+search: select -assert-min 1 c:relation_*
+search: chformal -remove c:relation_*
+search: select -assert-none c:relation_*
 select -assert-none t:* %x:+[CLK] w:* %i w:clk_apb w:clk_core %u %d
 select -assert-none t:$dlatch t:$adlatch t:$dlatchsr t:$_DLATCH_*
 
