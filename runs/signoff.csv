@@ -37,3 +37,22 @@ hds_top_eco1,setup_slack_ns,0.808019
 hds_top_eco1,synth_cells,39018
 hds_top_eco1,timed_endpoints,42136
 hds_top_eco1,wire_length_um,3.27586e+06
+hds_top_eco2,bench_cycles,20055
+hds_top_eco2,bench_sets_per_cycle,1
+hds_top_eco2,bench_sets_per_cycle_loss,0.7748
+hds_top_eco2,bench_workload_cycles,18517
+hds_top_eco2,bench_workload_end_ns,161311
+hds_top_eco2,bench_workload_start_ns,7699
+hds_top_eco2,cell_area_um2,931417
+hds_top_eco2,core_area_um2,3.71202e+06
+hds_top_eco2,die_area_um2,3.78904e+06
+hds_top_eco2,excepted_endpoints,4862
+hds_top_eco2,exceptions,14
+hds_top_eco2,hold_slack_ns,0.022908
+hds_top_eco2,max_delays_ns,8.333
+hds_top_eco2,period_ns,8.333
+hds_top_eco2,power_mw,51.6631
+hds_top_eco2,setup_slack_ns,1.19338
+hds_top_eco2,synth_cells,34413
+hds_top_eco2,timed_endpoints,42812
+hds_top_eco2,wire_length_um,2.93117e+06
