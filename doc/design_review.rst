@@ -172,14 +172,14 @@ The change of release 1.3 (discard marking) is made in the metal layers alone, w
      - The spare flip-flop that becomes ``u_cdc.discarded`` is hung on the nearest clk_core leaf with room for one more sink. Of the 438 such leaves of release 1.2 that drive flip-flops alone, 436 lie behind a clock gate that opens only for its own registers, so the flag misses a discard, or keeps its value past a sweep start, in every cycle in which that gate is closed.
      - serious
      - The flip-flop takes a free-running leaf, with no clock gate between the clk_core root and the leaf and fewer than 8 sinks, found by query on the routed database (``clknet_leaf_296_clk_core``, driven by ``clkbuf_leaf_296_clk_core``).
-     - ``discard`` on the ECO's routed netlist, ``make eco2-equivalence``
+     - ``discard`` on the ECO's routed netlist (sign-off ``gatesim`` on ``hds_top_eco2``, PASS in signoff-12), ``make eco2-equivalence``
    * - DR-20
      - A metal-only change adds no hold buffer, and the flow's hold repair cannot run on it. The scan hops into and out of the spare flip-flop are bare wires from Q to SCD, and with the flip-flop on another leaf than its chain neighbours the wire alone must cover the skew between the leaves at the fast corner.
      - serious
      - The flip-flop joins its chain between two sinks of its own leaf (``u_runb.pos4[6]`` and ``u_runb.pos3[9]``, chain 3). Every new path and every other sink of the leaf is timed for hold at the fast corner in both modes before routing, and a scan hop with less than 0.05 ns takes an inverter pair of spares of its cluster.
-     - ``make eco2-edit``: hold before routing at the fast corner in ``func`` and ``shift`` (worst new path +0.244 ns, worst other sink of the leaf +0.084 ns, no inverter pair used). Sign-off's ``slack`` on the ECO's database (level ``hds_top_eco2``)
+     - ``make eco2-edit``: hold before routing at the fast corner in ``func`` and ``shift`` (worst new path +0.244 ns, worst other sink of the leaf +0.084 ns, no inverter pair used). ``make eco2-routed-paths`` on the routed layouts: new paths at least +0.221 ns, the leaf's other sinks at least +0.093 ns against +0.100 ns in release 1.2. Sign-off's ``slack`` on ``hds_top_eco2`` in signoff-12: PASS, worst hold +0.023 ns
    * - DR-21
      - A change that edits the C6 valid bit and adds the flag leaves ``DISCARDED`` unread. ``STATUS`` bit 11 is a constant 0 in release 1.2, so the held status register ``u_cdc.hold[11]`` has no term for it, and a read returns 0 while the flag is set.
      - moderate
      - ``u_cdc.hold[11]`` is the third changed register. Where ``STATUS`` is selected, the value that it takes at the start of an access gains the flag through two spare cells in front of its select gate (``spare26_a21oi_0``, ``spare26_inv_0``).
-     - ``make eco2-equivalence`` (every register of the patched synthesis paired, no open point), and the status reads of ``discard``
+     - ``make eco2-cones`` (exactly three registers change), ``make eco2-equivalence`` (every register of the patched synthesis paired, no open point), and the status reads of ``discard``

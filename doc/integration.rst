@@ -56,7 +56,7 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -
 
 The written constraints hold plain numbers and SDC commands alone. They read no other file, name no path, and give every port delay with the register it is counted from (``-reference_pin``). ``make views`` stops unless both files pass ``scripts/check_view_sdc.tcl``, which rejects a path of the build machine or a command outside SDC and reads each file back against the routed netlist at the slow corner, where any error or warning fails. The Liberty views are written from the functional constraints without the board's driving cells. They leave out the bounds that end inside the block (the crossings and the reset pins), so those arcs read tighter than in the block's constraints.
 
-In signoff-11 the block met its constraints in both modes at all three corners, with a worst setup slack of +1.193 ns in ``func`` and +2.181 ns in ``shift`` and a worst hold slack of +0.023 ns.
+In signoff-11 the block met its constraints in both modes at all three corners, with a worst setup slack of +1.193 ns in ``func`` and +1.917 ns in ``shift`` and a worst hold slack of +0.023 ns.
 
 Pins
 ----
@@ -204,13 +204,13 @@ Release 1.3 adds discard marking (interface document, Defect records and Registe
    * - TopVia1, TopMetal1, TopVia2, TopMetal2
      - unchanged
 
-Metal1 changes only by the landing shapes of added and removed Via1 cuts on cell pins, since the block has no routed wire on Metal1. Sign-off's frozen check holds the base layers, the placement, the pins, the outline, the clock tree and the four top layers to those of release 1.2, and passed all 11 items in the partial sign-off run eco2-trial-a.
+Metal1 changes only by the landing shapes of added and removed Via1 cuts on cell pins, since the block has no routed wire on Metal1. Sign-off's frozen check holds the base layers, the placement, the pins, the outline, the clock tree and the four top layers to those of release 1.2, and passed all 11 items in signoff-12.
 
 The views of release 1.3 are written by ``make eco2-views`` into ``build/hds_top_eco2/views``, with the file names of the views above and the scan chain listing ``hds_top_chains.txt``. The GDS is ``build/hds_top_eco2/gds/hds_top.gds``, written by ``make eco2-gds``, which ``make eco2-views`` runs first. Both written SDCs of release 1.3 pass the released view check.
 
-The change adds one clock sink, the spare flip-flop ``spare9_flop_0``, on the leaf ``clknet_leaf_296_clk_core``, and no clock cell. The clock latency and reference registers given above were measured on release 1.2 and not again on release 1.3. The flip-flop joins chain 3 between ``u_runb.pos4[6]`` and ``u_runb.pos3[9]``, so chains 0, 2, 3 and 4 hold 1,274 flip-flops, chains 1, 5 and 6 hold 1,273 and chain 7 holds 387. The longest shift stays 1,274 cycles, and 79 spare flip-flops are on no chain. The change uses 12 spare cells of the clusters spare9, spare26, spare28 and spare30, which Spare cells of hds_top (:doc:`spares`) marks, and the other spare cells stay tied with open outputs.
+The change adds one clock sink, the spare flip-flop ``spare9_flop_0``, on the leaf ``clknet_leaf_296_clk_core``, and no clock cell. The clock latency and reference registers of release 1.3 (``make eco2-clock-latency`` in signoff-12) equal those of release 1.2: clk_core median insertion 2.355 / 1.468 / 0.966 ns at slow / typical / fast, reference register ``u_runb.g_entry[9].stored[1]``, and clk_apb 1.086 / 0.688 / 0.460 ns with ``u_cdc.acc_rdata[0]``. The flip-flop joins chain 3 between ``u_runb.pos4[6]`` and ``u_runb.pos3[9]``, so chains 0, 2, 3 and 4 hold 1,274 flip-flops, chains 1, 5 and 6 hold 1,273 and chain 7 holds 387. The longest shift stays 1,274 cycles, and 79 spare flip-flops are on no chain. The change uses 12 spare cells of the clusters spare9, spare26, spare28 and spare30, which Spare cells of hds_top (:doc:`spares`) marks, and the other spare cells stay tied with open outputs.
 
-Timing, power, DRC and LVS of release 1.3 come from sign-off of the level ``hds_top_eco2``, which has not yet been run in full.
+In signoff-12 the level ``hds_top_eco2`` met its constraints in both modes at all three corners, with a worst setup slack of +1.193 ns in ``func`` and +1.917 ns in ``shift`` and a worst hold slack of +0.023 ns, drew 51.7 mW in the workload, and passed DRC and LVS.
 
 Earlier releases
 ----------------

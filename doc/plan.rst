@@ -508,4 +508,4 @@ Only wires and vias change. New and changed wiring lies on Metal2 to Metal5, wit
    * - TopVia1, TopMetal1, TopVia2, TopMetal2
      - unchanged
 
-Sign-off's frozen check holds the level ``hds_top_eco2`` to the base layers, the placement, the pins and their order, the outline, the clock tree (``spare9_flop_0`` the one allowed new sink) and the four top layers of release 1.2. It passed all 11 items in ``eco2-trial-a``. Its goals allow no cell added, removed, moved or resized.
+Sign-off's frozen check holds the level ``hds_top_eco2`` to the base layers, the placement, the pins and their order, the outline, the clock tree (``spare9_flop_0`` the one allowed new sink) and the four top layers of release 1.2. It passed all 11 items in ``signoff-12``, and the level passed sign-off there with 31 checks. Its goals allow no cell added, removed, moved or resized.

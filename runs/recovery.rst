@@ -250,7 +250,7 @@ Targets
    * - setup, shift
      - >= 0
      - +2.381 ns
-     - +2.181 ns
+     - +1.917 ns
      - sign-off ``slack``
    * - hold, both modes, slow and fast
      - >= 0
