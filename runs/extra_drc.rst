@@ -72,3 +72,22 @@ The extra rules were run on the GDS of ``signoff-11`` (commit c6826c6, sha256 4d
             note: density was not checked
 
 All six groups of extra rules reported "Number of DRC errors for maximum rule set: 0".
+
+Release 1.3
+-----------
+
+A trial ran the extra rules on the GDS of the ECO as built in the working build at commit d4bf84e, from the same layout as the release (run ``drc-extra-eco2-trial``), with a copy of the level's configuration that differed only in ``extra_rules = true`` and ``patience = 6``::
+
+    signoff run build/drc_extra_eco2.toml --only drc --out build/drc-extra-eco2
+    PASS  drc          3 of 3 items passed, 6620 s
+            note: density was not checked
+
+The release run used the GDS of release 1.3 in the build of ``signoff-12`` (sha256 ee560839...b7530dd), made by ``make eco2-gds`` in that checkout while release 1.2 was being signed off, so that the 1.8 hours could start early. ``make signoff`` then found the ECO's stages up to date and signed off that GDS (run ``drc-extra-5``)::
+
+    signoff run build/drc_extra.toml --only drc --out build/drc-extra
+    PASS  drc          3 of 3 items passed, 5927 s
+            note: density was not checked
+
+All six groups of extra rules reported "Number of DRC errors for maximum rule set: 0", and the GDS had the same sha256 when ``signoff-12`` ended.
+
+The routed DEF of the ECO was byte for byte the same in the working build and in the build of ``signoff-12``. Two streams of one DEF differ in some bytes of their records but not in their layout, which a KLayout layout comparison of such a pair showed (a scratch comparison, not kept), so each run names the GDS that it read.

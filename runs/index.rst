@@ -428,7 +428,7 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - +1.193
      - 0
      - +0.023
-     - +2.181
+     - +1.917
      - +0.023
      - 0
      - 0
@@ -441,7 +441,7 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - +1.193
      - 0
      - +0.023
-     - +2.181
+     - +1.917
      - +0.023
      - 0
      - 0
@@ -461,8 +461,242 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - 
      - :doc:`extra_drc`
+   * - eco2-edit-1
+     - 8b482c8 and the edit stage of 34d6897, build of release 1.2
+     - ECO edit on the routed database of 1.2: 12 spare cells of 4 clusters, 30 nets changed, no cell added; new paths before routing +3.695 setup, +0.084 hold (fast, leaf sinks included)
+     - +3.695
+     - 
+     - +0.084
+     - 
+     - +0.084
+     - 
+     - 
+     - 931,417
+     - 42,923
+     - :doc:`eco2`
+   * - eco2-equivalence-1
+     - 34d6897
+     - edited netlist against the patched synthesis: EQUIVALENT, 32,176 compare points, 9,688 registers, 3.4 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`eco2`
+   * - eco2-route-1
+     - d4bf84e
+     - ECO route: 31 nets rerouted, no cell added, no antenna; flow extraction
+     - +1.065
+     - 0
+     - +0.037
+     - +1.955
+     - +0.037
+     - 0
+     - 0
+     - 931,417
+     - 42,923
+     - :doc:`eco2`
+   * - eco2-frozen-1
+     - d4bf84e, frozen layers Metal1 to Metal4 and Via1 to Via3
+     - sign-off frozen FAIL: the key holds the layers it names, and the ECO changes those
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`eco2`
+   * - eco2-frozen-2
+     - d4bf84e, frozen layers Metal5 and above
+     - sign-off frozen FAIL: Via4 and Metal5 change on six nets; the table then held TopVia1 to TopMetal2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`eco2`
+   * - eco2-route-trials
+     - d4bf84e with four route variants (the layer range of the signal layers, first nets without timing, the layer range before the session, the signal layers during global route alone)
+     - 6 to 15 nets still on Metal5, or 4,940 released nets rerouted; none kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`eco2`
+   * - eco2-trial-a
+     - d4bf84e
+     - sign-off --only, 18 checks: PASS (frozen, equiv, rtl, slack, clocks, routing, antenna and the rest)
+     - +1.193
+     - 0
+     - +0.023
+     - 
+     - 
+     - 
+     - 0
+     - 931,417
+     - 42,923
+     - :doc:`eco2`
+   * - eco2-bench-1
+     - daaf919, bench branch
+     - sign-off bench FAIL: run discard at its sweep-start check (one cycle allowed, the RTL records a discard two cycles ahead); coverage and mutants stopped, faults 0 of 5; also 13 runs, over the twelve allowed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`eco2`
+   * - eco2-bench-2
+     - 0762098
+     - sign-off design, bench, coverage, mutants, faults: PASS (lines 100%, branches 99.46%, mutants 30 of 30 and 20 of 20, faults 5 of 5)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`eco2`
+   * - discarded-no-reset
+     - 9a4a72b, a scratch copy without the core reset of DISCARDED
+     - run discard in the simulator: BENCH PASS, so the reset is not seen at the ports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`eco2`
+   * - eco2-trial-b
+     - e662f39
+     - sign-off --only gatesim, power, ir: PASS (gatesim 24 items, power 51.663 mW)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`eco2`
+   * - drc-extra-eco2-trial
+     - the ECO GDS of the build at d4bf84e
+     - the kit's extra DRC rules: PASS, 862 rules, no marker (6,620 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`extra_drc`
+   * - ci-7d8d925
+     - 7d8d925, clean clone, empty HOME
+     - .ci/run passed in 825 s, three parts at a time, the ECO's function included
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`eco2`
+   * - signoff-12-stop1
+     - 7d8d925, clean checkout
+     - make signoff stopped by hand during release 1.2's own checks, to take the change-cone check of e2fcbb0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`eco2`
+   * - signoff-12-stop2
+     - e2fcbb0, clean checkout
+     - make signoff FAIL at prove-result-gate-selftest: pdr ended on a relation assertion, not at an output; 5004ae3 keeps the output comparisons alone in that search
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`eco2`
+   * - signoff-12
+     - 5004ae3, clean checkout, empty build, --record, releases 1.2 and 1.3
+     - SIGNOFF PASS at both levels: hds_top 30 checks, hds_top_eco2 31 checks (frozen, goals and five faults included), none pending; every own check of both levels passed (96 minutes); figures of hds_top_eco2
+     - +1.193
+     - 0
+     - +0.023
+     - +1.917
+     - +0.023
+     - 0
+     - 0
+     - 931,417
+     - 42,923
+     - :doc:`eco2`
+   * - release-5
+     - the build of signoff-12 (checkout at b576650), --release on hds_top_eco2
+     - SIGNOFF PASS by the release bars, 32 checks passed, lock and record included, nothing open
+     - +1.193
+     - 0
+     - +0.023
+     - +1.917
+     - +0.023
+     - 0
+     - 0
+     - 931,417
+     - 42,923
+     - :doc:`eco2`
+   * - drc-extra-5
+     - the ECO GDS of signoff-12, release 1.3
+     - PASS, 862 rules, no marker (5,927 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`extra_drc`
 
-``signoff.csv`` holds the main figures of release 1.2 (level ``hds_top``) as the recorded run ``signoff-11`` (commit c6826c6, with ``--record``) wrote them, and those of release 1.1 (level ``hds_top_eco1``) as ``signoff-9`` (commit 8bbfe47) wrote them. Before release 1.2 its ``hds_top`` rows held release 1.0, as ``signoff-7`` and ``signoff-9`` wrote them. The sign-off command writes it, and its check ``record`` holds later runs to it.
+``signoff.csv`` holds the main figures of release 1.3 (level ``hds_top_eco2``) as the recorded run ``signoff-12`` (commit 5004ae3) wrote them, those of release 1.2 (level ``hds_top``) as the recorded run ``signoff-11`` (commit c6826c6, with ``--record``) wrote them and ``signoff-12`` wrote them again unchanged, and those of release 1.1 (level ``hds_top_eco1``) as ``signoff-9`` (commit 8bbfe47) wrote them. Before release 1.2 its ``hds_top`` rows held release 1.0, as ``signoff-7`` and ``signoff-9`` wrote them. The sign-off command writes it, and its check ``record`` holds later runs to it.
 
 ``congestion.rst`` gives the global router's use of each layer and its heat map for the final placement.
 
