@@ -630,6 +630,19 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - 
      - :doc:`eco2`
+   * - ci-4d570dd
+     - 4d570dd, clean clone, empty HOME, alone on the machine
+     - .ci/run passed in 618 s, three parts at a time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`eco2`
    * - signoff-12-stop1
      - 7d8d925, clean checkout
      - make signoff stopped by hand during release 1.2's own checks, to take the change-cone check of e2fcbb0

@@ -66,6 +66,7 @@ The ECO runs as make stages on the routed database of release 1.2, and `make sig
 | `release-5` | `signoff run signoff/hds_top_eco2.toml --release --out build/signoff-release` on the build of `signoff-12`, the checkout at b576650 with the recorded figures | SIGNOFF PASS by the release bars, 32 checks passed, `lock` and `record` included, nothing open (21 minutes) |
 | `drc-extra-5` | the kit's extra DRC rules on the GDS of release 1.3 in the build of `signoff-12`, outside `make signoff` | PASS, 862 rules, no marker (1.6 hours), on the GDS that `signoff-12` signed off |
 | `ci-7d8d925` | `.ci/run` on a clean clone of 7d8d925 with an empty HOME, the ECO's function included, alone on the machine but for one DRC run on one core | passed in 13.8 minutes (825 s), with the parts of `make ci` run three at a time |
+| `ci-4d570dd` | the same on a clean clone of 4d570dd, the records of release 1.3, alone on the machine | passed in 10.3 minutes (618 s) |
 
 The record of the release, with the report lines, the frozen figures, the masks, the spare cells used, both releases' targets, the picture and what failed or went unchecked, is `runs/eco2.rst`. The commits after 5004ae3 hold records and documents alone.
 
@@ -139,7 +140,7 @@ Open:
 | `make eco2-routed-paths` | the new paths of release 1.3 and the sinks of its flip-flop's leaf, timed on the routed layouts of 1.2 and 1.3 |
 | `tests/run_bench.sh [run ...]` | the bench runs in Verilator, as sign-off runs them |
 
-`.ci/run` installs what CI needs and calls `make -k -j3 -O ci`. On a clean clone of commit 7d8d925, with an empty HOME and alone on the machine but for one DRC run on one core, it passed in 13.8 minutes (825 s, run `ci-7d8d925`), with the ECO's function added; three parts at a time brought it under the aim of 20 minutes. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
+`.ci/run` installs what CI needs and calls `make -k -j3 -O ci`. On a clean clone of commit 4d570dd, with an empty HOME and alone on the machine, it passed in 10.3 minutes (618 s, run `ci-4d570dd`), with the ECO's function added; three parts at a time brought it under the aim of 20 minutes (13.8 minutes at 7d8d925 beside one DRC run). `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/hds_top.toml` and `signoff/hds_top_eco2.toml`, with the locked limits in `signoff/hds_top.limits.toml` and `signoff/hds_top_eco2.limits.toml`) and the four design tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and SymbiYosys.
 
