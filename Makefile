@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 include tools/tools.mk
 
-DESIGN_JSON ?= design.json
+DESIGN_JSON ?= design_150.json
+LEVEL := hds_top_150
 TOP := hds_top
 BUILD := build/$(TOP)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -85,7 +86,7 @@ equivalence: $(BUILD)/equivalence/passed
 
 # sign-off's early checks on the placed layout
 early: $(BUILD)/place/$(TOP).odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff-early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/$(TOP).def --out build/signoff-early
 
 # the placed layout and the settings against the floorplan and scan targets
 check-floorplan: $(BUILD)/place/$(TOP).odb scripts/check_floorplan.tcl
@@ -191,13 +192,13 @@ prove-object-id-selftest: prove-object-id $(OBJECT_ID_FAULT)
 
 # what CI runs on every landing
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
-  prove-grouper prove-grouper-selftest prove-result-gate prove-result-gate-selftest eco2-signoff-ci
+  prove-grouper prove-grouper-selftest prove-result-gate prove-result-gate-selftest
 
 # the whole sign-off from the sources; SIGNOFF_FLAGS=--record writes the recorded figures anew: layout to GDS, the
-# hand-off views, the command and the project's own checks, for release 1.2 and then for the ECO of release 1.3
+# hand-off views, the command and the project's own checks
 signoff: gds views check-backend
 	$(MAKE) xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest \
 	  scan-shift-reset-selftest reset-sync reset-sync-selftest equivalence-final equivalence-final-selftest \
@@ -205,9 +206,8 @@ signoff: gds views check-backend
 	  report-exceptions-selftest check-constants check-constants-selftest check-spares check-spares-selftest \
 	  spare-table-selftest global-route-selftest table-reset table-reset-selftest reset-compare reset-compare-selftest \
 	  prove-object-id prove-object-id-selftest prove-result-gate prove-result-gate-selftest NETLIST=$(BUILD)/finish/$(TOP).v
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 	$(MAKE) census census-selftest gating-table-selftest
-	$(MAKE) signoff-eco2
 
 # the small picture in the README, made from the routed layout's picture
 readme-picture: $(BUILD)/finish/layout.png
@@ -275,8 +275,5 @@ include scripts/census.mk
 # the die, core, macros and pins of release 1.1, as the floorplan check compares them
 include flow/floorplan_record.mk
 
-# release 1.3: ECO 2, discard marking, a metal-only change on the routed database of 1.2
-include eco/eco2/eco2.mk
+# the result gate's proof: the classifier's held result never reaches an APB reply
 include tests/formal/result_gate.mk
-
-include eco/eco2/compat.mk

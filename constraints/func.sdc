@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # clk_core
-set core_period 8.333
+set core_period 6.667
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # clk_apb

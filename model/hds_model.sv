@@ -107,6 +107,7 @@ package hds_model_pkg;
     bit loss;
     longint loss_sets;
     int ovf [7];
+    bit discarded;
 
     // trackers
     bit [31:0] profile [4][512];
@@ -148,12 +149,18 @@ package hds_model_pkg;
     bit table_known [512];
     int unknown_table [$];
 
+    // a table write that lands after this many more records, or none at -1
+    int late_index;
+    bit [31:0] late_word;
+    int late_after;
+
     // expected outputs
     bit [63:0] dfct_q [$];
     bit [63:0] haze_q [$];
     int dfct_track [$];
     longint dfct_total;
     longint haze_total;
+    longint discard_total;
 
     // trace of runs and boundaries, for scenario checks
     string trace [$];
@@ -170,6 +177,8 @@ package hds_model_pkg;
       end
       dfct_total = 0;
       haze_total = 0;
+      discard_total = 0;
+      late_after = -1;
       boundaries = 0;
       flagged_sets = 0;
       received_new = 0;
@@ -224,6 +233,19 @@ package hds_model_pkg;
       table_known[index] = 1;
     endfunction
 
+    function void table_write_after(int index, bit [31:0] word, int records);
+      late_index = index;
+      late_word = word;
+      late_after = records;
+      if (records == 0)
+        land_write();
+    endfunction
+
+    function void land_write();
+      table_write(late_index, late_word);
+      late_after = -1;
+    endfunction
+
     function void start_sweep();
       sweeping = 1;
       learn_next = 1;
@@ -231,6 +253,7 @@ package hds_model_pkg;
       taken = 0;
       loss = 0;
       loss_sets = 0;
+      discarded = 0;
       foreach (ovf[i])
         ovf[i] = 0;
       for (int c = 0; c < 4; c++) begin
@@ -646,6 +669,20 @@ package hds_model_pkg;
       if (!table_known[address])
         unknown_table.push_back(address);
       word = table_word[address];
+      if (late_after > 0) begin
+        late_after--;
+        if (late_after == 0)
+          land_write();
+      end
+
+      // a word with DISCARD gives no record
+      if (word[27]) begin
+        discarded = 1;
+        discard_total++;
+        if (tracing)
+          log($sformatf("discard %0d table %0d", id, address));
+        return;
+      end
       intensity = 0;
       for (int c = 0; c < 4; c++)
         intensity += rec[id].sum[c];

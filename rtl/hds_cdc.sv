@@ -41,7 +41,8 @@ module hds_cdc
   input  logic        ev_ids,
   input  logic        ev_store,
   input  logic        ev_dfct,
-  input  logic        ev_haze
+  input  logic        ev_haze,
+  input  logic        ev_discard
 );
 
   localparam int OVF_KINDS = 7;
@@ -88,6 +89,7 @@ module hds_cdc
   logic [31:0] sets;
   logic [OVF_KINDS-1:0] ovf_event;
   logic [OVF_KINDS-1:0] sticky;
+  logic discarded;
   logic [OVF_KINDS-1:0][15:0] ovf_count;
   logic loss;
 
@@ -344,7 +346,7 @@ module hds_cdc
   // status word selected by the access index
   always_comb begin
     case (xfer_index[3:0])
-      4'(STAT_STATUS): status_word = {21'd0, sticky, loss, stat_active, stat_learn, stat_sweep_done};
+      4'(STAT_STATUS): status_word = {20'd0, discarded, sticky, loss, stat_active, stat_learn, stat_sweep_done};
       4'(STAT_SETS): status_word = sets;
       4'(STAT_OVF_RUNFIFO): status_word = {16'd0, ovf_count[0]};
       4'(STAT_OVF_WINDOW): status_word = {16'd0, ovf_count[1]};
@@ -364,14 +366,18 @@ module hds_cdc
     if (!core_rst_n) begin
       sets <= '0;
       sticky <= '0;
+      discarded <= 1'b0;
     end else if (ev_sweep_start) begin
       sets <= '0;
       sticky <= '0;
+      discarded <= 1'b0;
     end else begin
       if (ev_take & !loss) begin
         sets <= sets + 32'd1;
       end
       sticky <= sticky | ovf_event;
+      // not part of LOSS
+      discarded <= discarded | ev_discard;
     end
   end
 

@@ -20,7 +20,8 @@ module hds_classifier
   output logic             dfct_valid,
   output logic [63:0]      dfct_data,
   input  logic             dfct_ready,
-  output logic             ev_dfct
+  output logic             ev_dfct,
+  output logic             ev_discard
 );
 
   localparam int LOG_W = 8;
@@ -182,7 +183,8 @@ module hds_classifier
       c3_valid <= c2_valid;
       c4_valid <= c3_valid;
       c5_valid <= c4_valid;
-      c6_valid <= c5_valid;
+      // a word with DISCARD (bit 27) set gives no record
+      c6_valid <= c5_valid & !word[27];
       access3 <= tbl_go;
       access4 <= access3;
       tbl_done <= access4;
@@ -214,6 +216,9 @@ module hds_classifier
   end
 
   assign tbl_rdata = word;
+
+  // the object discarded by its word, for the crossing's sticky flag
+  assign ev_discard = c5_valid & word[27];
 
   // C6 size product, in two halves of the coefficient
   always_ff @(posedge clk) begin

@@ -87,6 +87,7 @@ module hds_top
   logic ev_store;
   logic ev_dfct;
   logic ev_haze;
+  logic ev_discard;
 
   cfg_t cfg_apb;
   logic cfg_apb_changed;
@@ -305,7 +306,8 @@ module hds_top
     .dfct_valid (dfct_valid),
     .dfct_data  (dfct_data),
     .dfct_ready (dfct_ready),
-    .ev_dfct    (ev_dfct)
+    .ev_dfct    (ev_dfct),
+    .ev_discard (ev_discard)
   );
 
   // haze stream
@@ -384,7 +386,8 @@ module hds_top
     .ev_ids         (ev_ids),
     .ev_store       (ev_store),
     .ev_dfct        (ev_dfct),
-    .ev_haze        (ev_haze)
+    .ev_haze        (ev_haze),
+    .ev_discard     (ev_discard)
   );
 
   // scan chains are stitched after placement

@@ -709,7 +709,9 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - :doc:`extra_drc`
 
-``signoff.csv`` holds the main figures of release 1.3 (level ``hds_top_eco2``) as the recorded run ``signoff-12`` (commit 5004ae3) wrote them, those of release 1.2 (level ``hds_top``) as the recorded run ``signoff-11`` (commit c6826c6, with ``--record``) wrote them and ``signoff-12`` wrote them again unchanged, and those of release 1.1 (level ``hds_top_eco1``) as ``signoff-9`` (commit 8bbfe47) wrote them. Before release 1.2 its ``hds_top`` rows held release 1.0, as ``signoff-7`` and ``signoff-9`` wrote them. The sign-off command writes it, and its check ``record`` holds later runs to it.
+``signoff.csv`` holds the recorded figures of the one level that the trunk builds, ``hds_top_150`` (release 1.4). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
+
+``signoff_1_1_to_1_3.csv`` keeps the rows that ``signoff.csv`` held until release 1.3 was folded into the trunk: release 1.3 (level ``hds_top_eco2``) as the recorded run ``signoff-12`` (commit 5004ae3) wrote them, release 1.2 (level ``hds_top``) as ``signoff-11`` (commit c6826c6) wrote them and ``signoff-12`` wrote them again unchanged, and release 1.1 (level ``hds_top_eco1``) as ``signoff-9`` (commit 8bbfe47) wrote them. No sign-off run reads it.
 
 ``congestion.rst`` gives the global router's use of each layer and its heat map for the final placement.
 

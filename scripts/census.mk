@@ -2,11 +2,11 @@
 CENSUS_TOP ?= $(TOP)
 CENSUS_LEVEL ?= $(CENSUS_TOP)
 CENSUS_BUILD ?= build/$(CENSUS_LEVEL)/finish
-CENSUS_SIGNOFF ?= build/signoff/$(CENSUS_LEVEL)
+CENSUS_SIGNOFF ?= build/signoff/$(LEVEL)
 CENSUS_OUT ?= build/census
 CENSUS_ACTIVITY ?=
-# release 1.2's goal: at least 4,000 standard cells fewer than the 51,239 of release 1.1 (empty: no goal)
-CENSUS_MAX_CELLS ?= 47239
+# release 1.4 sets no cell count goal, so the census only counts (a number here is a goal)
+CENSUS_MAX_CELLS ?=
 CENSUS_SOURCE ?= scripts/census.py on $(CENSUS_BUILD)/$(CENSUS_TOP).v and the sign-off run in $(CENSUS_SIGNOFF)
 
 # the slow corner's Liberty, as flow/settings.tcl names it

@@ -1,5 +1,5 @@
-include = "signoff/hds_top.limits.toml"
-design = "design.json"
+include = "signoff/hds_top_150.limits.toml"
+design = "design_150.json"
 
 [[mode]]
 name = "func"
@@ -80,43 +80,29 @@ scheme = "qualified"
 from = ["u_cdc.cfg_xfer", "u_cdc.xfer_table", "u_cdc.xfer_write", "u_cdc.xfer_index", "u_cdc.xfer_wdata", "u_cdc.hold"]
 reason = "held words, stable from before the request rises until after the acknowledge falls"
 
-# release 1.2 recovers power: at most 60.6 mW in the workload run, 5% below release 1.1's 63.8 mW
-[[goal]]
-figure = "power_mw"
-max = 60.6
-
-# release 1.2 downsizes cells on paths with margin, but keeps func setup at least +0.4 ns at the slow corner
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.4
-
 # core resets during table and status accesses, and around a table write
 [[extra_bench]]
 top = "table_reset_tb"
 files = ["tests/table_reset_tb.sv"]
 plusargs = ["+test=sweep", "+test=words"]
 
-# faulty copies of the RTL, each caught by the bench run minres
+# faulty copies of the RTL, each caught by the bench run discard
 [[fault]]
-patch = "tests/faults/minres_ignored.patch"
+patch = "tests/faults/discard_counted_in_ovf.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/minres_at_arrival.patch"
+patch = "tests/faults/discard_sets_loss.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/minres_one_set_late.patch"
+patch = "tests/faults/discarded_kept_at_sweep.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/minres_signed.patch"
+patch = "tests/faults/discard_bit_26.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/minres_decode_alias_024.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/minres_apb_no_reset.patch"
+patch = "tests/faults/discarded_record_pushed.patch"
 fails = "bench"

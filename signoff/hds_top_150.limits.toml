@@ -6,7 +6,7 @@ cells = 62000                    # ceiling: twice the planned 31,000 placed cell
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 8.333                # 120 MHz sample clock
+period_ns = 6.667                # 150 MHz sample clock, the faster speed grade
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -54,7 +54,7 @@ ir_drop_pct = 3                  # static drop per rail
 top_layer = "Metal5"             # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal1"   # TopMetal2 belongs to the chip
 
-# sustained rate: one sample set per clk_core cycle in the workload run
+# sustained rate: one sample set per clk_core cycle in the workload run, 150 MS/s
 [[goal]]
 figure = "bench_sets_per_cycle"
 min = 1.0

@@ -37,14 +37,14 @@ The design is one flat level, so flat timing across a hierarchy has nothing to j
 
 ## Releases
 
-Each release is rebuilt from a checkout of the last commit that builds it, by `make signoff` into an empty build folder. At b43dc46 that command builds release 1.0 (level `hds_top`), then the ECO on its routed database and sign-off of release 1.1 (level `hds_top_eco1`), with no lock folder beside the checkout (run `signoff-10`). The trunk after b43dc46 holds only the folded design, which is release 1.2, and from 21cab17 on the ECO of release 1.3 on it.
+Each release is rebuilt from a checkout of the last commit that builds it, by `make signoff` into an empty build folder. At b43dc46 that command builds release 1.0 (level `hds_top`), then the ECO on its routed database and sign-off of release 1.1 (level `hds_top_eco1`), with no lock folder beside the checkout (run `signoff-10`). From b43dc46 to 2e2d46d the trunk held release 1.2 and, from 21cab17 on, the ECO of release 1.3 on its routed database; at 2e2d46d `make signoff` builds and signs off 1.2, then the ECO and 1.3 (level `hds_top_eco2`). Commits b576650 to 2e2d46d, after the release commit 5004ae3 of 1.3, change documents and records alone. After 2e2d46d the trunk folds release 1.3 into `rtl/`, `tb/` and `model/` and builds one level, `hds_top_150`, release 1.4.
 
 | release | sign-off ran on | runs | last commit that rebuilds it | command |
 |---|---|---|---|---|
 | 1.0 | 2d89dc6 | `signoff-8`, `release-2` | b43dc46 | `make signoff` |
 | 1.1 | 8bbfe47 (`release-3` on bb04cc0, records only) | `signoff-9`, `release-3` | b43dc46 | `make signoff` |
-| 1.2 | c6826c6 | `signoff-11`, `release-4`; rebuilt in `signoff-12` | the trunk | `make signoff` |
-| 1.3 | 5004ae3 | `signoff-12`, `release-5`, `drc-extra-5` | the trunk | `make signoff` (level `hds_top_eco2`, after 1.2) |
+| 1.2 | c6826c6 | `signoff-11`, `release-4`; rebuilt in `signoff-12` | 2e2d46d | `make signoff` (level `hds_top`) |
+| 1.3 | 5004ae3 | `signoff-12`, `release-5`, `drc-extra-5` | 2e2d46d | `make signoff` (level `hds_top_eco2`, after 1.2) |
 
 Release 1.3 adds discard marking: table word bit 27 is `DISCARD`, an object classified by such a word gives no defect record, and `STATUS` bit 11 is the sticky flag `DISCARDED` (interface document; specification, Release 1.3: discard marking). It is a change in the metal layers alone on the routed database of release 1.2, made from its spare cells, with no cell added, removed, moved or resized (`runs/eco2.rst`). The RTL, bench and model of release 1.2 stay as released, and the ECO's changes are patches in `eco/eco2/` that make applies to a copy in the build folder.
 
