@@ -509,3 +509,49 @@ Only wires and vias change. New and changed wiring lies on Metal2 to Metal5, wit
      - unchanged
 
 Sign-off's frozen check holds the level ``hds_top_eco2`` to the base layers, the placement, the pins and their order, the outline, the clock tree (``spare9_flop_0`` the one allowed new sink) and the four top layers of release 1.2. It passed all 11 items in ``signoff-12``, and the level passed sign-off there with 31 checks. Its goals allow no cell added, removed, moved or resized.
+
+Release 1.4: 150 MHz
+--------------------
+
+Release 1.4 runs clk_core at 150 MHz (6.667 ns) for a scanner that samples at 150 MS/s. The function of release 1.3, the register map, the pins and their order, the outline, the macro places, the modes, the clock names, clk_apb at 40 MHz and the scan clocks at 25 MHz stay as they are, and so do the uncertainties and port delays. One sample set is still taken per cycle, and both one-cycle loops stay. It is a full-layer revision built from the trunk as level ``hds_top_150``.
+
+Channel pipeline
+~~~~~~~~~~~~~~~~
+
+At 6.667 ns the profile read and the filter no longer fit the stages of release 1.3, and the channel flag's product no longer fits the filter stage. Release 1.4 therefore spends the spare latency cycle on a register stage between the profile capture register and the filter, and moves the flag's product and compares into the transport stage to the run builder. Each stage below is named by the clock edge at which its registers load, counted from the input register of the set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers that load at this edge
+   * - E0
+     - input register (sample, angle, valid, strobe), profile read address and enable
+   * - E1
+     - profile port A samples the address; set control (take, bin, shift, learn), position
+   * - E2
+     - read data captured beside the macro pins (``cap``), the sample and side band delayed
+   * - E3
+     - profile stage (new in 1.4): the captured word, or the forwarded word that replaces it, with the state select for the filter
+   * - E4
+     - filter state (``filt_est``, ``filt_mad``); the residual ``x - est``, the estimate's MAD, K and MINRES of the set
+   * - E5
+     - the run builder's flag, residual and side-band registers, where the flags are combined with ``MASK``
+
+The latency from the input register to the residual flag at the run builder is 5 cycles, against the limit of 5 (4 in release 1.3). The sample, the set's control, its position, its strobe and valid bits and the active ``MASK``, K and MINRES move one stage further with it, so every set is still judged with the configuration that was active when it entered E1. The records that leave the block are those of release 1.3, one cycle later.
+
+The filter takes as its state the captured profile word at the first sample of a visit to a bin, and its own state register while the visit continues, as in release 1.3. The estimate loop (``est + ((x - est) >>> shift)``) still closes in one cycle from E4 to E4.
+
+Channel flag
+~~~~~~~~~~~~
+
+At E4 the channel registers the residual ``x - est`` (17 bits with its sign) and the MAD of the state used for the set, both of which the filter forms anyway, together with the set's K and MINRES. The product ``K x MAD`` and both compares (``16 x residual > K x MAD`` and ``residual > MINRES``) are formed from these registers and load the run builder's flag registers at E5. The flag is the same function of the same operands as in release 1.3, a 16 x 8 multiply and two compares on about 1.4 mm of wire, and it reaches the run builder in the same cycle relative to the filter.
+
+Forwarding of write-backs in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a set enters a new bin, the state of the bin that it leaves is written back through port B. The write-back word is loaded into the first write register (w1) at E4 of the leaving set, from the filter state that the previous set left at its own E4, and the macro writes it at the next edge. It then moves through write registers w2, w3 and w4, one a cycle, which keep the address and word after the macro has written them.
+
+A read of a bin samples the macro at E1. A read by the set that comes d sets after the leaving set samples the macro at edge E(1 + d) of the leaving set, and the write is performed at E5 of the leaving set, so the read misses the write for d = 1 to 4 (at d = 4 the read and the write meet at one edge, which the macro does not order). For these distances the profile stage takes the word from w1, w2, w3 or w4, whichever holds the newest write to the bin, in place of the captured word. From d = 5 on the read returns the written word. In release 1.3, with the filter one stage earlier, the distances were 1 to 3.
+
+The select is formed at E2 from the set's bin and the write registers' addresses, and registered beside the profile stage, so that the filter sees a registered select. The write registers are compared whether or not they hold a write, because the clear sweep after every reset fills them with words that equal the macro's. A continuing visit takes the filter's own state whatever the write registers hold. Under dither across a bin edge (bins A, B, A, B, ...), each return to a bin reads it at distance 1 from its own write-back and takes the word from w1.
