@@ -38,10 +38,11 @@ set apb_outputs [get_ports {scan_out[7] apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb_edge -max [expr {$scan_period / 4}] $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
-# crossings, scan_clk_apb to scan_clk_core: the scan clocks are asynchronous, and the functional crossings keep their functional bound, as they are the same wires
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks scan_clk_apb] -to [get_clocks scan_clk_core]
+# crossings, scan_clk_apb to scan_clk_core: the scan clocks are asynchronous, and the functional crossings keep their functional bound of one clk_core period, as they are the same wires
+set core_period 6.667
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks scan_clk_apb] -to [get_clocks scan_clk_core]
 # crossings, scan_clk_core to scan_clk_apb, bounded alike
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_apb]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_apb]
 # no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks scan_clk_apb] -to [get_clocks scan_clk_core]
 # no hold relation between asynchronous clocks
@@ -50,7 +51,9 @@ set_false_path -hold -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_a
 # resets, which reach the registers straight from the pins in shift; each pin starts at its own clock
 set_input_delay {*}$core_edge 0.0 [get_ports rst_core_n]
 set_input_delay {*}$apb_edge 0.0 [get_ports apb_presetn]
-# reset pins, asynchronous to both scan clocks: bounded like a crossing
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_core_n apb_presetn}]
+# reset pins, asynchronous to both scan clocks. In shift they reach about 2,000 reset pins past the synchronizers,
+# and the tester holds them high through the shift, so they take the scan ports' budget, a quarter of the scan period,
+# not the functional bound: in func the same pins reach only the synchronizers.
+set_max_delay [expr {$scan_period / 4}] -ignore_clock_latency -from [get_ports {rst_core_n apb_presetn}]
 # reset pins have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_core_n apb_presetn}]

@@ -55,12 +55,9 @@ set repair_dont_use {
   sg13g2_lgcp_1
   sg13g2_sighold
 }
-set setup_margin 0.05
-# Sizing for area and power takes every path with slack to spare down to 0.6 ns on placement estimates. Routing
-# and extraction took up to 0.18 ns more, which leaves sign-off above the 0.4 ns that a release keeps at the slow
-# corner.
-set sizing_share 100
-set sizing_setup_margin 0.6
+# Routing and extraction took up to 0.18 ns from the placement estimates of release 1.2, so repair before
+# routing keeps a margin beyond that.
+set setup_margin 0.2
 set hold_margin 0.03
 set hold_share_max 0.08
 # SRAM inputs need about 0.1 ns of hold in hand: the constraints' 0.05 ns of uncertainty at the macro clock pins

@@ -165,15 +165,13 @@ dict for {name net} $heads {
 detailed_placement
 puts "reset nets: $moved pins moved to the head of their chain, $removed repeaters removed, $trees trees"
 
-# setup at the slow corner
+# setup at the slow corner, then a second pass that may also restructure, so that every path keeps the margin
+# that routing and extraction take
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+set first_pass [worst_slack -max -scene slow]
+repair_timing -setup -setup_margin $setup_margin
 run_hook failing_paths $out_dir/failing_paths.tsv
-
-# Cells on paths with slack to spare are sized down, keeping the margin that routing and extraction take.
-set sizing_before [list [stage_area] [worst_slack -max -scene slow]]
-repair_timing -recover_power $sizing_share -setup_margin $sizing_setup_margin
-set sizing_after [list [stage_area] [worst_slack -max -scene slow]]
 
 # Hold with both corners active: the SRAM input hold binds at the slow corner, and the SRAM hold grows more from
 # the fast corner to the slow one than the cells' delays do, so the SRAM inputs get a wider margin.
@@ -206,8 +204,7 @@ timing_summary $file $scenes
 puts $file "hold_cells [llength $hold_cells]"
 puts $file "hold_cell_area_um2 [format %.1f $hold_area]"
 puts $file "cell_area_um2 [format %.1f [stage_area]]"
-puts $file "sizing_cell_area_um2 [format %.1f [lindex $sizing_before 0]] [format %.1f [lindex $sizing_after 0]]"
-puts $file "sizing_setup_wns_slow_ns [format %.3f [lindex $sizing_before 1]] [format %.3f [lindex $sizing_after 1]]"
+puts $file "setup_wns_slow_first_pass_ns [format %.3f $first_pass]"
 close $file
 report_checks -path_delay max -group_path_count 20 -format summary > $out_dir/setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -format summary > $out_dir/hold_paths.txt
