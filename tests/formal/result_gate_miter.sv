@@ -39,6 +39,7 @@
   && mutant.hold == original.hold \
   && mutant.sets == original.sets \
   && mutant.sticky == original.sticky \
+  && mutant.discarded == original.discarded \
   && mutant.ovf_count == original.ovf_count )
 
 module result_gate_miter
@@ -68,7 +69,8 @@ module result_gate_miter
   input logic        ev_ids,
   input logic        ev_store,
   input logic        ev_dfct,
-  input logic        ev_haze
+  input logic        ev_haze,
+  input logic        ev_discard
 );
 
   typedef struct packed {
@@ -125,7 +127,8 @@ module result_gate_miter
     .ev_ids         (ev_ids),
     .ev_store       (ev_store),
     .ev_dfct        (ev_dfct),
-    .ev_haze        (ev_haze)
+    .ev_haze        (ev_haze),
+    .ev_discard     (ev_discard)
   );
 
   hds_cdc_mutant mutant (
@@ -164,7 +167,8 @@ module result_gate_miter
     .ev_ids         (ev_ids),
     .ev_store       (ev_store),
     .ev_dfct        (ev_dfct),
-    .ev_haze        (ev_haze)
+    .ev_haze        (ev_haze),
+    .ev_discard     (ev_discard)
   );
 
   // Both resets are asserted at the first step and free after it. Registers have no defined power-up value, and
@@ -241,7 +245,8 @@ module result_gate_apb_miter
   input logic        ev_ids,
   input logic        ev_store,
   input logic        ev_dfct,
-  input logic        ev_haze
+  input logic        ev_haze,
+  input logic        ev_discard
 );
 
   typedef struct packed {
@@ -340,7 +345,8 @@ module result_gate_apb_miter
     .ev_ids         (ev_ids),
     .ev_store       (ev_store),
     .ev_dfct        (ev_dfct),
-    .ev_haze        (ev_haze)
+    .ev_haze        (ev_haze),
+    .ev_discard     (ev_discard)
   );
 
   hds_apb_regs mutant_regs (
@@ -404,7 +410,8 @@ module result_gate_apb_miter
     .ev_ids         (ev_ids),
     .ev_store       (ev_store),
     .ev_dfct        (ev_dfct),
-    .ev_haze        (ev_haze)
+    .ev_haze        (ev_haze),
+    .ev_discard     (ev_discard)
   );
 
   // registers of the register block
