@@ -142,6 +142,7 @@ module hds_tb;
   longint cycle = 0;
   longint drive_cycle = -1;
   longint driven = 0;
+  longint strobes = 0;
   longint cfg_cycle = -1000;
   bit cfg_guard = 1'b1;
   int window = 4;
@@ -431,6 +432,7 @@ module hds_tb;
       foreach (models[i])
         models[i].present(strobe, angle, x);
       driven++;
+      strobes += strobe;
     endtask
 
     task automatic idle(int n);
@@ -1945,6 +1947,7 @@ module hds_tb;
           cfg_write(A_K0 + 8, 'hff);
         end
       join
+      settle();
       part_begin();
       begin
         int base;
@@ -1981,6 +1984,7 @@ module hds_tb;
           cfg_write(A_K0 + 8, 'h40);
         end
       join
+      settle();
       filter_track(level, 4);
       part_end("MASK and K", 2);
 
@@ -2050,6 +2054,7 @@ module hds_tb;
           cfg_write(A_REFCH, 2);
         end
       join
+      settle();
       // from this strobe on MASK 0xb leaves the channel 2 defect unflagged
       config_track();
       marks.delete();
@@ -2069,6 +2074,7 @@ module hds_tb;
           cfg_write(A_CTRL, 0);
         end
       join
+      settle();
       fork
         ramp_track(marks);
         begin
@@ -2077,6 +2083,7 @@ module hds_tb;
           cfg_write(A_CTRL, 1);
         end
       join
+      settle();
       marks.delete();
       mark(marks, 70, 72, 700);
       ramp_track(marks);
@@ -2215,6 +2222,7 @@ module hds_tb;
       bit [31:0] word;
       bit err;
       bit done;
+      longint first_strobe;
 
       bg_mode = 1;
       noisy_bin = 53;
@@ -2229,6 +2237,7 @@ module hds_tb;
       // DR-6: mid-traffic, held across a strobe with no transfer under way; the core runs on with
       // its active configuration through that strobe, and the defaults sent at the release stop
       // it at the strobe after
+      first_strobe = strobes;
       fork
         begin
           ramp_track(marks);
@@ -2238,12 +2247,16 @@ module hds_tb;
           repeat (10)
             @(core_tick);
           apb_reset_hold(80);
+          // a slow clk_core brings the second strobe later, and the reset must still span it
+          while (strobes < first_strobe + 2)
+            apb_reset_hold(1);
           apb_reset_release_read(A_SHIFT, data);
           if (data != 6)
             fail($sformatf("SHIFT reads %0d after the APB reset", data));
           reg_expect(A_CTRL, 0, "CTRL after the APB reset");
         end
       join
+      settle();
       ramp_track(marks);
       fork
         ramp_track(marks);
@@ -2253,6 +2266,7 @@ module hds_tb;
           restore_config(15);
         end
       join
+      settle();
       mark(marks, 50, 52, 600);
       ramp_track(marks);
       marks.delete();
@@ -2352,8 +2366,14 @@ module hds_tb;
         foreach (next[i])
           models.push_back(next[i]);
         cfg_cycle = cycle;
+        first_strobe = strobes;
         fork
-          apb_reset_hold(60);
+          begin
+            apb_reset_hold(60);
+            // the probe strobe must come before the release sends the defaults, at any clk_core
+            while (strobes == first_strobe)
+              apb_reset_hold(1);
+          end
           begin
             idle(CFG_MARGIN);
             probe_track();
@@ -2808,12 +2828,13 @@ module hds_tb;
       // K0 and MINRES0 written back to back, MINRES0 from 0x00ff to 0x0100, against a strobe at spread
       // offsets; the probe track has residuals of 255, 256 and 257 in quiet bins and one of 300 in a
       // rough bin between two and four deviations, so that it tells the old word, the word with the new
-      // K0 alone and the new word apart, and fits no mixed word
+      // K0 alone and the new word apart, and fits no mixed word; the offsets are in ns, because the
+      // pair and its crossing take a time set by clk_apb
       probe(res, 8 * 1 + 7, 0, 255);
       probe(res, 8 * 2 + 7, 0, 256);
       probe(res, 8 * 3 + 7, 0, 257);
       probe(res, 8 * 9 + 7, 0, 300);
-      for (int offset = 0; offset <= 40; offset += 5) begin
+      for (int offset = 0; offset <= 360; offset += 40) begin
         hds_cfg_t k_word;
         hds_cfg_t new_word;
         hds_model next [$];
@@ -2844,7 +2865,7 @@ module hds_tb;
             write_cycle = cycle;
           end
           begin
-            idle(offset);
+            idle(int'(offset / core_period));
             for (int i = 0; i < 192; i++) begin
               if (i == 8 * 9 + 7 && (!verdict(0, 49, 300, 'h20, 'h00ff) || verdict(0, 49, 300, 'h40, 'h00ff)))
                 fail($sformatf("bench: the rough probe does not tell K0 0x20 from 0x40 (deviation %0d)",
@@ -2868,6 +2889,7 @@ module hds_tb;
             cfg_write(A_MINRES0, 'h00ff);
           end
         join
+        settle();
         plain_track(40, 1);
         idle(20);
         drain(100);
@@ -2875,7 +2897,7 @@ module hds_tb;
           names = {names, " ", models[i].name};
           seen[models[i].name] = 1;
         end
-        note($sformatf("offset %0d: the outputs fit%s", offset, names));
+        note($sformatf("offset %0d ns: the outputs fit%s", offset, names));
         models = '{models[0]};
         models[0].name = "model";
       end
@@ -2901,6 +2923,7 @@ module hds_tb;
           minres_write(values);
         end
       join
+      settle();
       res.delete();
       want.delete();
       probe(res, 0, 0, 200);
@@ -2924,6 +2947,7 @@ module hds_tb;
           minres_write(values);
         end
       join
+      settle();
       res.delete();
       want.delete();
       probe(res, 0, 0, 200);
