@@ -1,6 +1,6 @@
-# the bench's eleven runs in poppy, beside the Verilator runs of tests/run_bench.sh
+# the bench's runs in poppy at the period of the design file, beside the Verilator runs of tests/run_bench.sh
 BENCH_SIM := build/checks/bench_sim
-BENCH_SOURCES := $(wildcard rtl/*.sv) model/hds_model.sv $(wildcard tb/*.sv) tests/cases/table.hex
+BENCH_SOURCES := $(wildcard rtl/*.sv) model/hds_model.sv $(wildcard tb/*.sv) tests/cases/table.hex $(DESIGN_JSON)
 
 .PHONY: bench-sim bench-sim-selftest
 

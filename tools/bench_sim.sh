@@ -16,9 +16,17 @@ while [ $# -gt 0 ]; do
     *) break ;;
   esac
 done
-runs=${*:-"workload seam merges ids burst backpressure filter config apb_reset core_reset table minres"}
-
 cd "$root"
+
+# the runs and the clk_core period of the design file, as sign-off runs the bench
+design_file=${DESIGN_JSON:-design_150.json}
+[ -f "$design_file" ] || { echo "missing $design_file"; exit 1; }
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_file") \
+  || { echo "no clock period in $design_file"; exit 1; }
+default_runs=$(python3 -c 'import json, sys; print(" ".join(a.split("=", 1)[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_file") \
+  || { echo "no bench runs in $design_file"; exit 1; }
+runs=${*:-$default_runs}
+
 command -v poppy > /dev/null || { echo "poppy is not installed"; exit 1; }
 cells=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 design="$rtl/hds_pkg.sv"
@@ -56,7 +64,7 @@ sim=(poppy sim --threads 4 --build-threads 4 --seed 1 --cache "$out/cache" -f "$
 status=0
 for run in $runs; do
   start=$(date +%s%N)
-  timeout -k 10 $limit "${sim[@]}" +test=$run +period_ns=8.333 > "$out/$run.log" 2> "$out/$run.err"
+  timeout -k 10 $limit "${sim[@]}" +test=$run +period_ns=$period > "$out/$run.log" 2> "$out/$run.err"
   code=$?
   end=$(date +%s%N)
   ms=$(( (end - start) / 1000000 ))
@@ -74,7 +82,7 @@ for run in $runs; do
   if [ $code -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
     status=1
     grep -m1 '^ERROR' "$out/$run.log" | sed 's/^/               /'
-    echo "               log: $out/$run.log, command: ${sim[*]} +test=$run +period_ns=8.333"
+    echo "               log: $out/$run.log, command: ${sim[*]} +test=$run +period_ns=$period"
   fi
 done
 exit $status
