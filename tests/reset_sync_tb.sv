@@ -2,7 +2,7 @@
 
 module reset_sync_tb;
 
-  localparam real CORE_PERIOD = 8.333;
+  localparam real CORE_PERIOD = 6.667;
   localparam real APB_PERIOD = 25.0;
   localparam int PULSES = 64;
 

@@ -5,7 +5,7 @@ set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/tb
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-runs=${*:-"workload seam merges ids burst backpressure filter config apb_reset core_reset table minres"}
+runs=${*:-"workload seam merges ids burst backpressure filter config apb_reset core_reset discard minres"}
 
 mkdir -p "$build"
 cd "$root"
@@ -21,7 +21,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 status=0
 for run in $runs; do
   start=$(date +%s.%N)
-  "$build/obj/Vhds_tb" +test=$run +period_ns=8.333 > "$build/$run.log" 2>&1 || true
+  "$build/obj/Vhds_tb" +test=$run +period_ns=6.667 > "$build/$run.log" 2>&1 || true
   end=$(date +%s.%N)
   last=$(grep -v '^- ' "$build/$run.log" | tail -1)
   printf '%-14s %6.1f s  %s\n' "$run" "$(echo "$end - $start" | bc)" "$last"

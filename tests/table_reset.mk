@@ -22,7 +22,7 @@ endef
 define table_reset_runs
 	@for run in $(2); do \
 	  start=$$(date +%s%N); \
-	  timeout -k 10 $(TABLE_RESET_LIMIT) $(1)/obj/Vtable_reset_tb +test=$$run +period_ns=8.333 > $(1)/$$run.log 2>&1; \
+	  timeout -k 10 $(TABLE_RESET_LIMIT) $(1)/obj/Vtable_reset_tb +test=$$run +period_ns=6.667 > $(1)/$$run.log 2>&1; \
 	  echo $$? > $(1)/$$run.exit; \
 	  end=$$(date +%s%N); \
 	  printf '%-6s %5.1f s  exit %s  %s\n' $$run "$$(echo "($$end - $$start) / 1000000000" | bc -l)" \

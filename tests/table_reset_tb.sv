@@ -12,7 +12,7 @@ module table_reset_tb;
   // STATUS once the clear sweep has ended with ENABLE low
   localparam bit [31:0] STATUS_IDLE = 32'h1;
 
-  real core_period = 8.333;
+  real core_period = 6.667;
   real apb_period = 25.0;
   real apb_phase = 3.1;
   string test = "sweep";
@@ -68,9 +68,9 @@ module table_reset_tb;
   );
 
   // clocks
-  // Edge times are counted from zero rather than added up, so the rounding of half of 8.333 ns to the
-  // 1 ps step does not pile up. The two clocks then drift by 1 ps per clk_apb period, as 3 x 8.333 ns is
-  // 24.999 ns, and the phase between them slides through a whole clk_core period every 208 us.
+  // Edge times are counted from zero rather than added up, so the rounding of half of 6.667 ns to the
+  // 1 ps step does not pile up. The two clocks then drift by 5 ps every 100 ns, as 15 x 6.667 ns is
+  // 100.005 ns, and the phase between them slides through a whole clk_core period every 133 us.
   initial begin
     longint edges;
     void'($value$plusargs("period_ns=%f", core_period));

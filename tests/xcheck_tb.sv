@@ -2,7 +2,7 @@
 
 module xcheck_tb;
 
-  localparam real CORE_PERIOD = 8.333;
+  localparam real CORE_PERIOD = 6.667;
   localparam real APB_PERIOD = 25.0;
 
   localparam logic [11:0] A_CTRL = 12'h000;
