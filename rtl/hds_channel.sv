@@ -35,6 +35,8 @@ module hds_channel
   logic [BIN_W-1:0] last_bin;
   logic cont;
   logic leave;
+  logic [BIN_W-1:0] wr_addr_next;
+  logic hit_state;
   logic hit_w1;
   logic hit_w2;
   logic hit_w3;
@@ -52,11 +54,26 @@ module hds_channel
   logic [SMP_W-1:0] x2;
   logic [SMP_W:0] xr2;
   logic [14:0] r2;
-  logic sel_filt;
+  logic cont2;
+  logic sel_state;
   logic sel_w1;
   logic sel_w2;
   logic sel_w3;
   logic sel_cap;
+
+  // profile stage (e3)
+  logic [31:0] profile;
+  logic sel_filt;
+  logic take3;
+  logic learn3;
+  logic leave3;
+  logic [BIN_W-1:0] leave_addr3;
+  logic [3:0] shift3;
+  logic [7:0] k3;
+  logic [15:0] minres3;
+  logic [SMP_W-1:0] x3;
+  logic [SMP_W:0] xr3;
+  logic [14:0] r3;
 
   // filter
   logic [31:0] state;
@@ -73,7 +90,7 @@ module hds_channel
   logic [23:0] limit;
   logic over;
 
-  // e3
+  // e4
   logic [15:0] filt_est;
   logic [15:0] filt_mad;
   logic [SMP_W-1:0] dev_prev;
@@ -150,22 +167,26 @@ module hds_channel
   assign cont = ctl.take && last_valid && last_bin == ctl.bin;
   assign leave = ctl.take && last_valid && last_bin != ctl.bin;
 
-  // state source, decided one stage ahead so the filter sees a registered select.
-  // a write register that is loaded at the next edge (w1) or already loaded
-  // (w2, w3) is missed by this read and must be forwarded. a held word in w1 to
-  // w3 matches the macro, and the sweep after every reset fills them all, so
-  // they are compared whether or not they are writing. leave_addr2 holds the bin
-  // before the set at e2, which that set writes back when it left it.
-  assign hit_w1 = leave_addr2 == ctl.bin;
+  // forwarding select, one stage ahead of the profile stage. a read misses any
+  // write-back that reaches the macro at or after its own edge (distances 1 to 4),
+  // and at the profile stage that word is still in the filter state (1) or in w1,
+  // w2 or w3 (2 to 4). held words equal the macro's once a sweep has filled them,
+  // so the write registers are compared whether or not they write, but the filter
+  // state only on a real leave, since it is stale after a sweep.
+  assign wr_addr_next = leave3 ? leave_addr3 : (ctl.sweep_write ? ctl.sweep_addr : wr_addr);
+
+  assign hit_state = leave2 && leave_addr2 == ctl.bin;
+  assign hit_w1 = wr_addr_next == ctl.bin;
   assign hit_w2 = wr_addr == ctl.bin;
   assign hit_w3 = w2_addr == ctl.bin;
 
   always_ff @(posedge clk) begin
-    sel_filt <= cont;
-    sel_w1 <= !cont && hit_w1;
-    sel_w2 <= !cont && !hit_w1 && hit_w2;
-    sel_w3 <= !cont && !hit_w1 && !hit_w2 && hit_w3;
-    sel_cap <= !cont && !hit_w1 && !hit_w2 && !hit_w3;
+    cont2 <= cont;
+    sel_state <= hit_state;
+    sel_w1 <= !hit_state && hit_w1;
+    sel_w2 <= !hit_state && !hit_w1 && hit_w2;
+    sel_w3 <= !hit_state && !hit_w1 && !hit_w2 && hit_w3;
+    sel_cap <= !hit_state && !hit_w1 && !hit_w2 && !hit_w3;
   end
 
   // e2 registers
@@ -192,33 +213,61 @@ module hds_channel
     r2 <= dither[14:0];
   end
 
+  // profile stage
+  always_ff @(posedge clk) begin
+    profile <= ({32{sel_state}} & {filt_est, filt_mad})
+             | ({32{sel_w1}} & wr_data)
+             | ({32{sel_w2}} & w2_data)
+             | ({32{sel_w3}} & w3_data)
+             | ({32{sel_cap}} & cap);
+    sel_filt <= cont2;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take3 <= 1'b0;
+      learn3 <= 1'b0;
+      leave3 <= 1'b0;
+    end else begin
+      take3 <= take2;
+      learn3 <= learn2;
+      leave3 <= leave2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    leave_addr3 <= leave_addr2;
+    shift3 <= shift2;
+    k3 <= k2;
+    minres3 <= minres2;
+    x3 <= x2;
+    xr3 <= xr2;
+    r3 <= r2;
+  end
+
   // filter
-  assign state = ({32{sel_filt}} & {filt_est, filt_mad})
-               | ({32{sel_w1}} & wr_data)
-               | ({32{sel_w2}} & w2_data)
-               | ({32{sel_w3}} & w3_data)
-               | ({32{sel_cap}} & cap);
+  assign state = sel_filt ? {filt_est, filt_mad} : profile;
   assign est = state[31:16];
   assign mad = state[15:0];
 
-  assign res = $signed({1'b0, x2}) - $signed({1'b0, est});
+  assign res = $signed({1'b0, x3}) - $signed({1'b0, est});
   assign dev = res[SMP_W] ? 16'(-res) : res[SMP_W-1:0];
 
-  assign est_diff = $signed({1'b0, xr2}) - $signed({2'b0, est});
-  assign est_step = 16'(est_diff >>> shift2);
+  assign est_diff = $signed({1'b0, xr3}) - $signed({2'b0, est});
+  assign est_step = 16'(est_diff >>> shift3);
   assign est_next = est + est_step;
 
   // the mad is stepped only while a visit continues, so it can take filt_mad directly
-  assign mad_diff = $signed({2'b0, dev_prev}) + $signed({3'b0, r2}) - $signed({2'b0, filt_mad});
-  assign mad_step = 16'(mad_diff >>> shift2);
+  assign mad_diff = $signed({2'b0, dev_prev}) + $signed({3'b0, r3}) - $signed({2'b0, filt_mad});
+  assign mad_step = 16'(mad_diff >>> shift3);
   assign mad_next = sel_filt ? filt_mad + mad_step : mad;
 
   // threshold compare, 16 * res against k * mad
-  assign limit = k2 * mad;
+  assign limit = k3 * mad;
   assign over = {4'b0, res[SMP_W-1:0], 4'b0} > limit;
 
   always_ff @(posedge clk) begin
-    if (take2) begin
+    if (take3) begin
       filt_est <= est_next;
       filt_mad <= mad_next;
       dev_prev <= dev;
@@ -230,7 +279,7 @@ module hds_channel
     if (!rst_n) begin
       flag <= 1'b0;
     end else begin
-      flag <= take2 && !learn2 && !res[SMP_W] && over;
+      flag <= take3 && !learn3 && !res[SMP_W] && over;
     end
   end
 
@@ -239,7 +288,7 @@ module hds_channel
     if (!rst_n) begin
       above <= 1'b0;
     end else begin
-      above <= !res[SMP_W] && res[SMP_W-1:0] > minres2;
+      above <= !res[SMP_W] && res[SMP_W-1:0] > minres3;
     end
   end
 
@@ -252,16 +301,15 @@ module hds_channel
     if (!mac_rst_n) begin
       wr_en <= 1'b0;
     end else begin
-      wr_en <= leave2 || ctl.sweep_write;
+      wr_en <= leave3 || ctl.sweep_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (leave2) begin
-      wr_addr <= leave_addr2;
+    wr_addr <= wr_addr_next;
+    if (leave3) begin
       wr_data <= {filt_est, filt_mad};
     end else if (ctl.sweep_write) begin
-      wr_addr <= ctl.sweep_addr;
       wr_data <= '0;
     end
   end

@@ -29,9 +29,10 @@ module hds_haze_out
   logic in_order;
   logic fire;
 
-  // aligned with the channels' write registers (e2, e3)
+  // aligned with the channels' write registers (e2 to e4)
   logic fire2;
   logic fire3;
+  logic fire4;
 
   // haze fifo
   logic [HAZE_FIFO_DEPTH-1:0][63:0] fifo_mem;
@@ -75,20 +76,22 @@ module hds_haze_out
     end
   end
 
-  // the estimates reach the write registers two cycles after the decision
+  // the estimates reach the write registers three cycles after the decision
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fire2 <= 1'b0;
       fire3 <= 1'b0;
+      fire4 <= 1'b0;
     end else begin
       fire2 <= fire;
       fire3 <= fire2;
+      fire4 <= fire3;
     end
   end
 
   // haze fifo
   assign full = used == (FIFO_AW + 1)'(HAZE_FIFO_DEPTH);
-  assign push = fire3 && !full;
+  assign push = fire4 && !full;
   assign pop = haze_valid && haze_ready;
 
   // one clock gate an entry, so the stored bits need no hold mux
@@ -121,7 +124,7 @@ module hds_haze_out
       wr_ptr <= wr_ptr + FIFO_AW'(push);
       rd_ptr <= rd_ptr + FIFO_AW'(pop);
       used <= used + (FIFO_AW + 1)'(push) - (FIFO_AW + 1)'(pop);
-      ev_haze <= fire3 && full;
+      ev_haze <= fire4 && full;
     end
   end
 

@@ -90,21 +90,25 @@ module hds_run_builder
   logic [BIN_W-1:0] sweep_addr1;
   logic [POS_W-1:0] pos1;
 
-  // e2 to e4
+  // e2 to e5
   logic take2;
   logic take3;
   logic take4;
+  logic take5;
   logic boundary2;
   logic boundary3;
   logic boundary4;
+  logic boundary5;
   logic [POS_W-1:0] pos2;
   logic [POS_W-1:0] pos3;
   logic [POS_W-1:0] pos4;
+  logic [POS_W-1:0] pos5;
   logic [3:0] mask2;
   logic [3:0] mask3;
   logic [3:0] mask4;
-  logic [3:0] flag4;
-  logic [3:0][SMP_W-1:0] pres4;
+  logic [3:0] mask5;
+  logic [3:0] flag5;
+  logic [3:0][SMP_W-1:0] pres5;
 
   // run formation
   logic flagged;
@@ -301,24 +305,28 @@ module hds_run_builder
     end
   end
 
-  // set pipeline to the flag combine (e2 to e4)
+  // set pipeline to the flag combine (e2 to e5)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       take2 <= 1'b0;
       take3 <= 1'b0;
       take4 <= 1'b0;
+      take5 <= 1'b0;
       boundary2 <= 1'b0;
       boundary3 <= 1'b0;
       boundary4 <= 1'b0;
-      flag4 <= '0;
+      boundary5 <= 1'b0;
+      flag5 <= '0;
     end else begin
       take2 <= take1;
       take3 <= take2;
       take4 <= take3;
+      take5 <= take4;
       boundary2 <= boundary1;
       boundary3 <= boundary2;
       boundary4 <= boundary3;
-      flag4 <= ch_flag & ch_above;
+      boundary5 <= boundary4;
+      flag5 <= ch_flag & ch_above;
     end
   end
 
@@ -326,21 +334,23 @@ module hds_run_builder
     pos2 <= pos1;
     pos3 <= pos2;
     pos4 <= pos3;
+    pos5 <= pos4;
     mask2 <= active.mask;
     mask3 <= mask2;
     mask4 <= mask3;
-    pres4 <= ch_pres;
+    mask5 <= mask4;
+    pres5 <= ch_pres;
   end
 
-  // run formation (e4)
-  // the channels give no flag for untaken sets, so flagged implies take4
-  assign flagged = |(flag4 & mask4);
+  // run formation (e5)
+  // the channels give no flag for untaken sets, so flagged implies take5
+  assign flagged = |(flag5 & mask5);
   assign at_limit = sets_run == COUNT_W'(RUN_MAX_SETS);
-  assign run_end = open && (boundary4 || (take4 && (!flagged || at_limit)));
+  assign run_end = open && (boundary5 || (take5 && (!flagged || at_limit)));
   assign run_start = flagged && (!open || run_end);
 
-  assign peak01 = pres4[0][15:4] > pres4[1][15:4] ? pres4[0][15:4] : pres4[1][15:4];
-  assign peak23 = pres4[2][15:4] > pres4[3][15:4] ? pres4[2][15:4] : pres4[3][15:4];
+  assign peak01 = pres5[0][15:4] > pres5[1][15:4] ? pres5[0][15:4] : pres5[1][15:4];
+  assign peak23 = pres5[2][15:4] > pres5[3][15:4] ? pres5[2][15:4] : pres5[3][15:4];
   assign set_peak = peak01 > peak23 ? peak01 : peak23;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -368,20 +378,20 @@ module hds_run_builder
 
   always_ff @(posedge start_clk) begin
     cont_run <= run_end;
-    start_run <= pos4;
+    start_run <= pos5;
   end
 
   always_ff @(posedge run_clk) begin
-    stop_run <= pos4;
+    stop_run <= pos5;
     if (run_start) begin
       for (int c = 0; c < 4; c++) begin
-        sum_run[c] <= SUM_W'(pres4[c]);
+        sum_run[c] <= SUM_W'(pres5[c]);
       end
       peak_run <= set_peak;
       sets_run <= COUNT_W'(1);
     end else begin
       for (int c = 0; c < 4; c++) begin
-        sum_run[c] <= saturate_add(sum_run[c], pres4[c]);
+        sum_run[c] <= saturate_add(sum_run[c], pres5[c]);
       end
       peak_run <= set_peak > peak_run ? set_peak : peak_run;
       sets_run <= sets_run + COUNT_W'(1);
@@ -389,8 +399,8 @@ module hds_run_builder
   end
 
   always_ff @(posedge clk) begin
-    if (take4) begin
-      last_pos <= pos4;
+    if (take5) begin
+      last_pos <= pos5;
     end
   end
 
@@ -402,12 +412,12 @@ module hds_run_builder
 
   // run fifo: a run needs two free entries so that a boundary always finds one
   assign run_fits = used < (FIFO_AW + 1)'(RUN_FIFO_DEPTH - 1);
-  assign push = (run_end && run_fits) || (boundary4 && used != (FIFO_AW + 1)'(RUN_FIFO_DEPTH));
+  assign push = (run_end && run_fits) || (boundary5 && used != (FIFO_AW + 1)'(RUN_FIFO_DEPTH));
   assign run_dropped = run_end && !run_fits;
-  assign boundary_lost = boundary4 && used == (FIFO_AW + 1)'(RUN_FIFO_DEPTH);
+  assign boundary_lost = boundary5 && used == (FIFO_AW + 1)'(RUN_FIFO_DEPTH);
 
   assign entry.is_run = run_end && run_fits;
-  assign entry.marker = boundary4;
+  assign entry.marker = boundary5;
   assign entry.cont = cont_run;
   assign entry.start = start_run;
   assign entry.stop = stop_run;
