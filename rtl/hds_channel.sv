@@ -87,13 +87,21 @@ module hds_channel
   logic [15:0] mad_step;
   logic [15:0] est_next;
   logic [15:0] mad_next;
-  logic [23:0] limit;
-  logic over;
 
   // e4
   logic [15:0] filt_est;
   logic [15:0] filt_mad;
   logic [SMP_W-1:0] dev_prev;
+  logic signed [SMP_W:0] res4;
+  logic [15:0] mad4;
+  logic [7:0] k4;
+  logic [15:0] minres4;
+  logic take4;
+  logic learn4;
+
+  // flag, formed in the transport stage
+  logic [23:0] limit;
+  logic over;
 
   // write-back pipeline
   logic wr_en;
@@ -262,10 +270,6 @@ module hds_channel
   assign mad_step = 16'(mad_diff >>> shift3);
   assign mad_next = sel_filt ? filt_mad + mad_step : mad;
 
-  // threshold compare, 16 * res against k * mad
-  assign limit = k3 * mad;
-  assign over = {4'b0, res[SMP_W-1:0], 4'b0} > limit;
-
   always_ff @(posedge clk) begin
     if (take3) begin
       filt_est <= est_next;
@@ -274,27 +278,31 @@ module hds_channel
     end
   end
 
-  // residual detector outputs
+  // flag operands (e4)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flag <= 1'b0;
+      take4 <= 1'b0;
+      learn4 <= 1'b0;
     end else begin
-      flag <= take3 && !learn3 && !res[SMP_W] && over;
-    end
-  end
-
-  // minimum residual, a bit of its own so that the flag's cone stays as it is
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      above <= 1'b0;
-    end else begin
-      above <= !res[SMP_W] && res[SMP_W-1:0] > minres3;
+      take4 <= take3;
+      learn4 <= learn3;
     end
   end
 
   always_ff @(posedge clk) begin
-    pres <= res[SMP_W] ? '0 : res[SMP_W-1:0];
+    res4 <= res;
+    mad4 <= mad;
+    k4 <= k3;
+    minres4 <= minres3;
   end
+
+  // residual detector outputs, registered at e5 by the run builder
+  assign limit = k4 * mad4;
+  assign over = {4'b0, res4[SMP_W-1:0], 4'b0} > limit;
+
+  assign flag = take4 && !learn4 && !res4[SMP_W] && over;
+  assign above = !res4[SMP_W] && res4[SMP_W-1:0] > minres4;
+  assign pres = res4[SMP_W] ? '0 : res4[SMP_W-1:0];
 
   // write-back of the state that leaves its bin, or a clear sweep word
   always_ff @(posedge clk) begin
