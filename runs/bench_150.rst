@@ -38,7 +38,7 @@ The stimulus now waits on the event that it needs. Checks, margins and the model
      - strobe offsets of 0 to 40 core cycles against the back-to-back writes
      - offsets of 0 to 360 ns in steps of 40 ns
 
-At 6.667 and 8.333 ns the runs other than ``apb_reset`` and ``minres`` keep their stimulus cycle for cycle (the same cycle counts), so the added waits take no time there, and ``apb_reset`` keeps its stimulus at 8.333 ns. The diff against the bench of release 1.3 is ``runs/bench_150.diff``, written by ``git diff de6d97d -- tb/hds_tb.sv``. It adds 29 lines and removes 5.
+At 6.667 and 8.333 ns the runs other than ``apb_reset`` and ``minres`` keep their stimulus cycle for cycle (the same cycle counts), so the added waits take no time there, and ``apb_reset`` keeps its stimulus at 8.333 ns. The diff against the bench of release 1.3 is ``runs/bench_150.diff``, written by ``git diff de6d97d -- tb/hds_tb.sv``. It adds 30 lines and removes 6, with the change to run ``discard`` below.
 
 Results
 -------
@@ -77,7 +77,7 @@ Sign-off ran the twelve runs of the design file in four parallel jobs (``-j 4``)
      - 41
      - 13.40, 10.67
 
-The runs' time is the sum of the twelve runs as sign-off reports it (``the runs took 60 s in all``), and the bench check's time includes the build. Load averages are from ``uptime`` just before and after each run. The machine has 15 cores, and during s-bench and s-bench-8333 another worker's layout jobs (two processes at 150 to 210% CPU) and Verilator builds were running, so those times are a few seconds high. The longest run is ``backpressure``, at 13.3 s for 6.667 ns and 15.7 s for 8.333 ns.
+The runs' time is the sum of the twelve runs as sign-off reports it (``the runs took 60 s in all``), and the bench check's time includes the build. Load averages are from ``uptime`` just before and after each run. The machine has 15 cores, and during s-bench and s-bench-8333 other layout jobs (two processes at 150 to 210% CPU) and Verilator builds were running, so those times are a few seconds high. The longest run is ``backpressure``, at 13.3 s for 6.667 ns and 15.7 s for 8.333 ns.
 
 The same bench passed in the four-state simulator. ``make bench-sim`` runs its list of twelve runs (``table`` in place of ``discard``) at 8.333 ns, the period that ``tools/bench_sim.sh`` fixes, and passed all twelve in 13 s. That script takes no period, so a scratch copy with the period changed ran at 6.667 ns the same twelve runs and ``discard``, and all thirteen passed in 16 s. ``discard`` at 8.333 ns passed too.
 
@@ -90,3 +90,8 @@ Open points
 - The clear in ``sweep_trial`` (run ``discard``) must be written between the closing strobe and 64 cycles before the clearing strobe, which comes 84 to 87 core cycles after it, since the core's own pipeline sets it. A much faster clk_core would stop the run on the bench's own guard of 64 cycles. It held at 4 ns.
 - The table accesses meant to meet the classifier's reads of closing objects (runs ``backpressure``, ``apb_reset``, ``core_reset`` and ``discard``) still start a fixed number of core cycles after the strobe, and the bench does not check that they waited. Traces of run ``discard`` at 5 to 12.5 ns showed the table write among forty closes waiting 8 to 23 clk_apb cycles, against 6 to 9 for a table write that meets no closes.
 - The extra bench of the table reset sweep was left as it is and was not run at other periods.
+
+Record latency of release 1.4
+-----------------------------
+
+The RTL of release 1.4 adds the profile stage, so records leave the block one cycle later than in release 1.3. Run ``discard`` then stopped on its own guard, ``bench: the sweep starts do not pin the discard, the kept record's drop is last counted at offset 0``. Its clear sweeps start at offsets -3 to 0 around a fixed cycle after the closing strobe, and the guard needs the kept record's drop to be last counted inside that window, which it was at offset -1 with the pipeline of 1.3. The trials now reach offset +2, so that they pin the drop whether the records leave a cycle earlier or later. This adds two trial offsets and changes no check. On the RTL of 1.4 (commit 76d2f59 with this change) the bench passes all twelve runs at 6.667 ns (run s-bench-rtl14, 62 s of runs) and at 8.333 ns through the same copy of the design file (run s-bench-rtl14-8333, 77 s of runs), with layout jobs beside them.

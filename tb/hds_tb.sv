@@ -3234,11 +3234,12 @@ module hds_tb;
     int write_delays [2] = '{20, 40};
 
     // the clearing strobe comes this many cycles after the closing one, when the sweep starts among the
-    // last closes
+    // last closes; the trial offsets reach two cycles past the kept record's drop, so that they pin it
+    // whether the records leave the pipeline a cycle earlier or later
     localparam int SWEEP_CLOSES = 72;
     localparam int SWEEP_TAIL = 3;
     localparam int SWEEP_FIRST = -3;
-    localparam int SWEEP_LAST = 0;
+    localparam int SWEEP_LAST = 2;
     localparam int DISCARD_LEAD = 2;
     int sweep_at = 87;
 
