@@ -38,7 +38,7 @@ The stimulus now waits on the event that it needs. Checks, margins and the model
      - strobe offsets of 0 to 40 core cycles against the back-to-back writes
      - offsets of 0 to 360 ns in steps of 40 ns
 
-At 6.667 and 8.333 ns the runs other than ``apb_reset`` and ``minres`` keep their stimulus cycle for cycle (the same cycle counts), so the added waits take no time there, and ``apb_reset`` keeps its stimulus at 8.333 ns. The diff against the bench of release 1.3 is ``runs/bench_150.diff``, written by ``git diff de6d97d -- tb/hds_tb.sv``. It adds 30 lines and removes 6, with the change to run ``discard`` below.
+At 6.667 and 8.333 ns the runs other than ``apb_reset`` and ``minres`` keep their stimulus cycle for cycle (the same cycle counts), so the added waits take no time there, and ``apb_reset`` keeps its stimulus at 8.333 ns. The diff against the bench of release 1.3 is ``runs/bench_150.diff``, written by ``git diff de6d97d -- tb/hds_tb.sv``. It adds 32 lines and removes 7, with the change to run ``discard`` below.
 
 Results
 -------
