@@ -550,8 +550,28 @@ At E4 the channel registers the residual ``x - est`` (17 bits with its sign) and
 Forwarding of write-backs in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When a set enters a new bin, the state of the bin that it leaves is written back through port B. The write-back word is loaded into the first write register (w1) at E4 of the leaving set, from the filter state, which then holds the old bin's state after its last set, and the macro writes it at the next edge. It then moves through write registers w2, w3 and w4, one a cycle, which keep the address and word after the macro has written them.
+When a set enters a new bin, the state of the bin that it leaves is written back through port B. The write-back word is loaded into the first write register (w1) at E4 of the leaving set, from the filter state, which then holds the old bin's state after its last set, and the macro writes it at the next edge. It then moves through the write registers w2 and w3, one a cycle, which keep the address and word after the macro has written them.
 
-A read of a bin samples the macro at E1. A set that enters the input register d cycles after the leaving set reads at edge E(1 + d) of the leaving set, and the write is performed at E5 of the leaving set, so the read misses the write for d = 1 to 4 (at d = 4 the read and the write meet at one edge, which the macro does not order). For these distances the profile stage takes the word from w1, w2, w3 or w4, whichever holds the newest write to the bin, in place of the captured word. From d = 5 on the read returns the written word. In release 1.3, with the filter one stage earlier, the distances were 1 to 3.
+A read of a bin samples the macro at E1. A set that enters the input register d cycles after the leaving set reads at edge E(1 + d) of the leaving set, and the write is performed at E5 of the leaving set, so the read misses the write for d = 1 to 4 (at d = 4 the read and the write meet at one edge, which the macro does not order). The profile stage of the reading set loads at edge E(3 + d) of the leaving set, and at that edge the newest state of the bin is in one of these places:
 
-The select is formed at E2 from the set's bin and the write registers' addresses, and registered beside the profile stage, so that the filter sees a registered select. The write registers are compared whether or not they hold a write, because the clear sweep after every reset fills them with words that equal the macro's. A continuing visit takes the filter's own state whatever the write registers hold. Under dither across a bin edge (bins A, B, A, B, ...), each return to a bin reads it at distance 1 from its own write-back and takes the word from w1.
+.. list-table::
+   :header-rows: 1
+
+   * - distance d
+     - the profile stage takes
+   * - 1
+     - the filter state, which w1 loads at the same edge
+   * - 2
+     - w1
+   * - 3
+     - w2
+   * - 4
+     - w3
+   * - 5 and more
+     - the captured word, which holds the write
+
+In release 1.3, with the filter one stage earlier, the distances were 1 to 3 and the sources w1 to w3. Where several of the write registers hold the bin, the newest wins. The filter state is a source only when the set before the reading set left the bin (d = 1), because the state is not written back otherwise. The write registers are compared whether or not they hold a write, because the clear sweep after every reset fills them with words that equal the macro's.
+
+The select is formed from the set's bin at E1 and registered at E2, so the path from the capture register into the profile stage is a registered-select multiplexer alone. A continuing visit takes the filter's own state, by a select registered at E3, whatever the profile stage holds. Under dither across a bin edge (bins A, B, A, B, ...), each return to a bin reads it at distance 1 from its own write-back and takes the word from the filter state.
+
+The flag's compares (``16 x residual > K x MAD`` and ``residual > MINRES``) are no longer registered in the channel as in release 1.1. The channel holds K and MINRES with the set at E2, E3 and E4, and the run builder's E5 flag register takes both compares with the set's take and learning bits.
