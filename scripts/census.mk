@@ -90,32 +90,45 @@ gating-table-selftest:
 	done
 	@echo "gating-table-selftest: PASS"
 
-# Resets against release 1.1: its RTL as folded into the trunk, synthesized from that commit in the build folder.
-# The slices' object number became a register of its own without reset, beside the command with its reset.
-RESET_REFERENCE_COMMIT ?= df5440e
-RESET_REFERENCE := build/reference_1_1
-RESET_RENAMES := u_group.obj_cmd[7:0]=u_group.cmd_id[7:0] u_group.obj_cmd[10:8]=u_group.cmd_op[2:0]
-reset_compare_command = python3 -B scripts/reset_compare.py --before $(1) --after $(2) $(foreach rename,$(RESET_RENAMES),--rename '$(rename)')
+# Resets against release 1.3: its RTL as folded into the trunk, synthesized from that commit in the build folder.
+# Release 1.4 moves the run builder's flag and residual registers one stage later (renamed), takes the channel's
+# flag, minimum residual compare and residual off their registers, and adds the profile stage and the E4 stage of
+# each channel with one more stage of the set's side band; data and configuration copies have no reset, and
+# control bits keep the asynchronous reset of the stage before them.
+RESET_REFERENCE_COMMIT ?= de6d97d
+RESET_REFERENCE := build/reference_1_3
+RESET_RENAMES := u_runb.flag4[3:0]=u_runb.flag5[3:0] u_runb.pres4[63:0]=u_runb.pres5[63:0]
+RESET_GONE := u_ch?.flag u_ch?.above u_ch?.pres
+RESET_NEW := u_ch?.profile=none u_ch?.x3=none u_ch?.xr3=none u_ch?.r3=none u_ch?.shift3=none u_ch?.k3=none \
+  u_ch?.k4=none u_ch?.minres3=none u_ch?.minres4=none u_ch?.res4=none u_ch?.mad4=none u_ch?.leave_addr3=none \
+  u_ch?.sel_state=none u_ch?.cont2=none u_ch?.take3=asynchronous u_ch?.take4=asynchronous \
+  u_ch?.learn3=asynchronous u_ch?.learn4=asynchronous u_ch?.leave3=asynchronous u_runb.pos5=none u_runb.mask5=none \
+  u_runb.take5=asynchronous u_runb.boundary5=asynchronous u_haze.fire4=asynchronous
+reset_compare_command = python3 -B scripts/reset_compare.py --before $(1) --after $(2) $(foreach rename,$(RESET_RENAMES),--rename '$(rename)') \
+  $(foreach gone,$(RESET_GONE),--gone '$(gone)') $(foreach new,$(RESET_NEW),--new '$(new)')
 
 .PHONY: reset-compare reset-compare-selftest
 $(RESET_REFERENCE)/src/build/hds_top/synth/hds_top.v:
 	@rm -rf $(RESET_REFERENCE) && mkdir -p $(RESET_REFERENCE)/src
 	@git archive $(RESET_REFERENCE_COMMIT) | tar -x -C $(RESET_REFERENCE)/src
-	@echo "synthesis of release 1.1 ($(RESET_REFERENCE_COMMIT))"
+	@echo "synthesis of release 1.3 ($(RESET_REFERENCE_COMMIT))"
 	@$(MAKE) -s -C $(RESET_REFERENCE)/src build/hds_top/synth/hds_top.v > $(RESET_REFERENCE)/synth.log 2>&1 \
 	  || { tail -20 $(RESET_REFERENCE)/synth.log; exit 1; }
 
 reset-compare: $(RESET_REFERENCE)/src/build/hds_top/synth/hds_top.v $(BUILD)/synth/$(TOP).v
 	@$(call reset_compare_command,$<,$(BUILD)/synth/$(TOP).v)
 
-# a macro data register given a reset, and a reference without one register, must each fail
+# a macro data register given a reset, a reference without one register, and a new data register given a
+# reset must each fail
 RESET_BAD := build/reset_compare_selftest
 reset-compare-selftest: $(RESET_REFERENCE)/src/build/hds_top/synth/hds_top.v $(BUILD)/synth/$(TOP).v
 	@rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
 	@sed 's/\\u_class.tbl_d\[5\]\$$_DFF_P_ /\\u_class.tbl_d[5]$$_DFF_PN0_ /' $(BUILD)/synth/$(TOP).v > $(RESET_BAD)/data_reset.v
 	@sed '/\\u_cdc.sets\[3\]\$$_/s/sets\[3\]/lost_sets/' $< > $(RESET_BAD)/missing.v
+	@sed 's/\\u_ch2.x3\[7\]\$$_DFF_P_ /\\u_ch2.x3[7]$$_DFF_PN0_ /' $(BUILD)/synth/$(TOP).v > $(RESET_BAD)/new_reset.v
 	@for case in data_reset:$<:$(RESET_BAD)/data_reset.v:'tbl_d.5., which has an asynchronous reset' \
-	  missing:$(RESET_BAD)/missing.v:$(BUILD)/synth/$(TOP).v:'is new in this release'; do \
+	  missing:$(RESET_BAD)/missing.v:$(BUILD)/synth/$(TOP).v:'is new in this release' \
+	  new_reset:$<:$(RESET_BAD)/new_reset.v:'x3.7. has the reset kind asynchronous, not none'; do \
 	  IFS=: read -r name before after message <<< "$$case"; \
 	  if $(call reset_compare_command,$$before,$$after) > $(RESET_BAD)/$$name.log 2>&1; then \
 	    echo "reset-compare-selftest: not caught: $$name"; exit 1; fi; \

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -7,6 +8,10 @@ parser.add_argument("--before", required=True, help="synthesized netlist of the 
 parser.add_argument("--after", required=True, help="synthesized netlist of this release")
 parser.add_argument("--rename", action="append", default=[],
                     help="OLD[h:l]=NEW[h:l], a register of the release before under its new name")
+parser.add_argument("--new", action="append", default=[],
+                    help="PATTERN=KIND, registers that this release adds, with the reset kind each must have")
+parser.add_argument("--gone", action="append", default=[],
+                    help="PATTERN, registers of the release before that this release removes")
 parser.add_argument("--macro-pins", default="A_ADDR,A_DIN,A_BM,B_ADDR,B_DIN,B_BM")
 args = parser.parse_args()
 
@@ -105,12 +110,52 @@ cleared = [name for name in dropped if name in drivers]
 changed = [name for name in common if before[name] != after[name] and name not in gained + dropped]
 only_before = sorted(set(before) - set(after))
 only_after = sorted(set(after) - set(before))
+
+# registers that this release adds or removes on purpose, matched by name without the bit index
+expected_new = []
+for entry in args.new:
+    pattern, _, kind = entry.partition("=")
+    if kind not in set(KINDS.values()):
+        fail(f"the new register entry {entry!r} names no reset kind of {sorted(set(KINDS.values()))}")
+    expected_new.append((pattern, kind, []))
+expected_gone = [(pattern, []) for pattern in args.gone]
+unexpected_new = []
+for name in only_after:
+    base = re.sub(r"\[\d+\]$", "", name)
+    for pattern, kind, matched in expected_new:
+        if fnmatch.fnmatchcase(base, pattern):
+            matched.append(name)
+            if after[name] != kind:
+                failures.append(f"the new register {name} has the reset kind {after[name]}, not {kind}")
+            break
+    else:
+        unexpected_new.append(name)
+unexpected_gone = []
+for name in only_before:
+    base = re.sub(r"\[\d+\]$", "", name)
+    for pattern, matched in expected_gone:
+        if fnmatch.fnmatchcase(base, pattern):
+            matched.append(name)
+            break
+    else:
+        unexpected_gone.append(name)
+for pattern, kind, matched in expected_new:
+    if not matched:
+        failures.append(f"no new register matches {pattern}")
+for pattern, matched in expected_gone:
+    if not matched:
+        failures.append(f"no removed register matches {pattern}")
 print(f"registers: {len(before)} before, {len(after)} after, {len(common)} in both")
 print(f"gained a reset: {len(gained)}, lost one: {len(lost)}, changed kind: {len(changed)}")
 print(f"lost the reset on a macro address, data or mask pin: {len(cleared)}" + (f" ({cleared[0]} .. {cleared[-1]})" if cleared else ""))
-print(f"only before: {len(only_before)}, only after: {len(only_after)}")
+print(f"only before: {len(only_before)} ({len(only_before) - len(unexpected_gone)} removed as listed), "
+      f"only after: {len(only_after)} ({len(only_after) - len(unexpected_new)} added as listed)")
+for pattern, kind, matched in expected_new:
+    print(f"new {pattern}: {len(matched)} bits, reset {kind}")
+for pattern, matched in expected_gone:
+    print(f"removed {pattern}: {len(matched)} bits")
 for label, names in (("gained a reset", gained), ("lost its reset", lost), ("changed its reset", changed),
-                     ("is not in this release", only_before), ("is new in this release", only_after)):
+                     ("is not in this release", unexpected_gone), ("is new in this release", unexpected_new)):
     if names:
         failures.append(f"{len(names)} registers {label}, such as {names[0]}")
 
@@ -118,4 +163,5 @@ if failures:
     for failure in failures:
         print(f"FAIL: {failure}")
     sys.exit(1)
-print("PASS: no register gained a reset, none lost one but on a macro address, data or mask pin, and no register there has one")
+print("PASS: no register gained a reset, none lost one but on a macro address, data or mask pin, no register there has one, "
+      "and every added or removed register is listed, the added ones with their reset")
