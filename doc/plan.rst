@@ -575,3 +575,80 @@ In release 1.3, with the filter one stage earlier, the distances were 1 to 3 and
 The select is formed from the set's bin at E1 and registered at E2, so the path from the capture register into the profile stage is a registered-select multiplexer alone. A continuing visit takes the filter's own state, by a select registered at E3, whatever the profile stage holds. Under dither across a bin edge (bins A, B, A, B, ...), each return to a bin reads it at distance 1 from its own write-back and takes the word from the filter state.
 
 The flag's compares (``16 x residual > K x MAD`` and ``residual > MINRES``) are no longer registered in the channel as in release 1.1. The channel holds K and MINRES with the set at E2, E3 and E4, and the run builder's E5 flag register takes both compares with the set's take and learning bits.
+
+Budgets at 6.667 ns
+~~~~~~~~~~~~~~~~~~~
+
+The setup uncertainty of 0.25 ns leaves 6.417 ns a cycle, from which the 5% derate of the path and the capture register's setup come off. At the slow corner the budgets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - how it closes
+   * - 2P 512x32 read into its capture register
+     - the read of 6.56 to 6.70 ns derated to 7.04 ns, with 0.31 ns of setup and 0.25 ns of uncertainty, needs 7.60 ns, 0.93 ns beyond the period
+     - the macro clocked 1.0 ns early and its capture register 0.3 ns late (schedule below)
+   * - 1P 512x32 read
+     - 6.38 to 6.52 ns, needs 7.41 ns, 0.74 ns beyond the period
+     - as the 2P 512x32 macros
+   * - 2P 256x32 read
+     - 5.25 to 5.39 ns, needs 6.22 ns, 0.45 ns within the period
+     - the macro clocked 0.5 ns early, which leaves about 0.7 ns
+   * - macro inputs
+     - with the macro 1.0 ns early and up to 0.97 ns of setup (WEN falling), a register at the median has about 4.2 ns to the pin
+     - address, data, mask and enables come from registers beside the pins
+   * - filter loop
+     - from the filter state to itself, where no offset helps
+     - setup repair at 6.667 ns; the profile stage takes the capture register's late clock out of the path into the filter
+   * - channel flag
+     - a 16 x 8 multiply and two compares on about 1.4 mm of wire
+     - the transport stage E4 to E5, which holds nothing else
+   * - south inputs
+     - 6.667 - 3.7 - 0.25 = 2.72 ns from the pin to the input register
+     - input registers beside the pins
+   * - north outputs
+     - 6.667 - 3.3 - 0.25 = 3.12 ns from the output register to the pin
+     - output registers beside the pins
+
+The grouper and the classifier keep their cycles. A run still costs the grouper 1.5 cycles without merges and m + 2 cycles with m merges, so the rate margin of the specification holds as it was derived, counted in cycles, and the workload run must still give one set per cycle.
+
+Skew schedule of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 512-word read takes longer than the period, so the macro lead alone no longer closes it. The schedule separates the macro and its capture register. The read needs the capture register 0.93 ns after the macro, the clock paths' own derate takes about 0.13 ns where the macro's feed and the capture group's branch part, and each of the two groups may land 0.1 ns from plan, so they are planned 1.3 ns apart. That leaves about +0.04 ns with every tolerance against it. The macros keep -1.0 ns, so that the macro input hold (up to 1.03 ns at the slow corner) is still cut, and the capture registers take +0.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - planned offset
+     - reason
+   * - clock pins of the 2P 512x32 and 1P 512x32 macros (6)
+     - -1.0 ns
+     - the read and the SRAM input hold, as above
+   * - capture registers of those macros (``cap``, ``store_word``, ``word``)
+     - +0.3 ns
+     - 1.3 ns after their macro
+   * - clock pins of the 2P 256x32 macros (4)
+     - -0.5 ns
+     - a read of 5.4 ns, and it cuts the SRAM input hold
+   * - filter state of each channel (``filt_est``, ``filt_mad``)
+     - +0.3, 0.0, +0.1 and +0.15 ns for channels 0 to 3
+     - the offsets that balance the slack into and out of each group on the placed layout (``make loop-slack``)
+   * - forward sums of each slice (``fwd_rec``)
+     - +0.4 ns
+     - the paths out have over 2 ns to spare, and a later clock gives the paths in the margin that routing takes
+
+The table with every group's query and full reason is ``flow/skew_schedule.tsv``, and ``make check-schedule`` holds the routed layout to it within 0.1 ns and to 1.2 ns of the median. A later group adds hold on the paths into it at the fast corner, which the hold repair takes up with buffers.
+
+Timing exceptions of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The exceptions keep their kind and number. The functional bounds follow the clock: the crossings and the reset pins are bounded by one clk_core period of 6.667 ns in ``func``, and the crossings keep that bound in ``shift``, where the wires are the same. The reset pins' bound in ``shift`` does not follow it. In ``func`` the reset pins reach only the reset synchronizers and their bypass inputs, while in ``shift`` they reach about 2,000 reset pins past the synchronizers, and the tester holds them high through the shift (``shift_resets_high_core``, ``shift_resets_high_apb``). They are tester inputs there, so they take the budget of the scan ports, a quarter of the scan period (10 ns).
+
+Flow of release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+The flow of release 1.2 is kept with two changes. After the clock tree and the schedule, setup is repaired at 6.667 ns in two passes with a margin of 0.2 ns, in place of the area sizing pass, which had taken cells down to 0.6 ns of slack. The skew schedule is the one above. The clock gates, the constants stage, the 40 spare clusters, the balanced chains, the pins, the pin order, the outline, the die and the macro places are those of release 1.2, and ``make check-floorplan`` holds them to release 1.1.
