@@ -86,6 +86,13 @@ top = "table_reset_tb"
 files = ["tests/table_reset_tb.sv"]
 plusargs = ["+test=sweep", "+test=words"]
 
+# profile reads at distances 1 to 6 from the write-back of their bin, dither across a bin edge, and reads
+# after a clear sweep
+[[extra_bench]]
+top = "forward_tb"
+files = ["model/hds_model.sv", "tests/forward_tb.sv"]
+plusargs = ["+test=learn", "+test=shift", "+test=dither", "+test=sweep"]
+
 # faulty copies of the RTL, each caught by the bench run discard
 [[fault]]
 patch = "tests/faults/discard_counted_in_ovf.patch"
