@@ -269,6 +269,9 @@ include tools/final_equivalence.mk
 # core resets during table and status accesses, and around a table write
 include tests/table_reset.mk
 
+# profile reads against write-backs in flight, in Verilator
+include tests/forward_bench.mk
+
 # cells, area and workload power of the finished level by class and unit, and each register group's load enable
 include scripts/census.mk
 
