@@ -272,6 +272,9 @@ include tests/table_reset.mk
 # profile reads against write-backs in flight, in Verilator
 include tests/forward_bench.mk
 
+# latency from the input register to the run builder's flag register
+include tests/flag_latency.mk
+
 # cells, area and workload power of the finished level by class and unit, and each register group's load enable
 include scripts/census.mk
 
