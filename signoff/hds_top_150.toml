@@ -114,15 +114,15 @@ fails = "bench"
 patch = "tests/faults/discarded_record_pushed.patch"
 fails = "bench"
 
-# faulty copies of the profile forwarding (written against release 1.3's three write registers), each
-# caught by the forward bench, which is an extra bench and so runs as an own command
+# faulty copies of release 1.4's profile forwarding, each caught by the forward bench, which is an extra
+# bench and so runs as an own command
 [[fault]]
-patch = "tests/faults/forward_w1_dropped.patch"
+patch = "tests/faults/forward_distance_1_dropped.patch"
 command = "make forward-bench"
 says = "forward bench run learn failed"
 
 [[fault]]
-patch = "tests/faults/forward_w3_dropped.patch"
+patch = "tests/faults/forward_distance_4_dropped.patch"
 command = "make forward-bench"
 says = "forward bench run learn failed"
 

@@ -30,8 +30,8 @@ flag-latency: $(RTL_FILES) $(FLAG_LATENCY_BENCH) $(FLAG_LATENCY_MODELS)
 	@test "$$(cat $(FLAG_LATENCY_OUT)/run/exit_code)" = 0 && ! grep -q 'FAIL' $(FLAG_LATENCY_OUT)/run/run.log \
 	  && grep -q '^PASS: flag latency' $(FLAG_LATENCY_OUT)/run/run.log
 
-# The copy with the flag one cycle late must fail on the edge of each flagged set, not on a build error
-# or a time-out.
+# The copy with the flag one cycle late (a patch of release 1.4's flag5) must fail on the edge of each
+# flagged set, not on a build error or a time-out.
 flag-latency-selftest: flag-latency $(FLAG_LATENCY_FAULT)
 	@echo "flag latency test on a copy of the RTL with the flag one cycle late"
 	@rm -rf $(FLAG_LATENCY_OUT)/selftest

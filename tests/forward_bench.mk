@@ -46,11 +46,11 @@ forward-bench: $(RTL_FILES) $(FORWARD_BENCH) $(FORWARD_MODELS)
 
 # Each faulty copy must fail the run named here with the message named here, not with a build error or a
 # time-out.
-FORWARD_FAULTS := forward_w1_dropped forward_w3_dropped forward_older_first forward_sweep_bypass
-forward_w1_dropped_RUN := learn
-forward_w1_dropped_CAUGHT := haze record [0-9]* is .*, expected
-forward_w3_dropped_RUN := learn
-forward_w3_dropped_CAUGHT := haze record [0-9]* is .*, expected
+FORWARD_FAULTS := forward_distance_1_dropped forward_distance_4_dropped forward_older_first forward_sweep_bypass
+forward_distance_1_dropped_RUN := learn
+forward_distance_1_dropped_CAUGHT := haze record [0-9]* is .*, expected
+forward_distance_4_dropped_RUN := learn
+forward_distance_4_dropped_CAUGHT := haze record [0-9]* is .*, expected
 forward_older_first_RUN := dither
 forward_older_first_CAUGHT := haze record [0-9]* is .*, expected
 forward_sweep_bypass_RUN := sweep
