@@ -718,3 +718,5 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
 The runs before pass-1 were made from the working tree while the RTL and the flow were being written; the source column names the nearest commit.
 
 ``census_1_1`` and ``census_1_2`` hold the census of release 1.1 (a build of b43dc46, level ``hds_top_eco1``) and of release 1.2 (the build of ``signoff-11``), as ``scripts/census.py`` wrote them, and ``recovery.rst`` compares them.
+
+``forward_bench.rst`` gives the forward bench and the flag latency test of release 1.4, and the faults of the forwarding and of the flag register that they catch.
