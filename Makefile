@@ -269,6 +269,12 @@ include tools/final_equivalence.mk
 # core resets during table and status accesses, and around a table write
 include tests/table_reset.mk
 
+# profile reads against write-backs in flight, in Verilator
+include tests/forward_bench.mk
+
+# latency from the input register to the run builder's flag register
+include tests/flag_latency.mk
+
 # cells, area and workload power of the finished level by class and unit, and each register group's load enable
 include scripts/census.mk
 

@@ -86,6 +86,13 @@ top = "table_reset_tb"
 files = ["tests/table_reset_tb.sv"]
 plusargs = ["+test=sweep", "+test=words"]
 
+# profile reads at distances 1 to 6 from the write-back of their bin, dither across a bin edge, and reads
+# after a clear sweep
+[[extra_bench]]
+top = "forward_tb"
+files = ["model/hds_model.sv", "tests/forward_tb.sv"]
+plusargs = ["+test=learn", "+test=shift", "+test=dither", "+test=sweep"]
+
 # faulty copies of the RTL, each caught by the bench run discard
 [[fault]]
 patch = "tests/faults/discard_counted_in_ovf.patch"
@@ -106,3 +113,20 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/discarded_record_pushed.patch"
 fails = "bench"
+
+# faulty copies of release 1.4's profile forwarding, each caught by the forward bench, which is an extra
+# bench and so runs as an own command
+[[fault]]
+patch = "tests/faults/forward_distance_1_dropped.patch"
+command = "make forward-bench"
+says = "forward bench run learn failed"
+
+[[fault]]
+patch = "tests/faults/forward_distance_4_dropped.patch"
+command = "make forward-bench"
+says = "forward bench run learn failed"
+
+[[fault]]
+patch = "tests/faults/forward_older_first.patch"
+command = "make forward-bench"
+says = "forward bench run dither failed"
