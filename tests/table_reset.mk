@@ -6,6 +6,7 @@ TABLE_RESET_MODELS := tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv tb/RM_IHPSG13_2P_256
   tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
 TABLE_RESET_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 TABLE_RESET_LIMIT := 120
+TABLE_RESET_PERIOD ?= $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk_core"))')
 
 # RTL files, folder
 define table_reset_build
@@ -22,7 +23,7 @@ endef
 define table_reset_runs
 	@for run in $(2); do \
 	  start=$$(date +%s%N); \
-	  timeout -k 10 $(TABLE_RESET_LIMIT) $(1)/obj/Vtable_reset_tb +test=$$run +period_ns=6.667 > $(1)/$$run.log 2>&1; \
+	  timeout -k 10 $(TABLE_RESET_LIMIT) $(1)/obj/Vtable_reset_tb +test=$$run +period_ns=$(TABLE_RESET_PERIOD) > $(1)/$$run.log 2>&1; \
 	  echo $$? > $(1)/$$run.exit; \
 	  end=$$(date +%s%N); \
 	  printf '%-6s %5.1f s  exit %s  %s\n' $$run "$$(echo "($$end - $$start) / 1000000000" | bc -l)" \
@@ -32,7 +33,7 @@ endef
 
 .PHONY: table-reset table-reset-selftest
 table-reset: $(RTL_FILES) $(TABLE_RESET_BENCH) $(TABLE_RESET_MODELS)
-	@echo "core resets during table and status accesses"
+	@echo "core resets during table and status accesses, clk_core $(TABLE_RESET_PERIOD) ns"
 	$(call table_reset_build,$(RTL_FILES),$(TABLE_RESET)/run)
 	$(call table_reset_runs,$(TABLE_RESET)/run,$(TABLE_RESET_RUNS))
 	@status=0; for run in $(TABLE_RESET_RUNS); do \
