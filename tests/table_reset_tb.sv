@@ -243,7 +243,7 @@ module table_reset_tb;
       fail($sformatf("%s: STATUS reads 0x%08x, 0x%08x expected once the clear sweep has ended", what, status, STATUS_IDLE));
   endtask
 
-  // one access with rst_core_n falling offset ns after it starts
+  // one access with rst_core_n falling offset ns after it starts, or after the core samples its request
   typedef enum {KIND_WRITE, KIND_READ, KIND_STATUS} kind_t;
 
   typedef struct {
@@ -253,7 +253,8 @@ module table_reset_tb;
     real reset_ns;
   } outcome_t;
 
-  task automatic reset_during(kind_t kind, int addr, bit [31:0] wdata, real offset, output outcome_t result);
+  task automatic reset_during(kind_t kind, int addr, bit [31:0] wdata, real offset, bit from_request,
+                             output outcome_t result);
     real start_time;
     real end_time;
     real reset_time;
@@ -264,6 +265,19 @@ module table_reset_tb;
     fork
       access(kind == KIND_WRITE, addr, wdata, rdata, err, end_time);
       begin
+        // The crossing raises its request at the third clk_apb edge after PSEL, and the core samples it at
+        // the next clk_core edge. Timed from that edge, the write falls at the same offset for every phase
+        // of the two clocks, where an offset from PSEL moves by up to a clk_core period between accesses.
+        // A clk_core edge at the very time of the clk_apb edge still samples the old request, so it is skipped.
+        if (from_request) begin
+          real request_time;
+          repeat (3)
+            @(posedge clk_apb);
+          request_time = $realtime;
+          @(posedge clk_core);
+          if ($realtime == request_time)
+            @(posedge clk_core);
+        end
         #(offset);
         rst_core_n = 1'b0;
         reset_time = $realtime;
@@ -351,7 +365,7 @@ module table_reset_tb;
       if (kind == KIND_STATUS)
         wait_sweep_done(name);
 
-      reset_during(kind, addr, wdata, offset, result);
+      reset_during(kind, addr, wdata, offset, 1'b0, result);
       text = outcome_text(kind, step, result);
       tally.accesses++;
       if (step > 0 && result.err != last_err)
@@ -473,7 +487,7 @@ module table_reset_tb;
     string text;
     wdata = entry_value(PROBE_ENTRY, round);
     probes = round;
-    reset_during(KIND_WRITE, A_TABLE + 4 * PROBE_ENTRY, wdata, offset, result);
+    reset_during(KIND_WRITE, A_TABLE + 4 * PROBE_ENTRY, wdata, offset, 1'b1, result);
     text = outcome_text(KIND_WRITE, round, result);
     read_ok(A_TABLE + 4 * PROBE_ENTRY, data, text);
     if (result.err && result.rdata != 0)
@@ -515,7 +529,7 @@ module table_reset_tb;
       string what;
       string effect;
 
-      // earliest reset time at which the write is still performed, to a quarter of a ns
+      // earliest reset time after the request edge at which the write is still performed, to a quarter of a ns
       low = 0.0;
       high = length;
       while (high - low > 0.25) begin
@@ -537,7 +551,7 @@ module table_reset_tb;
       offset = performed + (cycles[t] - 0.5) * core_period;
       targets[t] = (SWEEP_ENTRY + 97 * (t + 1)) % 512;
       wdata = entry_value(targets[t], t + 1);
-      reset_during(KIND_WRITE, A_TABLE + 4 * targets[t], wdata, offset, result);
+      reset_during(KIND_WRITE, A_TABLE + 4 * targets[t], wdata, offset, 1'b1, result);
       what = $sformatf("reset %0.2f ns from the write (%0d clk_core cycles), %s", offset - performed, cycles[t],
                        outcome_text(KIND_WRITE, t, result));
       if (result.err && result.rdata != 0)
@@ -546,7 +560,7 @@ module table_reset_tb;
       landed[t] = image[targets[t]] == wdata;
       effect = landed[t] ? "written" : "not written";
       $display("table entries: write to entry %0d with the reset %0.2f ns from the write, at %0.2f ns after PSEL: %s, %s, %0d other entries changed",
-               targets[t], offset - performed, offset, ending(result.err), effect, changed);
+               targets[t], offset - performed, result.reset_ns, ending(result.err), effect, changed);
     end
 
     if (landed[1] || !landed[2])
