@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - sample clock, 120 MHz
+     - sample clock, 150 MHz (150 MS/s, one sample set a cycle)
    * - ``rst_core_n``
      - in
      - 1

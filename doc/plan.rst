@@ -1,7 +1,7 @@
 Tikopia-HDS specification
 =========================
 
-Tikopia-HDS separates haze from defects in the four collection channels of a wafer-surface scanner. It takes one set of four 16-bit samples per cycle of the 120 MHz sample clock, with the spindle angle and a track strobe. For each channel it keeps a background profile of 512 angular bins, flags samples that stand out from the background, builds runs of flagged samples, groups runs of neighbouring tracks into objects, and classifies each object when it closes. It sends a 64-bit defect record for each object and a 64-bit haze record for each bin of each track. The host configures it over APB on its own clock.
+Tikopia-HDS separates haze from defects in the four collection channels of a wafer-surface scanner. It takes one set of four 16-bit samples per cycle of the 150 MHz sample clock (release 1.4; 120 MHz up to release 1.3), with the spindle angle and a track strobe. For each channel it keeps a background profile of 512 angular bins, flags samples that stand out from the background, builds runs of flagged samples, groups runs of neighbouring tracks into objects, and classifies each object when it closes. It sends a 64-bit defect record for each object and a 64-bit haze record for each bin of each track. The host configures it over APB on its own clock.
 
 The block is one flat level, ``hds_top``, in IHP SG13G2. It has ten SRAM macros and an estimate of about 31,000 placed cells, which stays the target. Release 1.2 as built at GROUP_WINDOW 2 (run ``signoff-11``) has 34,449 cells after synthesis, 43,603 after placement and 42,923 after finish, spare cells, fill and taps apart, and CI gives the same counts through placement. Release 1.0 had 37,935, 45,778 and 49,648 (run ``signoff-8``). The ports, registers and record formats are in the interface document. This document gives the function exactly, the pipeline, the clocks and resets, and the physical plan.
 
