@@ -195,7 +195,8 @@ signoff-ci:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
-  prove-grouper prove-grouper-selftest prove-result-gate prove-result-gate-selftest
+  forward-bench forward-bench-selftest flag-latency flag-latency-selftest prove-grouper prove-grouper-selftest \
+  prove-result-gate prove-result-gate-selftest
 
 # the whole sign-off from the sources; SIGNOFF_FLAGS=--record writes the recorded figures anew: layout to GDS, the
 # hand-off views, the command and the project's own checks
@@ -205,7 +206,9 @@ signoff: gds views check-backend
 	  check-view-sdc-selftest pin-table-selftest pin-table-unchanged clock-latency report-exceptions \
 	  report-exceptions-selftest check-constants check-constants-selftest check-spares check-spares-selftest \
 	  spare-table-selftest global-route-selftest table-reset table-reset-selftest reset-compare reset-compare-selftest \
-	  prove-object-id prove-object-id-selftest prove-result-gate prove-result-gate-selftest NETLIST=$(BUILD)/finish/$(TOP).v
+	  prove-object-id prove-object-id-selftest prove-result-gate prove-result-gate-selftest forward-bench \
+	  forward-bench-selftest flag-latency flag-latency-selftest check-floorplan check-floorplan-selftest \
+	  NETLIST=$(BUILD)/finish/$(TOP).v
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 	$(MAKE) census census-selftest gating-table-selftest
 
