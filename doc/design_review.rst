@@ -183,3 +183,30 @@ The change of release 1.3 (discard marking) is made in the metal layers alone, w
      - moderate
      - ``u_cdc.hold[11]`` is the third changed register. Where ``STATUS`` is selected, the value that it takes at the start of an access gains the flag through two spare cells in front of its select gate (``spare26_a21oi_0``, ``spare26_inv_0``).
      - ``make eco2-cones`` (exactly three registers change), ``make eco2-equivalence`` (every register of the patched synthesis paired, no open point), and the status reads of ``discard``
+
+Release 1.4 runs clk_core at 150 MHz. Its three cases follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-22
+     - The plan set the 512-word macros at -1.0 ns and left their capture registers at the median. The read needs 6.62 x 1.05 + 0.31 + 0.25 = 7.51 ns (7.60 ns at 6.70 ns), so the lead must be at least 0.84 to 0.93 ns, and the clock paths' own derate takes about 0.13 ns where the macro's feed and the register's branch part. An achieved -0.92 ns, which the 100 ps check passes, then leaves -0.05 to -0.14 ns, and the 1.2 ns limit leaves no room to move the macros further.
+     - serious
+     - The separation is planned: the capture registers of the six 512-word macros are late groups at +0.3 ns, 1.3 ns after their macro, which leaves about +0.04 ns with both tolerances against it. Each reason in the schedule table states the derate and tolerances that it covers.
+     - ``make check-schedule`` on the routed layout, and sign-off's slow-corner setup on every macro read (``make signoff``)
+   * - DR-23
+     - The plan formed the flag's product a stage earlier, within the spare latency cycle, and gave the same cycle to the filter as a fallback. The product's operand is the state multiplexer's output, which no earlier register holds, so a bit-exact product needs a register after it, which takes the spare cycle, and the filter fallback then makes the latency 6 against the limit of 5.
+     - serious
+     - The deviation and the residual are registered at E4, and the product and both compares move into the transport stage to the run builder's E5 register. The spare cycle is the profile stage between the capture register and the filter, from the start, and the forwarding of write-backs in flight covers distances 1 to 4 (specification, Release 1.4).
+     - The extra bench ``forward_tb`` (runs ``learn``, ``shift``, ``dither``, ``sweep``: every distance from 1 to 6 cycles, dither across a bin edge) with three faulty copies under ``[[fault]]``, and ``make flag-latency`` (the flag at the run builder 5 edges after the input register)
+   * - DR-24
+     - The plan set every bound from 6.667 ns, the shift mode's reset bound too. In ``shift`` the reset pins reach about 2,000 reset pins through the bypass, and 1.3 had +1.917 ns of shift setup on that bound at 8.333 ns, so 6.667 ns would leave about +0.25 ns, or less with the later groups.
+     - minor
+     - In ``shift`` the reset bound follows the scan clock, as the scan ports' budget does (a quarter of the scan period), with its own written reason; only the ``func`` bounds follow 6.667 ns.
+     - sign-off's ``slack`` in ``shift`` and ``make report-exceptions``
