@@ -277,3 +277,6 @@ include flow/floorplan_record.mk
 
 # the result gate's proof: the classifier's held result never reaches an APB reply
 include tests/formal/result_gate.mk
+
+# a routed layout timed at another clk_core period
+include scripts/feasibility.mk
