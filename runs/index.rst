@@ -708,6 +708,32 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - 
      - :doc:`extra_drc`
+   * - feasibility-ref
+     - 7368b8e, the layout and sign-off parasitics of signoff-12 (release 1.3), the constraints of 2e2d46d as released (``FEASIBILITY_PERIOD=8.333``)
+     - timing only, the figures of signoff-12 exactly
+     - +1.193
+     - 0
+     - +0.023
+     - +1.917
+     - +0.023
+     - 
+     - 
+     - 
+     - 
+     - :doc:`feasibility_150`
+   * - feasibility-1
+     - 7368b8e, the layout and sign-off parasitics of signoff-12 (release 1.3), the constraints of 2e2d46d with every 8.333 ns bound at 6.667 ns
+     - timing only, 332 endpoints fail setup, by class
+     - -0.473
+     - -50.479
+     - +0.023
+     - +0.251
+     - +0.023
+     - 
+     - 
+     - 
+     - 
+     - :doc:`feasibility_150`
 
 ``signoff.csv`` holds the recorded figures of the one level that the trunk builds, ``hds_top_150`` (release 1.4). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 
