@@ -606,11 +606,11 @@ The setup uncertainty of 0.25 ns leaves 6.417 ns a cycle, from which the 5% dera
      - a 16 x 8 multiply and two compares on about 1.4 mm of wire
      - the transport stage E4 to E5, which holds nothing else
    * - south inputs
-     - 6.667 - 3.7 - 0.25 = 2.72 ns from the pin to the input register
-     - input registers beside the pins
+     - 6.667 - 3.7 - 0.25 = 2.72 ns from the pin to the input register, counted from the mean clock arrival; a register clocked earlier than the mean, with its setup, has less
+     - input registers beside the pins, and setup repair on the port buffers' nets
    * - north outputs
-     - 6.667 - 3.3 - 0.25 = 3.12 ns from the output register to the pin
-     - output registers beside the pins
+     - 6.667 - 3.3 - 0.25 = 3.12 ns from the launching register to the pin
+     - the record data leave through each FIFO's read multiplexer from its read pointer and entries, which sit beside the pins, and setup repair sizes that multiplexer
 
 The grouper and the classifier keep their cycles. A run still costs the grouper 1.5 cycles without merges and m + 2 cycles with m merges, so the rate margin of the specification holds as it was derived, counted in cycles, and the workload run must still give one set per cycle.
 
