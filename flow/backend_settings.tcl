@@ -1,10 +1,12 @@
-# kit views of the other corners
+# views of the other corners: the standard cells' Liberty of the flow platform, which sign-off reads at every
+# corner (the kit's own files are a later revision, which gave the fast corner 0.03 ns less hold on scan hops),
+# and the kit's SRAM views
 set corner_libs [dict create slow [concat [list $slow_lib] $macro_slow_libs]]
 foreach {corner cells macros} {
   fast fast_1p32V_m40C fast_1p32V_m55C
   typ typ_1p20V_25C typ_1p20V_25C
 } {
-  set libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
+  set libs [list $platform_dir/lib/sg13g2_stdcell_$cells.lib]
   foreach master $macro_masters {
     lappend libs $kit_dir/sg13g2_sram/lib/${master}_$macros.lib
   }
