@@ -283,3 +283,6 @@ include flow/floorplan_record.mk
 
 # the result gate's proof: the classifier's held result never reaches an APB reply
 include tests/formal/result_gate.mk
+
+# the profile write proof: a write enable held at 1 changes no output of a channel
+include tests/formal/profile_write.mk
