@@ -196,7 +196,7 @@ signoff-ci:
 
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
   forward-bench forward-bench-selftest flag-latency flag-latency-selftest prove-grouper prove-grouper-selftest \
-  prove-result-gate prove-result-gate-selftest
+  prove-result-gate prove-result-gate-selftest prove-profile-write prove-profile-write-selftest
 
 # the whole sign-off from the sources; SIGNOFF_FLAGS=--record writes the recorded figures anew: layout to GDS, the
 # hand-off views, the command and the project's own checks
@@ -208,7 +208,7 @@ signoff: gds views check-backend
 	  spare-table-selftest global-route-selftest table-reset table-reset-selftest reset-compare reset-compare-selftest \
 	  prove-object-id prove-object-id-selftest prove-result-gate prove-result-gate-selftest forward-bench \
 	  forward-bench-selftest flag-latency flag-latency-selftest check-floorplan check-floorplan-selftest \
-	  NETLIST=$(BUILD)/finish/$(TOP).v
+	  prove-profile-write prove-profile-write-selftest NETLIST=$(BUILD)/finish/$(TOP).v
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 	$(MAKE) census census-selftest gating-table-selftest
 
@@ -289,3 +289,6 @@ include tests/formal/result_gate.mk
 
 # a routed layout timed at another clk_core period
 include scripts/feasibility.mk
+
+# the profile write proof: a write enable held at 1 changes no output of a channel
+include tests/formal/profile_write.mk
