@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. The chip level receives the views below and the GDS, and this page gives what it must provide in return. This page describes release 1.2, and release 1.3 where it differs (Release 1.3, below). Each figure names its run, or the command that measured it on the layout of signoff-11 (commit c6826c6). Release 1.2 keeps the pins, their order, the outline, the macro places and the supply straps of releases 1.0 and 1.1, so an integration of either stands, with the new clock latency and reference registers below.
+Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. The chip level receives the views below and the GDS, and this page gives what it must provide in return. This page describes release 1.4, which runs ``clk_core`` at 150 MHz. Each figure names its run, or the command that measured it on the layout of signoff-13 (commit d2d9f2f). Release 1.4 keeps the pins, their order, the outline, the macro places and the supply straps of releases 1.0 to 1.3, so an integration of any of them stands, with the new clock, clock latency and reference registers below.
 
 Hand-off views
 --------------
@@ -56,7 +56,7 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -
 
 The written constraints hold plain numbers and SDC commands alone. They read no other file, name no path, and give every port delay with the register it is counted from (``-reference_pin``). ``make views`` stops unless both files pass ``scripts/check_view_sdc.tcl``, which rejects a path of the build machine or a command outside SDC and reads each file back against the routed netlist at the slow corner, where any error or warning fails. The Liberty views are written from the functional constraints without the board's driving cells. They leave out the bounds that end inside the block (the crossings and the reset pins), so those arcs read tighter than in the block's constraints.
 
-In signoff-11 the block met its constraints in both modes at all three corners, with a worst setup slack of +1.193 ns in ``func`` and +1.917 ns in ``shift`` and a worst hold slack of +0.023 ns.
+In signoff-13 the block met its constraints in both modes at all three corners, with a worst setup slack of +0.305 ns in ``func`` and +2.641 ns in ``shift`` and a worst hold slack of +0.069 ns.
 
 Pins
 ----
@@ -66,7 +66,7 @@ Every signal pin, with its edge, layer, centre and direction, is listed in Pins 
 Clocks and port budgets
 -----------------------
 
-``clk_core`` runs at 120 MHz. ``clk_apb`` comes from the host interface at 40 MHz and is asynchronous to ``clk_core``. In scan shift both clock pins take 25 MHz scan clocks, which are also asynchronous to each other.
+``clk_core`` runs at 150 MHz (6.667 ns; 120 MHz up to release 1.3). ``clk_apb`` comes from the host interface at 40 MHz and is asynchronous to ``clk_core``. In scan shift both clock pins take 25 MHz scan clocks, which are also asynchronous to each other.
 
 The port budgets are 3.7 ns on the south inputs, 3.3 ns on the north edge and 10 ns on APB, with a minimum of 0 ns, in ``func`` mode. Each is counted from the clock's arrival at one reference register, the register whose arrival is nearest the mean of all registers of its clock. The written constraints name it with ``-reference_pin``.
 
@@ -77,13 +77,13 @@ The port budgets are 3.7 ns on the south inputs, 3.3 ns on the north edge and 10
      - reference register clock pin
      - ports
    * - ``clk_core``
-     - ``u_runb.g_entry[9].stored[1]$_DFF_P_/CLK``
+     - ``u_obj3.close_data[10]$_DFF_P_/CLK``
      - samples, angle, track strobe, records and ready inputs, ``scan_in[6:0]``, ``scan_out[6:0]``, ``rst_core_n``
    * - ``clk_apb``
      - ``u_cdc.acc_rdata[0]$_DFF_PP0_/CLK``
      - APB, ``scan_in[7]``, ``scan_out[7]``, ``apb_presetn``
 
-The chip's clock tree must therefore treat each clock pin of the block as one sink whose insertion delay is the arrival at the reference register. The figures below were measured with ``make clock-latency`` in signoff-11, which loads one corner in each session. The slow median equals that of ``make check-clock-tree`` in the same run.
+The chip's clock tree must therefore treat each clock pin of the block as one sink whose insertion delay is the arrival at the reference register. The figures below were measured with ``make clock-latency`` in signoff-13, which loads one corner in each session. The slow median equals that of ``make check-clock-tree`` in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -93,19 +93,19 @@ The chip's clock tree must therefore treat each clock pin of the block as one si
      - clk_core at the reference register
      - clk_apb at the reference register
    * - slow
-     - 2.355 ns
-     - 2.324 ns
-     - 1.075 ns
+     - 2.267 ns
+     - 2.209 ns
+     - 0.993 ns
    * - typical
-     - 1.468 ns
-     - 1.457 ns
-     - 0.681 ns
+     - 1.412 ns
+     - 1.378 ns
+     - 0.626 ns
    * - fast
-     - 0.966 ns
-     - 0.964 ns
-     - 0.456 ns
+     - 0.931 ns
+     - 0.918 ns
+     - 0.416 ns
 
-The median is taken over the clk_core registers outside the skew schedule and must stay at or below 3.0 ns at the slow corner. The skew schedule clocks the macro pins up to 0.8 ns early and the two loop register groups about 0.2 ns late. It is internal to the block and needs nothing from the chip. The Liberty views give the whole range of the tree, the scheduled macro pins included, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk_core`` (about 1.35 ns and 2.38 ns at the slow corner and the smallest input slew). A chip tool that balances the block to either end of that range would place the port budgets wrong by up to about 1.0 ns, so the sink delay must be set to the reference figure.
+The median is taken over the clk_core registers outside the skew schedule and must stay at or below 3.0 ns at the slow corner. The skew schedule clocks the 512-word macro pins 1.0 ns early and the slices 0.5 ns early, and their capture registers, the filter states and the forward sums up to 0.4 ns late (``runs/skew_schedule.tsv``). It is internal to the block and needs nothing from the chip. The Liberty views give the whole range of the tree, the scheduled macro pins included, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk_core``. A chip tool that balances the block to either end of that range would place the port budgets wrong by up to about 1.3 ns, so the sink delay must be set to the reference figure.
 
 Both resets are asynchronous and active low, and are synchronized inside the block. Either can be asserted alone, and the interface document gives the outcome (Resets). A core reset does not clear the response table, so the host loads it once after power-up.
 
@@ -141,21 +141,21 @@ The block's supply pins are its TopMetal1 straps, which run upright across the w
 
 The two nets alternate every 37.8 um. The same figures are generated from the abstract in Pins of hds_top (Supply straps).
 
-Static IR drop must stay under 3% per rail in the block, which is the block's share of the chip's budget. Sign-off measured 0.056% (0.67 mV) in signoff-11, with every TopMetal1 strap held at its supply as an ideal source. The real drop depends on the chip's TopMetal2 feed, so the chip's analysis must include the block, and a feed that reaches fewer straps raises the block's share.
+Static IR drop must stay under 3% per rail in the block, which is the block's share of the chip's budget. Sign-off measured 0.085% (1.02 mV) in signoff-13, with every TopMetal1 strap held at its supply as an ideal source. The real drop depends on the chip's TopMetal2 feed, so the chip's analysis must include the block, and a feed that reaches fewer straps raises the block's share.
 
-Power is 51.7 mW at the typical corner over the bench's workload, which presents one sample set per cycle (sign-off ``power``, signoff-11). Of this the macros take 18.1 mW, the clock network 11.0 mW and the flip-flops 20.4 mW (census of signoff-11). Release 1.1 took 63.8 mW.
+Power is 70.8 mW at the typical corner over the bench's workload, which presents one sample set per cycle at 150 MHz (sign-off ``power``, signoff-13). Of this the macros take 22.7 mW, the clock network 15.3 mW and the flip-flops 30.0 mW (census of signoff-13). Release 1.3 took 51.7 mW at 120 MHz.
 
 What the chip adds
 ------------------
 
 - The TopMetal2 feed over the straps above.
 - Metal fill over the block's area. The block carries filler cells but no metal fill, and the density rules were never run on it. The abstract blocks Metal1 to TopMetal1 over the whole block, so fill and the density check must be done on the merged GDS.
-- The chip's own DRC and LVS over the block. The block passed the kit's main DRC rules and LVS in signoff-11, and the kit's extra DRC rules were run once on the same layout (run drc-extra-4).
+- The chip's own DRC and LVS over the block. The block passed the kit's main DRC rules and LVS in signoff-13, and the kit's extra DRC rules were run once on the same layout (run drc-extra-6).
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths below were counted from the scan stitch listing, which ``scripts/scan_chains.py`` matched against the routed netlist of signoff-11 with every scan flip-flop on one chain. The scan shift check of signoff-11 shifted through all eight chains of the routed netlist.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths below were counted from the scan stitch listing, which ``scripts/scan_chains.py`` matched against the routed netlist of signoff-13 with every scan flip-flop on one chain. The scan shift check of signoff-13 shifted through all eight chains of the routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -165,15 +165,15 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths 
      - flip-flops in each chain
    * - 0, 2, 4
      - ``clk_core``
-     - 1,274
+     - 1,370
    * - 1, 3, 5, 6
      - ``clk_core``
-     - 1,273
+     - 1,369
    * - 7
      - ``clk_apb``
      - 387
 
-The chains hold 9,301 flip-flops in all, so the longest shift is 1,274 cycles. The 80 flip-flops of the spare clusters are on no chain. In shift, ``scan_en`` must be high and both resets (``rst_core_n``, ``apb_presetn``) must be held high, because the reset synchronizers are bypassed under ``scan_en`` and the reset pins then reach the flip-flops directly. The clock gates are enabled by ``scan_en``, so every register shifts. The ``shift`` constraints time a 40 ns period on both clocks and give each scan port a quarter of it. Capture runs with ``scan_en`` low and is timed by the ``func`` constraints. Paths between the two clocks have no hold check in either mode, so a capture cycle should pulse one clock at a time. No test patterns were generated for the block and no fault coverage was measured.
+The chains hold 9,973 flip-flops in all, so the longest shift is 1,370 cycles. The 80 flip-flops of the spare clusters are on no chain. In shift, ``scan_en`` must be high and both resets (``rst_core_n``, ``apb_presetn``) must be held high, because the reset synchronizers are bypassed under ``scan_en`` and the reset pins then reach the flip-flops directly. The clock gates are enabled by ``scan_en``, so every register shifts. The ``shift`` constraints time a 40 ns period on both clocks and give each scan port a quarter of it. Capture runs with ``scan_en`` low and is timed by the ``func`` constraints. Paths between the two clocks have no hold check in either mode, so a capture cycle should pulse one clock at a time. No test patterns were generated for the block and no fault coverage was measured.
 
 The ten SRAM macros are outside the chains, and their BIST pins are tied off, so production scan test does not test them. Scan reaches the standard-cell logic between scan flip-flops. It does not reach the macros' arrays and decoders, the logic whose only loads are macro inputs (addresses, write data and enables between the last flip-flop and the macro pins), which no scan flip-flop observes, or the read data from the macro outputs into the capture registers beside the macro pins, which scan cannot set. The response table can be tested over APB, since every ``TABLE`` word reads back as written. The profiles, the run store and the object slices have no host access and are reached only through processing, and the block has no test for them.
 
@@ -187,35 +187,10 @@ Spare cells
 
 The block holds 40 clusters of spare cells for a later change in the metal layers alone. Their place and contents are listed in Spare cells of hds_top (:doc:`spares`). Every input of a cluster sits on one of its four tie cells and every output is open. The spare flip-flops take their clock, data and scan pins from ties and are held in reset, so a change that uses one must reconnect its clock pin to a leaf net of its clock tree and its reset pin to the block's reset net. The chip's tools must keep the cells named ``spareN_*`` and their tie cells.
 
-Release 1.3
------------
-
-Release 1.3 adds discard marking (interface document, Defect records and Register map) by a change in the metal layers alone on the layout of release 1.2. No cell is added, removed, moved or resized and no pin changes, so the pins, their order, the outline, the macro places and the supply straps are those of release 1.2. The pin table and the abstract's pins hold unchanged. The pin table written by the same script from the abstract of release 1.3 equals Pins of hds_top (:doc:`pins`) once the abstract's name on the page is set to that of release 1.2.
-
-.. list-table::
-   :header-rows: 1
-
-   * - layers
-     - from release 1.2 to release 1.3
-   * - every base layer
-     - unchanged
-   * - Metal1 to Metal5, Via1 to Via4
-     - drawn anew
-   * - TopVia1, TopMetal1, TopVia2, TopMetal2
-     - unchanged
-
-Metal1 changes only by the landing shapes of added and removed Via1 cuts on cell pins, since the block has no routed wire on Metal1. Sign-off's frozen check holds the base layers, the placement, the pins, the outline, the clock tree and the four top layers to those of release 1.2, and passed all 11 items in signoff-12.
-
-The views of release 1.3 are written by ``make eco2-views`` into ``build/hds_top_eco2/views``, with the file names of the views above and the scan chain listing ``hds_top_chains.txt``. The GDS is ``build/hds_top_eco2/gds/hds_top.gds``, written by ``make eco2-gds``, which ``make eco2-views`` runs first. Both written SDCs of release 1.3 pass the released view check.
-
-The change adds one clock sink, the spare flip-flop ``spare9_flop_0``, on the leaf ``clknet_leaf_296_clk_core``, and no clock cell. The clock latency and reference registers of release 1.3 (``make eco2-clock-latency`` in signoff-12) equal those of release 1.2: clk_core median insertion 2.355 / 1.468 / 0.966 ns at slow / typical / fast, reference register ``u_runb.g_entry[9].stored[1]``, and clk_apb 1.086 / 0.688 / 0.460 ns with ``u_cdc.acc_rdata[0]``. The flip-flop joins chain 3 between ``u_runb.pos4[6]`` and ``u_runb.pos3[9]``, so chains 0, 2, 3 and 4 hold 1,274 flip-flops, chains 1, 5 and 6 hold 1,273 and chain 7 holds 387. The longest shift stays 1,274 cycles, and 79 spare flip-flops are on no chain. The change uses 12 spare cells of the clusters spare9, spare26, spare28 and spare30, which Spare cells of hds_top (:doc:`spares`) marks, and the other spare cells stay tied with open outputs.
-
-In signoff-12 the level ``hds_top_eco2`` met its constraints in both modes at all three corners, with a worst setup slack of +1.193 ns in ``func`` and +1.917 ns in ``shift`` and a worst hold slack of +0.023 ns, drew 51.7 mW in the workload, and passed DRC and LVS.
-
 Earlier releases
 ----------------
 
-Release 1.0 (signoff-8, commit 2d89dc6) and release 1.1 (signoff-9, commit 8bbfe47) have the same pins, pin order, outline, macro places and supply straps as release 1.2, so the pin table holds for all three. Release 1.1 added the registers ``MINRES0`` .. ``MINRES3`` (interface document, register map) by an engineering change order on the layout of release 1.0. The host must program each ``MINRESn`` above the residual noise of its channel. At the reset value of 0 the block flags as release 1.0 does.
+Releases 1.0 (signoff-8, commit 2d89dc6), 1.1 (signoff-9, commit 8bbfe47), 1.2 (signoff-11, commit c6826c6) and 1.3 (signoff-12, commit 5004ae3) have the same pins, pin order, outline, macro places and supply straps as release 1.4, so the pin table holds for all five. They run ``clk_core`` at 120 MHz. Release 1.3 added discard marking (interface document, Defect records and Register map) by a change in the metal layers alone on the layout of release 1.2, with its views in ``build/hds_top_eco2`` of a checkout of 2e2d46d (``make signoff``). Release 1.4 has the function of release 1.3. Release 1.1 added the registers ``MINRES0`` .. ``MINRES3`` (interface document, register map) by an engineering change order on the layout of release 1.0. The host must program each ``MINRESn`` above the residual noise of its channel. At the reset value of 0 the block flags as release 1.0 does.
 
 For each release the chip must take its own clock latency and reference registers:
 
@@ -242,5 +217,10 @@ For each release the chip must take its own clock latency and reference register
      - 2.324 ns
      - ``u_cdc.acc_rdata[0]$_DFF_PP0_/CLK``
      - 1.075 ns
+   * - 1.3 (signoff-12)
+     - ``u_runb.g_entry[9].stored[1]$_DFF_P_/CLK``
+     - 2.324 ns
+     - ``u_cdc.acc_rdata[0]$_DFF_PP0_/CLK``
+     - 1.086 ns
 
 Release 1.2 clocks 2,418 more flip-flops through clock gates. Scan shift works as before, since every gate is open while ``scan_en`` is high. Its clk_apb reference register sees the clock 0.44 ns later than that of release 1.1 at the slow corner.

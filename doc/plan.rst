@@ -18,7 +18,7 @@ Access crossing. A status read or a table access holds its index, direction and 
 
 Resets. ``rst_core_n`` resets the core logic through ``hds_reset_sync``. The registers that drive macro enables are reset synchronously by a separately synchronized copy of ``rst_core_n``, so a reset never changes a macro pin away from a clock edge. ``apb_presetn`` resets the APB logic likewise.
 
-Timing exceptions. Both modes carry the same six path exceptions and one case analysis. In ``shift`` the clocks are ``scan_clk_apb`` and ``scan_clk_core`` on the same ports, and the bounds keep the functional 8.333 ns because the wires are the same. No arc is disabled, and there are no clock groups and no clocks on inner pins. The endpoint counts come from ``make report-exceptions`` on the routed layout of run ``signoff-11`` (14 exceptions, 4,860 excepted endpoints of 42,806 timed by sign-off). Release 1.0 had 3,620 of 40,448 (``signoff-8``). The configuration crossing grew by the 64 bits of ``MINRES0`` .. ``MINRES3`` in release 1.1, and in ``shift`` the reset pins of release 1.2 also reach the enables of the clock gates whose registers have a reset.
+Timing exceptions. Both modes carry the same six path exceptions and one case analysis. In ``shift`` the clocks are ``scan_clk_apb`` and ``scan_clk_core`` on the same ports, and the crossing bounds keep the functional 6.667 ns because the wires are the same, while the reset pins' bound follows the scan clock (Release 1.4, Timing exceptions of release 1.4). Up to release 1.3 every bound was 8.333 ns. No arc is disabled, and there are no clock groups and no clocks on inner pins. The endpoint counts come from ``make report-exceptions`` on the routed layout of run ``signoff-13`` (14 exceptions, 4,892 excepted endpoints of 45,526 timed by sign-off). Release 1.0 had 3,620 of 40,448 (``signoff-8``). The configuration crossing grew by the 64 bits of ``MINRES0`` .. ``MINRES3`` in release 1.1, and in ``shift`` the reset pins of release 1.2 also reach the enables of the clock gates whose registers have a reset.
 
 .. list-table::
    :header-rows: 1
@@ -27,11 +27,11 @@ Timing exceptions. Both modes carry the same six path exceptions and one case an
      - endpoints, func / shift
      - reason
      - proof or check
-   * - ``set_max_delay 8.333 -ignore_clock_latency``, clk_apb to clk_core
+   * - ``set_max_delay 6.667 -ignore_clock_latency``, clk_apb to clk_core
      - 156 / 156
      - The clocks are asynchronous. One clk_core period lets every bit of a held word settle before the core sees its request through two flip-flops.
      - Two-flop synchronizers (``hds_sync``) carry the request, acknowledge and reset-state levels, and each held word is stable while the other side can capture it (configuration and access crossings above). Sign-off's crossings check found 7 synchronized levels and 280 qualified crossings in the routed netlist of ``signoff-6``, in ``func`` only. The bench runs ``config``, ``table``, ``apb_reset`` and ``core_reset`` check the words that cross.
-   * - ``set_max_delay 8.333 -ignore_clock_latency``, clk_core to clk_apb
+   * - ``set_max_delay 6.667 -ignore_clock_latency``, clk_core to clk_apb
      - 35 / 35
      - The acknowledges, the core's reset state and the read word (``hold`` into ``acc_rdata``) are bounded alike.
      - as above
@@ -39,12 +39,12 @@ Timing exceptions. Both modes carry the same six path exceptions and one case an
      - 156 and 35 / 156 and 35
      - There is no hold relation between asynchronous clocks.
      - as above
-   * - ``set_max_delay 8.333 -ignore_clock_latency`` from ``rst_core_n`` and ``apb_presetn``
-     - 7 / 2,041
+   * - ``set_max_delay`` from ``rst_core_n`` and ``apb_presetn`` with ``-ignore_clock_latency``, 6.667 ns in ``func`` and 10 ns (a quarter of the scan period) in ``shift``
+     - 7 / 2,057
      - The resets are asynchronous to both clocks. In ``func`` they reach both stages of each reset synchronizer, the first stage of the macro reset synchronizer and the two reset mux inputs that case analysis leaves without a path. In ``shift`` they reach every reset pin past the synchronizers, and the enables of the gates whose registers have a reset.
      - In ``func``, sign-off's crossings check found the reset scheme (5 crossings, ``signoff-6``), and the four-state reset check covers one reset sequence on the RTL and the routed netlist. The reset synchronizer testbench (``make reset-sync``) pulses both pins at spread phases and asserts that each synchronized reset falls with its pin before any clock edge (``core_reset_clears_at_once``, ``apb_reset_clears_at_once``), rises only on a clock edge (``core_reset_releases_on_edge``, ``apb_reset_releases_on_edge``) and only after the pin was high at two edges (``core_reset_release_depth``, ``apb_reset_release_depth``), and that the macro reset is the pin two clk_core edges late (``macro_reset_depth``). In ``shift`` the scan shift bench asserts that both reset pins are high at every edge while ``scan_en`` is high and that neither pin nor ``scan_en`` changes otherwise (``shift_resets_high_core``, ``shift_resets_high_apb``, ``shift_resets_steady``, ``shift_enable_steady``). Sign-off lists the shift crossing as scheme ``other``, which it does not verify.
    * - ``set_false_path -hold`` from ``rst_core_n`` and ``apb_presetn``
-     - 7 / 2,041
+     - 5 / 2,057
      - The reset pins have no hold relation to either clock.
      - as above
    * - ``set_case_analysis`` on ``scan_en``, 0 in ``func`` and 1 in ``shift``
@@ -52,7 +52,7 @@ Timing exceptions. Both modes carry the same six path exceptions and one case an
      - It selects the mode.
      - The mode definitions under Test. Equivalence holds ``scan_en`` at 0, and the scan shift check drives it at 1.
 
-Between registers, no exception covers a path that one clock launches and captures, in either mode (``make report-exceptions``, run ``exceptions-1``). The reset pins differ. Each pin's input delay names the clock of its own synchronizer, so the timer sees their bounds and hold cuts as paths inside one clock: 3 endpoints on clk_core and 2 on clk_apb in ``func``, and 1,791 and 250 in ``shift`` (``signoff-11``), among them the enables of the clock gates. They pass the report because the table of backed exceptions (``tests/exceptions.tsv``) lists each of these clock pairs with its endpoints and the assertions above, which the report finds by label in the testbenches (run ``exceptions-2``). Every other exception inside one clock still fails the report.
+Between registers, no exception covers a path that one clock launches and captures, in either mode (``make report-exceptions``, run ``exceptions-1``). The reset pins differ. Each pin's input delay names the clock of its own synchronizer, so the timer sees their bounds and hold cuts as paths inside one clock: 3 endpoints on clk_core and 2 on clk_apb in ``func``, and 1,807 and 250 in ``shift`` (``signoff-13``), among them the enables of the clock gates. They pass the report because the table of backed exceptions (``tests/exceptions.tsv``) lists each of these clock pairs with its endpoints and the assertions above, which the report finds by label in the testbenches (run ``exceptions-2``). Every other exception inside one clock still fails the report.
 
 Memories
 --------
@@ -81,7 +81,7 @@ Memories
      - 6.38-6.52 / 2.34-2.39
      - response table
 
-The macro area is 1.218 mm2. Each macro's read is followed only by a capture register beside its pins. The read path from a 2P 512x32 macro is 6.7 ns of the 8.333 ns period at the slow corner, leaving 1.6 ns for the capture register's setup, the setup uncertainty (0.25 ns) and the derate (5% of the path). This is the reason for the skew schedule below.
+The macro area is 1.218 mm2. Each macro's read is followed only by a capture register beside its pins. The read path from a 2P 512x32 macro is 6.7 ns at the slow corner, which left 1.6 ns of the 8.333 ns period of releases 1.0 to 1.3 for the capture register's setup, the setup uncertainty (0.25 ns) and the derate (5% of the path), and is longer than the 6.667 ns period of release 1.4. This is the reason for the skew schedule below.
 
 Floorplan
 ---------
@@ -107,7 +107,7 @@ Clock tree and skew schedule
 
 clk_core enters on the south edge near its middle, in the channel east of the run store (x = 2,300 um), because the south macros leave room for pins only in their channels. The tree's levels above its leaf buffers run along the strip on Metal4 and Metal5 at twice the usual spacing. At the slow corner its median insertion delay must be at most 3.0 ns, to match the framer, and the skew among flip-flops that are not scheduled at most 0.6 ns.
 
-An SRAM read takes most of the period. The macro clock pins are therefore clocked early by a planned schedule, and the loop register groups can be moved to balance the slack into and out of them. Offsets are counted from the median arrival of the unscheduled flip-flops.
+An SRAM read takes most of the period. The macro clock pins are therefore clocked early by a planned schedule, and the loop register groups can be moved to balance the slack into and out of them. Offsets are counted from the median arrival of the unscheduled flip-flops. The table below is the schedule of releases 1.0 to 1.3, and release 1.4 adds late capture groups to it (Release 1.4, Skew schedule of release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -652,3 +652,8 @@ Flow of release 1.4
 ~~~~~~~~~~~~~~~~~~~
 
 The flow of release 1.2 is kept with two changes. After the clock tree and the schedule, setup is repaired at 6.667 ns in two passes with a margin of 0.2 ns, in place of the area sizing pass, which had taken cells down to 0.6 ns of slack. The skew schedule is the one above. The clock gates, the constants stage, the 40 spare clusters, the balanced chains, the pins, the pin order, the outline, the die and the macro places are those of release 1.2, and ``make check-floorplan`` holds them to release 1.1.
+
+Results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 was signed off in run ``signoff-13`` (commit d2d9f2f) and by the release bars in ``release-6``. At the slow corner the worst setup slack is +0.305 ns in ``func``, on a 512-word read into its late capture register, and +2.641 ns in ``shift``, and the worst hold slack is +0.069 ns, at the fast corner. Every schedule group lies within 43 ps of its plan, the clk_core median insertion delay is 2.267 ns, the skew among unscheduled flip-flops 0.250 ns and the hold buffers 1.30% of the standard-cell area. The workload draws 70.8 mW at the typical corner, and the static drop is 0.085%. The block places 46,849 cells, with 9,973 flip-flops. The classes of the feasibility timing and what closed each, with the figures against release 1.3, are in the run record of release 1.4.

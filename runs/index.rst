@@ -734,6 +734,149 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - 
      - :doc:`feasibility_150`
+   * - s-bench-before
+     - db56401 (bench and RTL of release 1.3), design file at 6.667 ns
+     - bench only, apb_reset stops on its own guard
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench_150`
+   * - s-bench
+     - fb332dc (changed bench), RTL of release 1.3
+     - bench only, 12 of 12 runs pass (60 s of runs)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench_150`
+   * - s-bench-8333
+     - fb332dc, a copy of the design file at 8.333 ns
+     - bench only, 12 of 12 (67 s of runs)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench_150`
+   * - s-bench-rtl14
+     - 7912ec9, RTL of release 1.4, 6.667 ns
+     - bench only, 12 of 12 (62 s of runs)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench_150`
+   * - s-bench-rtl14-8333
+     - 7912ec9, copy of the design file at 8.333 ns
+     - bench only, 12 of 12 (77 s of runs)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench_150`
+   * - trial-1
+     - dea3961: RTL of release 1.3 with the schedule, constraints and flow of release 1.4
+     - GDS; sign-off's timing checks (``--only parasitics,slack,clocks,electrical,sdc,constrained,exceptions``) all pass
+     - +0.311 flow, +0.315 sign-off
+     - 0
+     - +0.075 flow, +0.086 sign-off
+     - +2.523
+     - +0.075
+     - 0
+     - 0
+     - 968,102
+     - 48,190
+     - :doc:`release_1_4`
+   * - feasibility-trial-1
+     - ``make feasibility`` as merged in 0183892, on the layout of trial-1 with the flow's extraction
+     - timing only, by class
+     - +0.311
+     - 0
+     - 
+     - -0.865 (resets at a 6.667 ns bound)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_4`
+   * - trial-2
+     - 9eea89b: RTL of release 1.4
+     - GDS; the same sign-off timing checks pass
+     - +0.321 flow, +0.315 sign-off
+     - 0
+     - +0.070 flow, +0.077 sign-off
+     - +2.537
+     - +0.070
+     - 0
+     - 0
+     - 1,001,318
+     - 47,350
+     - :doc:`release_1_4`
+   * - signoff-13-stop1
+     - 58eb714, clean checkout
+     - stopped by hand during the own checks, to time the flow's fast corner with sign-off's Liberty
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_4`
+   * - signoff-13
+     - d2d9f2f, clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - sign-off, PASS, 30 checks, every own check (61 min)
+     - +0.305
+     - 0
+     - +0.069
+     - +2.641
+     - +0.069
+     - 0
+     - 0
+     - 996,971
+     - 46,849
+     - :doc:`release_1_4`
+   * - feasibility-2
+     - ``make feasibility`` as merged in 0183892, on the layout and sign-off parasitics of signoff-13
+     - timing only, by class
+     - {F2_SETUP}
+     - 
+     - 
+     - {F2_SHIFT}
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_4`
 
 ``signoff.csv`` holds the recorded figures of the one level that the trunk builds, ``hds_top_150`` (release 1.4). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 
@@ -743,6 +886,8 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
 
 The runs before pass-1 were made from the working tree while the RTL and the flow were being written; the source column names the nearest commit.
 
-``census_1_1`` and ``census_1_2`` hold the census of release 1.1 (a build of b43dc46, level ``hds_top_eco1``) and of release 1.2 (the build of ``signoff-11``), as ``scripts/census.py`` wrote them, and ``recovery.rst`` compares them.
+``census_1_1``, ``census_1_2`` and ``census_1_4`` hold the census of release 1.1 (a build of b43dc46, level ``hds_top_eco1``), of release 1.2 (the build of ``signoff-11``) and of release 1.4 (the build of ``signoff-13``), as ``scripts/census.py`` wrote them. ``recovery.rst`` compares the first two, and ``release_1_4.rst`` the last two.
+
+``release_1_4.rst`` is the record of release 1.4, ``bench_150.rst`` and ``table_reset_150.rst`` those of the two benches' stimulus at 150 MHz, and ``feasibility_150.rst`` the timing of release 1.3 at 150 MHz.
 
 ``forward_bench.rst`` gives the forward bench and the flag latency test of release 1.4, and the faults of the forwarding and of the flag register that they catch.
