@@ -91,3 +91,41 @@ The release run used the GDS of release 1.3 in the build of ``signoff-12`` (sha2
 All six groups of extra rules reported "Number of DRC errors for maximum rule set: 0", and the GDS had the same sha256 when ``signoff-12`` ended.
 
 The routed DEF of the ECO was byte for byte the same in the working build and in the build of ``signoff-12``. Two streams of one DEF differ in some bytes of their records but not in their layout, which a KLayout layout comparison of such a pair showed (a scratch comparison, not kept), so each run names the GDS that it read.
+
+Release 1.4
+-----------
+
+The extra rules ran once on the GDS of release 1.4 from run ``signoff-13`` (commit d2d9f2f), by ``signoff run --only drc`` with a copy of ``signoff/hds_top_150.toml`` in the build folder that differed only in ``extra_rules = true`` and ``patience = 6`` (run ``drc-extra-6``). It started while ``signoff-13`` was still in its own checks, once the GDS was written, and ran beside that run, ``release-6`` and other jobs. The GDS had the same sha256 before and after (c67b6610d8b9...), the GDS that ``signoff-13`` signed off.
+
+::
+
+    PASS  drc          3 of 3 items passed, 5504 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck ran 862 rules and found no marker. The groups of extra rules, each on one core, took (from their logs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - time s
+     - markers
+   * - extra 0
+     - 5,111
+     - 0
+   * - extra 1
+     - 534
+     - 0
+   * - extra 2
+     - 1,102
+     - 0
+   * - extra 3
+     - 1,053
+     - 0
+   * - extra 4
+     - 3,159
+     - 0
+   * - extra 5
+     - 696
+     - 0

@@ -867,16 +867,68 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
    * - feasibility-2
      - ``make feasibility`` as merged in 0183892, on the layout and sign-off parasitics of signoff-13
      - timing only, by class
-     - {F2_SETUP}
+     - +0.305
      - 
      - 
-     - {F2_SHIFT}
+     - -0.601 (resets at a 6.667 ns bound)
      - 
      - 
      - 
      - 
      - 
      - :doc:`release_1_4`
+   * - release-6
+     - 54ca6f0 (records of signoff-13) on the build of signoff-13, ``signoff run --release``
+     - sign-off by the release bars, PASS, 31 checks, ``lock`` and ``record`` included (24 min)
+     - +0.305
+     - 0
+     - +0.069
+     - +2.641
+     - +0.069
+     - 0
+     - 0
+     - 996,971
+     - 46,849
+     - :doc:`release_1_4`
+   * - drc-extra-6
+     - the GDS of signoff-13, the kit's extra DRC rules (``signoff run --only drc``, ``extra_rules = true``)
+     - DRC, PASS, 862 rules, no marker (5,504 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`extra_drc`
+   * - bench-alone-1
+     - 54ca6f0, ``signoff run --only lock,design,bench``, alone but for one DRC job on one core
+     - bench, PASS, 12 runs, 59 s of runs, 35 s of wall time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_4`
+   * - ci-6fdb7b7
+     - 6fdb7b7, ``.ci/run`` on a clean clone with an empty HOME
+     - CI, passed in 713 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 ``signoff.csv`` holds the recorded figures of the one level that the trunk builds, ``hds_top_150`` (release 1.4). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 

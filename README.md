@@ -25,7 +25,7 @@ Release 1.4 figures come from the sign-off run `signoff-13` of commit d2d9f2f, `
 | die area | <= 3,789,043 um2 | 3,789,042 um2 | 3,789,042 um2, unchanged | sign-off `goals` |
 | sustained rate | >= 1.0 sets per cycle | 1.0000 | 1.0000 at 150 MHz | bench `workload` |
 | latency, input register to the flag at the run builder | <= 5 cycles | 4 | 5 | `make flag-latency` |
-| DRC, LVS | no marker | 0, pass (extra rules: 0 in `drc-extra-5`) | 0, pass (extra rules: {DRC_EXTRA}) | sign-off `drc`, `lvs` |
+| DRC, LVS | no marker | 0, pass (extra rules: 0 in `drc-extra-5`) | 0, pass (extra rules: 0 in `drc-extra-6`) | sign-off `drc`, `lvs` |
 | workload power (no limit) | | 51.7 mW | 70.8 mW | sign-off `power`, typical corner |
 | pins, pin order, outline, macro places | those of release 1.1 | unchanged | unchanged | `make pin-table-unchanged`, `make check-floorplan` |
 | placed cells (estimate) | about 31,000 | 43,603 placed at GROUP_WINDOW 2 | 46,849 placed at GROUP_WINDOW 2 | flow, sign-off `placement` |
@@ -64,8 +64,8 @@ Release 1.4 runs `clk_core` at 150 MHz (specification, Release 1.4: 150 MHz). Th
 | `trial-1` | the RTL of release 1.3 with the schedule, constraints and flow of release 1.4 (dea3961), to GDS, and sign-off's timing checks | +0.315 ns setup, +0.086 ns hold, every timing check passed |
 | `signoff-13` | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of d2d9f2f into an empty build folder, every own check included (61 minutes) | SIGNOFF PASS, 30 checks passed, none pending, the eight faults included; every own check passed; figures recorded in `runs/signoff.csv` |
 | `release-6` | `signoff run signoff/hds_top_150.toml --release --out build/signoff-release` on the build of `signoff-13`, the checkout at 54ca6f0 with the recorded figures | SIGNOFF PASS by the release bars, 31 checks passed, `lock` and `record` included, nothing open (24 minutes) |
-| `drc-extra-6` | the kit's extra DRC rules on the GDS of `signoff-13`, outside `make signoff` | {DRC_EXTRA_RUN} |
-| {CI_RUN} | `.ci/run` on a clean clone with an empty HOME | {CI_VERDICT} |
+| `drc-extra-6` | the kit's extra DRC rules on the GDS of `signoff-13`, outside `make signoff` | PASS, 862 rules, no marker (1.5 hours), on the GDS that `signoff-13` signed off (same sha256 before and after) |
+| `ci-6fdb7b7` | `.ci/run` on a clean clone of 6fdb7b7 with an empty HOME, beside the last 4 minutes of `drc-extra-6` on one core | passed in 11.9 minutes (713 s), with the parts of `make ci` run three at a time |
 
 ## Status
 
@@ -85,7 +85,7 @@ Open:
 - The interface document says that the acknowledge decides when the APB side sees it and the core's reset state in the same clk_apb cycle. That case cannot occur, since a core reset clears the acknowledge and the core's up state together, so no test shows it.
 - The object number proof turns the clock gate into a load enable (`formalff -declockgate`) to stay a one-clock proof, and the result gate proof rests on k-induction alone. The gate's glitch behaviour is outside both proofs.
 - A core reset of `DISCARDED` cannot be seen at the ports: the clear sweep after every reset clears it before a status read can reach it, so a copy without that reset passes the run `discard`. Sign-off's `equiv` and `rtl` checks hold the register's reset to the RTL's.
-- Sign-off leaves the kit's extra DRC rules out at this size (`[decks] extra_rules = false`, as at a release). They were run once, outside `make signoff`, on each release's layout: 0 markers over 862 rules on releases 1.0 to 1.3 (`drc-extra-2` to `drc-extra-5`), and {DRC_EXTRA_OPEN} on release 1.4 (`runs/extra_drc.rst`).
+- Sign-off leaves the kit's extra DRC rules out at this size (`[decks] extra_rules = false`, as at a release). They were run once, outside `make signoff`, on each release's layout: 0 markers over 862 rules on releases 1.0 to 1.3 (`drc-extra-2` to `drc-extra-5`), and 0 markers over 862 rules in 1.5 hours (`drc-extra-6`) on release 1.4 (`runs/extra_drc.rst`).
 - The block carries filler cells but no metal fill, and sign-off's density rules were not run (`[decks] density` is off); metal fill and the density check are left to the chip.
 - IR drop is measured with every TopMetal1 pin of the block as an ideal source; the chip's TopMetal2 feed sets the real figure.
 - The SRAM macros are outside the scan chains, with their BIST pins tied off, so production test does not reach their arrays or the logic that only feeds or reads them. No test patterns were generated and no fault coverage was measured.
@@ -115,7 +115,7 @@ Open:
 | `make readme-picture`, `make recovery-picture` | the layout pictures in `runs/` |
 | `tests/run_bench.sh [run ...]` | the bench runs in Verilator at 6.667 ns |
 
-`.ci/run` installs what CI needs and calls `make -k -j3 -O ci`. {CI_TIME} `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
+`.ci/run` installs what CI needs and calls `make -k -j3 -O ci`. On a clean clone of 6fdb7b7 with an empty HOME it passed in 11.9 minutes (713 s, run `ci-6fdb7b7`), with nothing else running but the last 4 minutes of one DRC job on one core, under the aim of 20 minutes. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/hds_top_150.toml`, with the locked limits in `signoff/hds_top_150.limits.toml`) and the four design tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and SymbiYosys.
 
