@@ -157,7 +157,7 @@ Release 1.2 (area and power recovery) was reviewed in the same way, with the who
      - Four tie cells a cluster, and spare inputs as the one named exception to the constants rule. The count of 40 is set by the reach of 200 um, and the 2% of the plan was never a requirement of its own, so the count was kept. As built, 40 clusters of 261.3 um2 take 10,451 um2, 1.12% of 931,636 um2 of standard cells, and every flip-flop lies within 175.1 um of a cluster (signoff-11).
      - ``make check-spares`` and ``make check-constants`` in ``make signoff``
 
-The change of release 1.3 (discard marking) is made in the metal layers alone, with spare cells of release 1.2 and no added cell. Its three cases follow.
+The change of release 1.3 (discard marking) is made in the metal layers alone, with spare cells of release 1.2 and no added cell. Its three cases follow; the make targets that cover them are those of commit 2e2d46d.
 
 .. list-table::
    :header-rows: 1

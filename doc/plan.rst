@@ -324,7 +324,7 @@ Three registers change their cone. The discard event is ``c5_valid & word[27]`` 
 Method
 ~~~~~~
 
-The change is made as a functional ECO in the metal layers alone on the routed database of release 1.2, which stays as released. It uses spare cells of release 1.2 and adds no cell. The changes are patches in ``eco/eco2`` that make applies to a copy of the released RTL, model and bench in the build folder, and the released files are not edited. The stages are run by make, and each saves its results:
+The make targets and scripts named in this chapter are those of commit 2e2d46d, the last that builds releases 1.2 and 1.3; release 1.4 folded the change into the RTL, bench and model. The change is made as a functional ECO in the metal layers alone on the routed database of release 1.2, which stays as released. It uses spare cells of release 1.2 and adds no cell. The changes are patches in ``eco/eco2`` that make applies to a copy of the released RTL, model and bench in the build folder, and the released files are not edited. The stages are run by make, and each saves its results:
 
 .. list-table::
    :header-rows: 1
