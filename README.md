@@ -34,7 +34,7 @@ The design is one flat level, so flat timing across a hierarchy has nothing to j
 
 ## Releases
 
-Each release is rebuilt from a checkout of the last commit that builds it, by `make signoff` into an empty build folder. At b43dc46 that command builds release 1.0 (level `hds_top`), then the ECO on its routed database and sign-off of release 1.1 (level `hds_top_eco1`), with no lock folder beside the checkout (run `signoff-10`). At 2e2d46d it builds and signs off release 1.2 (level `hds_top`), then the ECO of release 1.3 on its routed database (level `hds_top_eco2`); commits b576650 to 2e2d46d, after the release commit 5004ae3 of 1.3, change documents and records alone. From de6d97d on, the trunk holds release 1.3 folded into `rtl/`, `tb/` and `model/` and builds one level, `hds_top_150`, which is release 1.4. The commits after d2d9f2f hold records and documents alone.
+Each release is rebuilt from a checkout of the last commit that builds it, by `make signoff` into an empty build folder. At b43dc46 that command builds release 1.0 (level `hds_top`), then the ECO on its routed database and sign-off of release 1.1 (level `hds_top_eco1`), with no lock folder beside the checkout (run `signoff-10`). At 2e2d46d it builds and signs off release 1.2 (level `hds_top`), then the ECO of release 1.3 on its routed database (level `hds_top_eco2`); commits b576650 to 2e2d46d, after the release commit 5004ae3 of 1.3, change documents and records alone. From de6d97d on, the trunk holds release 1.3 folded into `rtl/`, `tb/` and `model/` and builds one level, `hds_top_150`, which is release 1.4. The commits after d2d9f2f add records and documents, and the proof that the one surviving mutant changes no output (`tests/formal/profile_write*`, its fault patch and its make targets in `make ci` and `make signoff`), none of which is an input of the layout.
 
 | release | sign-off ran on | runs | last commit that rebuilds it | command |
 |---|---|---|---|---|
@@ -69,7 +69,7 @@ Release 1.4 runs `clk_core` at 150 MHz (specification, Release 1.4: 150 MHz). Th
 
 ## Status
 
-Closed: release 1.4 passes sign-off with nothing pending in `signoff-13` (30 checks, the eight faults included) and by the release bars in `release-6` (31 checks, `lock` and `record` included), with every own check, and meets every target of the requirements at 150 MHz with the pins, pin order, outline, die and macro places of release 1.1. Every timing exception has a written reason in the specification, and the reset pins' exceptions are backed by testbench assertions (`make report-exceptions`). The bench's twelve runs cover every line and 99.5% of the branches and catch 29 of 30 mutants and 20 of 20 in control logic (`signoff-13`), and the survivor, the profile write enable held at 1, is proved to change no output of the block (`make prove-profile-write`, run on the RTL of `signoff-13` after it and now part of `make signoff` and CI, `runs/mutant_survivors.rst`); its run `discard` catches the five faulty copies of the discard function, and the forward bench the three of the forwarding. Mutant 91 of release 1.2, which sign-off sets aside, is proved to change no APB reply on the crossing of release 1.4, with `STATUS` bit 11 (`make prove-result-gate`), and the object number proof runs on the RTL of release 1.4 (`make prove-object-id`). Releases 1.0 to 1.3 passed sign-off in their runs above.
+Closed: release 1.4 passes sign-off with nothing pending in `signoff-13` (30 checks, the eight faults included) and by the release bars in `release-6` (31 checks, `lock` and `record` included), with every own check, and meets every target of the requirements at 150 MHz with the pins, pin order, outline, die and macro places of release 1.1. Every timing exception has a written reason in the specification, and the reset pins' exceptions are backed by testbench assertions (`make report-exceptions`). The bench's twelve runs cover every line and 99.5% of the branches and catch 29 of 30 mutants and 20 of 20 in control logic (`signoff-13`). The survivor, the profile write enable held at 1, is proved to change no output of the block (`make prove-profile-write`, run on the RTL of `signoff-13` after that run and now part of `make signoff` and CI, `runs/mutant_survivors.rst`). The bench's run `discard` catches the five faulty copies of the discard function, and the forward bench the three of the forwarding. Mutant 91 of release 1.2, which sign-off sets aside, is proved to change no APB reply on the crossing of release 1.4, with `STATUS` bit 11 (`make prove-result-gate`), and the object number proof runs on the RTL of release 1.4 (`make prove-object-id`). Releases 1.0 to 1.3 passed sign-off in their runs above.
 
 Open:
 
