@@ -929,6 +929,19 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - 
      - 
+   * - ci-01cd1f9
+     - 01cd1f9, ``.ci/run`` on a clean clone with an empty HOME, alone on the machine
+     - CI, passed in 672 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 ``signoff.csv`` holds the recorded figures of the one level that the trunk builds, ``hds_top_150`` (release 1.4). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 

@@ -200,7 +200,7 @@ Sign-off
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS hds_top_150: 31 passed; not applicable: frozen, rebuilt, levels
 
-``drc-extra-6`` ran the kit's extra DRC rules on the GDS of ``signoff-13`` outside ``make signoff``: PASS, 862 rules, no marker, 5,504 s, on the GDS that ``signoff-13`` signed off (the same sha256 before and after; ``extra_drc.rst``). ``ci-6fdb7b7`` ran ``.ci/run`` on a clean clone with an empty HOME and passed in 713 s.
+``drc-extra-6`` ran the kit's extra DRC rules on the GDS of ``signoff-13`` outside ``make signoff``: PASS, 862 rules, no marker, 5,504 s, on the GDS that ``signoff-13`` signed off (the same sha256 before and after; ``extra_drc.rst``). ``ci-6fdb7b7`` ran ``.ci/run`` on a clean clone with an empty HOME and passed in 713 s, and ``ci-01cd1f9`` the same on the release records, alone on the machine, in 672 s.
 
 What failed or went unchecked
 -----------------------------

@@ -66,6 +66,7 @@ Release 1.4 runs `clk_core` at 150 MHz (specification, Release 1.4: 150 MHz). Th
 | `release-6` | `signoff run signoff/hds_top_150.toml --release --out build/signoff-release` on the build of `signoff-13`, the checkout at 54ca6f0 with the recorded figures | SIGNOFF PASS by the release bars, 31 checks passed, `lock` and `record` included, nothing open (24 minutes) |
 | `drc-extra-6` | the kit's extra DRC rules on the GDS of `signoff-13`, outside `make signoff` | PASS, 862 rules, no marker (1.5 hours), on the GDS that `signoff-13` signed off (same sha256 before and after) |
 | `ci-6fdb7b7` | `.ci/run` on a clean clone of 6fdb7b7 with an empty HOME, beside the last 4 minutes of `drc-extra-6` on one core | passed in 11.9 minutes (713 s), with the parts of `make ci` run three at a time |
+| `ci-01cd1f9` | the same on a clean clone of 01cd1f9, the records of release 1.4, alone on the machine | passed in 11.2 minutes (672 s) |
 
 ## Status
 
@@ -115,7 +116,7 @@ Open:
 | `make readme-picture`, `make recovery-picture` | the layout pictures in `runs/` |
 | `tests/run_bench.sh [run ...]` | the bench runs in Verilator at 6.667 ns |
 
-`.ci/run` installs what CI needs and calls `make -k -j3 -O ci`. On a clean clone of 6fdb7b7 with an empty HOME it passed in 11.9 minutes (713 s, run `ci-6fdb7b7`), with nothing else running but the last 4 minutes of one DRC job on one core, under the aim of 20 minutes. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
+`.ci/run` installs what CI needs and calls `make -k -j3 -O ci`. On a clean clone of 01cd1f9 with an empty HOME, alone on the machine, it passed in 11.2 minutes (672 s, run `ci-01cd1f9`), under the aim of 20 minutes. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/hds_top_150.toml`, with the locked limits in `signoff/hds_top_150.limits.toml`) and the four design tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and SymbiYosys.
 
