@@ -225,11 +225,33 @@ Every access has one wait state at least (``apb_pready`` is low in the first cyc
      - r, core
      - 0x0
      - 15:0: events of each overflow kind, saturating at 65535
+   * - 0x140
+     - ``BIST_CTRL``
+     - w, core
+     - 
+     - 0: ``START``, writing 1 starts the memory self-test. 12:4: ``INJECT_ADDR``, first address of the fail injection. 25:16: ``INJECT``, bit 16 + n injects fails into macro n (release 1.5). Reads 0
+   * - 0x144
+     - ``BIST_STATUS``
+     - r, core
+     - 0x0
+     - 0: ``BUSY``. 1: ``DONE``. 2: ``FAIL``, a macro failed. 25:16: bit 16 + n, macro n failed (release 1.5)
+   * - 0x180 + 8n
+     - ``BIST_MASK0`` .. ``BIST_MASK9``
+     - r, core
+     - 0x0
+     - 31:0: failing-bit mask of macro n, the OR of every miscompare of the last test (release 1.5)
+   * - 0x184 + 8n
+     - ``BIST_ADDR0`` .. ``BIST_ADDR9``
+     - r, core
+     - 0x0
+     - 8:0: address of the first failing read of macro n, 0 when its mask is 0 (release 1.5)
    * - 0x800 .. 0xFFC
      - ``TABLE[0..511]``
      - rw, core
      - none
      - response table word: 31:28 type, 27 ``DISCARD`` (release 1.3), an object classified by this word gives no record, 15:0 coefficient, 26:16 unused; all 32 bits read back as written
+
+Releases 1.0 to 1.4 have no memory self-test: there 0x140, 0x144 and 0x180 .. 0x1CC are unmapped. The addresses 0x148 .. 0x17C and 0x1D0 .. 0x7FC are unmapped in every release.
 
 Release 1.0 has no ``MINRES`` registers: there 0x030 .. 0x03C read as 0 and ignore writes, and the flag rule is that of ``MINRESn`` at 0. Addresses 0x024 .. 0x02C are unmapped in both releases. Releases 1.0 to 1.2 have no ``DISCARD`` and no ``DISCARDED``. There bit 27 of a table word is stored and read back with no effect, and ``STATUS`` bit 11 reads 0.
 
@@ -241,6 +263,76 @@ Configuration
 -------------
 
 The configuration registers (0x000 .. 0x01C and, in release 1.1, ``MINRES0`` .. ``MINRES3``) live in the APB domain. Whenever one of them is written, and once after each reset of either domain ends, the whole configuration is sent to the core as one word by a request and acknowledge handshake. It becomes active at the next strobe set, as above. The value that APB reads back is therefore always the value that the core runs, from the strobe set after the transfer. ``CLEAR`` is sent once, and reads 0 once sent. The core keeps a received clear until the next strobe set applies it, so a later configuration word without it does not cancel it. A clear sweep leaves the open objects as they are. They close at the boundaries that follow, since the learning track makes no runs.
+
+Memory self-test
+----------------
+
+From release 1.5 the block tests its ten SRAM macros at speed on clk_core, by March C- with two data backgrounds, started and read over APB. The test goes through each macro's test pins, so the function's address and data paths into the macro are not part of it. Its status and results are core registers. The macros are numbered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - macro
+     - words tested
+     - ports used
+   * - 0 .. 3
+     - profile of channel 0 .. 3, two-port 512x32
+     - 0 .. 511
+     - reads on port A, writes on port B
+   * - 4
+     - run store, two-port 512x32
+     - 0 .. 511
+     - reads on port A, writes on port B
+   * - 5 .. 8
+     - object slice 0 .. 3, two-port 256x32
+     - 0 .. 255
+     - reads on port A, writes on port B
+   * - 9
+     - response table, single-port 512x32
+     - 0 .. 511
+     - its one port
+
+A ``BIST_CTRL`` write is performed like a table write: ``apb_pready`` stays low until the core has decided it. A write with ``START`` at 1 is accepted when, at the clk_core edge at which the core decides it, the core is idle (the clear sweep is done, processing is stopped and no test runs) and the defect and haze FIFOs are both empty. Otherwise it ends with ``apb_pslverr`` high and has no effect, and the results of the last test are kept. A write with ``START`` at 0 has no effect and ends with ``apb_pslverr`` low. The host therefore clears ``ENABLE``, waits for the strobe set that stops processing, and lets both ports drain before it starts a test.
+
+When a start is accepted, the core empties the run FIFO, the open runs and objects and every record that has not reached an output FIFO, and none of them gives a record. It clears ``SETS``, the overflow counters, ``LOSS`` and the sticky flags as a sweep start does, and ``SWEEP_DONE``. It clears ``DONE``, the fail flags and every mask and first address, takes ``INJECT_ADDR`` and ``INJECT``, and sets ``BUSY``. ``LEARN`` and ``ACTIVE`` read 0 during the test.
+
+The test is March C- over every word of each macro, first with the solid background and then with the checkerboard. Each background runs six elements in this order, where w0 writes the background word B(a) of address a, w1 writes its inverse, r0 reads and expects B(a) and r1 expects its inverse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - address order
+     - operations at each address
+   * - M0
+     - ascending
+     - w0
+   * - M1
+     - ascending
+     - r0, w1
+   * - M2
+     - ascending
+     - r1, w0
+   * - M3
+     - descending
+     - r0, w1
+   * - M4
+     - descending
+     - r1, w0
+   * - M5
+     - ascending
+     - r0
+
+B(a) is 0x0000_0000 in the solid background. In the checkerboard it is 0x5555_5555 at even addresses and 0xAAAA_AAAA at odd ones. Addresses run from 0 to 511 for every macro, one operation a cycle, and all ten macros take the same operation in the same cycle, so a two-port macro never sees a read and a write in one cycle. The object slices take no operation at addresses 256 to 511. Writes use a bit mask of all ones. The test has 10,240 operations.
+
+Every read is compared with its expected word. The miscompare is the read word XOR the expected word. Each macro keeps a failing-bit mask, the OR of every miscompare of the test, and the address of its first read with a miscompare. Its fail flag is set when its mask is not 0, and ``FAIL`` is the OR of the ten flags. Fail injection checks the comparison logic on good silicon. At every read of element M5 (in both backgrounds) at an address at or above ``INJECT_ADDR``, each macro selected in ``INJECT`` expects the word with bit (address mod 32) inverted. Where 32 addresses or more are tested from ``INJECT_ADDR`` on, a good macro then reads a mask of all ones and a first address of ``INJECT_ADDR``. Two tests with ``INJECT_ADDR`` at 0x155 and 0x0AA (at 0x0AA and 0x055 for the object slices, which test only 256 words) show every mask bit and every address bit of the results in both states.
+
+When the last comparison has been made and the macros are back on their functional pins, ``BUSY`` clears and ``DONE`` sets at one clock edge. The core then runs the clear sweep and idles until a strobe set, as after a core reset, and the first track processed after it is the learning track. The configuration is not sent again. ``DONE``, ``FAIL``, the fail flags, the masks and the first addresses keep their values until the next accepted start or a core reset. The test leaves test patterns in every macro, so the host must reload the response table before it enables processing.
+
+While the test runs, no set is taken (strobe sets are ignored), ``dfct_valid`` and ``haze_valid`` stay low, and table accesses end with ``apb_pslverr`` high, read data 0 and no effect. Status accesses, the self-test registers included, work. A configuration write completes on APB and is sent to the core, which keeps it and applies it at the first strobe set after the clear sweep that follows the test. A ``START`` write ends with ``apb_pslverr`` high. A table access that starts after ``BUSY`` has been read as 0 completes normally.
+
+The test runs from the macros' test pins. Each macro's test enable selects them, and it changes only in a clock cycle in which no access enable of the macro, functional or test, is high, and with none high in the cycle before and the cycle after. Functional accesses of every macro are held off from the cycle before the test enable rises to the cycle after it falls.
 
 Resets
 ------
@@ -282,6 +374,24 @@ In release 1.3 the two new bits follow the table and the sticky flags through ea
      - Kept. A table access that starts in the first cycle after the release waits until the APB logic has left reset, then completes normally, and a read returns bit 27 as last written.
      - Kept, since the reset configuration does not request a clear. A ``STATUS`` read that starts in the first cycle after the release waits, then returns bit 11 as the core holds it.
 
+In release 1.5 each reset alone acts on the memory self-test as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_core_n`` low during the test, ``apb_presetn`` high
+     - The test stops. At the first clk_core edge of the macro reset (two edges after the pin) every access enable of every macro is low, and from the next edge on every test enable is low, so the macros are back on their functional pins with no access under way. Accesses to core registers end with ``apb_pslverr`` high as above. The table and every other macro hold test patterns or partial ones.
+   * - ``rst_core_n`` released
+     - ``BIST_STATUS``, the masks and the first addresses read 0. The core runs its clear sweep as after any core reset. An access that starts in the first clk_apb cycle after the release can end with ``apb_pslverr`` high and read data 0, or complete normally, in which case ``BIST_STATUS`` reads 0.
+   * - ``apb_presetn`` low during the test, ``rst_core_n`` high
+     - The test runs on to its end and its results are kept. A ``START`` write waiting when the reset asserts may or may not start a test.
+   * - ``apb_presetn`` released
+     - The APB side sends its reset configuration once, which the core applies at the first strobe set after the clear sweep that follows the test. An access that starts in the first cycle after the release waits until the APB logic has left reset, then completes normally, and a ``BIST_STATUS`` read returns ``BUSY`` while the test runs, and ``DONE`` with the results after it.
+   * - end of the test
+     - A ``BIST_STATUS`` read that the core copies at the edge at which ``BUSY`` clears, or later, returns ``DONE`` at 1 and ``BUSY`` at 0. One copied earlier during the test returns ``BUSY`` at 1 and ``DONE`` at 0.
+
 Order of requests that meet
 ---------------------------
 
@@ -304,3 +414,11 @@ Order of requests that meet
      - A configuration received before the strobe set enters the input register is active for that set. Otherwise it waits for the next strobe set.
    * - two configuration writes in quick succession
      - The core can take the first alone and the last one later, but it always ends on the last value written.
+   * - ``START`` against a table access
+     - APB performs one access at a time, so they take the order of the bus. A table access completed before the start was performed before it. One that starts later ends with ``apb_pslverr`` high until ``BUSY`` reads 0.
+   * - ``START`` against a configuration transfer
+     - A configuration received before or during the test is kept and becomes active at the first strobe set after the clear sweep that follows the test, as is a received ``CLEAR``, which then starts another sweep.
+   * - ``START`` against a strobe set
+     - Decided at the clk_core edge at which the core decides the start. A strobe set before that edge that started processing or a clear sweep refuses the start. A strobe set at that edge or later is ignored, and the start is accepted if the rest of its rule holds.
+   * - ``START`` against a record reaching an output FIFO
+     - A record in an output FIFO at the edge of the decision refuses the start. A record on its way to a FIFO at that edge is emptied by the start and never appears.
