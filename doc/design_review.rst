@@ -210,3 +210,40 @@ Release 1.4 runs clk_core at 150 MHz. Its three cases follow.
      - minor
      - In ``shift`` the reset bound follows the scan clock, as the scan ports' budget does (a quarter of the scan period), with its own written reason; only the ``func`` bounds follow 6.667 ns.
      - sign-off's ``slack`` in ``shift`` and ``make report-exceptions``
+
+Release 1.5 adds a memory built-in self-test of the ten macros. Its five cases follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-25
+     - The plan clock-gated the collars while no test runs and cleared the test's busy state at once on a core reset, like every control register. The registers that drive the macro enables take the macro reset, which asserts two clk_core edges after the pin. From an all-ones start, as gate-level runs and silicon can have, the busy bit clears, the gate shuts, and the test enable stays at 1 after the reset: the macro ignores its functional pins and the records differ from the model. With the clock running, a reset in mid-test also drops the test's memory enable and the test enable at one edge, against the plan's own quiet-cycle rule.
+     - serious
+     - The registers that drive the test enable and the test's memory, write and read enables are never clock-gated. The access enables take the macro reset at its first edge and the test enable one edge later.
+     - The four-state reset check (``make xcheck``, ``make xcheck-netlist``) over every test enable and collar enable, and the bench's core reset in mid-test
+   * - DR-26
+     - The plan emptied both output FIFOs at a start. After a clear sweep with ``dfct_ready`` held low, the objects that close at the queued boundary wait at the port while the core idles, and a start would lower ``dfct_valid`` with no transfer, against the rule that valid and data hold until the transfer.
+     - serious
+     - A start is accepted only while both output FIFOs are empty, and otherwise ends with ``apb_pslverr`` and no effect. Open objects are emptied by the start and give no record.
+     - The bench's starts with a record waiting at the defect port and at the haze port
+   * - DR-27
+     - The plan's fail injection inverted one bit of every read in the last element, and the result kept only the first failing address and bit. The fail flag is sticky and the result holds the first failure, so a comparator bit stuck at equal or a result bit stuck at 0 reads as good logic, and the injected result is always address 0, bit 0.
+     - serious
+     - Each collar keeps a sticky 32-bit failing-bit mask and the first failing address, and injection starts at a host-chosen address, so a test reads the mask as all ones and the address as chosen. Two tests (0x155 and 0x0AA) show every comparator bit and address bit in both states.
+     - The bench's injection into each macro at two addresses, and the mutants of the collars, which the main bench catches
+   * - DR-28
+     - The profile read enable of release 1.4 follows ``smp_valid`` in every core state, so with sets presented during the test the profiles' functional memory enable is high around the change of the test enable, against the quiet-cycle rule.
+     - minor
+     - Every functional access enable of every macro is held low from the cycle before the test enable rises to the cycle after it falls.
+     - The SRAM wrappers' quiet-cycle assertion, in the bench's case with sets presented during the test
+   * - DR-29
+     - A sign-off bench cannot see inside the block, so it cannot check the quiet cycles. The 1.4 bench already has the twelve runs that sign-off allows and takes 59 s against its 40 s guidance. The plan's collar also left the macros' test bit mask at its 1.4 tie-off of 0, with which the macro model writes nothing.
+     - minor
+     - The quiet-cycle assertion lives in the SRAM wrappers and is off while ``scan_en`` is high. The test's cases join the bench's twelve runs, and the bench and model of release 1.4 run on the 1.5 RTL as an own check outside sign-off's repeated runs. The test bit mask is all ones on every port that the test writes.
+     - The bench's time measured alone, ``make quiet-cycles-selftest`` (the assertion fires on a faulty copy), ``make bench-1-4``
