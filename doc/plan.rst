@@ -657,3 +657,41 @@ Results of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4 was signed off in run ``signoff-13`` (commit d2d9f2f) and by the release bars in ``release-6``. At the slow corner the worst setup slack is +0.305 ns in ``func``, on a 512-word read into its late capture register, and +2.641 ns in ``shift``, and the worst hold slack is +0.069 ns, at the fast corner. Every schedule group lies within 43 ps of its plan, the clk_core median insertion delay is 2.267 ns, the skew among unscheduled flip-flops 0.250 ns and the hold buffers 1.30% of the standard-cell area. The workload draws 70.8 mW at the typical corner, and the static drop is 0.085%. The block places 46,849 cells, with 9,973 flip-flops. The classes of the feasibility timing and what closed each, with the figures against release 1.3, are in the run record of release 1.4.
+
+Release 1.5: memory built-in self-test
+--------------------------------------
+
+Release 1.5 adds a memory built-in self-test of the ten macros, run at speed on clk_core and controlled over APB, so that production test reaches 1.218 mm2 of SRAM that release 1.4 left outside the scan chains with its test pins tied off. It is a full-layer revision of release 1.4 built as level ``hds_top_150``. The function, the registers of release 1.4 and their addresses, the pins and their order, the outline, the die, the macro places, the modes, the clock names, 150 MHz, the latency of 5 and both one-cycle loops stay as they are. The registers and what the host sees are in the interface document (Memory self-test).
+
+Test algorithm
+~~~~~~~~~~~~~~
+
+The test is March C- (10N) run twice, with a solid background and with a checkerboard one, over 512 addresses, so it takes 10,240 operations, 68.3 us of operations at 6.667 ns. March C- finds every stuck-at, transition and unlinked coupling fault between two cells and every address decoder fault of the classic fault models. The checkerboard pass adds the faults that a neighbouring bit's opposite value provokes, which the solid pass cannot excite. Every operation goes to all ten macros in the same cycle, one a cycle, so the test's time does not grow with the number of macros, and a two-port macro never sees a read and a write in one cycle. The object slices have 256 words and take no operation at addresses 256 to 511.
+
+Each macro is tested through the ports that the function uses. The two-port macros write through port B and read through port A, and the response table reads and writes through its one port. Reads are compared after the capture register that the function already has beside each macro's output pins, which loads on every cycle, so a bit line or sense amplifier fault on the read path into the logic is seen. The write bit mask is all ones.
+
+Structure
+~~~~~~~~~
+
+The sequencer ``u_bist`` (``hds_bist``) stands in the centre column between the run store and the table. It counts the elements, the background and the address, and sends one operation a cycle: read or write, address, background word and its inversion, and whether the read belongs to the last element. The operation is sent east and west with a register stage in each channel tile, as the residual transport is, so no path crosses more than one tile in a cycle.
+
+A collar (``hds_bist_collar``) stands beside each SRAM wrapper, in the unit that owns the macro: ``u_ch0.u_prof_bist`` to ``u_ch3.u_prof_bist``, ``u_group.u_store_bist``, ``u_obj0.u_rec_bist`` to ``u_obj3.u_rec_bist`` and ``u_class.u_tbl_bist``. Its registers drive the macro's test pins with no logic after them: test enable, memory, write and read enable, address, data. It delays the expected word by its own fixed latency, from its pin registers through the macro and the capture register to its compare register, so each comparison is exact without any timing across the strip. The collar keeps the macro's result: a sticky 32-bit failing-bit mask, the OR of every miscompare, and the address of the first failing read. The results reach the core's register read through a registered return path with one stage a tile.
+
+The wrappers take the test pins from the collar in place of the tie-offs of release 1.4. The test bit mask is all ones on every port that the test writes, since the 1.4 tie-off of 0 would write nothing. Both test clock pins of each port connect to the macro's clock net. ``A_DLY`` and ``B_DLY`` stay at 1.
+
+Test enable and quiet cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty has no timing arc on the test enable, which selects the macro's clock and every input. It therefore switches only in a cycle in which no access enable of the macro is high, with none high in the cycle before and the cycle after, and it is driven from a flip-flop with no logic after it. Every functional access enable of every macro is held low from the cycle before the test enable rises to the cycle after it falls. The profile read enable, which follows ``smp_valid`` in every core state in release 1.4, is held low there too. An assertion in each SRAM wrapper checks these quiet cycles in simulation. It is off while ``scan_en`` is high, since shift loads these registers with any value.
+
+The registers that drive the test enable and the test's memory, write and read enables are never clock-gated and take the macro reset (``mac_rst_n``). The access enables clear at its first edge and the test enable one edge later, so a core reset, a start from any power-up state and the four-state reset check leave every test enable at 0 with the quiet-cycle rule kept. The rest of the sequencer and the collars is clock-gated while no test runs.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+The test clock pins hang on their macro's early branch with the functional clock pins, so each two-port macro has four clock pins and the table two, and the skew schedule holds every one of them to the macro's offset within 100 ps. The collars' pin registers are unscheduled, as the functional input registers are, and meet the macro input budget of about 4.2 ns. The compare after a capture register clocked 0.3 ns late has about 6.1 ns. The test data and address pins have the same input hold as the functional pins, so the hold repair adds delay cells on them too. The test enable is timed against its macro's clock by a data check in the constraints (Timing exceptions of release 1.5).
+
+What the test does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test does not run both ports of a two-port macro in one cycle, so port interaction and the write-collision behaviour are not tested. It does not use the read path of port B or the write path of port A of the two-port macros, which the function does not use either. It does not test data retention, since it has no pause, or the write bit masks, which the function holds at all ones. The macros' functional address, data and enable pins and the wrapper's paths into them are reached by scan through the logic in front of them, not by this test.
