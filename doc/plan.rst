@@ -694,4 +694,4 @@ The test clock pins hang on their macro's early branch with the functional clock
 What the test does not cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The test does not run both ports of a two-port macro in one cycle, so port interaction and the write-collision behaviour are not tested. It does not use the read path of port B or the write path of port A of the two-port macros, which the function does not use either. It does not test data retention, since it has no pause, or the write bit masks, which the function holds at all ones. The macros' functional address, data and enable pins and the wrapper's paths into them are reached by scan through the logic in front of them, not by this test.
+The test does not run both ports of a two-port macro in one cycle, so port interaction and the write-collision behaviour are not tested. It does not use the read path of port B or the write path of port A of the two-port macros, which the function does not use either. It does not test data retention, since it has no pause, or the write bit masks, which the function holds at all ones. The macros' functional address, data and enable pins and the logic in front of them are not tested either, since the test goes through the test pins and scan captures nothing at a macro's inputs.
