@@ -175,7 +175,21 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths 
 
 The chains hold 9,973 flip-flops in all, so the longest shift is 1,370 cycles. The 80 flip-flops of the spare clusters are on no chain. In shift, ``scan_en`` must be high and both resets (``rst_core_n``, ``apb_presetn``) must be held high, because the reset synchronizers are bypassed under ``scan_en`` and the reset pins then reach the flip-flops directly. The clock gates are enabled by ``scan_en``, so every register shifts. The ``shift`` constraints time a 40 ns period on both clocks and give each scan port a quarter of it. Capture runs with ``scan_en`` low and is timed by the ``func`` constraints. Paths between the two clocks have no hold check in either mode, so a capture cycle should pulse one clock at a time. No test patterns were generated for the block and no fault coverage was measured.
 
-The ten SRAM macros are outside the chains, and their BIST pins are tied off, so production scan test does not test them. Scan reaches the standard-cell logic between scan flip-flops. It does not reach the macros' arrays and decoders, the logic whose only loads are macro inputs (addresses, write data and enables between the last flip-flop and the macro pins), which no scan flip-flop observes, or the read data from the macro outputs into the capture registers beside the macro pins, which scan cannot set. The response table can be tested over APB, since every ``TABLE`` word reads back as written. The profiles, the run store and the object slices have no host access and are reached only through processing, and the block has no test for them.
+The ten SRAM macros are outside the chains. Scan reaches the standard-cell logic between scan flip-flops. It does not reach the macros' arrays and decoders, the logic whose only loads are macro inputs (addresses, write data and enables between the last flip-flop and the macro pins), which no scan flip-flop observes, or the read data from the macro outputs into the capture registers beside the macro pins, which scan cannot set. From release 1.5 the memory self-test (interface, Memory self-test) covers the arrays, the decoders, the write path of the port that the function writes and the read path of the port that it reads, up to the capture registers.
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+The production test runs the memory self-test over APB after the scan test, with ``clk_core`` at 150 MHz and both resets released:
+
+1. Release ``rst_core_n`` and ``apb_presetn`` and leave ``CTRL.ENABLE`` at 0. Wait until ``STATUS.SWEEP_DONE`` reads 1 (516 clk_core cycles after the core reset ends). Both record ports are idle, since no set has been taken.
+2. Write ``BIST_CTRL`` with 0x0000_0001. An access that ends with ``apb_pslverr`` low has started the test.
+3. Read ``BIST_STATUS`` until ``DONE`` reads 1. The test takes 10,248 clk_core cycles from the start to ``DONE``, 68.3 us at 150 MHz.
+4. ``FAIL`` at 0 passes the memories. Otherwise bits 25:16 name the failing macros, and ``BIST_MASKn`` and ``BIST_ADDRn`` give each one's failing bits and first failing address. The macro numbers are listed in the interface document.
+5. Check the comparison and result logic by three further tests with fail injection into every macro, ``BIST_CTRL`` written with 0x03FF_1551, 0x03FF_0AA1 and 0x03FF_0551 (``INJECT_ADDR`` 0x155, 0x0AA and 0x055). On good silicon every 512-word macro reads a mask of 0xFFFF_FFFF with the first address 0x155, 0x0AA and 0x055 in turn. Every object slice (macros 5 to 8) reads a mask of 0 after the first test, since 0x155 lies above its last word, and all ones with the first address 0x0AA and 0x055 after the second and third. Any other result is a fault of the test logic.
+6. After each test the core runs a clear sweep of 516 cycles. The four tests and their sweeps take about 43,100 cycles, 287 us.
+
+The test leaves test patterns in every macro, the response table included. Before processing, the host reloads all 512 ``TABLE`` words and sets ``CTRL.ENABLE``. The first track after that is the learning track, as after a core reset. A core reset during a test stops it and clears its status and results.
 
 Start-up
 --------
