@@ -94,4 +94,30 @@ package hds_pkg;
     logic [ID_W-1:0] id;
   } obj_cmd_t;
 
+  // memory self-test: macro numbers, register queries and the broadcast operation
+  localparam int BIST_MACROS = 10;
+  localparam int MACRO_STORE = 4;
+  localparam int MACRO_SLICE0 = 5;
+  localparam int MACRO_TABLE = 9;
+
+  typedef enum logic [1:0] {
+    QUERY_NONE = 2'd0,
+    QUERY_FLAGS = 2'd1,
+    QUERY_MASK = 2'd2,
+    QUERY_ADDR = 2'd3
+  } bist_query_e;
+
+  typedef struct packed {
+    logic hold;
+    logic enable;
+    logic read;
+    logic write;
+    logic clear;
+    bist_query_e query;
+    logic [3:0] query_macro;
+    logic [8:0] addr;
+    logic [1:0] pattern;
+    logic [BIST_MACROS-1:0] inject;
+  } bist_op_t;
+
 endpackage
