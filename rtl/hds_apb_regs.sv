@@ -34,6 +34,8 @@ module hds_apb_regs
   logic is_info;
   logic is_status;
   logic is_table;
+  logic is_bist_ctrl;
+  logic is_bist_read;
   logic start;
   logic remote;
   logic cfg_write;
@@ -59,10 +61,12 @@ module hds_apb_regs
   assign is_minres = word[9:2] == 8'h03;
   assign is_status = (word[9:6] == 4'h1) & (word[5:0] <= 6'(STAT_COUNT - 1));
   assign is_table = word[9];
+  assign is_bist_ctrl = word == 10'h050;
+  assign is_bist_read = (word == 10'h051) | ((word[9:5] == 5'h03) & (word[4:0] <= 5'd19));
 
   // first cycle of the access phase
   assign start = psel & penable & !pready & !acc_req;
-  assign remote = is_table | (is_status & !pwrite);
+  assign remote = is_table | ((is_status | is_bist_read) & !pwrite) | is_bist_ctrl;
   assign cfg_write = start & pwrite & is_cfg;
   assign minres_write = start & pwrite & is_minres;
   assign set_clear = cfg_write & (word[2:0] == 3'd0) & pwdata[1];
@@ -238,7 +242,7 @@ module hds_apb_regs
     end else begin
       acc_table <= is_table;
       acc_write <= pwrite;
-      acc_index <= is_table ? word[8:0] : {5'd0, word[3:0]};
+      acc_index <= is_table ? word[8:0] : {3'd0, word[5:0]};
       acc_wdata <= pwdata;
     end
   end

@@ -28,6 +28,11 @@ module hds_cdc
   output logic [31:0] tbl_wdata,
   input  logic        tbl_done,
   input  logic [31:0] tbl_rdata,
+  output logic        bist_req,
+  input  logic        bist_done,
+  input  logic        bist_refused,
+  input  logic [31:0] bist_rdata,
+  input  logic        bist_busy,
 
   // status events
   input  logic        ev_take,
@@ -79,6 +84,10 @@ module hds_cdc
   logic acc_ack;
   logic acc_dropped;
   logic core_start;
+  logic to_bist;
+  logic table_refused;
+  logic op_done;
+  logic acc_refused;
   logic cfg_take;
   logic hold_load;
   logic cfg_core_clk;
@@ -260,7 +269,7 @@ module hds_cdc
       acc_err <= !core_up;
       acc_rdata <= '0;
     end else if (acc_ack_seen) begin
-      acc_err <= 1'b0;
+      acc_err <= acc_refused;
       acc_rdata <= hold;
     end else begin
       acc_err <= 1'b1;
@@ -285,7 +294,12 @@ module hds_cdc
   // access, core side
   // armed is cleared by a core reset and set once the apb side has seen the reset and
   // the request is low; it is also the core state that the apb side sees
-  assign core_start = acc_req_seen & armed & !acc_ack & !tbl_req;
+  assign core_start = acc_req_seen & armed & !acc_ack & !tbl_req & !bist_req;
+
+  // the self-test's registers are served by its sequencer, and the table is refused while it runs
+  assign to_bist = !xfer_table & (xfer_index[5] | (xfer_index[4] & (xfer_write | xfer_index[0])));
+  assign table_refused = xfer_table & bist_busy;
+  assign op_done = (tbl_req & tbl_done) | (bist_req & bist_done);
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -294,20 +308,32 @@ module hds_cdc
       acc_dropped <= 1'b0;
       tbl_req <= 1'b0;
       tbl_write <= 1'b0;
+      bist_req <= 1'b0;
     end else begin
       armed <= armed | (down_noted & !acc_req_seen);
       if (core_start) begin
-        acc_ack <= !xfer_table;
-        tbl_req <= xfer_table;
+        acc_ack <= (!xfer_table | table_refused) & !to_bist;
+        tbl_req <= xfer_table & !table_refused;
+        bist_req <= to_bist;
         tbl_write <= xfer_write;
-      end else if (tbl_req) begin
-        // a request withdrawn during the table access gets no acknowledge
-        acc_dropped <= (acc_dropped | !acc_req_seen) & !tbl_done;
-        acc_ack <= tbl_done & !acc_dropped & acc_req_seen;
-        tbl_req <= !tbl_done;
+      end else if (tbl_req | bist_req) begin
+        // a request withdrawn during the table or self-test access gets no acknowledge
+        acc_dropped <= (acc_dropped | !acc_req_seen) & !op_done;
+        acc_ack <= op_done & !acc_dropped & acc_req_seen;
+        tbl_req <= tbl_req & !tbl_done;
+        bist_req <= bist_req & !bist_done;
       end else begin
         acc_ack <= acc_ack & acc_req_seen;
       end
+    end
+  end
+
+  // refusal of the access, read by the apb side with the acknowledge, as the holding register
+  always_ff @(posedge clk_core) begin
+    if (core_start) begin
+      acc_refused <= table_refused;
+    end else if (bist_req & bist_done) begin
+      acc_refused <= bist_refused;
     end
   end
 
@@ -324,7 +350,7 @@ module hds_cdc
   end
 
   // holding register, write data of a table write and then the result
-  assign hold_load = core_start | (tbl_req & tbl_done & !tbl_write);
+  assign hold_load = core_start | (tbl_req & tbl_done & !tbl_write) | (bist_req & bist_done);
 
   hds_clock_gate u_hold_gate (
     .clk    (clk_core),
@@ -335,9 +361,11 @@ module hds_cdc
 
   always_ff @(posedge hold_clk) begin
     if (core_start) begin
-      hold <= xfer_table ? xfer_wdata : status_word;
-    end else begin
+      hold <= table_refused ? '0 : ((xfer_table | to_bist) ? xfer_wdata : status_word);
+    end else if (tbl_req) begin
       hold <= tbl_rdata;
+    end else begin
+      hold <= bist_rdata;
     end
   end
 
@@ -345,17 +373,22 @@ module hds_cdc
 
   // status word selected by the access index
   always_comb begin
-    case (xfer_index[3:0])
-      4'(STAT_STATUS): status_word = {20'd0, discarded, sticky, loss, stat_active, stat_learn, stat_sweep_done};
-      4'(STAT_SETS): status_word = sets;
-      4'(STAT_OVF_RUNFIFO): status_word = {16'd0, ovf_count[0]};
-      4'(STAT_OVF_WINDOW): status_word = {16'd0, ovf_count[1]};
-      4'(STAT_OVF_ALIAS): status_word = {16'd0, ovf_count[2]};
-      4'(STAT_OVF_IDS): status_word = {16'd0, ovf_count[3]};
-      4'(STAT_OVF_STORE): status_word = {16'd0, ovf_count[4]};
-      4'(STAT_OVF_DFCT): status_word = {16'd0, ovf_count[5]};
-      default: status_word = {16'd0, ovf_count[6]};
-    endcase
+    if (xfer_index[4]) begin
+      // BIST_CTRL reads 0
+      status_word = '0;
+    end else begin
+      case (xfer_index[3:0])
+        4'(STAT_STATUS): status_word = {20'd0, discarded, sticky, loss, stat_active, stat_learn, stat_sweep_done};
+        4'(STAT_SETS): status_word = sets;
+        4'(STAT_OVF_RUNFIFO): status_word = {16'd0, ovf_count[0]};
+        4'(STAT_OVF_WINDOW): status_word = {16'd0, ovf_count[1]};
+        4'(STAT_OVF_ALIAS): status_word = {16'd0, ovf_count[2]};
+        4'(STAT_OVF_IDS): status_word = {16'd0, ovf_count[3]};
+        4'(STAT_OVF_STORE): status_word = {16'd0, ovf_count[4]};
+        4'(STAT_OVF_DFCT): status_word = {16'd0, ovf_count[5]};
+        default: status_word = {16'd0, ovf_count[6]};
+      endcase
+    end
   end
 
   // status counters

@@ -6,6 +6,7 @@ module hds_channel
   input  logic             clk,
   input  logic             rst_n,
   input  logic             mac_rst_n,
+  input  logic             scan_en,
 
   input  logic             smp_valid,
   input  logic [SMP_W-1:0] smp_x,
@@ -18,7 +19,14 @@ module hds_channel
   output logic             flag,
   output logic             above,
   output logic [SMP_W-1:0] pres,
-  output logic [SMP_W-1:0] leave_est
+  output logic [SMP_W-1:0] leave_est,
+
+  // self-test stream, passed on outward, and the replies passed inward
+  input  bist_op_t         bist_in,
+  output bist_op_t         bist_op,
+  input  logic [31:0]      reply_in,
+  input  logic [31:0]      slice_reply,
+  output logic [31:0]      reply_out
 );
 
   // input register (e0)
@@ -111,12 +119,33 @@ module hds_channel
   logic [31:0] w2_data;
   logic [31:0] w3_data;
 
+  // self-test
+  logic stage_hold;
+  logic stage_enable;
+  logic stage_read;
+  logic stage_write;
+  logic stage_clear;
+  bist_query_e stage_query;
+  logic [3:0] stage_macro;
+  logic [8:0] stage_addr;
+  logic [1:0] stage_pattern;
+  logic [BIST_MACROS-1:0] stage_inject;
+  logic stage_clk;
+  logic reply_clk;
+  logic bist_hold;
+  logic [31:0] collar_reply;
+  logic bist_en;
+  logic bist_read;
+  logic bist_write;
+  logic [BIN_W-1:0] bist_addr;
+  logic [31:0] bist_data;
+
   // input register and profile read
   always_ff @(posedge clk) begin
     if (!mac_rst_n) begin
       rd_en <= 1'b0;
     end else begin
-      rd_en <= smp_valid;
+      rd_en <= smp_valid && !bist_hold;
     end
   end
 
@@ -133,7 +162,13 @@ module hds_channel
     .rd_data(rd_data),
     .wr_en  (wr_en),
     .wr_addr(wr_addr),
-    .wr_data(wr_data)
+    .wr_data(wr_data),
+    .bist_en   (bist_en),
+    .bist_read (bist_read),
+    .bist_write(bist_write),
+    .bist_addr (bist_addr),
+    .bist_data (bist_data),
+    .scan_en   (scan_en)
   );
 
   // dither generator
@@ -309,7 +344,7 @@ module hds_channel
     if (!mac_rst_n) begin
       wr_en <= 1'b0;
     end else begin
-      wr_en <= leave3 || ctl.sweep_write;
+      wr_en <= (leave3 || ctl.sweep_write) && !bist_hold;
     end
   end
 
@@ -329,5 +364,74 @@ module hds_channel
   end
 
   assign leave_est = wr_data[31:16];
+
+  // self-test stream stage of this tile
+  always_ff @(posedge clk) begin
+    if (!mac_rst_n) begin
+      stage_hold <= 1'b0;
+      stage_enable <= 1'b0;
+      stage_read <= 1'b0;
+      stage_write <= 1'b0;
+      stage_clear <= 1'b0;
+      stage_query <= QUERY_NONE;
+    end else begin
+      stage_hold <= bist_in.hold;
+      stage_enable <= bist_in.enable;
+      stage_read <= bist_in.read;
+      stage_write <= bist_in.write;
+      stage_clear <= bist_in.clear;
+      stage_query <= bist_in.query;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_macro <= bist_in.query_macro;
+  end
+
+  hds_clock_gate u_stage_gate (
+    .clk    (clk),
+    .en     (bist_in.hold),
+    .test_en(scan_en),
+    .gclk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_addr <= bist_in.addr;
+    stage_pattern <= bist_in.pattern;
+    stage_inject <= bist_in.inject;
+  end
+
+  assign bist_op = '{hold: stage_hold, enable: stage_enable, read: stage_read, write: stage_write,
+                     clear: stage_clear, query: stage_query, query_macro: stage_macro, addr: stage_addr,
+                     pattern: stage_pattern, inject: stage_inject};
+
+  hds_bist_collar #(.MACRO(CHANNEL), .ADDR_W(BIN_W)) u_prof_bist (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .mac_rst_n  (mac_rst_n),
+    .scan_en    (scan_en),
+    .op         (bist_op),
+    .captured   (cap),
+    .hold       (bist_hold),
+    .reply      (collar_reply),
+    .bist_en    (bist_en),
+    .bist_access(),
+    .bist_read  (bist_read),
+    .bist_write (bist_write),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data)
+  );
+
+  // reply stage of this tile, loaded while a register read is under way
+  hds_clock_gate u_reply_gate (
+    .clk    (clk),
+    .en     (stage_query != QUERY_NONE),
+    .test_en(scan_en),
+    .gclk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    reply_out <= reply_in | slice_reply | collar_reply;
+  end
 
 endmodule

@@ -21,7 +21,12 @@ module hds_classifier
   output logic [63:0]      dfct_data,
   input  logic             dfct_ready,
   output logic             ev_dfct,
-  output logic             ev_discard
+  output logic             ev_discard,
+
+  input  logic             flush,
+  output logic             dfct_idle,
+  input  bist_op_t         bist_op,
+  output logic [31:0]      bist_reply
 );
 
   localparam int LOG_W = 8;
@@ -121,6 +126,14 @@ module hds_classifier
   logic rd_clk;
   logic out_clk;
 
+  logic bist_hold;
+  logic bist_en;
+  logic bist_access;
+  logic bist_read;
+  logic bist_write;
+  logic [8:0] bist_addr;
+  logic [31:0] bist_data;
+
   // C2 log values of the closing record
   for (genvar c = 0; c < 4; c++) begin : g_log
     assign log_in[c] = log_value(close_data[c][SUM_W-1:0]);
@@ -135,7 +148,7 @@ module hds_classifier
     if (!rst_n) begin
       c2_valid <= 1'b0;
     end else begin
-      c2_valid <= &close_valid;
+      c2_valid <= &close_valid && !flush;
     end
   end
 
@@ -160,7 +173,7 @@ module hds_classifier
     if (!mac_rst_n) begin
       tbl_en <= 1'b0;
     end else begin
-      tbl_en <= c2_valid | tbl_go;
+      tbl_en <= (c2_valid | tbl_go) & !bist_hold;
     end
   end
 
@@ -180,11 +193,11 @@ module hds_classifier
       access4 <= 1'b0;
       tbl_done <= 1'b0;
     end else begin
-      c3_valid <= c2_valid;
-      c4_valid <= c3_valid;
-      c5_valid <= c4_valid;
+      c3_valid <= c2_valid & !flush;
+      c4_valid <= c3_valid & !flush;
+      c5_valid <= c4_valid & !flush;
       // a word with DISCARD (bit 27) set gives no record
-      c6_valid <= c5_valid & !word[27];
+      c6_valid <= c5_valid & !word[27] & !flush;
       access3 <= tbl_go;
       access4 <= access3;
       tbl_done <= access4;
@@ -208,7 +221,31 @@ module hds_classifier
     .write  (tbl_wr),
     .addr   (tbl_a),
     .wr_data(tbl_d),
-    .rd_data(tbl_q)
+    .rd_data(tbl_q),
+    .bist_en    (bist_en),
+    .bist_access(bist_access),
+    .bist_read  (bist_read),
+    .bist_write (bist_write),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data),
+    .scan_en    (scan_en)
+  );
+
+  hds_bist_collar #(.MACRO(MACRO_TABLE), .ONE_PORT(1'b1)) u_tbl_bist (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .mac_rst_n  (mac_rst_n),
+    .scan_en    (scan_en),
+    .op         (bist_op),
+    .captured   (word),
+    .hold       (bist_hold),
+    .reply      (bist_reply),
+    .bist_en    (bist_en),
+    .bist_access(bist_access),
+    .bist_read  (bist_read),
+    .bist_write (bist_write),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data)
   );
 
   always_ff @(posedge clk) begin
@@ -238,9 +275,12 @@ module hds_classifier
   assign buf_empty = buf_count == 3'd0;
   assign full = dfct_valid & (buf_count == 3'(BUF_DEPTH));
   assign pop = dfct_valid & dfct_ready;
-  assign take = c6_valid & !full;
+  assign take = c6_valid & !full & !flush;
   assign load_out = !dfct_valid | pop;
   assign from_buf = load_out & !buf_empty;
+
+  // nothing waits at the port or is about to enter the fifo, for the self-test start
+  assign dfct_idle = !dfct_valid & buf_empty & !c6_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -15,7 +15,10 @@ module hds_grouper
   output logic             ev_window,
   output logic             ev_alias,
   output logic             ev_ids,
-  output logic             ev_store
+  output logic             ev_store,
+  input  logic             flush,
+  input  bist_op_t         bist_op,
+  output logic [31:0]      bist_reply
 );
 
   localparam int W = GROUP_WINDOW;
@@ -98,6 +101,12 @@ module hds_grouper
   logic [COUNT_W-1:0] outstanding;
   logic write_half;
   logic store;
+  logic bist_hold;
+  logic bist_en;
+  logic bist_read;
+  logic bist_write;
+  logic [8:0] bist_addr;
+  logic [31:0] bist_data;
 
   // group stage
   logic group_valid;
@@ -177,6 +186,10 @@ module hds_grouper
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      old_valid <= 1'b0;
+      new_valid <= 1'b0;
+      marker_held <= 1'b0;
+    end else if (flush) begin
       old_valid <= 1'b0;
       new_valid <= 1'b0;
       marker_held <= 1'b0;
@@ -280,6 +293,8 @@ module hds_grouper
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= '0;
+    end else if (flush) begin
+      window_valid <= '0;
     end else if (boundary) begin
       window_valid <= '0;
     end else begin
@@ -340,8 +355,8 @@ module hds_grouper
       rd_en <= 1'b0;
       wr_en <= 1'b0;
     end else begin
-      rd_en <= read;
-      wr_en <= store;
+      rd_en <= read && !bist_hold;
+      wr_en <= store && !bist_hold;
     end
   end
 
@@ -357,7 +372,30 @@ module hds_grouper
     .rd_data(rd_data),
     .wr_en  (wr_en),
     .wr_addr(wr_addr),
-    .wr_data({cmd_id, obj_operand[1][31:20], obj_operand[0][31:20]})
+    .wr_data({cmd_id, obj_operand[1][31:20], obj_operand[0][31:20]}),
+    .bist_en   (bist_en),
+    .bist_read (bist_read),
+    .bist_write(bist_write),
+    .bist_addr (bist_addr),
+    .bist_data (bist_data),
+    .scan_en   (scan_en)
+  );
+
+  hds_bist_collar #(.MACRO(MACRO_STORE)) u_store_bist (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .mac_rst_n  (mac_rst_n),
+    .scan_en    (scan_en),
+    .op         (bist_op),
+    .captured   (store_word),
+    .hold       (bist_hold),
+    .reply      (bist_reply),
+    .bist_en    (bist_en),
+    .bist_access(),
+    .bist_read  (bist_read),
+    .bist_write (bist_write),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data)
   );
 
   // capture beside the macro, no logic in front of it
@@ -367,6 +405,10 @@ module hds_grouper
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rd_pending <= 1'b0;
+      store_word_valid <= 1'b0;
+      outstanding <= '0;
+    end else if (flush) begin
       rd_pending <= 1'b0;
       store_word_valid <= 1'b0;
       outstanding <= '0;
@@ -411,6 +453,9 @@ module hds_grouper
     if (!rst_n) begin
       prev_count <= '0;
       write_half <= 1'b0;
+    end else if (flush) begin
+      prev_count <= '0;
+      write_half <= 1'b0;
     end else begin
       prev_count <= write_count;
       write_half <= !write_half;
@@ -419,6 +464,8 @@ module hds_grouper
 
   always_ff @(posedge read_count_clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_count <= '0;
+    end else if (flush) begin
       read_count <= '0;
     end else if (boundary) begin
       read_count <= '0;
@@ -429,6 +476,8 @@ module hds_grouper
 
   always_ff @(posedge write_count_clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_count <= '0;
+    end else if (flush) begin
       write_count <= '0;
     end else if (boundary) begin
       write_count <= '0;
@@ -472,6 +521,11 @@ module hds_grouper
       merging <= 1'b0;
       pending <= '0;
       cand_valid <= '0;
+    end else if (flush) begin
+      group_valid <= 1'b0;
+      merging <= 1'b0;
+      pending <= '0;
+      cand_valid <= '0;
     end else begin
       group_valid <= advance || (group_valid && !done);
       merging <= (first && |need) || merge;
@@ -506,6 +560,9 @@ module hds_grouper
     if (!rst_n) begin
       cont_valid <= 1'b0;
       track_grouped <= 1'b0;
+    end else if (flush) begin
+      cont_valid <= 1'b0;
+      track_grouped <= 1'b0;
     end else if (boundary) begin
       cont_valid <= cont_valid && track_grouped;
       track_grouped <= 1'b0;
@@ -519,13 +576,15 @@ module hds_grouper
 
   hds_clock_gate u_cont_gate (
     .clk    (clk),
-    .en     ((issue && !boundary) || !rst_n),
+    .en     ((issue && !boundary) || !rst_n || flush),
     .test_en(scan_en),
     .gclk   (cont_clk)
   );
 
   always_ff @(posedge cont_clk or negedge rst_n) begin
     if (!rst_n) begin
+      cont_id <= '0;
+    end else if (flush) begin
       cont_id <= '0;
     end else begin
       cont_id <= issue_id;
@@ -545,7 +604,7 @@ module hds_grouper
   // a clock gate, which a boundary opens too, so the child bit keeps its value then. these gates and
   // the alias age gates stay open in reset, because a simulator applies a reset that is low from
   // the start only at a clock edge
-  assign boundary_or_reset = boundary || !rst_n;
+  assign boundary_or_reset = boundary || !rst_n || flush;
 
   for (genvar i = 0; i < OBJECTS; i++) begin : g_obj
     logic obj_clk;
@@ -559,6 +618,9 @@ module hds_grouper
 
     always_ff @(posedge obj_clk or negedge rst_n) begin
       if (!rst_n) begin
+        obj_child[i] <= 1'b0;
+        obj_step[i] <= '0;
+      end else if (flush) begin
         obj_child[i] <= 1'b0;
         obj_step[i] <= '0;
       end else if (boundary) begin
@@ -600,13 +662,16 @@ module hds_grouper
   // the current free number is skipped, since it is taken only by a new object
   hds_clock_gate u_free_gate (
     .clk    (clk),
-    .en     (boundary || issue_new || !rst_n),
+    .en     (boundary || issue_new || !rst_n || flush),
     .test_en(scan_en),
     .gclk   (free_clk)
   );
 
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
+      free_found <= 1'b1;
+      free_id <= '0;
+    end else if (flush) begin
       free_found <= 1'b1;
       free_id <= '0;
     end else begin
@@ -654,6 +719,8 @@ module hds_grouper
 
     always_ff @(posedge age_clk or negedge rst_n) begin
       if (!rst_n) begin
+        alias_valid[e] <= 1'b0;
+      end else if (flush) begin
         alias_valid[e] <= 1'b0;
       end else if (boundary) begin
         alias_valid[e] <= alias_valid[e] && alias_age[e] != 2'd2;
@@ -706,6 +773,10 @@ module hds_grouper
       drain_phase <= DRAIN_IDLE;
       fold_pending <= 1'b0;
       drain_issued <= 1'b0;
+    end else if (flush) begin
+      drain_phase <= DRAIN_IDLE;
+      fold_pending <= 1'b0;
+      drain_issued <= 1'b0;
     end else if (boundary) begin
       drain_phase <= DRAIN_FOLD;
       drain_issued <= 1'b0;
@@ -725,13 +796,15 @@ module hds_grouper
 
   hds_clock_gate u_drain_gate (
     .clk    (clk),
-    .en     (drain_step || !rst_n),
+    .en     (drain_step || !rst_n || flush),
     .test_en(scan_en),
     .gclk   (drain_clk)
   );
 
   always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
+      drain_last <= '0;
+    end else if (flush) begin
       drain_last <= '0;
     end else begin
       drain_last <= search_id;
@@ -743,6 +816,8 @@ module hds_grouper
   // slice commands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cmd_op <= OP_NONE;
+    end else if (flush) begin
       cmd_op <= OP_NONE;
     end else if (issue) begin
       cmd_op <= any_cand ? OP_ADD : OP_NEW;
@@ -780,6 +855,11 @@ module hds_grouper
   // status events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ev_window <= 1'b0;
+      ev_alias <= 1'b0;
+      ev_ids <= 1'b0;
+      ev_store <= 1'b0;
+    end else if (flush) begin
       ev_window <= 1'b0;
       ev_alias <= 1'b0;
       ev_ids <= 1'b0;

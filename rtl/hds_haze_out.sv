@@ -12,7 +12,10 @@ module hds_haze_out
   output logic [63:0]           haze_data,
   input  logic                  haze_ready,
 
-  output logic                  ev_haze
+  output logic                  ev_haze,
+
+  input  logic                  flush,
+  output logic                  haze_idle
 );
 
   localparam int FIFO_AW = $clog2(HAZE_FIFO_DEPTH);
@@ -83,15 +86,15 @@ module hds_haze_out
       fire3 <= 1'b0;
       fire4 <= 1'b0;
     end else begin
-      fire2 <= fire;
-      fire3 <= fire2;
-      fire4 <= fire3;
+      fire2 <= fire & !flush;
+      fire3 <= fire2 & !flush;
+      fire4 <= fire3 & !flush;
     end
   end
 
   // haze fifo
   assign full = used == (FIFO_AW + 1)'(HAZE_FIFO_DEPTH);
-  assign push = fire4 && !full;
+  assign push = fire4 && !full && !flush;
   assign pop = haze_valid && haze_ready;
 
   // one clock gate an entry, so the stored bits need no hold mux
@@ -129,6 +132,9 @@ module hds_haze_out
   end
 
   assign haze_valid = used != '0;
+
+  // nothing waits at the port or is about to enter the fifo, for the self-test start
+  assign haze_idle = used == '0 && !fire4;
   assign haze_data = fifo_mem[rd_ptr];
 
 endmodule

@@ -10,7 +10,9 @@ module hds_obj_slice
   input  obj_cmd_t    cmd,
   input  logic [31:0] operand,
   output logic        close_valid,
-  output logic [31:0] close_data
+  output logic [31:0] close_data,
+  input  bist_op_t    bist_op,
+  output logic [31:0] bist_reply
 );
 
   localparam logic [SUM_W-1:0] SUM_MAX = '1;
@@ -68,6 +70,13 @@ module hds_obj_slice
   logic s1_match_fwd;
   logic s1_match_w2;
 
+  logic bist_hold;
+  logic bist_en;
+  logic bist_read;
+  logic bist_write;
+  logic [ID_W-1:0] bist_addr;
+  logic [31:0] bist_data;
+
   // S0 command register, with the read enable reset only at a clock edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,7 +95,7 @@ module hds_obj_slice
     if (!mac_rst_n) begin
       rd_en <= 1'b0;
     end else begin
-      rd_en <= cmd.op inside {OP_ADD, OP_FOLD_READ, OP_FOLD_ADD, OP_CLOSE};
+      rd_en <= cmd.op inside {OP_ADD, OP_FOLD_READ, OP_FOLD_ADD, OP_CLOSE} && !bist_hold;
     end
   end
 
@@ -201,7 +210,7 @@ module hds_obj_slice
     if (!mac_rst_n) begin
       wr_en <= 1'b0;
     end else begin
-      wr_en <= s2_new | s2_add;
+      wr_en <= (s2_new | s2_add) & !bist_hold;
     end
   end
 
@@ -225,7 +234,30 @@ module hds_obj_slice
     .rd_data(rd_data),
     .wr_en  (wr_en),
     .wr_addr(fwd_id),
-    .wr_data(fwd_rec)
+    .wr_data(fwd_rec),
+    .bist_en   (bist_en),
+    .bist_read (bist_read),
+    .bist_write(bist_write),
+    .bist_addr (bist_addr),
+    .bist_data (bist_data),
+    .scan_en   (scan_en)
+  );
+
+  hds_bist_collar #(.MACRO(MACRO_SLICE0 + SLICE), .ADDR_W(ID_W)) u_rec_bist (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .mac_rst_n  (mac_rst_n),
+    .scan_en    (scan_en),
+    .op         (bist_op),
+    .captured   (cap_rec),
+    .hold       (bist_hold),
+    .reply      (bist_reply),
+    .bist_en    (bist_en),
+    .bist_access(),
+    .bist_read  (bist_read),
+    .bist_write (bist_write),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data)
   );
 
   // close output

@@ -32,7 +32,12 @@ module hds_run_builder
   output logic                   ev_runfifo,
   output logic                   stat_sweep_done,
   output logic                   stat_learn,
-  output logic                   stat_active
+  output logic                   stat_active,
+
+  // memory self-test: its start, the test and its last cycle
+  input  logic                   bist_start,
+  input  logic                   bist_busy,
+  input  logic                   bist_finish
 );
 
   localparam int FIFO_AW = $clog2(RUN_FIFO_DEPTH);
@@ -159,12 +164,13 @@ module hds_run_builder
 
   // sequencer: a strobe set applies the pending configuration and opens or
   // closes processing. strobe sets that meet a sweep are ignored.
-  assign live = started && !sweep;
+  // the self-test wins over a strobe set at its start, and no set is taken during it
+  assign live = started && !sweep && !bist_start && !bist_busy;
   assign strobe = live && valid0 && track0;
   assign apply = strobe && (pending || cfg_new);
   // a clear stays requested until a strobe applies it, so a later word without it can't cancel it
   assign clear_request = clear_pending || (cfg_new && cfg.clear);
-  assign sweep_start = !started || (apply && clear_request);
+  assign sweep_start = !started || (apply && clear_request) || bist_finish;
   assign sweep_next = sweep_start || (sweep && sweep_count != 10'(SWEEP_CYCLES - 1));
   assign count_next = sweep_start ? '0 : sweep_count + 10'd1;
 
@@ -300,14 +306,24 @@ module hds_run_builder
       ev_sweep_start <= 1'b0;
       stat_sweep_done <= 1'b0;
     end else begin
-      ev_sweep_start <= sweep_start;
-      stat_sweep_done <= !sweep_next && (stat_sweep_done || sweep);
+      ev_sweep_start <= sweep_start || bist_start;
+      stat_sweep_done <= !sweep_next && !bist_start && (stat_sweep_done || sweep);
     end
   end
 
   // set pipeline to the flag combine (e2 to e5)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      take2 <= 1'b0;
+      take3 <= 1'b0;
+      take4 <= 1'b0;
+      take5 <= 1'b0;
+      boundary2 <= 1'b0;
+      boundary3 <= 1'b0;
+      boundary4 <= 1'b0;
+      boundary5 <= 1'b0;
+      flag5 <= '0;
+    end else if (bist_busy) begin
       take2 <= 1'b0;
       take3 <= 1'b0;
       take4 <= 1'b0;
@@ -355,6 +371,8 @@ module hds_run_builder
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      open <= 1'b0;
+    end else if (bist_busy) begin
       open <= 1'b0;
     end else begin
       open <= flagged || (open && !run_end);
@@ -449,13 +467,17 @@ module hds_run_builder
 
   hds_clock_gate u_pointer_gate (
     .clk    (clk),
-    .en     (push || run_pop || !rst_n),
+    .en     (push || run_pop || !rst_n || bist_busy),
     .test_en(scan_en),
     .gclk   (pointer_clk)
   );
 
   always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
+      wr_ptr <= '0;
+      rd_ptr <= '0;
+      used <= '0;
+    end else if (bist_busy) begin
       wr_ptr <= '0;
       rd_ptr <= '0;
       used <= '0;
@@ -477,6 +499,9 @@ module hds_run_builder
     if (!rst_n) begin
       owed <= '0;
       ev_runfifo <= 1'b0;
+    end else if (bist_busy) begin
+      owed <= '0;
+      ev_runfifo <= 1'b0;
     end else begin
       owed <= owed_next - 2'(owed_next != '0);
       ev_runfifo <= owed_next != '0;
@@ -486,6 +511,8 @@ module hds_run_builder
   // retire position for the grouper
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      retire_ok <= 1'b0;
+    end else if (bist_busy) begin
       retire_ok <= 1'b0;
     end else begin
       retire_ok <= !run_avail || run_head.is_run;

@@ -101,6 +101,22 @@ module hds_top
   logic acc_err;
   logic [31:0] acc_rdata;
 
+  logic bist_req;
+  logic bist_done;
+  logic bist_refused;
+  logic [31:0] bist_rdata;
+  logic bist_start;
+  logic bist_busy;
+  logic bist_finish;
+  logic dfct_idle;
+  logic haze_idle;
+  bist_op_t bist_op;
+  bist_op_t [3:0] tile_op;
+  logic [3:0][31:0] tile_reply;
+  logic [3:0][31:0] slice_reply;
+  logic [31:0] store_reply;
+  logic [31:0] table_reply;
+
   // resets
   hds_reset_sync u_core_rst (
     .clk      (clk_core),
@@ -134,6 +150,7 @@ module hds_top
     .clk      (clk_core),
     .rst_n    (core_rst_n),
     .mac_rst_n(mac_rst_n),
+    .scan_en  (scan_en),
     .smp_valid(smp_valid),
     .smp_x    (smp_ch[0]),
     .smp_bin  (smp_angle[15:7]),
@@ -143,13 +160,19 @@ module hds_top
     .flag     (ch_flag[0]),
     .above    (ch_above[0]),
     .pres     (ch_pres[0]),
-    .leave_est(ch_leave_est[0])
+    .leave_est(ch_leave_est[0]),
+    .bist_in  (tile_op[1]),
+    .bist_op  (tile_op[0]),
+    .reply_in ('0),
+    .slice_reply(slice_reply[0]),
+    .reply_out(tile_reply[0])
   );
 
   hds_channel #(.CHANNEL(1)) u_ch1 (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
     .mac_rst_n(mac_rst_n),
+    .scan_en  (scan_en),
     .smp_valid(smp_valid),
     .smp_x    (smp_ch[1]),
     .smp_bin  (smp_angle[15:7]),
@@ -159,13 +182,19 @@ module hds_top
     .flag     (ch_flag[1]),
     .above    (ch_above[1]),
     .pres     (ch_pres[1]),
-    .leave_est(ch_leave_est[1])
+    .leave_est(ch_leave_est[1]),
+    .bist_in  (bist_op),
+    .bist_op  (tile_op[1]),
+    .reply_in (tile_reply[0]),
+    .slice_reply(slice_reply[1]),
+    .reply_out(tile_reply[1])
   );
 
   hds_channel #(.CHANNEL(2)) u_ch2 (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
     .mac_rst_n(mac_rst_n),
+    .scan_en  (scan_en),
     .smp_valid(smp_valid),
     .smp_x    (smp_ch[2]),
     .smp_bin  (smp_angle[15:7]),
@@ -175,13 +204,19 @@ module hds_top
     .flag     (ch_flag[2]),
     .above    (ch_above[2]),
     .pres     (ch_pres[2]),
-    .leave_est(ch_leave_est[2])
+    .leave_est(ch_leave_est[2]),
+    .bist_in  (bist_op),
+    .bist_op  (tile_op[2]),
+    .reply_in (tile_reply[3]),
+    .slice_reply(slice_reply[2]),
+    .reply_out(tile_reply[2])
   );
 
   hds_channel #(.CHANNEL(3)) u_ch3 (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
     .mac_rst_n(mac_rst_n),
+    .scan_en  (scan_en),
     .smp_valid(smp_valid),
     .smp_x    (smp_ch[3]),
     .smp_bin  (smp_angle[15:7]),
@@ -191,7 +226,12 @@ module hds_top
     .flag     (ch_flag[3]),
     .above    (ch_above[3]),
     .pres     (ch_pres[3]),
-    .leave_est(ch_leave_est[3])
+    .leave_est(ch_leave_est[3]),
+    .bist_in  (tile_op[2]),
+    .bist_op  (tile_op[3]),
+    .reply_in ('0),
+    .slice_reply(slice_reply[3]),
+    .reply_out(tile_reply[3])
   );
 
   // sequencer, flag combine and runs
@@ -221,7 +261,10 @@ module hds_top
     .ev_runfifo     (ev_runfifo),
     .stat_sweep_done(stat_sweep_done),
     .stat_learn     (stat_learn),
-    .stat_active    (stat_active)
+    .stat_active    (stat_active),
+    .bist_start     (bist_start),
+    .bist_busy      (bist_busy),
+    .bist_finish    (bist_finish)
   );
 
   // grouper
@@ -240,7 +283,10 @@ module hds_top
     .ev_window  (ev_window),
     .ev_alias   (ev_alias),
     .ev_ids     (ev_ids),
-    .ev_store   (ev_store)
+    .ev_store   (ev_store),
+    .flush      (bist_busy),
+    .bist_op    (bist_op),
+    .bist_reply (store_reply)
   );
 
   // object slices
@@ -252,7 +298,9 @@ module hds_top
     .cmd        (obj_cmd),
     .operand    (obj_operand[0]),
     .close_valid(close_valid[0]),
-    .close_data (close_data[0])
+    .close_data (close_data[0]),
+    .bist_op    (tile_op[0]),
+    .bist_reply (slice_reply[0])
   );
 
   hds_obj_slice #(.SLICE(1)) u_obj1 (
@@ -263,7 +311,9 @@ module hds_top
     .cmd        (obj_cmd),
     .operand    (obj_operand[1]),
     .close_valid(close_valid[1]),
-    .close_data (close_data[1])
+    .close_data (close_data[1]),
+    .bist_op    (tile_op[1]),
+    .bist_reply (slice_reply[1])
   );
 
   hds_obj_slice #(.SLICE(2)) u_obj2 (
@@ -274,7 +324,9 @@ module hds_top
     .cmd        (obj_cmd),
     .operand    (obj_operand[2]),
     .close_valid(close_valid[2]),
-    .close_data (close_data[2])
+    .close_data (close_data[2]),
+    .bist_op    (tile_op[2]),
+    .bist_reply (slice_reply[2])
   );
 
   hds_obj_slice #(.SLICE(3)) u_obj3 (
@@ -285,7 +337,9 @@ module hds_top
     .cmd        (obj_cmd),
     .operand    (obj_operand[3]),
     .close_valid(close_valid[3]),
-    .close_data (close_data[3])
+    .close_data (close_data[3]),
+    .bist_op    (tile_op[3]),
+    .bist_reply (slice_reply[3])
   );
 
   // classifier and defect stream
@@ -307,7 +361,11 @@ module hds_top
     .dfct_data  (dfct_data),
     .dfct_ready (dfct_ready),
     .ev_dfct    (ev_dfct),
-    .ev_discard (ev_discard)
+    .ev_discard (ev_discard),
+    .flush      (bist_busy),
+    .dfct_idle  (dfct_idle),
+    .bist_op    (bist_op),
+    .bist_reply (table_reply)
   );
 
   // haze stream
@@ -320,7 +378,36 @@ module hds_top
     .haze_valid(haze_valid),
     .haze_data (haze_data),
     .haze_ready(haze_ready),
-    .ev_haze   (ev_haze)
+    .ev_haze   (ev_haze),
+    .flush     (bist_busy),
+    .haze_idle (haze_idle)
+  );
+
+  // memory self-test sequencer
+  hds_bist u_bist (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .mac_rst_n  (mac_rst_n),
+    .scan_en    (scan_en),
+    .req        (bist_req),
+    .write      (tbl_write),
+    .index      (tbl_addr),
+    .wdata      (tbl_wdata),
+    .done       (bist_done),
+    .refused    (bist_refused),
+    .rdata      (bist_rdata),
+    .sweep_done (stat_sweep_done),
+    .processing (stat_active),
+    .dfct_idle  (dfct_idle),
+    .haze_idle  (haze_idle),
+    .start      (bist_start),
+    .busy       (bist_busy),
+    .finish     (bist_finish),
+    .op         (bist_op),
+    .reply_west (tile_reply[1]),
+    .reply_east (tile_reply[2]),
+    .reply_store(store_reply),
+    .reply_table(table_reply)
   );
 
   // host interface
@@ -375,6 +462,11 @@ module hds_top
     .tbl_wdata      (tbl_wdata),
     .tbl_done       (tbl_done),
     .tbl_rdata      (tbl_rdata),
+    .bist_req       (bist_req),
+    .bist_done      (bist_done),
+    .bist_refused   (bist_refused),
+    .bist_rdata     (bist_rdata),
+    .bist_busy      (bist_busy),
     .ev_take        (ev_take),
     .ev_sweep_start (ev_sweep_start),
     .stat_sweep_done(stat_sweep_done),
