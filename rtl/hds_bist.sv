@@ -209,7 +209,7 @@ module hds_bist
           address <= descending ? address - 9'd1 : address + 9'd1;
         end else if (element != 3'd5) begin
           element <= next_element;
-          address <= (next_element == 3'd3) ? 9'd511 : 9'd0;
+          address <= (next_element == 3'd3 || next_element == 3'd4) ? 9'd511 : 9'd0;
         end else begin
           background <= 1'b1;
           element <= '0;
