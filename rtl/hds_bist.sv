@@ -78,6 +78,7 @@ module hds_bist
   logic op_reads;
   logic op_writes;
   logic invert;
+  logic [1:0] base;
 
   // stream register
   logic op_hold;
@@ -90,7 +91,6 @@ module hds_bist
   logic [8:0] op_addr;
   logic [1:0] op_pattern;
   logic [BIST_MACROS-1:0] op_inject;
-  logic [1:0] base;
 
   // the request and its kind are registered here, so the start decision has local inputs only
   always_ff @(posedge clk or negedge rst_n) begin

@@ -36,9 +36,8 @@ module hds_sram_1p_512x32 (
   );
 
 `ifndef SYNTHESIS
-  // quiet cycles: no access enable in the cycle before or after an edge at which BIST_EN changes,
-  // and no functional enable from the cycle before BIST_EN rises to the cycle after it falls.
-  // checked from the first cycle in which the macro is seen idle, and not under scan
+  // quiet cycles around BIST_EN. The check starts at the first cycle with the macro seen idle,
+  // since the enables are unknown until the macro reset has acted, and stops under scan.
   logic checked;
   logic functional;
   logic any_access;
