@@ -37,6 +37,19 @@ package hds_model_pkg;
 
   localparam int SEED [4] = '{16'h1d2b, 16'h3a5c, 16'h4e71, 16'h6b93};
 
+  // memory self-test
+  localparam int MACROS = 10;
+
+  // highest address that the test reaches in macro n; the object slices (5 to 8) have 256 words
+  function automatic int macro_top(int n);
+    return (n >= 5 && n <= 8) ? 255 : 511;
+  endfunction
+
+  // the checkerboard background, which every macro holds after a whole test
+  function automatic bit [31:0] checker_word(int address);
+    return address[0] ? 32'haaaa_aaaa : 32'h5555_5555;
+  endfunction
+
   typedef struct {
     int start;
     int stop;
@@ -108,6 +121,14 @@ package hds_model_pkg;
     longint loss_sets;
     int ovf [7];
     bit discarded;
+
+    // memory self-test and its results
+    bit testing;
+    bit test_done;
+    bit [31:0] test_mask [MACROS];
+    bit [8:0] test_first [MACROS];
+    bit [31:0] due_mask [MACROS];
+    bit [8:0] due_first [MACROS];
 
     // trackers
     bit [31:0] profile [4][512];
@@ -214,7 +235,85 @@ package hds_model_pkg;
       cur_words.delete();
       last_valid = 0;
       run_open = 0;
+      // a test cut short leaves the table partly written
+      if (testing)
+        forget_table();
+      testing = 0;
+      test_done = 0;
+      foreach (test_mask[n]) begin
+        test_mask[n] = 0;
+        test_first[n] = 0;
+      end
       start_sweep();
+    endfunction
+
+    function void forget_table();
+      for (int i = 0; i < 512; i++)
+        table_known[i] = 0;
+    endfunction
+
+    // an accepted START: runs, objects and records not yet at a port are dropped, the counters clear
+    // as at a sweep start, and the sweep after the test keeps SWEEP_DONE low throughout
+    function void test_start(bit [8:0] inject_address, bit [9:0] inject);
+      if (dfct_q.size() > 0 || haze_q.size() > 0)
+        error("a start was accepted while records were due");
+      dfct_q.delete();
+      haze_q.delete();
+      for (int i = 0; i < IDS; i++) begin
+        state[i] = OBJ_FREE;
+        joined[i] = 0;
+      end
+      aliases.delete();
+      prev_words.delete();
+      cur_words.delete();
+      last_valid = 0;
+      processing = 0;
+      learning = 0;
+      start_sweep();
+      testing = 1;
+      test_done = 0;
+
+      // injection inverts bit (address mod 32) at every read of the last element from the
+      // injection address up, on a good memory the only miscompares
+      for (int n = 0; n < MACROS; n++) begin
+        test_mask[n] = 0;
+        test_first[n] = 0;
+        due_mask[n] = 0;
+        due_first[n] = 0;
+        if (inject[n] && int'(inject_address) <= macro_top(n)) begin
+          for (int a = inject_address; a <= macro_top(n); a++)
+            due_mask[n][a % 32] = 1;
+          due_first[n] = inject_address;
+        end
+      end
+    endfunction
+
+    // BUSY seen low: the results stand and the table holds the checkerboard, which the host must
+    // replace before processing
+    function void test_end();
+      testing = 0;
+      test_done = 1;
+      test_mask = due_mask;
+      test_first = due_first;
+      for (int i = 0; i < 512; i++)
+        table_word[i] = checker_word(i);
+      forget_table();
+    endfunction
+
+    function bit [9:0] test_flags(bit due = 0);
+      bit [9:0] flags;
+      for (int n = 0; n < MACROS; n++)
+        flags[n] = (due ? due_mask[n] : test_mask[n]) != 0;
+      return flags;
+    endfunction
+
+    // BIST_STATUS as it reads outside a test, or at its end when due is set
+    function bit [31:0] test_status(bit due = 0);
+      bit [9:0] flags;
+      flags = test_flags(due);
+      if (testing && !due)
+        return 32'h1;
+      return {6'b0, flags, 13'b0, flags != 0, due | test_done, 1'b0};
     endfunction
 
     // the host configuration as the core receives it; a clear stays pending until a strobe set
@@ -296,6 +395,8 @@ package hds_model_pkg;
     function void present(bit strobe, bit [15:0] angle, int x [4]);
       bit was_on;
       bit fresh;
+      if (testing)
+        return;
       if (sweeping) begin
         error("a set was presented during the clear sweep");
         return;

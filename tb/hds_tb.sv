@@ -15,6 +15,18 @@ module hds_tb;
   localparam int A_SETS   = 'h104;
   localparam int A_OVF    = 'h108;
   localparam int A_TABLE  = 'h800;
+  localparam int A_BIST_CTRL   = 'h140;
+  localparam int A_BIST_STATUS = 'h144;
+  localparam int A_BIST_MASK   = 'h180;
+  localparam int A_BIST_ADDR   = 'h184;
+
+  // macros 0 to 4 and 9 have 512 words, the object slices 5 to 8 have 256
+  localparam bit [9:0] WIDE_MACROS = 10'h21f;
+  localparam bit [9:0] SLICE_MACROS = 10'h1e0;
+  localparam bit [9:0] ALL_MACROS = 10'h3ff;
+
+  // operations of one march; the test takes a few hundred cycles more
+  localparam int MARCH_OPERATIONS = 10240;
 
   // a strobe needs this many clk_core cycles after a configuration transfer starts
   localparam int CFG_MARGIN = 100;
@@ -167,6 +179,11 @@ module hds_tb;
   longint core_release_cycle = 0;
 
   bit traffic_stop = 1'b0;
+  bit idle_sets = 1'b0;
+  bit rehearsing = 1'b0;
+  longint test_ack_cycle = 0;
+  longint test_busy_cycle = 0;
+  real test_busy_ns = 0.0;
   bit trace_apb = 1'b0;
   bit apb_abort = 1'b0;
   int apb_reset_edges = 0;
@@ -240,12 +257,13 @@ module hds_tb;
   end
 
   // a set is presented for one edge only; without a new one the port goes idle and carries
-  // noise on every sample input, which must be ignored without smp_valid
+  // noise on every sample input, which must be ignored without smp_valid; with idle_sets the
+  // noise comes as sets without a strobe, which a core that does not process must ignore
   always @(core_tick) begin
     #0.1;
     if (drive_cycle != cycle + 1) begin
-      smp_valid = 1'b0;
-      smp_track = bench.port_rand32() % 2 == 0;
+      smp_valid = idle_sets;
+      smp_track = !idle_sets && bench.port_rand32() % 2 == 0;
       smp_angle = bench.port_rand32();
       smp_ch0 = bench.port_rand32();
       smp_ch1 = bench.port_rand32();
@@ -415,7 +433,17 @@ module hds_tb;
 
     // sample port
 
+    sample_t rehearsal [$];
+
     task automatic drive(bit strobe, bit [15:0] angle, int x [4]);
+      sample_t s;
+      if (rehearsing) begin
+        s.strobe = strobe;
+        s.angle = angle;
+        s.x = x;
+        rehearsal.push_back(s);
+        return;
+      end
       @(core_tick);
       if (traffic_stop)
         return;
@@ -1026,6 +1054,7 @@ module hds_tb;
       idle(200);
       drain();
       check_status("end of workload");
+      test_clean_march(sets[0].angle);
     endtask
 
     // seam, positions and long runs (DR-1, DR-5)
@@ -1447,6 +1476,7 @@ module hds_tb;
       idle(300);
       drain();
       check_status("end of merges run");
+      test_refusals(base);
     endtask
 
     // object numbers (DR-3), 256 open objects, store half
@@ -1763,6 +1793,7 @@ module hds_tb;
       idle(300);
       drain();
       check_status("end of burst run");
+      test_every_macro(base);
     endtask
 
     // long back-pressure on both outputs, and a forced loss (DR-9)
@@ -2402,6 +2433,7 @@ module hds_tb;
         models[0].name = "model";
       end
       check_status("end of APB reset run");
+      test_apb_reset_test();
     endtask
 
     // core reset alone (DR-7)
@@ -2497,6 +2529,7 @@ module hds_tb;
         drain();
         check_status($sformatf("after core reset %0d", round));
       end
+      test_core_reset_test();
     endtask
 
     // response table over APB, and resets during table writes (DR-10, DR-6)
@@ -3567,6 +3600,449 @@ module hds_tb;
       drain(100);
       idle(CFG_MARGIN);
       learning_track(0, 0);
+    endtask
+
+
+    // memory self-test (release 1.5)
+
+    function automatic bit [31:0] test_control(bit [8:0] inject_address, bit [9:0] inject, bit start = 1);
+      return {6'b0, inject, 3'b0, inject_address, 3'b0, start};
+    endfunction
+
+    // a START write; an accepted one starts the models' test at its acknowledge
+    task automatic test_start(bit [8:0] inject_address, bit [9:0] inject, bit accept, string what);
+      bit [31:0] data;
+      bit err;
+      bit done;
+      apb_access(1, A_BIST_CTRL, test_control(inject_address, inject), data, err, 0, done);
+      if (!done)
+        return;
+      if (accept && err)
+        fail($sformatf("%s: START ended with PSLVERR", what));
+      if (!accept && !err)
+        fail($sformatf("%s: START was accepted", what));
+      if (accept && !err) begin
+        foreach (models[i])
+          models[i].test_start(inject_address, inject);
+        test_ack_cycle = cycle;
+      end
+    endtask
+
+    // while BUSY reads 1, DONE is low and the flags can only be those that the end will show
+    function automatic void busy_check(string what, bit [31:0] data, bit [31:0] due);
+      if (data[1] || data[15:3] != 0 || data[31:26] != 0 || (data[25:16] & ~due[25:16]) != 0
+          || data[2] != (data[25:16] != 0))
+        fail($sformatf("%s: BIST_STATUS reads 0x%08x during the test, whose end reads 0x%08x", what, data, due));
+    endfunction
+
+    // polls BIST_STATUS until BUSY reads 0; near the end of the march the reads come back to back, so
+    // that one starts in the first clk_apb cycle after the end
+    task automatic test_wait(string what);
+      bit [31:0] data;
+      bit [31:0] due;
+      bit err;
+      bit done;
+      bit at_once;
+      longint started;
+      real started_ns;
+      due = models[0].test_status(1);
+      test_busy_cycle = test_ack_cycle;
+      test_busy_ns = $realtime;
+      forever begin
+        at_once = cycle >= test_ack_cycle + MARCH_OPERATIONS - 400;
+        if (!at_once)
+          idle(1000);
+        started = cycle;
+        started_ns = $realtime;
+        apb_access(0, A_BIST_STATUS, 0, data, err, at_once, done);
+        if (err || !done) begin
+          fail($sformatf("%s: a BIST_STATUS read during the test ended with PSLVERR", what));
+          return;
+        end
+        if (!data[0])
+          break;
+        busy_check(what, data, due);
+        test_busy_cycle = started;
+        test_busy_ns = started_ns;
+        if (cycle - test_ack_cycle > 2 * MARCH_OPERATIONS) begin
+          fail($sformatf("%s: BUSY still reads 1 %0d cycles after the START", what, cycle - test_ack_cycle));
+          return;
+        end
+      end
+      foreach (models[i])
+        models[i].test_end();
+      // the sweep starts when BUSY falls, which is no earlier than the last read that saw it high
+      core_release_cycle = test_busy_cycle;
+      if (data != due)
+        fail($sformatf("%s: BIST_STATUS reads 0x%08x in the first read after the test, expected 0x%08x", what, data,
+                       due));
+      if (cycle - test_ack_cycle < MARCH_OPERATIONS - 64)
+        fail($sformatf("%s: BUSY fell %0d cycles after the START", what, cycle - test_ack_cycle));
+    endtask
+
+    // polls BIST_STATUS until the given flags read 1 while BUSY is still high
+    task automatic test_until_flags(bit [9:0] flags, string what);
+      bit [31:0] data;
+      bit [31:0] due;
+      bit err;
+      bit done;
+      due = models[0].test_status(1);
+      forever begin
+        apb_access(0, A_BIST_STATUS, 0, data, err, 0, done);
+        if (err || !done || !data[0]) begin
+          fail($sformatf("%s: BIST_STATUS reads 0x%08x with PSLVERR %0d before the flags 0x%03x showed", what, data,
+                         err, flags));
+          return;
+        end
+        busy_check(what, data, due);
+        if ((data[25:16] & flags) == flags)
+          return;
+        idle(100);
+      end
+    endtask
+
+    task automatic test_results(string what);
+      reg_expect(A_BIST_STATUS, models[0].test_status(), what);
+      for (int n = 0; n < MACROS; n++) begin
+        reg_expect(A_BIST_MASK + 8 * n, models[0].test_mask[n], $sformatf("%s, mask of macro %0d", what, n));
+        reg_expect(A_BIST_ADDR + 8 * n, models[0].test_first[n], $sformatf("%s, address of macro %0d", what, n));
+      end
+    endtask
+
+    // accesses back to back with the read that saw BUSY low: the table holds the last background and
+    // takes a write, and a START is refused while the clear sweep runs and keeps the results
+    task automatic test_after_end(string what);
+      bit [31:0] data;
+      bit err;
+      bit done;
+      int index;
+      index = 'h155;
+      apb_access(0, A_TABLE + 4 * index, 0, data, err, 1, done);
+      if (err || data != checker_word(index))
+        fail($sformatf("%s: table entry %0d reads 0x%08x with PSLVERR %0d right after the test", what, index, data, err));
+      index = 'h0aa;
+      apb_access(1, A_TABLE + 4 * index, table_image[index], data, err, 1, done);
+      if (err)
+        fail($sformatf("%s: a table write right after the test ended with PSLVERR", what));
+      else
+        foreach (models[i])
+          models[i].table_write(index, table_image[index]);
+      apb_access(0, A_TABLE + 4 * index, 0, data, err, 1, done);
+      if (err || data != table_image[index])
+        fail($sformatf("%s: table entry %0d reads 0x%08x with PSLVERR %0d after its write", what, index, data, err));
+      test_start(0, ALL_MACROS, 0, {what, ", START during the clear sweep"});
+      if (cycle - test_busy_cycle >= 516)
+        fail("bench: the START after the test may have met the end of the clear sweep");
+      test_results({what, ", after a START in the clear sweep"});
+    endtask
+
+    // ENABLE low takes effect at the next strobe set, which is not taken
+    task automatic stop_processing(int angle);
+      cfg_write(A_CTRL, 0);
+      settle();
+      present(1, angle, 0);
+    endtask
+
+    // stimulus gathered while rehearsing runs on a copy of the model first, so that the table entries
+    // that its records use can be loaded before it is driven
+    task automatic replay();
+      sample_t sets [$];
+      hds_model scratch;
+      bit used [512];
+      sets = rehearsal;
+      rehearsal.delete();
+      scratch = models[0].clone("scratch");
+      foreach (sets[i])
+        scratch.present(sets[i].strobe, sets[i].angle, sets[i].x);
+      foreach (scratch.unknown_table[i])
+        used[scratch.unknown_table[i]] = 1;
+      for (int i = 0; i < 512; i++)
+        if (used[i])
+          table_load(i, table_image[i]);
+      foreach (sets[i])
+        drive(sets[i].strobe, sets[i].angle, sets[i].x);
+    endtask
+
+    // the clean march that power is measured over (workload run)
+    task automatic test_clean_march(int angle);
+      stop_processing(angle);
+      idle(200);
+      drain();
+      check_status("before the clean march");
+      test_start(0, 0, 1, "clean march");
+      $display("FIGURE bist_start_ns %0d", longint'($realtime));
+      test_wait("clean march");
+      $display("FIGURE bist_end_ns %0d", longint'(test_busy_ns));
+      $display("FIGURE bist_cycles %0d", cycle - test_ack_cycle);
+      test_after_end("clean march");
+      wait_sweep();
+      check_status("after the clean march");
+      test_results("after the clean march");
+    endtask
+
+    // injection into every macro from 0x0aa, and the registers around the results (burst run)
+    task automatic test_every_macro(int angle);
+      int empty [$];
+      stop_processing(angle);
+      idle(200);
+      drain();
+      test_start('h0aa, ALL_MACROS, 1, "injection at 0x0aa");
+      test_wait("injection at 0x0aa");
+      wait_sweep();
+      test_results("injection at 0x0aa");
+
+      // BIST_CTRL reads 0, a write without START changes nothing, and the results ignore writes
+      reg_expect(A_BIST_CTRL, 0, "BIST_CTRL");
+      reg_write(A_BIST_CTRL, test_control('h1ff, ALL_MACROS, 0));
+      reg_write(A_BIST_STATUS, 'hffff_ffff);
+      for (int n = 0; n < MACROS; n++) begin
+        reg_write(A_BIST_MASK + 8 * n, 0);
+        reg_write(A_BIST_ADDR + 8 * n, 'h1ff);
+      end
+      test_results("after writes to the test registers");
+
+      // the addresses around the test registers stay empty
+      empty = '{'h148, 'h14c, 'h150, 'h17c, 'h1d0, 'h1d4, 'h1fc, 'h400, 'h7fc};
+      foreach (empty[i]) begin
+        reg_expect(empty[i], 0, "unmapped address");
+        reg_write(empty[i], 'hffff_ffff);
+        reg_expect(empty[i], 0, "unmapped address after a write");
+      end
+      test_results("after writes to the addresses around the test registers");
+      check_status("after the injection at 0x0aa");
+    endtask
+
+    // refused starts, then a march with sets, table accesses and a START presented during it, and
+    // processing after its clear sweep (merges run)
+    task automatic test_refusals(int base);
+      int pos [$];
+      int marks [int];
+      bit [31:0] data;
+      bit err;
+      bit done;
+      int entry;
+
+      // a START while processing
+      span(pos, 0, 40);
+      mark(marks, 10, 12, 300);
+      fork
+        dtrack(base, pos, marks);
+        begin
+          idle(8);
+          test_start(0, ALL_MACROS, 0, "START while processing");
+        end
+      join
+      reg_expect(A_BIST_STATUS, 0, "BIST_STATUS after a START while processing");
+
+      // DR-26: processing stopped with records waiting at the defect port
+      marks.delete();
+      mark(marks, 10, 12, 310);
+      mark(marks, 20, 22, 320);
+      mark(marks, 30, 32, 330);
+      dtrack(base, pos, marks);
+      dfct_ready_mode = 1;
+      marks.delete();
+      fork
+        dtrack(base, pos, marks);
+        begin
+          idle(10);
+          cfg_write(A_CTRL, 0);
+        end
+      join
+      settle();
+      present(1, base, 0);
+      idle(100);
+      if (!dfct_valid)
+        fail("bench: no defect record waits at the port");
+      test_start(0, ALL_MACROS, 0, "START with a defect record waiting");
+      reg_expect(A_BIST_STATUS, 0, "BIST_STATUS after a START with a defect record waiting");
+      dfct_ready_mode = 0;
+      idle(100);
+      drain();
+
+      // DR-26: and with records waiting at the haze port; the track's object stays open
+      cfg_write(A_CTRL, 1);
+      settle();
+      haze_ready_mode = 1;
+      pos.delete();
+      span(pos, 0, 30);
+      marks.delete();
+      mark(marks, 20, 22, 340);
+      fork
+        dtrack(base, pos, marks);
+        begin
+          idle(4);
+          cfg_write(A_CTRL, 0);
+        end
+      join
+      settle();
+      present(1, base, 0);
+      idle(100);
+      if (!haze_valid)
+        fail("bench: no haze record waits at the port");
+      test_start(0, ALL_MACROS, 0, "START with a haze record waiting");
+      reg_expect(A_BIST_STATUS, 0, "BIST_STATUS after a START with a haze record waiting");
+      haze_ready_mode = 0;
+      idle(100);
+      drain();
+      check_status("after the refused starts");
+
+      // the march, with injection into the run store and the slices from 0x055; sets without a
+      // strobe are presented from before the START until after the end, and tracks with objects
+      // during the test
+      idle_sets = 1;
+      idle(20);
+      test_start('h055, SLICE_MACROS | 10'h010, 1, "injection at 0x055");
+      entry = 'h123;
+      pos.delete();
+      span(pos, 0, 60);
+      marks.delete();
+      mark(marks, 10, 14, 500);
+      mark(marks, 40, 41, 600);
+      fork
+        repeat (3)
+          dtrack(base, pos, marks);
+        begin
+          idle(20);
+          apb_access(0, A_TABLE + 4 * entry, 0, data, err, 0, done);
+          if (!err || data != 0)
+            fail($sformatf("a table read during the test ended with PSLVERR %0d data 0x%08x", err, data));
+          apb_access(1, A_TABLE + 4 * entry, table_image[entry], data, err, 0, done);
+          if (!err)
+            fail("a table write during the test ended without PSLVERR");
+          test_start(0, ALL_MACROS, 0, "START during the test");
+          check_status("during the test");
+        end
+      join
+      // received during the test and active from the first strobe set after its sweep
+      cfg_write(A_CTRL, 1);
+      test_wait("injection at 0x055");
+      idle(40);
+      idle_sets = 0;
+      test_start('h0aa, ALL_MACROS, 0, "START during the clear sweep");
+      if (cycle - test_busy_cycle >= 516)
+        fail("bench: the START after the test may have met the end of the clear sweep");
+      wait_sweep();
+      test_results("injection at 0x055");
+      check_status("after the test");
+      reg_expect(A_TABLE + 4 * entry, checker_word(entry), "table entry written during the test");
+
+      // processing after the sweep: DR-2's nested merges again, with the table entries reloaded
+      rehearsing = 1;
+      learning_track(0, 0);
+      for (int t = 0; t < 5; t++) begin
+        pos.delete();
+        marks.delete();
+        span(pos, 0, 40);
+        if (t == 0) begin
+          mark(marks, 10, 12, 300);
+          mark(marks, 20, 22, 400);
+          mark(marks, 30, 32, 500);
+        end
+        if (t == 1) begin
+          mark(marks, 10, 12, 310);
+          mark(marks, 20, 32, 320);
+        end
+        if (t == 2)
+          mark(marks, 10, 22, 330);
+        dtrack(base, pos, marks);
+      end
+      rehearsing = 0;
+      part_begin();
+      replay();
+      part_end("nested merges after the test", 1);
+      idle(300);
+      drain();
+      check_status("after processing that follows the test");
+    endtask
+
+    // the track pattern of the reset runs after a sweep, with the table entries reloaded
+    task automatic ramp_after_test();
+      int marks [int];
+      rehearsing = 1;
+      learning_track(40, 24);
+      mark(marks, 60, 62, 800);
+      mark(marks, 100, 104, 500);
+      ramp_track(marks);
+      marks.delete();
+      ramp_track(marks);
+      ramp_track(marks);
+      rehearsing = 0;
+      replay();
+      idle(100);
+      drain();
+    endtask
+
+    // a core reset alone in mid-test (core_reset run)
+    task automatic test_core_reset_test();
+      bit [31:0] data;
+      bit err;
+      bit done;
+
+      // a START during a core reset and during the sweep after it
+      core_reset_assert();
+      idle(4);
+      apb_access(1, A_BIST_CTRL, test_control(0, ALL_MACROS), data, err, 0, done);
+      if (!err)
+        fail("a START during a core reset ended without PSLVERR");
+      @(posedge clk_apb);
+      #(0.3 + release_delay(apb_period / 4.0 - 0.6));
+      core_reset_release();
+      repeat (10)
+        @(apb_tick);
+      test_start(0, ALL_MACROS, 0, "START during the clear sweep after a core reset");
+      if (cycle - core_release_cycle >= 516)
+        fail("bench: the START after the core reset may have met the end of the clear sweep");
+      wait_sweep();
+      test_results("after a core reset");
+
+      // every flag set, then the reset; BIST_STATUS reads 0 with PSLVERR during it and 0 right after it
+      test_start(0, ALL_MACROS, 1, "injection at 0x000 with a core reset");
+      test_until_flags(ALL_MACROS, "injection at 0x000 with a core reset");
+      core_reset_assert();
+      idle(4);
+      apb_access(0, A_BIST_STATUS, 0, data, err, 0, done);
+      if (!err || data != 0)
+        fail($sformatf("a BIST_STATUS read during a core reset ended with PSLVERR %0d data 0x%08x", err, data));
+      @(posedge clk_apb);
+      #(0.3 + release_delay(apb_period / 4.0 - 0.6));
+      core_reset_release();
+      @(apb_tick);
+      apb_access(0, A_BIST_STATUS, 0, data, err, 1, done);
+      if (!done || data != 0)
+        fail($sformatf("BIST_STATUS reads 0x%08x with PSLVERR %0d just after a core reset in mid-test", data, err));
+      repeat (10)
+        @(apb_tick);
+      wait_sweep();
+      test_results("after a core reset in mid-test");
+      check_status("after a core reset in mid-test");
+      idle(CFG_MARGIN);
+      ramp_after_test();
+      check_status("after processing that follows a core reset in mid-test");
+    endtask
+
+    // an APB reset alone in mid-test (apb_reset run)
+    task automatic test_apb_reset_test();
+      bit [31:0] data;
+
+      stop_processing(40 * 128);
+      idle(200);
+      drain();
+      test_start('h155, ALL_MACROS, 1, "injection at 0x155 with an APB reset");
+      idle(1000);
+      apb_reset_hold(20);
+      apb_reset_release_read(A_BIST_STATUS, data);
+      if (data != 1)
+        fail($sformatf("BIST_STATUS reads 0x%08x just after an APB reset in mid-test", data));
+      reg_expect(A_CTRL, 0, "CTRL after an APB reset in mid-test");
+      test_wait("injection at 0x155 with an APB reset");
+      wait_sweep();
+      test_results("after an APB reset in mid-test");
+      check_status("after an APB reset in mid-test");
+      restore_config(15);
+      idle(CFG_MARGIN);
+      ramp_after_test();
+      check_status("after processing that follows an APB reset in mid-test");
     endtask
 
   endclass
