@@ -3710,7 +3710,7 @@ module hds_tb;
     endtask
 
     // accesses back to back with the read that saw BUSY low: the table holds the last background and
-    // takes a write, and a START is refused while the clear sweep runs and keeps the results
+    // takes a write, and a START is refused while the clear sweep runs
     task automatic test_after_end(string what);
       bit [31:0] data;
       bit err;
@@ -3733,7 +3733,6 @@ module hds_tb;
       test_start(0, ALL_MACROS, 0, {what, ", START during the clear sweep"});
       if (cycle - test_busy_cycle >= 516)
         fail("bench: the START after the test may have met the end of the clear sweep");
-      test_results({what, ", after a START in the clear sweep"});
     endtask
 
     // ENABLE low takes effect at the next strobe set, which is not taken
@@ -3777,7 +3776,7 @@ module hds_tb;
       test_after_end("clean march");
       wait_sweep();
       check_status("after the clean march");
-      test_results("after the clean march");
+      test_results("after the clean march and a START in its sweep");
     endtask
 
     // injection into every macro from 0x0aa, and the registers around the results (burst run)
