@@ -3644,14 +3644,16 @@ module hds_tb;
       bit done;
       bit at_once;
       longint started;
+      longint near;
       real started_ns;
       due = models[0].test_status(1);
       test_busy_cycle = test_ack_cycle;
       test_busy_ns = $realtime;
+      near = test_ack_cycle + MARCH_OPERATIONS - 400;
       forever begin
-        at_once = cycle >= test_ack_cycle + MARCH_OPERATIONS - 400;
+        at_once = cycle >= near;
         if (!at_once)
-          idle(1000);
+          idle((near - cycle < 1000) ? int'(near - cycle) : 1000);
         started = cycle;
         started_ns = $realtime;
         apb_access(0, A_BIST_STATUS, 0, data, err, at_once, done);
