@@ -3811,6 +3811,10 @@ module hds_tb;
       end
       test_results("after writes to the addresses around the test registers");
       check_status("after the injection at 0x0aa");
+
+      // the next start clears DONE and every result at once; the run ends during that test
+      test_start(0, 0, 1, "start after an injection");
+      test_results("right after a start that follows an injection");
     endtask
 
     // refused starts, then a march with sets, table accesses and a START presented during it, and
@@ -3823,17 +3827,20 @@ module hds_tb;
       bit done;
       int entry;
 
-      // a START while processing
-      span(pos, 0, 40);
-      mark(marks, 10, 12, 300);
+      // a START while processing, with sets in one bin and no object, so that no record is on its way
       fork
-        dtrack(base, pos, marks);
         begin
-          idle(8);
+          present(1, base, 0);
+          for (int i = 1; i < 200; i++)
+            present(0, base + i % 120, 0);
+        end
+        begin
+          idle(40);
           test_start(0, ALL_MACROS, 0, "START while processing");
         end
       join
       reg_expect(A_BIST_STATUS, 0, "BIST_STATUS after a START while processing");
+      span(pos, 0, 40);
 
       // DR-26: processing stopped with records waiting at the defect port
       marks.delete();
