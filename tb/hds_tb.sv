@@ -3803,7 +3803,7 @@ module hds_tb;
       end
 
       // the addresses around the test registers stay empty
-      empty = '{'h148, 'h17c, 'h1d0, 'h7fc};
+      empty = '{'h148, 'h14c, 'h17c, 'h1d0, 'h7fc};
       foreach (empty[i]) begin
         reg_expect(empty[i], 0, "unmapped address");
         reg_write(empty[i], 'hffff_ffff);
