@@ -292,3 +292,6 @@ include scripts/feasibility.mk
 
 # the profile write proof: a write enable held at 1 changes no output of a channel
 include tests/formal/profile_write.mk
+
+# the memory self-test against faulty macro models
+include tests/mbist_faults.mk
