@@ -295,3 +295,6 @@ include tests/formal/profile_write.mk
 
 # the memory self-test against faulty macro models
 include tests/mbist_faults.mk
+
+# the bench and model of release 1.4 on the current RTL
+include tests/bench_1_4.mk
