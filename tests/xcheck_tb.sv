@@ -104,6 +104,29 @@ module xcheck_tb;
       $error("%0.3f ns: %s is unknown after reset (%h)", $realtime, name, value);
   endfunction
 
+  // BIST enable pins, from the fifth clk_core edge after the core reset pin fell: two edges for the
+  // macro reset, one for the access enables and one more for BIST_EN
+  localparam int BIST_MACROS = 10;
+  localparam int BIST_CHECK_EDGE = 5;
+
+  int core_edges = 0;
+  int bist_macros = 0;
+  int bist_checks = 0;
+
+  always @(posedge clk_core)
+    core_edges <= core_edges + 1;
+
+  function automatic void bist_pin(string name, logic value);
+    bist_checks++;
+    if ($isunknown(value))
+      unknown(name, 64'(value));
+    else if (value) begin
+      errors++;
+      if (errors <= 20)
+        $error("%0.3f ns: %s is high after reset", $realtime, name);
+    end
+  endfunction
+
   always @(posedge clk_core) begin
     if (checking) begin
       core_checks++;
@@ -258,6 +281,12 @@ module xcheck_tb;
 
     $display("xcheck: %0d core and %0d apb cycles checked, %0d apb transfers, %0d defect and %0d haze records",
              core_checks, apb_checks, apb_transfers, dfct_records, haze_records);
+    $display("xcheck: BIST enable pins of %0d macros low from clk_core edge %0d on, %0d pin checks",
+             bist_macros, BIST_CHECK_EDGE, bist_checks);
+    if (bist_macros != BIST_MACROS) begin
+      errors++;
+      $error("the BIST enable pins of %0d macros were checked, %0d expected", bist_macros, BIST_MACROS);
+    end
     if (dfct_records == 0 || haze_records == 0) begin
       errors++;
       $error("no %s record was seen, so its data went unchecked", dfct_records == 0 ? "defect" : "haze");
@@ -317,6 +346,60 @@ module xcheck_macro_1p (
   end
 
 endmodule
+
+// Every BIST enable pin stays low without a test. The pins carry the macros' own names, which the
+// netlist keeps, so the same binding serves both.
+module xcheck_bist_2p (
+  input logic A_BIST_EN,
+  input logic A_BIST_MEN,
+  input logic A_BIST_WEN,
+  input logic A_BIST_REN,
+  input logic B_BIST_EN,
+  input logic B_BIST_MEN,
+  input logic B_BIST_WEN,
+  input logic B_BIST_REN
+);
+
+  initial xcheck_tb.bist_macros++;
+
+  always @(posedge xcheck_tb.clk_core) begin
+    if (xcheck_tb.core_edges >= xcheck_tb.BIST_CHECK_EDGE - 1) begin
+      xcheck_tb.bist_pin($sformatf("%m: A_BIST_EN"), A_BIST_EN);
+      xcheck_tb.bist_pin($sformatf("%m: A_BIST_MEN"), A_BIST_MEN);
+      xcheck_tb.bist_pin($sformatf("%m: A_BIST_WEN"), A_BIST_WEN);
+      xcheck_tb.bist_pin($sformatf("%m: A_BIST_REN"), A_BIST_REN);
+      xcheck_tb.bist_pin($sformatf("%m: B_BIST_EN"), B_BIST_EN);
+      xcheck_tb.bist_pin($sformatf("%m: B_BIST_MEN"), B_BIST_MEN);
+      xcheck_tb.bist_pin($sformatf("%m: B_BIST_WEN"), B_BIST_WEN);
+      xcheck_tb.bist_pin($sformatf("%m: B_BIST_REN"), B_BIST_REN);
+    end
+  end
+
+endmodule
+
+module xcheck_bist_1p (
+  input logic A_BIST_EN,
+  input logic A_BIST_MEN,
+  input logic A_BIST_WEN,
+  input logic A_BIST_REN
+);
+
+  initial xcheck_tb.bist_macros++;
+
+  always @(posedge xcheck_tb.clk_core) begin
+    if (xcheck_tb.core_edges >= xcheck_tb.BIST_CHECK_EDGE - 1) begin
+      xcheck_tb.bist_pin($sformatf("%m: A_BIST_EN"), A_BIST_EN);
+      xcheck_tb.bist_pin($sformatf("%m: A_BIST_MEN"), A_BIST_MEN);
+      xcheck_tb.bist_pin($sformatf("%m: A_BIST_WEN"), A_BIST_WEN);
+      xcheck_tb.bist_pin($sformatf("%m: A_BIST_REN"), A_BIST_REN);
+    end
+  end
+
+endmodule
+
+bind RM_IHPSG13_2P_512x32_c2_bm_bist xcheck_bist_2p u_xcheck_bist (.*);
+bind RM_IHPSG13_2P_256x32_c2_bm_bist xcheck_bist_2p u_xcheck_bist (.*);
+bind RM_IHPSG13_1P_512x32_c2_bm_bist xcheck_bist_1p u_xcheck_bist (.*);
 
 // a netlist keeps the macros but not their wrappers
 `ifdef XCHECK_NETLIST
