@@ -22,7 +22,7 @@ define mbist_build
 endef
 
 # Folder, cases, and a file for the status, else the recipe fails with the cases. A case passes on exit code
-# 0 with MBIST PASS as its last line and no ERROR line.
+# 0 with MBIST PASS as its last line ahead of the simulator's report, and no ERROR line.
 define mbist_runs
 	@status=0; for name in $(2); do \
 	  log=$(1)/$$name.log; \
@@ -32,7 +32,7 @@ define mbist_runs
 	  end=$$(date +%s%N); \
 	  printf '%-18s %5.1f s  exit %s  %s\n' $$name "$$(echo "($$end - $$start) / 1000000000" | bc -l)" $$code \
 	    "$$(grep -m1 '^MBIST' $$log || echo 'no MBIST line')"; \
-	  if [ $$code = 0 ] && [ "$$(tail -1 $$log)" = "MBIST PASS" ] && ! grep -q '^ERROR\|%Error\|%Fatal' $$log; then \
+	  if [ $$code = 0 ] && [ "$$(grep -v "^- " $$log | tail -1)" = "MBIST PASS" ] && ! grep -q '^ERROR\|%Error\|%Fatal' $$log; then \
 	    grep '^mbist: macro' $$log | sed 's/^/    /'; \
 	  else grep '^ERROR\|%Error\|%Fatal' $$log | head -5; echo "case $$name failed, log: $$log"; status=1; fi; \
 	done; $(if $(3),echo $$status > $(3),exit $$status)
@@ -56,7 +56,7 @@ mbist-faults-selftest: $(RTL_FILES) $(MBIST_BENCH) $(MBIST_FAULT_PACKAGE) $(MBIS
 	$(call mbist_runs,$(MBIST)/selftest,none)
 	$(call mbist_runs,$(MBIST)/selftest,$(MBIST_SELFTEST_CASE),$(MBIST)/selftest/status)
 	@log=$(MBIST)/selftest/$(MBIST_SELFTEST_CASE).log; \
-	if [ "$$(cat $(MBIST)/selftest/status)" != 0 ] && [ "$$(tail -1 $$log)" != "MBIST PASS" ] \
+	if [ "$$(cat $(MBIST)/selftest/status)" != 0 ] && [ "$$(grep -v "^- " $$log | tail -1)" != "MBIST PASS" ] \
 	  && grep -q '^ERROR .*$(MBIST_SELFTEST_CAUGHT)' $$log && ! grep -q '^ERROR .*no DONE' $$log; then \
 	  echo "caught: $$(grep -m1 -o '$(MBIST_SELFTEST_CAUGHT)' $$log)"; \
 	else echo "not caught: $(MBIST_SELFTEST_CASE) with the good models"; exit 1; fi
