@@ -9,8 +9,8 @@ SRAM_MODELS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256
   $(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v)
 CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-CHECK_TARGETS := xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest \
-  scan-shift-reset-selftest reset-sync reset-sync-selftest
+CHECK_TARGETS := xcheck xcheck-selftest xcheck-bist-selftest xcheck-netlist xcheck-netlist-selftest \
+  xcheck-netlist-bist-selftest scan-shift scan-shift-selftest scan-shift-reset-selftest reset-sync reset-sync-selftest
 .PHONY: checks $(CHECK_TARGETS)
 checks: $(CHECK_TARGETS)
 
@@ -48,6 +48,22 @@ xcheck-selftest: xcheck $(XCHECK_FAULT)
 	  && grep -q 'dfct_valid is unknown after reset' $(XCHECK_BROKEN)/run/sim.log; then \
 	  echo "caught: $$(grep -m1 -o 'dfct_valid is unknown after reset.*' $(XCHECK_BROKEN)/run/sim.log)"; \
 	else tail -30 $(XCHECK_BROKEN)/run/sim.log; echo "not caught: $(XCHECK_FAULT)"; exit 1; fi
+
+# A BIST_EN register without reset must fail the check on that macro's pin, not on a compile error or a time-out.
+XCHECK_BIST_FAULT := tests/faults/bist_enable_no_reset.patch
+XCHECK_BIST_BROKEN := $(CHECKS)/xcheck_bist_selftest
+
+xcheck-bist-selftest: xcheck $(XCHECK_BIST_FAULT)
+	@echo "four-state reset check on a copy of the RTL with a BIST_EN register that has no reset"
+	@rm -rf $(XCHECK_BIST_BROKEN)/src
+	@mkdir -p $(XCHECK_BIST_BROKEN)/src
+	@cp --parents $(RTL_FILES) $(XCHECK_BIST_BROKEN)/src/
+	@patch -s -p1 -d $(XCHECK_BIST_BROKEN)/src/$(SOURCE_ROOT) < $(XCHECK_BIST_FAULT) || { echo "$(XCHECK_BIST_FAULT) does not apply"; exit 1; }
+	$(call xcheck_sim,$(addprefix $(XCHECK_BIST_BROKEN)/src/,$(RTL_FILES)),$(XCHECK_BIST_BROKEN)/run)
+	@if [ "$$(cat $(XCHECK_BIST_BROKEN)/run/exit_code)" = 1 ] && grep -q 'XCHECK FAIL' $(XCHECK_BIST_BROKEN)/run/sim.log \
+	  && grep -q '[AB]_BIST_EN is unknown after reset' $(XCHECK_BIST_BROKEN)/run/sim.log; then \
+	  echo "caught: $$(grep -m1 -o 'xcheck_tb\.[^ ]*: [AB]_BIST_EN is unknown after reset.*' $(XCHECK_BIST_BROKEN)/run/sim.log)"; \
+	else tail -30 $(XCHECK_BIST_BROKEN)/run/sim.log; echo "not caught: $(XCHECK_BIST_FAULT)"; exit 1; fi
 
 # The same check on a netlist, where the kit's cell models carry unknowns gate by gate. The netlist is
 # copied first, since the flow can rewrite it during the run. NETLIST=build/hds_top/finish/hds_top.v takes
@@ -89,6 +105,23 @@ xcheck-netlist-selftest: xcheck-netlist scripts/hold_register.py
 	  && grep -q 'dfct_valid is unknown after reset' $(XCHECK_NET_BROKEN)/sim.log; then \
 	  echo "caught: $$(grep -m1 -o 'dfct_valid is unknown after reset.*' $(XCHECK_NET_BROKEN)/sim.log)"; \
 	else tail -30 $(XCHECK_NET_BROKEN)/sim.log; echo "not caught: $$(cat $(XCHECK_NET_BROKEN)/hold.log)"; exit 1; fi
+
+# The BIST_EN register of the table's collar, held the same way, must fail on the table's pin.
+XCHECK_BIST_HELD := u_class.u_tbl_bist.bist_en
+XCHECK_NET_BIST_BROKEN := $(CHECKS)/xcheck_netlist_bist_selftest
+
+xcheck-netlist-bist-selftest: xcheck-netlist scripts/hold_register.py
+	@echo "four-state reset check on a netlist with a BIST_EN register that never loads"
+	@rm -rf $(XCHECK_NET_BIST_BROKEN)
+	@mkdir -p $(XCHECK_NET_BIST_BROKEN)
+	@python3 -B scripts/hold_register.py --netlist $(XCHECK_NET)/$(TOP).v --register $(XCHECK_BIST_HELD) \
+	  --out $(XCHECK_NET_BIST_BROKEN)/$(TOP).v > $(XCHECK_NET_BIST_BROKEN)/hold.log 2>&1 \
+	  || { cat $(XCHECK_NET_BIST_BROKEN)/hold.log; exit 1; }
+	$(call xcheck_netlist_sim,$(XCHECK_NET_BIST_BROKEN)/$(TOP).v,$(XCHECK_NET_BIST_BROKEN))
+	@if [ "$$(cat $(XCHECK_NET_BIST_BROKEN)/exit_code)" = 1 ] && grep -q 'XCHECK FAIL' $(XCHECK_NET_BIST_BROKEN)/sim.log \
+	  && grep -q 'u_tbl.*A_BIST_EN is unknown after reset' $(XCHECK_NET_BIST_BROKEN)/sim.log; then \
+	  echo "caught: $$(grep -m1 -o 'xcheck_tb\.[^ ]*: A_BIST_EN is unknown after reset.*' $(XCHECK_NET_BIST_BROKEN)/sim.log)"; \
+	else tail -30 $(XCHECK_NET_BIST_BROKEN)/sim.log; echo "not caught: $$(cat $(XCHECK_NET_BIST_BROKEN)/hold.log)"; exit 1; fi
 
 # Scan shift through every chain. The netlist and the chain listing are copied first, since the flow can
 # rewrite them during the run.
