@@ -60,3 +60,27 @@ mbist-faults-selftest: $(RTL_FILES) $(MBIST_BENCH) $(MBIST_FAULT_PACKAGE) $(MBIS
 	  && grep -q '^ERROR .*$(MBIST_SELFTEST_CAUGHT)' $$log && ! grep -q '^ERROR .*no DONE' $$log; then \
 	  echo "caught: $$(grep -m1 -o '$(MBIST_SELFTEST_CAUGHT)' $$log)"; \
 	else echo "not caught: $(MBIST_SELFTEST_CASE) with the good models"; exit 1; fi
+
+# quiet cycles: the wrappers' assertion must fire on a copy of the RTL whose profile read enable is not held
+# during the test, with the sets that the bench presents meanwhile, and must stay silent on the RTL itself
+QUIET_CYCLES := build/checks/quiet_cycles
+QUIET_CYCLES_FAULT := tests/faults/profile_read_enable_unheld.patch
+QUIET_CYCLES_MESSAGE := functional enable while the self-test holds the macro\|access enable next to a change of BIST_EN
+
+.PHONY: quiet-cycles-selftest
+quiet-cycles-selftest: $(RTL_FILES) $(MBIST_BENCH) $(MBIST_FAULT_PACKAGE) $(MBIST_GOOD_MODELS) $(QUIET_CYCLES_FAULT)
+	@echo "quiet-cycle assertion on the RTL and on a copy with $(notdir $(QUIET_CYCLES_FAULT))"
+	$(call mbist_build,$(RTL_FILES),$(MBIST_GOOD_MODELS),$(QUIET_CYCLES)/clean)
+	$(call mbist_runs,$(QUIET_CYCLES)/clean,none,$(QUIET_CYCLES)/clean/status)
+	@if grep -q '$(QUIET_CYCLES_MESSAGE)\|Assertion failed' $(QUIET_CYCLES)/clean/none.log; then \
+	  grep -m3 'Assertion failed' $(QUIET_CYCLES)/clean/none.log; echo "the assertion fires on the RTL itself"; exit 1; fi
+	@rm -rf $(QUIET_CYCLES)/src
+	@mkdir -p $(QUIET_CYCLES)/src
+	@cp --parents $(RTL_FILES) $(QUIET_CYCLES)/src/
+	@patch -s -p1 -d $(QUIET_CYCLES)/src < $(QUIET_CYCLES_FAULT) || { echo "$(QUIET_CYCLES_FAULT) does not apply"; exit 1; }
+	$(call mbist_build,$(addprefix $(QUIET_CYCLES)/src/,$(RTL_FILES)),$(MBIST_GOOD_MODELS),$(QUIET_CYCLES)/run)
+	$(call mbist_runs,$(QUIET_CYCLES)/run,none,$(QUIET_CYCLES)/run/status)
+	@log=$(QUIET_CYCLES)/run/none.log; \
+	if [ "$$(cat $(QUIET_CYCLES)/run/status)" != 0 ] && grep -q 'Assertion failed.*u_ch[0-3]\.u_prof: \($(QUIET_CYCLES_MESSAGE)\)' $$log; then \
+	  echo "caught: $$(grep -m1 -o 'Assertion failed.*' $$log)"; \
+	else tail -5 $$log; echo "not caught: $(QUIET_CYCLES_FAULT)"; exit 1; fi

@@ -19,6 +19,10 @@ module mbist_tb;
   logic        rst_core_n = 1'b0;
   logic        apb_presetn = 1'b0;
 
+  logic        smp_valid = 1'b0;
+  logic [15:0] smp_ch [4] = '{default: '0};
+  logic [15:0] smp_angle = '0;
+
   logic        dfct_valid;
   logic [63:0] dfct_data;
   logic        haze_valid;
@@ -39,12 +43,12 @@ module mbist_tb;
     .rst_core_n (rst_core_n),
     .clk_apb    (clk_apb),
     .apb_presetn(apb_presetn),
-    .smp_valid  (1'b0),
-    .smp_ch0    (16'd0),
-    .smp_ch1    (16'd0),
-    .smp_ch2    (16'd0),
-    .smp_ch3    (16'd0),
-    .smp_angle  (16'd0),
+    .smp_valid  (smp_valid),
+    .smp_ch0    (smp_ch[0]),
+    .smp_ch1    (smp_ch[1]),
+    .smp_ch2    (smp_ch[2]),
+    .smp_ch3    (smp_ch[3]),
+    .smp_angle  (smp_angle),
     .smp_track  (1'b0),
     .dfct_valid (dfct_valid),
     .dfct_data  (dfct_data),
@@ -78,6 +82,18 @@ module mbist_tb;
     cycle <= cycle + 1;
 
   int errors = 0;
+
+  // Sets arrive in every cycle from just before the start until DONE is read. The core ignores them,
+  // but the profile read enable once followed smp_valid, which the wrappers' quiet-cycle assertions
+  // must see held low.
+  bit sets_on = 1'b0;
+
+  always @(negedge clk_core) begin
+    smp_valid = sets_on;
+    smp_angle = smp_angle + 16'd64;
+    foreach (smp_ch[channel])
+      smp_ch[channel] = 16'($urandom_range(900, 30000));
+  end
 
   function automatic void fail(string text);
     errors++;
@@ -232,6 +248,7 @@ module mbist_tb;
       fail("the clear sweep did not end");
 
     // start, no injection
+    sets_on = 1'b1;
     apb_access(1'b1, A_BIST_CTRL, 32'h1, data, error);
     if (error)
       fail("the start write ended with pslverr");
@@ -242,6 +259,7 @@ module mbist_tb;
       reg_read(A_BIST_STATUS, status);
       polls++;
     end while (status[1] !== 1'b1 && cycle - started < TEST_LIMIT);
+    sets_on = 1'b0;
     if (status[1] === 1'b1)
       $display("mbist: DONE read %0d clk_core cycles after the start write", cycle - started);
     else
