@@ -196,7 +196,8 @@ signoff-ci:
 
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
   forward-bench forward-bench-selftest flag-latency flag-latency-selftest prove-grouper prove-grouper-selftest \
-  prove-result-gate prove-result-gate-selftest prove-profile-write prove-profile-write-selftest
+  prove-result-gate prove-result-gate-selftest prove-profile-write prove-profile-write-selftest mbist-faults \
+  mbist-faults-selftest quiet-cycles-selftest bench-1-4 bench-1-4-selftest
 
 # the whole sign-off from the sources; SIGNOFF_FLAGS=--record writes the recorded figures anew: layout to GDS, the
 # hand-off views, the command and the project's own checks
@@ -208,7 +209,9 @@ signoff: gds views check-backend
 	  spare-table-selftest global-route-selftest table-reset table-reset-selftest reset-compare reset-compare-selftest \
 	  prove-object-id prove-object-id-selftest prove-result-gate prove-result-gate-selftest forward-bench \
 	  forward-bench-selftest flag-latency flag-latency-selftest check-floorplan check-floorplan-selftest \
-	  prove-profile-write prove-profile-write-selftest NETLIST=$(BUILD)/finish/$(TOP).v
+	  prove-profile-write prove-profile-write-selftest mbist-faults mbist-faults-selftest quiet-cycles-selftest \
+	  bench-1-4 bench-1-4-selftest bench-1-4-copies xcheck-bist-selftest xcheck-netlist-bist-selftest \
+	  NETLIST=$(BUILD)/finish/$(TOP).v
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 	$(MAKE) census census-selftest gating-table-selftest
 
