@@ -18,7 +18,7 @@ foreach master $macro_masters {
 }
 set wire_rc_file $platform_dir/setRC.tcl
 set site CoreSite
-set thread_count 4
+set thread_count 8
 
 # synthesis
 set top hds_top
