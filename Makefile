@@ -246,7 +246,8 @@ report-exceptions: $(ROUTED) scripts/report_exceptions.tcl tests/exceptions.tsv 
 	done; exit $$status
 
 # A false path between the two stages of a clk_core synchronizer, added to the func constraints, must be
-# the one pair that fails the report, with the reset pins' pairs backed as in func.
+# the one pair that fails the report, with the reset pins' pairs backed as in func. So must a data check on a
+# macro's functional enable, which no row lists.
 report-exceptions-selftest: $(ROUTED) scripts/report_exceptions.tcl tests/exceptions.tsv
 	@rm -rf $(EXCEPTIONS)/selftest
 	@mkdir -p $(EXCEPTIONS)/selftest
@@ -259,6 +260,15 @@ report-exceptions-selftest: $(ROUTED) scripts/report_exceptions.tcl tests/except
 	  caught='^FAIL: func: set_false_path -from u_cdc.u_cfg_req.meta.* launched and captured by clk_core'; \
 	  if ! grep -q "$$caught" $$log || [ "$$(grep -c '^FAIL: func: ' $$log)" != 1 ]; then echo "failed otherwise: same_clock.sdc"; tail -5 $$log; exit 1; fi; \
 	  echo "caught: same_clock.sdc ($$(grep -m1 "$$caught" $$log))"
+	@{ cat constraints/func.sdc; \
+	  echo 'set_data_check -from [get_pins {u_ch0.u_prof.u_mem/A_CLK}] -to [get_pins {u_ch0.u_prof.u_mem/A_MEN}] -setup 0.5'; } \
+	  > $(EXCEPTIONS)/selftest/unlisted_check.sdc
+	@log=$(EXCEPTIONS)/selftest/unlisted_check.log; \
+	  if SDC=$(EXCEPTIONS)/selftest/unlisted_check.sdc MODE=func OUT_DIR=$(EXCEPTIONS)/selftest $(CHECK_RUN) scripts/report_exceptions.tcl \
+	    > $$log 2>&1; then echo "not caught: unlisted_check.sdc"; exit 1; fi; \
+	  caught='^FAIL: func: set_data_check .* -to u_ch0.u_prof.u_mem/A_MEN checks 1 endpoints .* no row of'; \
+	  if ! grep -q "$$caught" $$log || [ "$$(grep -c '^FAIL: func: ' $$log)" != 1 ]; then echo "failed otherwise: unlisted_check.sdc"; tail -5 $$log; exit 1; fi; \
+	  echo "caught: unlisted_check.sdc ($$(grep -m1 "$$caught" $$log))"
 
 # own checks: four-state reset check and scan shift
 include tools/checks.mk

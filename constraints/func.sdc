@@ -54,6 +54,24 @@ set_input_delay {*}$apb_edge -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_edge -max [expr {$apb_period / 4}] [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_edge -min 0.0 [get_ports {scan_out[7]}]
 
+# macro self-test enables
+# BIST_EN hands a macro port from its functional pins to its BIST pins, clock included, and has no arc in the
+# Liberty. It comes from a register with no logic after it, and every access enable of both input sets is low in
+# the cycle before and the cycle after each clk_core edge at which it changes (the wrappers assert this), so a
+# one-cycle check against both clock pins of the port keeps each change inside that quiet window. Its margins are
+# the largest setup and hold of the access enables in the slow Liberty (0.97 and 0.94 ns), rounded up.
+set bist_enable_setup 1.0
+set bist_enable_hold 0.95
+foreach enable [get_pins {*/A_BIST_EN */B_BIST_EN}] {
+  regexp {^(.*)/([AB])_BIST_EN$} [get_full_name $enable] -> macro port
+  foreach clock_pin [get_pins [list $macro/${port}_CLK $macro/${port}_BIST_CLK]] {
+    # setup of BIST_EN before the port's clock, for the quiet cycles above
+    set_data_check -from $clock_pin -to $enable -setup $bist_enable_setup
+    # hold of BIST_EN after the port's clock, for the quiet cycles above
+    set_data_check -from $clock_pin -to $enable -hold $bist_enable_hold
+  }
+}
+
 # crossings, clk_apb to clk_core: the clocks are asynchronous, and one clk_core period lets every bit of a held word settle before its synchronized request
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # crossings, clk_core to clk_apb: acknowledges and held status or table words, bounded alike

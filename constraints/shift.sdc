@@ -38,6 +38,24 @@ set apb_outputs [get_ports {scan_out[7] apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb_edge -max [expr {$scan_period / 4}] $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
+# macro self-test enables
+# In shift the BIST_EN register and the access enables move with their chains, so the quiet cycles of func do not
+# hold, and a macro may read or write at any edge. Nothing depends on its words or its read data there, because
+# the capture registers take the chain. What holds is this check: BIST_EN still changes outside the setup and hold
+# window of the port's clock pins, so no edge sees the macro handed between its two input sets. The margins are
+# those of func.
+set bist_enable_setup 1.0
+set bist_enable_hold 0.95
+foreach enable [get_pins {*/A_BIST_EN */B_BIST_EN}] {
+  regexp {^(.*)/([AB])_BIST_EN$} [get_full_name $enable] -> macro port
+  foreach clock_pin [get_pins [list $macro/${port}_CLK $macro/${port}_BIST_CLK]] {
+    # setup of BIST_EN before the port's clock, as above
+    set_data_check -from $clock_pin -to $enable -setup $bist_enable_setup
+    # hold of BIST_EN after the port's clock, as above
+    set_data_check -from $clock_pin -to $enable -hold $bist_enable_hold
+  }
+}
+
 # crossings, scan_clk_apb to scan_clk_core: the scan clocks are asynchronous, and the functional crossings keep their functional bound of one clk_core period, as they are the same wires
 set core_period 6.667
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks scan_clk_apb] -to [get_clocks scan_clk_core]

@@ -8,7 +8,8 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : [file rootname [file 
 set path_count 1000000
 set backed_file [expr {[info exists ::env(BACKED)] ? $::env(BACKED) : "tests/exceptions.tsv"}]
 
-# Every row must name assertions that stand, with their labels, in the file it gives, whatever the mode.
+# Every row must name assertions that stand, with their labels, in the file it gives, whatever the mode. A data
+# check's row may give - for none, and then names the constraints file that holds the check's reason.
 proc read_backed {file} {
   set channel [open $file]
   set lines [split [read $channel] \n]
@@ -25,6 +26,13 @@ proc read_backed {file} {
       error "$file:$number: expected 6 fields separated by tabs, found [llength $fields]"
     }
     lassign $fields mode exception clock endpoints assertions source
+    # a data check cuts no path, so its row may stand without assertions
+    if {$assertions eq "-"} {
+      if {![string match set_data_check* $exception]} {
+        error "$file:$number: only a data check may stand without assertions"
+      }
+      set assertions {}
+    }
     if {![file exists $source]} {
       error "$file:$number: no file $source"
     }
@@ -94,7 +102,7 @@ proc read_listing {file} {
     }
     foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay set_case_analysis
         set_disable_timing set_clock_groups set_logic_zero set_logic_one set_logic_dc set_sense set_clock_sense
-        set_input_delay set_output_delay} {
+        set_input_delay set_output_delay set_data_check} {
       proc $command {args} "lappend ::records \[list $command \$args\]; return"
     }
   }
@@ -189,6 +197,7 @@ proc path_delay {exception} {
   switch [dict get $exception command] {
     set_max_delay { return max }
     set_min_delay { return min }
+    set_data_check { return [expr {"-hold" in $flags ? "min" : "max"}] }
   }
   if {"-setup" in $flags && "-hold" ni $flags} {
     return max
@@ -203,6 +212,9 @@ proc path_delay {exception} {
 # startpoint is asked for alone and gives one path per endpoint, which is exact because every
 # register and port carries one clock at most (checked below).
 proc covered_ends {exception} {
+  if {[dict get $exception command] eq "set_data_check"} {
+    return [checked_ends $exception]
+  }
   if {[llength [dict get $exception from]]} {
     set starts [concat {*}[lmap token [dict get $exception from] { resolve $token }]]
   } else {
@@ -232,6 +244,25 @@ proc covered_ends {exception} {
   return $ends
 }
 
+# A data check adds a check and cuts none. Its -from pin is the clock or signal checked against, so its paths are
+# those that end at its -to pins, by their launch clock and the clock at the -from pin.
+proc checked_ends {exception} {
+  set ends [dict create]
+  foreach token [dict get $exception to] {
+    foreach pin [resolve $token] {
+      set path_ends [find_timing_paths -to $pin -path_delay [path_delay $exception] -group_path_count $::path_count \
+        -endpoint_path_count 1]
+      foreach path_end $path_ends {
+        set endpoint [get_property $path_end endpoint]
+        set launch [object_name [get_property $path_end startpoint_clock]]
+        set capture [object_name [get_property $path_end endpoint_clock]]
+        dict set ends [get_full_name $endpoint] [list $launch $capture [get_property $path_end startpoint] $endpoint]
+      }
+    }
+  }
+  return $ends
+}
+
 # prints the clock pairs of an exception and returns its failures
 proc judge {exception ends} {
   set pairs [dict create]
@@ -248,14 +279,23 @@ proc judge {exception ends} {
     lassign [lindex $paths 0] launch capture startpoint endpoint
     set example "[get_full_name $startpoint] to [get_full_name $endpoint]"
     puts "  $pair: [llength $paths] endpoints, e.g. $example"
-    if {$launch eq $capture && $launch ne "none"} {
+    set data_check [expr {[dict get $exception command] eq "set_data_check"}]
+    if {$data_check || ($launch eq $capture && $launch ne "none")} {
       set row [backing_row $exception $launch $paths]
       if {[llength $row]} {
         dict incr ::backed_uses [dict get $row line]
-        puts "  backed: [llength $paths] endpoints on $launch by [join [dict get $row assertions] {, }] in [dict get $row source]"
+        if {[llength [dict get $row assertions]]} {
+          puts "  backed: [llength $paths] endpoints on $launch by [join [dict get $row assertions] {, }] in [dict get $row source]"
+        } else {
+          puts "  listed: [llength $paths] endpoints on $launch in [dict get $row source]"
+        }
         continue
       }
-      set failure "[describe $exception] covers [llength $paths] endpoints launched and captured by $launch, e.g. $example"
+      if {$data_check} {
+        set failure "[describe $exception] checks [llength $paths] endpoints launched by $launch against $capture, e.g. $example, and no row of $::backed_file lists them"
+      } else {
+        set failure "[describe $exception] covers [llength $paths] endpoints launched and captured by $launch, e.g. $example"
+      }
       puts "FAIL: $::mode: $failure"
       lappend failures $failure
       report_checks -from $startpoint -to $endpoint -path_delay [path_delay $exception] -unconstrained -format full
@@ -287,7 +327,7 @@ run_check "same-clock timing exceptions, $mode" {
   foreach record $records {
     lassign $record command arguments
     switch $command {
-      set_false_path - set_multicycle_path - set_max_delay - set_min_delay {
+      set_false_path - set_multicycle_path - set_max_delay - set_min_delay - set_data_check {
         lappend exceptions [parse_exception $command $arguments]
       }
       set_input_delay - set_output_delay {
