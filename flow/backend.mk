@@ -112,6 +112,7 @@ check-backend-selftest: $(ROUTED) scripts/make_bad_backend.tcl scripts/check_clo
 	$(call expect_failure,LAYOUT=$(BAD)/late_leaf.def,scripts/check_clock_tree.tcl,late_leaf,skew)
 	$(call expect_failure,LAYOUT=$(BAD)/hold_area.def,scripts/check_hold_buffers.tcl,hold_area,hold cells take)
 	$(call expect_failure,SCHEDULE_TABLE=$(BAD)/off_plan.tsv SCHEDULE_OUT=$(BAD)/off_plan_achieved.tsv,scripts/check_schedule.tcl,off_plan,misses its plan)
+	$(call expect_failure,LAYOUT=$(BAD)/bist_leaf.def SCHEDULE_OUT=$(BAD)/bist_leaf_achieved.tsv,scripts/check_schedule.tcl,bist_leaf,A_BIST_CLK of .* misses its plan)
 
 # hand-off checks, reports and the pin table, with their runs and broken inputs in build/handoff
 HANDOFF := build/handoff

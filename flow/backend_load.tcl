@@ -89,14 +89,16 @@ proc match_insts {patterns} {
   return $found
 }
 
-# clock pins of sequential instances, by their Liberty
+# Clock pins of sequential instances, by their Liberty. A macro's BIST clock pins time only its BIST inputs and
+# drive no output, so the timer does not count them as register clocks: every clock pin of a macro is taken.
 proc clock_iterms {insts} {
   set found {}
   foreach inst $insts {
+    set macro [[$inst getMaster] isBlock]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-        if {$pin ne "" && [get_property $pin is_register_clock]} {
+        if {$pin ne "" && ([get_property $pin is_register_clock] || ($macro && [get_property $pin is_clock]))} {
           lappend found $iterm
         }
       }

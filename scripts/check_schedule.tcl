@@ -8,6 +8,7 @@ run_check "skew schedule" {
   set median [median_of [lmap pin [unscheduled_pins $groups] { arrival $pin }]]
   set failed {}
   set rows {}
+  set grouped [dict create]
   foreach group $groups {
     lassign $group name query planned
     set pins [group_clock_pins $query]
@@ -16,11 +17,21 @@ run_check "skew schedule" {
       continue
     }
     set sum 0.0
+    set state pass
     foreach pin $pins {
-      set sum [expr {$sum + [arrival $pin]}]
+      set arrival [arrival $pin]
+      set sum [expr {$sum + $arrival}]
+      set offset [expr {$arrival - $median}]
+
+      # each clock pin of a macro, the BIST clock pins among them, lies within the tolerance of the plan itself
+      set inst [[ord::get_db_block] findInst [string map {\\ {}} [get_full_name [$pin instance]]]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock] && abs($offset - $planned) > $schedule_routed_tolerance} {
+        lappend failed "[get_full_name $pin] of $name at [format %+.3f $offset] ns misses its plan of $planned ns by over\
+          $schedule_routed_tolerance ns"
+        set state fail
+      }
     }
     set achieved [expr {$sum / [llength $pins] - $median}]
-    set state pass
     if {abs($achieved) > $schedule_offset_max} {
       lappend failed "$name at [format %+.3f $achieved] ns lies over $schedule_offset_max ns from the median"
       set state fail
@@ -30,6 +41,21 @@ run_check "skew schedule" {
       set state fail
     }
     lappend rows [list $name $planned [format %.3f $achieved] [format %+.3f [expr {$achieved - $planned}]] [llength $pins] $state]
+    foreach pin $pins {
+      dict set grouped [get_full_name $pin] 1
+    }
+  }
+
+  # every clock pin of every macro is in a group
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -quiet [$inst getName]/*] {
+      if {[get_property $pin is_clock] && ![dict exists $grouped [get_full_name $pin]]} {
+        lappend failed "[get_full_name $pin] is in no group of the schedule"
+      }
+    }
   }
 
   # the reasons come from the planned table

@@ -63,6 +63,24 @@ foreach iterm $loads {
 }
 write_def $out_dir/late_leaf.def
 
+# the BIST clock pin of the first south macro's port A left on that leaf net, where the tree builder would
+# have hung it at the median
+set leaf_name [$leaf getName]
+set block [load_layout]
+set path [lindex $south_row 0]
+set bist_clock ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match $path.* [$inst getName]]} {
+    set bist_clock [$inst findITerm A_BIST_CLK]
+  }
+}
+if {$bist_clock eq "" || $bist_clock eq "NULL"} {
+  error "no A_BIST_CLK pin under $path"
+}
+$bist_clock disconnect
+$bist_clock connect [$block findNet $leaf_name]
+write_def $out_dir/bist_leaf.def
+
 # hold cells of a tenth of the standard-cell area, unplaced
 set block [load_layout]
 set area 0.0

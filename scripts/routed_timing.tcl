@@ -57,15 +57,32 @@ proc schedule_groups {} {
   return $groups
 }
 
-# register clock pins of the instances that the patterns name
+# Register clock pins of the instances that the patterns name, and every clock pin of a macro among them. A
+# macro's BIST clock pins time only its BIST inputs and drive no output, so the timer does not count them as
+# register clocks.
 proc group_clock_pins {query} {
   set pins {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [concat [all_registers -clock_pins] [macro_clock_pins]] {
     set name [string map {\\ {}} [get_full_name [$pin instance]]]
     foreach pattern $query {
       if {[string match $pattern $name]} {
         lappend pins $pin
         break
+      }
+    }
+  }
+  return $pins
+}
+
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -quiet [$inst getName]/*] {
+      if {[get_property $pin is_clock] && ![get_property $pin is_register_clock]} {
+        lappend pins $pin
       }
     }
   }
