@@ -212,6 +212,13 @@ signoff: gds views check-backend
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 	$(MAKE) census census-selftest gating-table-selftest
 
+# power and static IR drop of the finished layout at the memory self-test's activity: the bench run that holds a
+# passing march, timed between its FIGURE lines bist_start_ns and bist_end_ns
+BIST_ACTIVITY ?= bist
+.PHONY: signoff-bist-power
+signoff-bist-power: $(BUILD)/finish/$(TOP).odb
+	signoff run signoff/$(LEVEL).toml -D activity=$(BIST_ACTIVITY) -D window=bist --only power,ir --out build/signoff-bist-power
+
 # the small picture in the README, made from the routed layout's picture
 readme-picture: $(BUILD)/finish/layout.png
 	convert $< -resize 900x -colors 64 PNG8:runs/layout.png

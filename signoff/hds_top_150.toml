@@ -33,10 +33,15 @@ modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
 
+# the bench run whose activity gives power and IR drop, and the name its window's FIGURE lines carry
+[vars]
+activity = "workload"
+window = "workload"
+
 [power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+workload = "test=$activity"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
 
 # over 10,000 cells the kit's extra rules take hours on one core each, and a release leaves them out too
 [decks]
