@@ -58,17 +58,19 @@ set_output_delay {*}$apb_edge -min 0.0 [get_ports {scan_out[7]}]
 # BIST_EN hands a macro port from its functional pins to its BIST pins, clock included, and has no arc in the
 # Liberty. It comes from a register with no logic after it, and every access enable of both input sets is low in
 # the cycle before and the cycle after each clk_core edge at which it changes (the wrappers assert this), so a
-# one-cycle check against both clock pins of the port keeps each change inside that quiet window. Its margins are
+# one-cycle check against both clock pins of the port keeps each change inside that quiet window. The margins are
 # the largest setup and hold of the access enables in the slow Liberty (0.97 and 0.94 ns), rounded up.
-set bist_enable_setup 1.0
-set bist_enable_hold 0.95
+# A data check times its setup at the related pin's edge of the same cycle and its hold at the edge before, so
+# each margin is set one period further: the setup margin less the period, the hold margin plus the period.
+set bist_enable_setup [expr {1.0 - $core_period}]
+set bist_enable_hold [expr {0.95 + $core_period}]
 foreach enable [get_pins {*/A_BIST_EN */B_BIST_EN}] {
   regexp {^(.*)/([AB])_BIST_EN$} [get_full_name $enable] -> macro port
   foreach clock_pin [get_pins [list $macro/${port}_CLK $macro/${port}_BIST_CLK]] {
-    # setup of BIST_EN before the port's clock, for the quiet cycles above
-    set_data_check -from $clock_pin -to $enable -setup $bist_enable_setup
-    # hold of BIST_EN after the port's clock, for the quiet cycles above
-    set_data_check -from $clock_pin -to $enable -hold $bist_enable_hold
+    # setup of BIST_EN before the port's next clock edge, for the quiet cycles above
+    set_data_check -rise_from $clock_pin -to $enable -setup $bist_enable_setup
+    # hold of BIST_EN after the port's clock edge that launched it, for the quiet cycles above
+    set_data_check -rise_from $clock_pin -to $enable -hold $bist_enable_hold
   }
 }
 

@@ -43,16 +43,16 @@ set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 # hold, and a macro may read or write at any edge. Nothing depends on its words or its read data there, because
 # the capture registers take the chain. What holds is this check: BIST_EN still changes outside the setup and hold
 # window of the port's clock pins, so no edge sees the macro handed between its two input sets. The margins are
-# those of func.
-set bist_enable_setup 1.0
-set bist_enable_hold 0.95
+# those of func, each set one scan period further, as there.
+set bist_enable_setup [expr {1.0 - $scan_period}]
+set bist_enable_hold [expr {0.95 + $scan_period}]
 foreach enable [get_pins {*/A_BIST_EN */B_BIST_EN}] {
   regexp {^(.*)/([AB])_BIST_EN$} [get_full_name $enable] -> macro port
   foreach clock_pin [get_pins [list $macro/${port}_CLK $macro/${port}_BIST_CLK]] {
-    # setup of BIST_EN before the port's clock, as above
-    set_data_check -from $clock_pin -to $enable -setup $bist_enable_setup
-    # hold of BIST_EN after the port's clock, as above
-    set_data_check -from $clock_pin -to $enable -hold $bist_enable_hold
+    # setup of BIST_EN before the port's next clock edge, as above
+    set_data_check -rise_from $clock_pin -to $enable -setup $bist_enable_setup
+    # hold of BIST_EN after the port's clock edge that launched it, as above
+    set_data_check -rise_from $clock_pin -to $enable -hold $bist_enable_hold
   }
 }
 

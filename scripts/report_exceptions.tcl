@@ -167,7 +167,7 @@ proc parse_exception {command arguments} {
         incr position
       }
       default {
-        if {$position != [llength $arguments] - 1 || [string match -* $word]} {
+        if {$position != [llength $arguments] - 1 || ([string match -* $word] && ![string is double -strict $word])} {
           error "cannot read $command $arguments"
         }
         dict set exception value $word
