@@ -106,6 +106,14 @@ set supply_pin_layer TopMetal1
 # placement
 set place_density 0.60
 
+# Memory self-test: the registers of each macro's collar lie within this depth of its pin edge, and those of the
+# sequencer in the centre column, the logic band between the run store and the response table.
+set collar_suffix _bist
+set collar_depth 80.0
+set collar_margin 10.0
+set sequencer u_bist
+set centre_macros {u_group.u_store u_class.u_tbl}
+
 # scan
 set scan_chain_count 8
 set scan_apb_chain 7
@@ -116,3 +124,4 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set sync_first_stages {*.meta *.meta$*}
+set clock_gate_cell sg13g2_slgcp_1
