@@ -2,6 +2,7 @@
 # SPARES_USED marks a finished layout and names the spare cells that a change has connected. Filler cells are
 # then left out of the utilization, and of the spare flops only those in use must be on a chain.
 source flow/settings.tcl
+source flow/bist_regions.tcl
 
 set finished [info exists ::env(SPARES_USED)]
 set spares_used [expr {$finished ? $::env(SPARES_USED) : {}}]
@@ -164,6 +165,37 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
       fail "[$inst getName] lies in the $name"
     }
+  }
+}
+
+# memory self-test: the cells that synthesis names under each collar lie by their macro's pin edge, and those of
+# the sequencer in the centre column, each within the margin of its box
+set margin [ord::microns_to_dbu $collar_margin]
+foreach region [bist_regions] {
+  lassign $region name prefix lx ly ux uy
+  set members 0
+  set strays 0
+  set farthest ""
+  foreach inst [$block getInsts] {
+    if {![string match $prefix* [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr members
+    set box [$inst getBBox]
+    set outside [tcl::mathfunc::max 0 [expr {$lx - [$box xMin]}] [expr {[$box xMax] - $ux}] \
+      [expr {$ly - [$box yMin]}] [expr {[$box yMax] - $uy}]]
+    if {$outside > $margin} {
+      incr strays
+      if {$farthest eq "" || $outside > [lindex $farthest 1]} {
+        set farthest [list [$inst getName] $outside]
+      }
+    }
+  }
+  if {!$members} {
+    fail "no cell of $name"
+  } elseif {$strays} {
+    fail "$strays of $members cells of $name lie over $collar_margin um outside ([um $lx] [um $ly]) ([um $ux] [um $uy]) um,\
+      [lindex $farthest 0] by [format %.1f [um [lindex $farthest 1]]] um"
   }
 }
 
@@ -380,6 +412,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# every clock gate's test enable is scan_en, through buffers or pairs of inverters, so shift clocks every flop
+proc from_port {net port} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $port && !$inverted}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match sg13g2_inv_* [$master getName]]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  incr gates
+  if {![from_port [[$inst findITerm SCE] getNet] scan_en]} {
+    fail "the clock gate [$inst getName] takes its test enable from elsewhere than scan_en"
+  }
+}
+
 # die, core, macros and pins exactly where release 1.1 has them
 set floorplan_table tests/cases/floorplan_1_1.tsv
 set floorplan_failures [llength $failures]
@@ -549,4 +613,5 @@ if {[llength $failures]} {
   puts "check of $layout: [llength $failures] failures"
   exit 1
 }
-puts "check of $layout: floorplan, pins, grid layers and $chains scan chains as set, clk_core chains of [join [lsort -integer -unique $lengths] { and }] flops"
+puts "check of $layout: floorplan, pins, grid layers, self-test placement, $chains scan chains and the test enable of\
+  $gates clock gates as set, clk_core chains of [join [lsort -integer -unique $lengths] { and }] flops"

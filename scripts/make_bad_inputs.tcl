@@ -128,6 +128,62 @@ foreach inst [$block getInsts] {
 }
 write_def $out_dir/channel_cell.def
 
+# a register of the first south macro's collar moved to the north side of the band
+set block [load_layout]
+set path [lindex $south_row 0]$collar_suffix
+set north_bottom [[macro [lindex $north_row 0]] getBBox]
+set moved ""
+foreach inst [$block getInsts] {
+  if {[string match $path.* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {[$north_bottom yMin] - 60000}]
+    set moved $inst
+    break
+  }
+}
+if {$moved eq ""} {
+  error "no cell under $path"
+}
+write_def $out_dir/collar_far.def
+
+# a register of the sequencer moved to the west end of the band
+set block [load_layout]
+set box [[macro [lindex $south_row 0]] getBBox]
+set moved ""
+foreach inst [$block getInsts] {
+  if {[string match $sequencer.* [$inst getName]]} {
+    $inst setLocation [expr {[$box xMin] + 20000}] [expr {[$box yMax] + 100000}]
+    set moved $inst
+    break
+  }
+}
+if {$moved eq ""} {
+  error "no cell under $sequencer"
+}
+write_def $out_dir/sequencer_west.def
+
+# the test enable of a clock gate of the self-test taken off scan_en and held low
+set block [load_layout]
+set gate ""
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] eq $clock_gate_cell && ([string match $sequencer.* $name] || [string match *$collar_suffix.* $name])} {
+    set gate $inst
+    break
+  }
+}
+if {$gate eq ""} {
+  error "no clock gate of the self-test"
+}
+set low [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] selftest_low]
+$low setLocation {*}[$gate getLocation]
+$low setPlacementStatus PLACED
+set net [odb::dbNet_create $block selftest_low]
+[$low findITerm L_LO] connect $net
+[$gate findITerm SCE] disconnect
+[$gate findITerm SCE] connect $net
+write_def $out_dir/gate_test_enable.def
+
 # a macro's array supply left unconnected
 set block [load_layout]
 [[macro [lindex $north_row 6]] findITerm VDDARRAY!] disconnect
