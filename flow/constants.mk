@@ -12,7 +12,8 @@ check-constants: $(BUILD)/$(CONSTANTS_STAGE)/$(TOP).odb scripts/check_constants.
 
 # each broken copy of the layout must fail the check for the reason made: case, reason
 CONSTANTS_BAD := $(BUILD)/check_selftest_constants
-CONSTANTS_BAD_CASES := tie_buffer:has.the.constant.net nine_pins:drives.9.pins far_pin:um.from.its.tie.cell
+CONSTANTS_BAD_CASES := tie_buffer:has.the.constant.net nine_pins:drives.9.pins far_pin:um.from.its.tie.cell \
+  tied_enable:A_BIST_EN.is.held.at.0
 
 check-constants-selftest: $(BUILD)/$(CONSTANTS_STAGE)/$(TOP).odb scripts/make_bad_constants.tcl scripts/check_constants.tcl
 	@rm -rf $(CONSTANTS_BAD)

@@ -8,6 +8,21 @@ set tie_masters {sg13g2_tiehi sg13g2_tielo}
 set tie_fanout_max 8
 set tie_reach_max 50.0
 
+# The memory self-test drives these macro pins from its collars and the clock, so none may be constant, and the
+# write mask of the port that it writes must be held at one.
+set bist_driven {
+  RM_IHPSG13_2P_512x32_c2_bm_bist {A_BIST_CLK A_BIST_EN A_BIST_MEN A_BIST_REN A_BIST_ADDR*
+    B_BIST_CLK B_BIST_EN B_BIST_MEN B_BIST_WEN B_BIST_ADDR* B_BIST_DIN*}
+  RM_IHPSG13_2P_256x32_c2_bm_bist {A_BIST_CLK A_BIST_EN A_BIST_MEN A_BIST_REN A_BIST_ADDR*
+    B_BIST_CLK B_BIST_EN B_BIST_MEN B_BIST_WEN B_BIST_ADDR* B_BIST_DIN*}
+  RM_IHPSG13_1P_512x32_c2_bm_bist {A_BIST_CLK A_BIST_EN A_BIST_MEN A_BIST_WEN A_BIST_REN A_BIST_ADDR* A_BIST_DIN*}
+}
+set bist_ones {
+  RM_IHPSG13_2P_512x32_c2_bm_bist {B_BIST_BM*}
+  RM_IHPSG13_2P_256x32_c2_bm_bist {B_BIST_BM*}
+  RM_IHPSG13_1P_512x32_c2_bm_bist {A_BIST_BM*}
+}
+
 # Spare cells bring tie cells of their own, held to the same fanout and reach. Their buffers and inverters alone
 # may sit on a constant net.
 proc is_spare {inst} {
@@ -86,7 +101,7 @@ proc check {} {
       lappend ties $inst
       set net [output_net $inst]
       if {$net ne "NULL"} {
-        lappend queue $net
+        lappend queue [list $net [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi"}]]
       }
     }
   }
@@ -95,12 +110,12 @@ proc check {} {
   }
   set repeaters 0
   while {[llength $queue]} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net value
     set queue [lrange $queue 1 end]
     if {[dict exists $constant [$net getName]]} {
       continue
     }
-    dict set constant [$net getName] 1
+    dict set constant [$net getName] $value
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![is_repeater $inst]} {
@@ -112,7 +127,40 @@ proc check {} {
       }
       set output [output_net $inst]
       if {$output ne "NULL"} {
-        lappend queue $output
+        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        lappend queue [list $output [expr {[get_property $cell is_inverter] ? !$value : $value}]]
+      }
+    }
+  }
+
+  # the self-test's macro pins
+  set bist_pins 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::bist_driven $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set value [expr {$net ne "NULL" && [dict exists $constant [$net getName]] ? [dict get $constant [$net getName]] : ""}]
+      foreach pattern [dict get $::bist_driven $master] {
+        if {[string match $pattern $pin]} {
+          incr bist_pins
+          if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" && ![llength [$net getBTerms]]} {
+            lappend failures "the self-test pin [object_name $iterm] is not driven"
+          } elseif {$value ne ""} {
+            lappend failures "the self-test pin [object_name $iterm] is held at $value"
+          }
+        }
+      }
+      foreach pattern [dict get $::bist_ones $master] {
+        if {[string match $pattern $pin]} {
+          incr bist_pins
+          if {$value ne "1"} {
+            lappend failures "the write mask pin [object_name $iterm] is not held at 1"
+          }
+        }
       }
     }
   }
@@ -178,6 +226,7 @@ proc check {} {
   }
 
   puts "tie_cells [llength $ties]"
+  puts "self_test_macro_pins $bist_pins"
   puts "constant_nets [dict size $constant]"
   puts "tied_pins $pins"
   puts "tied_reset_pins $tied_resets"
@@ -262,4 +311,5 @@ if {[llength $failures]} {
   exit 1
 }
 puts "PASS: constants of $layout: every constant pin on a tie cell of at most $tie_fanout_max pins within\
-  $tie_reach_max um, no buffer or inverter on a constant net"
+  $tie_reach_max um, no buffer or inverter on a constant net, every self-test pin of the macros driven and the\
+  written ports' self-test masks held at 1"

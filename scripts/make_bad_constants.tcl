@@ -145,3 +145,26 @@ $flop setLocation [expr {$inst_x + $step}] $inst_y
 puts "far_pin: [$flop getName] moved [expr {$step > 0 ? "east" : "west"}] by 60 um, now\
   [format %.1f [distance $output $load]] um from [$inst getName]"
 write_def $out_dir/far_pin.def
+
+# the self-test enable of one macro port held low by a tie cell beside it
+set block [load_layout]
+set pin ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm A_BIST_EN]
+    break
+  }
+}
+if {$pin eq "" || $pin eq "NULL"} {
+  error "no macro with an A_BIST_EN pin"
+}
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] selftest_bist_tie]
+lassign [$pin getAvgXY] ok x y
+$tie setLocation $x $y
+$tie setPlacementStatus PLACED
+set net [odb::dbNet_create $block selftest_bist_tie]
+[$tie findITerm L_LO] connect $net
+$pin disconnect
+$pin connect $net
+puts "tied_enable: [[$pin getInst] getName]/A_BIST_EN held low by selftest_bist_tie"
+write_def $out_dir/tied_enable.def
