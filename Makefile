@@ -212,6 +212,13 @@ signoff: gds views check-backend
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
 	$(MAKE) census census-selftest gating-table-selftest
 
+# power and static IR drop of the finished layout at the memory self-test's activity: the bench run that holds a
+# passing march, timed between its FIGURE lines bist_start_ns and bist_end_ns
+BIST_ACTIVITY ?= bist
+.PHONY: signoff-bist-power
+signoff-bist-power: $(BUILD)/finish/$(TOP).odb
+	signoff run signoff/$(LEVEL).toml -D activity=$(BIST_ACTIVITY) -D window=bist --only power,ir --out build/signoff-bist-power
+
 # the small picture in the README, made from the routed layout's picture
 readme-picture: $(BUILD)/finish/layout.png
 	convert $< -resize 900x -colors 64 PNG8:runs/layout.png
@@ -246,7 +253,8 @@ report-exceptions: $(ROUTED) scripts/report_exceptions.tcl tests/exceptions.tsv 
 	done; exit $$status
 
 # A false path between the two stages of a clk_core synchronizer, added to the func constraints, must be
-# the one pair that fails the report, with the reset pins' pairs backed as in func.
+# the one pair that fails the report, with the reset pins' pairs backed as in func. So must a data check on a
+# macro's functional enable, which no row lists.
 report-exceptions-selftest: $(ROUTED) scripts/report_exceptions.tcl tests/exceptions.tsv
 	@rm -rf $(EXCEPTIONS)/selftest
 	@mkdir -p $(EXCEPTIONS)/selftest
@@ -259,6 +267,15 @@ report-exceptions-selftest: $(ROUTED) scripts/report_exceptions.tcl tests/except
 	  caught='^FAIL: func: set_false_path -from u_cdc.u_cfg_req.meta.* launched and captured by clk_core'; \
 	  if ! grep -q "$$caught" $$log || [ "$$(grep -c '^FAIL: func: ' $$log)" != 1 ]; then echo "failed otherwise: same_clock.sdc"; tail -5 $$log; exit 1; fi; \
 	  echo "caught: same_clock.sdc ($$(grep -m1 "$$caught" $$log))"
+	@{ cat constraints/func.sdc; \
+	  echo 'set_data_check -from [get_pins {u_ch0.u_prof.u_mem/A_CLK}] -to [get_pins {u_ch0.u_prof.u_mem/A_MEN}] -setup 0.5'; } \
+	  > $(EXCEPTIONS)/selftest/unlisted_check.sdc
+	@log=$(EXCEPTIONS)/selftest/unlisted_check.log; \
+	  if SDC=$(EXCEPTIONS)/selftest/unlisted_check.sdc MODE=func OUT_DIR=$(EXCEPTIONS)/selftest $(CHECK_RUN) scripts/report_exceptions.tcl \
+	    > $$log 2>&1; then echo "not caught: unlisted_check.sdc"; exit 1; fi; \
+	  caught='^FAIL: func: set_data_check .* -to u_ch0.u_prof.u_mem/A_MEN checks 1 endpoints .* no row of'; \
+	  if ! grep -q "$$caught" $$log || [ "$$(grep -c '^FAIL: func: ' $$log)" != 1 ]; then echo "failed otherwise: unlisted_check.sdc"; tail -5 $$log; exit 1; fi; \
+	  echo "caught: unlisted_check.sdc ($$(grep -m1 "$$caught" $$log))"
 
 # own checks: four-state reset check and scan shift
 include tools/checks.mk
