@@ -67,8 +67,8 @@ puts "outline from [expr {round(100 * $core_utilization)}]%: [format %.2f $core_
 # after RTL freeze the outline stays as it was set, and a netlist that no longer fits it stops the flow
 if {[info exists frozen_core]} {
   lassign $frozen_core core_width core_height
-  if {($cell_area + $macro_area) / ($core_width * $core_height) > $core_utilization + 0.02} {
-    error "floorplan: the netlist fills more than [expr {round(100 * $core_utilization) + 2}]% of the frozen outline"
+  if {($cell_area + $macro_area) / ($core_width * $core_height) > $frozen_utilization_max} {
+    error "floorplan: the netlist fills more than [expr {round(100 * $frozen_utilization_max)}]% of the frozen outline"
   }
 }
 

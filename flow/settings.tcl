@@ -42,6 +42,10 @@ set aspect_ratio 4.0
 
 # core outline in um, fixed at RTL freeze from the synthesized area at 52% starting utilization; it never grows
 set frozen_core {3851.04 963.90}
+
+# The tree, the repairs, the ties and the spares took release 1.4 from 52.8% of the frozen outline at the floorplan
+# to 57.9% placed, so a netlist that starts above 57% would leave the placed layout too close to its 65% ceiling.
+set frozen_utilization_max 0.57
 set channel_width 40.0
 set end_channel_width 20.0
 set table_channel_min 70.0
