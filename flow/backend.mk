@@ -1,7 +1,7 @@
 BACKEND_INPUTS := flow/backend_settings.tcl flow/backend_load.tcl flow/schedule_procs.tcl flow/skew_schedule.tsv \
   tools/backend_hooks.tcl
 
-.PHONY: cts route finish gds views backend-picture congestion-picture loop-slack check-backend check-clock-tree check-hold-buffers \
+.PHONY: cts route finish gds views backend-picture congestion-picture congestion-global-route loop-slack check-backend check-clock-tree check-hold-buffers \
   check-schedule check-backend-selftest
 
 # spare cells, clock tree, skew schedule, timing repair, routing, ECO and the final database
@@ -72,8 +72,19 @@ $(BUILD)/finish/congestion.csv: $(BUILD)/finish/$(TOP).odb flow/congestion.tcl
 	@test -s $@ || { tail -20 $(BUILD)/finish/congestion.log; echo "no heat map written"; exit 1; }
 
 congestion-picture: $(BUILD)/finish/congestion.csv scripts/congestion_picture.py
-	@python3 -B scripts/congestion_picture.py --csv $< --out runs/congestion.png
+	@python3 -B scripts/congestion_picture.py --csv $< --out runs/congestion.png --edges $(BUILD)/finish/pin_edges.tsv
 	@grep -A9 'Final congestion report' $(BUILD)/finish/congestion.log
+
+# the same heat map on the global route's placement, before detailed routing, with the use along the pin edges
+$(BUILD)/global_route/congestion.csv: $(BUILD)/global_route/$(TOP).odb flow/congestion.tcl
+	@CONGESTION_STAGE=global_route QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -gui flow/congestion.tcl \
+	  > $(BUILD)/global_route/congestion.log 2>&1 || { tail -20 $(BUILD)/global_route/congestion.log; exit 1; }
+	@test -s $@ || { tail -20 $(BUILD)/global_route/congestion.log; echo "no heat map written"; exit 1; }
+
+congestion-global-route: $(BUILD)/global_route/congestion.csv scripts/congestion_picture.py
+	@python3 -B scripts/congestion_picture.py --csv $< --out $(BUILD)/global_route/congestion.png \
+	  --edges $(BUILD)/global_route/pin_edges.tsv
+	@grep -A9 'Final congestion report' $(BUILD)/global_route/congestion.log
 
 # the project's own checks on the routed layout, at the slow corner with its extracted parasitics
 CHECK_RUN = openroad -no_splash -exit

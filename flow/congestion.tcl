@@ -1,13 +1,36 @@
+# CONGESTION_STAGE names the stage whose layout is routed again, the finished one by default
 source flow/settings.tcl
 source flow/backend_settings.tcl
 
+set stage [expr {[info exists ::env(CONGESTION_STAGE)] ? $::env(CONGESTION_STAGE) : "finish"}]
+set out_dir $build_dir/$stage
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def $build_dir/finish/$top.def
+read_def $out_dir/$top.def
 set_thread_count $thread_count
+
+# the band along each macro's pin edge, where the self-test's pins sit beside the function's
+proc microns {dbu} {
+  expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+set file [open $out_dir/pin_edges.tsv w]
+foreach {row pins_up} [list $south_row 1 $north_row 0] {
+  foreach {path master} $row {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match $path.* [$inst getName]]} {
+        set box [$inst getBBox]
+        set edge [microns [expr {$pins_up ? [$box yMax] : [$box yMin]}]]
+        set far [expr {$pins_up ? $edge + $collar_depth : $edge - $collar_depth}]
+        puts $file [join [list $path [microns [$box xMin]] [expr {min($edge, $far)}] [microns [$box xMax]] \
+          [expr {max($edge, $far)}]] \t]
+      }
+    }
+  }
+}
+close $file
 
 # the routed wires are taken off, so that the global router sees the final placement alone
 foreach net [[ord::get_db_block] getNets] {
@@ -24,8 +47,8 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -verbose -congestion_report_file $build_dir/finish/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $out_dir/congestion_map.rpt
 
 # the heat map is filled only in a session with the GUI, which runs offscreen here
-gui::dump_heatmap Routing $build_dir/finish/congestion.csv
+gui::dump_heatmap Routing $out_dir/congestion.csv
 exit

@@ -123,3 +123,4 @@ report_checks -scene shift_fast -path_delay min -group_path_count 20 -format sum
 # detailed routing starts only with timing nearly met
 check_modes "global route" $route_setup_floor
 save_stage global_route
+write_def $out_dir/$top.def

@@ -7,6 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--csv", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--scale", type=int, default=2)
+parser.add_argument("--edges", help="bands along the macros' pin edges: name, x0, y0, x1, y1 in um")
 args = parser.parse_args()
 
 tiles = []
@@ -48,3 +49,20 @@ for line in usage:
 header = f"P6 {columns * args.scale} {rows * args.scale} 255\n".encode()
 subprocess.run(["convert", "ppm:-", args.out], input=header + bytes(pixels), check=True)
 print(f"{len(tiles)} tiles of {size} um, highest use {max(tile[4] for tile in tiles):.1f}%")
+
+# use of the tiles whose centres lie in each band along a macro's pin edge
+if args.edges:
+    with open(args.edges) as file:
+        for line in file:
+            fields = line.split("\t")
+            if len(fields) != 5:
+                sys.exit(f"{args.edges}: unparsed line {line.strip()}")
+            name = fields[0]
+            x0, y0, x1, y1 = (float(value) for value in fields[1:])
+            inside = [tile[4] for tile in tiles
+                      if x0 <= (tile[0] + tile[2]) / 2 <= x1 and y0 <= (tile[1] + tile[3]) / 2 <= y1]
+            if not inside:
+                sys.exit(f"{args.edges}: no tile in the band of {name}")
+            inside.sort()
+            print(f"{name}: {len(inside)} tiles, mean {sum(inside) / len(inside):.1f}%, "
+                  f"90th percentile {inside[int(0.9 * (len(inside) - 1))]:.1f}%, highest {inside[-1]:.1f}%")
