@@ -47,14 +47,9 @@ run_check "skew schedule" {
   }
 
   # every clock pin of every macro is in a group
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pin [get_pins -quiet [$inst getName]/*] {
-      if {[get_property $pin is_clock] && ![dict exists $grouped [get_full_name $pin]]} {
-        lappend failed "[get_full_name $pin] is in no group of the schedule"
-      }
+  foreach pin [macro_clock_pins 1] {
+    if {![dict exists $grouped [get_full_name $pin]]} {
+      lappend failed "[get_full_name $pin] is in no group of the schedule"
     }
   }
 

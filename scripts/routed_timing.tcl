@@ -74,14 +74,19 @@ proc group_clock_pins {query} {
   return $pins
 }
 
-proc macro_clock_pins {} {
+# Clock pins of the macros by their Liberty, asked of signal inputs alone: the timer fails on a supply pin.
+proc macro_clock_pins {{all 0}} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    foreach pin [get_pins -quiet [$inst getName]/*] {
-      if {[get_property $pin is_clock] && ![get_property $pin is_register_clock]} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && [get_property $pin is_clock] && ($all || ![get_property $pin is_register_clock])} {
         lappend pins $pin
       }
     }
