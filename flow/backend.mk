@@ -1,7 +1,7 @@
 BACKEND_INPUTS := flow/backend_settings.tcl flow/backend_load.tcl flow/schedule_procs.tcl flow/skew_schedule.tsv \
   tools/backend_hooks.tcl
 
-.PHONY: cts route finish gds views backend-picture congestion-picture loop-slack check-backend check-clock-tree check-hold-buffers \
+.PHONY: cts route finish gds views backend-picture congestion-picture congestion-global-route loop-slack check-backend check-clock-tree check-hold-buffers \
   check-schedule check-backend-selftest
 
 # spare cells, clock tree, skew schedule, timing repair, routing, ECO and the final database
@@ -72,8 +72,19 @@ $(BUILD)/finish/congestion.csv: $(BUILD)/finish/$(TOP).odb flow/congestion.tcl
 	@test -s $@ || { tail -20 $(BUILD)/finish/congestion.log; echo "no heat map written"; exit 1; }
 
 congestion-picture: $(BUILD)/finish/congestion.csv scripts/congestion_picture.py
-	@python3 -B scripts/congestion_picture.py --csv $< --out runs/congestion.png
+	@python3 -B scripts/congestion_picture.py --csv $< --out runs/congestion.png --edges $(BUILD)/finish/pin_edges.tsv
 	@grep -A9 'Final congestion report' $(BUILD)/finish/congestion.log
+
+# the same heat map on the global route's placement, before detailed routing, with the use along the pin edges
+$(BUILD)/global_route/congestion.csv: $(BUILD)/global_route/$(TOP).odb flow/congestion.tcl
+	@CONGESTION_STAGE=global_route QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -gui flow/congestion.tcl \
+	  > $(BUILD)/global_route/congestion.log 2>&1 || { tail -20 $(BUILD)/global_route/congestion.log; exit 1; }
+	@test -s $@ || { tail -20 $(BUILD)/global_route/congestion.log; echo "no heat map written"; exit 1; }
+
+congestion-global-route: $(BUILD)/global_route/congestion.csv scripts/congestion_picture.py
+	@python3 -B scripts/congestion_picture.py --csv $< --out $(BUILD)/global_route/congestion.png \
+	  --edges $(BUILD)/global_route/pin_edges.tsv
+	@grep -A9 'Final congestion report' $(BUILD)/global_route/congestion.log
 
 # the project's own checks on the routed layout, at the slow corner with its extracted parasitics
 CHECK_RUN = openroad -no_splash -exit
@@ -112,6 +123,7 @@ check-backend-selftest: $(ROUTED) scripts/make_bad_backend.tcl scripts/check_clo
 	$(call expect_failure,LAYOUT=$(BAD)/late_leaf.def,scripts/check_clock_tree.tcl,late_leaf,skew)
 	$(call expect_failure,LAYOUT=$(BAD)/hold_area.def,scripts/check_hold_buffers.tcl,hold_area,hold cells take)
 	$(call expect_failure,SCHEDULE_TABLE=$(BAD)/off_plan.tsv SCHEDULE_OUT=$(BAD)/off_plan_achieved.tsv,scripts/check_schedule.tcl,off_plan,misses its plan)
+	$(call expect_failure,LAYOUT=$(BAD)/bist_leaf.def SCHEDULE_OUT=$(BAD)/bist_leaf_achieved.tsv,scripts/check_schedule.tcl,bist_leaf,A_BIST_CLK of .* misses its plan)
 
 # hand-off checks, reports and the pin table, with their runs and broken inputs in build/handoff
 HANDOFF := build/handoff

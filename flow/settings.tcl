@@ -18,7 +18,7 @@ foreach master $macro_masters {
 }
 set wire_rc_file $platform_dir/setRC.tcl
 set site CoreSite
-set thread_count 4
+set thread_count 8
 
 # synthesis
 set top hds_top
@@ -42,6 +42,10 @@ set aspect_ratio 4.0
 
 # core outline in um, fixed at RTL freeze from the synthesized area at 52% starting utilization; it never grows
 set frozen_core {3851.04 963.90}
+
+# The tree, the repairs, the ties and the spares took release 1.4 from 52.8% of the frozen outline at the floorplan
+# to 57.9% placed, so a netlist that starts above 57% would leave the placed layout too close to its 65% ceiling.
+set frozen_utilization_max 0.57
 set channel_width 40.0
 set end_channel_width 20.0
 set table_channel_min 70.0
@@ -106,6 +110,14 @@ set supply_pin_layer TopMetal1
 # placement
 set place_density 0.60
 
+# Memory self-test: the registers of each macro's collar lie within this depth of its pin edge, and those of the
+# sequencer in the centre column, the logic band between the run store and the response table.
+set collar_suffix _bist
+set collar_depth 80.0
+set collar_margin 10.0
+set sequencer u_bist
+set centre_macros {u_group.u_store u_class.u_tbl}
+
 # scan
 set scan_chain_count 8
 set scan_apb_chain 7
@@ -116,3 +128,4 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set sync_first_stages {*.meta *.meta$*}
+set clock_gate_cell sg13g2_slgcp_1
