@@ -576,15 +576,13 @@ module hds_grouper
 
   hds_clock_gate u_cont_gate (
     .clk    (clk),
-    .en     ((issue && !boundary) || !rst_n || flush),
+    .en     ((issue && !boundary) || !rst_n),
     .test_en(scan_en),
     .gclk   (cont_clk)
   );
 
   always_ff @(posedge cont_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cont_id <= '0;
-    end else if (flush) begin
       cont_id <= '0;
     end else begin
       cont_id <= issue_id;
@@ -659,19 +657,18 @@ module hds_grouper
     .index(search_id)
   );
 
-  // the current free number is skipped, since it is taken only by a new object
+  // the current free number is skipped, since it is taken only by a new object. A self-test leaves the free
+  // number as it was, off the search path, because the boundary that precedes the first run after it finds
+  // every number free and takes 0, as after a reset.
   hds_clock_gate u_free_gate (
     .clk    (clk),
-    .en     (boundary || issue_new || !rst_n || flush),
+    .en     (boundary || issue_new || !rst_n),
     .test_en(scan_en),
     .gclk   (free_clk)
   );
 
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_found <= 1'b1;
-      free_id <= '0;
-    end else if (flush) begin
       free_found <= 1'b1;
       free_id <= '0;
     end else begin
@@ -796,15 +793,13 @@ module hds_grouper
 
   hds_clock_gate u_drain_gate (
     .clk    (clk),
-    .en     (drain_step || !rst_n || flush),
+    .en     (drain_step || !rst_n),
     .test_en(scan_en),
     .gclk   (drain_clk)
   );
 
   always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_last <= '0;
-    end else if (flush) begin
       drain_last <= '0;
     end else begin
       drain_last <= search_id;
