@@ -117,7 +117,7 @@ check-floorplan-selftest: $(BUILD)/place/$(TOP).odb scripts/make_bad_inputs.tcl 
 PROOF := build/checks/grouper_boundary
 PROOF_FILES := tests/formal/grouper_boundary.sby tests/formal/grouper_boundary.sv tests/formal/clock_gate_cell.sv rtl/hds_clock_gate.sv \
   tests/formal/RM_IHPSG13_2P_512x32_c2_bm_bist.sv rtl/hds_pkg.sv rtl/hds_first_set.sv rtl/hds_sram_2p_512x32.sv \
-  rtl/hds_grouper.sv
+  rtl/hds_bist_collar.sv rtl/hds_grouper.sv
 
 prove-grouper: $(PROOF_FILES)
 	@echo "grouper boundary proof"
@@ -146,7 +146,8 @@ prove-grouper-selftest: prove-grouper $(PROOF_FAULT)
 OBJECT_ID := build/checks/object_id
 OBJECT_ID_FILES := tests/formal/object_id_miter.sby tests/formal/object_id_miter.sv \
   tests/formal/RM_IHPSG13_2P_256x32_c2_bm_bist.sv tests/formal/object_id_mutant.patch \
-  rtl/hds_pkg.sv rtl/hds_sram_2p_256x32.sv rtl/hds_clock_gate.sv tests/formal/clock_gate_cell.sv rtl/hds_obj_slice.sv
+  rtl/hds_pkg.sv rtl/hds_sram_2p_256x32.sv rtl/hds_clock_gate.sv tests/formal/clock_gate_cell.sv rtl/hds_bist_collar.sv \
+  rtl/hds_obj_slice.sv
 
 prove-object-id: $(OBJECT_ID_FILES)
 	@echo "object number proof"

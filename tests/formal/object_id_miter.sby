@@ -12,7 +12,7 @@ outputs: depth 12
 smtbmc yices
 
 [script]
-read_slang --top object_id_miter RM_IHPSG13_2P_256x32_c2_bm_bist.sv hds_pkg.sv hds_sram_2p_256x32.sv hds_clock_gate.sv clock_gate_cell.sv hds_obj_slice.sv hds_obj_slice_mutant.sv object_id_miter.sv
+read_slang --top object_id_miter RM_IHPSG13_2P_256x32_c2_bm_bist.sv hds_pkg.sv hds_sram_2p_256x32.sv hds_clock_gate.sv clock_gate_cell.sv hds_bist_collar.sv hds_obj_slice.sv hds_obj_slice_mutant.sv object_id_miter.sv
 # free values get their cells here, before prep can fold an undriven wire
 setundef -undriven -anyseq
 # the outputs task looks for a difference at the outputs alone
@@ -32,6 +32,7 @@ rtl/hds_pkg.sv
 rtl/hds_sram_2p_256x32.sv
 rtl/hds_clock_gate.sv
 tests/formal/clock_gate_cell.sv
+rtl/hds_bist_collar.sv
 rtl/hds_obj_slice.sv
 hds_obj_slice_mutant.sv $OBJECT_ID_COPY
 tests/formal/object_id_miter.sv

@@ -22,7 +22,9 @@ module object_id_miter
     .cmd        (cmd),
     .operand    (operand),
     .close_valid(original_valid),
-    .close_data (original_data)
+    .close_data (original_data),
+    .bist_op    ('0),
+    .bist_reply ()
   );
 
   hds_obj_slice_mutant #(.SLICE(3)) mutant (
@@ -33,7 +35,9 @@ module object_id_miter
     .cmd        (cmd),
     .operand    (operand),
     .close_valid(mutant_valid),
-    .close_data (mutant_data)
+    .close_data (mutant_data),
+    .bist_op    ('0),
+    .bist_reply ()
   );
 
   // outputs
@@ -80,7 +84,11 @@ module object_id_miter
                         && mutant.fold_rec == original.fold_rec
                         && mutant.close_valid == original.close_valid
                         && mutant.close_data == original.close_data
-                        && mutant.u_rec.u_mem.A_DOUT == original.u_rec.u_mem.A_DOUT;
+                        && mutant.u_rec.u_mem.A_DOUT == original.u_rec.u_mem.A_DOUT
+                        && mutant.u_rec_bist.late_rst_n == original.u_rec_bist.late_rst_n
+                        && !original.u_rec_bist.bist_en && !mutant.u_rec_bist.bist_en
+                        && !original.u_rec_bist.bist_read && !mutant.u_rec_bist.bist_read
+                        && !original.u_rec_bist.bist_write && !mutant.u_rec_bist.bist_write;
 
   // record words, which the mutant keeps at the word with bit 1 of the address inverted
   logic [255:0] words_related;

@@ -4,7 +4,7 @@ PROFILE_WRITE_LIMIT := 600
 PROFILE_WRITE_FILES := tests/formal/profile_write_miter.sby tests/formal/profile_write_miter.sv tests/formal/initial_step.v \
   tests/formal/RM_IHPSG13_2P_512x32_one_word.sv tests/formal/clock_gate_cell.sv tests/formal/profile_write_mutant.patch \
   rtl/hds_pkg.sv rtl/hds_sync.sv rtl/hds_reset_sync.sv rtl/hds_clock_gate.sv rtl/hds_sram_2p_512x32.sv \
-  rtl/hds_run_builder.sv rtl/hds_channel.sv
+  rtl/hds_bist_collar.sv rtl/hds_run_builder.sv rtl/hds_channel.sv
 PROFILE_WRITE_FAULT := tests/faults/profile_sweep_write_dropped.patch
 
 # Folder, patch. The reader does not take the run builder's concurrent assertion on run_pop, which the miter ties

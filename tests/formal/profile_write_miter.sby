@@ -18,7 +18,7 @@ search: abc bmc3 -S 515
 
 [script]
 read_verilog -formal initial_step.v
-read_slang --top profile_write_miter RM_IHPSG13_2P_512x32_one_word.sv hds_pkg.sv hds_sync.sv hds_reset_sync.sv hds_clock_gate.sv clock_gate_cell.sv hds_sram_2p_512x32.sv hds_run_builder.sv hds_channel.sv hds_channel_mutant.sv profile_write_miter.sv
+read_slang --top profile_write_miter RM_IHPSG13_2P_512x32_one_word.sv hds_pkg.sv hds_sync.sv hds_reset_sync.sv hds_clock_gate.sv clock_gate_cell.sv hds_sram_2p_512x32.sv hds_bist_collar.sv hds_run_builder.sv hds_channel.sv hds_channel_mutant.sv profile_write_miter.sv
 # free values get their cells here, before prep can fold an undriven wire
 setundef -undriven -anyseq
 prep -top profile_write_miter
@@ -49,6 +49,7 @@ rtl/hds_reset_sync.sv
 rtl/hds_clock_gate.sv
 tests/formal/clock_gate_cell.sv
 rtl/hds_sram_2p_512x32.sv
+rtl/hds_bist_collar.sv
 hds_run_builder.sv $PROFILE_WRITE_SEQUENCER
 rtl/hds_channel.sv
 hds_channel_mutant.sv $PROFILE_WRITE_COPY

@@ -1,6 +1,14 @@
 // every register of the channel but those that hold a profile read and the write enable
 `define CHANNEL_REGISTERS_EQUAL(original, mutant) ( \
      mutant.rd_en == original.rd_en \
+  && mutant.stage_hold == original.stage_hold \
+  && mutant.stage_enable == original.stage_enable \
+  && mutant.stage_read == original.stage_read \
+  && mutant.stage_write == original.stage_write \
+  && mutant.u_prof_bist.late_rst_n == original.u_prof_bist.late_rst_n \
+  && mutant.u_prof_bist.bist_en == original.u_prof_bist.bist_en \
+  && mutant.u_prof_bist.bist_read == original.u_prof_bist.bist_read \
+  && mutant.u_prof_bist.bist_write == original.u_prof_bist.bist_write \
   && mutant.rd_addr == original.rd_addr \
   && mutant.x0 == original.x0 \
   && mutant.x1 == original.x1 \
@@ -134,13 +142,17 @@ module profile_write_miter
     .ev_runfifo     (),
     .stat_sweep_done(),
     .stat_learn     (),
-    .stat_active    ()
+    .stat_active    (),
+    .bist_start     (1'b0),
+    .bist_busy      (1'b0),
+    .bist_finish    (1'b0)
   );
 
   hds_channel #(.CHANNEL(3)) original (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .mac_rst_n(mac_rst_n),
+    .scan_en  (1'b0),
     .smp_valid(smp_valid),
     .smp_x    (smp_x),
     .smp_bin  (smp_angle[15:7]),
@@ -150,13 +162,19 @@ module profile_write_miter
     .flag     (original_flag),
     .above    (original_above),
     .pres     (original_pres),
-    .leave_est(original_leave_est)
+    .leave_est(original_leave_est),
+    .bist_in  ('0),
+    .bist_op  (),
+    .reply_in ('0),
+    .slice_reply('0),
+    .reply_out()
   );
 
   hds_channel_mutant #(.CHANNEL(3)) mutant (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .mac_rst_n(mac_rst_n),
+    .scan_en  (1'b0),
     .smp_valid(smp_valid),
     .smp_x    (smp_x),
     .smp_bin  (smp_angle[15:7]),
@@ -166,8 +184,19 @@ module profile_write_miter
     .flag     (mutant_flag),
     .above    (mutant_above),
     .pres     (mutant_pres),
-    .leave_est(mutant_leave_est)
+    .leave_est(mutant_leave_est),
+    .bist_in  ('0),
+    .bist_op  (),
+    .reply_in ('0),
+    .slice_reply('0),
+    .reply_out()
   );
+
+  // self-test collar and stream stage at rest
+  logic bist_idle;
+
+  assign bist_idle = !original.u_prof_bist.bist_en && !original.u_prof_bist.bist_read && !original.u_prof_bist.bist_write
+                  && !original.stage_enable && !original.stage_read && !original.stage_write;
 
   // profile words
   // Until the original first writes the address that the write registers hold at power-up, the mutant's word
@@ -214,6 +243,8 @@ module profile_write_miter
     if (first) begin
       assume (!rst_core_n);
       assume (`CHANNEL_REGISTERS_EQUAL(original, mutant) && `READ_REGISTERS_EQUAL(original, mutant));
+      // the macro models no self-test, which is never started here
+      assume (bist_idle);
       assume (mutant.wr_en == original.wr_en);
       assume (mutant.u_prof.u_mem.word == original.u_prof.u_mem.word);
     end
@@ -251,6 +282,7 @@ module profile_write_miter
 
   always_comb begin
     relation_registers: assert (`CHANNEL_REGISTERS_EQUAL(original, mutant));
+    relation_bist_idle: assert (bist_idle);
     relation_write_enable: assert (!original.wr_en || mutant.wr_en);
     if (!first) begin
       relation_read_address: assert (original.rd_addr == u_runb.angle0[15:7]);

@@ -37,6 +37,8 @@
   && mutant.tbl_write == original.tbl_write \
   && mutant.tbl_addr == original.tbl_addr \
   && mutant.hold == original.hold \
+  && mutant.bist_req == original.bist_req \
+  && mutant.acc_refused == original.acc_refused \
   && mutant.sets == original.sets \
   && mutant.sticky == original.sticky \
   && mutant.discarded == original.discarded \
@@ -58,6 +60,10 @@ module result_gate_miter
   input logic        core_rst_n,
   input logic        tbl_done,
   input logic [31:0] tbl_rdata,
+  input logic        bist_done,
+  input logic        bist_refused,
+  input logic [31:0] bist_rdata,
+  input logic        bist_busy,
   input logic        ev_take,
   input logic        ev_sweep_start,
   input logic        stat_sweep_done,
@@ -84,6 +90,7 @@ module result_gate_miter
     logic        tbl_write;
     logic [8:0]  tbl_addr;
     logic [31:0] tbl_wdata;
+    logic        bist_req;
   } cdc_out_t;
 
   cdc_out_t original_out;
@@ -116,6 +123,11 @@ module result_gate_miter
     .tbl_wdata      (original_out.tbl_wdata),
     .tbl_done       (tbl_done),
     .tbl_rdata      (tbl_rdata),
+    .bist_req       (original_out.bist_req),
+    .bist_done      (bist_done),
+    .bist_refused   (bist_refused),
+    .bist_rdata     (bist_rdata),
+    .bist_busy      (bist_busy),
     .ev_take        (ev_take),
     .ev_sweep_start (ev_sweep_start),
     .stat_sweep_done(stat_sweep_done),
@@ -156,6 +168,11 @@ module result_gate_miter
     .tbl_wdata      (mutant_out.tbl_wdata),
     .tbl_done       (tbl_done),
     .tbl_rdata      (tbl_rdata),
+    .bist_req       (mutant_out.bist_req),
+    .bist_done      (bist_done),
+    .bist_refused   (bist_refused),
+    .bist_rdata     (bist_rdata),
+    .bist_busy      (bist_busy),
     .ev_take        (ev_take),
     .ev_sweep_start (ev_sweep_start),
     .stat_sweep_done(stat_sweep_done),
@@ -205,7 +222,8 @@ module result_gate_miter
                        && mutant_out.tbl_req == original_out.tbl_req
                        && mutant_out.tbl_write == original_out.tbl_write
                        && mutant_out.tbl_addr == original_out.tbl_addr
-                       && mutant_out.tbl_wdata == original_out.tbl_wdata);
+                       && mutant_out.tbl_wdata == original_out.tbl_wdata
+                       && mutant_out.bist_req == original_out.bist_req);
   end
 
   // the relation holds at every step, which lets the induction close
@@ -234,6 +252,10 @@ module result_gate_apb_miter
   input logic        core_rst_n,
   input logic        tbl_done,
   input logic [31:0] tbl_rdata,
+  input logic        bist_done,
+  input logic        bist_refused,
+  input logic [31:0] bist_rdata,
+  input logic        bist_busy,
   input logic        ev_take,
   input logic        ev_sweep_start,
   input logic        stat_sweep_done,
@@ -270,6 +292,7 @@ module result_gate_apb_miter
     logic        tbl_write;
     logic [8:0]  tbl_addr;
     logic [31:0] tbl_wdata;
+    logic        bist_req;
   } cdc_out_t;
 
   apb_out_t original_apb;
@@ -334,6 +357,11 @@ module result_gate_apb_miter
     .tbl_wdata      (original_out.tbl_wdata),
     .tbl_done       (tbl_done),
     .tbl_rdata      (tbl_rdata),
+    .bist_req       (original_out.bist_req),
+    .bist_done      (bist_done),
+    .bist_refused   (bist_refused),
+    .bist_rdata     (bist_rdata),
+    .bist_busy      (bist_busy),
     .ev_take        (ev_take),
     .ev_sweep_start (ev_sweep_start),
     .stat_sweep_done(stat_sweep_done),
@@ -399,6 +427,11 @@ module result_gate_apb_miter
     .tbl_wdata      (mutant_out.tbl_wdata),
     .tbl_done       (tbl_done),
     .tbl_rdata      (tbl_rdata),
+    .bist_req       (mutant_out.bist_req),
+    .bist_done      (bist_done),
+    .bist_refused   (bist_refused),
+    .bist_rdata     (bist_rdata),
+    .bist_busy      (bist_busy),
     .ev_take        (ev_take),
     .ev_sweep_start (ev_sweep_start),
     .stat_sweep_done(stat_sweep_done),
@@ -456,7 +489,8 @@ module result_gate_apb_miter
                        && mutant_out.tbl_req == original_out.tbl_req
                        && mutant_out.tbl_write == original_out.tbl_write
                        && mutant_out.tbl_addr == original_out.tbl_addr
-                       && mutant_out.tbl_wdata == original_out.tbl_wdata);
+                       && mutant_out.tbl_wdata == original_out.tbl_wdata
+                       && mutant_out.bist_req == original_out.bist_req);
   end
 
   // the relation holds at every step, which lets the induction close
