@@ -10,7 +10,9 @@ module hds_bist
   input  logic        req,
   input  logic        write,
   input  logic [8:0]  index,
-  input  logic [31:0] wdata,
+  input  logic        start_bit,
+  input  logic [8:0]  inject_addr_in,
+  input  logic [BIST_MACROS-1:0] inject_in,
   output logic        done,
   output logic        refused,
   output logic [31:0] rdata,
@@ -100,7 +102,7 @@ module hds_bist
       taken <= 1'b0;
     end else begin
       arrived <= req;
-      asks_start <= req & write & (index == INDEX_CTRL) & wdata[0];
+      asks_start <= req & write & (index == INDEX_CTRL) & start_bit;
       taken <= arrived & (taken | take);
     end
   end
@@ -200,8 +202,8 @@ module hds_bist
       element <= '0;
       second <= 1'b0;
       address <= '0;
-      inject_addr <= wdata[12:4];
-      inject_sel <= wdata[16+:BIST_MACROS];
+      inject_addr <= inject_addr_in;
+      inject_sel <= inject_in;
     end else if (phase == PHASE_MARCH) begin
       second <= two_ops && !second;
       if (!two_ops || second) begin

@@ -156,13 +156,13 @@ module hds_channel
   end
 
   hds_sram_2p_512x32 u_prof (
-    .clk    (clk),
-    .rd_en  (rd_en),
-    .rd_addr(rd_addr),
-    .rd_data(rd_data),
-    .wr_en  (wr_en),
-    .wr_addr(wr_addr),
-    .wr_data(wr_data),
+    .clk       (clk),
+    .rd_en     (rd_en),
+    .rd_addr   (rd_addr),
+    .rd_data   (rd_data),
+    .wr_en     (wr_en),
+    .wr_addr   (wr_addr),
+    .wr_data   (wr_data),
     .bist_en   (bist_en),
     .bist_read (bist_read),
     .bist_write(bist_write),

@@ -216,12 +216,12 @@ module hds_classifier
 
   // C4 reads the table, C5 captures the word beside the macro
   hds_sram_1p_512x32 u_tbl (
-    .clk    (clk),
-    .en     (tbl_en),
-    .write  (tbl_wr),
-    .addr   (tbl_a),
-    .wr_data(tbl_d),
-    .rd_data(tbl_q),
+    .clk        (clk),
+    .en         (tbl_en),
+    .write      (tbl_wr),
+    .addr       (tbl_a),
+    .wr_data    (tbl_d),
+    .rd_data    (tbl_q),
     .bist_en    (bist_en),
     .bist_access(bist_access),
     .bist_read  (bist_read),

@@ -366,13 +366,13 @@ module hds_grouper
   end
 
   hds_sram_2p_512x32 u_store (
-    .clk    (clk),
-    .rd_en  (rd_en),
-    .rd_addr(rd_addr),
-    .rd_data(rd_data),
-    .wr_en  (wr_en),
-    .wr_addr(wr_addr),
-    .wr_data({cmd_id, obj_operand[1][31:20], obj_operand[0][31:20]}),
+    .clk       (clk),
+    .rd_en     (rd_en),
+    .rd_addr   (rd_addr),
+    .rd_data   (rd_data),
+    .wr_en     (wr_en),
+    .wr_addr   (wr_addr),
+    .wr_data   ({cmd_id, obj_operand[1][31:20], obj_operand[0][31:20]}),
     .bist_en   (bist_en),
     .bist_read (bist_read),
     .bist_write(bist_write),

@@ -228,13 +228,13 @@ module hds_obj_slice
 
   // record macro
   hds_sram_2p_256x32 u_rec (
-    .clk    (clk),
-    .rd_en  (rd_en),
-    .rd_addr(s0_id),
-    .rd_data(rd_data),
-    .wr_en  (wr_en),
-    .wr_addr(fwd_id),
-    .wr_data(fwd_rec),
+    .clk       (clk),
+    .rd_en     (rd_en),
+    .rd_addr   (s0_id),
+    .rd_data   (rd_data),
+    .wr_en     (wr_en),
+    .wr_addr   (fwd_id),
+    .wr_data   (fwd_rec),
     .bist_en   (bist_en),
     .bist_read (bist_read),
     .bist_write(bist_write),
