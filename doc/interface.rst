@@ -293,7 +293,7 @@ From release 1.5 the block tests its ten SRAM macros at speed on clk_core, by Ma
      - 0 .. 511
      - its one port
 
-A ``BIST_CTRL`` write is performed like a table write: ``apb_pready`` stays low until the core has decided it. A write with ``START`` at 1 is accepted when, at the clk_core edge at which the core decides it, the core is idle (the clear sweep is done, processing is stopped and no test runs) and the defect and haze FIFOs are both empty. Otherwise it ends with ``apb_pslverr`` high and has no effect, and the results of the last test are kept. A write with ``START`` at 0 has no effect and ends with ``apb_pslverr`` low. The host therefore clears ``ENABLE``, waits for the strobe set that stops processing, and lets both ports drain before it starts a test.
+A ``BIST_CTRL`` write is performed like a table write: ``apb_pready`` stays low until the core has decided it. A write with ``START`` at 1 is accepted when, at the clk_core edge at which the core decides it, the core is idle (the clear sweep is done, processing is stopped and no test runs) and the defect and haze FIFOs are both empty. Otherwise it ends with ``apb_pslverr`` high and has no effect, and the results of the last test are kept. A write with ``START`` at 0 has no effect and ends as a status access does, with ``apb_pslverr`` low unless the core is in reset. The host therefore clears ``ENABLE``, waits for the strobe set that stops processing, and lets both ports drain before it starts a test.
 
 When a start is accepted, the core empties the run FIFO, the open runs and objects and every record that has not reached an output FIFO, and none of them gives a record. It clears ``SETS``, the overflow counters, ``LOSS`` and the sticky flags as a sweep start does, and ``SWEEP_DONE``. It clears ``DONE``, the fail flags and every mask and first address, takes ``INJECT_ADDR`` and ``INJECT``, and sets ``BUSY``. ``LEARN`` and ``ACTIVE`` read 0 during the test.
 
