@@ -58,12 +58,16 @@ set_output_delay {*}$apb_edge -min 0.0 [get_ports {scan_out[7]}]
 # BIST_EN hands a macro port from its functional pins to its BIST pins, clock included, and has no arc in the
 # Liberty. It comes from a register with no logic after it, and every access enable of both input sets is low in
 # the cycle before and the cycle after each clk_core edge at which it changes (the wrappers assert this), so a
-# one-cycle check against both clock pins of the port keeps each change inside that quiet window. The margins are
-# the largest setup and hold of the access enables in the slow Liberty (0.97 and 0.94 ns), rounded up.
+# one-cycle check against both clock pins of the port keeps each change inside that quiet window. The setup margin
+# is the largest setup of the macro's inputs in the slow Liberty (0.97 ns) and the hold margin their largest hold in
+# the fast Liberty (0.36 ns), each rounded up at the corner where it binds. A slow-corner hold of 0.95 ns made the
+# hold repair string 3.7 ns of delay cells on the table's enable and left its setup at +0.015 ns. At the slow
+# corner the inputs' hold reaches 0.91 ns, which this check does not ask of the enable. There its register fires at
+# the median, over 1 ns after the macro's early clock, and the run record gives its slow-corner hold slack.
 # A data check times its setup at the related pin's edge of the same cycle and its hold at the edge before, so
 # each margin is set one period further: the setup margin less the period, the hold margin plus the period.
 set bist_enable_setup [expr {1.0 - $core_period}]
-set bist_enable_hold [expr {0.95 + $core_period}]
+set bist_enable_hold [expr {0.4 + $core_period}]
 foreach enable [get_pins {*/A_BIST_EN */B_BIST_EN}] {
   regexp {^(.*)/([AB])_BIST_EN$} [get_full_name $enable] -> macro port
   foreach clock_pin [get_pins [list $macro/${port}_CLK $macro/${port}_BIST_CLK]] {

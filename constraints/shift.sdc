@@ -45,7 +45,7 @@ set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 # window of the port's clock pins, so no edge sees the macro handed between its two input sets. The margins are
 # those of func, each set one scan period further, as there.
 set bist_enable_setup [expr {1.0 - $scan_period}]
-set bist_enable_hold [expr {0.95 + $scan_period}]
+set bist_enable_hold [expr {0.4 + $scan_period}]
 foreach enable [get_pins {*/A_BIST_EN */B_BIST_EN}] {
   regexp {^(.*)/([AB])_BIST_EN$} [get_full_name $enable] -> macro port
   foreach clock_pin [get_pins [list $macro/${port}_CLK $macro/${port}_BIST_CLK]] {
