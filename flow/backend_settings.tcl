@@ -69,6 +69,9 @@ set eco_rounds 3
 set route_setup_floor -0.1
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_spacing *2
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal5 keeps 0.05 of its tracks back, not 0.15. The self-test's stream and replies cross the channel tiles west
+# of the centre column on it, and where a TopMetal1 strap's vias already take its tracks, three or four gcell edges
+# there stayed one track over with 0.15.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.05}
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
