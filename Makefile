@@ -249,7 +249,7 @@ report-exceptions: $(ROUTED) scripts/report_exceptions.tcl tests/exceptions.tsv 
 	@mkdir -p $(EXCEPTIONS)
 	@status=0; for mode in func shift; do \
 	  SDC=constraints/$$mode.sdc OUT_DIR=$(EXCEPTIONS) $(CHECK_RUN) scripts/report_exceptions.tcl > $(EXCEPTIONS)/$$mode.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|$$mode:|  [^ ]+ -> [^ ]+: |  backed: )" $(EXCEPTIONS)/$$mode.log; \
+	  grep -E "^(PASS|FAIL|$$mode:|  [^ ]+ -> [^ ]+: |  backed: |  listed: )" $(EXCEPTIONS)/$$mode.log; \
 	done; exit $$status
 
 # A false path between the two stages of a clk_core synchronizer, added to the func constraints, must be

@@ -162,6 +162,8 @@ set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] selft
 lassign [$pin getAvgXY] ok x y
 $tie setLocation $x $y
 $tie setPlacementStatus PLACED
+[$tie findITerm VDD] connect [$block findNet VDD]
+[$tie findITerm VSS] connect [$block findNet VSS]
 set net [odb::dbNet_create $block selftest_bist_tie]
 [$tie findITerm L_LO] connect $net
 $pin disconnect

@@ -178,6 +178,8 @@ if {$gate eq ""} {
 set low [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] selftest_low]
 $low setLocation {*}[$gate getLocation]
 $low setPlacementStatus PLACED
+[$low findITerm VDD] connect [$block findNet VDD]
+[$low findITerm VSS] connect [$block findNet VSS]
 set net [odb::dbNet_create $block selftest_low]
 [$low findITerm L_LO] connect $net
 [$gate findITerm SCE] disconnect
