@@ -213,8 +213,8 @@ signoff: gds views check-backend
 	$(MAKE) census census-selftest gating-table-selftest
 
 # power and static IR drop of the finished layout at the memory self-test's activity: the bench run that holds a
-# passing march, timed between its FIGURE lines bist_start_ns and bist_end_ns
-BIST_ACTIVITY ?= bist
+# passing march (the workload run's clean march), timed between its FIGURE lines bist_start_ns and bist_end_ns
+BIST_ACTIVITY ?= workload
 .PHONY: signoff-bist-power
 signoff-bist-power: $(BUILD)/finish/$(TOP).odb
 	signoff run signoff/$(LEVEL).toml -D activity=$(BIST_ACTIVITY) -D window=bist --only power,ir --out build/signoff-bist-power
