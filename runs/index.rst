@@ -955,4 +955,6 @@ The runs before pass-1 were made from the working tree while the RTL and the flo
 
 ``release_1_4.rst`` is the record of release 1.4, ``bench_150.rst`` and ``table_reset_150.rst`` those of the two benches' stimulus at 150 MHz, and ``feasibility_150.rst`` the timing of release 1.3 at 150 MHz.
 
+``bist_flow.rst`` gives the first layouts of release 1.5, with the memory self-test, and their power at the self-test's activity.
+
 ``forward_bench.rst`` gives the forward bench and the flag latency test of release 1.4, and the faults of the forwarding and of the flag register that they catch.
