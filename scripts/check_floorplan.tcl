@@ -48,9 +48,10 @@ if {[file exists $floorplan_report]} {
   set file [open $floorplan_report]
   set figures [read $file]
   close $file
+  # the outline was set at 52% and is frozen, so a later netlist starts higher, up to the flow's bound
   set starting [dict get $figures utilization_pct]
-  if {abs($starting - 100 * $core_utilization) > 1.0} {
-    fail "starting utilization $starting% is not [expr {100 * $core_utilization}]%"
+  if {$starting > 100 * $frozen_utilization_max} {
+    fail "starting utilization $starting% over [expr {100 * $frozen_utilization_max}]% of the frozen outline"
   }
 } else {
   fail "no floorplan report $floorplan_report"
