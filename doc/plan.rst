@@ -691,6 +691,11 @@ Clocks and timing
 
 The test clock pins hang on their macro's early branch with the functional clock pins, so each two-port macro has four clock pins and the table two, and the skew schedule holds every one of them to the macro's offset within 100 ps. The collars' pin registers are unscheduled, as the functional input registers are, and meet the macro input budget of about 4.2 ns. The compare after a capture register clocked 0.3 ns late has about 6.1 ns. The test data and address pins have the same input hold as the functional pins, so the hold repair adds delay cells on them too. The test enable is timed against its macro's clock by a data check in the constraints (Timing exceptions of release 1.5).
 
+Timing exceptions of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The exceptions of release 1.4 stay. Release 1.5 adds one data check from each clock pin of a macro port to that port's test enable, in both modes (``set_data_check``, listed in the exceptions table of the constraints check). In ``func`` the enable must settle 1.0 ns before the port's next clock edge, the largest setup of the macro's inputs in the slow Liberty (0.97 ns), and must not change within 0.4 ns after the edge that launched it, the largest hold of the inputs in the fast Liberty (0.36 ns), where hold binds. The quiet cycles make any later change harmless, so the check needs only to keep the change out of the window around the edge. At the slow corner the inputs' hold reaches 0.91 ns, which the check does not ask. There the enable's register, clocked at the median, fires more than 1 ns after the macro's early clock. A hold of 0.95 ns at every corner made the hold repair put 3.7 ns of delay cells on one enable and cost that enable's setup all but 15 ps. In ``shift`` the registers move with the chains, so the quiet cycles do not hold and the macros may read or write at any edge, which changes nothing that the chains capture. The same check there keeps each change of the enable out of the setup and hold window of the clock pins.
+
 What the test does not cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
