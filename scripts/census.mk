@@ -104,6 +104,21 @@ RESET_NEW := u_ch?.profile=none u_ch?.x3=none u_ch?.xr3=none u_ch?.r3=none u_ch?
   u_ch?.sel_state=none u_ch?.cont2=none u_ch?.take3=asynchronous u_ch?.take4=asynchronous \
   u_ch?.learn3=asynchronous u_ch?.learn4=asynchronous u_ch?.leave3=asynchronous u_runb.pos5=none u_runb.mask5=none \
   u_runb.take5=asynchronous u_runb.boundary5=asynchronous u_haze.fire4=asynchronous
+# Release 1.5 adds the memory self-test: the sequencer, a collar beside each macro wrapper, the operation stream's
+# and reply chain's stage in each channel tile, and the start request and its refusal in the crossing. The
+# sequencer's state, the collars' compare controls and results (check_b, check_c, first, mask) and the start
+# request have an asynchronous reset; operation words, addresses and patterns have none. The registers that drive
+# the test enable and the test's read and write enables (bist_en, bist_read, bist_write, bist_access) and the
+# delayed macro reset take the macro reset synchronously, which synthesis folds into their data input, so the
+# netlist shows them with no reset cell; the four-state reset check holds every test enable low from the fifth edge.
+RESET_NEW += u_bist.arrived=asynchronous u_bist.asks_start=asynchronous u_bist.busy=asynchronous \
+  u_bist.completed=asynchronous u_bist.done=asynchronous u_bist.finish=asynchronous u_bist.phase=asynchronous \
+  u_bist.querying=asynchronous u_bist.refused=asynchronous u_bist.tail=asynchronous u_bist.taken=asynchronous \
+  u_bist.*=none u_cdc.bist_req=asynchronous u_cdc.acc_refused=none u_ch?.reply_out=none u_ch?.stage_*=none \
+  u_*.u_*_bist.check_?=asynchronous u_*.u_*_bist.first=asynchronous u_*.u_*_bist.mask=asynchronous \
+  u_*.u_*_bist.bist_en=none u_*.u_*_bist.bist_read=none u_*.u_*_bist.bist_write=none \
+  u_*.u_*_bist.bist_access=none u_*.u_*_bist.late_rst_n=none u_*.u_*_bist.bist_addr=none \
+  u_*.u_*_bist.addr_?=none u_*.u_*_bist.inject*=none u_*.u_*_bist.pattern*=none
 reset_compare_command = python3 -B scripts/reset_compare.py --before $(1) --after $(2) $(foreach rename,$(RESET_RENAMES),--rename '$(rename)') \
   $(foreach gone,$(RESET_GONE),--gone '$(gone)') $(foreach new,$(RESET_NEW),--new '$(new)')
 
