@@ -82,8 +82,8 @@ reason = "each domain's reset state seen by the other, and the four-phase reques
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.cfg_xfer", "u_cdc.xfer_table", "u_cdc.xfer_write", "u_cdc.xfer_index", "u_cdc.xfer_wdata", "u_cdc.hold"]
-reason = "held words, stable from before the request rises until after the acknowledge falls"
+from = ["u_cdc.cfg_xfer", "u_cdc.xfer_table", "u_cdc.xfer_write", "u_cdc.xfer_index", "u_cdc.xfer_wdata", "u_cdc.hold", "u_cdc.acc_refused"]
+reason = "held words, stable from before the request rises until after the acknowledge falls; the access's read word and its refusal load in the core at the edge that raises the acknowledge and are read on the APB side only once the synchronized acknowledge is seen"
 
 # core resets during table and status accesses, and around a table write
 [[extra_bench]]
