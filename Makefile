@@ -223,6 +223,14 @@ BIST_ACTIVITY ?= workload
 signoff-bist-power: $(BUILD)/finish/$(TOP).odb
 	signoff run signoff/$(LEVEL).toml -D activity=$(BIST_ACTIVITY) -D window=bist --only power,ir --out build/signoff-bist-power
 
+# a report, not a check: each test enable's data checks at the slow corner on the finished layout, and its hold slack
+# against the slow Liberty's 0.91 ns, which the constraints do not ask
+.PHONY: bist-enable-slack
+bist-enable-slack: $(BUILD)/finish/$(TOP).odb scripts/routed_timing.tcl scripts/bist_enable_slack.tcl
+	@openroad -no_splash -exit scripts/bist_enable_slack.tcl > $(BUILD)/finish/bist_enable_slack.log 2>&1 \
+	  || { tail -20 $(BUILD)/finish/bist_enable_slack.log; exit 1; }
+	@grep -E '^(pin|u_|worst)' $(BUILD)/finish/bist_enable_slack.log
+
 # the small picture in the README, made from the routed layout's picture
 readme-picture: $(BUILD)/finish/layout.png
 	convert $< -resize 900x -colors 64 PNG8:runs/layout.png

@@ -129,3 +129,16 @@ The deck ran 862 rules and found no marker. The groups of extra rules, each on o
    * - extra 5
      - 696
      - 0
+
+Release 1.5
+-----------
+
+The extra rules ran once on the GDS of release 1.5 from run ``signoff-14-stop1`` (a clean checkout of 70fd158 into an empty build folder), by ``signoff run build/drc_extra.toml --only drc --out build/drc-extra`` with a copy of ``signoff/hds_top_150.toml`` in the build folder that differed only in ``extra_rules = true`` and ``patience = 6`` (run ``drc-extra-7``). It started once the GDS was written, while ``signoff-14-stop1`` ran its own checks, and the GDS had the same sha256 before and after (09a778f041be...). The later release runs rebuilt the layout from the same layout inputs: the finished DEF and netlist of ``signoff-14`` equal those of ``signoff-14-stop1`` byte for byte, and their GDS files differ only in the dates that the library and structure records carry (with the dates set aside, all 7,741,292 records are equal).
+
+::
+
+    PASS  drc          3 of 3 items passed, 3093 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck ran 862 rules, and all six groups of extra rules reported "Number of DRC errors for maximum rule set: 0". The density rules were not run.

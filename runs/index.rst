@@ -942,6 +942,71 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - 
      - 
+   * - signoff-14-stop1
+     - 70fd158, clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - stopped by ``make reset-compare`` on 1,172 unlisted registers of the self-test, after the flow, the views and the own checks before it had passed (12 min)
+     - +0.248
+     - 0
+     - +0.068
+     - +2.146
+     - +0.068
+     - 0
+     - 0
+     - 1,118,806
+     - 52,729
+     - :doc:`release_1_5`
+   * - drc-extra-7
+     - the GDS of signoff-14-stop1, the kit's extra DRC rules (``signoff run --only drc``, ``extra_rules = true``)
+     - DRC, PASS, 862 rules, no marker (3,093 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`extra_drc`
+   * - bist-enable-slack-1
+     - the finished layout of signoff-14-stop1, ``scripts/bist_enable_slack.tcl``
+     - report: the 19 test enables' data checks at the slow corner, worst setup +0.311 ns, worst hold +1.199 ns (asked 0.4 ns), +0.689 ns against 0.91 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_5`
+   * - signoff-14
+     - 34663b5, clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - every own check passed; SIGNOFF FAIL, 29 passed, failed: ``crossings`` (``u_cdc.acc_refused`` to ``u_cdc.acc_err`` unlisted) (52 min)
+     - +0.246
+     - 0
+     - +0.043
+     - +2.176
+     - +0.043
+     - 0
+     - 0
+     - 1,118,806
+     - 52,729
+     - :doc:`release_1_5`
+   * - bist-power-1
+     - the build of signoff-14, ``make signoff-bist-power`` (sign-off's power and IR checks on the workload run's self-test window)
+     - power and IR, PASS: 100.0 mW typical over 67,850 ns (6,785 nJ), static drop 0.095% VDD (1.14 mV), 0.082% VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_5`
 
 ``signoff.csv`` holds the recorded figures of the one level that the trunk builds, ``hds_top_150`` (release 1.4). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 
