@@ -4,7 +4,7 @@ Tikopia-HDS is the four-channel haze and defect separator of a wafer-surface sca
 
 ![Routed layout of hds_top, release 1.5](runs/layout.png)
 
-The strip is 3,870 x 979 um. The profiles and the run store lie along the south edge, the object slices and the response table along the north edge, and the logic between them (picture made by `make readme-picture` from the layout of run `signoff-14`; the collars lie along each macro's pin edge and the sequencer in the centre column).
+The strip is 3,870 x 979 um. The profiles and the run store lie along the south edge, the object slices and the response table along the north edge, and the logic between them (picture made by `make readme-picture` from the layout of run `signoff-14`).
 
 Design tools: see [tools/README.rst](tools/README.rst) for the tools and versions that run each step.
 
