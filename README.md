@@ -131,11 +131,15 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check, which holds the die, core, macros and pins to those of release 1.1; the reset check on the RTL and the placed netlist, the scan shift and the reset synchronizer testbench; the bench's runs in the four-state simulator; the forward bench and the flag latency test; the grouper boundary proof and the result gate proof; each with its self-test |
-| `make signoff` | the whole flow to GDS and the views, the own checks on the routed netlist (clock tree, hold buffers, schedule, reset check, scan shift through every chain, reset synchronizers, equivalence of the finished netlist with the placed one, the written constraints, the pin table and that it is unchanged, clock latency, timing exceptions, constants, spare cells, the global-route stop, the table reset bench, the reset comparison with release 1.3, the object number proof, the result gate proof, the forward bench, the flag latency test and the floorplan check, each with its self-test), the sign-off command, the census with its self-test and that of the gating table; `SIGNOFF_FLAGS=--record` writes the recorded figures anew |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check, which holds the die, core, macros and pins to those of release 1.1; the reset check on the RTL and the placed netlist, the scan shift and the reset synchronizer testbench; the bench's runs in the four-state simulator; the forward bench and the flag latency test; the grouper boundary proof, the result gate proof and the profile write proof; the memory self-test against faulty macro models; the bench and model of release 1.4 on the current RTL; the quiet-cycle assertion's self-test; each with its self-test |
+| `make signoff` | the whole flow to GDS and the views, the own checks on the routed netlist (clock tree, hold buffers, schedule, reset check, scan shift through every chain, reset synchronizers, equivalence of the finished netlist with the placed one, the written constraints, the pin table and that it is unchanged, clock latency, timing exceptions, constants, spare cells, the global-route stop, the table reset bench, the reset comparison with release 1.3, the object number proof, the result gate proof, the forward bench, the flag latency test, the floorplan check, the profile write proof, the memory self-test against faulty macro models, the bench of release 1.4 on the current RTL and its copies against 899b3e5, and the self-test pins in the four-state reset check, each with its self-test), the sign-off command, the census with its self-test and that of the gating table; `SIGNOFF_FLAGS=--record` writes the recorded figures anew |
 | `make views` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC in `build/hds_top/views`; stops unless both written SDCs pass their check |
 | `make loop-slack` | the slack into and out of each scheduled register group on the placed layout, from which the loop groups' offsets are set |
 | `make feasibility FEASIBILITY_DEF=... FEASIBILITY_SPEF_SLOW=... FEASIBILITY_SPEF_FAST=...` | a routed layout timed with the constraints of release 1.3 at 6.667 ns, its failing endpoints by class and the slack around each register group (`runs/feasibility_150.rst`) |
+| `make signoff-bist-power` | sign-off's power and IR checks on the finished layout at the memory self-test's activity (`-D window=bist`), into `build/signoff-bist-power` |
+| `make bist-enable-slack` | a report of each test enable's data checks at the slow corner, with its hold slack against the slow Liberty's 0.91 ns |
+| `make mbist-faults`, `make bench-1-4` | the self-test against faulty macro models; the bench and model of release 1.4 on the current RTL |
+| `make congestion-global-route` | the heat map of the global route and the use of the tiles along each macro's pin edge |
 | `make pin-table` | writes `doc/pins.rst` from the abstract |
 | `make spare-table` | writes `doc/spares.rst`, the spare clusters, from the finished layout |
 | `make census` | cells, area and workload power by class, group and unit, and each register group's load enable duty, from the routed netlist and the sign-off run (`scripts/census.py`) |
