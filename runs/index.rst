@@ -1007,8 +1007,34 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - 
      - :doc:`release_1_5`
+   * - signoff-15
+     - 6655502, clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - sign-off, PASS, 30 checks, every own check before the command; the census step after it stopped in the gating table's self-test, which passed on the same build after 23e9f8e (58 min)
+     - +0.246
+     - 0
+     - +0.043
+     - +2.176
+     - +0.043
+     - 0
+     - 0
+     - 1,118,806
+     - 52,729
+     - :doc:`release_1_5`
+   * - release-7
+     - 5b76fc5 (records of signoff-15) on the build of signoff-15, ``signoff run --release``
+     - sign-off by the release bars, PASS, 31 checks, ``lock`` and ``record`` included (16 min)
+     - +0.246
+     - 0
+     - +0.043
+     - +2.176
+     - +0.043
+     - 0
+     - 0
+     - 1,118,806
+     - 52,729
+     - :doc:`release_1_5`
 
-``signoff.csv`` holds the recorded figures of the one level that the trunk builds, ``hds_top_150`` (release 1.4). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
+``signoff.csv`` holds the recorded figures of the one level that the trunk builds, ``hds_top_150``: release 1.5 as ``signoff-15`` wrote them. The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 
 ``signoff_1_1_to_1_3.csv`` keeps the rows that ``signoff.csv`` held until release 1.3 was folded into the trunk: release 1.3 (level ``hds_top_eco2``) as the recorded run ``signoff-12`` (commit 5004ae3) wrote them, release 1.2 (level ``hds_top``) as ``signoff-11`` (commit c6826c6) wrote them and ``signoff-12`` wrote them again unchanged, and release 1.1 (level ``hds_top_eco1``) as ``signoff-9`` (commit 8bbfe47) wrote them. No sign-off run reads it.
 
@@ -1020,6 +1046,6 @@ The runs before pass-1 were made from the working tree while the RTL and the flo
 
 ``release_1_4.rst`` is the record of release 1.4, ``bench_150.rst`` and ``table_reset_150.rst`` those of the two benches' stimulus at 150 MHz, and ``feasibility_150.rst`` the timing of release 1.3 at 150 MHz.
 
-``bist_flow.rst`` gives the first layouts of release 1.5, with the memory self-test, and their power at the self-test's activity.
+``bist_flow.rst`` gives the first layouts of release 1.5, with the memory self-test, and their power at the self-test's activity, and ``release_1_5.rst`` is the record of release 1.5, with ``census_1_5`` its census.
 
 ``forward_bench.rst`` gives the forward bench and the flag latency test of release 1.4, and the faults of the forwarding and of the flag register that they catch.

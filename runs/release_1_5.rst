@@ -16,7 +16,9 @@ Runs
    * - ``signoff-14``
      - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 34663b5, which lists them, into an empty build folder: every own check passed, and the sign-off command failed one check, ``crossings``, on one unlisted crossing (52 minutes)
    * - ``signoff-15``
-     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 6655502, which lists that crossing, into an empty build folder
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 6655502, which lists that crossing, into an empty build folder: every own check passed and SIGNOFF PASS, 30 checks; the census step after the command then stopped in the gating table's self-test on 13 registers without a reason, which 23e9f8e gives, and that step then passed on the same build (58 minutes)
+   * - ``release-7``
+     - ``signoff run signoff/hds_top_150.toml --release --out build/signoff-release`` on the build of ``signoff-15``, the checkout at 5b76fc5 with the recorded figures: SIGNOFF PASS by the release bars, 31 checks, ``lock`` and ``record`` included (16 minutes)
    * - ``drc-extra-7``
      - the kit's extra DRC rules on the GDS of ``signoff-14-stop1``, outside ``make signoff``
    * - ``bist-enable-slack-1``
@@ -142,7 +144,7 @@ Tests
 - Scan shift through all eight chains of the finished netlist: seven of 1,537 or 1,536 clk_core flip-flops and one of 387 clk_apb flip-flops, 3,202 bits through each.
 - The finished netlist is equivalent to the placed one at 60,052 compare points (``make equivalence-final``).
 
-Mutants and coverage at ``hds_top_150`` with the main bench alone, in ``signoff-14``: 96.7% of all mutants and 100% of those in control logic caught; lines 99.9% and branches 99.6%. The one survivor (survivor 22, ``rtl/hds_channel.sv:347``, ``'leave3 || ctl.sweep_write'`` stuck at 1 in the logic of ``u_ch3.wr_en``) is the survivor of release 1.4 (survivor 18 there, at line 312 before the self-test moved it), which ``make prove-profile-write`` proves to change no output of the block; the proof was adapted to the RTL of release 1.5 and passed in ``signoff-14`` (``runs/mutant_survivors.rst``).
+Mutants and coverage at ``hds_top_150`` with the main bench alone, in ``signoff-14`` and again in ``signoff-15``: 29 of 30 mutants (96.7%) and 20 of 20 in control logic (100%) caught; lines 99.9% (1,276 of 1,277; not ``rtl/hds_bist.sv:170``, the sequencer's default phase) and branches 99.6% (491 of 493). The one survivor (survivor 22, ``rtl/hds_channel.sv:347``, ``'leave3 || ctl.sweep_write'`` stuck at 1 in the logic of ``u_ch3.wr_en``) is the survivor of release 1.4 (survivor 18 there, at line 312 before the self-test moved it), which ``make prove-profile-write`` proves to change no output of the block; the proof was adapted to the RTL of release 1.5 and passed in ``signoff-14`` (``runs/mutant_survivors.rst``).
 
 Power and IR drop at the test's activity
 ----------------------------------------
@@ -241,13 +243,41 @@ Sign-off
     figures: ... power_mw=72.529 period_ns=6.667 setup_slack_ns=0.24591 hold_slack_ns=0.04267 ...
     SIGNOFF FAIL hds_top_150 (not signed off): 29 passed; failed: crossings; not applicable: frozen, rebuilt, levels, record
 
-``u_cdc.acc_refused`` is the refusal of an access, a refused table access or a refused self-test start, new in release 1.5. It loads in the core at the edge that raises the access acknowledge and is read on the APB side only with the synchronized acknowledge, as the read word ``u_cdc.hold`` is. Commit 6655502 lists it with the held words of the handshake. ``signoff-15`` runs ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 6655502 into an empty build folder.
+``u_cdc.acc_refused`` is the refusal of an access, a refused table access or a refused self-test start, new in release 1.5. It loads in the core at the edge that raises the access acknowledge and is read on the APB side only with the synchronized acknowledge, as the read word ``u_cdc.hold`` is. Commit 6655502 lists it with the held words of the handshake. ``signoff-15`` ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 6655502 into an empty build folder in 58 minutes. Its finished DEF equals that of ``signoff-14`` byte for byte, and every own check passed before the command::
+
+    PASS  bench        16 of 16 items passed, 48 s
+            note: the runs took 78 s in all; over 40 s makes gatesim and mutants slow
+    PASS  crossings    6 of 6 items passed, 111 s
+    PASS  slack        39 of 39 items passed, 130 s
+    PASS  power        4 of 4 items passed, 608 s
+    PASS  ir           2 of 2 items passed, 685 s
+    PASS  mutants      2 of 2 items passed, 781 s
+            note: survivor 22 (all): rtl/hds_channel.sv:347: 'leave3 || ctl.sweep_write' stuck at 1, in the logic of u_ch3.wr_en
+    PASS  lvs          12 of 12 items passed, 786 s
+    PASS  drc          3 of 3 items passed, 817 s
+    PASS  faults       8 of 8 items passed, 220 s
+    figures: ... power_mw=72.529 period_ns=6.667 setup_slack_ns=0.24591 hold_slack_ns=0.04267 ...
+    SIGNOFF PASS hds_top_150: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+After the command, ``make signoff`` runs the census and its self-tests. The gating table's self-test stopped there: the census of release 1.5 finds 13 registers that load at a low duty through a multiplexer, or whose select it cannot isolate, with no reason given for keeping their clock (the sequencer's control and result-read registers, which run outside its march clock gate, the access refusal and the start request, and two registers of release 1.4 whose select the census reads otherwise in the new netlist). Commit 23e9f8e gives their reasons in ``doc/ungated_groups.tsv``; ``make census-selftest gating-table-selftest`` then passed on the build of ``signoff-15``, and ``make gating-table`` wrote ``doc/clock_gating.rst`` from it. The whole ``make signoff`` was not run again after that commit.
+
+``release-7`` ran ``signoff run signoff/hds_top_150.toml --release --out build/signoff-release`` on the build of ``signoff-15``, with the checkout at 5b76fc5 holding the recorded figures, in 16 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 35 s
+            note: the runs took 64 s in all; over 40 s makes gatesim and mutants slow
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS hds_top_150: 31 passed; not applicable: frozen, rebuilt, levels
+
+``drc-extra-7`` ran the kit's extra DRC rules on the same layout outside ``make signoff``: PASS, 862 rules, no marker (``extra_drc.rst``).
 
 What failed or went unchecked
 -----------------------------
 
+- ``make signoff`` stopped three times before it ended clean in its sign-off: on the reset comparison, on the crossing check, and after SIGNOFF PASS on the gating table's self-test (above). Each check found registers of the self-test that the project's lists did not yet name; none changed the layout.
 - The first release run, ``signoff-14-stop1``, stopped in the reset comparison, which lists every register that a release adds: the self-test's 1,172 registers were not listed. The integration checks before it had not run that target. Commit 34663b5 lists them by name with their reset kinds; the enable registers' synchronous macro reset is folded into their data input by synthesis, so the comparison sees no reset cell on them, and the four-state reset check is what holds them low.
 - The floorplan stage's bound of 54% was raised to 57% (above).
+- The bench's twelve runs took 62 s in ``signoff-14``, 78 s in ``signoff-15`` and 64 s in ``release-7``, each beside other work, against sign-off's guidance of 40 s; they were not timed alone for release 1.5. Release 1.4's took 59 s alone.
 - The hold of the test enables was first asked as 0.95 ns at every corner, the slow Liberty's largest input hold; the hold repair then put 3.7 ns of delay cells on the table's enable and left its setup at +0.015 ns. The check asks 0.4 ns, the fast Liberty's largest (0.36 ns); at the slow corner the enables meet 0.91 ns with +0.689 ns to spare (above), which no constraint holds.
 - Three or four gcell edges on Metal5, where the stream and the replies cross the channel tiles beside a TopMetal1 strap, stayed one track over after global routing with 0.15 of Metal5's tracks held back. The flow holds back 0.05 (commit c38a28f); a trial with more Metal3 tracks did not help and was dropped.
 - The self-test is larger than the plan's estimate (above), and the placed cell count is further from the estimate of 31,000 than release 1.4's.

@@ -10,9 +10,9 @@ Design tools: see [tools/README.rst](tools/README.rst) for the tools and version
 
 ## Targets
 
-Release 1.5 figures come from the sign-off run `signoff-14` of commit 34663b5, `make signoff SIGNOFF_FLAGS=--record` in a clean checkout into an empty build folder, with the own checks in the same run; its sign-off command failed one check, `crossings` (an unlisted crossing, below), and every other check and own check passed. Release 1.4 figures come from `signoff-13` of commit d2d9f2f. All are at the slow corner (1.08 V, 125 C) with 5% OCV unless stated, with `clk_core` at 6.667 ns.
+Release 1.5 figures come from the sign-off run `signoff-15` of commit 6655502, `make signoff SIGNOFF_FLAGS=--record` in a clean checkout into an empty build folder, with the own checks in the same run (SIGNOFF PASS, 30 checks), and `release-7` (`--release`, 31 checks); `signoff-14` of 34663b5 built the same layout byte for byte. Release 1.4 figures come from `signoff-13` of commit d2d9f2f. All are at the slow corner (1.08 V, 125 C) with 5% OCV unless stated, with `clk_core` at 6.667 ns.
 
-| target | limit | release 1.4 (`signoff-13`) | release 1.5 (`signoff-14`) | source |
+| target | limit | release 1.4 (`signoff-13`) | release 1.5 (`signoff-15`) | source |
 |---|---|---|---|---|
 | setup, clk_core and clk_apb, func | >= 0 | +0.305 ns | +0.246 ns | sign-off `slack` |
 | setup, shift | >= 0 | +2.641 ns | +2.176 ns | sign-off `slack` |
@@ -45,7 +45,7 @@ Each release is rebuilt from a checkout of the last commit that builds it, by `m
 | 1.2 | c6826c6 | `signoff-11`, `release-4`; rebuilt in `signoff-12` | 2e2d46d | `make signoff` (level `hds_top`) |
 | 1.3 | 5004ae3 | `signoff-12`, `release-5`, `drc-extra-5` | 2e2d46d | `make signoff` (level `hds_top_eco2`, after 1.2) |
 | 1.4 | d2d9f2f | `signoff-13`, `release-6`, `drc-extra-6` | 899b3e5 | `make signoff` (level `hds_top_150`) |
-| 1.5 | 6655502 | `signoff-14` (failed `crossings`), `signoff-15` | the trunk | `make signoff` (level `hds_top_150`) |
+| 1.5 | 6655502 (records 5b76fc5) | `signoff-15`, `release-7`, `drc-extra-7`, `bist-power-1` | the trunk | `make signoff` (level `hds_top_150`) |
 
 Release 1.0 is the block as first signed off (`runs/release_1_0.rst`). Release 1.1 added `MINRES0` .. `MINRES3` (`runs/eco1.rst`), release 1.2 took back area and power and added spare cells (`runs/recovery.rst`), release 1.3 added discard marking by a change in the metal layers alone (`runs/eco2.rst`), release 1.4 ran at 150 MHz (`runs/release_1_4.rst`) and release 1.5 added the memory self-test (`runs/release_1_5.rst`); each has its chapter in the specification.
 
@@ -64,7 +64,8 @@ Release 1.5 adds a memory built-in self-test of the ten SRAM macros (specificati
 | `drc-extra-7` | the kit's extra DRC rules on the GDS of `signoff-14-stop1`, outside `make signoff` | PASS, no marker (3,093 s); the GDS of `signoff-14` differs from it only in the dates of its records |
 | `signoff-14` | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 34663b5 into an empty build folder | every own check passed; SIGNOFF FAIL on `crossings` alone (29 passed): `u_cdc.acc_refused` to `u_cdc.acc_err`, the new refusal bit of the access handshake, had no `[[crossing]]` entry (52 minutes) |
 | `bist-power-1` | `make signoff-bist-power` on the build of `signoff-14`: sign-off's power and IR checks at the self-test's activity | PASS: 100.0 mW typical, static drop 0.095% (VDD) and 0.082% (VSS) against 3% |
-| `signoff-15` | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 6655502, which lists that crossing, into an empty build folder | started at 16:56; no result when this was written |
+| `signoff-15` | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 6655502, which lists that crossing, into an empty build folder | SIGNOFF PASS, 30 checks, none pending, the eight faults included; every own check passed before the command; the census step after it then stopped in the gating table's self-test on 13 registers without a reason, which 23e9f8e gives, and that step passed on the same build (58 minutes) |
+| `release-7` | `signoff run signoff/hds_top_150.toml --release --out build/signoff-release` on the build of `signoff-15`, the checkout at 5b76fc5 with the recorded figures | SIGNOFF PASS by the release bars, 31 checks passed, `lock` and `record` included, nothing open (16 minutes) |
 
 ## Release 1.4
 
@@ -90,7 +91,7 @@ Release 1.4 runs `clk_core` at 150 MHz (specification, Release 1.4: 150 MHz). Th
 
 ## Status
 
-Release 1.5 is not yet signed off: `signoff-14` passed every own check and 29 of sign-off's checks and failed `crossings` on one unlisted crossing, which 6655502 lists; `signoff-15` runs the whole sign-off again from a clean checkout. The self-test itself meets its targets in `signoff-14` and `bist-power-1` (table above), and every target of the requirements is met there at 150 MHz with the pins, pin order, outline, die and macro places of release 1.1.
+Closed: release 1.5 passes sign-off with nothing pending in `signoff-15` (30 checks, the eight faults included, every own check before the command) and by the release bars in `release-7` (31 checks, `lock` and `record` included), and meets every target of the requirements at 150 MHz with the pins, pin order, outline, die and macro places of release 1.1 (table above); the self-test's power and IR drop pass in `bist-power-1`, and the kit's extra DRC rules find no marker (`drc-extra-7`). The main bench's twelve runs cover 99.9% of lines and 99.6% of branches and catch 96.7% of all mutants and 100% of those in control logic; the one survivor is that of release 1.4, proved to change no output (`make prove-profile-write`). The census step that `make signoff` runs after the command stopped in `signoff-15` on 13 registers without a reason in the gating table; 23e9f8e gives them and the step passed on that build, but the whole `make signoff` was not run again after it.
 
 Closed for release 1.4 (its runs above): release 1.4 passed sign-off with nothing pending in `signoff-13` (30 checks, the eight faults included) and by the release bars in `release-6` (31 checks, `lock` and `record` included), with every own check, and met every target of the requirements at 150 MHz with the pins, pin order, outline, die and macro places of release 1.1. Every timing exception has a written reason in the specification, and the reset pins' exceptions are backed by testbench assertions (`make report-exceptions`). The survivor of its mutants, the profile write enable held at 1, is proved to change no output of the block (`make prove-profile-write`, `runs/mutant_survivors.rst`). Mutant 91 of release 1.2, which sign-off sets aside, is proved to change no APB reply (`make prove-result-gate`), and the object number proof runs on the trunk's RTL (`make prove-object-id`). Releases 1.0 to 1.3 passed sign-off in their runs above.
 
@@ -102,7 +103,7 @@ Open:
 - The feasibility record chose a change of logic for the grouper, the classifier and the filter loop, with the loop to become about 0.5 to 0.6 ns faster (the plan had 0.9 ns). Synthesis at 6.667 ns and setup repair closed all three on the RTL of release 1.3 (`trial-1`), so their logic was not rewritten; the filter's path in gained the profile stage of DR-23. Their slack in `signoff-13` is in `runs/release_1_4.rst`, and the worst endpoint of the block is a 512-word read into its late capture register, which the schedule sets.
 - Power rose from 51.7 mW at 120 MHz to 70.8 mW at 150 MHz, above the plan's estimate of about 65 mW, mostly in the clock network and the flip-flops (`runs/census_1_4`). No limit applies.
 - Registers of one or two flip-flops keep their load multiplexers although they load in under a tenth of the cycles, because a gate cell is larger than two multiplexers (`doc/clock_gating.rst`). The census finds a register's load enable from the netlist's structure and finds none for 29 groups of 244 flip-flops. Their reasons come from the RTL.
-- The bench's twelve runs took 62 s together in `signoff-14`, beside the own checks, against sign-off's 40 s guidance (not measured alone for release 1.5). Release 1.4's took 59 s measured alone (run `bench-alone-1`). No run was shortened.
+- The bench's twelve runs took 78 s together in `signoff-15` and 64 s in `release-7`, each beside other work, against sign-off's 40 s guidance; they were not timed alone for release 1.5. Release 1.4's took 59 s measured alone (run `bench-alone-1`). No run was shortened.
 - The flag latency can only be seen inside the block, so `make flag-latency` is an own test with a hierarchical probe of `u_runb.flag5`, outside sign-off's bench. The forward bench catches a wrong order of the write registers only in its run `dither`, and the write registers' start values only in sign-off's gate-level runs from random starts.
 - The table reset bench times its resets from the core edge that samples the access request, and assumes that the request rises on the third clk_apb edge after PSEL (`runs/table_reset_150.rst`).
 - The interface document says that the acknowledge decides when the APB side sees it and the core's reset state in the same clk_apb cycle. That case cannot occur, since a core reset clears the acknowledge and the core's up state together, so no test shows it.
