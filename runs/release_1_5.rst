@@ -137,7 +137,7 @@ The layers' use after global routing: Metal2 44.7%, Metal3 44.9%, Metal4 15.0%, 
 Tests
 -----
 
-- The main bench's twelve runs gained the self-test (``runs/bench_1_5.diff``, 588 lines added and 3 removed against the bench of release 1.4, whose three removed lines are replaced, not loosened): all ten macros passing at the end of run ``workload``; injection on each macro at two addresses with each mask and first address read back; ``START`` refused while processing and while a record waits at each port; a table access during the test; sets presented during the test and ignored; a core reset and an APB reset each alone in mid-test, with an access in the first cycle after each; a status read in the first cycle after the test ends; and processing after the test's sweep with the table reloaded. The bench and model were written from the specification, not by the RTL's author.
+- The main bench's twelve runs gained the self-test (``runs/bench_1_5.diff``, 588 lines added and 3 removed against the bench of release 1.4; the three removed lines are the idle port's drive, which drives as before unless a run sets ``idle_sets``, and then presents sets without a strobe during the test): all ten macros passing at the end of run ``workload``; injection on each macro at two addresses with each mask and first address read back; ``START`` refused while processing and while a record waits at each port; a table access during the test; sets presented during the test and ignored; a core reset and an APB reset each alone in mid-test, with an access in the first cycle after each; a status read in the first cycle after the test ends; and processing after the test's sweep with the table reloaded. The bench and model were written from the specification, not by the RTL's author.
 - The bench and model of release 1.4, unchanged (``tests/release_1_4``, compared with commit 899b3e5 by ``make bench-1-4-copies``), pass their twelve runs on the RTL of release 1.5 (``make bench-1-4``, with a self-test on a faulty copy).
 - ``make mbist-faults`` runs the self-test against faulty copies of the macro models (``tests/cases/faulty_macros``): a stuck-at cell in profile 2, a stuck-at cell at the top address of slice 0's 256 words, a transition fault in the table, a coupling fault between two words of the run store, an address decoder fault in slice 2 and a bad bit line on profile 0's read port, each found and reported with its macro, first address and failing bit, and a run without a fault that reports none.
 - The four-state reset check covers every test enable and the collars' access enables, on the RTL and the finished netlist: ``BIST enable pins of 10 macros low from clk_core edge 5 on, 1590908 pin checks`` in ``signoff-14-stop1``, with self-tests on faulty RTL and netlist copies (``make xcheck-bist-selftest``, ``make xcheck-netlist-bist-selftest``). ``make quiet-cycles-selftest`` sees the wrappers' quiet-cycle assertion fire on a faulty copy.
