@@ -1033,6 +1033,19 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 1,118,806
      - 52,729
      - :doc:`release_1_5`
+   * - ci-5b76fc5
+     - 5b76fc5, ``.ci/run`` on a clean clone with an empty HOME, alone on the machine
+     - CI, passed in 849 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_5`
 
 ``signoff.csv`` holds the recorded figures of the one level that the trunk builds, ``hds_top_150``: release 1.5 as ``signoff-15`` wrote them. The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 

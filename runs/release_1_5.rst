@@ -269,7 +269,7 @@ After the command, ``make signoff`` runs the census and its self-tests. The gati
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS hds_top_150: 31 passed; not applicable: frozen, rebuilt, levels
 
-``drc-extra-7`` ran the kit's extra DRC rules on the same layout outside ``make signoff``: PASS, 862 rules, no marker (``extra_drc.rst``).
+``drc-extra-7`` ran the kit's extra DRC rules on the same layout outside ``make signoff``: PASS, 862 rules, no marker (``extra_drc.rst``). ``ci-5b76fc5`` ran ``.ci/run`` on a clean clone of 5b76fc5 with an empty HOME, alone on the machine, and passed in 849 s.
 
 What failed or went unchecked
 -----------------------------

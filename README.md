@@ -65,6 +65,7 @@ Release 1.5 adds a memory built-in self-test of the ten SRAM macros (specificati
 | `signoff-14` | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 34663b5 into an empty build folder | every own check passed; SIGNOFF FAIL on `crossings` alone (29 passed): `u_cdc.acc_refused` to `u_cdc.acc_err`, the new refusal bit of the access handshake, had no `[[crossing]]` entry (52 minutes) |
 | `bist-power-1` | `make signoff-bist-power` on the build of `signoff-14`: sign-off's power and IR checks at the self-test's activity | PASS: 100.0 mW typical, static drop 0.095% (VDD) and 0.082% (VSS) against 3% |
 | `signoff-15` | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 6655502, which lists that crossing, into an empty build folder | SIGNOFF PASS, 30 checks, none pending, the eight faults included; every own check passed before the command; the census step after it then stopped in the gating table's self-test on 13 registers without a reason, which 23e9f8e gives, and that step passed on the same build (58 minutes) |
+| `ci-5b76fc5` | `.ci/run` on a clean clone of 5b76fc5 with an empty HOME, alone on the machine | passed in 14.2 minutes (849 s) |
 | `release-7` | `signoff run signoff/hds_top_150.toml --release --out build/signoff-release` on the build of `signoff-15`, the checkout at 5b76fc5 with the recorded figures | SIGNOFF PASS by the release bars, 31 checks passed, `lock` and `record` included, nothing open (16 minutes) |
 
 ## Release 1.4
@@ -148,7 +149,7 @@ Open:
 | `make readme-picture`, `make recovery-picture` | the layout pictures in `runs/` |
 | `tests/run_bench.sh [run ...]` | the bench runs in Verilator at 6.667 ns |
 
-`.ci/run` installs what CI needs and calls `make -k -j3 -O ci`. On a clean clone of 01cd1f9 with an empty HOME, alone on the machine, it passed in 11.2 minutes (672 s, run `ci-01cd1f9`), under the aim of 20 minutes. `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
+`.ci/run` installs what CI needs and calls `make -k -j3 -O ci`. On a clean clone of 5b76fc5, the records of release 1.5, with an empty HOME and alone on the machine, it passed in 14.2 minutes (849 s, run `ci-5b76fc5`), under the aim of 20 minutes; release 1.4's took 672 s (`ci-01cd1f9`). `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/hds_top_150.toml`, with the locked limits in `signoff/hds_top_150.limits.toml`) and the four design tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and SymbiYosys.
 
