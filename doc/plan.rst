@@ -700,3 +700,129 @@ What the test does not cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The test does not run both ports of a two-port macro in one cycle, so port interaction and the write-collision behaviour are not tested. It does not use the read path of port B or the write path of port A of the two-port macros, which the function does not use either. It does not test data retention, since it has no pause, or the write bit masks, which the function holds at all ones. The macros' functional address, data and enable pins and the logic in front of them are not tested either, since the test goes through the test pins and scan captures nothing at a macro's inputs.
+
+Release 1.6: a derivative for a 3 mm slot
+-----------------------------------------
+
+A second scanner chip places the block beside a converter bank 3.0 mm wide, in a slot 3.07 mm wide and as tall as the block needs. Release 1.6 lays out the design of release 1.5 a second time, in an outline for that slot. Only the layout changes. The RTL, the bench, the model, the constraints of both modes, ``clk_core`` at 150 MHz, the register map, the pins and their order on each edge and every target of release 1.5 stay as they are. The edges keep their roles: samples, angle, track strobe and ``clk_core`` on the south edge, both record streams on the north edge, and APB, the resets and scan on the west edge.
+
+Levels
+~~~~~~
+
+The trunk builds two levels from one checkout and one synthesized netlist. ``hds_top_150`` is the 4:1 strip of release 1.5, whose layout does not change and is compared with the finished layout of its last sign-off. ``hds_top_3mm`` is release 1.6. Each level has its own configuration, floorplan settings, pin table, skew schedule table, build folder, views and sign-off run, and the locked limits of the two differ only in the die ceiling. The RTL, the bench, the model and the macro models are locked as released in 1.5, so the bench, coverage and mutants run once for both. The floorplan, pin, power grid, clock and placement scripts read the level's settings and find macros, collars and register groups by query, so no script holds a coordinate of either outline. ``make signoff`` builds and signs off both levels from a clean checkout, and CI places both.
+
+Outline
+~~~~~~~
+
+The core's width is set by the north row with its channels, because the four object slices are the widest row and the record channels must hold their pins. Each record channel carries 66 pins at a pitch of 0.96 um on Metal4 and needs one pitch at each end, 65.3 um in all, and is made 70 um wide. A core of 3,000 um would leave 54.3 um for each (Design review, DR-30).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the north row
+     - width
+   * - four 2P 256x32 slices, 702.83 um each
+     - 2,811.32 um
+   * - west and east ends, 20 um each
+     - 40.00 um
+   * - channel between O0 and O1
+     - 40.00 um
+   * - defect record channel, O1 to O2
+     - 70.00 um
+   * - haze record channel, O2 to O3
+     - 70.00 um
+   * - total
+     - 3,031.32 um
+
+On the 0.48 um site grid the core is 3,031.68 um wide, and it may not exceed 3,050 um. Its height comes from a starting utilization of 52% of the release 1.5 netlist, whose cells and macros take about 2.06 mm2 as the floorplan counts them. That area is rounded up to whole rows of 3.78 um, which gives 346 rows. The die adds the strip's margins of 9.6 um on the west and east sides and 7.56 um on the south and north sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 3,031.68 x 1,307.88 um (346 rows)
+   * - die
+     - 3,050.88 x 1,323.00 um (4,036,314 um2)
+   * - die ceiling of the locked limits
+     - 4,045,000 um2
+   * - logic band between the rows
+     - about 951 um high
+
+The ceiling covers only the rounding to rows and sites. The outline is fixed at the first floorplan of release 1.6 and never grows, and the floorplan stops if a netlist fills more than 57% of it. The block is about 2.3:1 in place of 4:1.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+A row of four profiles is 2,742 um and a row of four slices 2,811 um, so neither the run store nor the response table fits in its row, and both move into the logic band. The rows keep their order from the data flow: the profiles face their channel tiles from the south, and the slices face their tiles and the record pins from the north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros, west to east
+     - master and size
+     - orientation
+     - place
+   * - P0, P1, P2, P3 (``u_ch0.u_prof`` .. ``u_ch3.u_prof``)
+     - 2P 512x32, 685.49 x 219.77 um
+     - MX, pins facing north
+     - south row, centred in the core with 40 um channels, which leaves about 85 um at each end for placement
+   * - O0, O1, O2, O3 (``u_obj0.u_rec`` .. ``u_obj3.u_rec``)
+     - 2P 256x32, 702.83 x 136.97 um
+     - R0, pins facing south
+     - north row, with the channels and ends of the width table above
+   * - RS (``u_group.u_store``)
+     - 2P 512x32, 685.49 x 219.77 um
+     - MX, pins facing north to the grouper
+     - in the band directly over P1, at the same x
+   * - TBL (``u_class.u_tbl``)
+     - 1P 512x32, 416.64 x 191.34 um
+     - R0, pins facing south to the classifier
+     - in the band, centred under O2 alone
+
+Each band macro keeps a depth of rows from the row that it faces, so that the tile between them is not squeezed. RS's lower edge lies above P1's pin edge by the placed area of the channel-1 tile in release 1.5, spread over P1's width at the placement density of 0.60. TBL's upper edge lies below O2's pin edge by the placed area of the O2 slice tile, taken the same way. Either depth is at least 100 um. Neither band macro may lie over the centre sample channel, a record channel or the clock trunk's lane, which is the x span of the centre channel between P1 and P2 running north through the band (Design review, DR-32 and DR-33). The exact coordinates of every macro are given by the floorplan report, and those of the pins by the level's pin table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - width
+     - pins
+   * - P0 to P1
+     - 40 um
+     - samples of channels 0 and 1
+   * - P1 to P2 (centre)
+     - 40 um
+     - angle, valid, track strobe and ``clk_core``
+   * - P2 to P3
+     - 40 um
+     - samples of channels 2 and 3
+   * - O0 to O1
+     - 40 um
+     - none
+   * - O1 to O2 (defect)
+     - 70 um
+     - defect record, valid and ready
+   * - O2 to O3 (haze)
+     - 70 um
+     - haze record, valid and ready
+
+Logic band
+~~~~~~~~~~
+
+The centre units (run builder, grouper, classifier and self-test sequencer) are placed between the pin edges of RS and TBL, in a region sized from their placed area, because their flip-flops alone would not fit between two macros on the centre line (Design review, DR-31). The self-test sequencer's region is the box between RS's and TBL's pin edges. Each channel tile lies over its profile, each slice tile under its slice, and APB and the crossings at the west end of the band, as in the strip. The collars stand beside their macro's pin edge.
+
+The outer macros lie closer to the centre than in the strip, but the centre units spread wider than the strip's column. The residual transport, the run store and table paths, the slice broadcast and the record outputs are therefore measured at the first placement, with the unit regions and the placed setup, and recorded before routing (run record *Release 1.6*, ``runs/release_1_6.rst``). The residual transport and the slice broadcast keep their register stages, and the self-test's stream and replies keep a stage in each channel tile.
+
+Clock tree of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` enters in the centre channel of the south edge. The trunk runs north in the lane that no band macro covers, since Metal4 is blocked over the macros and Metal5 runs east and west with the grid straps, and branches east and west along both rows. The groups and planned offsets are those of release 1.5: the six 512-word macros at -1.0 ns with their capture registers at +0.3 ns and the four slices at -0.5 ns. The loop groups take their offsets from this level's placed timing (``make loop-slack``). All 56 macro clock pins must lie within 100 ps of plan, the median insertion delay at or below 3.0 ns, the skew among unscheduled flip-flops at or below 0.6 ns and the hold buffers under 8% of the standard-cell area. The early taps of RS and TBL in the band are checked on the first tree.
+
+Power grid, scan and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is that of release 1.5, with its Metal5 and TopMetal1 straps over the whole core, the band macros included, and the TopMetal1 straps as the supply pins. The eight scan chains are ordered on this placement, and their lengths differ by at most one flip-flop.
+
+Two rows of spare clusters at a quarter and three quarters of a 951 um band leave the band's edges about 233 um from the nearest row (Design review, DR-34). Release 1.6 therefore places 48 clusters in three staggered rows of 16 across the band, and a cluster that falls on a band macro is moved beside it. Every flip-flop must lie within 200 um of a cluster, and the review expected a worst distance of about 182 um.
