@@ -247,3 +247,40 @@ Release 1.5 adds a memory built-in self-test of the ten macros. Its five cases f
      - minor
      - The quiet-cycle assertion lives in the SRAM wrappers and is off while ``scan_en`` is high. The test's cases join the bench's twelve runs, and the bench and model of release 1.4 run on the 1.5 RTL as an own check outside sign-off's repeated runs. The test bit mask is all ones on every port that the test writes.
      - The bench's time measured alone, ``make quiet-cycles-selftest`` (the assertion fires on a faulty copy), ``make bench-1-4``
+
+Release 1.6 lays the design of release 1.5 out again for a 3 mm slot. One reviewer worked through its plan, recomputing the figures by hand from the flow settings of release 1.5, the SRAM LEF files and the records of release 1.5, and nothing was run for the review. Its five cases follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-30
+     - The plan took a core of 3,000 um. The four slices take 2,811.3 um, and with the 40 um channel between O0 and O1 and 20 um at each end, each record channel is left (3,000 - 2,811.3 - 40 - 40) / 2 = 54.3 um. Its 66 pins at 0.96 um need 65.3 um with one pitch at each end, so the pin stage stops. The outline is fixed at the first floorplan and cannot be widened later.
+     - serious
+     - The core's width is taken from the north row with its channels, 3,031.3 um and at most 3,050 um, and the core is 346 rows high. The die is about 3,051 x 1,323 um, under the ceiling.
+     - ``make check-floorplan LEVEL=hds_top_3mm`` (the width, the starting utilization and each channel's width against its pins)
+   * - DR-31
+     - The plan put RS and TBL on the centre line with the run builder, grouper, classifier and sequencer between them. In the 951 um band the two macros and their 100 um gaps leave 340 um between their pin edges, about 0.22 mm2 of rows, half of it taken by the two collars. The four units' flip-flops alone take 0.35 mm2 in release 1.5, 0.58 mm2 of rows at the placement density of 0.60, so they would spread about 1.8 mm wide over the channel-1 and channel-2 tiles.
+     - serious
+     - RS and TBL are placed from the areas of the units around them. The centre units get a region sized from their placed area, each channel tile keeps its region, and the path lengths are measured at the first placement.
+     - the first placement's record of unit regions, path lengths and placed setup, before routing (run record *Release 1.6*)
+   * - DR-32
+     - The plan ran the clock trunk north up the centre line. The root pin lies under a centred RS, and the trunk stays on Metal4 and Metal5, where Metal4 is blocked over the macros and Metal5 runs east and west with the grid straps, so the trunk would detour about 350 um.
+     - minor
+     - The trunk runs in a lane clear of both band macros, given in the level's settings, and the band macros' early taps are checked on the first tree.
+     - ``make check-clock-tree`` and ``make check-schedule`` on the first tree and on the routed layout of ``hds_top_3mm``
+   * - DR-33
+     - The plan centred TBL under the north row, over the defect channel between O1 and O2. The 66 defect nets would run 170 to 200 um sideways in the 100 um gap that holds the O1 and O2 collars, where the slices' pin-edge tiles were already the busiest of release 1.5.
+     - minor
+     - No band macro lies over a record channel, the centre sample channel or the trunk lane. TBL is centred under O2 alone.
+     - the congestion table along the pin edges and channels at global route (``make congestion-global-route LEVEL=hds_top_3mm``), and the floorplan check's clearances of the band macros
+   * - DR-34
+     - The spare stage places two rows of clusters at a quarter and three quarters of the band. In the 951 um band the band's edges lie about 233 um from the nearest row, more where RS is counted with the south row, so the spare check's reach of 200 um fails.
+     - minor
+     - Three staggered rows of 16 clusters (48), with a cluster that falls on a band macro moved beside it. The worst distance is then about 182 um.
+     - ``make check-spares LEVEL=hds_top_3mm`` on the finished layout
