@@ -2,9 +2,18 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 DESIGN_JSON ?= design_150.json
-LEVEL := hds_top_150
 TOP := hds_top
-BUILD := build/$(TOP)
+
+# two levels from one synthesized netlist: the strip of release 1.5, and the outline for a 3 mm slot
+LEVELS := hds_top_150 hds_top_3mm
+LEVEL ?= hds_top_150
+export LEVEL
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+SYNTH_BUILD := build/$(TOP)/synth
+BUILD := $(if $(filter hds_top_150,$(LEVEL)),build/$(TOP),build/$(LEVEL))
+LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .PHONY: signoff readme-picture recovery-picture all synth floorplan place picture ci-flow equivalence early check-floorplan check-floorplan-selftest \
@@ -15,25 +24,25 @@ all: ci-flow
 # inputs and the tool versions differ from those that built it, and make compares the key's date alone.
 define content_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(TOOL_VERSIONS); } 2>&1 | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); $(TOOL_VERSIONS); } 2>&1 | sha256sum > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # synthesis
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/func.sdc constraints/environment.sdc
 
-$(BUILD)/synth/inputs.key: FORCE
+$(SYNTH_BUILD)/inputs.key: FORCE
 	$(call content_key,$(SYNTH_INPUTS))
 
-$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.key
+$(SYNTH_BUILD)/$(TOP).v: $(SYNTH_BUILD)/inputs.key
 	@echo "synthesis"
 	@$(SYNTH_RUN) $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/summary.txt
 
-synth: $(BUILD)/synth/$(TOP).v
+synth: $(SYNTH_BUILD)/$(TOP).v
 
 # floorplan, scan swap, pins, power grid, global placement, scan stitch, tie cells, placement
-FLOW_INPUTS := flow/settings.tcl flow/load.tcl tools/stage.tcl constraints/func.sdc constraints/environment.sdc
+FLOW_INPUTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/load.tcl tools/stage.tcl constraints/func.sdc constraints/environment.sdc
 
 # stage, database it starts from
 define stage
@@ -45,7 +54,7 @@ $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.key
 	@$$(call PNR_SCRIPT,flow/$(1).tcl) > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
 endef
 
-$(eval $(call stage,floorplan,$(BUILD)/synth/$(TOP).v))
+$(eval $(call stage,floorplan,$(SYNTH_BUILD)/$(TOP).v))
 $(eval $(call stage,scan_swap,$(BUILD)/floorplan/$(TOP).odb))
 $(eval $(call stage,pins,$(BUILD)/scan_swap/$(TOP).odb))
 $(eval $(call stage,power_grid,$(BUILD)/pins/$(TOP).odb))
@@ -60,7 +69,7 @@ place: $(BUILD)/place/$(TOP).odb
 	@cat $(BUILD)/place/summary.txt
 
 $(BUILD)/picture/inputs.key: $(BUILD)/place/$(TOP).odb FORCE
-	$(call content_key,$(BUILD)/place/$(TOP).def flow/picture.tcl flow/settings.tcl)
+	$(call content_key,$(BUILD)/place/$(TOP).def flow/picture.tcl flow/settings.tcl $(LEVEL_SETTINGS))
 
 $(BUILD)/place/layout.png: $(BUILD)/picture/inputs.key
 	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1 \
@@ -71,14 +80,14 @@ picture: $(BUILD)/place/layout.png
 ci-flow: place picture
 
 # equivalence of the placed netlist (scan_en at 0) with the RTL
-EQUIVALENCE_INPUTS := $(RTL_FILES) $(BUILD)/synth/$(TOP).v $(BUILD)/place/$(TOP).v $(EQUIV_SCRIPT) flow/settings.tcl
+EQUIVALENCE_INPUTS := $(RTL_FILES) $(SYNTH_BUILD)/$(TOP).v $(BUILD)/place/$(TOP).v $(EQUIV_SCRIPT) flow/settings.tcl $(LEVEL_SETTINGS)
 
 $(BUILD)/equivalence.key: $(BUILD)/place/$(TOP).odb FORCE
 	$(call content_key,$(EQUIVALENCE_INPUTS))
 
 $(BUILD)/equivalence/passed: $(BUILD)/equivalence.key
 	@echo "equivalence"
-	@$(EQUIV_RUN) $(BUILD)/synth/$(TOP).v $(BUILD)/place/$(TOP).v $(BUILD)/synth/stages $(RTL_FILES) \
+	@$(EQUIV_RUN) $(SYNTH_BUILD)/$(TOP).v $(BUILD)/place/$(TOP).v $(SYNTH_BUILD)/stages $(RTL_FILES) \
 	  > $(BUILD)/equivalence.log 2>&1 || { tail -20 $(BUILD)/equivalence.log; exit 1; }
 	@touch $@
 
@@ -86,7 +95,7 @@ equivalence: $(BUILD)/equivalence/passed
 
 # sign-off's early checks on the placed layout
 early: $(BUILD)/place/$(TOP).odb
-	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/$(TOP).def --out build/signoff-early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/$(TOP).def --out build/signoff-early-$(LEVEL)
 
 # the placed layout and the settings against the floorplan and scan targets
 check-floorplan: $(BUILD)/place/$(TOP).odb scripts/check_floorplan.tcl
@@ -97,9 +106,9 @@ check-floorplan: $(BUILD)/place/$(TOP).odb scripts/check_floorplan.tcl
 SELFTEST := $(BUILD)/check_selftest
 check-floorplan-selftest: $(BUILD)/place/$(TOP).odb scripts/make_bad_inputs.tcl scripts/check_floorplan.tcl
 	@rm -rf $(SELFTEST)
-	@openroad -no_splash -exit scripts/make_bad_inputs.tcl > build/make_bad_inputs.log 2>&1 \
-	  || { tail -20 build/make_bad_inputs.log; exit 1; }
-	@mv build/make_bad_inputs.log $(SELFTEST)/make_bad_inputs.log
+	@openroad -no_splash -exit scripts/make_bad_inputs.tcl > $(BUILD)/make_bad_inputs.log 2>&1 \
+	  || { tail -20 $(BUILD)/make_bad_inputs.log; exit 1; }
+	@mv $(BUILD)/make_bad_inputs.log $(SELFTEST)/make_bad_inputs.log
 	@for layout in $(SELFTEST)/*.def; do \
 	  if LAYOUT=$$layout openroad -no_splash -exit scripts/check_floorplan.tcl > $${layout%.def}.log 2>&1; then \
 	    echo "not caught: $$layout"; exit 1; fi; \
@@ -242,7 +251,7 @@ recovery-picture: $(BUILD)/finish/$(TOP).def scripts/marked_picture.py
 	  $(foreach master,$(MACRO_MASTERS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef) --out runs/recovery.png
 
 clean:
-	rm -rf $(BUILD) build/signoff-early build/signoff-ci
+	rm -rf $(BUILD) build/signoff-early-$(LEVEL) build/signoff-ci
 
 # clock tree, routing, finish and hand-off views
 include flow/backend.mk
@@ -255,7 +264,7 @@ include flow/constants.mk
 
 .PHONY: report-exceptions report-exceptions-selftest
 # each mode's timing exceptions by launch and capture clock, on the routed layout at the slow corner
-EXCEPTIONS := build/exceptions
+EXCEPTIONS := $(BUILD)/exceptions
 
 report-exceptions: $(ROUTED) scripts/report_exceptions.tcl tests/exceptions.tsv tests/reset_sync_tb.sv tests/scan_shift_tb.sv
 	@mkdir -p $(EXCEPTIONS)

@@ -1,4 +1,5 @@
-BACKEND_INPUTS := flow/backend_settings.tcl flow/backend_load.tcl flow/schedule_procs.tcl flow/skew_schedule.tsv \
+SCHEDULE_TABLE := $(shell sed -n 's/^set schedule_table //p' $(LEVEL_SETTINGS))
+BACKEND_INPUTS := flow/backend_settings.tcl flow/backend_load.tcl flow/schedule_procs.tcl $(SCHEDULE_TABLE) \
   tools/backend_hooks.tcl
 
 .PHONY: cts route finish gds views backend-picture congestion-picture congestion-global-route loop-slack check-backend check-clock-tree check-hold-buffers \
@@ -98,8 +99,8 @@ check-hold-buffers: $(ROUTED) scripts/check_hold_buffers.tcl
 	@$(CHECK_RUN) scripts/check_hold_buffers.tcl > $(BUILD)/finish/check_hold_buffers.log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL|hold_share)" $(BUILD)/finish/check_hold_buffers.log; exit $$status
 
-# also writes the schedule table with the achieved offsets, runs/skew_schedule.tsv
-check-schedule: $(ROUTED) scripts/check_schedule.tcl flow/skew_schedule.tsv
+# also writes the schedule table with the achieved offsets, the level's record in runs/
+check-schedule: $(ROUTED) scripts/check_schedule.tcl $(SCHEDULE_TABLE)
 	@$(CHECK_RUN) scripts/check_schedule.tcl > $(BUILD)/finish/check_schedule.log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL)" $(BUILD)/finish/check_schedule.log; exit $$status
 
@@ -126,7 +127,7 @@ check-backend-selftest: $(ROUTED) scripts/make_bad_backend.tcl scripts/check_clo
 	$(call expect_failure,LAYOUT=$(BAD)/bist_leaf.def SCHEDULE_OUT=$(BAD)/bist_leaf_achieved.tsv,scripts/check_schedule.tcl,bist_leaf,A_BIST_CLK of .* misses its plan)
 
 # hand-off checks, reports and the pin table, with their runs and broken inputs in build/handoff
-HANDOFF := build/handoff
+HANDOFF := $(BUILD)/handoff
 VIEW_MODES := func shift
 
 .PHONY: check-view-sdc-selftest pin-table pin-table-selftest pin-table-unchanged clock-latency

@@ -30,7 +30,6 @@ set insertion_delay_max 3.0
 set skew_max 0.6
 
 # skew schedule
-set schedule_table flow/skew_schedule.tsv
 set schedule_tolerance 0.05
 set schedule_driver sg13g2_buf_4
 set schedule_leaf_buffer sg13g2_buf_4

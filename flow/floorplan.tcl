@@ -7,7 +7,7 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 read_libraries
-read_verilog $build_dir/synth/$top.v
+read_verilog $synth_dir/$top.v
 link_design $top
 set block [ord::get_db_block]
 file mkdir $build_dir/floorplan
@@ -34,6 +34,12 @@ set north_macros {}
 foreach {path master} $north_row {
   lappend north_macros [find_macro $path $master]
 }
+set band_insts {}
+if {[info exists band_macros]} {
+  foreach {path master orient align unit} $band_macros {
+    lappend band_insts [find_macro $path $master]
+  }
+}
 
 # cell and macro area of the synthesized netlist
 set cell_area 0.0
@@ -55,12 +61,31 @@ set south_length [expr {(([llength $south_macros] - 1) * $channel_width)}]
 foreach inst $south_macros {
   set south_length [expr {$south_length + [microns [[$inst getMaster] getWidth]]}]
 }
-set row_width [expr {$south_length + 2 * $end_channel_width}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-if {$core_width < $row_width} {
-  set core_width $row_width
+proc snap {value grid} {
+  expr {round(ceil($value / $grid - 1e-9) * $grid * 1000) / 1000.0}
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+# A level with gaps for the north row takes its width from that row as the macros fall on the site grid, and
+# a strip from its aspect, unless the south row needs more.
+if {[info exists north_gaps]} {
+  set x [snap [expr {$die_margin_x + [lindex $north_gaps 0]}] $site_width]
+  set north_x {}
+  foreach inst $north_macros gap [lrange $north_gaps 1 end] {
+    lappend north_x $x
+    set x [snap [expr {$x + [microns [[$inst getMaster] getWidth]] + $gap}] $site_width]
+  }
+  set core_width [snap [expr {$x - $die_margin_x}] $site_width]
+  if {$core_width > $core_width_max} {
+    error "floorplan: the north row needs a core of $core_width um, over $core_width_max"
+  }
+} else {
+  set row_width [expr {$south_length + 2 * $end_channel_width}]
+  set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+  if {$core_width < $row_width} {
+    set core_width $row_width
+  }
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+}
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 puts "outline from [expr {round(100 * $core_utilization)}]%: [format %.2f $core_width] x [format %.2f $core_height] um"
 
@@ -87,10 +112,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-proc snap {value grid} {
-  expr {round(ceil($value / $grid - 1e-9) * $grid * 1000) / 1000.0}
-}
-
 # south row, flush with the south edge, centred in the core width
 set x [snap [expr {$core_lx + ($core_width - $south_length) / 2}] $site_width]
 foreach inst $south_macros {
@@ -100,38 +121,114 @@ foreach inst $south_macros {
 set row_lx [microns [[[lindex $south_macros 0] getBBox] xMin]]
 set row_ux [microns [[[lindex $south_macros end] getBBox] xMax]]
 
-# north row, flush with the north edge and as long as the south row: macros west of the response table are
-# placed from the west end, the others from the east end, and the table is centred in the spare length between
-set table_index -1
-for {set i 0} {$i < [llength $north_macros]} {incr i} {
-  if {[string match $table_macro.* [[lindex $north_macros $i] getName]]} {
-    set table_index $i
-  }
-}
 proc place_north {inst x} {
   set height [microns [[$inst getMaster] getHeight]]
   place_macro -macro_name [$inst getName] -location [list $x [expr {$::core_uy - $height}]] -orientation $::north_orient -exact
 }
-set x $row_lx
-foreach inst [lrange $north_macros 0 [expr {$table_index - 1}]] {
-  place_north $inst $x
-  set x [snap [expr {$x + [microns [[$inst getMaster] getWidth]] + $channel_width}] $site_width]
+if {[info exists north_gaps]} {
+  foreach inst $north_macros x $north_x {
+    place_north $inst $x
+  }
+} else {
+  # north row, flush with the north edge and as long as the south row: macros west of the response table are
+  # placed from the west end, the others from the east end, and the table is centred in the spare length between
+  set table_index -1
+  for {set i 0} {$i < [llength $north_macros]} {incr i} {
+    if {[string match $table_macro.* [[lindex $north_macros $i] getName]]} {
+      set table_index $i
+    }
+  }
+  set x $row_lx
+  foreach inst [lrange $north_macros 0 [expr {$table_index - 1}]] {
+    place_north $inst $x
+    set x [snap [expr {$x + [microns [[$inst getMaster] getWidth]] + $channel_width}] $site_width]
+  }
+  set gap_lx [expr {$x - $channel_width}]
+  set x $row_ux
+  foreach inst [lreverse [lrange $north_macros [expr {$table_index + 1}] end]] {
+    set x [expr {floor(($x - [microns [[$inst getMaster] getWidth]]) / $site_width) * $site_width}]
+    place_north $inst $x
+    set x [expr {$x - $channel_width}]
+  }
+  set gap_ux [expr {$x + $channel_width}]
+  set table_inst [lindex $north_macros $table_index]
+  set table_width [microns [[$table_inst getMaster] getWidth]]
+  set table_channel [expr {($gap_ux - $gap_lx - $table_width) / 2}]
+  if {$table_channel < $table_channel_min} {
+    error "floorplan: channels beside the response table are $table_channel um, under $table_channel_min"
+  }
+  place_north $table_inst [snap [expr {$gap_lx + $table_channel}] $site_width]
 }
-set gap_lx [expr {$x - $channel_width}]
-set x $row_ux
-foreach inst [lreverse [lrange $north_macros [expr {$table_index + 1}] end]] {
-  set x [expr {floor(($x - [microns [[$inst getMaster] getWidth]]) / $site_width) * $site_width}]
-  place_north $inst $x
-  set x [expr {$x - $channel_width}]
+
+proc span_of {pair} {
+  set boxes {}
+  foreach path $pair {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match $path.* [$inst getName]]} {
+        lappend boxes [$inst getBBox]
+      }
+    }
+  }
+  if {[llength $boxes] != 2} {
+    error "floorplan: no two macros under $pair"
+  }
+  list [microns [[lindex $boxes 0] xMax]] [microns [[lindex $boxes 1] xMin]]
 }
-set gap_ux [expr {$x + $channel_width}]
-set table_inst [lindex $north_macros $table_index]
-set table_width [microns [[$table_inst getMaster] getWidth]]
-set table_channel [expr {($gap_ux - $gap_lx - $table_width) / 2}]
-if {$table_channel < $table_channel_min} {
-  error "floorplan: channels beside the response table are $table_channel um, under $table_channel_min"
+set lanes {}
+foreach pair [expr {[info exists band_clear_of] ? $band_clear_of : {}}] {
+  lappend lanes "the channel between $pair" [span_of $pair]
 }
-place_north $table_inst [snap [expr {$gap_lx + $table_channel}] $site_width]
+if {[info exists trunk_lane]} {
+  lappend lanes "the clock trunk's lane" [span_of $trunk_lane]
+}
+
+# Band macros stand off the pin edge of the row macro that they are aligned with by the area of the unit between
+# them, on whole rows. One that would lie over a pin channel or the clock trunk's lane moves off it, away from the
+# lane's centre, by a halo more.
+set band_report {}
+foreach {path master orient align unit} [expr {[info exists band_macros] ? $band_macros : {}}] {
+  set inst [find_macro $path $master]
+  set row_inst ""
+  foreach candidate [concat $south_macros $north_macros] {
+    if {[string match $align.* [$candidate getName]]} {
+      set row_inst $candidate
+    }
+  }
+  if {$row_inst eq ""} {
+    error "floorplan: no row macro under $align for $path"
+  }
+  set row_box [$row_inst getBBox]
+  set width [microns [[$inst getMaster] getWidth]]
+  set height [microns [[$inst getMaster] getHeight]]
+  set depth [expr {max($band_clearance_min, [dict get $unit_area_1_5 $unit] / ([microns [$row_box dx]] * $place_density))}]
+  set x [snap [expr {([microns [$row_box xMin]] + [microns [$row_box xMax]] - $width) / 2}] $site_width]
+  foreach {name span} $lanes {
+    lassign $span lx ux
+    if {$x < $ux && $lx < $x + $width} {
+      if {$x + $width / 2 < ($lx + $ux) / 2} {
+        set x [expr {floor(($lx - $macro_halo - $width) / $site_width) * $site_width}]
+      } else {
+        set x [snap [expr {$ux + $macro_halo}] $site_width]
+      }
+    }
+  }
+  if {$row_inst in $south_macros} {
+    set y [expr {$core_ly + [snap [expr {[microns [$row_box yMax]] + $depth - $core_ly}] $row_height]}]
+  } else {
+    set y [expr {$core_ly + floor(([microns [$row_box yMin]] - $depth - $height - $core_ly) / $row_height) * $row_height}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  lappend band_report [list $path $unit [format %.1f $depth]]
+}
+foreach inst $band_insts {
+  set box [$inst getBBox]
+  foreach {name span} $lanes {
+    lassign $span lx ux
+    if {[microns [$box xMin]] < $ux && $lx < [microns [$box xMax]]} {
+      error "floorplan: [$inst getName] lies over $name"
+    }
+  }
+}
 
 # Keep-outs: no rows inside the halo, and no cells in the channels between macros. A gap at a row end is blocked
 # too while it is a channel; a wider one is placement area of the band.
@@ -169,7 +266,7 @@ foreach row [$block getRows] {
 # macro legality: inside the core, on the manufacturing grid, no overlap
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
-set macros [concat $south_macros $north_macros]
+set macros [concat $south_macros $north_macros $band_insts]
 foreach inst $macros {
   set box [$inst getBBox]
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
@@ -196,7 +293,13 @@ puts $report "core_width_um [format %.2f $core_width]"
 puts $report "core_height_um [format %.2f $core_height]"
 puts $report "aspect [format %.2f [expr {$core_width / $core_height}]]"
 puts $report "utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"
-puts $report "table_channel_um [format %.1f $table_channel]"
+if {[info exists table_channel]} {
+  puts $report "table_channel_um [format %.1f $table_channel]"
+}
+foreach item $band_report {
+  lassign $item path unit depth
+  puts $report "band_macro $path tile $unit clearance_um $depth"
+}
 puts $report "logic_band_um [format %.1f $band]"
 close $report
 

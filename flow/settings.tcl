@@ -20,9 +20,9 @@ set wire_rc_file $platform_dir/setRC.tcl
 set site CoreSite
 set thread_count 8
 
-# synthesis
+# synthesis, shared by both levels
 set top hds_top
-set build_dir build/hds_top
+set synth_dir build/hds_top/synth
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
 
@@ -38,17 +38,10 @@ set dont_use_cells {
 
 # floorplan
 set core_utilization 0.52
-set aspect_ratio 4.0
-
-# core outline in um, fixed at RTL freeze from the synthesized area at 52% starting utilization; it never grows
-set frozen_core {3851.04 963.90}
 
 # The tree, the repairs, the ties and the spares took release 1.4 from 52.8% of the frozen outline at the floorplan
 # to 57.9% placed, so a netlist that starts above 57% would leave the placed layout too close to its 65% ceiling.
 set frozen_utilization_max 0.57
-set channel_width 40.0
-set end_channel_width 20.0
-set table_channel_min 70.0
 set die_margin_x 9.6
 set die_margin_y 7.56
 set macro_halo 10.0
@@ -59,36 +52,7 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 set placed_utilization_max 0.65
 
-# south row, west to east, pins facing north
-set south_row {
-  u_ch0.u_prof    RM_IHPSG13_2P_512x32_c2_bm_bist
-  u_ch1.u_prof    RM_IHPSG13_2P_512x32_c2_bm_bist
-  u_group.u_store RM_IHPSG13_2P_512x32_c2_bm_bist
-  u_ch2.u_prof    RM_IHPSG13_2P_512x32_c2_bm_bist
-  u_ch3.u_prof    RM_IHPSG13_2P_512x32_c2_bm_bist
-}
-set south_orient MX
-
-# north row, west to east, pins facing south
-set north_row {
-  u_obj0.u_rec    RM_IHPSG13_2P_256x32_c2_bm_bist
-  u_obj1.u_rec    RM_IHPSG13_2P_256x32_c2_bm_bist
-  u_class.u_tbl   RM_IHPSG13_1P_512x32_c2_bm_bist
-  u_obj2.u_rec    RM_IHPSG13_2P_256x32_c2_bm_bist
-  u_obj3.u_rec    RM_IHPSG13_2P_256x32_c2_bm_bist
-}
-set north_orient R0
-set table_macro u_class.u_tbl
-
-# pins: edge, the two macros around the channel, ports in order
-set channel_pins {
-  south {u_ch0.u_prof u_ch1.u_prof}       {smp_ch0* smp_ch1*}
-  south {u_ch1.u_prof u_group.u_store}    {smp_angle*}
-  south {u_group.u_store u_ch2.u_prof}    {smp_valid smp_track clk_core}
-  south {u_ch2.u_prof u_ch3.u_prof}       {smp_ch2* smp_ch3*}
-  north {u_obj1.u_rec u_class.u_tbl}      {dfct_valid dfct_ready dfct_data*}
-  north {u_class.u_tbl u_obj2.u_rec}      {haze_valid haze_ready haze_data*}
-}
+# west edge pins, in order, on both levels
 set west_pins {
   rst_core_n apb_presetn clk_apb
   apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr
@@ -129,3 +93,7 @@ set scan_twins {
 }
 set sync_first_stages {*.meta *.meta$*}
 set clock_gate_cell sg13g2_slgcp_1
+
+# the level's outline, macro places, pins and spare rows; LEVEL selects it, the strip by default
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "hds_top_150"}]
+source flow/levels/$level.tcl

@@ -31,43 +31,69 @@ set contents [list \
   xor2 sg13g2_xor2_1 1 \
   buf sg13g2_buf_4 1]
 set tie_fanout 8
-set clusters_per_row 20
 set flop_reach 200.0
 set tie_reach 50.0
 
 # logic band between the south and north macro rows, less the halos
+proc row_boxes {row} {
+  set boxes {}
+  foreach {path master} $row {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match $path.* [$inst getName]]} {
+        lappend boxes [$inst getBBox]
+      }
+    }
+  }
+  if {[llength $boxes] != [llength $row] / 2} {
+    error "spare cells: [llength $boxes] macros found for a row of [expr {[llength $row] / 2}]"
+  }
+  return $boxes
+}
+set south_top [tcl::mathfunc::max {*}[lmap box [row_boxes $south_row] { $box yMax }]]
+set north_bottom [tcl::mathfunc::max {*}[lmap box [row_boxes $north_row] { $box yMin }]]
 set core [$block getCoreArea]
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set south_top [$core yMin]
-set north_bottom [$core yMin]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMax] < $middle} {
-    set south_top [expr {max($south_top, [$box yMax])}]
-  } else {
-    set north_bottom [expr {max($north_bottom, [$box yMin])}]
-  }
-}
-if {$south_top == [$core yMin] || $north_bottom <= $middle} {
-  error "spare cells: no macro row found on both sides of the band"
-}
 set band_low [expr {[microns $south_top] + $macro_halo}]
 set band_high [expr {[microns $north_bottom] - $macro_halo}]
 set band_height [expr {$band_high - $band_low}]
 
-# Two rows at a quarter and three quarters of the band, the second offset by half a pitch. The north edge is
-# taken under the shorter macros, since the band's registers reach up to there everywhere but under the table.
+# Rows of clusters across the band at the level's fractions of its height, each staggered by its offset in
+# pitches. The north edge is taken under the shorter macros, since the band's registers reach up to there
+# everywhere but under a taller one.
 set core_low [microns [$core xMin]]
-set pitch [expr {[microns [$core dx]] / $clusters_per_row}]
+set pitch [expr {[microns [$core dx]] / $spare_clusters_per_row}]
 set places {}
-foreach {fraction offset} {0.25 0.25 0.75 0.75} {
-  for {set column 0} {$column < $clusters_per_row} {incr column} {
+foreach {fraction offset} $spare_rows {
+  for {set column 0} {$column < $spare_clusters_per_row} {incr column} {
     lappend places [list [expr {$core_low + ($column + $offset) * $pitch}] [expr {$band_low + $fraction * $band_height}]]
   }
 }
+
+# a place on a macro in the band moves beside it, past its halo, across the nearest edge
+set cluster_reach 15.0
+set moved_places {}
+foreach place $places {
+  lassign $place x y
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set lx [expr {[microns [$box xMin]] - $macro_halo - $cluster_reach}]
+    set ux [expr {[microns [$box xMax]] + $macro_halo + $cluster_reach}]
+    set ly [expr {[microns [$box yMin]] - $macro_halo - $cluster_reach}]
+    set uy [expr {[microns [$box yMax]] + $macro_halo + $cluster_reach}]
+    if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+      set sides [list [expr {$x - $lx}] [list $lx $y] [expr {$ux - $x}] [list $ux $y] \
+        [expr {$y - $ly}] [list $x $ly] [expr {$uy - $y}] [list $x $uy]]
+      lassign [lsort -real -stride 2 -index 0 $sides] distance place
+      lassign $place x y
+      lappend moved_places "[$inst getName] [format %.1f $distance]"
+    }
+  }
+  lappend new_places [list $x $y]
+}
+set places $new_places
+puts "spare cells: [llength $moved_places] places moved off a macro: $moved_places"
 
 proc master {name} {
   set found [$::db findMaster $name]

@@ -130,19 +130,19 @@ $(RESET_REFERENCE)/src/build/hds_top/synth/hds_top.v:
 	@$(MAKE) -s -C $(RESET_REFERENCE)/src build/hds_top/synth/hds_top.v > $(RESET_REFERENCE)/synth.log 2>&1 \
 	  || { tail -20 $(RESET_REFERENCE)/synth.log; exit 1; }
 
-reset-compare: $(RESET_REFERENCE)/src/build/hds_top/synth/hds_top.v $(BUILD)/synth/$(TOP).v
-	@$(call reset_compare_command,$<,$(BUILD)/synth/$(TOP).v)
+reset-compare: $(RESET_REFERENCE)/src/build/hds_top/synth/hds_top.v $(SYNTH_BUILD)/$(TOP).v
+	@$(call reset_compare_command,$<,$(SYNTH_BUILD)/$(TOP).v)
 
 # a macro data register given a reset, a reference without one register, and a new data register given a
 # reset must each fail
 RESET_BAD := build/reset_compare_selftest
-reset-compare-selftest: $(RESET_REFERENCE)/src/build/hds_top/synth/hds_top.v $(BUILD)/synth/$(TOP).v
+reset-compare-selftest: $(RESET_REFERENCE)/src/build/hds_top/synth/hds_top.v $(SYNTH_BUILD)/$(TOP).v
 	@rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)
-	@sed 's/\\u_class.tbl_d\[5\]\$$_DFF_P_ /\\u_class.tbl_d[5]$$_DFF_PN0_ /' $(BUILD)/synth/$(TOP).v > $(RESET_BAD)/data_reset.v
+	@sed 's/\\u_class.tbl_d\[5\]\$$_DFF_P_ /\\u_class.tbl_d[5]$$_DFF_PN0_ /' $(SYNTH_BUILD)/$(TOP).v > $(RESET_BAD)/data_reset.v
 	@sed '/\\u_cdc.sets\[3\]\$$_/s/sets\[3\]/lost_sets/' $< > $(RESET_BAD)/missing.v
-	@sed 's/\\u_ch2.x3\[7\]\$$_DFF_P_ /\\u_ch2.x3[7]$$_DFF_PN0_ /' $(BUILD)/synth/$(TOP).v > $(RESET_BAD)/new_reset.v
+	@sed 's/\\u_ch2.x3\[7\]\$$_DFF_P_ /\\u_ch2.x3[7]$$_DFF_PN0_ /' $(SYNTH_BUILD)/$(TOP).v > $(RESET_BAD)/new_reset.v
 	@for case in data_reset:$<:$(RESET_BAD)/data_reset.v:'tbl_d.5., which has an asynchronous reset' \
-	  missing:$(RESET_BAD)/missing.v:$(BUILD)/synth/$(TOP).v:'is new in this release' \
+	  missing:$(RESET_BAD)/missing.v:$(SYNTH_BUILD)/$(TOP).v:'is new in this release' \
 	  new_reset:$<:$(RESET_BAD)/new_reset.v:'x3.7. has the reset kind asynchronous, not none'; do \
 	  IFS=: read -r name before after message <<< "$$case"; \
 	  if $(call reset_compare_command,$$before,$$after) > $(RESET_BAD)/$$name.log 2>&1; then \

@@ -1,6 +1,6 @@
 source scripts/routed_timing.tcl
 
-set out [expr {[info exists ::env(SCHEDULE_OUT)] ? $::env(SCHEDULE_OUT) : "runs/skew_schedule.tsv"}]
+set out [expr {[info exists ::env(SCHEDULE_OUT)] ? $::env(SCHEDULE_OUT) : $schedule_record}]
 
 run_check "skew schedule" {
   load_routed 1
