@@ -336,3 +336,10 @@ include tests/mbist_faults.mk
 
 # the bench and model of release 1.4 on the current RTL
 include tests/bench_1_4.mk
+
+# unit regions and long-path lengths of the first placement, before the clock tree
+.PHONY: first-placement
+first-placement: $(BUILD)/place/$(TOP).odb scripts/first_placement.tcl
+	@$(call PNR_SCRIPT,scripts/first_placement.tcl) > $(BUILD)/place/first_placement.log 2>&1 \
+	  || { tail -20 $(BUILD)/place/first_placement.log; exit 1; }
+	@cat $(BUILD)/first_placement/*.tsv

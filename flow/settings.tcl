@@ -82,6 +82,22 @@ set collar_margin 10.0
 set sequencer u_bist
 set centre_macros {u_group.u_store u_class.u_tbl}
 
+# units of the centre column, and the long paths whose lengths the first placement records: name, from, to
+set centre_units {u_runb u_group u_class u_bist}
+set long_paths {
+  "residual transport" {u_ch0.* u_ch1.* u_ch2.* u_ch3.*} {u_runb.*}
+  "run store inputs" {u_group.* u_bist.*} {u_group.u_store.u_mem}
+  "run store read" {u_group.u_store.u_mem} {u_group.*}
+  "table inputs" {u_class.* u_bist.* u_cdc.*} {u_class.u_tbl.u_mem}
+  "table read" {u_class.u_tbl.u_mem} {u_class.* u_cdc.*}
+  "slice broadcast" {u_group.*} {u_obj0.* u_obj1.* u_obj2.* u_obj3.*}
+  "slices to classifier" {u_obj0.* u_obj1.* u_obj2.* u_obj3.*} {u_class.*}
+  "defect records" {u_class.*} port:dfct_*
+  "haze records" {u_haze.*} port:haze_*
+  "south inputs" port:smp_* {u_ch0.* u_ch1.* u_ch2.* u_ch3.* u_runb.*}
+  "self-test stream" {u_bist.* u_ch0.b* u_ch1.b* u_ch2.b* u_ch3.b*} {*_bist.*}
+}
+
 # scan
 set scan_chain_count 8
 set scan_apb_chain 7
