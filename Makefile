@@ -200,29 +200,49 @@ prove-object-id-selftest: prove-object-id $(OBJECT_ID_FAULT)
 	  else tail -20 $(OBJECT_ID)/selftest/proof.log $(OBJECT_ID)/selftest/outputs.log; \
 	    echo "not caught: $(OBJECT_ID_FAULT)"; exit 1; fi
 
-# what CI runs on every landing
+# what CI runs on every landing: the design's checks once, the strip's placement with its own checks, and the
+# placement, early check and floorplan check of every other level
 signoff-ci:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+OTHER_LEVELS := $(filter-out $(LEVEL),$(LEVELS))
+.PHONY: ci-levels $(addprefix ci-level-,$(OTHER_LEVELS))
+$(addprefix ci-level-,$(OTHER_LEVELS)): ci-level-%: $(SYNTH_BUILD)/$(TOP).v
+	$(MAKE) LEVEL=$* ci-flow early check-floorplan check-floorplan-selftest
+ci-levels: $(addprefix ci-level-,$(OTHER_LEVELS))
 
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
   forward-bench forward-bench-selftest flag-latency flag-latency-selftest prove-grouper prove-grouper-selftest \
   prove-result-gate prove-result-gate-selftest prove-profile-write prove-profile-write-selftest mbist-faults \
-  mbist-faults-selftest quiet-cycles-selftest bench-1-4 bench-1-4-selftest
+  mbist-faults-selftest quiet-cycles-selftest bench-1-4 bench-1-4-selftest ci-levels
 
-# the whole sign-off from the sources; SIGNOFF_FLAGS=--record writes the recorded figures anew: layout to GDS, the
-# hand-off views, the command and the project's own checks
-signoff: gds views check-backend
-	$(MAKE) xcheck xcheck-selftest xcheck-netlist xcheck-netlist-selftest scan-shift scan-shift-selftest \
-	  scan-shift-reset-selftest reset-sync reset-sync-selftest equivalence-final equivalence-final-selftest \
-	  check-view-sdc-selftest pin-table-selftest pin-table-unchanged clock-latency report-exceptions \
-	  report-exceptions-selftest check-constants check-constants-selftest check-spares check-spares-selftest \
-	  spare-table-selftest global-route-selftest table-reset table-reset-selftest reset-compare reset-compare-selftest \
-	  prove-object-id prove-object-id-selftest prove-result-gate prove-result-gate-selftest forward-bench \
-	  forward-bench-selftest flag-latency flag-latency-selftest check-floorplan check-floorplan-selftest \
-	  prove-profile-write prove-profile-write-selftest mbist-faults mbist-faults-selftest quiet-cycles-selftest \
-	  bench-1-4 bench-1-4-selftest bench-1-4-copies xcheck-bist-selftest xcheck-netlist-bist-selftest \
-	  NETLIST=$(BUILD)/finish/$(TOP).v
-	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS)
+# The whole sign-off from the sources: both levels to GDS and their hand-off views, each level's own checks on its
+# routed layout, the design's own checks once, the command on each level, and the strip's census. SIGNOFF_FLAGS=
+# --record writes the recorded figures anew.
+LAYOUT_CHECKS := gds views check-backend xcheck-netlist xcheck-netlist-selftest xcheck-netlist-bist-selftest scan-shift \
+  scan-shift-selftest scan-shift-reset-selftest equivalence-final equivalence-final-selftest check-view-sdc-selftest \
+  pin-table-selftest clock-latency report-exceptions report-exceptions-selftest check-constants \
+  check-constants-selftest check-spares check-spares-selftest spare-table-selftest global-route-selftest \
+  check-floorplan check-floorplan-selftest
+
+# the strip's pins are held to those of release 1.1
+LAYOUT_CHECKS_hds_top_150 := pin-table-unchanged
+
+DESIGN_CHECKS := xcheck xcheck-selftest xcheck-bist-selftest reset-sync reset-sync-selftest table-reset \
+  table-reset-selftest reset-compare reset-compare-selftest prove-object-id prove-object-id-selftest prove-result-gate \
+  prove-result-gate-selftest forward-bench forward-bench-selftest flag-latency flag-latency-selftest \
+  prove-profile-write prove-profile-write-selftest mbist-faults mbist-faults-selftest quiet-cycles-selftest bench-1-4 \
+  bench-1-4-selftest bench-1-4-copies
+
+.PHONY: level-checks
+level-checks:
+	$(MAKE) $(LAYOUT_CHECKS) $(LAYOUT_CHECKS_$(LEVEL)) NETLIST=$(BUILD)/finish/$(TOP).v
+
+signoff:
+	$(MAKE) synth
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-checks &&) true
+	$(MAKE) $(DESIGN_CHECKS)
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml $(SIGNOFF_FLAGS) &&) true
 	$(MAKE) census census-selftest gating-table-selftest
 
 # power and static IR drop of the finished layout at the memory self-test's activity: the workload run ends with a
@@ -230,7 +250,7 @@ signoff: gds views check-backend
 BIST_ACTIVITY ?= workload
 .PHONY: signoff-bist-power
 signoff-bist-power: $(BUILD)/finish/$(TOP).odb
-	signoff run signoff/$(LEVEL).toml -D activity=$(BIST_ACTIVITY) -D window=bist --only power,ir --out build/signoff-bist-power
+	signoff run signoff/$(LEVEL).toml -D activity=$(BIST_ACTIVITY) -D window=bist --only power,ir --out build/signoff-bist-power-$(LEVEL)
 
 # a report, not a check: each test enable's data checks at the slow corner on the finished layout, and its hold slack
 # against the slow Liberty's 0.91 ns, which the constraints do not ask

@@ -1,9 +1,9 @@
 # census of a routed level: cells, area and workload power by class, register groups with their load enables' duty
 CENSUS_TOP ?= $(TOP)
 CENSUS_LEVEL ?= $(CENSUS_TOP)
-CENSUS_BUILD ?= build/$(CENSUS_LEVEL)/finish
+CENSUS_BUILD ?= $(BUILD)/finish
 CENSUS_SIGNOFF ?= build/signoff/$(LEVEL)
-CENSUS_OUT ?= build/census
+CENSUS_OUT ?= $(BUILD)/census
 CENSUS_ACTIVITY ?=
 # release 1.4 sets no cell count goal, so the census only counts (a number here is a goal)
 CENSUS_MAX_CELLS ?=
