@@ -242,7 +242,7 @@ Release 1.2 clocks 2,418 more flip-flops through clock gates. Scan shift works a
 Release 1.6: integration in a 3 mm slot
 ---------------------------------------
 
-Release 1.6 is the block of release 1.5 laid out for a second chip, in which it stands beside a converter bank 3.0 mm wide in a slot 3.07 mm wide (specification, Release 1.6: a derivative for a 3 mm slot). It is built as level ``hds_top_3mm`` from the same checkout and the same synthesized netlist as the strip. The die is 3,050.88 x 1,323.00 um. The function, the registers, the clocks, the port budgets and the modes are those of release 1.5, so the sections above apply to it except for the pin places, the supply straps and the figures measured on the layout.
+Release 1.6 is the block of release 1.5 laid out for a second chip, in which it stands beside a converter bank 3.0 mm wide in a slot 3.07 mm wide (specification, Release 1.6: a derivative for a 3 mm slot). It is built as level ``hds_top_3mm`` from the same checkout and the same synthesized netlist as the strip. The die is 3,051.84 x 1,323.00 um. The function, the registers, the clocks, the port budgets and the modes are those of release 1.5, so the sections above apply to it except for the pin places, the supply straps and the figures measured on the layout.
 
 The edges keep their roles. The south edge holds the samples, angle, valid, track strobe and ``clk_core`` on Metal4, in the channels of the south row. The samples of channels 0 and 1 enter between the first and second profiles, those of channels 2 and 3 between the third and fourth, and angle, valid, track strobe and ``clk_core`` in the centre channel between the second and third. The defect record leaves the north edge in the channel between the second and third object slices, and the haze record in the channel between the third and fourth, each with its valid and ready. APB, the resets, ``clk_apb`` and scan sit on the west edge. The order of the pins on each edge is that of release 1.5, but their coordinates differ. They are given in the level's pin table, which ``make pin-table LEVEL=hds_top_3mm`` writes from its abstract into ``doc/pins_3mm.rst``.
 

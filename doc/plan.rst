@@ -734,7 +734,7 @@ The core's width is set by the north row with its channels, because the four obj
    * - total
      - 3,031.32 um
 
-On the 0.48 um site grid the core is 3,031.68 um wide, and it may not exceed 3,050 um. Its height comes from a starting utilization of 52% of the release 1.5 netlist, whose cells and macros take about 2.06 mm2 as the floorplan counts them. That area is rounded up to whole rows of 3.78 um, which gives 346 rows. The die adds the strip's margins of 9.6 um on the west and east sides and 7.56 um on the south and north sides.
+The macros stand on the 0.48 um site grid, so each step along the row is rounded up to it, and the four slices with their channels and ends take 3,032.59 um. The core is 3,032.64 um wide (6,318 sites), and it may not exceed 3,050 um. Its height comes from a starting utilization of 52% of the release 1.5 netlist, whose cells and macros take about 2.06 mm2 as the floorplan counts them. That area is rounded up to whole rows of 3.78 um, which gives 346 rows. The die adds the strip's margins of 9.6 um on the west and east sides and 7.56 um on the south and north sides.
 
 .. list-table::
    :header-rows: 1
@@ -742,9 +742,9 @@ On the 0.48 um site grid the core is 3,031.68 um wide, and it may not exceed 3,0
    * - figure
      - value
    * - core
-     - 3,031.68 x 1,307.88 um (346 rows)
+     - 3,032.64 x 1,307.88 um (346 rows)
    * - die
-     - 3,050.88 x 1,323.00 um (4,036,314 um2)
+     - 3,051.84 x 1,323.00 um (4,037,584 um2)
    * - die ceiling of the locked limits
      - 4,045,000 um2
    * - logic band between the rows
@@ -775,13 +775,13 @@ A row of four profiles is 2,742 um and a row of four slices 2,811 um, so neither
    * - RS (``u_group.u_store``)
      - 2P 512x32, 685.49 x 219.77 um
      - MX, pins facing north to the grouper
-     - in the band directly over P1, at the same x
+     - in the band over P1, moved west until it clears the defect record channel by a halo of 10 um
    * - TBL (``u_class.u_tbl``)
      - 1P 512x32, 416.64 x 191.34 um
      - R0, pins facing south to the classifier
      - in the band, centred under O2 alone
 
-Each band macro keeps a depth of rows from the row that it faces, so that the tile between them is not squeezed. RS's lower edge lies above P1's pin edge by the placed area of the channel-1 tile in release 1.5, spread over P1's width at the placement density of 0.60. TBL's upper edge lies below O2's pin edge by the placed area of the O2 slice tile, taken the same way. Either depth is at least 100 um. Neither band macro may lie over the centre sample channel, a record channel or the clock trunk's lane, which is the x span of the centre channel between P1 and P2 running north through the band (Design review, DR-32 and DR-33). The exact coordinates of every macro are given by the floorplan report, and those of the pins by the level's pin table.
+Each band macro keeps a depth of rows from the row that it faces, so that the tile between them is not squeezed. RS's lower edge lies above P1's pin edge by the placed area of the channel-1 tile in release 1.5, spread over P1's width at the placement density of 0.60. TBL's upper edge lies below O2's pin edge by the placed area of the O2 slice tile, taken the same way. Either depth is at least 100 um, and each is rounded to whole rows. Centred over P1, RS would reach 31 um into the x span of the defect record channel, whose nets run north to their pins, so it is moved west of that channel by the macro halo. Neither band macro may lie over the centre sample channel, a record channel or the clock trunk's lane, which is the x span of the centre channel between P1 and P2 running north through the band (Design review, DR-32 and DR-33). The exact coordinates of every macro are given by the floorplan report, and those of the pins by the level's pin table.
 
 .. list-table::
    :header-rows: 1
