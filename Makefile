@@ -225,8 +225,8 @@ LAYOUT_CHECKS := gds views check-backend xcheck-netlist xcheck-netlist-selftest 
   check-constants-selftest check-spares check-spares-selftest spare-table-selftest global-route-selftest \
   check-floorplan check-floorplan-selftest
 
-# the strip's pins are held to those of release 1.1
-LAYOUT_CHECKS_hds_top_150 := pin-table-unchanged
+# the strip's pins are held to those of release 1.1, and its finished layout to that of release 1.5
+LAYOUT_CHECKS_hds_top_150 := pin-table-unchanged strip-compare strip-compare-selftest
 
 DESIGN_CHECKS := xcheck xcheck-selftest xcheck-bist-selftest reset-sync reset-sync-selftest table-reset \
   table-reset-selftest reset-compare reset-compare-selftest prove-object-id prove-object-id-selftest prove-result-gate \
@@ -363,3 +363,39 @@ first-placement: $(BUILD)/place/$(TOP).odb scripts/first_placement.tcl
 	@$(call PNR_SCRIPT,scripts/first_placement.tcl) > $(BUILD)/place/first_placement.log 2>&1 \
 	  || { tail -20 $(BUILD)/place/first_placement.log; exit 1; }
 	@cat $(BUILD)/first_placement/*.tsv
+
+# The strip's finished layout against that of release 1.5's sign-off, rebuilt from its commit in the build
+# folder: DEF and netlist byte for byte, the GDS record by record with its dates set aside.
+STRIP_REFERENCE_COMMIT ?= 6655502
+STRIP_REFERENCE := build/reference_1_5
+.PHONY: strip-compare strip-compare-selftest
+$(STRIP_REFERENCE)/src/build/hds_top/gds/hds_top.gds:
+	@rm -rf $(STRIP_REFERENCE) && mkdir -p $(STRIP_REFERENCE)/src
+	@git archive $(STRIP_REFERENCE_COMMIT) | tar -x -C $(STRIP_REFERENCE)/src
+	@echo "layout of release 1.5 ($(STRIP_REFERENCE_COMMIT))"
+	@env -u LEVEL $(MAKE) -s -C $(STRIP_REFERENCE)/src gds > $(STRIP_REFERENCE)/gds.log 2>&1 \
+	  || { tail -20 $(STRIP_REFERENCE)/gds.log; exit 1; }
+
+strip-compare: $(STRIP_REFERENCE)/src/build/hds_top/gds/hds_top.gds $(BUILD)/gds/$(TOP).gds scripts/compare_layout.py
+	@python3 -B scripts/compare_layout.py --reference $(STRIP_REFERENCE)/src/build/hds_top --build $(BUILD)
+
+# a moved cell in the DEF and a changed shape in the GDS must fail, and changed dates alone must not
+STRIP_BAD := $(STRIP_REFERENCE)/selftest
+strip-compare-selftest: $(STRIP_REFERENCE)/src/build/hds_top/gds/hds_top.gds scripts/compare_layout.py
+	@rm -rf $(STRIP_BAD) && mkdir -p $(STRIP_BAD)/dates/finish $(STRIP_BAD)/dates/gds
+	@cp $(STRIP_REFERENCE)/src/build/hds_top/finish/$(TOP).def $(STRIP_REFERENCE)/src/build/hds_top/finish/$(TOP).v \
+	  $(STRIP_BAD)/dates/finish/
+	@python3 -B -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[11] ^= 1; \
+	  open(sys.argv[2], "wb").write(data)' $(STRIP_REFERENCE)/src/build/hds_top/gds/$(TOP).gds $(STRIP_BAD)/dates/gds/$(TOP).gds
+	@python3 -B scripts/compare_layout.py --reference $(STRIP_REFERENCE)/src/build/hds_top --build $(STRIP_BAD)/dates \
+	  > $(STRIP_BAD)/dates.log || { cat $(STRIP_BAD)/dates.log; echo "a change of date alone fails the comparison"; exit 1; }
+	@echo "passed: dates ($$(grep '^GDS' $(STRIP_BAD)/dates.log))"
+	@cp -r $(STRIP_BAD)/dates $(STRIP_BAD)/moved_cell
+	@sed -i '0,/+ PLACED ( \([0-9]*\) /s//+ PLACED ( 1\1 /' $(STRIP_BAD)/moved_cell/finish/$(TOP).def
+	@cp -r $(STRIP_BAD)/dates $(STRIP_BAD)/shape
+	@python3 -B -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[-40] ^= 1; \
+	  open(sys.argv[1], "wb").write(data)' $(STRIP_BAD)/shape/gds/$(TOP).gds
+	@for bad in moved_cell shape; do \
+	  if python3 -B scripts/compare_layout.py --reference $(STRIP_REFERENCE)/src/build/hds_top --build $(STRIP_BAD)/$$bad \
+	    > $(STRIP_BAD)/$$bad.log 2>&1; then echo "not caught: $$bad"; exit 1; fi; \
+	  echo "caught: $$bad ($$(grep -m1 FAIL $(STRIP_BAD)/$$bad.log))"; done

@@ -19,7 +19,7 @@ global_placement -timing_driven -density $place_density
 # dealt over the rows of a band along that edge in the order of their places, because stacked on one line they
 # overfill it, and legalization then takes them far out again.
 set block [ord::get_db_block]
-set margin [ord::microns_to_dbu $collar_margin]
+set margin [ord::microns_to_dbu [expr {[info exists collar_inset] ? $collar_inset : $collar_margin}]]
 set row_height [ord::microns_to_dbu [lindex [site_size] 1]]
 set band_rows [expr {max(1, int(([ord::microns_to_dbu $collar_depth] - 2 * $margin) / $row_height))}]
 set held {}
