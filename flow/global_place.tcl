@@ -19,9 +19,9 @@ global_placement -timing_driven -density $place_density
 # dealt over the rows of a band along that edge in the order of their places, because stacked on one line they
 # overfill it, and legalization then takes them far out again.
 set block [ord::get_db_block]
-set margin [ord::microns_to_dbu [expr {[info exists collar_inset] ? $collar_inset : $collar_margin}]]
 set row_height [ord::microns_to_dbu [lindex [site_size] 1]]
-set band_rows [expr {max(1, int(([ord::microns_to_dbu $collar_depth] - 2 * $margin) / $row_height))}]
+set band_rows [expr {max(1, int(([ord::microns_to_dbu $collar_depth] - 2 * [ord::microns_to_dbu $collar_margin]) / $row_height))}]
+set margin [ord::microns_to_dbu [expr {[info exists collar_inset] ? $collar_inset : $collar_margin}]]
 set held {}
 foreach region [bist_regions] {
   lassign $region name prefix lx ly ux uy

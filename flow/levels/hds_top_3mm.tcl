@@ -69,7 +69,8 @@ set spare_clusters_per_row 16
 set spare_rows {0.1667 0.25 0.5 0.75 0.8333 0.25}
 
 # Registers of the self-test moved into their boxes go 20 um inside, twice the margin that the floorplan check
-# allows outside, because repair and legalization in the crowded band under the table moved one 21 um.
+# allows outside, over as many rows as in the strip, because repair and legalization in the crowded band under
+# the table moved one 21 um.
 set collar_inset 20.0
 
 # skew schedule
