@@ -102,17 +102,23 @@ check-floorplan: $(BUILD)/place/$(TOP).odb scripts/check_floorplan.tcl
 	@openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO ODB\|^\[WARNING ODB"; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# each broken layout must fail the check, and each broken constraints file the flow's constraints check
+# each broken layout or floorplan report must fail the check with the failure written beside it, and each broken
+# constraints file the flow's constraints check
 SELFTEST := $(BUILD)/check_selftest
 check-floorplan-selftest: $(BUILD)/place/$(TOP).odb scripts/make_bad_inputs.tcl scripts/check_floorplan.tcl
 	@rm -rf $(SELFTEST)
 	@openroad -no_splash -exit scripts/make_bad_inputs.tcl > $(BUILD)/make_bad_inputs.log 2>&1 \
 	  || { tail -20 $(BUILD)/make_bad_inputs.log; exit 1; }
 	@mv $(BUILD)/make_bad_inputs.log $(SELFTEST)/make_bad_inputs.log
-	@for layout in $(SELFTEST)/*.def; do \
-	  if LAYOUT=$$layout openroad -no_splash -exit scripts/check_floorplan.tcl > $${layout%.def}.log 2>&1; then \
-	    echo "not caught: $$layout"; exit 1; fi; \
-	  echo "caught: $$(basename $$layout) ($$(grep -m1 FAIL $${layout%.def}.log))"; \
+	@for input in $(SELFTEST)/*.def $(SELFTEST)/*.txt; do \
+	  stem=$${input%.*}; \
+	  if [ $${input##*.} = def ]; then variable=LAYOUT; else variable=FLOORPLAN_REPORT; fi; \
+	  if env $$variable=$$input openroad -no_splash -exit scripts/check_floorplan.tcl > $$stem.log 2>&1; then \
+	    echo "not caught: $$input"; exit 1; fi; \
+	  test -f $$stem.expect || { echo "no expected failure for $$input"; exit 1; }; \
+	  found=$$(grep '^FAIL: ' $$stem.log | grep -m1 -F -- "$$(cat $$stem.expect)"); \
+	  test -n "$$found" || { echo "failed for another reason: $$input ($$(grep -m1 '^FAIL: ' $$stem.log))"; exit 1; }; \
+	  echo "caught: $$(basename $$input) ($$found)"; \
 	done
 	@SDC=constraints/func.sdc $(call PNR_SCRIPT,scripts/check_constraints.tcl) > $(SELFTEST)/func.log 2>&1 \
 	  || { echo "the functional constraints fail the constraints check"; exit 1; }

@@ -43,19 +43,153 @@ $core init [expr {[$die xMin] + [ord::microns_to_dbu $die_margin_x]}] [expr {[$d
   [expr {[$die xMax] - [ord::microns_to_dbu $die_margin_x]}] [expr {[$die yMax] - [ord::microns_to_dbu $die_margin_y]}]
 
 # utilization and outline
-set floorplan_report $build_dir/floorplan/floorplan.txt
+# FLOORPLAN_REPORT names another floorplan report, for the self-test
+set floorplan_report [expr {[info exists ::env(FLOORPLAN_REPORT)] ? $::env(FLOORPLAN_REPORT) : "$build_dir/floorplan/floorplan.txt"}]
+set figures {}
 if {[file exists $floorplan_report]} {
   set file [open $floorplan_report]
-  set figures [read $file]
-  close $file
-  # the outline was set at 52% and is frozen, so a later netlist starts higher, up to the flow's bound
-  set starting [dict get $figures utilization_pct]
-  if {$starting > 100 * $frozen_utilization_max} {
-    fail "starting utilization $starting% over [expr {100 * $frozen_utilization_max}]% of the frozen outline"
+  foreach line [split [string trim [read $file]] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 2 && [string is double -strict [lindex $words 1]]} {
+      dict set figures {*}$words
+    } elseif {[lindex $words 0] ne "band_macro" || [llength $words] != 6} {
+      fail "cannot read '$line' in $floorplan_report"
+    }
   }
+  close $file
 } else {
   fail "no floorplan report $floorplan_report"
 }
+if {[dict exists $figures utilization_pct]} {
+  # the outline was set at 52% and is frozen, so a later netlist starts higher, up to the flow's bound
+  set starting [dict get $figures utilization_pct]
+  if {$starting > 100 * $frozen_utilization_max} {
+    fail "starting utilization $starting% over [format %g [expr {100 * $frozen_utilization_max}]]% of the frozen outline"
+  }
+} elseif {[file exists $floorplan_report]} {
+  fail "no utilization_pct in $floorplan_report"
+}
+
+proc macro_boxes {row} {
+  set boxes {}
+  foreach {path master} $row {
+    set inst [find_macro $path]
+    if {$inst ne ""} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  return $boxes
+}
+
+# The DEF holds no core box either. The rows give its west and east edges, and the macro rows, which lie flush
+# with the core, its south and north edges, because the rows are cut around the macros and their ends.
+set rows [$block getRows]
+set layout_core ""
+if {[llength $rows]} {
+  set row_boxes [lmap row $rows { $row getBBox }]
+  set south_boxes [macro_boxes $south_row]
+  set north_boxes [macro_boxes $north_row]
+  if {[llength $south_boxes] && [llength $north_boxes]} {
+    set layout_core [odb::Rect]
+    $layout_core init [tcl::mathfunc::min {*}[lmap box $row_boxes { $box xMin }]] \
+      [tcl::mathfunc::min {*}[lmap box $south_boxes { $box yMin }]] \
+      [tcl::mathfunc::max {*}[lmap box $row_boxes { $box xMax }]] [tcl::mathfunc::max {*}[lmap box $north_boxes { $box yMax }]]
+  }
+  set site_width [um [[[lindex $rows 0] getSite] getWidth]]
+  set row_height [um [[[lindex $rows 0] getSite] getHeight]]
+} else {
+  fail "the layout has no rows, so no core"
+}
+
+# the ceiling of a figure in the goals of the locked limits
+proc goal_max {path figure} {
+  if {![file exists $path]} {
+    return ""
+  }
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set goals {}
+  set goal {}
+  foreach line $lines {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {[string match {\[*} $line]} {
+      lappend goals $goal
+      set goal {}
+    } elseif {[regexp {^(\w+)\s*=\s*"?([^"]*)"?$} $line -> key value]} {
+      dict set goal $key $value
+    }
+  }
+  lappend goals $goal
+  foreach goal $goals {
+    if {[dict exists $goal figure] && [dict get $goal figure] eq $figure && [dict exists $goal max]} {
+      return [dict get $goal max]
+    }
+  }
+  return ""
+}
+
+# die: the core and the margins, under the locked ceiling
+set outline_failures [llength $failures]
+set limits_file signoff/$level.limits.toml
+set die_ceiling [goal_max $limits_file die_area_um2]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {$layout_core ne ""} {
+  set margin_x [ord::microns_to_dbu $die_margin_x]
+  set margin_y [ord::microns_to_dbu $die_margin_y]
+  if {[$die xMin] != [$layout_core xMin] - $margin_x || [$die yMin] != [$layout_core yMin] - $margin_y
+      || [$die xMax] != [$layout_core xMax] + $margin_x || [$die yMax] != [$layout_core yMax] + $margin_y} {
+    fail "die ([um [$die xMin]] [um [$die yMin]]) ([um [$die xMax]] [um [$die yMax]]) um is not the core\
+      ([um [$layout_core xMin]] [um [$layout_core yMin]]) ([um [$layout_core xMax]] [um [$layout_core yMax]]) um\
+      with margins of $die_margin_x and $die_margin_y um"
+  }
+}
+
+# core width: that of the north row with its gaps, each macro on the site grid as the floorplan places it
+proc snap {value grid} {
+  expr {round(ceil($value / $grid - 1e-9) * $grid * 1000) / 1000.0}
+}
+if {[info exists north_gaps] && $layout_core ne ""} {
+  set x [snap [expr {[um [$die xMin]] + $die_margin_x + [lindex $north_gaps 0]}] $site_width]
+  foreach {path master} $north_row gap [lrange $north_gaps 1 end] {
+    set x [snap [expr {$x + [um [[[ord::get_db] findMaster $master] getWidth]] + $gap}] $site_width]
+  }
+  set north_width [snap [expr {$x - $die_margin_x - [um [$die xMin]]}] $site_width]
+  set core_width [um [$layout_core dx]]
+  if {$core_width > $core_width_max} {
+    fail "core width $core_width um over $core_width_max um"
+  }
+  if {[$layout_core dx] != [ord::microns_to_dbu $north_width]} {
+    fail "core width $core_width um is not the north row's $north_width um"
+  }
+}
+if {$die_ceiling eq ""} {
+  fail "no die_area_um2 ceiling in $limits_file"
+} elseif {$die_area > $die_ceiling} {
+  fail "die area [format %.0f $die_area] um2 over the ceiling of $die_ceiling um2 in $limits_file"
+}
+
+# core height: whole rows from the starting utilization
+if {[info exists north_gaps] && $layout_core ne ""} {
+  lassign $frozen_core frozen_width frozen_height
+  if {[$layout_core dx] != [ord::microns_to_dbu $frozen_width] || [$layout_core dy] != [ord::microns_to_dbu $frozen_height]} {
+    fail "core [um [$layout_core dx]] x [um [$layout_core dy]] um is not the frozen outline $frozen_width x $frozen_height um"
+  }
+
+  # The height is rounded up to whole rows, so the start lies below the target by at most one row's share of it.
+  # The report's one decimal allows 0.05 more.
+  set target [expr {100 * $core_utilization}]
+  set least [expr {$target * (1 - $row_height / [um [$layout_core dy]])}]
+  if {[info exists starting] && ($starting > $target || $starting < $least - 0.05)} {
+    fail "starting utilization $starting% is not [format %g $target]% within one row's share\
+      ([format %.2f $least]% to [format %g $target]%)"
+  }
+  if {[info exists starting] && [llength $failures] == $outline_failures} {
+    puts "PASS: core [um [$layout_core dx]] x [um [$layout_core dy]] um from the north row and $starting% starting\
+      utilization, die [format %.0f $die_area] um2 under $die_ceiling um2"
+  }
+}
+
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -69,7 +203,7 @@ if {$utilization > $placed_utilization_max} {
   fail "placed utilization [format %.3f $utilization] over $placed_utilization_max"
 }
 set aspect [expr {double([$core dx]) / [$core dy]}]
-if {$aspect < $aspect_ratio * 0.9} {
+if {[info exists aspect_ratio] && $aspect < $aspect_ratio * 0.9} {
   fail "core aspect [format %.2f $aspect] is not a strip of about $aspect_ratio:1"
 }
 
@@ -96,8 +230,11 @@ foreach {row orient} [list $south_row $south_orient $north_row $north_orient] {
     }
     if {$previous ne ""} {
       set gap [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
-      set least [expr {[string match $table_macro.* [$inst getName]] || [string match $table_macro.* [$previous getName]]
-        ? $table_channel_min : $channel_width}]
+      set least $channel_width
+      if {[info exists table_macro]
+          && ([string match $table_macro.* [$inst getName]] || [string match $table_macro.* [$previous getName]])} {
+        set least $table_channel_min
+      }
       if {$gap < $least - 0.5} {
         fail "channel of $gap um west of [$inst getName], under $least"
       }
@@ -122,6 +259,59 @@ foreach inst $macros {
     if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
         && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
       fail "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# band macros: orientation, depth from the pin edge of the row macro that each faces, and no band macro over the
+# clock trunk's lane or a record channel
+proc channel_span {pair} {
+  set west [find_macro [lindex $pair 0]]
+  set east [find_macro [lindex $pair 1]]
+  if {$west eq "" || $east eq ""} {
+    return ""
+  }
+  list [[$west getBBox] xMax] [[$east getBBox] xMin]
+}
+if {[info exists band_macros]} {
+  set lanes {}
+  if {[info exists trunk_lane]} {
+    lappend lanes "the clock trunk's lane" [channel_span $trunk_lane]
+  }
+  foreach pair $band_clear_of {
+    lappend lanes "the record channel between $pair" [channel_span $pair]
+  }
+  set south_paths [lmap {path master} $south_row { set path }]
+  foreach {path master orient align unit} $band_macros {
+    set inst [find_macro $path]
+    set row_inst [find_macro $align]
+    if {$inst eq "" || $row_inst eq ""} {
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      fail "[$inst getName] is a [[$inst getMaster] getName], not a $master"
+    }
+    if {[$inst getOrient] ne $orient} {
+      fail "[$inst getName] is placed [$inst getOrient], not $orient"
+    }
+    set box [$inst getBBox]
+    set row_box [$row_inst getBBox]
+    if {$align in $south_paths} {
+      set depth [um [expr {[$box yMin] - [$row_box yMax]}]]
+    } else {
+      set depth [um [expr {[$row_box yMin] - [$box yMax]}]]
+    }
+    if {$depth < $band_clearance_min} {
+      fail "[$inst getName] stands $depth um off the pin edge of [$row_inst getName], under $band_clearance_min um"
+    }
+    foreach {name span} $lanes {
+      if {$span eq ""} {
+        continue
+      }
+      lassign $span lx ux
+      if {[$box xMin] < $ux && $lx < [$box xMax]} {
+        fail "[$inst getName] lies over $name ([um $lx] to [um $ux] um)"
+      }
     }
   }
 }
@@ -214,32 +404,77 @@ foreach inst [$block getInsts] {
 }
 
 # pins: edge, channel and layer
-proc pin_box {name} {
+proc pin_box {name {report 1}} {
   set bterm [[ord::get_db_block] findBTerm $name]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       return $box
     }
   }
-  fail "pin $name is not placed"
+  if {$report} {
+    fail "pin $name is not placed"
+  }
   return ""
 }
+
+# ports in the order of the pin stage: pattern by pattern, each in dictionary order
 proc ports {patterns} {
   set names {}
   foreach pattern $patterns {
+    set matched {}
     foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
+      if {[string match $pattern [$bterm getName]] && [$bterm getName] ni $names} {
+        lappend matched [$bterm getName]
       }
     }
+    if {![llength $matched]} {
+      fail "no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $matched]
   }
   return $names
 }
+
+set edge_ports [dict create south {} north {} west [ports $west_pins]]
+set channel_ports {}
 foreach {edge pair patterns} $channel_pins {
+  set names [ports $patterns]
+  lappend channel_ports $edge $pair $names
+  dict lappend edge_ports $edge {*}$names
+}
+
+# Each channel must hold its pins at the pin pitch with one pitch spare at each end, the pin stage's own rule,
+# and each record channel is kept at its full width.
+if {[info exists north_gaps]} {
+  foreach {edge pair names} $channel_ports {
+    set span [channel_span $pair]
+    if {$span eq ""} {
+      continue
+    }
+    set width [um [expr {[lindex $span 1] - [lindex $span 0]}]]
+    set count [llength $names]
+    set need [expr {($count + 2) * $pin_pitch}]
+    if {$width < $need - 1e-6} {
+      fail "the channel between $pair is $width um, under the [format %.2f $need] um of its $count pins"
+    }
+  }
+  foreach pair $band_clear_of {
+    set span [channel_span $pair]
+    if {$span eq ""} {
+      continue
+    }
+    set width [um [expr {[lindex $span 1] - [lindex $span 0]}]]
+    if {$width < $record_channel_min} {
+      fail "the record channel between $pair is $width um, under $record_channel_min um"
+    }
+  }
+}
+
+foreach {edge pair names} $channel_ports {
   set lx [[[find_macro [lindex $pair 0]] getBBox] xMax]
   set ux [[[find_macro [lindex $pair 1]] getBBox] xMin]
   set edge_y [expr {$edge eq "south" ? [$die yMin] : [$die yMax]}]
-  foreach name [ports $patterns] {
+  foreach name $names {
     set box [pin_box $name]
     if {$box eq ""} {
       continue
@@ -252,13 +487,32 @@ foreach {edge pair patterns} $channel_pins {
     }
   }
 }
-foreach name [ports $west_pins] {
+foreach name [dict get $edge_ports west] {
   set box [pin_box $name]
   if {$box ne "" && [$box xMin] != [$die xMin]} {
     fail "pin $name is not on the west edge"
   }
   if {$box ne "" && [[$box getTechLayer] getName] ne $horizontal_pin_layer} {
     fail "pin $name is on [[$box getTechLayer] getName], not $horizontal_pin_layer"
+  }
+}
+
+# pin order along each edge: the channels as the settings list them west to east, and the west pins from south
+# to north
+dict for {edge names} $edge_ports {
+  set previous ""
+  foreach name $names {
+    set box [pin_box $name 0]
+    if {$box eq ""} {
+      continue
+    }
+    set place [expr {$edge eq "west" ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+    if {$previous ne "" && $place <= [lindex $previous 1]} {
+      fail "pin $name lies [expr {$edge eq "west" ? "south" : "west"}] of [lindex $previous 0] on the $edge edge,\
+        out of the settings' order"
+      break
+    }
+    set previous [list $name $place]
   }
 }
 
@@ -445,166 +699,167 @@ foreach inst [$block getInsts] {
   }
 }
 
-# die, core, macros and pins exactly where release 1.1 has them
-set floorplan_table tests/cases/floorplan_1_1.tsv
-set floorplan_failures [llength $failures]
-set recorded_boxes {}
-set recorded_macros {}
-set recorded_pins {}
-set recorded_shapes {}
-set recorded_places {}
-if {[file exists $floorplan_table]} {
-  set file [open $floorplan_table]
-  set lines [split [string trim [read $file]] \n]
-  close $file
-} else {
-  set lines {}
-  fail "no floorplan table $floorplan_table"
-}
-set number_columns {die/5 {1 4} core/5 {1 4} macro/6 {3 4} pin/11 {4 9}}
-foreach line $lines {
-  set fields [split $line \t]
-  set kind [lindex $fields 0]/[llength $fields]
-  set values [lrange $fields 1 end]
-  lassign [expr {[dict exists $number_columns $kind] ? [dict get $number_columns $kind] : {1 0}}] first last
-  set readable 1
-  for {set index $first} {$index <= $last} {incr index} {
-    set value [lindex $fields $index]
-    if {![string is double -strict $value]} {
-      set readable 0
-      break
-    }
-    lset values [expr {$index - 1}] [expr {round($value * [$block getDbUnitsPerMicron])}]
+# die, core, macros and pins exactly where release 1.1 has them, on a level whose outline is not derived from
+# its north row
+if {![info exists north_gaps]} {
+  set floorplan_table tests/cases/floorplan_1_1.tsv
+  set floorplan_failures [llength $failures]
+  set recorded_boxes {}
+  set recorded_macros {}
+  set recorded_pins {}
+  set recorded_shapes {}
+  set recorded_places {}
+  if {[file exists $floorplan_table]} {
+    set file [open $floorplan_table]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+  } else {
+    set lines {}
+    fail "no floorplan table $floorplan_table"
   }
-  if {!$readable} {
-    fail "cannot read '$line' in $floorplan_table"
-    continue
-  }
-  switch -- $kind {
-    die/5 - core/5 {
-      dict set recorded_boxes [lindex $fields 0] $values
+  set number_columns {die/5 {1 4} core/5 {1 4} macro/6 {3 4} pin/11 {4 9}}
+  foreach line $lines {
+    set fields [split $line \t]
+    set kind [lindex $fields 0]/[llength $fields]
+    set values [lrange $fields 1 end]
+    lassign [expr {[dict exists $number_columns $kind] ? [dict get $number_columns $kind] : {1 0}}] first last
+    set readable 1
+    for {set index $first} {$index <= $last} {incr index} {
+      set value [lindex $fields $index]
+      if {![string is double -strict $value]} {
+        set readable 0
+        break
+      }
+      lset values [expr {$index - 1}] [expr {round($value * [$block getDbUnitsPerMicron])}]
     }
-    macro/6 {
-      dict set recorded_macros [lindex $values 0] [lrange $values 1 end]
+    if {!$readable} {
+      fail "cannot read '$line' in $floorplan_table"
+      continue
     }
-    pin/11 {
-      lassign $values name direction layer xl yl xh yh x y
-      dict set recorded_pins $name $direction
-      dict lappend recorded_shapes $name [list $layer $xl $yl $xh $yh]
-      dict lappend recorded_places $name [list $x $y]
-    }
-    default {
-      if {![string match #* $line]} {
-        fail "cannot read '$line' in $floorplan_table"
+    switch -- $kind {
+      die/5 - core/5 {
+        dict set recorded_boxes [lindex $fields 0] $values
+      }
+      macro/6 {
+        dict set recorded_macros [lindex $values 0] [lrange $values 1 end]
+      }
+      pin/11 {
+        lassign $values name direction layer xl yl xh yh x y
+        dict set recorded_pins $name $direction
+        dict lappend recorded_shapes $name [list $layer $xl $yl $xh $yh]
+        dict lappend recorded_places $name [list $x $y]
+      }
+      default {
+        if {![string match #* $line]} {
+          fail "cannot read '$line' in $floorplan_table"
+        }
       }
     }
   }
-}
 
-proc um_list {values} {
-  join [lmap value $values { expr {[string is integer -strict $value] ? [um $value] : $value} }]
-}
-proc shape_text {shape} {
-  return "[lindex $shape 0] ([um_list [lrange $shape 1 end]]) um"
-}
-proc recorded_box {name box} {
-  if {![dict exists $::recorded_boxes $name]} {
-    fail "$::floorplan_table holds no $name box"
-  } elseif {[dict get $::recorded_boxes $name] ne $box} {
-    fail "$name is ([um_list $box]) um, not ([um_list [dict get $::recorded_boxes $name]])"
+  proc um_list {values} {
+    join [lmap value $values { expr {[string is integer -strict $value] ? [um $value] : $value} }]
   }
-}
-recorded_box die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-set rows [$block getRows]
-if {[llength $rows]} {
-  set row_boxes [lmap row $rows { $row getBBox }]
-  recorded_box core [list [tcl::mathfunc::min {*}[lmap box $row_boxes { $box xMin }]] \
-    [tcl::mathfunc::min {*}[lmap box $row_boxes { $box yMin }]] \
-    [tcl::mathfunc::max {*}[lmap box $row_boxes { $box xMax }]] [tcl::mathfunc::max {*}[lmap box $row_boxes { $box yMax }]]]
-} else {
-  fail "the layout has no rows, so no core"
-}
-
-# the table holds DEF orientations
-set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
-set layout_macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict set layout_macros [$inst getName] $inst
+  proc shape_text {shape} {
+    return "[lindex $shape 0] ([um_list [lrange $shape 1 end]]) um"
   }
-}
-dict for {name recorded} $recorded_macros {
-  lassign $recorded master x y orient
-  if {![dict exists $layout_macros $name]} {
-    fail "macro $name of release 1.1 is missing"
-    continue
-  }
-  set inst [dict get $layout_macros $name]
-  if {[[$inst getMaster] getName] ne $master} {
-    fail "macro $name is a [[$inst getMaster] getName], not a $master"
-  }
-  if {[$inst getLocation] ne [list $x $y]} {
-    fail "macro $name is placed at ([um_list [$inst getLocation]]) um, not ([um_list [list $x $y]])"
-  }
-  if {![dict exists $def_orients $orient] || [$inst getOrient] ne [dict get $def_orients $orient]} {
-    fail "macro $name is placed [$inst getOrient], not $orient"
-  }
-}
-foreach name [dict keys $layout_macros] {
-  if {![dict exists $recorded_macros $name]} {
-    fail "macro $name is not in release 1.1"
-  }
-}
-
-set shape_count 0
-dict for {name direction} $recorded_pins {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    fail "pin $name of release 1.1 is missing"
-    continue
-  }
-  if {[$bterm getIoType] ne $direction} {
-    fail "pin $name has the direction [$bterm getIoType], not $direction"
-  }
-  set shapes {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  proc recorded_box {name box} {
+    if {![dict exists $::recorded_boxes $name]} {
+      fail "$::floorplan_table holds no $name box"
+    } elseif {[dict get $::recorded_boxes $name] ne $box} {
+      fail "$name is ([um_list $box]) um, not ([um_list [dict get $::recorded_boxes $name]])"
     }
   }
-  set shapes [lsort $shapes]
-  set expected [lsort [dict get $recorded_shapes $name]]
-  incr shape_count [llength $expected]
-  if {$shapes ne $expected} {
-    set extra [lmap shape $shapes { expr {$shape in $expected ? [continue] : $shape} }]
-    set lacking [lmap shape $expected { expr {$shape in $shapes ? [continue] : $shape} }]
-    if {[llength $extra] == 1 && [llength $lacking] == 1} {
-      fail "pin $name is on [shape_text [lindex $extra 0]], not [shape_text [lindex $lacking 0]]"
-    } else {
-      fail "pin $name has [llength $extra] shapes that release 1.1 lacks and lacks [llength $lacking] of its\
-        [llength $expected], the first [shape_text [lindex [concat $extra $lacking] 0]]"
-    }
-    continue
+  recorded_box die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set rows [$block getRows]
+  if {[llength $rows]} {
+    set row_boxes [lmap row $rows { $row getBBox }]
+    recorded_box core [list [tcl::mathfunc::min {*}[lmap box $row_boxes { $box xMin }]] \
+      [tcl::mathfunc::min {*}[lmap box $row_boxes { $box yMin }]] \
+      [tcl::mathfunc::max {*}[lmap box $row_boxes { $box xMax }]] [tcl::mathfunc::max {*}[lmap box $row_boxes { $box yMax }]]]
   }
 
-  # The database keeps no placement point of a pin. The DEF writer puts it at the middle of a shape, so that is
-  # where it is looked for.
-  set middles [lmap shape $shapes { list [expr {[lindex $shape 1] + [lindex $shape 3]}] [expr {[lindex $shape 2] + [lindex $shape 4]}] }]
-  foreach place [lsort -unique [dict get $recorded_places $name]] {
-    lassign $place x y
-    if {[list [expr {2 * $x}] [expr {2 * $y}]] ni $middles} {
-      fail "pin $name has no shape around its place ([um_list $place]) um"
+  # the table holds DEF orientations
+  set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+  set layout_macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set layout_macros [$inst getName] $inst
     }
   }
-}
-foreach bterm [$block getBTerms] {
-  if {![dict exists $recorded_pins [$bterm getName]]} {
-    fail "pin [$bterm getName] is not in release 1.1"
+  dict for {name recorded} $recorded_macros {
+    lassign $recorded master x y orient
+    if {![dict exists $layout_macros $name]} {
+      fail "macro $name of release 1.1 is missing"
+      continue
+    }
+    set inst [dict get $layout_macros $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      fail "macro $name is a [[$inst getMaster] getName], not a $master"
+    }
+    if {[$inst getLocation] ne [list $x $y]} {
+      fail "macro $name is placed at ([um_list [$inst getLocation]]) um, not ([um_list [list $x $y]])"
+    }
+    if {![dict exists $def_orients $orient] || [$inst getOrient] ne [dict get $def_orients $orient]} {
+      fail "macro $name is placed [$inst getOrient], not $orient"
+    }
   }
-}
-if {[llength $failures] == $floorplan_failures} {
-  puts "PASS: die, core, [dict size $recorded_macros] macros and [dict size $recorded_pins] pins ($shape_count shapes)\
-    as release 1.1 has them in $floorplan_table"
+  foreach name [dict keys $layout_macros] {
+    if {![dict exists $recorded_macros $name]} {
+      fail "macro $name is not in release 1.1"
+    }
+  }
+
+  set shape_count 0
+  dict for {name direction} $recorded_pins {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      fail "pin $name of release 1.1 is missing"
+      continue
+    }
+    if {[$bterm getIoType] ne $direction} {
+      fail "pin $name has the direction [$bterm getIoType], not $direction"
+    }
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set shapes [lsort $shapes]
+    set expected [lsort [dict get $recorded_shapes $name]]
+    incr shape_count [llength $expected]
+    if {$shapes ne $expected} {
+      set extra [lmap shape $shapes { expr {$shape in $expected ? [continue] : $shape} }]
+      set lacking [lmap shape $expected { expr {$shape in $shapes ? [continue] : $shape} }]
+      if {[llength $extra] == 1 && [llength $lacking] == 1} {
+        fail "pin $name is on [shape_text [lindex $extra 0]], not [shape_text [lindex $lacking 0]]"
+      } else {
+        fail "pin $name has [llength $extra] shapes that release 1.1 lacks and lacks [llength $lacking] of its\
+          [llength $expected], the first [shape_text [lindex [concat $extra $lacking] 0]]"
+      }
+      continue
+    }
+
+    # The database keeps no placement point of a pin. The DEF writer puts it at the middle of a shape, so that is
+    # where it is looked for.
+    set middles [lmap shape $shapes { list [expr {[lindex $shape 1] + [lindex $shape 3]}] [expr {[lindex $shape 2] + [lindex $shape 4]}] }]
+    foreach place [lsort -unique [dict get $recorded_places $name]] {
+      lassign $place x y
+      if {[list [expr {2 * $x}] [expr {2 * $y}]] ni $middles} {
+        fail "pin $name has no shape around its place ([um_list $place]) um"
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {![dict exists $recorded_pins [$bterm getName]]} {
+      fail "pin [$bterm getName] is not in release 1.1"
+    }
+  }
+  if {[llength $failures] == $floorplan_failures} {
+    puts "PASS: die, core, [dict size $recorded_macros] macros and [dict size $recorded_pins] pins ($shape_count shapes)\
+      as release 1.1 has them in $floorplan_table"
+  }
 }
 
 if {[llength $failures]} {
