@@ -110,9 +110,9 @@ check-floorplan-selftest: $(BUILD)/place/$(TOP).odb scripts/make_bad_inputs.tcl 
 	@openroad -no_splash -exit scripts/make_bad_inputs.tcl > $(BUILD)/make_bad_inputs.log 2>&1 \
 	  || { tail -20 $(BUILD)/make_bad_inputs.log; exit 1; }
 	@mv $(BUILD)/make_bad_inputs.log $(SELFTEST)/make_bad_inputs.log
-	@for input in $(SELFTEST)/*.def $(SELFTEST)/*.txt; do \
+	@shopt -s nullglob; for input in $(SELFTEST)/*.def $(SELFTEST)/*.txt $(SELFTEST)/*.tcl; do \
 	  stem=$${input%.*}; \
-	  if [ $${input##*.} = def ]; then variable=LAYOUT; else variable=FLOORPLAN_REPORT; fi; \
+	  case $${input##*.} in def) variable=LAYOUT ;; txt) variable=FLOORPLAN_REPORT ;; tcl) variable=PIN_ORDER_REFERENCE ;; esac; \
 	  if env $$variable=$$input openroad -no_splash -exit scripts/check_floorplan.tcl > $$stem.log 2>&1; then \
 	    echo "not caught: $$input"; exit 1; fi; \
 	  test -f $$stem.expect || { echo "no expected failure for $$input"; exit 1; }; \

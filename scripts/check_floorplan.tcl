@@ -516,6 +516,25 @@ dict for {edge names} $edge_ports {
   }
 }
 
+# A level that keeps another's pin order names that level's settings, and each edge lists the same ports in the
+# same order as there.
+if {[info exists pin_order_reference]} {
+  set reference_file [expr {[info exists ::env(PIN_ORDER_REFERENCE)] ? $::env(PIN_ORDER_REFERENCE) : $pin_order_reference}]
+  set reference [interp create]
+  $reference eval [list source $reference_file]
+  set reference_pins [$reference eval {set channel_pins}]
+  interp delete $reference
+  set reference_ports [dict create south {} north {}]
+  foreach {edge pair patterns} $reference_pins {
+    dict lappend reference_ports $edge {*}[ports $patterns]
+  }
+  foreach edge {south north} {
+    if {[dict get $reference_ports $edge] ne [dict get $edge_ports $edge]} {
+      fail "the $edge edge's pin order differs from that of $reference_file"
+    }
+  }
+}
+
 # routing layers: signals up to Metal5, supply pins on TopMetal1, nothing on TopMetal2
 set top_signal [$tech findLayer [lindex [split $signal_layers -] end]]
 if {[$top_signal getRoutingLevel] > [[$tech findLayer Metal5] getRoutingLevel]} {

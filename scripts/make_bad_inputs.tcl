@@ -440,6 +440,19 @@ if {[info exists north_gaps]} {
     [with_utilization $report [format %.1f [expr {100 * $core_utilization + 0.1}]]]
 }
 
+# a reference level whose first two south channels trade places, as a changed pin order of release 1.5
+if {[info exists pin_order_reference]} {
+  set file [open $pin_order_reference]
+  set reference [read $file]
+  close $file
+  set south [regexp -all -inline -line {^\s*south \{.*$} $reference]
+  set swapped [string map [list [lindex $south 0] @first@ [lindex $south 1] [lindex $south 0]] $reference]
+  set file [open $out_dir/pin_reference.tcl w]
+  puts -nonewline $file [string map [list @first@ [lindex $south 1]] $swapped]
+  close $file
+  expect_failure pin_reference "pin order differs from that of"
+}
+
 # constraints naming a port that does not exist, and constraints that leave the reset pins untimed
 set file [open $func_sdc]
 set constraints [read $file]

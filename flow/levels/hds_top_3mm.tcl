@@ -55,7 +55,8 @@ set band_clear_of {
   {u_obj2.u_rec u_obj3.u_rec}
 }
 
-# pins: edge, the two macros around the channel, ports in order
+# pins: edge, the two macros around the channel, ports in order; the order along each edge is the strip's
+set pin_order_reference flow/levels/hds_top_150.tcl
 set channel_pins {
   south {u_ch0.u_prof u_ch1.u_prof}       {smp_ch0* smp_ch1*}
   south {u_ch1.u_prof u_ch2.u_prof}       {smp_angle* smp_valid smp_track clk_core}
