@@ -207,14 +207,14 @@ prove-object-id-selftest: prove-object-id $(OBJECT_ID_FAULT)
 	    echo "not caught: $(OBJECT_ID_FAULT)"; exit 1; fi
 
 # what CI runs on every landing: the design's checks once, the strip's placement with its own checks, and the
-# placement, early check and floorplan check of every other level
+# placement, early check and floorplan check of every other level, whose floorplan self-test runs in make signoff
 signoff-ci:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 OTHER_LEVELS := $(filter-out $(LEVEL),$(LEVELS))
 .PHONY: ci-levels $(addprefix ci-level-,$(OTHER_LEVELS))
 $(addprefix ci-level-,$(OTHER_LEVELS)): ci-level-%: $(SYNTH_BUILD)/$(TOP).v
-	$(MAKE) LEVEL=$* ci-flow early check-floorplan check-floorplan-selftest
+	$(MAKE) LEVEL=$* ci-flow early check-floorplan
 ci-levels: $(addprefix ci-level-,$(OTHER_LEVELS))
 
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
