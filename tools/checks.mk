@@ -3,6 +3,8 @@ SIM := poppy
 SIM_RUN = timeout 600 $(SIM) sim --threads 4 --build-threads 4 --seed 1
 
 CHECKS := build/checks
+# the checks of a netlist keep their runs with the level that the netlist belongs to
+LEVEL_CHECKS := $(BUILD)/checks
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
   RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist, \
@@ -69,8 +71,8 @@ xcheck-bist-selftest: xcheck $(XCHECK_BIST_FAULT)
 # copied first, since the flow can rewrite it during the run. NETLIST=build/hds_top/finish/hds_top.v takes
 # the routed netlist, here and in the scan shift.
 NETLIST ?= $(BUILD)/place/$(TOP).v
-XCHECK_NET := $(CHECKS)/xcheck_netlist
-XCHECK_NET_BROKEN := $(CHECKS)/xcheck_netlist_selftest
+XCHECK_NET := $(LEVEL_CHECKS)/xcheck_netlist
+XCHECK_NET_BROKEN := $(LEVEL_CHECKS)/xcheck_netlist_selftest
 XCHECK_HELD := u_class.dfct_valid
 
 # netlist, folder
@@ -108,7 +110,7 @@ xcheck-netlist-selftest: xcheck-netlist scripts/hold_register.py
 
 # The BIST_EN register of the table's collar, held the same way, must fail on the table's pin.
 XCHECK_BIST_HELD := u_class.u_tbl_bist.bist_en
-XCHECK_NET_BIST_BROKEN := $(CHECKS)/xcheck_netlist_bist_selftest
+XCHECK_NET_BIST_BROKEN := $(LEVEL_CHECKS)/xcheck_netlist_bist_selftest
 
 xcheck-netlist-bist-selftest: xcheck-netlist scripts/hold_register.py
 	@echo "four-state reset check on a netlist with a BIST_EN register that never loads"
@@ -126,8 +128,8 @@ xcheck-netlist-bist-selftest: xcheck-netlist scripts/hold_register.py
 # Scan shift through every chain. The netlist and the chain listing are copied first, since the flow can
 # rewrite them during the run.
 CHAIN_LIST ?= $(BUILD)/scan_stitch/chains.txt
-SCAN_SHIFT := $(CHECKS)/scan_shift
-SCAN_BROKEN := $(CHECKS)/scan_shift_selftest
+SCAN_SHIFT := $(LEVEL_CHECKS)/scan_shift
+SCAN_BROKEN := $(LEVEL_CHECKS)/scan_shift_selftest
 SCAN_BROKEN_CHAIN := 3
 
 $(BUILD)/place/$(TOP).v: $(BUILD)/place/$(TOP).odb
@@ -172,7 +174,7 @@ scan-shift-selftest: scan-shift scripts/break_scan_link.py
 
 # The scan shift bench drops rst_core_n for one edge in mid-shift and pulses scan_en meanwhile, on the
 # netlist that passed. It must fail on each shift protocol assertion, whatever the chains then do.
-SCAN_RESET_BROKEN := $(CHECKS)/scan_shift_reset_selftest
+SCAN_RESET_BROKEN := $(LEVEL_CHECKS)/scan_shift_reset_selftest
 
 .PHONY: scan-shift-reset-selftest
 scan-shift-reset-selftest: scan-shift
