@@ -6,7 +6,8 @@ TOP := hds_top
 
 # two levels from one synthesized netlist: the strip of release 1.5, and the outline for a 3 mm slot
 LEVELS := hds_top_150 hds_top_3mm
-LEVEL ?= hds_top_150
+DEFAULT_LEVEL := hds_top_150
+LEVEL ?= $(DEFAULT_LEVEL)
 export LEVEL
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
@@ -15,6 +16,10 @@ SYNTH_BUILD := build/$(TOP)/synth
 BUILD := $(if $(filter hds_top_150,$(LEVEL)),build/$(TOP),build/$(LEVEL))
 LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+# a plain setting of the level by name, and the level as a make argument on generated pages, empty for the default
+level_setting = $(shell sed -n 's/^set $(1) //p' $(LEVEL_SETTINGS))
+LEVEL_ARGUMENT := $(if $(filter-out $(DEFAULT_LEVEL),$(LEVEL)), LEVEL=$(LEVEL))
 
 .PHONY: signoff readme-picture recovery-picture all synth floorplan place picture ci-flow equivalence early check-floorplan check-floorplan-selftest \
   prove-grouper prove-grouper-selftest prove-object-id prove-object-id-selftest signoff-ci ci clean FORCE

@@ -66,14 +66,17 @@ $(BUILD)/finish/layout.png: $(BUILD)/finish/$(TOP).odb flow/backend_picture.tcl
 
 backend-picture: $(BUILD)/finish/layout.png
 
-# global-route congestion of the final placement, as a picture in runs/
+# global-route congestion of the final placement, as the level's picture in runs/
+CONGESTION_PICTURE := $(call level_setting,congestion_picture)
+
 $(BUILD)/finish/congestion.csv: $(BUILD)/finish/$(TOP).odb flow/congestion.tcl
 	@QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/congestion.tcl > $(BUILD)/finish/congestion.log 2>&1 \
 	  || { tail -20 $(BUILD)/finish/congestion.log; exit 1; }
 	@test -s $@ || { tail -20 $(BUILD)/finish/congestion.log; echo "no heat map written"; exit 1; }
 
 congestion-picture: $(BUILD)/finish/congestion.csv scripts/congestion_picture.py
-	@python3 -B scripts/congestion_picture.py --csv $< --out runs/congestion.png --edges $(BUILD)/finish/pin_edges.tsv
+	@test -n "$(CONGESTION_PICTURE)" || { echo "$(LEVEL_SETTINGS) sets no congestion_picture"; exit 1; }
+	@python3 -B scripts/congestion_picture.py --csv $< --out $(CONGESTION_PICTURE) --edges $(BUILD)/finish/pin_edges.tsv
 	@grep -A9 'Final congestion report' $(BUILD)/finish/congestion.log
 
 # the same heat map on the global route's placement, before detailed routing, with the use along the pin edges
@@ -166,8 +169,11 @@ check-view-sdc-selftest: $(BUILD)/views/sdc_checked scripts/make_bad_views.py
 	$(call expect_view_failure,$(call VIEW_SDC_RUN,sdc_reference),$(call VIEW_SDC_LOG,sdc_reference),pin '.*_stale/CLK' not found)
 
 # pin table of the abstract, committed
+PIN_TABLE_DOC := $(call level_setting,pin_table_doc)
+
 pin-table: $(BUILD)/views/$(TOP).lef scripts/pin_table.py
-	@python3 -B scripts/pin_table.py --lef $< --out doc/pins.rst
+	@test -n "$(PIN_TABLE_DOC)" || { echo "$(LEVEL_SETTINGS) sets no pin_table_doc"; exit 1; }
+	@python3 -B scripts/pin_table.py --lef $< --out $(PIN_TABLE_DOC) --target "pin-table$(LEVEL_ARGUMENT)"
 
 # The pins, their order and the outline are those of release 1.1, so the table from the new abstract must equal
 # the committed one. A copy with one pin moved must fail the comparison.

@@ -16,18 +16,28 @@ set_thread_count $thread_count
 proc microns {dbu} {
   expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
+set macros [concat [dict keys $south_row] [dict keys $north_row]]
+foreach {path master orient align unit} [expr {[info exists band_macros] ? $band_macros : {}}] {
+  lappend macros $path
+}
+
+# a macro's pins lie on its south edge, which a mirror about the x axis turns north
 set file [open $out_dir/pin_edges.tsv w]
-foreach {row pins_up} [list $south_row 1 $north_row 0] {
-  foreach {path master} $row {
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] isBlock] && [string match $path.* [$inst getName]]} {
-        set box [$inst getBBox]
-        set edge [microns [expr {$pins_up ? [$box yMax] : [$box yMin]}]]
-        set far [expr {$pins_up ? $edge + $collar_depth : $edge - $collar_depth}]
-        puts $file [join [list $path [microns [$box xMin]] [expr {min($edge, $far)}] [microns [$box xMax]] \
-          [expr {max($edge, $far)}]] \t]
-      }
+foreach path $macros {
+  set found 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $path.* [$inst getName]]} {
+      set box [$inst getBBox]
+      set pins_up [expr {[$inst getOrient] in {MX R180}}]
+      set edge [microns [expr {$pins_up ? [$box yMax] : [$box yMin]}]]
+      set far [expr {$pins_up ? $edge + $collar_depth : $edge - $collar_depth}]
+      puts $file [join [list $path [microns [$box xMin]] [expr {min($edge, $far)}] [microns [$box xMax]] \
+        [expr {max($edge, $far)}]] \t]
+      incr found
     }
+  }
+  if {!$found} {
+    error "no macro under $path"
   }
 }
 close $file

@@ -7,8 +7,16 @@ load_routed 1
 set slow_input_hold 0.91
 set asked_hold 0.4
 set pins [get_pins {*/A_BIST_EN */B_BIST_EN}]
-if {[llength $pins] != 19} {
-  error "found [llength $pins] test enable pins, not 19 (two on each of nine two-port macros, one on the table)"
+set expected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach port {A_BIST_EN B_BIST_EN} {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm $port] ne "NULL"} {
+      incr expected
+    }
+  }
+}
+if {$expected == 0 || [llength $pins] != $expected} {
+  error "the timer finds [llength $pins] test enable pins, the macros have $expected"
 }
 set worst_hold 1e9
 set worst_setup 1e9

@@ -19,7 +19,8 @@ foreach lib $macro_slow_libs {
 read_def $layout
 set block [ord::get_db_block]
 
-set cluster_count 40
+# spare_rows holds a fraction and an offset for each row
+set cluster_count [expr {$spare_clusters_per_row * [llength $spare_rows] / 2}]
 set contents {
   sg13g2_nand2_1 2
   sg13g2_nor2_1 2

@@ -7,6 +7,7 @@ import sys
 
 CLUSTER_SIZE = 17
 KINDS = ("flop", "nand2", "nor2", "inv", "mux2", "a21oi", "o21ai", "xor2", "buf", "tie")
+NUMBERS = ("no", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine")
 NAME = re.compile(r"^(spare(\d+))_([a-z0-9]+?)_?(\d+)$")
 
 
@@ -127,6 +128,13 @@ def read_used(path, spares):
     return used
 
 
+def row_count(clusters, per_row):
+    if per_row <= 0 or clusters % per_row:
+        raise LayoutError(f"{clusters} clusters do not fill rows of {per_row}")
+    rows = clusters // per_row
+    return NUMBERS[rows] if rows < len(NUMBERS) else str(rows)
+
+
 def table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -137,7 +145,7 @@ def table(header, rows):
     return lines
 
 
-def write_page(design, clusters, layout, out, used=None, used_path=None, target="spare-table"):
+def write_page(design, clusters, rows, layout, out, used=None, used_path=None, target="spare-table"):
     first = next(iter(clusters.values()))
     contents = {}
     for _name, master, _x, _y in first:
@@ -174,7 +182,7 @@ def write_page(design, clusters, layout, out, used=None, used_path=None, target=
         title,
         "=" * len(title),
         "",
-        f"The block holds {len(clusters)} clusters of spare cells, {len(cells)} cells in all, in two staggered rows "
+        f"The block holds {len(clusters)} clusters of spare cells, {len(cells)} cells in all, in {rows} staggered rows "
         f"along the logic band between the macro rows. {state}",
         "",
         "Contents of a cluster",
@@ -222,10 +230,12 @@ def main():
     parser.add_argument("--out", required=True, help="reStructuredText page to write")
     parser.add_argument("--used", help="spare cells that a change uses: cluster, cell, master and role a line")
     parser.add_argument("--target", default="spare-table", help="make target named on the page")
+    parser.add_argument("--clusters-per-row", type=int, required=True, help="the level's spare_clusters_per_row")
     args = parser.parse_args()
     try:
         design, spares = read_layout(args.layout)
         clusters = clusters_of(spares)
+        rows = row_count(len(clusters), args.clusters_per_row)
     except (LayoutError, OSError) as error:
         print(f"FAIL: {args.layout}: {error}")
         return 1
@@ -234,7 +244,7 @@ def main():
     except (LayoutError, OSError) as error:
         print(f"FAIL: {args.used}: {error}")
         return 1
-    write_page(design, clusters, args.layout, args.out, used, args.used, args.target)
+    write_page(design, clusters, rows, args.layout, args.out, used, args.used, args.target)
     in_use = f", {len(used)} in use" if used else ""
     print(f"PASS: {len(clusters)} clusters, {len(spares)} spare cells{in_use} written to {args.out}")
     return 0

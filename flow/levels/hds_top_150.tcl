@@ -49,3 +49,8 @@ set spare_rows {0.25 0.25 0.75 0.75}
 # skew schedule
 set schedule_table flow/skew_schedule.tsv
 set schedule_record runs/skew_schedule.tsv
+
+# the level's pages and pictures in doc/ and runs/
+set pin_table_doc doc/pins.rst
+set spare_table_doc doc/spares.rst
+set congestion_picture runs/congestion.png

@@ -71,3 +71,8 @@ set spare_rows {0.1667 0.25 0.5 0.75 0.8333 0.25}
 # skew schedule
 set schedule_table flow/skew_schedule_3mm.tsv
 set schedule_record runs/skew_schedule_3mm.tsv
+
+# the level's pages and pictures in doc/ and runs/
+set pin_table_doc doc/pins_3mm.rst
+set spare_table_doc doc/spares_3mm.rst
+set congestion_picture runs/congestion_3mm.png

@@ -80,9 +80,9 @@ The main open items of the trunk follow. The release notes list every item by re
 | `make signoff-bist-power` | sign-off's power and IR checks on the finished layout at the memory self-test's activity (`-D window=bist`), into `build/signoff-bist-power` |
 | `make bist-enable-slack` | a report of each test enable's data checks at the slow corner, with its hold slack against the slow Liberty's 0.91 ns |
 | `make mbist-faults`, `make bench-1-4` | the self-test against faulty macro models; the bench and model of release 1.4 on the current RTL |
-| `make congestion-global-route` | the heat map of the global route and the use of the tiles along each macro's pin edge |
+| `make congestion-global-route` | the heat map of the global route and the use of the tiles along the pin edge of each macro, in the rows and in the band |
 | `make pin-table` | writes `doc/pins.rst` from the abstract (`doc/pins_3mm.rst` with `LEVEL=hds_top_3mm`) |
-| `make spare-table` | writes `doc/spares.rst`, the spare clusters, from the finished layout |
+| `make spare-table` | writes `doc/spares.rst`, the spare clusters, from the finished layout (`doc/spares_3mm.rst` with `LEVEL=hds_top_3mm`) |
 | `make census` | cells, area and workload power by class, group and unit, and each register group's load enable duty, from the routed netlist and the sign-off run (`scripts/census.py`) |
 | `make gating-table` | writes `doc/clock_gating.rst` from the census of release 1.1 and that of the build |
 | `make readme-picture`, `make recovery-picture` | the layout pictures in `runs/` |
