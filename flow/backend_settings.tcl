@@ -72,5 +72,8 @@ set clock_trunk_spacing *2
 # of the centre column on it, and where a TopMetal1 strap's vias already take its tracks, three or four gcell edges
 # there stayed one track over with 0.15.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.05}
+if {[info exists level_layer_adjustments]} {
+  set layer_adjustments [dict merge $layer_adjustments $level_layer_adjustments]
+}
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

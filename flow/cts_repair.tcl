@@ -198,6 +198,11 @@ set file [open $out_dir/hold_cells.txt w]
 puts $file [join $hold_cells \n]
 close $file
 
+# the repairs' legalization moves tie loads too, in the band around a macro in it
+if {[info exists tie_reach_placed]} {
+  tie_reach_repair cts_repair $tie_reach_placed
+}
+
 estimate_parasitics -placement
 set file [open $out_dir/summary.txt w]
 timing_summary $file $scenes

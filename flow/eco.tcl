@@ -47,7 +47,11 @@ proc cell_states {} {
 # every cell that was added, resized or moved. Their old wires go, so that the router takes them from the new
 # guides.
 set rounds 0
-while {[misses] && $rounds < $eco_rounds} {
+# on a level that repairs tie reach, a tie cell with a load beyond the check's reach less a margin asks for a round
+proc tie_misses {} {
+  expr {[info exists ::tie_reach_placed] ? [llength [far_ties $::tie_reach_placed]] : 0}
+}
+while {([misses] || [tie_misses]) && $rounds < $eco_rounds} {
   incr rounds
   remove_fillers
   set before [cell_states]
@@ -64,6 +68,11 @@ while {[misses] && $rounds < $eco_rounds} {
   macro_hold_margin 0
   detailed_placement
   set changed {}
+  if {[info exists tie_reach_placed]} {
+    foreach name [tie_reach_repair "eco round $rounds" $tie_reach_placed] {
+      dict set changed $name [$block findNet $name]
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {

@@ -40,6 +40,11 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# legalization can take a tie cell's loads out of its reach where the band crowds around a macro in it
+if {[info exists tie_reach_placed]} {
+  tie_reach_repair place $tie_reach_placed
+}
+
 # every supply pin on its supply net, and each net one connected grid
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

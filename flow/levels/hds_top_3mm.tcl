@@ -74,6 +74,15 @@ set spare_rows {0.1667 0.25 0.5 0.75 0.8333 0.25}
 # the table moved one 21 um.
 set collar_inset 20.0
 
+# Tie cells whose loads legalization took over 40 um away are moved or split at the end of the place, tree repair
+# and ECO stages, so that the finished layout keeps every tied pin within the check's 50 um of its tie cell.
+set tie_reach_placed 40.0
+
+# Metal3 keeps 0.4 of its tracks back, not 0.5. The table's pin edge lies in the band here, where the classifier's
+# and the collar's nets meet the traffic that passes under the table, and the global route stayed one track over
+# in one or three gcells along that edge with 0.5.
+set level_layer_adjustments {Metal3 0.4}
+
 # skew schedule
 set schedule_table flow/skew_schedule_3mm.tsv
 set schedule_record runs/skew_schedule_3mm.tsv
