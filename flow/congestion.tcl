@@ -40,6 +40,29 @@ foreach path $macros {
     error "no macro under $path"
   }
 }
+
+# each pin channel between two macros over its row's height, and the clock trunk's lane across the band
+proc macro_box {path} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $path.* [$inst getName]]} {
+      return [$inst getBBox]
+    }
+  }
+  error "no macro under $path"
+}
+foreach {edge pair patterns} $channel_pins {
+  set left [macro_box [lindex $pair 0]]
+  set right [macro_box [lindex $pair 1]]
+  puts $file [join [list "channel [join $pair { to }]" [microns [$left xMax]] \
+    [microns [expr {min([$left yMin], [$right yMin])}]] [microns [$right xMin]] \
+    [microns [expr {max([$left yMax], [$right yMax])}]]] \t]
+}
+if {[info exists trunk_lane]} {
+  set south_top [tcl::mathfunc::max {*}[lmap path [dict keys $south_row] { [macro_box $path] yMax }]]
+  set north_bottom [tcl::mathfunc::min {*}[lmap path [dict keys $north_row] { [macro_box $path] yMin }]]
+  puts $file [join [list "clock trunk lane" [microns [[macro_box [lindex $trunk_lane 0]] xMax]] [microns $south_top] \
+    [microns [[macro_box [lindex $trunk_lane 1]] xMin]] [microns $north_bottom]] \t]
+}
 close $file
 
 # the routed wires are taken off, so that the global router sees the final placement alone
