@@ -272,8 +272,10 @@ bist-enable-slack: $(BUILD)/finish/$(TOP).odb scripts/routed_timing.tcl scripts/
 	@grep -E '^(pin|u_|worst)' $(BUILD)/finish/bist_enable_slack.log
 
 # the small picture in the README, made from the routed layout's picture
+LAYOUT_PICTURE := $(call level_setting,layout_picture)
 readme-picture: $(BUILD)/finish/layout.png
-	convert $< -resize 900x -colors 64 PNG8:runs/layout.png
+	@test -n "$(LAYOUT_PICTURE)" || { echo "$(LEVEL_SETTINGS) sets no layout_picture"; exit 1; }
+	convert $< -resize 900x -colors 64 PNG8:$(LAYOUT_PICTURE)
 
 # the routed layout with the clock gates and the spare clusters marked, for the record of release 1.2
 MACRO_MASTERS := $(shell sed -n '/^set macro_masters {/,/^}/p' flow/settings.tcl | grep -v '[{}]')

@@ -54,3 +54,4 @@ set schedule_record runs/skew_schedule.tsv
 set pin_table_doc doc/pins.rst
 set spare_table_doc doc/spares.rst
 set congestion_picture runs/congestion.png
+set layout_picture runs/layout.png

@@ -91,3 +91,4 @@ set schedule_record runs/skew_schedule_3mm.tsv
 set pin_table_doc doc/pins_3mm.rst
 set spare_table_doc doc/spares_3mm.rst
 set congestion_picture runs/congestion_3mm.png
+set layout_picture runs/layout_3mm.png
