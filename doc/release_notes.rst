@@ -248,7 +248,7 @@ Open items:
 - Power rose from 51.7 mW at 120 MHz to 70.8 mW at 150 MHz, above the plan's estimate of about 65 mW, mostly in the clock network and the flip-flops (``runs/census_1_4``). No limit applies.
 - The flag latency can only be seen inside the block, so ``make flag-latency`` is an own test with a hierarchical probe of ``u_runb.flag5``, outside sign-off's bench. The forward bench catches a wrong order of the write registers only in its run ``dither``, and the write registers' start values only in sign-off's gate-level runs from random starts. (trunk)
 - The table reset bench times its resets from the core edge that samples the access request, and assumes that the request rises on the third clk_apb edge after PSEL (``runs/table_reset_150.rst``). (trunk)
-- Release 1.4 was not rebuilt from 899b3e5 once the trunk had moved on. Its figures are those of ``signoff-13``.
+- Release 1.4 was rebuilt once from 899b3e5 after the trunk had moved on (run ``rebuild-1-4``): ``make signoff`` on a clean clone into an empty build folder passed every own check and gave SIGNOFF PASS with 30 checks, ``record`` among them, so its main figures lie within 2% of those of ``signoff-13`` (setup +0.305 ns, hold +0.069 ns, 70.8 mW). No lock folder stood beside that clone, because the lock now holds the files of release 1.5, so ``lock`` was not applicable there.
 
 Release 1.5
 -----------
@@ -301,7 +301,7 @@ Open items:
 - The test enables' data checks ask 0.4 ns of hold, the fast Liberty's largest input hold, where hold binds. At the slow corner the inputs' hold reaches 0.91 ns, which no constraint asks of the enables. ``scripts/bist_enable_slack.tcl`` reads them on the finished layout. Every enable meets 0.91 ns at the slow corner with at least 0.689 ns to spare (run ``bist-enable-slack-1``, ``runs/release_1_5.rst``), but only as a report. (trunk)
 - The registers of the test enables and the test's read and write enables take the macro reset synchronously, which synthesis folds into their data input, so ``make reset-compare`` lists them as registers with no reset cell. The four-state reset check is what holds every test enable low from the fifth clk_core edge, on the RTL and the netlists. (trunk)
 - The wrappers' quiet-cycle assertions have no labels, so the exceptions table cites the constraints' reason for the test enables' data checks. (trunk)
-- The bench's twelve runs took 78 s together in ``signoff-15`` and 64 s in ``release-7``, each beside other work, against sign-off's 40 s guidance. They were not timed alone for release 1.5. Release 1.4's took 59 s measured alone (run ``bench-alone-1``). No run was shortened. (trunk)
+- The bench's twelve runs take 51 s together measured alone on the machine (run ``bench-alone-2``, 26 s of wall time), against sign-off's 40 s guidance. They took 78 s in ``signoff-15`` and 64 s in ``release-7`` beside other work. Release 1.4's took 59 s measured alone (``bench-alone-1``). No run was shortened. (trunk)
 
 Release 1.6
 -----------
