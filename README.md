@@ -71,13 +71,15 @@ The main open items of the trunk follow. The release notes list every item by re
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check, which holds the die, core, macros and pins to those of release 1.1; the reset check on the RTL and the placed netlist, the scan shift and the reset synchronizer testbench; the bench's runs in the four-state simulator; the forward bench and the flag latency test; the grouper boundary proof, the result gate proof and the profile write proof; the memory self-test against faulty macro models; the bench and model of release 1.4 on the current RTL; the quiet-cycle assertion's self-test; each with its self-test |
-| `make signoff` | builds and signs off both levels, `hds_top_150` and `hds_top_3mm`: for each, the whole flow to GDS and the views, the own checks on the routed netlist (clock tree, hold buffers, schedule, reset check, scan shift through every chain, reset synchronizers, equivalence of the finished netlist with the placed one, the written constraints, the pin table and that it is unchanged, clock latency, timing exceptions, constants, spare cells, the global-route stop, the table reset bench, the reset comparison with release 1.3, the object number proof, the result gate proof, the forward bench, the flag latency test, the floorplan check, the profile write proof, the memory self-test against faulty macro models, the bench of release 1.4 on the current RTL and its copies against 899b3e5, and the self-test pins in the four-state reset check, each with its self-test), the sign-off command, the census with its self-test and that of the gating table; `SIGNOFF_FLAGS=--record` writes the recorded figures anew |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check, which holds the die, core, macros and pins to those of release 1.1; the reset check on the RTL and the placed netlist, the scan shift and the reset synchronizer testbench; the bench's runs in the four-state simulator; the forward bench and the flag latency test; the grouper boundary proof, the result gate proof and the profile write proof; the memory self-test against faulty macro models; the bench and model of release 1.4 on the current RTL; the quiet-cycle assertion's self-test; each with its self-test; and for `hds_top_3mm` the flow through placement, sign-off's early checks and the floorplan check (its self-test runs in `make signoff`) |
+| `make signoff` | builds and signs off both levels, `hds_top_150` and `hds_top_3mm`: synthesis once; for each level the flow to GDS, the views and the own checks on the routed layout (clock tree, hold buffers, schedule, the four-state reset check on the netlist, scan shift through every chain, equivalence of the finished netlist with the placed one, the written constraints, the pin table, clock latency, timing exceptions, constants and ties, spare cells, the global-route stop, the floorplan check, each with its self-test), for the strip also that its pins equal those of release 1.1 and its finished layout that of release 1.5 (`make strip-compare`); then the design's own checks once (the reset check on the RTL, reset synchronizers, the table reset bench, the reset comparison with release 1.3, the object number, result gate and profile write proofs, the forward bench, the flag latency test, the memory self-test against faulty macro models, the bench of release 1.4 and its copies against 899b3e5, each with its self-test); the sign-off command on each level; the strip's census with its self-test and that of the gating table. `SIGNOFF_FLAGS=--record` writes the recorded figures anew |
 | `LEVEL=hds_top_3mm` | selects the second level for a flow target, for example `make place LEVEL=hds_top_3mm`, `make check-floorplan LEVEL=hds_top_3mm` or `make finish LEVEL=hds_top_3mm`; the default is `hds_top_150` |
 | `make views` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC in `build/hds_top/views` (`build/hds_top_3mm/views` for `hds_top_3mm`); stops unless both written SDCs pass their check |
+| `make first-placement` | the unit regions of the first placement and the lengths and slacks of the long paths (residual transport, run store and table, slice broadcast, records, south inputs, self-test stream), in `build/LEVEL/first_placement` |
+| `make strip-compare` | rebuilds the strip of release 1.5 from its sign-off commit 6655502 and compares the strip's finished DEF and netlist byte for byte and its GDS record by record with the dates set aside (part of `make signoff`) |
 | `make loop-slack` | the slack into and out of each scheduled register group on the placed layout, from which the loop groups' offsets are set |
 | `make feasibility FEASIBILITY_DEF=... FEASIBILITY_SPEF_SLOW=... FEASIBILITY_SPEF_FAST=...` | a routed layout timed with the constraints of release 1.3 at 6.667 ns, its failing endpoints by class and the slack around each register group (`runs/feasibility_150.rst`) |
-| `make signoff-bist-power` | sign-off's power and IR checks on the finished layout at the memory self-test's activity (`-D window=bist`), into `build/signoff-bist-power` |
+| `make signoff-bist-power` | sign-off's power and IR checks on the finished layout at the memory self-test's activity (`-D window=bist`), into `build/signoff-bist-power-LEVEL` |
 | `make bist-enable-slack` | a report of each test enable's data checks at the slow corner, with its hold slack against the slow Liberty's 0.91 ns |
 | `make mbist-faults`, `make bench-1-4` | the self-test against faulty macro models; the bench and model of release 1.4 on the current RTL |
 | `make congestion-global-route` | the heat map of the global route and the use of the tiles along the pin edge of each macro, in the rows and in the band |
@@ -85,7 +87,7 @@ The main open items of the trunk follow. The release notes list every item by re
 | `make spare-table` | writes `doc/spares.rst`, the spare clusters, from the finished layout (`doc/spares_3mm.rst` with `LEVEL=hds_top_3mm`) |
 | `make census` | cells, area and workload power by class, group and unit, and each register group's load enable duty, from the routed netlist and the sign-off run (`scripts/census.py`) |
 | `make gating-table` | writes `doc/clock_gating.rst` from the census of release 1.1 and that of the build |
-| `make readme-picture`, `make recovery-picture` | the layout pictures in `runs/` |
+| `make readme-picture`, `make recovery-picture` | the layout pictures in `runs/` (`runs/layout.png` for the strip, `runs/layout_3mm.png` with `LEVEL=hds_top_3mm`) |
 | `tests/run_bench.sh [run ...]` | the bench runs in Verilator at 6.667 ns |
 
 `.ci/run` installs what CI needs and calls `make -k -j3 -O ci`. On a clean clone of 5b76fc5, the records of release 1.5, with an empty HOME and alone on the machine, it passed in 14.2 minutes (849 s, run `ci-5b76fc5`), under the aim of 20 minutes. Release 1.4's took 672 s (`ci-01cd1f9`). `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
