@@ -4,41 +4,41 @@ Tikopia-HDS is the four-channel haze and defect separator of a wafer-surface sca
 
 The trunk builds two levels from one checkout and one synthesized netlist: `hds_top_150`, the 4:1 strip of release 1.5, and `hds_top_3mm`, release 1.6, the same design laid out for a 3.07 mm slot (specification, Release 1.6: a derivative for a 3 mm slot).
 
-![Routed layout of hds_top, release 1.5](runs/layout.png)
+![Routed layout of hds_top_3mm, release 1.6](runs/layout_3mm.png)
 
-The strip is 3,870 x 979 um. The profiles and the run store lie along the south edge, the object slices and the response table along the north edge, and the logic between them (picture made by `make readme-picture` from the layout of run `signoff-14`).
+The layout of `hds_top_3mm` is 3,052 x 1,323 um: the profiles along the south edge, the object slices along the north edge, and the run store and the response table in the logic band between them (picture made by `make readme-picture LEVEL=hds_top_3mm` from the layout of run `signoff-16`). The strip's picture is `runs/layout.png`.
 
 Design tools: see [tools/README.rst](tools/README.rst) for the tools and versions that run each step.
 
 ## Targets
 
-The figures of `hds_top_150` come from the sign-off run `signoff-15` of commit 6655502, `make signoff SIGNOFF_FLAGS=--record` in a clean checkout into an empty build folder, with the own checks in the same run (SIGNOFF PASS, 30 checks), and from `release-7` (`--release`, 31 checks). `signoff-14` of 34663b5 built the same layout byte for byte. A figure from another run names it. Level `hds_top_3mm` has no recorded run yet. All figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless stated, with `clk_core` at 6.667 ns. The figures of earlier releases are in the release notes (`doc/release_notes.rst`).
+The figures of both levels come from the sign-off run `signoff-16` of commit 1e0708d, `make signoff SIGNOFF_FLAGS=--record` in a clean checkout into an empty build folder, with the own checks of both levels and of the design in the same run (SIGNOFF PASS on each level, 30 checks), and from the release runs named below. The strip's layout in `signoff-16` equals that of release 1.5's sign-off `signoff-15` (DEF and netlist byte for byte, GDS record by record with its dates set aside), so its figures are those of release 1.5. A figure from another run names it. All figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless stated, with `clk_core` at 6.667 ns. The figures of earlier releases are in the release notes (`doc/release_notes.rst`).
 
 | target | limit | `hds_top_150` (release 1.5) | `hds_top_3mm` (release 1.6) | source |
 |---|---|---|---|---|
-| setup, clk_core and clk_apb, func | >= 0 | +0.246 ns | | sign-off `slack` |
-| setup, shift | >= 0 | +2.176 ns | | sign-off `slack` |
-| hold, both modes, slow and fast | >= 0 | +0.043 ns (fast), +0.190 ns (slow) | | sign-off `slack` |
-| clk_core median insertion delay | <= 3.0 ns | 2.550 ns | | `make check-clock-tree` |
-| skew among unscheduled clk_core flops | <= 0.6 ns | 0.364 ns | | the same |
-| scheduled offsets | within 1.2 ns of the median, within 100 ps of plan | every one of 24 groups within 44 ps of plan, and each of the 56 macro clock pins (the test clock pins among them) within 100 ps (`runs/skew_schedule.tsv`) | | `make check-schedule` |
-| hold buffers | < 8% of standard-cell area | 1.32% | | `make check-hold-buffers` |
-| static IR drop per rail, workload | < 3% | 0.078% (0.93 mV) | | sign-off `ir` |
+| setup, clk_core and clk_apb, func | >= 0 | +0.246 ns | +0.156 ns | sign-off `slack` |
+| setup, shift | >= 0 | +2.176 ns | +2.415 ns | sign-off `slack` |
+| hold, both modes, slow and fast | >= 0 | +0.043 ns (fast), +0.190 ns (slow) | +0.066 ns (fast), +0.245 ns (slow) | sign-off `slack` |
+| clk_core median insertion delay | <= 3.0 ns | 2.550 ns | 2.392 ns | `make check-clock-tree` |
+| skew among unscheduled clk_core flops | <= 0.6 ns | 0.364 ns | 0.341 ns | the same |
+| scheduled offsets | within 1.2 ns of the median, within 100 ps of plan | every one of 24 groups within 44 ps of plan, and each of the 56 macro clock pins (the test clock pins among them) within 100 ps (`runs/skew_schedule.tsv`) | every one of 24 groups within 60 ps of plan, and each of the 56 macro clock pins within 100 ps (`runs/skew_schedule_3mm.tsv`) | `make check-schedule` |
+| hold buffers | < 8% of standard-cell area | 1.32% | 2.18% | `make check-hold-buffers` |
+| static IR drop per rail, workload | < 3% | 0.078% VDD (0.93 mV), 0.077% VSS (0.92 mV) | 0.093% VDD (1.11 mV), 0.073% VSS (0.87 mV) | sign-off `ir` |
 | static IR drop per rail, self-test | < 3% | 0.095% VDD (1.14 mV), 0.082% VSS (0.98 mV), run `bist-power-1` | | `make signoff-bist-power` |
-| die area | <= 3,789,043 um2 (`hds_top_150`), <= 4,045,000 um2 (`hds_top_3mm`) | 3,789,042 um2, unchanged | | sign-off `goals` |
-| sustained rate | >= 1.0 sets per cycle | 1.0000 | | bench `workload` |
-| latency, input register to the flag at the run builder | <= 5 cycles | 5 | | `make flag-latency` |
-| DRC, LVS | no marker | 0, pass (extra rules: 0 in `drc-extra-7`) | | sign-off `drc`, `lvs` |
-| workload power (no limit) | | 72.5 mW | | sign-off `power`, typical corner |
+| die area | <= 3,789,043 um2 (`hds_top_150`), <= 4,045,000 um2 (`hds_top_3mm`) | 3,789,042 um2, unchanged | 4,037,584 um2, the outline of the first floorplan | sign-off `goals` |
+| sustained rate | >= 1.0 sets per cycle | 1.0000 | 1.0000 (the same bench) | bench `workload` |
+| latency, input register to the flag at the run builder | <= 5 cycles | 5 | 5 (the same RTL) | `make flag-latency` |
+| DRC, LVS | no marker | 0, pass (extra rules: 0 in `drc-extra-7`) | 0, pass (extra rules: 0 in `drc-extra-8`) | sign-off `drc`, `lvs` |
+| workload power (no limit) | | 72.5 mW | 72.8 mW | sign-off `power`, typical corner |
 | self-test power (no limit) | | 100.0 mW over the 67,850 ns of the test, run `bist-power-1` | | `make signoff-bist-power`, typical corner |
-| pins, pin order, outline, macro places | those of release 1.1 (`hds_top_150`); the pin order of release 1.1 on each edge and the outline of the first floorplan (`hds_top_3mm`) | unchanged | | `make pin-table-unchanged`, `make check-floorplan` |
-| placed cells (estimate) | about 31,000 | 52,729 placed at GROUP_WINDOW 2 | | flow, sign-off `placement` |
+| pins, pin order, outline, macro places | those of release 1.1 (`hds_top_150`); the pin order of release 1.1 on each edge and the outline of the first floorplan (`hds_top_3mm`) | unchanged | pin order on each edge as the strip's, outline and macro places as at the first floorplan of release 1.6 | `make pin-table-unchanged`, `make check-floorplan` |
+| placed cells (estimate) | about 31,000 | 52,729 placed at GROUP_WINDOW 2 | 54,641 placed at GROUP_WINDOW 2 | flow, sign-off `placement` |
 
 The design is one flat level, so flat timing across a hierarchy has nothing to judge. Sign-off times the whole flat layout in both modes at all three corners. The sign-off command `signoff`, installed on the machine, is the project's sign-off tool, and only its verdict SIGNOFF PASS signs a level off.
 
 ## Releases
 
-Each release is rebuilt from a checkout of the last commit that builds it, by `make signoff` into an empty build folder. Up to 2e2d46d a build holds a release and the change order on its routed database as two levels. From de6d97d on, the trunk builds `hds_top_150`, which is release 1.4 up to 899b3e5 and release 1.5 after it, and it now builds `hds_top_3mm` beside it. The release notes (`doc/release_notes.rst`) give each release's runs, rebuild and open items, and each release has its chapter in the specification.
+Each release is rebuilt from a checkout of the last commit that builds it, by `make signoff` into an empty build folder. Up to 2e2d46d a build holds a release and the change order on its routed database as two levels. From de6d97d on, the trunk builds `hds_top_150`, which is release 1.4 up to 899b3e5 and release 1.5 after it, and from ee5ffab on it builds `hds_top_3mm`, release 1.6, beside it from the same checkout. Release 1.4 was rebuilt once from 899b3e5 by `make signoff` into an empty build folder (run `rebuild-1-4`, SIGNOFF PASS with 30 checks, its recorded figures met within 2%). The release notes (`doc/release_notes.rst`) give each release's runs, rebuild and open items, and each release has its chapter in the specification.
 
 | release | sign-off ran on | runs | last commit that rebuilds it | command |
 |---|---|---|---|---|
@@ -46,26 +46,26 @@ Each release is rebuilt from a checkout of the last commit that builds it, by `m
 | 1.1 | 8bbfe47 (`release-3` on bb04cc0, records only) | `signoff-9`, `release-3` | b43dc46 | `make signoff` |
 | 1.2 | c6826c6 | `signoff-11`, `release-4`; rebuilt in `signoff-12` | 2e2d46d | `make signoff` (level `hds_top`) |
 | 1.3 | 5004ae3 | `signoff-12`, `release-5`, `drc-extra-5` | 2e2d46d | `make signoff` (level `hds_top_eco2`, after 1.2) |
-| 1.4 | d2d9f2f | `signoff-13`, `release-6`, `drc-extra-6` | 899b3e5 | `make signoff` (level `hds_top_150`) |
-| 1.5 | 6655502 (records 5b76fc5) | `signoff-15`, `release-7`, `drc-extra-7`, `bist-power-1` | the trunk | `make signoff` (level `hds_top_150`) |
-| release 1.6, level `hds_top_3mm` | | | | |
+| 1.4 | d2d9f2f | `signoff-13`, `release-6`, `drc-extra-6`; rebuilt in `rebuild-1-4` | 899b3e5 | `make signoff` (level `hds_top_150`) |
+| 1.5 | 6655502 (records 5b76fc5) | `signoff-15`, `release-7`, `drc-extra-7`, `bist-power-1`; rebuilt in `signoff-16`, `release-8` | the trunk | `make signoff` (level `hds_top_150`) |
+| 1.6 | 1e0708d (records ed8ce7c and after) | `signoff-16`, `release-9`, `drc-extra-8`, `bist-power-2` | the trunk | `make signoff` (level `hds_top_3mm`) |
 
-Release 1.0 is the block as first signed off (`runs/release_1_0.rst`). Release 1.1 added `MINRES0` .. `MINRES3` (`runs/eco1.rst`), release 1.2 took back area and power and added spare cells (`runs/recovery.rst`), release 1.3 added discard marking by a change in the metal layers alone (`runs/eco2.rst`), release 1.4 ran at 150 MHz (`runs/release_1_4.rst`) and release 1.5 added the memory self-test (`runs/release_1_5.rst`).
+Release 1.0 is the block as first signed off (`runs/release_1_0.rst`). Release 1.1 added `MINRES0` .. `MINRES3` (`runs/eco1.rst`), release 1.2 took back area and power and added spare cells (`runs/recovery.rst`), release 1.3 added discard marking by a change in the metal layers alone (`runs/eco2.rst`), release 1.4 ran at 150 MHz (`runs/release_1_4.rst`), release 1.5 added the memory self-test (`runs/release_1_5.rst`) and release 1.6 laid it out for a 3 mm slot (`runs/release_1_6.rst`).
 
 ## Open
 
-The main open items of the trunk follow. The release notes list every item by release.
+The main open items of the trunk follow. The release notes list every item by release, and the record of release 1.6 lists what went unchecked there.
 
-- The whole `make signoff` was not run again after 23e9f8e, which gives the 13 registers on which the census step stopped in `signoff-15`.
+- The placed cell count is far above the plan's estimate of 31,000: 52,729 on the strip and 54,641 on `hds_top_3mm`.
 - The memory self-test does not cover port interaction, retention, the write bit masks or the macros' functional pins. No scan test patterns were generated and no fault coverage was measured.
-- Release 1.5 places 52,729 cells against the plan's estimate of 31,000, and its netlist fills 55.4% of the strip's outline against the floorplan's bound of 57%.
-- The test enables meet the slow corner's 0.91 ns input hold only in a report (`make bist-enable-slack`, run `bist-enable-slack-1`). The constraints ask 0.4 ns.
-- The bench's twelve runs took 78 s in `signoff-15` beside other work, against sign-off's 40 s guidance, and were not timed alone for release 1.5.
-- The kit's extra DRC rules are outside `make signoff` and were run once on each release's layout (`drc-extra-7` on release 1.5).
+- The test enables meet the slow corner's 0.91 ns input hold only in a report (`make bist-enable-slack`). The constraints ask 0.4 ns.
+- The bench's twelve runs take 51 s measured alone (`bench-alone-2`), against sign-off's 40 s guidance.
+- On `hds_top_3mm` the unit regions are measured, not enforced, and the tie cells are moved after each repair's legalization by a level setting, which leaves the ECO stage running its three rounds (`runs/release_1_6.rst`).
+- `make signoff` does not run the equivalence of the placed netlist with the RTL. CI runs it for the strip, and it ran once for `hds_top_3mm` (`equivalence-3mm-1`).
+- The kit's extra DRC rules are outside `make signoff` and were run once on each release's layout (`drc-extra-7` on the strip, `drc-extra-8` on `hds_top_3mm`).
 - The block has no metal fill, and the density rules were not run. Both are left to the chip.
 - IR drop is measured with every TopMetal1 pin as an ideal source.
-- Sign-off's RTL check rests 48 of 33,031 compare points on random cycles, not on a proof.
-- The spare clusters take 1.05% of the standard-cell area, not the plan's 2%, and are not listed by name in the sign-off configuration.
+- Sign-off's RTL check rests 48 compare points on random cycles, not on a proof.
 
 ## Use
 
@@ -101,9 +101,9 @@ The project needs the installed sign-off command `signoff` (configured for each 
 | `rtl/` | SystemVerilog RTL, one module per file, `hds_pkg.sv` with `GROUP_WINDOW` |
 | `tb/`, `model/`, `tests/` | the testbench, the reference model, the macro models, and the project's own benches, checks, proofs and their inputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | one Tcl script per stage, the skew schedule plan `skew_schedule.tsv`, settings by stage |
+| `flow/` | one Tcl script per stage, settings by stage, each level's settings in `flow/levels/`, and the skew schedule plans `skew_schedule.tsv` (strip) and `skew_schedule_3mm.tsv` |
 | `scripts/` | the project's own checks and reports |
 | `tools/` | everything that names the design tools |
 | `signoff/` | the sign-off configuration and the locked limits |
-| `doc/` | specification (`plan.rst`), interface, review table, integration notes, release notes, and the generated pin table, spare cell table and gating table |
+| `doc/` | specification (`plan.rst`), interface, review table, integration notes, release notes, and the generated pin tables, spare cell tables (`pins.rst`, `spares.rst` for the strip, `pins_3mm.rst`, `spares_3mm.rst`) and gating table |
 | `runs/` | the table of runs, a record of each run that decided something, and the census of releases 1.1, 1.2 and 1.4 |
