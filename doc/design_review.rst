@@ -262,7 +262,7 @@ Release 1.6 lays the design of release 1.5 out again for a 3 mm slot. One review
    * - DR-30
      - The plan took a core of 3,000 um. The four slices take 2,811.3 um, and with the 40 um channel between O0 and O1 and 20 um at each end, each record channel is left (3,000 - 2,811.3 - 40 - 40) / 2 = 54.3 um. Its 66 pins at 0.96 um need 65.3 um with one pitch at each end, so the pin stage stops. The outline is fixed at the first floorplan and cannot be widened later.
      - serious
-     - The core's width is taken from the north row with its channels, 3,031.3 um and at most 3,050 um, and the core is 346 rows high. The die is about 3,051 x 1,323 um, under the ceiling.
+     - The core's width is taken from the north row with its channels, 3,031.3 um and at most 3,050 um (3,032.64 um once each macro step falls on the site grid), and the core is 346 rows high. The die is 3,051.84 x 1,323.00 um, under the ceiling.
      - ``make check-floorplan LEVEL=hds_top_3mm`` (the width, the starting utilization and each channel's width against its pins)
    * - DR-31
      - The plan put RS and TBL on the centre line with the run builder, grouper, classifier and sequencer between them. In the 951 um band the two macros and their 100 um gaps leave 340 um between their pin edges, about 0.22 mm2 of rows, half of it taken by the two collars. The four units' flip-flops alone take 0.35 mm2 in release 1.5, 0.58 mm2 of rows at the placement density of 0.60, so they would spread about 1.8 mm wide over the channel-1 and channel-2 tiles.
@@ -273,7 +273,7 @@ Release 1.6 lays the design of release 1.5 out again for a 3 mm slot. One review
      - The plan ran the clock trunk north up the centre line. The root pin lies under a centred RS, and the trunk stays on Metal4 and Metal5, where Metal4 is blocked over the macros and Metal5 runs east and west with the grid straps, so the trunk would detour about 350 um.
      - minor
      - The trunk runs in a lane clear of both band macros, given in the level's settings, and the band macros' early taps are checked on the first tree.
-     - ``make check-clock-tree`` and ``make check-schedule`` on the first tree and on the routed layout of ``hds_top_3mm``
+     - the schedule stage's offsets on the first tree (its ``rounds.txt``), and ``make check-clock-tree`` and ``make check-schedule`` on the routed layout of ``hds_top_3mm``; the lane's clearance in ``make check-floorplan``
    * - DR-33
      - The plan centred TBL under the north row, over the defect channel between O1 and O2. The 66 defect nets would run 170 to 200 um sideways in the 100 um gap that holds the O1 and O2 collars, where the slices' pin-edge tiles were already the busiest of release 1.5.
      - minor

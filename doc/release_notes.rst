@@ -306,4 +306,38 @@ Open items:
 Release 1.6
 -----------
 
-Release 1.6 is the layout of release 1.5 in an outline for a 3 mm slot, level ``hds_top_3mm`` (specification, Release 1.6: a derivative for a 3 mm slot).
+Release 1.6 is the layout of release 1.5 in an outline for a 3 mm slot, level ``hds_top_3mm`` (specification, Release 1.6: a derivative for a 3 mm slot; integration notes, Release 1.6: integration in a 3 mm slot). The RTL, bench, model, constraints, clocks, register map, pins and their order and every target are those of release 1.5. The trunk builds both levels from one checkout and one synthesized netlist, and ``make signoff`` signs off both. Sign-off ran on 1e0708d, with its records from ed8ce7c on. Its record is ``runs/release_1_6.rst``.
+
+The outline is 3,032.64 x 1,307.88 um of core (346 rows) in a die of 3,051.84 x 1,323.00 um, 4,037,584 um2 against a ceiling of 4,045,000 um2. The run store and the response table stand in the logic band, the run store over P1 and the table under O2, clear of both record channels and of the clock trunk's lane. The flow takes every coordinate from the level's settings in ``flow/levels/`` and finds macros, collars and register groups by query.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - verdict
+   * - ``signoff-16``
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 1e0708d into an empty build folder
+     - every own check of both levels and of the design passed, SIGNOFF PASS ``hds_top_150`` (30 checks) and ``hds_top_3mm`` (30 checks), the strip's layout equal to release 1.5's (92 minutes)
+   * - ``drc-extra-8``
+     - the kit's extra DRC rules on the GDS of ``hds_top_3mm`` from ``signoff-16``
+     - PASS, no marker (2,620 s)
+   * - ``equivalence-3mm-1``
+     - ``make equivalence LEVEL=hds_top_3mm`` on the build of ``signoff-16``
+     - equivalent, RTL to synthesized and synthesized to placed
+   * - ``rebuild-1-4``
+     - ``make signoff`` on a clean clone of 899b3e5 into an empty build folder, no lock folder beside it
+     - every own check passed, SIGNOFF PASS with 30 checks, ``record`` within 2% of release 1.4's figures (43 minutes)
+   * - ``bench-alone-2``
+     - ``signoff run signoff/hds_top_150.toml --only lock,design,bench`` alone on the machine
+     - PASS, the twelve runs took 51 s in all
+@RUNS16@
+
+Open items:
+
+- The placed cell count (54,641) is far above the estimate of 31,000.
+- The unit regions of the plan are measured on the first placement, not enforced by fences.
+- Three flow settings apply to this level alone: the self-test registers go 20 um inside their boxes, Metal3 keeps 0.4 of its tracks back, and tie cells are moved or split after the place stage's, the tree repair's and each ECO round's legalization. The last keeps the ECO stage running its three rounds.
+- ``make signoff`` does not run the equivalence of the placed netlist with the RTL for this level. It ran once (``equivalence-3mm-1``).
+- CI runs this level's floorplan check without its self-test, which ``make signoff`` runs.
+- The new level's pins are held by their sides and their order along each edge, not by a recorded table as the strip's are.

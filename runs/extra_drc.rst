@@ -142,3 +142,15 @@ The extra rules ran once on the GDS of release 1.5 from run ``signoff-14-stop1``
             note: density was not checked
 
 The deck ran 862 rules, and all six groups of extra rules reported "Number of DRC errors for maximum rule set: 0". The density rules were not run.
+
+Release 1.6
+-----------
+
+The extra rules ran once on the GDS of ``hds_top_3mm`` from run ``signoff-16`` (a clean checkout of 1e0708d into an empty build folder), by ``signoff run build/drc_extra_3mm.toml --only drc --out build/drc-extra-3mm`` with a copy of ``signoff/hds_top_3mm.toml`` in the build folder that differed only in ``extra_rules = true`` and ``patience = 6`` (run ``drc-extra-8``). It started once the GDS was written, while ``signoff-16`` ran the level's own checks, and the GDS had the same sha256 before and after (70d0a4d65db1...).
+
+::
+
+    PASS  drc          3 of 3 items passed, 2620 s
+            note: density was not checked
+
+The deck ran the main and the six groups of extra rules, and each group reported "Number of DRC errors for maximum rule set: 0". The density rules were not run. The strip's GDS in ``signoff-16`` equals that of release 1.5 record by record with its dates set aside, so ``drc-extra-7`` stands for it.

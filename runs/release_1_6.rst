@@ -234,19 +234,77 @@ The loop groups' offsets come from this outline's placed timing (``make loop-sla
 Congestion along the pin edges and channels
 -------------------------------------------
 
-@CONGESTION@
+The global route of both levels in ``signoff-16`` ended with no congestion marker. ``make congestion-global-route`` on each level's global-route placement of that build gives the use of the 7.2 um tiles within 80 um of each macro's pin edge, in each pin channel over its row's height, and in the clock trunk's lane across the band (``hds_top_3mm``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - ``hds_top_3mm`` mean / 90th percentile / highest
+     - ``hds_top_150`` mean / 90th percentile / highest
+   * - profile pin edges P0 to P3
+     - 57.1% to 63.3% / 70.6% to 73.5% / 88.2% to 96.7%
+     - 60.4% to 62.2% / 73.3% to 73.5% / 90.0% to 96.7%
+   * - slice pin edges O0 to O3
+     - 57.8% to 69.7% / 80.0% to 91.2% (O2) / 100%
+     - 58.9% to 65.7% / 83.3% to 90.0% / 100%
+   * - run store pin edge
+     - 78.5% / 88.2% / 100%
+     - 58.1% / 73.5% / 100%
+   * - table pin edge
+     - 74.2% / 94.1% / 100%
+     - 67.3% / 79.4% / 93.3%
+   * - sample channels P0-P1 and P2-P3
+     - 67.6% and 71.4% / 76.7% and 100% / 76.7% and 100%
+     - 64.6% and 72.5% / 66.7% and 100% / 66.7% and 100%
+   * - centre sample channel (angle, valid, strobe, clock)
+     - 67.0% / 100% / 100%
+     - two channels beside the run store: 54.4% and 50.3% / 60.0% and 55.9%
+   * - defect record channel
+     - 71.0% / 73.3% / 100%
+     - 58.3% / 73.3% / 100% (beside the table)
+   * - haze record channel
+     - 68.3% / 73.3% / 76.7%
+     - 55.0% / 63.3% / 91.2% (beside the table)
+   * - clock trunk lane, south row to north row
+     - 64.2% / 76.5% / 88.2%
+     - 
+   * - layers Metal2 / Metal3 / Metal4 / Metal5
+     - 43.0% / 36.3% / 16.1% / 13.7%, no overflow
+     - 44.7% / 44.9% / 15.0% / 21.0%, no overflow
+
+The band macros' pin edges are the busiest of the new level: the run store's and the table's collars, capture registers and the centre units' logic share the tiles along them, and the traffic that passes between the channel tiles and the centre crosses there too. The table's west pin corner is where earlier builds of this level overflowed by one track before Metal3 kept 0.4 of its tracks back in place of 0.5 (Stages). No record channel or the trunk lane lies under a band macro, and the record channels run at the strip's 90th percentile. Detailed routing ended with no marker on both levels.
 
 Power and IR drop
 -----------------
 
 Sign-off's own power and IR checks at the typical corner, at the workload's activity in ``signoff-16`` and at the self-test's activity (``make signoff-bist-power``, ``-D window=bist``) on the same build:
 
-@POWER@
+.. list-table::
+   :header-rows: 1
+
+   * - figure, typical corner
+     - ``hds_top_3mm``
+     - ``hds_top_150``
+   * - workload power (``signoff-16``)
+     - 72.8 mW: flip-flops 31.1, macros 22.7, clock 16.2, logic 2.8 mW
+     - 72.5 mW: flip-flops 31.0, macros 22.7, clock 16.1, logic 2.8 mW
+   * - static drop, workload (``signoff-16``)
+     - VDD 0.093% (1.11 mV), VSS 0.073% (0.87 mV)
+     - VDD 0.078% (0.93 mV), VSS 0.077% (0.92 mV)
+   * - self-test power over its 67,850 ns
+     - 100.7 mW, 6,830 nJ: flip-flops 47.4, macros 25.1, clock 20.9, logic 7.2 mW (``bist-power-2``)
+     - 100.0 mW, 6,785 nJ: flip-flops 47.3, macros 25.1, clock 20.6, logic 7.0 mW (``bist-power-3``)
+   * - static drop, self-test
+     - VDD 0.103% (1.24 mV), VSS 0.118% (1.41 mV) (``bist-power-2``)
+     - VDD 0.095% (1.14 mV), VSS 0.082% (0.98 mV) (``bist-power-3``)
+
+Every rail stays far under the 3% of the requirements. The new level has 40 supply pin shapes a rail on TopMetal1 against the strip's 51, since its die is narrower, and its worst points lie along the south row at the self-test's activity, where all ten macros work in every cycle. ``bist-power-3`` repeats the strip's figures of ``bist-power-1`` on the layout of ``signoff-16``.
 
 Cells and spares
 ----------------
 
-Both levels place the same synthesized netlist (41,086 cells, 11,145 flip-flops). ``hds_top_3mm`` finishes with 54,641 placed cells and 1,129,928 um2 of standard cells against the strip's 52,729 and 1,118,806 um2. Most of the difference comes from the ECO stage, whose three rounds added 20,749 um2 against the strip's one round's 8,647 um2, and the tie repair added 13 tie cells. The estimate of 31,000 placed cells is far off on both levels, as it was for release 1.5.
+Both levels place the same synthesized netlist (41,086 cells, 11,145 flip-flops). ``hds_top_3mm`` finishes with 54,641 placed cells and 1,129,928 um2 of standard cells against the strip's 52,729 and 1,118,806 um2. Most of the difference comes from the ECO stage, whose three rounds added 20,749 um2 against the strip's one round's 8,647 um2, mostly hold buffers: the census of the new level (``make census LEVEL=hds_top_3mm`` on the build of ``signoff-16``, ``runs/census_1_6``) counts 3,116 hold buffers of 24,603 um2 against the strip's 1,338 of 14,749 um2 (``runs/census_1_5``). The tie repair added 13 tie cells (1,804 in all against 1,779). The estimate of 31,000 placed cells is far off on both levels, as it was for release 1.5.
 
 The 48 spare clusters stand in three staggered rows of 16 across the band, and the six places that fell on the run store or the table moved beside it. ``make check-spares LEVEL=hds_top_3mm`` finds every flip-flop within 189.9 um of a cluster (``u_class.u_tbl_bist.first[6]``), against 200 um, and the clusters take 1.18% of the standard-cell area (``doc/spares_3mm.rst``). The strip keeps its 40 clusters, worst 176.4 um.
 

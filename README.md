@@ -24,13 +24,13 @@ The figures of both levels come from the sign-off run `signoff-16` of commit 1e0
 | scheduled offsets | within 1.2 ns of the median, within 100 ps of plan | every one of 24 groups within 44 ps of plan, and each of the 56 macro clock pins (the test clock pins among them) within 100 ps (`runs/skew_schedule.tsv`) | every one of 24 groups within 60 ps of plan, and each of the 56 macro clock pins within 100 ps (`runs/skew_schedule_3mm.tsv`) | `make check-schedule` |
 | hold buffers | < 8% of standard-cell area | 1.32% | 2.18% | `make check-hold-buffers` |
 | static IR drop per rail, workload | < 3% | 0.078% VDD (0.93 mV), 0.077% VSS (0.92 mV) | 0.093% VDD (1.11 mV), 0.073% VSS (0.87 mV) | sign-off `ir` |
-| static IR drop per rail, self-test | < 3% | 0.095% VDD (1.14 mV), 0.082% VSS (0.98 mV), run `bist-power-1` | | `make signoff-bist-power` |
+| static IR drop per rail, self-test | < 3% | 0.095% VDD (1.14 mV), 0.082% VSS (0.98 mV), run `bist-power-1` | 0.103% VDD (1.24 mV), 0.118% VSS (1.41 mV), run `bist-power-2` | `make signoff-bist-power` |
 | die area | <= 3,789,043 um2 (`hds_top_150`), <= 4,045,000 um2 (`hds_top_3mm`) | 3,789,042 um2, unchanged | 4,037,584 um2, the outline of the first floorplan | sign-off `goals` |
 | sustained rate | >= 1.0 sets per cycle | 1.0000 | 1.0000 (the same bench) | bench `workload` |
 | latency, input register to the flag at the run builder | <= 5 cycles | 5 | 5 (the same RTL) | `make flag-latency` |
 | DRC, LVS | no marker | 0, pass (extra rules: 0 in `drc-extra-7`) | 0, pass (extra rules: 0 in `drc-extra-8`) | sign-off `drc`, `lvs` |
 | workload power (no limit) | | 72.5 mW | 72.8 mW | sign-off `power`, typical corner |
-| self-test power (no limit) | | 100.0 mW over the 67,850 ns of the test, run `bist-power-1` | | `make signoff-bist-power`, typical corner |
+| self-test power (no limit) | | 100.0 mW over the 67,850 ns of the test, run `bist-power-1` | 100.7 mW over the 67,850 ns of the test, run `bist-power-2` | `make signoff-bist-power`, typical corner |
 | pins, pin order, outline, macro places | those of release 1.1 (`hds_top_150`); the pin order of release 1.1 on each edge and the outline of the first floorplan (`hds_top_3mm`) | unchanged | pin order on each edge as the strip's, outline and macro places as at the first floorplan of release 1.6 | `make pin-table-unchanged`, `make check-floorplan` |
 | placed cells (estimate) | about 31,000 | 52,729 placed at GROUP_WINDOW 2 | 54,641 placed at GROUP_WINDOW 2 | flow, sign-off `placement` |
 
