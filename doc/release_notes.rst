@@ -331,7 +331,12 @@ The outline is 3,032.64 x 1,307.88 um of core (346 rows) in a die of 3,051.84 x 
    * - ``bench-alone-2``
      - ``signoff run signoff/hds_top_150.toml --only lock,design,bench`` alone on the machine
      - PASS, the twelve runs took 51 s in all
-@RUNS16@
+   * - ``release-8``, ``release-9``
+     - ``signoff run --release`` on each level, on the build of ``signoff-16`` with the records of ed8ce7c
+     - SIGNOFF PASS by the release bars on each level, 31 checks, ``lock`` and ``record`` included
+   * - ``bist-power-2``
+     - sign-off's power and IR checks at the self-test's activity on ``hds_top_3mm``
+     - PASS: 100.7 mW, drop 0.103% VDD and 0.118% VSS
 
 Open items:
 

@@ -1047,7 +1047,125 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - :doc:`release_1_5`
 
-``signoff.csv`` holds the recorded figures of the one level that the trunk builds, ``hds_top_150``: release 1.5 as ``signoff-15`` wrote them. The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
+   * - rebuild-1-4
+     - 899b3e5, clean clone with no lock folder beside it, ``make signoff``
+     - sign-off of release 1.4 again, PASS, 30 checks, ``record`` within 2% of its figures, every own check before the command (43 min)
+     - +0.305
+     - 0
+     - +0.069
+     - 
+     - 
+     - 0
+     - 0
+     - 996,970
+     - 
+     - :doc:`release_1_6`
+   * - trial-3mm
+     - development build of ``hds_top_3mm``, ``signoff run --only`` without the design's checks
+     - sign-off in part: 24 checks passed, ``goals`` failed for want of the bench figure that the run left out
+     - +0.207
+     - 0
+     - +0.063
+     - 
+     - 
+     - 0
+     - 0
+     - 1,122,900
+     - 
+     - :doc:`release_1_6`
+   * - bench-alone-2
+     - 1e0708d, ``signoff run --only lock,design,bench``, alone on the machine
+     - bench PASS, the twelve runs 51 s in all (26 s of wall time)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_6`
+   * - signoff-16 (``hds_top_150``)
+     - 1e0708d, clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - sign-off, PASS, 30 checks; layout equal to release 1.5's; every own check of both levels before the commands (92 min for both levels)
+     - +0.246
+     - 0
+     - +0.043
+     - +2.176
+     - +0.043
+     - 0
+     - 0
+     - 1,118,806
+     - 52,729
+     - :doc:`release_1_6`
+   * - signoff-16 (``hds_top_3mm``)
+     - the same run
+     - sign-off, PASS, 30 checks
+     - +0.156
+     - 0
+     - +0.066
+     - +2.415
+     - +0.066
+     - 0
+     - 0
+     - 1,129,928
+     - 54,641
+     - :doc:`release_1_6`
+   * - drc-extra-8
+     - the GDS of ``hds_top_3mm`` from signoff-16
+     - the kit's extra DRC rules, PASS, no marker (2,620 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`extra_drc`
+   * - bist-power-2, bist-power-3
+     - the build of signoff-16, ``make signoff-bist-power`` for ``hds_top_3mm`` and the strip
+     - power and IR at the self-test's activity, PASS: 100.7 mW and 0.118% (``hds_top_3mm``), 100.0 mW and 0.095% (strip)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_6`
+   * - release-8
+     - ed8ce7c (records of signoff-16) on the build of signoff-16, ``signoff run --release``, ``hds_top_150``
+     - sign-off by the release bars, PASS, 31 checks, ``lock`` and ``record`` included (931 s)
+     - +0.246
+     - 0
+     - +0.043
+     - +2.176
+     - +0.043
+     - 0
+     - 0
+     - 1,118,806
+     - 52,729
+     - :doc:`release_1_6`
+   * - release-9
+     - the same, ``hds_top_3mm``
+     - sign-off by the release bars, PASS, 31 checks, ``lock`` and ``record`` included (917 s)
+     - +0.156
+     - 0
+     - +0.066
+     - +2.415
+     - +0.066
+     - 0
+     - 0
+     - 1,129,928
+     - 54,641
+     - :doc:`release_1_6`
+
+``signoff.csv`` holds the recorded figures of both levels that the trunk builds, ``hds_top_150`` and ``hds_top_3mm``, as ``signoff-16`` wrote them (the strip's equal those of ``signoff-15``). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 
 ``signoff_1_1_to_1_3.csv`` keeps the rows that ``signoff.csv`` held until release 1.3 was folded into the trunk: release 1.3 (level ``hds_top_eco2``) as the recorded run ``signoff-12`` (commit 5004ae3) wrote them, release 1.2 (level ``hds_top``) as ``signoff-11`` (commit c6826c6) wrote them and ``signoff-12`` wrote them again unchanged, and release 1.1 (level ``hds_top_eco1``) as ``signoff-9`` (commit 8bbfe47) wrote them. No sign-off run reads it.
 
@@ -1058,6 +1176,8 @@ The runs before pass-1 were made from the working tree while the RTL and the flo
 ``census_1_1``, ``census_1_2`` and ``census_1_4`` hold the census of release 1.1 (a build of b43dc46, level ``hds_top_eco1``), of release 1.2 (the build of ``signoff-11``) and of release 1.4 (the build of ``signoff-13``), as ``scripts/census.py`` wrote them. ``recovery.rst`` compares the first two, and ``release_1_4.rst`` the last two.
 
 ``release_1_4.rst`` is the record of release 1.4, ``bench_150.rst`` and ``table_reset_150.rst`` those of the two benches' stimulus at 150 MHz, and ``feasibility_150.rst`` the timing of release 1.3 at 150 MHz.
+
+``release_1_6.rst`` is the record of release 1.6, level ``hds_top_3mm``, with ``census_1_6`` its census and ``skew_schedule_3mm.tsv`` its achieved schedule.
 
 ``bist_flow.rst`` gives the first layouts of release 1.5, with the memory self-test, and their power at the self-test's activity, and ``release_1_5.rst`` is the record of release 1.5, with ``census_1_5`` its census.
 

@@ -21,7 +21,14 @@ Runs
      - ``make equivalence LEVEL=hds_top_3mm`` on the build of ``signoff-16``: the RTL against the synthesized netlist and that against the placed netlist of the new level, both equivalent (17 s)
    * - ``first-placement-1``
      - ``make first-placement`` for both levels on the build of ``signoff-16``
-@RELEASE_RUNS@
+   * - ``release-8``
+     - ``signoff run signoff/hds_top_150.toml --release --out build/signoff-release-150`` on the build of ``signoff-16``, the checkout at ed8ce7c with the recorded figures: SIGNOFF PASS by the release bars, 31 checks, ``lock`` and ``record`` included (931 s)
+   * - ``release-9``
+     - ``signoff run signoff/hds_top_3mm.toml --release --out build/signoff-release-3mm`` on the same build and checkout, after ``release-8``: SIGNOFF PASS by the release bars, 31 checks, ``lock`` and ``record`` included (917 s)
+   * - ``bist-power-2``, ``bist-power-3``
+     - ``make signoff-bist-power LEVEL=hds_top_3mm`` and ``make signoff-bist-power`` on the build of ``signoff-16``: sign-off's power and IR checks at the self-test's activity, both PASS
+   * - ``bench-alone-2``
+     - ``signoff run signoff/hds_top_150.toml --only lock,design,bench`` on 1e0708d alone on the machine: the twelve runs took 51 s in all, 26 s of wall time
 
 The strip's layout did not change. ``make strip-compare``, part of ``make signoff``, rebuilt release 1.5 from its sign-off commit 6655502 in the build folder and compared: the finished DEF and netlist of ``signoff-16`` equal those of release 1.5 byte for byte (sha256 2985c06cecfb... and 006a58e14627...), and the GDS is equal record by record with the dates of its library and structure records set aside. Its self-test sees a moved cell and a changed shape fail and changed dates pass.
 
@@ -335,7 +342,17 @@ Sign-off
     figures: ... die_area_um2=3.789e+06 core_area_um2=3.712e+06 cell_area_um2=1.1188e+06 wire_length_um=3.7266e+06 power_mw=72.529 period_ns=6.667 setup_slack_ns=0.24591 hold_slack_ns=0.04267 timed_endpoints=52216 exceptions=14 excepted_endpoints=5814 max_delays_ns=16.667
     SIGNOFF PASS hds_top_150: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-@RELEASE_LINES@
+``release-9``, ``hds_top_3mm``::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS hds_top_3mm: 31 passed; not applicable: frozen, rebuilt, levels
+
+``release-8``, ``hds_top_150``::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS hds_top_150: 31 passed; not applicable: frozen, rebuilt, levels
 
 Sign-off reports a core area of 2,819,991 um2 and 83.3% utilization for ``hds_top_3mm``, where the strip reports its whole core. It counts the rows' box, and the new level has no rows at the south row's ends, whose 85 um less the macro halo falls short of the shortest row that the floorplan keeps.
 
