@@ -811,7 +811,7 @@ Each band macro keeps a depth of rows from the row that it faces, so that the ti
 Logic band
 ~~~~~~~~~~
 
-The centre units (run builder, grouper, classifier and self-test sequencer) are placed between the pin edges of RS and TBL, in a region sized from their placed area, because their flip-flops alone would not fit between two macros on the centre line (Design review, DR-31). The self-test sequencer's region is the box between RS's and TBL's pin edges. Each channel tile lies over its profile, each slice tile under its slice, and APB and the crossings at the west end of the band, as in the strip. The collars stand beside their macro's pin edge.
+The centre units (run builder, grouper, classifier and self-test sequencer) have a region about the core's centre line between the channel tiles and the slice tiles, sized from their placed area in release 1.5 and the band macros in it, because their flip-flops alone would not fit between two macros on the centre line (Design review, DR-31). The placer has no fences, so the regions are the plan against which the first placement is measured (``make first-placement``), and the record states which tile regions gave way. The self-test sequencer's region is the box between RS's and TBL's pin edges. Each channel tile lies over its profile, each slice tile under its slice, and APB and the crossings at the west end of the band, as in the strip. The collars stand beside their macro's pin edge.
 
 The outer macros lie closer to the centre than in the strip, but the centre units spread wider than the strip's column. The residual transport, the run store and table paths, the slice broadcast and the record outputs are therefore measured at the first placement, with the unit regions and the placed setup, and recorded before routing (run record *Release 1.6*, ``runs/release_1_6.rst``). The residual transport and the slice broadcast keep their register stages, and the self-test's stream and replies keep a stage in each channel tile.
 
