@@ -337,6 +337,9 @@ The outline is 3,032.64 x 1,307.88 um of core (346 rows) in a die of 3,051.84 x 
    * - ``bist-power-2``
      - sign-off's power and IR checks at the self-test's activity on ``hds_top_3mm``
      - PASS: 100.7 mW, drop 0.103% VDD and 0.118% VSS
+   * - ``ci-9869786``
+     - ``.ci/run`` on a clean clone of 9869786 with an empty HOME, alone on the machine
+     - passed in 817 s with both levels placed
 
 Open items:
 

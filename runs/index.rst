@@ -1165,6 +1165,20 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 54,641
      - :doc:`release_1_6`
 
+   * - ci-9869786
+     - 9869786, ``.ci/run`` on a clean clone with an empty HOME, alone on the machine
+     - CI with both levels placed, passed in 817 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_6`
+
 ``signoff.csv`` holds the recorded figures of both levels that the trunk builds, ``hds_top_150`` and ``hds_top_3mm``, as ``signoff-16`` wrote them (the strip's equal those of ``signoff-15``). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 
 ``signoff_1_1_to_1_3.csv`` keeps the rows that ``signoff.csv`` held until release 1.3 was folded into the trunk: release 1.3 (level ``hds_top_eco2``) as the recorded run ``signoff-12`` (commit 5004ae3) wrote them, release 1.2 (level ``hds_top``) as ``signoff-11`` (commit c6826c6) wrote them and ``signoff-12`` wrote them again unchanged, and release 1.1 (level ``hds_top_eco1``) as ``signoff-9`` (commit 8bbfe47) wrote them. No sign-off run reads it.

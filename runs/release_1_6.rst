@@ -29,6 +29,8 @@ Runs
      - ``make signoff-bist-power LEVEL=hds_top_3mm`` and ``make signoff-bist-power`` on the build of ``signoff-16``: sign-off's power and IR checks at the self-test's activity, both PASS
    * - ``bench-alone-2``
      - ``signoff run signoff/hds_top_150.toml --only lock,design,bench`` on 1e0708d alone on the machine: the twelve runs took 51 s in all, 26 s of wall time
+   * - ``ci-9869786``
+     - ``.ci/run`` on a clean clone of 9869786, the records of this release, with an empty HOME and alone on the machine: passed in 817 s, with the placement, early check and floorplan check of ``hds_top_3mm`` beside the strip's
 
 The strip's layout did not change. ``make strip-compare``, part of ``make signoff``, rebuilt release 1.5 from its sign-off commit 6655502 in the build folder and compared: the finished DEF and netlist of ``signoff-16`` equal those of release 1.5 byte for byte (sha256 2985c06cecfb... and 006a58e14627...), and the GDS is equal record by record with the dates of its library and structure records set aside. Its self-test sees a moved cell and a changed shape fail and changed dates pass.
 

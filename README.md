@@ -90,7 +90,7 @@ The main open items of the trunk follow. The release notes list every item by re
 | `make readme-picture`, `make recovery-picture` | the layout pictures in `runs/` (`runs/layout.png` for the strip, `runs/layout_3mm.png` with `LEVEL=hds_top_3mm`) |
 | `tests/run_bench.sh [run ...]` | the bench runs in Verilator at 6.667 ns |
 
-`.ci/run` installs what CI needs and calls `make -k -j3 -O ci`. On a clean clone of 5b76fc5, the records of release 1.5, with an empty HOME and alone on the machine, it passed in 14.2 minutes (849 s, run `ci-5b76fc5`), under the aim of 20 minutes. Release 1.4's took 672 s (`ci-01cd1f9`). `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
+`.ci/run` installs what CI needs and calls `make -k -j3 -O ci`. On a clean clone of 9869786, the records of release 1.6, with an empty HOME and alone on the machine, it passed in 13.6 minutes (817 s, run `ci-9869786`) with both levels placed, under the aim of 20 minutes. Release 1.5's took 849 s (`ci-5b76fc5`). `build/` is a link to a folder outside the checkout, and make rebuilds every result from the committed files. A stage is redone when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff` (configured for each level in `signoff/LEVEL.toml`, with its locked limits in `signoff/LEVEL.limits.toml`) and the four design tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and SymbiYosys.
 
