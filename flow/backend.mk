@@ -109,12 +109,14 @@ check-schedule: $(ROUTED) scripts/check_schedule.tcl $(SCHEDULE_TABLE)
 
 check-backend: check-clock-tree check-hold-buffers check-schedule
 
-# each check must fail on the broken input made for it, for the reason made
+# each check must fail on the broken input made for it, with the FAIL line written beside it
 BAD := $(BUILD)/check_selftest_backend
 define expect_failure
 	@if $(1) $(CHECK_RUN) $(2) > $(BAD)/$(3).log 2>&1; then echo "not caught: $(3)"; exit 1; fi; \
-	  if ! grep -q "$(4)" $(BAD)/$(3).log; then echo "failed otherwise: $(3)"; tail -5 $(BAD)/$(3).log; exit 1; fi; \
-	  echo "caught: $(3) ($$(grep -m1 FAIL $(BAD)/$(3).log))"
+	  test -s $(BAD)/$(3).expect || { echo "no expected failure for $(3)"; exit 1; }; \
+	  found=$$(grep -m1 -E -f $(BAD)/$(3).expect $(BAD)/$(3).log); \
+	  if [ -z "$$found" ]; then echo "failed otherwise: $(3) ($$(grep -m1 '^FAIL' $(BAD)/$(3).log))"; exit 1; fi; \
+	  echo "caught: $(3) ($$found)"
 endef
 
 check-backend-selftest: $(ROUTED) scripts/make_bad_backend.tcl scripts/check_clock_tree.tcl scripts/check_hold_buffers.tcl \
@@ -123,11 +125,11 @@ check-backend-selftest: $(ROUTED) scripts/make_bad_backend.tcl scripts/check_clo
 	@mkdir -p $(BAD)
 	@$(CHECK_RUN) scripts/make_bad_backend.tcl > $(BAD)/make_bad_backend.log 2>&1 \
 	  || { tail -20 $(BAD)/make_bad_backend.log; exit 1; }
-	$(call expect_failure,PARASITICS=$(BAD)/slow_tree.spef,scripts/check_clock_tree.tcl,slow_tree,median insertion delay)
-	$(call expect_failure,LAYOUT=$(BAD)/late_leaf.def,scripts/check_clock_tree.tcl,late_leaf,skew)
-	$(call expect_failure,LAYOUT=$(BAD)/hold_area.def,scripts/check_hold_buffers.tcl,hold_area,hold cells take)
-	$(call expect_failure,SCHEDULE_TABLE=$(BAD)/off_plan.tsv SCHEDULE_OUT=$(BAD)/off_plan_achieved.tsv,scripts/check_schedule.tcl,off_plan,misses its plan)
-	$(call expect_failure,LAYOUT=$(BAD)/bist_leaf.def SCHEDULE_OUT=$(BAD)/bist_leaf_achieved.tsv,scripts/check_schedule.tcl,bist_leaf,A_BIST_CLK of .* misses its plan)
+	$(call expect_failure,PARASITICS=$(BAD)/slow_tree.spef,scripts/check_clock_tree.tcl,slow_tree)
+	$(call expect_failure,LAYOUT=$(BAD)/late_leaf.def,scripts/check_clock_tree.tcl,late_leaf)
+	$(call expect_failure,LAYOUT=$(BAD)/hold_area.def,scripts/check_hold_buffers.tcl,hold_area)
+	$(call expect_failure,SCHEDULE_TABLE=$(BAD)/off_plan.tsv SCHEDULE_OUT=$(BAD)/off_plan_achieved.tsv,scripts/check_schedule.tcl,off_plan)
+	$(call expect_failure,LAYOUT=$(BAD)/bist_leaf.def SCHEDULE_OUT=$(BAD)/bist_leaf_achieved.tsv,scripts/check_schedule.tcl,bist_leaf)
 
 # hand-off checks, reports and the pin table, with their runs and broken inputs in build/handoff
 HANDOFF := $(BUILD)/handoff

@@ -6,6 +6,17 @@ file mkdir $out_dir
 set layout $build_dir/finish/$top.def
 set parasitics $build_dir/finish/slow.spef
 
+# Each broken input comes with a pattern of the FAIL line that it must cause. A check that could not run, or that
+# failed for another reason, writes no such line.
+proc expect_failure {name pattern} {
+  set file [open $::out_dir/$name.expect w]
+  puts $file $pattern
+  close $file
+}
+proc literal {text} {
+  regsub -all {[][\\.*+?^$(){}|]} $text {\\&}
+}
+
 # every capacitance thirty times larger: the tree arrives far too late
 set file [open $parasitics]
 set text [read $file]
@@ -17,6 +28,7 @@ set file [open $out_dir/slow_tree.spef w]
 puts -nonewline $file $text
 close $file
 unset text
+expect_failure slow_tree {^FAIL: clk_core insertion delay and skew: median insertion delay [0-9.]+ ns over}
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -32,7 +44,8 @@ proc load_layout {} {
   return [ord::get_db_block]
 }
 
-# two delay cells between a clk_core leaf net of the tree and its registers: eight registers a good 1 ns late
+# two delay cells between a clk_core leaf net of the tree and its registers, eight at most: those registers a good
+# 1 ns late
 set block [load_layout]
 set leaf ""
 foreach inst [$block getInsts] {
@@ -63,6 +76,9 @@ foreach iterm $loads {
 }
 write_def $out_dir/late_leaf.def
 
+# the median stays, so skew must be the first and only reason
+expect_failure late_leaf {^FAIL: clk_core insertion delay and skew: skew [0-9.]+ ns over}
+
 # the BIST clock pin of the first south macro's port A left on that leaf net, where the tree builder would
 # have hung it at the median
 set leaf_name [$leaf getName]
@@ -72,6 +88,7 @@ set bist_clock ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match $path.* [$inst getName]]} {
     set bist_clock [$inst findITerm A_BIST_CLK]
+    set bist_macro [$inst getName]
   }
 }
 if {$bist_clock eq "" || $bist_clock eq "NULL"} {
@@ -80,6 +97,7 @@ if {$bist_clock eq "" || $bist_clock eq "NULL"} {
 $bist_clock disconnect
 $bist_clock connect [$block findNet $leaf_name]
 write_def $out_dir/bist_leaf.def
+expect_failure bist_leaf "^FAIL: skew schedule: (.*; )?[literal $bist_macro/A_BIST_CLK] of .* misses its plan"
 
 # hold cells of a tenth of the standard-cell area, unplaced
 set block [load_layout]
@@ -97,6 +115,7 @@ for {set index 0} {$added < 0.1 * $area} {incr index} {
   set added [expr {$added + [$master getWidth] * [$master getHeight]}]
 }
 write_def $out_dir/hold_area.def
+expect_failure hold_area {^FAIL: hold buffer area: hold cells take [0-9.]+% }
 
 # a plan that the layout misses: the first group planned 0.3 ns later than it was built
 set file [open $schedule_table]
@@ -109,7 +128,12 @@ foreach line $lines {
   if {!$moved && [string is double -strict [lindex $fields 2]]} {
     lset fields 2 [expr {[lindex $fields 2] + 0.3}]
     set moved 1
+    set group [lindex $fields 0]
+    set planned [lindex $fields 2]
   }
   puts $file [join $fields \t]
 }
 close $file
+
+# the group as a whole, not only a macro clock pin in it
+expect_failure off_plan "^FAIL: skew schedule: (.*; )?[literal $group] at \[-+0-9.\]+ ns misses its plan of [literal $planned] ns"
