@@ -230,11 +230,11 @@ ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftes
 # The whole sign-off from the sources: both levels to GDS and their hand-off views, each level's own checks on its
 # routed layout, the design's own checks once, the command on each level, and the strip's census. SIGNOFF_FLAGS=
 # --record writes the recorded figures anew.
-LAYOUT_CHECKS := gds views check-backend xcheck-netlist xcheck-netlist-selftest xcheck-netlist-bist-selftest scan-shift \
-  scan-shift-selftest scan-shift-reset-selftest equivalence-final equivalence-final-selftest check-view-sdc-selftest \
-  pin-table-selftest clock-latency report-exceptions report-exceptions-selftest check-constants \
-  check-constants-selftest check-spares check-spares-selftest spare-table-selftest global-route-selftest \
-  check-floorplan check-floorplan-selftest
+LAYOUT_CHECKS := gds views check-backend check-backend-selftest xcheck-netlist xcheck-netlist-selftest \
+  xcheck-netlist-bist-selftest scan-shift scan-shift-selftest scan-shift-reset-selftest equivalence-final \
+  equivalence-final-selftest check-view-sdc-selftest pin-table-selftest clock-latency report-exceptions \
+  report-exceptions-selftest check-constants check-constants-selftest check-spares check-spares-selftest \
+  spare-table-selftest global-route-selftest check-floorplan check-floorplan-selftest
 
 # the strip's pins are held to those of release 1.1, and its finished layout to that of release 1.5
 LAYOUT_CHECKS_hds_top_150 := pin-table-unchanged strip-compare strip-compare-selftest
