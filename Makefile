@@ -236,8 +236,8 @@ LAYOUT_CHECKS := gds views check-backend check-backend-selftest xcheck-netlist x
   report-exceptions-selftest check-constants check-constants-selftest check-spares check-spares-selftest \
   spare-table-selftest global-route-selftest check-floorplan check-floorplan-selftest
 
-# the strip's pins are held to those of release 1.1, and its finished layout to that of release 1.5
-LAYOUT_CHECKS_hds_top_150 := pin-table-unchanged strip-compare strip-compare-selftest
+# the strip's pins are held to those of release 1.1
+LAYOUT_CHECKS_hds_top_150 := pin-table-unchanged
 
 DESIGN_CHECKS := xcheck xcheck-selftest xcheck-bist-selftest reset-sync reset-sync-selftest table-reset \
   table-reset-selftest reset-compare reset-compare-selftest prove-object-id prove-object-id-selftest prove-result-gate \
@@ -378,7 +378,8 @@ first-placement: $(BUILD)/place/$(TOP).odb scripts/first_placement.tcl
 	@cat $(BUILD)/first_placement/*.tsv
 
 # The strip's finished layout against that of release 1.5's sign-off, rebuilt from its commit in the build
-# folder: DEF and netlist byte for byte, the GDS record by record with its dates set aside.
+# folder: DEF and netlist byte for byte, the GDS record by record with its dates set aside. Neither make signoff
+# nor CI runs it or its self-test, because a change of the RTL leaves the strip's layout unlike release 1.5's.
 STRIP_REFERENCE_COMMIT ?= 6655502
 STRIP_REFERENCE := build/reference_1_5
 .PHONY: strip-compare strip-compare-selftest
