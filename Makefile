@@ -230,14 +230,14 @@ ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftes
 # The whole sign-off from the sources: both levels to GDS and their hand-off views, each level's own checks on its
 # routed layout, the design's own checks once, the command on each level, and the strip's census. SIGNOFF_FLAGS=
 # --record writes the recorded figures anew.
-LAYOUT_CHECKS := gds views check-backend xcheck-netlist xcheck-netlist-selftest xcheck-netlist-bist-selftest scan-shift \
-  scan-shift-selftest scan-shift-reset-selftest equivalence-final equivalence-final-selftest check-view-sdc-selftest \
-  pin-table-selftest clock-latency report-exceptions report-exceptions-selftest check-constants \
-  check-constants-selftest check-spares check-spares-selftest spare-table-selftest global-route-selftest \
-  check-floorplan check-floorplan-selftest
+LAYOUT_CHECKS := gds views check-backend check-backend-selftest xcheck-netlist xcheck-netlist-selftest \
+  xcheck-netlist-bist-selftest scan-shift scan-shift-selftest scan-shift-reset-selftest equivalence-final \
+  equivalence-final-selftest check-view-sdc-selftest pin-table-selftest clock-latency report-exceptions \
+  report-exceptions-selftest check-constants check-constants-selftest check-spares check-spares-selftest \
+  spare-table-selftest global-route-selftest check-floorplan check-floorplan-selftest
 
-# the strip's pins are held to those of release 1.1, and its finished layout to that of release 1.5
-LAYOUT_CHECKS_hds_top_150 := pin-table-unchanged strip-compare strip-compare-selftest
+# the strip's pins are held to those of release 1.1
+LAYOUT_CHECKS_hds_top_150 := pin-table-unchanged
 
 DESIGN_CHECKS := xcheck xcheck-selftest xcheck-bist-selftest reset-sync reset-sync-selftest table-reset \
   table-reset-selftest reset-compare reset-compare-selftest prove-object-id prove-object-id-selftest prove-result-gate \
@@ -378,7 +378,8 @@ first-placement: $(BUILD)/place/$(TOP).odb scripts/first_placement.tcl
 	@cat $(BUILD)/first_placement/*.tsv
 
 # The strip's finished layout against that of release 1.5's sign-off, rebuilt from its commit in the build
-# folder: DEF and netlist byte for byte, the GDS record by record with its dates set aside.
+# folder: DEF and netlist byte for byte, the GDS record by record with its dates set aside. Neither make signoff
+# nor CI runs it or its self-test, because a change of the RTL leaves the strip's layout unlike release 1.5's.
 STRIP_REFERENCE_COMMIT ?= 6655502
 STRIP_REFERENCE := build/reference_1_5
 .PHONY: strip-compare strip-compare-selftest
