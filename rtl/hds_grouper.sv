@@ -41,6 +41,12 @@ module hds_grouper
     DRAIN_CLOSE
   } drain_phase_e;
 
+  typedef enum logic [1:0] {
+    OFFER_FREE,
+    OFFER_FOLDED,
+    OFFER_CLOSED
+  } offer_e;
+
   // run slots: the older one is grouped while the newer one is compared
   queued_run_t head;
   queued_run_t slot_old;
@@ -132,17 +138,22 @@ module hds_grouper
   logic drop;
   logic [ID_W-1:0] issue_id;
 
-  // object numbers; the step counts down at each boundary to free (0)
+  // object numbers; the step counts down at each boundary, and a number at step 1 is free once drained
   logic [OBJECTS-1:0] obj_child;
   logic [OBJECTS-1:0][1:0] obj_step;
   logic [ID_W-1:0] target_id;
   logic boundary_or_reset;
   logic [OBJECTS-1:0] target_hot;
-  logic free_search;
-  logic [OBJECTS-1:0] search_set;
-  logic search_found;
-  logic [ID_W-1:0] search_id;
+  logic [OBJECTS-1:0] offer_other;
+  logic offer_empty;
+  offer_e offer;
+  logic [OBJECTS-1:0] offer_set;
+  logic offer_found;
+  logic [ID_W-1:0] offer_id;
+  logic offer_passed;
+  logic offer_drained;
   logic free_found;
+  logic free_closed;
   logic [ID_W-1:0] free_id;
 
   // alias table
@@ -163,6 +174,10 @@ module hds_grouper
   logic [15:0] upper_above;
   logic [15:0] upper_equal;
   logic [15:0] lower_above;
+  logic [OBJECTS-1:0] beyond;
+  logic [OBJECTS-1:0] drain_set;
+  logic drain_found;
+  logic [ID_W-1:0] drain_id;
   obj_op_e drain_op;
   logic [ID_W-1:0] drain_cmd_id;
   obj_op_e cmd_op;
@@ -508,8 +523,9 @@ module hds_grouper
   assign first = group_valid && !merging;
   assign merge = merging && pending_any && alias_space;
 
+  // a new object waits for a number while the drain can still free one
   assign issue_new = first && !any_cand && free_found;
-  assign drop = first && !any_cand && !free_found;
+  assign drop = first && !any_cand && !free_found && free_closed && drain_phase == DRAIN_IDLE;
   assign issue = (first && any_cand && !(|need)) || issue_new || (merging && !merge);
   assign done = issue || drop;
   assign issue_id = any_cand ? join_id : free_id;
@@ -630,9 +646,7 @@ module hds_grouper
     end
   end
 
-  // one search serves the free numbers, and the folds and closes in other cycles
-  assign free_search = boundary || (first && !any_cand);
-
+  // drain position, decoded once for both searches
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       upper_above[k] = !drain_issued || 4'(k) > drain_last[7:4];
@@ -640,29 +654,59 @@ module hds_grouper
       lower_above[k] = 4'(k) > drain_last[3:0];
     end
     for (int i = 0; i < OBJECTS; i++) begin
-      if (boundary) begin
-        search_set[i] = !obj_step[i][1];
-      end else if (free_search) begin
-        search_set[i] = obj_step[i] == 2'd0 && !target_hot[i];
-      end else begin
-        search_set[i] = obj_step[i] == 2'd1 && obj_child[i] == (drain_phase == DRAIN_FOLD)
-                        && (upper_above[i/16] || (upper_equal[i/16] && lower_above[i%16]));
-      end
+      beyond[i] = upper_above[i/16] || (upper_equal[i/16] && lower_above[i%16]);
     end
   end
 
-  hds_first_set #(.WIDTH(OBJECTS)) u_search (
-    .bits (search_set),
-    .found(search_found),
-    .index(search_id)
+  // numbers offered to new objects: those free at the boundary, then the folded ones and then the closed ones.
+  // the lowest number of a kind not yet taken is the next that the drain issues or has issued
+  always_comb begin
+    for (int i = 0; i < OBJECTS; i++) begin
+      if (offer == OFFER_FREE) begin
+        offer_set[i] = obj_step[i] == 2'd0;
+      end else begin
+        offer_set[i] = obj_step[i] == 2'd1 && obj_child[i] == (offer == OFFER_FOLDED);
+      end
+      offer_other[i] = offer_set[i] && !(free_found && free_id == ID_W'(i));
+    end
+  end
+
+  // the search looks past the number on offer, which stays the lowest of its set until a new object takes it
+  hds_first_set #(.WIDTH(OBJECTS)) u_offer (
+    .bits (offer_other),
+    .found(offer_found),
+    .index(offer_id)
   );
 
-  // the current free number is skipped, since it is taken only by a new object. A self-test leaves the free
-  // number as it was, off the search path, because the boundary that precedes the first run after it finds
-  // every number free and takes 0, as after a reset.
+  // that number has been drained when any number of the set lies at or below the drain position
+  assign offer_passed = |(offer_other & ~beyond);
+
+  always_comb begin
+    case (offer)
+      OFFER_FREE: offer_drained = 1'b1;
+      OFFER_FOLDED: offer_drained = drain_phase != DRAIN_FOLD || offer_passed;
+      default: offer_drained = drain_phase == DRAIN_IDLE || (drain_phase == DRAIN_CLOSE && offer_passed);
+    endcase
+  end
+
+  assign offer_empty = !offer_found && (!free_found || issue_new);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer <= OFFER_FREE;
+    end else if (flush || boundary) begin
+      offer <= OFFER_FREE;
+    end else if (offer_empty && offer == OFFER_FREE) begin
+      offer <= OFFER_FOLDED;
+    end else if (offer_empty && offer == OFFER_FOLDED && drain_phase != DRAIN_FOLD) begin
+      offer <= OFFER_CLOSED;
+    end
+  end
+
+  // a boundary or a self-test changes the sets, so the number is searched anew after it
   hds_clock_gate u_free_gate (
     .clk    (clk),
-    .en     (boundary || issue_new || !rst_n),
+    .en     (!free_found || issue_new || boundary || flush || !rst_n),
     .test_en(scan_en),
     .gclk   (free_clk)
   );
@@ -670,10 +714,15 @@ module hds_grouper
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       free_found <= 1'b1;
+      free_closed <= 1'b0;
       free_id <= '0;
+    end else if (flush || boundary) begin
+      free_found <= 1'b0;
+      free_closed <= 1'b0;
     end else begin
-      free_found <= search_found;
-      free_id <= search_id;
+      free_found <= offer_found && offer_drained;
+      free_closed <= offer == OFFER_CLOSED;
+      free_id <= offer_id;
     end
   end
 
@@ -743,7 +792,19 @@ module hds_grouper
     end
   end
 
-  // folds, then closes, in cycles without a run operation or a search for a free number
+  // folds, then closes, in cycles without a run operation
+  always_comb begin
+    for (int i = 0; i < OBJECTS; i++) begin
+      drain_set[i] = obj_step[i] == 2'd1 && obj_child[i] == (drain_phase == DRAIN_FOLD) && beyond[i];
+    end
+  end
+
+  hds_first_set #(.WIDTH(OBJECTS)) u_drain (
+    .bits (drain_set),
+    .found(drain_found),
+    .index(drain_id)
+  );
+
   always_comb begin
     fold_root = '0;
     for (int e = 0; e < ALIAS_ENTRIES; e++) begin
@@ -754,13 +815,13 @@ module hds_grouper
 
   always_comb begin
     drain_op = OP_NONE;
-    drain_cmd_id = search_id;
+    drain_cmd_id = drain_id;
     if (drain_phase == DRAIN_FOLD && fold_pending) begin
       drain_op = OP_FOLD_ADD;
       drain_cmd_id = fold_root;
-    end else if (drain_phase == DRAIN_FOLD && search_found) begin
+    end else if (drain_phase == DRAIN_FOLD && drain_found) begin
       drain_op = OP_FOLD_READ;
-    end else if (drain_phase == DRAIN_CLOSE && search_found) begin
+    end else if (drain_phase == DRAIN_CLOSE && drain_found) begin
       drain_op = OP_CLOSE;
     end
   end
@@ -777,10 +838,10 @@ module hds_grouper
     end else if (boundary) begin
       drain_phase <= DRAIN_FOLD;
       drain_issued <= 1'b0;
-    end else if (!free_search && drain_op == OP_NONE) begin
+    end else if (drain_op == OP_NONE) begin
       drain_phase <= drain_phase == DRAIN_FOLD ? DRAIN_CLOSE : DRAIN_IDLE;
       drain_issued <= 1'b0;
-    end else if (!free_search && !issue) begin
+    end else if (!issue) begin
       fold_pending <= drain_op == OP_FOLD_READ;
       if (drain_op != OP_FOLD_ADD) begin
         drain_issued <= 1'b1;
@@ -789,7 +850,7 @@ module hds_grouper
   end
 
   // last number a fold read or close was issued for
-  assign drain_step = !boundary && !free_search && !issue && drain_op inside {OP_FOLD_READ, OP_CLOSE};
+  assign drain_step = !boundary && !issue && drain_op inside {OP_FOLD_READ, OP_CLOSE};
 
   hds_clock_gate u_drain_gate (
     .clk    (clk),
@@ -802,7 +863,7 @@ module hds_grouper
     if (!rst_n) begin
       drain_last <= '0;
     end else begin
-      drain_last <= search_id;
+      drain_last <= drain_id;
     end
   end
 
@@ -817,7 +878,7 @@ module hds_grouper
     end else if (issue) begin
       cmd_op <= any_cand ? OP_ADD : OP_NEW;
     end else begin
-      cmd_op <= free_search ? OP_NONE : drain_op;
+      cmd_op <= drain_op;
     end
   end
 
