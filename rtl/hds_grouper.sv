@@ -24,8 +24,11 @@ module hds_grouper
   localparam int W = GROUP_WINDOW;
   localparam int PICK_W = $clog2(W);
   localparam int SLOT_W = $clog2(ALIAS_ENTRIES);
-  localparam int COUNT_W = $clog2(W + 2);
   localparam int HALF_W = $clog2(STORE_HALF);
+
+  // stored runs read ahead of the window, held in a queue behind the capture register
+  localparam int AHEAD = 4;
+  localparam int COUNT_W = $clog2(W + AHEAD + 1);
 
   typedef struct packed {
     logic cont;
@@ -40,6 +43,12 @@ module hds_grouper
     DRAIN_FOLD,
     DRAIN_CLOSE
   } drain_phase_e;
+
+  typedef enum logic [1:0] {
+    OFFER_FREE,
+    OFFER_FOLDED,
+    OFFER_CLOSED
+  } offer_e;
 
   // run slots: the older one is grouped while the newer one is compared
   queued_run_t head;
@@ -61,21 +70,27 @@ module hds_grouper
   logic [W-1:0][POS_W-1:0] window_start;
   logic [W-1:0][POS_W:0] window_reach;
   logic [W-1:0][ID_W-1:0] window_id;
-  logic [W-1:0] window_over;
+  logic [W:0] entry_over;
+  logic [W-1:0] shifted_over;
+  logic window_passed;
+  logic overflow;
+  logic [W-1:0] joined_valid;
+  logic [W-1:0] joined_over;
   logic [W-1:0] leading;
   logic unbroken;
   logic [W-1:0] shifted_valid;
-  logic [W-1:0][POS_W-1:0] shifted_start;
-  logic [W-1:0][POS_W:0] shifted_reach;
   logic [W-1:0][ID_W-1:0] shifted_id;
   logic [W-1:0] place;
-  logic window_full;
+  logic joined_full;
   logic [POS_W:0] reach;
   logic [POS_W-1:0] retire_key;
   logic retire_active;
   logic [1:0] behind;
   logic retire;
   logic load;
+  logic load_behind;
+  logic [1:0] ahead_over;
+  logic next_valid;
   logic next_over;
   logic none_left;
   logic ready;
@@ -88,11 +103,15 @@ module hds_grouper
   logic rd_pending;
   logic [31:0] store_word;
   logic store_word_valid;
-  logic [ID_W-1:0] store_id;
-  logic [POS_W-1:0] store_stop;
-  logic [POS_W-1:0] store_start;
-  logic [ALIAS_ENTRIES-1:0] store_hit;
-  logic [ID_W-1:0] store_root;
+  logic [AHEAD-1:0] ahead_valid;
+  logic [AHEAD-1:0][31:0] ahead_word;
+  logic [AHEAD-1:0] ahead_kept;
+  logic [AHEAD-1:0] ahead_place;
+  logic [ID_W-1:0] load_id;
+  logic [POS_W-1:0] load_stop;
+  logic [POS_W-1:0] load_start;
+  logic [ALIAS_ENTRIES-1:0] load_hit;
+  logic [ID_W-1:0] load_root;
   logic [ID_W-1:0] loaded_id;
   logic read;
   logic [HALF_W:0] read_count;
@@ -132,17 +151,22 @@ module hds_grouper
   logic drop;
   logic [ID_W-1:0] issue_id;
 
-  // object numbers; the step counts down at each boundary to free (0)
+  // object numbers; the step counts down at each boundary, and a number at step 1 is free once drained
   logic [OBJECTS-1:0] obj_child;
   logic [OBJECTS-1:0][1:0] obj_step;
   logic [ID_W-1:0] target_id;
   logic boundary_or_reset;
   logic [OBJECTS-1:0] target_hot;
-  logic free_search;
-  logic [OBJECTS-1:0] search_set;
-  logic search_found;
-  logic [ID_W-1:0] search_id;
+  logic [OBJECTS-1:0] offer_other;
+  logic offer_empty;
+  offer_e offer;
+  logic [OBJECTS-1:0] offer_set;
+  logic offer_found;
+  logic [ID_W-1:0] offer_id;
+  logic offer_passed;
+  logic offer_drained;
   logic free_found;
+  logic free_closed;
   logic [ID_W-1:0] free_id;
 
   // alias table
@@ -163,6 +187,10 @@ module hds_grouper
   logic [15:0] upper_above;
   logic [15:0] upper_equal;
   logic [15:0] lower_above;
+  logic [OBJECTS-1:0] beyond;
+  logic [OBJECTS-1:0] drain_set;
+  logic drain_found;
+  logic [ID_W-1:0] drain_id;
   obj_op_e drain_op;
   logic [ID_W-1:0] drain_cmd_id;
   obj_op_e cmd_op;
@@ -218,9 +246,9 @@ module hds_grouper
 
   // compare
   assign reach = {1'b0, compare_stop} + 1'b1;
-  assign store_id = store_word[31:24];
-  assign store_stop = store_word[23:12];
-  assign store_start = store_word[11:0];
+  assign load_id = ahead_word[0][31:24];
+  assign load_stop = ahead_word[0][23:12];
+  assign load_start = ahead_word[0][11:0];
 
   // retire against the oldest run not yet compared, one run per cycle
   assign retire_active = compare_valid || (retire_ok && !marker_held);
@@ -234,10 +262,35 @@ module hds_grouper
 
   assign retire = behind[0];
 
-  // the run is compared with the window as it stands after this cycle's retirement
+  // window refill from the head of the queue
   always_comb begin
+    shifted_valid = window_valid;
+    shifted_id = window_id;
+    if (retire) begin
+      shifted_valid = window_valid >> 1;
+      for (int i = 0; i < W - 1; i++) begin
+        shifted_id[i] = window_id[i+1];
+      end
+    end
+  end
+
+  assign load = ahead_valid[0] && !shifted_valid[W-1];
+  assign place = load ? (~shifted_valid & {shifted_valid[W-2:0], 1'b1}) : '0;
+
+  // The run is compared with the window as it stands after this cycle's retirement and load, and with the word
+  // after the loaded one. Each entry is compared where it stands, and the results move with the retirement.
+  always_comb begin
+    for (int k = 0; k < W; k++) begin
+      entry_over[k] = {1'b0, window_start[k]} <= reach;
+    end
+    entry_over[W] = 1'b0;
+    for (int j = 0; j < 2; j++) begin
+      ahead_over[j] = {1'b0, ahead_word[j][11:0]} <= reach;
+    end
     for (int i = 0; i < W; i++) begin
-      window_over[i] = shifted_valid[i] && ({1'b0, shifted_start[i]} <= reach);
+      shifted_over[i] = retire ? entry_over[i+1] : entry_over[i];
+      joined_valid[i] = shifted_valid[i] || place[i];
+      joined_over[i] = shifted_valid[i] ? shifted_over[i] : place[i] && ahead_over[0];
     end
   end
 
@@ -245,46 +298,36 @@ module hds_grouper
   always_comb begin
     unbroken = 1'b1;
     for (int i = 0; i < W; i++) begin
-      unbroken = unbroken && window_over[i];
+      unbroken = unbroken && joined_over[i];
       leading[i] = unbroken;
     end
   end
 
-  assign window_full = shifted_valid[W-1];
-  assign next_over = {1'b0, store_start} <= reach;
-  assign none_left = !store_word_valid && !rd_en && !rd_pending && read_count == prev_count;
+  assign joined_full = shifted_valid[W-1] || place[W-1];
+  assign next_valid = load ? ahead_valid[1] : ahead_valid[0];
+  assign next_over = load ? ahead_over[1] : ahead_over[0];
+  assign none_left = !next_valid && !store_word_valid && !rd_en && !rd_pending && read_count == prev_count;
 
-  // a loaded run beyond this one means no later previous run can meet it
-  assign ready = compare_valid && !(retire && behind[1])
-                 && (|(shifted_valid & ~window_over) || (store_word_valid ? (!next_over || window_full) : none_left));
+  // a loaded word that this run has passed retires first
+  assign load_behind = {1'b0, load_stop} + 1'b1 < {1'b0, compare_start};
+
+  // a later word beyond this run means no later previous run can meet it
+  assign ready = compare_valid && !(retire && behind[1]) && !(load && load_behind)
+                 && (|(joined_valid & ~joined_over) || (next_valid ? (!next_over || joined_full) : none_left));
   assign advance = ready && (!group_valid || done);
 
-  // window refill
-  always_comb begin
-    shifted_valid = window_valid;
-    shifted_start = window_start;
-    shifted_reach = window_reach;
-    shifted_id = window_id;
-    if (retire) begin
-      shifted_valid = window_valid >> 1;
-      for (int i = 0; i < W - 1; i++) begin
-        shifted_start[i] = window_start[i+1];
-        shifted_reach[i] = window_reach[i+1];
-        shifted_id[i] = window_id[i+1];
-      end
-    end
-  end
-
-  assign load = store_word_valid && !shifted_valid[W-1];
-  assign place = load ? (~shifted_valid & {shifted_valid[W-2:0], 1'b1}) : '0;
+  // No overflow while an entry or the loaded word lies beyond the run. After a lost boundary the words need not
+  // be in order, and a later word that meets the run is not counted then.
+  assign window_passed = |(shifted_valid & ~shifted_over);
+  assign overflow = !window_passed && !(load && !ahead_over[0]) && joined_full && next_valid && next_over;
 
   always_comb begin
-    store_root = '0;
+    load_root = '0;
     for (int e = 0; e < ALIAS_ENTRIES; e++) begin
-      store_hit[e] = alias_valid[e] && alias_child[e] == store_id;
-      store_root = store_root | (store_hit[e] ? alias_root[e] : '0);
+      load_hit[e] = alias_valid[e] && alias_child[e] == load_id;
+      load_root = load_root | (load_hit[e] ? alias_root[e] : '0);
     end
-    loaded_id = |store_hit ? store_root : store_id;
+    loaded_id = |load_hit ? load_root : load_id;
     if (merge && loaded_id == merge_child) begin
       loaded_id = join_id;
     end
@@ -328,13 +371,13 @@ module hds_grouper
 
     if (i < W - 1) begin : g_move
       always_ff @(posedge span_clk) begin
-        window_start[i] <= place[i] ? store_start : window_start[i+1];
-        window_reach[i] <= place[i] ? {1'b0, store_stop} + 1'b1 : window_reach[i+1];
+        window_start[i] <= place[i] ? load_start : window_start[i+1];
+        window_reach[i] <= place[i] ? {1'b0, load_stop} + 1'b1 : window_reach[i+1];
       end
     end else begin : g_last
       always_ff @(posedge span_clk) begin
-        window_start[i] <= store_start;
-        window_reach[i] <= {1'b0, store_stop} + 1'b1;
+        window_start[i] <= load_start;
+        window_reach[i] <= {1'b0, load_stop} + 1'b1;
       end
     end
 
@@ -347,8 +390,8 @@ module hds_grouper
     end
   end
 
-  // run store; reads stay at most one run ahead of a full window
-  assign read = read_count != prev_count && (outstanding <= COUNT_W'(W) || retire) && !boundary;
+  // run store; reads stay at most AHEAD runs ahead of a full window, which the queue holds
+  assign read = read_count != prev_count && (outstanding < COUNT_W'(W + AHEAD) || retire) && !boundary;
 
   always_ff @(posedge clk) begin
     if (!mac_rst_n) begin
@@ -418,8 +461,47 @@ module hds_grouper
       outstanding <= '0;
     end else begin
       rd_pending <= rd_en;
-      store_word_valid <= rd_pending || (store_word_valid && !load);
+      store_word_valid <= rd_pending;
       outstanding <= outstanding + read - retire;
+    end
+  end
+
+  // queue of stored words; a captured word always enters it, and the head loads into the window
+  always_comb begin
+    ahead_kept = load ? ahead_valid >> 1 : ahead_valid;
+    ahead_place = store_word_valid ? (~ahead_kept & {ahead_kept[AHEAD-2:0], 1'b1}) : '0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_valid <= '0;
+    end else if (flush) begin
+      ahead_valid <= '0;
+    end else if (boundary) begin
+      ahead_valid <= '0;
+    end else begin
+      ahead_valid <= ahead_kept | ahead_place;
+    end
+  end
+
+  for (genvar i = 0; i < AHEAD; i++) begin : g_ahead
+    logic word_clk;
+
+    hds_clock_gate u_word_gate (
+      .clk    (clk),
+      .en     (ahead_place[i] || (load && i < AHEAD - 1)),
+      .test_en(scan_en),
+      .gclk   (word_clk)
+    );
+
+    if (i < AHEAD - 1) begin : g_move
+      always_ff @(posedge word_clk) begin
+        ahead_word[i] <= ahead_place[i] ? store_word : ahead_word[i+1];
+      end
+    end else begin : g_last
+      always_ff @(posedge word_clk) begin
+        ahead_word[i] <= store_word;
+      end
     end
   end
 
@@ -508,8 +590,9 @@ module hds_grouper
   assign first = group_valid && !merging;
   assign merge = merging && pending_any && alias_space;
 
+  // a new object waits for a number while the drain can still free one
   assign issue_new = first && !any_cand && free_found;
-  assign drop = first && !any_cand && !free_found;
+  assign drop = first && !any_cand && !free_found && free_closed && drain_phase == DRAIN_IDLE;
   assign issue = (first && any_cand && !(|need)) || issue_new || (merging && !merge);
   assign done = issue || drop;
   assign issue_id = any_cand ? join_id : free_id;
@@ -551,7 +634,11 @@ module hds_grouper
     );
 
     always_ff @(posedge cand_clk) begin
-      cand_id[j] <= advance ? shifted_id[j] : join_id;
+      if (!advance) begin
+        cand_id[j] <= join_id;
+      end else begin
+        cand_id[j] <= place[j] ? loaded_id : shifted_id[j];
+      end
     end
   end
 
@@ -630,9 +717,7 @@ module hds_grouper
     end
   end
 
-  // one search serves the free numbers, and the folds and closes in other cycles
-  assign free_search = boundary || (first && !any_cand);
-
+  // drain position, decoded once for both searches
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       upper_above[k] = !drain_issued || 4'(k) > drain_last[7:4];
@@ -640,29 +725,59 @@ module hds_grouper
       lower_above[k] = 4'(k) > drain_last[3:0];
     end
     for (int i = 0; i < OBJECTS; i++) begin
-      if (boundary) begin
-        search_set[i] = !obj_step[i][1];
-      end else if (free_search) begin
-        search_set[i] = obj_step[i] == 2'd0 && !target_hot[i];
-      end else begin
-        search_set[i] = obj_step[i] == 2'd1 && obj_child[i] == (drain_phase == DRAIN_FOLD)
-                        && (upper_above[i/16] || (upper_equal[i/16] && lower_above[i%16]));
-      end
+      beyond[i] = upper_above[i/16] || (upper_equal[i/16] && lower_above[i%16]);
     end
   end
 
-  hds_first_set #(.WIDTH(OBJECTS)) u_search (
-    .bits (search_set),
-    .found(search_found),
-    .index(search_id)
+  // numbers offered to new objects: those free at the boundary, then the folded ones and then the closed ones.
+  // the lowest number of a kind not yet taken is the next that the drain issues or has issued
+  always_comb begin
+    for (int i = 0; i < OBJECTS; i++) begin
+      if (offer == OFFER_FREE) begin
+        offer_set[i] = obj_step[i] == 2'd0;
+      end else begin
+        offer_set[i] = obj_step[i] == 2'd1 && obj_child[i] == (offer == OFFER_FOLDED);
+      end
+      offer_other[i] = offer_set[i] && !(free_found && free_id == ID_W'(i));
+    end
+  end
+
+  // the search looks past the number on offer, which stays the lowest of its set until a new object takes it
+  hds_first_set #(.WIDTH(OBJECTS)) u_offer (
+    .bits (offer_other),
+    .found(offer_found),
+    .index(offer_id)
   );
 
-  // the current free number is skipped, since it is taken only by a new object. A self-test leaves the free
-  // number as it was, off the search path, because the boundary that precedes the first run after it finds
-  // every number free and takes 0, as after a reset.
+  // that number has been drained when any number of the set lies at or below the drain position
+  assign offer_passed = |(offer_other & ~beyond);
+
+  always_comb begin
+    case (offer)
+      OFFER_FREE: offer_drained = 1'b1;
+      OFFER_FOLDED: offer_drained = drain_phase != DRAIN_FOLD || offer_passed;
+      default: offer_drained = drain_phase == DRAIN_IDLE || (drain_phase == DRAIN_CLOSE && offer_passed);
+    endcase
+  end
+
+  assign offer_empty = !offer_found && (!free_found || issue_new);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer <= OFFER_FREE;
+    end else if (flush || boundary) begin
+      offer <= OFFER_FREE;
+    end else if (offer_empty && offer == OFFER_FREE) begin
+      offer <= OFFER_FOLDED;
+    end else if (offer_empty && offer == OFFER_FOLDED && drain_phase != DRAIN_FOLD) begin
+      offer <= OFFER_CLOSED;
+    end
+  end
+
+  // a boundary or a self-test changes the sets, so the number is searched anew after it
   hds_clock_gate u_free_gate (
     .clk    (clk),
-    .en     (boundary || issue_new || !rst_n),
+    .en     (!free_found || issue_new || boundary || flush || !rst_n),
     .test_en(scan_en),
     .gclk   (free_clk)
   );
@@ -670,10 +785,15 @@ module hds_grouper
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       free_found <= 1'b1;
+      free_closed <= 1'b0;
       free_id <= '0;
+    end else if (flush || boundary) begin
+      free_found <= 1'b0;
+      free_closed <= 1'b0;
     end else begin
-      free_found <= search_found;
-      free_id <= search_id;
+      free_found <= offer_found && offer_drained;
+      free_closed <= offer == OFFER_CLOSED;
+      free_id <= offer_id;
     end
   end
 
@@ -743,7 +863,19 @@ module hds_grouper
     end
   end
 
-  // folds, then closes, in cycles without a run operation or a search for a free number
+  // folds, then closes, in cycles without a run operation
+  always_comb begin
+    for (int i = 0; i < OBJECTS; i++) begin
+      drain_set[i] = obj_step[i] == 2'd1 && obj_child[i] == (drain_phase == DRAIN_FOLD) && beyond[i];
+    end
+  end
+
+  hds_first_set #(.WIDTH(OBJECTS)) u_drain (
+    .bits (drain_set),
+    .found(drain_found),
+    .index(drain_id)
+  );
+
   always_comb begin
     fold_root = '0;
     for (int e = 0; e < ALIAS_ENTRIES; e++) begin
@@ -754,13 +886,13 @@ module hds_grouper
 
   always_comb begin
     drain_op = OP_NONE;
-    drain_cmd_id = search_id;
+    drain_cmd_id = drain_id;
     if (drain_phase == DRAIN_FOLD && fold_pending) begin
       drain_op = OP_FOLD_ADD;
       drain_cmd_id = fold_root;
-    end else if (drain_phase == DRAIN_FOLD && search_found) begin
+    end else if (drain_phase == DRAIN_FOLD && drain_found) begin
       drain_op = OP_FOLD_READ;
-    end else if (drain_phase == DRAIN_CLOSE && search_found) begin
+    end else if (drain_phase == DRAIN_CLOSE && drain_found) begin
       drain_op = OP_CLOSE;
     end
   end
@@ -777,10 +909,10 @@ module hds_grouper
     end else if (boundary) begin
       drain_phase <= DRAIN_FOLD;
       drain_issued <= 1'b0;
-    end else if (!free_search && drain_op == OP_NONE) begin
+    end else if (drain_op == OP_NONE) begin
       drain_phase <= drain_phase == DRAIN_FOLD ? DRAIN_CLOSE : DRAIN_IDLE;
       drain_issued <= 1'b0;
-    end else if (!free_search && !issue) begin
+    end else if (!issue) begin
       fold_pending <= drain_op == OP_FOLD_READ;
       if (drain_op != OP_FOLD_ADD) begin
         drain_issued <= 1'b1;
@@ -789,7 +921,7 @@ module hds_grouper
   end
 
   // last number a fold read or close was issued for
-  assign drain_step = !boundary && !free_search && !issue && drain_op inside {OP_FOLD_READ, OP_CLOSE};
+  assign drain_step = !boundary && !issue && drain_op inside {OP_FOLD_READ, OP_CLOSE};
 
   hds_clock_gate u_drain_gate (
     .clk    (clk),
@@ -802,7 +934,7 @@ module hds_grouper
     if (!rst_n) begin
       drain_last <= '0;
     end else begin
-      drain_last <= search_id;
+      drain_last <= drain_id;
     end
   end
 
@@ -817,7 +949,7 @@ module hds_grouper
     end else if (issue) begin
       cmd_op <= any_cand ? OP_ADD : OP_NEW;
     end else begin
-      cmd_op <= free_search ? OP_NONE : drain_op;
+      cmd_op <= drain_op;
     end
   end
 
@@ -860,7 +992,7 @@ module hds_grouper
       ev_ids <= 1'b0;
       ev_store <= 1'b0;
     end else begin
-      ev_window <= advance && window_full && store_word_valid && next_over;
+      ev_window <= advance && overflow;
       ev_alias <= merging && pending_any && !alias_space;
       ev_ids <= drop;
       ev_store <= issue && write_count[HALF_W];
