@@ -80,7 +80,7 @@ package hds_model_pkg;
     int stop;
   } hds_word_t;
 
-  typedef enum int {OBJ_FREE, OBJ_OPEN, OBJ_CHILD, OBJ_CLOSING} hds_obj_state_t;
+  typedef enum int {OBJ_FREE, OBJ_OPEN, OBJ_CHILD} hds_obj_state_t;
 
   function automatic int log_value(int s);
     int n;
@@ -161,6 +161,7 @@ package hds_model_pkg;
     hds_alias_t aliases [$];
     hds_word_t prev_words [$];
     hds_word_t cur_words [$];
+    int hand_out [$];
     int last_root;
     bit last_valid;
     int boundaries;
@@ -233,6 +234,7 @@ package hds_model_pkg;
       aliases.delete();
       prev_words.delete();
       cur_words.delete();
+      all_numbers();
       last_valid = 0;
       run_open = 0;
       // a test cut short leaves the table partly written
@@ -266,6 +268,7 @@ package hds_model_pkg;
       aliases.delete();
       prev_words.delete();
       cur_words.delete();
+      all_numbers();
       last_valid = 0;
       processing = 0;
       learning = 0;
@@ -587,24 +590,35 @@ package hds_model_pkg;
 
     // grouper
 
+    // the entry of a folded child stays in the table until the next boundary, but its number may
+    // already belong to a new object
     function int resolve(int id);
       foreach (aliases[i])
-        if (aliases[i].child == id)
+        if (aliases[i].child == id && !aliases[i].folded)
           return aliases[i].root;
       return id;
     endfunction
 
-    function int lowest_free();
+    function void all_numbers();
+      hand_out.delete();
       for (int i = 0; i < IDS; i++)
-        if (state[i] == OBJ_FREE)
-          return i;
-      return -1;
+        hand_out.push_back(i);
+    endfunction
+
+    function int next_number();
+      int id;
+      if (hand_out.size() == 0)
+        return -1;
+      id = hand_out.pop_front();
+      if (state[id] != OBJ_FREE)
+        error($sformatf("number %0d was handed out while in use", id));
+      return id;
     endfunction
 
     function void merge(int child, int root);
       hds_alias_t entry;
       foreach (aliases[i])
-        if (aliases[i].root == child)
+        if (aliases[i].root == child && !aliases[i].folded)
           aliases[i].root = root;
       entry.child = child;
       entry.root = root;
@@ -657,7 +671,7 @@ package hds_model_pkg;
         add.sum[c] = r.sum[c];
 
       if (cands.size() == 0) begin
-        root = lowest_free();
+        root = next_number();
         // a run dropped for want of a number is not stored, so it counts no store overflow
         if (root < 0) begin
           count(OVF_IDS);
@@ -701,12 +715,15 @@ package hds_model_pkg;
 
     function void boundary();
       int order [$];
+      int folded [$];
+      int closed [$];
       boundaries++;
 
-      // numbers closed or folded one boundary ago
+      // numbers free before this boundary's folds and closes come first
+      hand_out.delete();
       for (int i = 0; i < IDS; i++)
-        if (state[i] == OBJ_CLOSING)
-          state[i] = OBJ_FREE;
+        if (state[i] == OBJ_FREE)
+          hand_out.push_back(i);
       for (int i = aliases.size() - 1; i >= 0; i--)
         if (aliases[i].folded)
           aliases.delete(i);
@@ -721,7 +738,8 @@ package hds_model_pkg;
           aliases[i].age++;
       foreach (order[j]) begin
         add_record(aliases[order[j]].root, rec[aliases[order[j]].child]);
-        state[aliases[order[j]].child] = OBJ_CLOSING;
+        state[aliases[order[j]].child] = OBJ_FREE;
+        folded.push_back(aliases[order[j]].child);
         aliases[order[j]].folded = 1;
         if (tracing)
           log($sformatf("fold %0d into %0d", aliases[order[j]].child, aliases[order[j]].root));
@@ -730,9 +748,13 @@ package hds_model_pkg;
       // closes, ascending
       for (int id = 0; id < IDS; id++)
         if (state[id] == OBJ_OPEN && !joined[id]) begin
-          state[id] = OBJ_CLOSING;
+          state[id] = OBJ_FREE;
+          closed.push_back(id);
           classify(id);
         end
+
+      // then the numbers folded here, then those closed here, in the order of issue
+      hand_out = {hand_out, folded, closed};
 
       prev_words = cur_words;
       cur_words.delete();

@@ -1347,8 +1347,8 @@ module hds_tb;
         part_end("DR-2 nested merges in every alias entry", 8);
       end
 
-      // a folded child's number stays taken until the boundary after its fold, which decides the
-      // number of a new object and so the order in which two objects close
+      // a child's number folded at a boundary is handed out after the numbers already free, which
+      // decides the number of a new object and so the order in which two objects close
       part_begin();
       for (int t = 0; t < 7; t++) begin
         pos.delete();
@@ -1527,7 +1527,7 @@ module hds_tb;
         mark(marks, 2 + 2 * i, 2 + 2 * i, 200 + (i % 13) * 20);
       dtrack(base, pos, marks);
       // the 257th run is cut by the strobe, and its continuation must not join the object of an
-      // earlier run; it finds no free number either
+      // earlier run; it takes number 0 once the first close of its boundary has been issued
       pos.delete();
       marks.delete();
       span(pos, 0, 3);
@@ -1538,9 +1538,9 @@ module hds_tb;
       mark(marks, 0, 1, 520);
       dtrack(base, pos, marks);
       clean_tracks(base, 3);
-      part_end("256 objects", 256);
-      if (models[0].ovf[OVF_IDS] != 2)
-        fail("bench: the 257th run and its continuation should find no free number");
+      part_end("256 objects", 257);
+      if (models[0].ovf[OVF_IDS] != 1)
+        fail("bench: the 257th run should find no free number, and its continuation the first closed one");
       idle(300);
       drain();
       check_status("after the number overflow");
