@@ -74,6 +74,7 @@ module hds_tb;
 
   // every input reaches the design through a copy made by a module process, because the simulator
   // wakes no other process on a write from a class method, so the design would see it late
+  real pin_step = 0.25;
   logic pin_rst_core_n;
   logic pin_apb_presetn;
   logic pin_smp_valid;
@@ -112,7 +113,7 @@ module hds_tb;
     pin_apb_pwdata = apb_pwdata;
     pin_scan_en = scan_en;
     pin_scan_in = scan_in;
-    #0.25;
+    #(pin_step);
   end
 
   hds_top dut (
@@ -197,6 +198,7 @@ module hds_tb;
   // background and defect shapes
   int bg_mode = 0;
   int noise = 0;
+  int steady [4] = '{900, 1300, 700, 1600};
   int noisy_bin = -1;
   int ratio [4][4] = '{'{8, 6, 10, 7}, '{8, 8, 8, 8}, '{6, 9, 7, 11}, '{10, 7, 6, 9}};
   int pattern = 0;
@@ -476,6 +478,7 @@ module hds_tb;
       for (int c = 0; c < 4; c++) begin
         case (bg_mode)
           0: x[c] = 0;
+          4: x[c] = steady[c] + urand(2 * noise + 1) - noise;
           default: x[c] = 150 + 5 * bin + 60 * c;
         endcase
         // noise of at least half its size, so that no deviation settles at zero; the two draws stand in
@@ -4053,6 +4056,318 @@ module hds_tb;
       check_status("after processing that follows an APB reset in mid-test");
     endtask
 
+    // object numbers handed out again at their boundary, and the compare window at full rate
+
+    int most_open;
+
+    // object k stands 4,000 to 4,300 above the background in each channel
+    function automatic int object_amp(int k, int c);
+      return 4000 + (37 * k + 101 * c) % 301;
+    endfunction
+
+    // a track from a strobe at angle 0, step counts a set; marks gives the object of each flagged set
+    task automatic step_track(int step, int sets, int marks [int]);
+      for (int i = 0; i < sets; i++) begin
+        if (marks.exists(i))
+          present_each(i == 0, step * i, object_amp(marks[i], 0), object_amp(marks[i], 1), object_amp(marks[i], 2),
+                       object_amp(marks[i], 3));
+        else
+          present(i == 0, step * i, 0);
+        if (models[0].numbers_in_use() > most_open)
+          most_open = models[0].numbers_in_use();
+      end
+    endtask
+
+    // a steady background with noise of +-8, K0 to K3 at 0 and MINRES0 to MINRES3 at 100, so that only the
+    // objects flag, and a learning track of 32 sets in each bin
+    task automatic grouper_bring_up();
+      // The copies take most of the simulator's time. These runs change no input near a clock edge, so a
+      // copy every nanosecond serves them and takes less than half the time.
+      pin_step = 1.0;
+      bg_mode = 4;
+      noise = 8;
+      most_open = 0;
+      reset_all();
+      read_info();
+      wait_sweep();
+      for (int c = 0; c < 4; c++) begin
+        cfg_write(A_K0 + 4 * c, 0);
+        cfg_write(A_MINRES0 + 4 * c, 100);
+      end
+
+      // the objects' channels differ by less than one ratio step, so each field holds 3 to 5
+      for (int i = 0; i < 512; i++) begin
+        bit near;
+        near = 1;
+        for (int f = 0; f < 3; f++)
+          near &= ((i >> (3 * f)) & 7) >= 3 && ((i >> (3 * f)) & 7) <= 5;
+        if (near)
+          table_load(i, table_image[i]);
+      end
+      cfg_write(A_CTRL, 1);
+      idle(CFG_MARGIN);
+      for (int i = 0; i < 32 * 512; i++)
+        present(i == 0, 4 * i, 0);
+    endtask
+
+    // the block's own counters, beside the comparison with the model
+    task automatic expect_no_loss(string where);
+      bit [31:0] data;
+      reg_read(A_STATUS, data);
+      if (data[10:3] != 0)
+        fail($sformatf("%s: STATUS reads 0x%03x, no loss expected", where, data));
+      for (int i = 0; i < 7; i++) begin
+        reg_read(A_OVF + 4 * i, data);
+        if (data != 0)
+          fail($sformatf("%s: counter 0x%03x reads %0d, 0 expected", where, A_OVF + 4 * i, data));
+      end
+      foreach (models[0].ovf[i])
+        if (models[0].ovf[i] != 0)
+          fail($sformatf("bench: %s: the model counts %0d events at 0x%03x, the scenario is built for none", where,
+                         models[0].ovf[i], A_OVF + 4 * i));
+    endtask
+
+    // A read beside the stimulus, for the record of a block that loses runs. The model has moved on by the
+    // time it lands, so it is only reported.
+    task automatic status_note(string where);
+      fork
+        begin
+          bit [31:0] status;
+          bit [31:0] sets;
+          bit [31:0] ovf [7];
+          reg_read(A_STATUS, status);
+          reg_read(A_SETS, sets);
+          for (int i = 0; i < 7; i++)
+            reg_read(A_OVF + 4 * i, ovf[i]);
+          note($sformatf("%s: STATUS 0x%03x, SETS %0d, overflows %0d %0d %0d %0d %0d %0d %0d", where, status, sets,
+                         ovf[0], ovf[1], ovf[2], ovf[3], ovf[4], ovf[5], ovf[6]));
+        end
+      join_none
+    endtask
+
+    task automatic count_records(string where, longint first_record, int records);
+      if (dfct_seen - first_record != records)
+        fail($sformatf("%s: %0d defect records, %0d expected", where, dfct_seen - first_record, records));
+    endtask
+
+    // 200 objects close at one boundary, and 100 new objects start in the track after it, which the
+    // numbers left free cannot hold; first well after the closes have been issued, then from set 1
+    task automatic test_numbers();
+      int marks [int];
+      int numbers [$];
+      longint first_record;
+
+      grouper_bring_up();
+      repeat (2)
+        step_track(64, 1024, marks);
+
+      for (int variant = 0; variant < 2; variant++) begin
+        int first;
+        string name;
+        first = (variant == 0) ? 401 : 1;
+        name = $sformatf("numbers, second objects from set %0d", first);
+        part_begin();
+        first_record = dfct_seen;
+        for (int k = 0; k < 200; k++)
+          marks[4 + 5 * k] = k;
+        step_track(64, 1024, marks);
+        marks.delete();
+        step_track(64, 1024, marks);
+        for (int k = 0; k < 100; k++)
+          marks[first + 2 * k] = 200 + k;
+        status_note($sformatf("%s, start of their track", name));
+        step_track(64, 1024, marks);
+        marks.delete();
+        repeat (2)
+          step_track(64, 1024, marks);
+        part_end(name, 300);
+        numbers.delete();
+        span(numbers, 0, 43);
+        span(numbers, 200, 255);
+        expect_numbers(name, numbers);
+        idle(300);
+        drain();
+        count_records(name, first_record, 300);
+        check_status(name);
+        expect_no_loss(name);
+      end
+
+      note($sformatf("numbers: at most %0d object numbers in use", most_open));
+      if (most_open > 200)
+        fail($sformatf("bench: numbers held %0d object numbers, built for 200", most_open));
+
+      // Eight pairs merge in one track and fold two boundaries later, where the 100 objects of the track
+      // between close. The 200 objects of the next track take the 140 numbers free before that boundary,
+      // then the eight children and then 52 of the closed numbers, as the order of their records shows.
+      part_begin();
+      first_record = dfct_seen;
+      for (int j = 0; j < 8; j++) begin
+        marks[10 + 6 * j] = 500 + 2 * j;
+        marks[12 + 6 * j] = 501 + 2 * j;
+      end
+      step_track(64, 1024, marks);
+      marks.delete();
+      for (int j = 0; j < 8; j++)
+        for (int i = 10 + 6 * j; i <= 12 + 6 * j; i++)
+          marks[i] = 520 + j;
+      for (int k = 0; k < 100; k++)
+        marks[100 + 5 * k] = 600 + k;
+      step_track(64, 1024, marks);
+      marks.delete();
+      for (int j = 0; j < 8; j++)
+        marks[10 + 6 * j] = 530 + j;
+      step_track(64, 1024, marks);
+      marks.delete();
+      for (int k = 0; k < 200; k++)
+        marks[60 + 4 * k] = 700 + k;
+      step_track(64, 1024, marks);
+      marks.delete();
+      repeat (2)
+        step_track(64, 1024, marks);
+      part_end("numbers after folds and closes", 308);
+      numbers.delete();
+      for (int j = 0; j < 8; j++)
+        numbers.push_back(2 * j + 1);
+      span(numbers, 16, 67);
+      span(numbers, 116, 255);
+      expect_numbers("numbers after folds and closes", numbers);
+      idle(300);
+      drain();
+      count_records("numbers after folds and closes", first_record, 308);
+      check_status("numbers after folds and closes");
+      expect_no_loss("numbers after folds and closes");
+    endtask
+
+    // the numbers of the model's last records against those the scenario is built for
+    function automatic void expect_numbers(string name, int want [$]);
+      int total;
+      total = models[0].dfct_track.size();
+      foreach (want[i])
+        if (models[0].dfct_track[total - want.size() + i] != want[i]) begin
+          fail($sformatf("bench: %s gives record %0d of %0d number %0d, built for %0d", name, i + 1, want.size(),
+                         models[0].dfct_track[total - want.size() + i], want[i]));
+          return;
+        end
+    endfunction
+
+    // one object over six tracks of one-set runs at every second position, each meeting two runs of the
+    // track before; tracks of 4,096 sets, one position a set
+    task automatic test_window_pairs();
+      int n;
+      int marks [int];
+      longint first_record;
+
+      n = 101;
+      void'($value$plusargs("runs=%d", n));
+      grouper_bring_up();
+      repeat (2)
+        step_track(16, 4096, marks);
+
+      part_begin();
+      first_record = dfct_seen;
+      for (int i = 10; i <= 12 + 2 * n; i++)
+        marks[i] = i;
+      step_track(16, 4096, marks);
+      for (int t = 5; t <= 10; t++) begin
+        marks.delete();
+        for (int k = 0; k < n; k++)
+          marks[10 + t % 2 + 2 * k] = 300 * t + k;
+        if (t == 7)
+          status_note("window pairs, start of the seventh track");
+        step_track(16, 4096, marks);
+        if (models[0].aliases.size() != 0)
+          fail($sformatf("bench: window pairs merges in track %0d, built for one object", t));
+      end
+      marks.delete();
+      repeat (2)
+        step_track(16, 64, marks);
+      part_end("window pairs", 1);
+      idle(300);
+      drain();
+      count_records("window pairs", first_record, 1);
+      check_status("window pairs");
+      expect_no_loss("window pairs");
+    endtask
+
+    // Runs of 2W - 3 sets, 2W - 2 apart, each meeting exactly W one-set runs of the track before (W being
+    // GROUP_WINDOW), between tracks of one-set runs at every second position, all one object. Then groups of
+    // W + 1 runs met by one run each, so that the window overflows at the same spacing.
+    task automatic test_window_full();
+      int n;
+      int period;
+      int groups;
+      int marks [int];
+      longint first_record;
+
+      n = 105;
+      void'($value$plusargs("runs=%d", n));
+      grouper_bring_up();
+      period = 2 * window - 2;
+      // the one-set tracks must fit a store half
+      if ((window - 1) * n + 1 > STORE_RUNS)
+        n = (STORE_RUNS - 1) / (window - 1);
+      repeat (2)
+        step_track(16, 4096, marks);
+
+      part_begin();
+      first_record = dfct_seen;
+      for (int i = 10; i <= 10 + period * (n + 1); i++)
+        marks[i] = i;
+      step_track(16, 4096, marks);
+      for (int t = 5; t <= 10; t++) begin
+        marks.delete();
+        if (t % 2 == 1) begin
+          for (int p = 10; p <= 10 + period * n; p += 2)
+            marks[p] = 300 * t + p;
+        end else begin
+          for (int k = 0; k < n; k++)
+            for (int p = 11 + period * k; p <= 11 + period * k + 2 * window - 4; p++)
+              marks[p] = 300 * t + k;
+        end
+        if (t == 7)
+          status_note($sformatf("window of %0d, start of the seventh track", window));
+        step_track(16, 4096, marks);
+        if (models[0].aliases.size() != 0)
+          fail($sformatf("bench: window of %0d merges in track %0d, built for one object", window, t));
+      end
+      marks.delete();
+      repeat (2)
+        step_track(16, 64, marks);
+      part_end($sformatf("window of %0d", window), 1);
+      idle(300);
+      drain();
+      count_records($sformatf("window of %0d", window), first_record, 1);
+      check_status($sformatf("window of %0d", window));
+      expect_no_loss($sformatf("window of %0d", window));
+
+      // each group of W + 1 merges its leading W, as far as the alias table holds them
+      groups = 16 / (window - 1);
+      if (groups > 8)
+        groups = 8;
+      part_begin();
+      first_record = dfct_seen;
+      for (int g = 0; g < groups; g++)
+        for (int j = 0; j <= window; j++)
+          marks[10 + (2 * window + 2) * g + 2 * j] = 40 * g + j;
+      step_track(16, 512, marks);
+      marks.delete();
+      for (int g = 0; g < groups; g++)
+        for (int p = 10 + (2 * window + 2) * g; p <= 10 + (2 * window + 2) * g + 2 * window; p++)
+          marks[p] = 40 * g + 20;
+      step_track(16, 512, marks);
+      marks.delete();
+      repeat (2)
+        step_track(16, 64, marks);
+      part_end($sformatf("window of %0d overflowing", window), 2 * groups);
+      if (models[0].ovf[OVF_WINDOW] != groups || models[0].ovf[OVF_ALIAS] != 0)
+        fail($sformatf("bench: the overflow part gives %0d window and %0d alias overflows, built for %0d and 0",
+                       models[0].ovf[OVF_WINDOW], models[0].ovf[OVF_ALIAS], groups));
+      idle(300);
+      drain();
+      count_records($sformatf("window of %0d overflowing", window), first_record, 2 * groups);
+      check_status($sformatf("window of %0d overflowing", window));
+    endtask
+
   endclass
 
   hds_bench bench = new;
@@ -4118,6 +4433,9 @@ module hds_tb;
       "table": bench.test_table();
       "minres": bench.test_minres();
       "discard": bench.test_discard();
+      "numbers": bench.test_numbers();
+      "window_pairs": bench.test_window_pairs();
+      "window_full": bench.test_window_full();
       default: bench.fail($sformatf("unknown test %s", test));
     endcase
     bench.idle(50);
