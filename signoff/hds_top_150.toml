@@ -98,6 +98,14 @@ top = "forward_tb"
 files = ["model/hds_model.sv", "tests/forward_tb.sv"]
 plusargs = ["+test=learn", "+test=shift", "+test=dither", "+test=sweep"]
 
+# the grouper's runs beyond the design file's twelve: numbers closed or folded at a boundary taken again in the
+# track after it, and one-set runs that each meet two runs of the track before at one run every second set, at
+# the package's GROUP_WINDOW of 2
+[[extra_bench]]
+top = "hds_tb"
+files = ["model/hds_model.sv", "tb/hds_tb.sv"]
+plusargs = ["+test=numbers", "+test=window_pairs"]
+
 # faulty copies of the RTL, each caught by the bench run discard
 [[fault]]
 patch = "tests/faults/discard_counted_in_ovf.patch"
