@@ -4196,46 +4196,59 @@ module hds_tb;
       if (most_open > 200)
         fail($sformatf("bench: numbers held %0d object numbers, built for 200", most_open));
 
-      // Eight pairs merge in one track and fold two boundaries later, where the 100 objects of the track
-      // between close. The 200 objects of the next track take the 140 numbers free before that boundary,
-      // then the eight children and then 52 of the closed numbers, as the order of their records shows.
-      part_begin();
-      first_record = dfct_seen;
-      for (int j = 0; j < 8; j++) begin
-        marks[10 + 6 * j] = 500 + 2 * j;
-        marks[12 + 6 * j] = 501 + 2 * j;
-      end
-      step_track(64, 1024, marks);
-      marks.delete();
-      for (int j = 0; j < 8; j++)
-        for (int i = 10 + 6 * j; i <= 12 + 6 * j; i++)
-          marks[i] = 520 + j;
-      for (int k = 0; k < 100; k++)
-        marks[100 + 5 * k] = 600 + k;
-      step_track(64, 1024, marks);
-      marks.delete();
-      for (int j = 0; j < 8; j++)
-        marks[10 + 6 * j] = 530 + j;
-      step_track(64, 1024, marks);
-      marks.delete();
-      for (int k = 0; k < 200; k++)
-        marks[60 + 4 * k] = 700 + k;
-      step_track(64, 1024, marks);
-      marks.delete();
-      repeat (2)
+      // Eight pairs merge in one track and fold two boundaries later, where the single objects of the track
+      // between close. The objects of the next track take the numbers free before that boundary, then the
+      // eight children and then the closed numbers, as the order of their records shows. First 100 close and
+      // 200 new objects start well after the drain. Then 232 close, and 250 new objects from set 1 find 8
+      // free numbers, wait for each fold and close, and the last two find none.
+      for (int variant = 0; variant < 2; variant++) begin
+        int singles;
+        int fresh;
+        string name;
+        singles = (variant == 0) ? 100 : 232;
+        fresh = 256 - 16 - singles;
+        name = $sformatf("numbers after 8 folds and %0d closes", singles);
+        part_begin();
+        first_record = dfct_seen;
+        for (int j = 0; j < 8; j++) begin
+          marks[10 + 6 * j] = 500 + 2 * j;
+          marks[12 + 6 * j] = 501 + 2 * j;
+        end
         step_track(64, 1024, marks);
-      part_end("numbers after folds and closes", 308);
-      numbers.delete();
-      for (int j = 0; j < 8; j++)
-        numbers.push_back(2 * j + 1);
-      span(numbers, 16, 67);
-      span(numbers, 116, 255);
-      expect_numbers("numbers after folds and closes", numbers);
-      idle(300);
-      drain();
-      count_records("numbers after folds and closes", first_record, 308);
-      check_status("numbers after folds and closes");
-      expect_no_loss("numbers after folds and closes");
+        marks.delete();
+        for (int j = 0; j < 8; j++)
+          for (int i = 10 + 6 * j; i <= 12 + 6 * j; i++)
+            marks[i] = 520 + j;
+        for (int k = 0; k < singles; k++)
+          marks[(variant == 0) ? 100 + 5 * k : 60 + 4 * k] = 600 + k;
+        step_track(64, 1024, marks);
+        marks.delete();
+        for (int j = 0; j < 8; j++)
+          marks[10 + 6 * j] = 530 + j;
+        step_track(64, 1024, marks);
+        marks.delete();
+        for (int k = 0; k < ((variant == 0) ? 200 : 250); k++)
+          marks[(variant == 0) ? 60 + 4 * k : 1 + 2 * k] = 900 + k;
+        step_track(64, 1024, marks);
+        marks.delete();
+        repeat (2)
+          step_track(64, 1024, marks);
+        part_end(name, (variant == 0) ? 308 : 488);
+        numbers.delete();
+        for (int j = 0; j < 8; j++)
+          numbers.push_back(2 * j + 1);
+        span(numbers, 16, (variant == 0) ? 67 : 255 - fresh);
+        span(numbers, 256 - fresh, 255);
+        expect_numbers(name, numbers);
+        idle(300);
+        drain();
+        count_records(name, first_record, (variant == 0) ? 308 : 488);
+        check_status(name);
+        if (variant == 0)
+          expect_no_loss(name);
+        else if (models[0].ovf[OVF_IDS] != 2)
+          fail($sformatf("bench: %s drops %0d runs for want of a number, built for 2", name, models[0].ovf[OVF_IDS]));
+      end
     endtask
 
     // the numbers of the model's last records against those the scenario is built for
