@@ -225,7 +225,7 @@ ci-levels: $(addprefix ci-level-,$(OTHER_LEVELS))
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
   forward-bench forward-bench-selftest flag-latency flag-latency-selftest prove-grouper prove-grouper-selftest \
   prove-result-gate prove-result-gate-selftest prove-profile-write prove-profile-write-selftest mbist-faults \
-  mbist-faults-selftest quiet-cycles-selftest bench-1-4 bench-1-4-selftest ci-levels
+  mbist-faults-selftest quiet-cycles-selftest bench-1-4 bench-1-4-selftest grouper-bench grouper-bench-selftest ci-levels
 
 # The whole sign-off from the sources: both levels to GDS and their hand-off views, each level's own checks on its
 # routed layout, the design's own checks once, the command on each level, and the strip's census. SIGNOFF_FLAGS=
@@ -243,7 +243,7 @@ DESIGN_CHECKS := xcheck xcheck-selftest xcheck-bist-selftest reset-sync reset-sy
   table-reset-selftest reset-compare reset-compare-selftest prove-object-id prove-object-id-selftest prove-result-gate \
   prove-result-gate-selftest forward-bench forward-bench-selftest flag-latency flag-latency-selftest \
   prove-profile-write prove-profile-write-selftest mbist-faults mbist-faults-selftest quiet-cycles-selftest bench-1-4 \
-  bench-1-4-selftest bench-1-4-copies
+  bench-1-4-selftest bench-1-4-copies grouper-bench grouper-bench-selftest
 
 .PHONY: level-checks
 level-checks:
@@ -369,6 +369,9 @@ include tests/mbist_faults.mk
 
 # the bench and model of release 1.4 on the current RTL
 include tests/bench_1_4.mk
+
+# the grouper's runs at three windows
+include tests/grouper_bench.mk
 
 # unit regions and long-path lengths of the first placement, before the clock tree
 .PHONY: first-placement
