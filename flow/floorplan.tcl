@@ -200,7 +200,7 @@ foreach {path master orient align unit} [expr {[info exists band_macros] ? $band
   set row_box [$row_inst getBBox]
   set width [microns [[$inst getMaster] getWidth]]
   set height [microns [[$inst getMaster] getHeight]]
-  set depth [expr {max($band_clearance_min, [dict get $unit_area_1_5 $unit] / ([microns [$row_box dx]] * $place_density))}]
+  set depth [expr {max($band_clearance_min, [dict get $unit_area_1_5 $unit] / ([microns [$row_box dx]] * $region_density))}]
   set x [snap [expr {([microns [$row_box xMin]] + [microns [$row_box xMax]] - $width) / 2}] $site_width]
   foreach {name span} $lanes {
     lassign $span lx ux

@@ -75,6 +75,9 @@ set supply_pin_layer TopMetal1
 # 0.55, not 0.60: with the grouper's read-ahead queue and second number search the global route of 0.60 stayed
 # one to three tracks over in a few gcells of the band on both levels
 set place_density 0.55
+# the band macros of hds_top_3mm and the unit regions were sized from the units' areas at the density of 0.60,
+# and the floorplan keeps those places
+set region_density 0.60
 
 # Memory self-test: the registers of each macro's collar lie within this depth of its pin edge, and those of the
 # sequencer in the centre column, the logic band between the run store and the response table.

@@ -36,7 +36,7 @@ if {[info exists band_macros]} {
   foreach {path master} $south_row {
     set unit [lindex [split $path .] 0]
     lassign [box_of $path] lx ly ux uy
-    set depth [expr {[dict get $unit_area_1_5 $unit] / (($ux - $lx) * $place_density)}]
+    set depth [expr {[dict get $unit_area_1_5 $unit] / (($ux - $lx) * $region_density)}]
     set south_depth [expr {max($south_depth, $uy + $depth)}]
     lappend regions $unit [list $unit] [list $lx $uy $ux [expr {$uy + $depth}]]
   }
@@ -44,7 +44,7 @@ if {[info exists band_macros]} {
   foreach {path master} $north_row {
     set unit [lindex [split $path .] 0]
     lassign [box_of $path] lx ly ux uy
-    set depth [expr {max($band_clearance_min, [dict get $unit_area_1_5 $unit] / (($ux - $lx) * $place_density))}]
+    set depth [expr {max($band_clearance_min, [dict get $unit_area_1_5 $unit] / (($ux - $lx) * $region_density))}]
     set north_depth [expr {min($north_depth, $ly - $depth)}]
     lappend regions $unit [list $unit] [list $lx [expr {$ly - $depth}] $ux $ly]
   }
@@ -55,7 +55,7 @@ if {[info exists band_macros]} {
   set centre_x [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2}]
   set centre_area 0.0
   foreach unit $centre_units {
-    set centre_area [expr {$centre_area + [dict get $unit_area_1_5 $unit] / $place_density}]
+    set centre_area [expr {$centre_area + [dict get $unit_area_1_5 $unit] / $region_density}]
   }
   set height [expr {$north_depth - $south_depth}]
   set width [expr {$centre_area / $height}]
