@@ -25,7 +25,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - DR-3
      - A drifting scratch broken once a track makes a child each track. Children held until the root closes exhaust the 256 ids after 255 tracks.
      - serious
-     - A child is folded into its root at the second boundary after the merge, and its id and alias entry are freed at the next.
+     - A child is folded into its root at the second boundary after the merge. Its number is free once the fold has been issued, and its alias entry is removed at the next boundary.
      - ``ids``
    * - DR-4
      - Runs on X, Y, X back to back: the third reads X at the edge of the first's write, and a one-stage forward does not cover it.
@@ -284,3 +284,25 @@ Release 1.6 lays the design of release 1.5 out again for a 3 mm slot. One review
      - minor
      - Three staggered rows of 16 clusters (48), with a cluster that falls on a band macro moved beside it. The worst distance is then about 182 um.
      - ``make check-spares LEVEL=hds_top_3mm`` on the finished layout
+
+Release 1.7 changes the grouper. Its two cases were found with the inputs below on the RTL of releases 1.5 and 1.6, and the bench now runs each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-35
+     - 200 one-set objects in one track close at the boundary after the next, and the track after that opens 100 new ones. The closed numbers came back only at the boundary after their close, so 44 runs found no number (``OVF_IDS`` 44, ``LOSS``) with at most 200 objects open. A run that found no number was dropped even when one had come free since.
+     - serious
+     - A number is free once its close or fold has been issued. New objects take the numbers free at the boundary first, then the folded ones and then the closed ones, each kind in ascending order, and a run waits for a number that its boundary's folds and closes will free (Grouper, Object numbers).
+     - ``numbers``, and ``make grouper-bench`` at GROUP_WINDOW 2 and 8
+   * - DR-36
+     - One-set runs at every second position, each touching exactly the two runs of the track before, at GROUP_WINDOW 2 (and three-set runs touching three at GROUP_WINDOW 3). Each run took four grouper cycles, because the store was read one run ahead of a full window and a run could not be compared with an entry loaded in the same cycle, so the run FIFO overflowed (``OVF_RUNFIFO`` 38 by the seventh track) while no window overflowed.
+     - serious
+     - The store is read up to four runs ahead of a full window into a queue behind its capture register, and a run is compared with the entry loaded in the same cycle and with the stored run after it, so such a run takes one grouper cycle (Grouper, Window).
+     - ``window_pairs``, ``window_full``, and ``make grouper-bench`` at GROUP_WINDOW 2, 3 and 8

@@ -107,7 +107,7 @@ The chip's clock tree must therefore treat each clock pin of the block as one si
 
 The median is taken over the clk_core registers outside the skew schedule and must stay at or below 3.0 ns at the slow corner. The skew schedule clocks the 512-word macro pins 1.0 ns early and the slices 0.5 ns early, and their capture registers, the filter states and the forward sums up to 0.4 ns late (``runs/skew_schedule.tsv``). It is internal to the block and needs nothing from the chip. The Liberty views give the whole range of the tree, the scheduled macro pins included, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk_core``. A chip tool that balances the block to either end of that range would place the port budgets wrong by up to about 1.3 ns, so the sink delay must be set to the reference figure.
 
-Both resets are asynchronous and active low, and are synchronized inside the block. Either can be asserted alone, and the interface document gives the outcome (Resets). A core reset does not clear the response table, so the host loads it once after power-up.
+Both resets are asynchronous and active low, and are synchronized inside the block. Either can be asserted alone, and the interface document gives the outcome (Resets). The response table has no reset, and a core reset can leave a waiting table write performed or not, while a memory test leaves test patterns in it (interface, Resets and Memory self-test). The host therefore reloads the table after a core reset and after a memory test.
 
 Power
 -----
@@ -182,7 +182,7 @@ Memory self-test
 
 The production test runs the memory self-test over APB after the scan test, with ``clk_core`` at 150 MHz and both resets released:
 
-1. Release ``rst_core_n`` and ``apb_presetn`` and leave ``CTRL.ENABLE`` at 0. Wait until ``STATUS.SWEEP_DONE`` reads 1 (516 clk_core cycles after the core reset ends). Both record ports are idle, since no set has been taken.
+1. Release ``rst_core_n`` and ``apb_presetn`` and leave ``CTRL.ENABLE`` at 0. Wait until ``STATUS.SWEEP_DONE`` reads 1. The sweep ends 518 clk_core edges after the first edge at which ``rst_core_n`` is sampled high (interface, Sample sets and tracks). Both record ports are idle, since no set has been taken.
 2. Write ``BIST_CTRL`` with 0x0000_0001. An access that ends with ``apb_pslverr`` low has started the test.
 3. Read ``BIST_STATUS`` until ``DONE`` reads 1. The test takes 10,248 clk_core cycles from the start to ``DONE``, 68.3 us at 150 MHz.
 4. ``FAIL`` at 0 passes the memories. Otherwise bits 25:16 name the failing macros, and ``BIST_MASKn`` and ``BIST_ADDRn`` give each one's failing bits and first failing address. The macro numbers are listed in the interface document.

@@ -112,7 +112,11 @@ Sample sets and tracks
 
 A sample set is presented when ``smp_valid`` is high at a rising clock edge. ``smp_track`` high on a presented set marks the first set of a new track (a strobe set). ``smp_track`` is ignored in cycles without ``smp_valid``. Sets are taken one per cycle at most, with no stall.
 
-Processing follows three states. After a core reset, or when the configuration asks for a clear, the block runs the clear sweep for 516 cycles and takes no sets. It then idles until a strobe set. At each strobe set, a configuration that the core has received since the previous strobe set becomes active. If that configuration has ``CLEAR`` set, a new clear sweep starts and the strobe set is not taken. Otherwise the block processes from this set on if ``ENABLE`` is set, and idles if not. While processing, every presented set is taken. A configuration write completed on APB at least 64 clk_core cycles before a strobe set takes effect at that strobe set. Strobe sets that arrive during a sweep are ignored, so a configuration that arrives then waits for the first strobe set after it. A strobe set that stops processing ends the open run and queues a track boundary.
+Processing follows three states. After a core reset, or when the configuration asks for a clear, the block runs the clear sweep for 516 cycles and takes no sets. It then idles until a strobe set. At each strobe set, a configuration that the core has received since the previous strobe set becomes active. If that configuration has ``CLEAR`` set, a new clear sweep starts and the strobe set is not taken. Otherwise the block processes from this set on if ``ENABLE`` is set, and idles if not. While processing, every presented set is taken. A configuration write completed on APB at least 64 clk_core cycles before a strobe set takes effect at that strobe set. Strobe sets that arrive during a sweep are ignored, so a configuration that arrives then waits for the first strobe set after it. A strobe set that stops processing ends the open run and queues a track boundary, and a strobe set that starts processing also queues a track boundary.
+
+Counted at the ports, with edge 0 the first rising edge of clk_core at which ``rst_core_n`` is sampled high after a core reset, the clear sweep holds the core from edge 2 to edge 518, and the first strobe set that can be taken is the one presented at edge 518. After a strobe set presented at edge s that applies ``CLEAR``, the sweep runs from edge s + 1, and the first strobe set that can be taken is the one presented at edge s + 517. After a memory self-test, the sweep starts at the edge at which ``DONE`` sets (edge d, so a status copy made at edge d + 1 is the first to read it), and the first strobe set that can be taken is the one presented at edge d + 516.
+
+Each strobe set that queues a boundary costs the block at least three cycles of grouping, so tracks of one or two sets lose boundaries to a full run FIFO even without flagged sets. The rate promise (one set per cycle, with no run or boundary lost while no run overlaps more previous runs than the window holds) holds for tracks of at least 570 sets. That bound is derived for the worst boundary, at which 16 objects are folded and 240 close, with runs ending every second cycle in the track after it (specification, Grouper). Shorter tracks are outside the promise.
 
 The first track processed after a clear sweep is the learning track. No sample is flagged in it, and the background filters use a shift of 2 in place of ``SHIFT``.
 
@@ -131,13 +135,13 @@ A defect record is produced when an object closes. Objects and their closing are
      - meaning
    * - 63:56
      - ``runs``
-     - number of runs in the object, saturating at 255
+     - number of runs in the object, where a run ends after 1,024 sets, saturating at 255
    * - 55:44
      - ``peak``
-     - largest positive residual of the object, bits 15:4
+     - largest positive residual of the object in any of the four channels, whatever ``MASK`` holds, bits 15:4
    * - 43:28
      - ``size``
-     - integrated intensity scaled by the table coefficient, saturating at 65535
+     - integrated intensity (the sum of the four channels' sums of positive residuals, whatever ``MASK`` holds) scaled by the table coefficient, saturating at 65535
    * - 27:24
      - ``type``
      - bits 31:28 of the response table word
@@ -160,12 +164,12 @@ A haze record is ``{haze_ch3, haze_ch2, haze_ch1, haze_ch0}``, the 16-bit haze e
 - no record has been given yet in this track, or b minus the bin of the last record, modulo 512, lies between 1 and 255;
 - fewer than 512 records have been given in this track.
 
-At a strobe set the judgement above is made first, and the track's record state is then cleared. After a clear sweep there is no previous taken set. A bin that the angle jumps over gives no record. Under dither or backward steps a bin gives at most one record in a track. The haze FIFO holds 8 records, counting the one presented at the port, and a record that finds it full is dropped and counted (``OVF_HAZE``).
+At a strobe set the judgement above is made first, and the track's record state is then cleared. After a clear sweep there is no previous taken set. A bin that the angle jumps over gives no record. Under dither or backward steps a bin gives at most one record in a track. The haze FIFO holds 8 records, counting the one presented at the port. A record that finds 8 records held is dropped and counted (``OVF_HAZE``), even if one leaves in the same cycle.
 
 Register map
 ------------
 
-Every access has one wait state at least (``apb_pready`` is low in the first cycle of the access phase), and read data always comes from a register. Addresses not listed read as 0, ignore writes and end with ``apb_pslverr`` low. Unused bits of a register read as 0.
+Every access has one wait state at least (``apb_pready`` is low in the first cycle of the access phase), and read data always comes from a register. Addresses not listed read as 0, ignore writes and end with ``apb_pslverr`` low. A write to a read-only register has no effect. A write to ``INFO`` ends as a read of it does. A write to a read-only core register ends in the APB domain, as a write to an unlisted address does, with ``apb_pslverr`` low, and does not reach the core, so it completes even while the core is in reset, where a read of the same register ends with ``apb_pslverr`` high. Unused bits of a register read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +183,7 @@ Every access has one wait state at least (``apb_pready`` is low in the first cyc
      - ``CTRL``
      - rw
      - 0x0
-     - 0: ``ENABLE``, process sets. 1: ``CLEAR``, writing 1 requests a clear sweep, and it reads 1 until the request has been sent to the core
+     - 0: ``ENABLE``, process sets. 1: ``CLEAR``, writing 1 requests a clear sweep, and it reads 1 until the request has been sent to the core. Writing 0 does not withdraw a request that has not been sent
    * - 0x004
      - ``SHIFT``
      - rw
@@ -255,7 +259,7 @@ Releases 1.0 to 1.4 have no memory self-test: there 0x140, 0x144 and 0x180 .. 0x
 
 Release 1.0 has no ``MINRES`` registers: there 0x030 .. 0x03C read as 0 and ignore writes, and the flag rule is that of ``MINRESn`` at 0. Addresses 0x024 .. 0x02C are unmapped in both releases. Releases 1.0 to 1.2 have no ``DISCARD`` and no ``DISCARDED``. There bit 27 of a table word is stored and read back with no effect, and ``STATUS`` bit 11 reads 0.
 
-Registers marked core are held in the clk_core domain and reached through the crossing. A read of a status register copies that one register in the core at one clock edge and returns the copy, so a 32-bit counter is always read whole. An event in the cycle of the copy may or may not be counted in it. ``SETS``, the overflow counters, ``LOSS`` and the sticky flags are cleared by a core reset and at the start of every clear sweep, and an overflow in the cycle that a sweep starts is not recorded. ``SWEEP_DONE`` is cleared when a sweep starts and set when it ends. ``LEARN`` is set while the learning track runs and ``ACTIVE`` while sets are taken. ``LOSS`` is set by the first overflow event of any kind. ``DISCARDED`` is set by the first discarded object and cleared with the sticky flags, and a discard in the cycle that a clear sweep starts is not recorded. It is not an overflow flag and does not set ``LOSS``. A discard is recorded in the cycle that the classifier captures the object's table word (C5), two clk_core cycles before the cycle in which a drop of the same object at C6 would be counted. Around a sweep start, a discard can therefore be missed while the drop of an earlier object is counted after the start.
+Registers marked core are held in the clk_core domain and reached through the crossing. A read of a status register copies that one register in the core at one clock edge and returns the copy, so a 32-bit counter is always read whole. An event in the cycle of the copy may or may not be counted in it. A set presented at edge k and taken is counted in ``SETS`` in every copy made at edge k + 3 or later. A record dropped at a full output FIFO is counted in every copy made from the second edge after the edge at which it would have entered the FIFO (a record that enters an empty FIFO at edge j is presented at the port from edge j on). ``SETS``, the overflow counters, ``LOSS`` and the sticky flags are cleared by a core reset and at the start of every clear sweep, and an overflow in the cycle that a sweep starts is not recorded. ``SWEEP_DONE`` is cleared when a sweep starts and set when it ends. ``LEARN`` is set while the learning track runs and ``ACTIVE`` while sets are taken. ``LOSS`` is set by the first overflow event of any kind. ``DISCARDED`` is set by the first discarded object and cleared with the sticky flags, and a discard in the cycle that a clear sweep starts is not recorded. It is not an overflow flag and does not set ``LOSS``. A discard is recorded in the cycle that the classifier captures the object's table word (C5), two clk_core cycles before the cycle in which a drop of the same object at C6 would be counted. Around a sweep start, a discard can therefore be missed while the drop of an earlier object is counted after the start.
 
 A table access holds ``apb_pready`` low until the core has performed it. The table has one port, shared with the classifier, and the classifier goes first: the access takes the first cycle in which the classifier does not read, and the order is decided by that cycle. A record classified in the same cycle as a table write, or earlier, uses the old word, and any later record the new one. The host is expected to load the table while no object closes, for example with ``ENABLE`` low.
 
@@ -330,7 +334,7 @@ Every read is compared with its expected word. The miscompare is the read word X
 
 When the last comparison has been made and the macros are back on their functional pins, ``BUSY`` clears and ``DONE`` sets at one clock edge. The core then runs the clear sweep and idles until a strobe set, as after a core reset, and the first track processed after it is the learning track. The configuration is not sent again. ``DONE``, ``FAIL``, the fail flags, the masks and the first addresses keep their values until the next accepted start or a core reset. The test leaves test patterns in every macro, so the host must reload the response table before it enables processing.
 
-While the test runs, no set is taken (strobe sets are ignored), ``dfct_valid`` and ``haze_valid`` stay low, and table accesses end with ``apb_pslverr`` high, read data 0 and no effect. Status accesses, the self-test registers included, work. A configuration write completes on APB and is sent to the core, which keeps it and applies it at the first strobe set after the clear sweep that follows the test. A ``START`` write ends with ``apb_pslverr`` high. A table access that starts after ``BUSY`` has been read as 0 completes normally.
+While the test runs, no set is taken (strobe sets are ignored), ``dfct_valid`` and ``haze_valid`` stay low, and table accesses end with ``apb_pslverr`` high, read data 0 and no effect. Status accesses, the self-test registers included, work. While the test runs, the fail flags, masks and first addresses show the miscompares found so far. A configuration write completes on APB and is sent to the core, which keeps it and applies it at the first strobe set after the clear sweep that follows the test. A ``START`` write ends with ``apb_pslverr`` high. A table access that starts after ``BUSY`` has been read as 0 completes normally.
 
 The test runs from the macros' test pins. Each macro's test enable selects them, and it changes only in a clock cycle in which no access enable of the macro, functional or test, is high, and with none high in the cycle before and the cycle after. Functional accesses of every macro are held off from the cycle before the test enable rises to the cycle after it falls.
 

@@ -7,6 +7,234 @@ The block is one flat level, ``hds_top``, in IHP SG13G2. It has ten SRAM macros 
 
 The measured counts are above the estimate for several reasons. The synthesized netlist holds 9,301 flip-flops, of which the entries of the run FIFO and the two output FIFOs make 2,864 and the grouper's object and alias tables 1,152. Every register is kept by name and polarity so that equivalence can pair it with the RTL, and none is merged. The placed layout adds 1,582 tie cells for the macros' tied BIST and delay pins and the reset pins of the flip-flops without a reset, and about 6,100 buffers and inverters from port buffering, repair and the scan enable tree. The scan flip-flops replace the plain ones one for one and add area, not cells. Finish adds the clock tree with its delay cells and gates, the reset trees and 523 hold buffers. The window changes the count by about 300 cells a step, so no value in the accepted range comes near the estimate (run record *Choice of GROUP_WINDOW*).
 
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_ch0`` .. ``u_ch3``
+     - ``hds_channel``
+     - input register, background tracker and the residual and flag operands of one channel, with its profile macro
+   * - ``u_runb``
+     - ``hds_run_builder``
+     - sequencer (sweep, tracks, active configuration, position), flag combine, runs, run FIFO
+   * - ``u_group``
+     - ``hds_grouper``
+     - run store, compare window, object numbers, merges, folds and closes
+   * - ``u_obj0`` .. ``u_obj3``
+     - ``hds_obj_slice``
+     - one 32-bit slice of the object records, with its macro
+   * - ``u_class``
+     - ``hds_classifier``
+     - log ratios, response table, size and type, defect FIFO
+   * - ``u_haze``
+     - ``hds_haze_out``
+     - haze record rule and haze FIFO
+   * - ``u_bist``
+     - ``hds_bist``
+     - memory self-test sequencer (Release 1.5), with a collar ``hds_bist_collar`` beside each macro
+   * - ``u_apb``
+     - ``hds_apb_regs``
+     - APB slave and configuration registers (clk_apb)
+   * - ``u_cdc``
+     - ``hds_cdc``
+     - configuration transfer, status and table access between the domains, status counters
+
+The macros, clock gates and synchronizers are reached through wrappers: ``hds_sram_2p_512x32``, ``hds_sram_2p_256x32``, ``hds_sram_1p_512x32``, ``hds_clock_gate`` (sg13g2_slgcp_1 with its test enable on ``scan_en``), ``hds_sync`` (two flip-flops) and ``hds_reset_sync`` (asynchronous assertion, two-flop release, bypassed under ``scan_en``). The package ``hds_pkg`` holds the sizes, among them ``GROUP_WINDOW`` (planned 4, accepted 2 to 8, set to 2 as the value nearest the planned cell count). Each entry of the run FIFO and of the two output FIFOs is written through its own clock gate, so its bits need no hold mux.
+
+Pipeline
+--------
+
+Each stage is named by the clock edge at which its registers load, counted from the input register of the set (E0). The stages are those of release 1.4 (Release 1.4, Channel pipeline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - channel
+     - run builder and sequencer
+   * - E0
+     - input register (sample), profile read address and enable
+     - valid, strobe and angle registered
+   * - E1
+     - profile port A samples the bin
+     - take, bin, shift, learning, sweep and position decided and registered (broadcast ``ctl``)
+   * - E2
+     - read data captured beside the macro pins (``cap``), sample plus dither, the dither generator steps
+     -
+   * - E3
+     - profile stage: the captured word or the forwarded word that replaces it
+     -
+   * - E4
+     - filter state (``filt_est``, ``filt_mad``), residual ``x - e`` and MAD with the set's K and MINRES
+     -
+   * - E5
+     -
+     - flags (product and compares on the transport stage), positive residuals, position and ``MASK`` registered
+   * - E6
+     -
+     - run registers loaded, an ended run or a boundary written into the run FIFO
+
+The latency from the input register to the residual flag at the run builder is 5 cycles, the limit of the specification.
+
+Sequencer
+---------
+
+The sequencer in ``u_runb`` decides at E1 for each presented set whether it is taken. Its states are sweep, idle and processing, as the interface document describes. A clear sweep lasts 516 cycles: 4 cycles in which write-backs already in flight finish, then one write of zero to every profile word, bin 0 first. The filter state of every channel is discarded at the start of a sweep, the dither generators are reloaded, and the status counters are cleared. After the sweep the sequencer idles until a strobe set. The cycles of a sweep, counted at the ports, are given in the interface document (Sample sets and tracks).
+
+At a strobe set the configuration that ``u_cdc`` has delivered since the previous strobe set becomes active. The active configuration travels with the set: the shift, K and MINRES values are broadcast at E1 with the set and move with it to E4, and ``MASK`` is applied at E5 to the sets taken under it. A track boundary is queued in the run FIFO at every strobe set at which processing was on before the set or is on from the set, so a strobe set that starts processing queues one too. The learning track is the first track processed after a sweep. In it no flag is raised and the filters use a shift of 2.
+
+The sequencer also keeps the position of each taken set, by the rule in the interface document, and passes it with the set to E5.
+
+Background tracker
+------------------
+
+Each channel keeps, for each of 512 bins, a 16-bit haze estimate and a 16-bit mean absolute deviation (MAD). The profile word of a bin is ``{estimate, mad}`` with the estimate in bits 31:16. A visit is a sequence of taken sets in one bin with no taken set of another bin between them. Idle cycles and pauses in processing do not end a visit. The state of a visit is held in the filter registers, loaded from the profile at the first set of the visit and written back through port B when the visit ends.
+
+For a taken set with sample x, let e and m be the estimate and MAD before the set, s the shift (``SHIFT``, or 2 in the learning track) and r the dither value of the set. Then:
+
+- residual ``res = x - e``, a signed 17-bit value;
+- positive residual ``pres = max(res, 0)`` and deviation ``d = |res|``, both 16 bits;
+- new estimate ``e' = e + ((x + r - e) >>> s)``, with an arithmetic (flooring) shift;
+- new MAD ``m' = m + ((d_prev + r - m) >>> s)`` while a visit of the bin continues, where ``d_prev`` is the deviation of the taken set before it; at the first set of a visit ``m' = m``;
+- flag, outside the learning track, when ``res > 0``, ``16 * res > K * m`` and ``res > MINRES``, with K the channel's 8-bit threshold multiple (4 fraction bits) and MINRES its 16-bit minimum residual.
+
+The residual and the flag use e and m as they stand before the set's update. Neither update leaves the 0 to 65535 range, so no clamp is needed. The MAD takes one step for each set of a visit after the first, from the deviation of the set before it, and the deviation of the last set of a visit is not used. This keeps the MAD update two adders long.
+
+The dither value lets a 16-bit state settle on the mean of its input. Without it, an estimate 40 below a steady level with a shift of 6 never moves, because each step floors to zero. Each channel has a 16-bit Galois LFSR, shifting right with taps 0xB400 (the taps are applied when the bit shifted out is 1). It is loaded with 0x1D2B, 0x3A5C, 0x4E71 and 0x6B93 for channels 0 to 3 at a core reset and at every sweep start, and steps once at every taken set. The dither value r of a set is the LFSR value before its step, masked to its low s bits. The same r is added to the sample ahead of the estimate update and to the deviation in the MAD update.
+
+The profile is read through port A at E1 for every presented set and captured at E2 beside the macro pins. The filter's state input is the filter registers if the set continues a visit, otherwise the newest write-back in flight to the same bin, otherwise the captured word (Release 1.4, Forwarding of write-backs in flight). The estimate update closes in one cycle from E4 to E4, the first of the two register loops of the design.
+
+Residual detector
+-----------------
+
+At E4 each channel registers the residual and the MAD of the state used for the set, with the set's K and MINRES. The product ``K * m`` and both compares are formed from these registers on the transport stage and load the run builder's flag registers at E5, each channel's flag ANDed with its ``res > MINRES`` compare (Release 1.4, Channel flag). The run builder combines the four flags with ``MASK``: a set is flagged when a channel enabled in ``MASK`` flags. With every ``MINRESn`` at 0 the minimum residual changes nothing, because a flag already implies ``res > 0``.
+
+Run builder
+-----------
+
+A run is a sequence of flagged taken sets in one track. It ends at the first taken set that is not flagged, at a strobe set, or after 1,024 sets. A cycle without a taken set does not end a run. A run carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - meaning
+   * - ``start``, ``stop``
+     - 12, 12
+     - positions of its first and last set
+   * - ``sum0`` .. ``sum3``
+     - 20 each
+     - sums of the positive residuals of the four channels, saturating at 2^20 - 1
+   * - ``peak``
+     - 12
+     - largest positive residual of any channel in the run, bits 15:4
+   * - ``cont``
+     - 1
+     - the run continues the run before it
+
+The sums and the peak take all four channels, whatever ``MASK`` holds. A run cut by a strobe set or by the length limit while the next taken set is flagged is continued by the run that starts at that set (``cont``). At a strobe set the next set is the strobe set itself. A continuation joins the object of the run before it, so a defect on the track seam, or one longer than 1,024 sets, stays one object and counts one run for every 1,024 sets. A sweep clears any pending cut.
+
+Ended runs and track boundaries enter the run FIFO (16 entries) at E6. A boundary rides on the run that the strobe set ended, or takes an entry of its own. A run that finds 15 or more entries in use is dropped and counted (``OVF_RUNFIFO``), so a boundary always finds an entry while runs alone fill the FIFO. A boundary whose run is dropped takes an entry of its own, and a boundary that finds the FIFO full is lost and counted, so two tracks are then grouped as one. Runs end at most every second cycle except at cuts.
+
+The run builder also gives the grouper the position against which it may retire previous-track runs: the start of the run at the head of the FIFO, else the start of the open run, else the position of the last taken set. It gives none while a track boundary is at the head of the FIFO.
+
+Grouper
+-------
+
+Objects have numbers 0 to 255. Each number is free, an open object (a root), a child (an object merged into a root and not yet folded), or closed at the last boundary. The run store is one 2P 512x32 macro in two halves of 256 runs. The runs of the current track are written in order into one half, while the runs of the previous track are read in order from the other. A store word is ``{object[7:0], stop[11:0], start[11:0]}``.
+
+Comparison. Two runs overlap when their position ranges overlap or touch, so a previous run p and the current run c overlap when ``p.start <= c.stop + 1`` and ``p.stop + 1 >= c.start``. For each current run, in queue order, the grouper forms a list of candidate objects: first, for a continuation, the object of the run grouped just before it; then the objects of the previous-track runs that overlap it, in position order, at most ``GROUP_WINDOW`` of them. If more previous runs overlap it, only the first ``GROUP_WINDOW`` are used and one window overflow is counted (``OVF_WINDOW``). Every candidate is taken to its root through the alias table.
+
+Joining and merging. With no candidate, the run opens a new object and takes a number by the rule below. Otherwise the run joins the root of the first candidate. Each later candidate with another root is merged into that root, one merge per cycle: an alias entry from the other root (the child) to the joined root is written, every alias entry that pointed to the child is re-pointed to the root in the same cycle, and window entries carrying the child's number are renamed at once. Store words are renamed as they are read. The run's sums are then added to the root's record, the root is marked as joined in this track, and the store word ``{root, stop, start}`` is written. A run beyond the 256th stored run of its track is grouped but not stored, and counted (``OVF_STORE``). A dropped run is not stored and does not count. A run therefore costs one object read and one write, however many objects it meets.
+
+Object numbers. A number is in use from the run that opens its object until the object's close is issued, or, for a child, until its fold is issued. A new object takes, in this order: the lowest number that was free at the last track boundary and has not been taken since; when none is left, the lowest number folded at that boundary; then the lowest number closed at that boundary. This is the order in which the folds and closes of the boundary are issued, so the numbers that a track hands out do not depend on how far the folds and closes have got. A number folded or closed at the boundary is handed out only once its fold or close has been issued, and a run that needs it waits in the group stage until then. A run is dropped and counted (``OVF_IDS``) only when no number is free and none is left to be folded or closed at this boundary. While no more than 256 numbers are in use, which counts an object merged into another until its fold, no run is dropped for want of a number.
+
+Alias table. The table has 16 entries. An entry is written by a merge and names the child and its root. It is read to take a candidate or a store word to its root, and its root is re-pointed when that root becomes a child itself. It lives three boundaries: the child is folded at the second boundary after the merge, and the entry is removed at the third. A merge that finds the table full is not made. The two objects stay apart and close as two records, the event is counted once for the run (``OVF_ALIAS``) and sets ``LOSS``, and the run joins the first candidate's root.
+
+Window. The window holds up to ``GROUP_WINDOW`` previous runs in position order. Each cycle it retires runs that end more than one position behind the retire position given by the run builder, and loads one run from the store. A current run is compared once every previous run that could overlap it has been loaded, or the window is full. Since retirement counts from the oldest run not yet grouped, a previous run is never retired before every current run it overlaps has been compared. The store is read up to four runs ahead of a full window into a queue of four words behind its capture register (``store_word``), and the window loads from the head of that queue. A run is compared with the window as it stands after the cycle's retirement and load, and with the stored run after the one loaded, so it is compared in the cycle in which its last overlapping previous run loads. A window overflow is counted when the window is full and the next stored run overlaps the run as well.
+
+Rate. A run without merges costs the grouper one cycle once the queue holds the previous runs that it meets, and a run with m merges m + 2 cycles. Runs end at most every second cycle except at cuts, which leaves at least 25% margin, and the 16-entry run FIFO absorbs the cuts and the cycles of a merge. Runs that meet exactly ``GROUP_WINDOW`` previous runs at their densest spacing (one-set runs every second position at window 2, runs of 2W - 3 sets every 2W - 2 positions at window W) took one cycle each in the compare and group stages at ``GROUP_WINDOW`` 2, 3, 4 and 8 (run record *Release 1.7*).
+
+Track boundary. The grouper handles a boundary when it reaches it in the run FIFO, after every fold and close of the previous boundary has been issued:
+
+1. The alias entries of the children folded at the previous boundary are removed, and the numbers that were folded or closed there and not taken since join the free numbers.
+2. Children whose merge is two boundaries old are folded into their roots, in ascending number order. A fold reads the child's record and adds it into the root's (sums saturating, start by minimum, stop by maximum, runs saturating, peak by maximum). The other alias entries age by one boundary.
+3. Every open root that no run of the finished track joined closes, in ascending number order. Its record goes to the classifier.
+4. The halves swap, the window empties, and the joined marks are cleared.
+
+At the second boundary after a merge no store word can still carry the child's number, which is why the fold waits until then. A root always closes after its folds, since a root that gained a child in a track was joined in that track. A long object keeps one number. The folds and closes take the cycles in which no run is issued to the object slices, one operation a cycle, and a fold takes two (fold read, fold add). A boundary is handled at the eighth clock edge after its strobe set when nothing is ahead of it in the run FIFO and the folds and closes of the boundary before have all been issued. With nothing to fold or close it takes three cycles, so tracks of one or two sets lose boundaries (``OVF_RUNFIFO``), and tracks of three sets or more do not. With F folds and C closes it takes 2F + C + 3 cycles, one more for each run issued meanwhile. The record of a close is presented at the port 12 cycles after the close is issued when the defect FIFO has room.
+
+The worst boundary holds 16 folds and 240 closes, since the folded children and the closing roots share the 256 numbers. Its folds and closes are issued within 275 cycles of its handling when no run is issued meanwhile, and the last record is presented 294 clock edges after the strobe set. Runs of the next track ending every second cycle take at most every second cycle, which doubles that to about 570 edges. These figures assume a run FIFO with nothing ahead of the boundary, the previous boundary's work issued, and a defect FIFO with room, and they are derived from the design's cycle counts, not measured on the worst case.
+
+Object accumulator
+------------------
+
+The 128-bit object record is held in four 2P 256x32 macros, one 32-bit slice each, with each add and compare inside one slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - bits 31:20
+     - bits 19:0
+   * - 0
+     - ``start``, by minimum
+     - ``sum0``
+   * - 1
+     - ``stop``, by maximum
+     - ``sum1``
+   * - 2
+     - ``runs``, saturating at 4095
+     - ``sum2``
+   * - 3
+     - ``peak``, by maximum
+     - ``sum3``
+
+The grouper sends each slice one operation per cycle at most: new (write the run's values, no read), add (read, add the run, write), fold read (read a child into an operand register), fold add (read the root, add the operand, write) and close (read, send to the classifier). The operation is registered at the slice (S0), port A samples the number at S1, the word is captured beside the macro pins at S2, the merged value is registered at S3 in the forward-sum register (``fwd_rec``), and port B writes it at the next edge. The merge takes the newest of the values written by the three operations before it on the same object (S3, then the two write registers after it), otherwise the captured word. This is the second register loop of the design. A new object may take a number in the cycle after its close or fold read was issued. The new operation writes without reading, so the record that leaves and the one that starts do not mix.
+
+Classifier
+----------
+
+For each closing record the classifier forms the log value of each channel sum, ``L(0) = 0`` and otherwise ``L(s) = 8 * (n + 1) + f``, where n is the index of the leading one of s and f is the three bits below it (zero-filled). The sums are 20 bits, saturating. For each channel c other than ``REFCH``, ``q = min(max(((L(sum_c) - L(sum_ref)) >>> 3) + 4, 0), 7)``. The table address holds the three q in ascending channel order from bits 2:0. The table word gives the type (bits 31:28), ``DISCARD`` (bit 27) and the coefficient (bits 15:0). The integrated intensity I is the sum of the four channel sums of positive residuals, and the size is ``min((I * coefficient) >> 16, 65535)``. ``REFCH`` is taken from the active configuration when the object is classified. The record (interface document) enters the defect FIFO unless the word discards it.
+
+The table is one 1P 512x32 macro. The classifier reads it at most once per cycle. An APB table access takes the port in the first cycle that the classifier leaves free.
+
+Haze output
+-----------
+
+``u_haze`` applies the record rule of the interface document to the bins of the taken sets, in step with the channels, and takes the four estimates from the channels' write registers (``W1``) when a visit ends forward. A leave of a bin always writes the state back, whether or not it gives a record.
+
+Status and overflows
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - overflow
+     - outcome
+   * - run FIFO
+     - the run is dropped; a lost boundary joins two tracks
+   * - window
+     - the run meets only the first ``GROUP_WINDOW`` overlapping previous runs
+   * - alias table
+     - the merge is not made, so the objects stay apart
+   * - object numbers
+     - the run is dropped
+   * - store half
+     - the run is grouped but not stored, so the next track cannot join it
+   * - defect FIFO
+     - the record is dropped
+   * - haze FIFO
+     - the record is dropped
+
+Each has a sticky flag and a 16-bit counter, and the first event of any kind sets ``LOSS``. ``SETS`` counts the sets taken since the last sweep ended and stops at the first event, so a rate failure shows in the workload figure. The counters live in the core side of ``u_cdc``.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -518,29 +746,11 @@ Release 1.4 runs clk_core at 150 MHz (6.667 ns) for a scanner that samples at 15
 Channel pipeline
 ~~~~~~~~~~~~~~~~
 
-At 6.667 ns the profile read and the filter no longer fit the stages of release 1.3, and the channel flag's product no longer fits the filter stage. Release 1.4 therefore spends the spare latency cycle on a register stage between the profile capture register and the filter, and moves the flag's product and compares into the transport stage to the run builder. Each stage below is named by the clock edge at which its registers load, counted from the input register of the set.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - registers that load at this edge
-   * - E0
-     - input register (sample, angle, valid, strobe), profile read address and enable
-   * - E1
-     - profile port A samples the address; set control (take, bin, shift, learn), position
-   * - E2
-     - read data captured beside the macro pins (``cap``), the sample and side band delayed
-   * - E3
-     - profile stage (new in 1.4): the captured word, or the forwarded word that replaces it, with the state select for the filter
-   * - E4
-     - filter state (``filt_est``, ``filt_mad``); the residual ``x - est``, the estimate's MAD, K and MINRES of the set
-   * - E5
-     - the run builder's flag, residual and side-band registers, where the flags are combined with ``MASK``
+At 6.667 ns the profile read and the filter no longer fit the stages of release 1.3, and the channel flag's product no longer fits the filter stage. Release 1.4 therefore spends the spare latency cycle on a register stage between the profile capture register and the filter (E3), and moves the flag's product and compares into the transport stage to the run builder (E4 to E5). The stages are listed in Pipeline.
 
 The latency from the input register to the residual flag at the run builder is 5 cycles, against the limit of 5 (4 in release 1.3). The sample, the set's control, its position, its strobe and valid bits and the active ``MASK``, K and MINRES move one stage further with it, so every set is still judged with the configuration that was active when it entered E1. The records that leave the block are those of release 1.3, one cycle later.
 
-The filter takes as its state the captured profile word at the first sample of a visit to a bin, and its own state register while the visit continues, as in release 1.3. The estimate loop (``est + ((x - est) >>> shift)``) still closes in one cycle from E4 to E4.
+The filter takes as its state the captured profile word at the first sample of a visit to a bin, and its own state register while the visit continues, as in release 1.3. The estimate update (Background tracker) still closes in one cycle from E4 to E4.
 
 Channel flag
 ~~~~~~~~~~~~
@@ -612,7 +822,7 @@ The setup uncertainty of 0.25 ns leaves 6.417 ns a cycle, from which the 5% dera
      - 6.667 - 3.3 - 0.25 = 3.12 ns from the launching register to the pin
      - the record data leave through each FIFO's read multiplexer from its read pointer and entries, which sit beside the pins, and setup repair sizes that multiplexer
 
-The grouper and the classifier keep their cycles. A run still costs the grouper 1.5 cycles without merges and m + 2 cycles with m merges, so the rate margin of the specification holds as it was derived, counted in cycles, and the workload run must still give one set per cycle.
+The grouper and the classifier keep their cycles (Grouper, Rate), which are counted in cycles and hold at any clock, and the workload run must still give one set per cycle.
 
 Skew schedule of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
