@@ -24,8 +24,11 @@ module hds_grouper
   localparam int W = GROUP_WINDOW;
   localparam int PICK_W = $clog2(W);
   localparam int SLOT_W = $clog2(ALIAS_ENTRIES);
-  localparam int COUNT_W = $clog2(W + 2);
   localparam int HALF_W = $clog2(STORE_HALF);
+
+  // stored runs read ahead of the window, held in a queue behind the capture register
+  localparam int AHEAD = 4;
+  localparam int COUNT_W = $clog2(W + AHEAD + 1);
 
   typedef struct packed {
     logic cont;
@@ -67,21 +70,27 @@ module hds_grouper
   logic [W-1:0][POS_W-1:0] window_start;
   logic [W-1:0][POS_W:0] window_reach;
   logic [W-1:0][ID_W-1:0] window_id;
-  logic [W-1:0] window_over;
+  logic [W:0] entry_over;
+  logic [W-1:0] shifted_over;
+  logic window_passed;
+  logic overflow;
+  logic [W-1:0] joined_valid;
+  logic [W-1:0] joined_over;
   logic [W-1:0] leading;
   logic unbroken;
   logic [W-1:0] shifted_valid;
-  logic [W-1:0][POS_W-1:0] shifted_start;
-  logic [W-1:0][POS_W:0] shifted_reach;
   logic [W-1:0][ID_W-1:0] shifted_id;
   logic [W-1:0] place;
-  logic window_full;
+  logic joined_full;
   logic [POS_W:0] reach;
   logic [POS_W-1:0] retire_key;
   logic retire_active;
   logic [1:0] behind;
   logic retire;
   logic load;
+  logic load_behind;
+  logic [1:0] ahead_over;
+  logic next_valid;
   logic next_over;
   logic none_left;
   logic ready;
@@ -94,11 +103,15 @@ module hds_grouper
   logic rd_pending;
   logic [31:0] store_word;
   logic store_word_valid;
-  logic [ID_W-1:0] store_id;
-  logic [POS_W-1:0] store_stop;
-  logic [POS_W-1:0] store_start;
-  logic [ALIAS_ENTRIES-1:0] store_hit;
-  logic [ID_W-1:0] store_root;
+  logic [AHEAD-1:0] ahead_valid;
+  logic [AHEAD-1:0][31:0] ahead_word;
+  logic [AHEAD-1:0] ahead_kept;
+  logic [AHEAD-1:0] ahead_place;
+  logic [ID_W-1:0] load_id;
+  logic [POS_W-1:0] load_stop;
+  logic [POS_W-1:0] load_start;
+  logic [ALIAS_ENTRIES-1:0] load_hit;
+  logic [ID_W-1:0] load_root;
   logic [ID_W-1:0] loaded_id;
   logic read;
   logic [HALF_W:0] read_count;
@@ -233,9 +246,9 @@ module hds_grouper
 
   // compare
   assign reach = {1'b0, compare_stop} + 1'b1;
-  assign store_id = store_word[31:24];
-  assign store_stop = store_word[23:12];
-  assign store_start = store_word[11:0];
+  assign load_id = ahead_word[0][31:24];
+  assign load_stop = ahead_word[0][23:12];
+  assign load_start = ahead_word[0][11:0];
 
   // retire against the oldest run not yet compared, one run per cycle
   assign retire_active = compare_valid || (retire_ok && !marker_held);
@@ -249,10 +262,35 @@ module hds_grouper
 
   assign retire = behind[0];
 
-  // the run is compared with the window as it stands after this cycle's retirement
+  // window refill from the head of the queue
   always_comb begin
+    shifted_valid = window_valid;
+    shifted_id = window_id;
+    if (retire) begin
+      shifted_valid = window_valid >> 1;
+      for (int i = 0; i < W - 1; i++) begin
+        shifted_id[i] = window_id[i+1];
+      end
+    end
+  end
+
+  assign load = ahead_valid[0] && !shifted_valid[W-1];
+  assign place = load ? (~shifted_valid & {shifted_valid[W-2:0], 1'b1}) : '0;
+
+  // the run meets the window as it stands after this cycle's retirement and load. each entry is compared where
+  // it stands and the results move with the retirement, so no compare waits for the shift
+  always_comb begin
+    for (int k = 0; k < W; k++) begin
+      entry_over[k] = {1'b0, window_start[k]} <= reach;
+    end
+    entry_over[W] = 1'b0;
+    for (int j = 0; j < 2; j++) begin
+      ahead_over[j] = {1'b0, ahead_word[j][11:0]} <= reach;
+    end
     for (int i = 0; i < W; i++) begin
-      window_over[i] = shifted_valid[i] && ({1'b0, shifted_start[i]} <= reach);
+      shifted_over[i] = retire ? entry_over[i+1] : entry_over[i];
+      joined_valid[i] = shifted_valid[i] || place[i];
+      joined_over[i] = shifted_valid[i] ? shifted_over[i] : place[i] && ahead_over[0];
     end
   end
 
@@ -260,46 +298,36 @@ module hds_grouper
   always_comb begin
     unbroken = 1'b1;
     for (int i = 0; i < W; i++) begin
-      unbroken = unbroken && window_over[i];
+      unbroken = unbroken && joined_over[i];
       leading[i] = unbroken;
     end
   end
 
-  assign window_full = shifted_valid[W-1];
-  assign next_over = {1'b0, store_start} <= reach;
-  assign none_left = !store_word_valid && !rd_en && !rd_pending && read_count == prev_count;
+  assign joined_full = shifted_valid[W-1] || place[W-1];
+  assign next_valid = load ? ahead_valid[1] : ahead_valid[0];
+  assign next_over = load ? ahead_over[1] : ahead_over[0];
+  assign none_left = !next_valid && !store_word_valid && !rd_en && !rd_pending && read_count == prev_count;
 
-  // a loaded run beyond this one means no later previous run can meet it
-  assign ready = compare_valid && !(retire && behind[1])
-                 && (|(shifted_valid & ~window_over) || (store_word_valid ? (!next_over || window_full) : none_left));
+  // a loaded word that this run has passed retires first
+  assign load_behind = {1'b0, load_stop} + 1'b1 < {1'b0, compare_start};
+
+  // a later word beyond this run means no later previous run can meet it
+  assign ready = compare_valid && !(retire && behind[1]) && !(load && load_behind)
+                 && (|(joined_valid & ~joined_over) || (next_valid ? (!next_over || joined_full) : none_left));
   assign advance = ready && (!group_valid || done);
 
-  // window refill
-  always_comb begin
-    shifted_valid = window_valid;
-    shifted_start = window_start;
-    shifted_reach = window_reach;
-    shifted_id = window_id;
-    if (retire) begin
-      shifted_valid = window_valid >> 1;
-      for (int i = 0; i < W - 1; i++) begin
-        shifted_start[i] = window_start[i+1];
-        shifted_reach[i] = window_reach[i+1];
-        shifted_id[i] = window_id[i+1];
-      end
-    end
-  end
-
-  assign load = store_word_valid && !shifted_valid[W-1];
-  assign place = load ? (~shifted_valid & {shifted_valid[W-2:0], 1'b1}) : '0;
+  // no overflow while an entry or the loaded word lies beyond the run. after a lost boundary the words need not
+  // be in order, and a later word that meets the run is then not counted
+  assign window_passed = |(shifted_valid & ~shifted_over);
+  assign overflow = !window_passed && !(load && !ahead_over[0]) && joined_full && next_valid && next_over;
 
   always_comb begin
-    store_root = '0;
+    load_root = '0;
     for (int e = 0; e < ALIAS_ENTRIES; e++) begin
-      store_hit[e] = alias_valid[e] && alias_child[e] == store_id;
-      store_root = store_root | (store_hit[e] ? alias_root[e] : '0);
+      load_hit[e] = alias_valid[e] && alias_child[e] == load_id;
+      load_root = load_root | (load_hit[e] ? alias_root[e] : '0);
     end
-    loaded_id = |store_hit ? store_root : store_id;
+    loaded_id = |load_hit ? load_root : load_id;
     if (merge && loaded_id == merge_child) begin
       loaded_id = join_id;
     end
@@ -343,13 +371,13 @@ module hds_grouper
 
     if (i < W - 1) begin : g_move
       always_ff @(posedge span_clk) begin
-        window_start[i] <= place[i] ? store_start : window_start[i+1];
-        window_reach[i] <= place[i] ? {1'b0, store_stop} + 1'b1 : window_reach[i+1];
+        window_start[i] <= place[i] ? load_start : window_start[i+1];
+        window_reach[i] <= place[i] ? {1'b0, load_stop} + 1'b1 : window_reach[i+1];
       end
     end else begin : g_last
       always_ff @(posedge span_clk) begin
-        window_start[i] <= store_start;
-        window_reach[i] <= {1'b0, store_stop} + 1'b1;
+        window_start[i] <= load_start;
+        window_reach[i] <= {1'b0, load_stop} + 1'b1;
       end
     end
 
@@ -362,8 +390,8 @@ module hds_grouper
     end
   end
 
-  // run store; reads stay at most one run ahead of a full window
-  assign read = read_count != prev_count && (outstanding <= COUNT_W'(W) || retire) && !boundary;
+  // run store; reads stay at most AHEAD runs ahead of a full window, which the queue holds
+  assign read = read_count != prev_count && (outstanding < COUNT_W'(W + AHEAD) || retire) && !boundary;
 
   always_ff @(posedge clk) begin
     if (!mac_rst_n) begin
@@ -433,8 +461,47 @@ module hds_grouper
       outstanding <= '0;
     end else begin
       rd_pending <= rd_en;
-      store_word_valid <= rd_pending || (store_word_valid && !load);
+      store_word_valid <= rd_pending;
       outstanding <= outstanding + read - retire;
+    end
+  end
+
+  // queue of stored words; a captured word always enters it, and the head loads into the window
+  always_comb begin
+    ahead_kept = load ? ahead_valid >> 1 : ahead_valid;
+    ahead_place = store_word_valid ? (~ahead_kept & {ahead_kept[AHEAD-2:0], 1'b1}) : '0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_valid <= '0;
+    end else if (flush) begin
+      ahead_valid <= '0;
+    end else if (boundary) begin
+      ahead_valid <= '0;
+    end else begin
+      ahead_valid <= ahead_kept | ahead_place;
+    end
+  end
+
+  for (genvar i = 0; i < AHEAD; i++) begin : g_ahead
+    logic word_clk;
+
+    hds_clock_gate u_word_gate (
+      .clk    (clk),
+      .en     (ahead_place[i] || (load && i < AHEAD - 1)),
+      .test_en(scan_en),
+      .gclk   (word_clk)
+    );
+
+    if (i < AHEAD - 1) begin : g_move
+      always_ff @(posedge word_clk) begin
+        ahead_word[i] <= ahead_place[i] ? store_word : ahead_word[i+1];
+      end
+    end else begin : g_last
+      always_ff @(posedge word_clk) begin
+        ahead_word[i] <= store_word;
+      end
     end
   end
 
@@ -567,7 +634,11 @@ module hds_grouper
     );
 
     always_ff @(posedge cand_clk) begin
-      cand_id[j] <= advance ? shifted_id[j] : join_id;
+      if (!advance) begin
+        cand_id[j] <= join_id;
+      end else begin
+        cand_id[j] <= place[j] ? loaded_id : shifted_id[j];
+      end
     end
   end
 
@@ -921,7 +992,7 @@ module hds_grouper
       ev_ids <= 1'b0;
       ev_store <= 1'b0;
     end else begin
-      ev_window <= advance && window_full && store_word_valid && next_over;
+      ev_window <= advance && overflow;
       ev_alias <= merging && pending_any && !alias_space;
       ev_ids <= drop;
       ev_store <= issue && write_count[HALF_W];
