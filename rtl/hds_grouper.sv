@@ -277,8 +277,8 @@ module hds_grouper
   assign load = ahead_valid[0] && !shifted_valid[W-1];
   assign place = load ? (~shifted_valid & {shifted_valid[W-2:0], 1'b1}) : '0;
 
-  // The run is compared with the window as it stands after this cycle's retirement and load, and with the word
-  // after the loaded one. Each entry is compared where it stands, and the results move with the retirement.
+  // the run meets the window as it stands after this cycle's retirement and load. each entry is compared where
+  // it stands and the results move with the retirement, so no compare waits for the shift
   always_comb begin
     for (int k = 0; k < W; k++) begin
       entry_over[k] = {1'b0, window_start[k]} <= reach;
@@ -316,8 +316,8 @@ module hds_grouper
                  && (|(joined_valid & ~joined_over) || (next_valid ? (!next_over || joined_full) : none_left));
   assign advance = ready && (!group_valid || done);
 
-  // No overflow while an entry or the loaded word lies beyond the run. After a lost boundary the words need not
-  // be in order, and a later word that meets the run is not counted then.
+  // no overflow while an entry or the loaded word lies beyond the run. after a lost boundary the words need not
+  // be in order, and a later word that meets the run is then not counted
   assign window_passed = |(shifted_valid & ~shifted_over);
   assign overflow = !window_passed && !(load && !ahead_over[0]) && joined_full && next_valid && next_over;
 
