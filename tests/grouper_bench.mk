@@ -54,7 +54,8 @@ $(addprefix grouper-bench-,$(GROUPER_WINDOWS)): grouper-bench-%: $(RTL_FILES) $(
 
 # Each faulty copy of the grouper must fail the run named here at its window, with the message named here, not
 # with a build error or a time-out.
-GROUPER_FAULTS := grouper_numbers_next_boundary grouper_drop_while_draining grouper_closed_before_folded
+GROUPER_FAULTS := grouper_numbers_next_boundary grouper_drop_while_draining grouper_closed_before_folded \
+  grouper_window_read_one_ahead grouper_window_two_ahead grouper_window_overflow_held
 grouper_numbers_next_boundary_WINDOW := 2
 grouper_numbers_next_boundary_RUN := numbers
 grouper_numbers_next_boundary_CAUGHT := defect record [0-9]* is .*, expected
@@ -64,6 +65,15 @@ grouper_drop_while_draining_CAUGHT := defect record [0-9]* is .*, expected
 grouper_closed_before_folded_WINDOW := 2
 grouper_closed_before_folded_RUN := numbers
 grouper_closed_before_folded_CAUGHT := defect record [0-9]* is .*, expected
+grouper_window_two_ahead_WINDOW := 3
+grouper_window_two_ahead_RUN := window_full
+grouper_window_two_ahead_CAUGHT := unexpected defect record
+grouper_window_read_one_ahead_WINDOW := 2
+grouper_window_read_one_ahead_RUN := window_pairs
+grouper_window_read_one_ahead_CAUGHT := counter 0x108 is [1-9][0-9]*, expected 0
+grouper_window_overflow_held_WINDOW := 3
+grouper_window_overflow_held_RUN := window_full
+grouper_window_overflow_held_CAUGHT := counter 0x10c is [0-9]*, expected
 
 .PHONY: $(addprefix grouper-bench-selftest-,$(GROUPER_FAULTS))
 grouper-bench-selftest: $(addprefix grouper-bench-selftest-,$(GROUPER_FAULTS))
