@@ -1178,6 +1178,45 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - 
      - :doc:`release_1_6`
+   * - grouper-runs-1
+     - bench and model of 602ce87 with the trunk's RTL (52c97c2), ``make grouper-bench``
+     - numbers fails at windows 2 and 8, window_pairs at 2, window_full at 3; window_pairs and window_full pass at 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`grouper_runs`
+   * - grouper-runs-2
+     - 232d4fc with the grouper of grp32 at fcec0dd, ``make grouper-bench`` and its self-test, ``tests/run_bench.sh``
+     - the twelve runs and the three grouper runs pass at every window, six faults caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`grouper_runs`
+   * - mutants-fcec0dd
+     - f657b3f with the grouper of grp32 at fcec0dd, ``signoff run --only design,bench,coverage,mutants``
+     - PASS: lines 99.9%, branches 99.6%, mutants 29 of 30 and 19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`grouper_runs`
 
 ``signoff.csv`` holds the recorded figures of both levels that the trunk builds, ``hds_top_150`` and ``hds_top_3mm``, as ``signoff-16`` wrote them (the strip's equal those of ``signoff-15``). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 
@@ -1196,3 +1235,5 @@ The runs before pass-1 were made from the working tree while the RTL and the flo
 ``bist_flow.rst`` gives the first layouts of release 1.5, with the memory self-test, and their power at the self-test's activity, and ``release_1_5.rst`` is the record of release 1.5, with ``census_1_5`` its census.
 
 ``forward_bench.rst`` gives the forward bench and the flag latency test of release 1.4, and the faults of the forwarding and of the flag register that they catch.
+
+``grouper_runs.rst`` gives the bench runs of the object number and window rate rules, with their results on the trunk's grouper and on the changed one, the faults they catch and the mutant check.

@@ -71,7 +71,7 @@ The main open items of the trunk follow. The release notes list every item by re
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check, which holds the die, core, macros and pins to those of release 1.1; the reset check on the RTL and the placed netlist, the scan shift and the reset synchronizer testbench; the bench's runs in the four-state simulator; the forward bench and the flag latency test; the grouper boundary proof, the result gate proof and the profile write proof; the memory self-test against faulty macro models; the bench and model of release 1.4 on the current RTL; the quiet-cycle assertion's self-test; each with its self-test; and for `hds_top_3mm` the flow through placement, sign-off's early checks and the floorplan check (its self-test runs in `make signoff`) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check, which holds the die, core, macros and pins to those of release 1.1; the reset check on the RTL and the placed netlist, the scan shift and the reset synchronizer testbench; the bench's runs in the four-state simulator; the forward bench and the flag latency test; the grouper boundary proof, the result gate proof and the profile write proof; the memory self-test against faulty macro models; the bench and model of release 1.4 on the current RTL; the grouper's runs at three windows; the quiet-cycle assertion's self-test; each with its self-test; and for `hds_top_3mm` the flow through placement, sign-off's early checks and the floorplan check (its self-test runs in `make signoff`) |
 | `make signoff` | builds and signs off both levels, `hds_top_150` and `hds_top_3mm`: synthesis once; for each level the flow to GDS, the views and the own checks on the routed layout (clock tree, hold buffers, schedule, the four-state reset check on the netlist, scan shift through every chain, equivalence of the finished netlist with the placed one, the written constraints, the pin table, clock latency, timing exceptions, constants and ties, spare cells, the global-route stop, the floorplan check, each with its self-test), for the strip also that its pins equal those of release 1.1 and its finished layout that of release 1.5 (`make strip-compare`); then the design's own checks once (the reset check on the RTL, reset synchronizers, the table reset bench, the reset comparison with release 1.3, the object number, result gate and profile write proofs, the forward bench, the flag latency test, the memory self-test against faulty macro models, the bench of release 1.4 and its copies against 899b3e5, each with its self-test); the sign-off command on each level; the strip's census with its self-test and that of the gating table. `SIGNOFF_FLAGS=--record` writes the recorded figures anew |
 | `LEVEL=hds_top_3mm` | selects the second level for a flow target, for example `make place LEVEL=hds_top_3mm`, `make check-floorplan LEVEL=hds_top_3mm` or `make finish LEVEL=hds_top_3mm`; the default is `hds_top_150` |
 | `make views` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC in `build/hds_top/views` (`build/hds_top_3mm/views` for `hds_top_3mm`); stops unless both written SDCs pass their check |
@@ -82,6 +82,7 @@ The main open items of the trunk follow. The release notes list every item by re
 | `make signoff-bist-power` | sign-off's power and IR checks on the finished layout at the memory self-test's activity (`-D window=bist`), into `build/signoff-bist-power-LEVEL` |
 | `make bist-enable-slack` | a report of each test enable's data checks at the slow corner, with its hold slack against the slow Liberty's 0.91 ns |
 | `make mbist-faults`, `make bench-1-4` | the self-test against faulty macro models; the bench and model of release 1.4 on the current RTL |
+| `make grouper-bench` | the bench runs `numbers` and `window_pairs` at GROUP_WINDOW 2 and 8 and `window_full` at 3 and 8, each window built from a copy of the package (`runs/grouper_runs.rst`) |
 | `make congestion-global-route` | the heat map of the global route and the use of the tiles along the pin edge of each macro, in the rows and in the band |
 | `make pin-table` | writes `doc/pins.rst` from the abstract (`doc/pins_3mm.rst` with `LEVEL=hds_top_3mm`) |
 | `make spare-table` | writes `doc/spares.rst`, the spare clusters, from the finished layout (`doc/spares_3mm.rst` with `LEVEL=hds_top_3mm`) |
