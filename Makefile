@@ -225,7 +225,7 @@ ci-levels: $(addprefix ci-level-,$(OTHER_LEVELS))
 ci: signoff-ci ci-flow equivalence early check-floorplan check-floorplan-selftest checks bench-sim bench-sim-selftest \
   forward-bench forward-bench-selftest flag-latency flag-latency-selftest prove-grouper prove-grouper-selftest \
   prove-result-gate prove-result-gate-selftest prove-profile-write prove-profile-write-selftest mbist-faults \
-  mbist-faults-selftest quiet-cycles-selftest bench-1-4 bench-1-4-selftest grouper-bench grouper-bench-selftest ci-levels
+  mbist-faults-selftest quiet-cycles-selftest grouper-bench grouper-bench-selftest ci-levels
 
 # The whole sign-off from the sources: both levels to GDS and their hand-off views, each level's own checks on its
 # routed layout, the design's own checks once, the command on each level, and the strip's census. SIGNOFF_FLAGS=
@@ -242,8 +242,8 @@ LAYOUT_CHECKS_hds_top_150 := pin-table-unchanged
 DESIGN_CHECKS := xcheck xcheck-selftest xcheck-bist-selftest reset-sync reset-sync-selftest table-reset \
   table-reset-selftest reset-compare reset-compare-selftest prove-object-id prove-object-id-selftest prove-result-gate \
   prove-result-gate-selftest forward-bench forward-bench-selftest flag-latency flag-latency-selftest \
-  prove-profile-write prove-profile-write-selftest mbist-faults mbist-faults-selftest quiet-cycles-selftest bench-1-4 \
-  bench-1-4-selftest bench-1-4-copies grouper-bench grouper-bench-selftest
+  prove-profile-write prove-profile-write-selftest mbist-faults mbist-faults-selftest quiet-cycles-selftest grouper-bench \
+  grouper-bench-selftest
 
 .PHONY: level-checks
 level-checks:

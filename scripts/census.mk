@@ -119,6 +119,11 @@ RESET_NEW += u_bist.arrived=asynchronous u_bist.asks_start=asynchronous u_bist.b
   u_*.u_*_bist.bist_en=none u_*.u_*_bist.bist_read=none u_*.u_*_bist.bist_write=none \
   u_*.u_*_bist.bist_access=none u_*.u_*_bist.late_rst_n=none u_*.u_*_bist.bist_addr=none \
   u_*.u_*_bist.addr_?=none u_*.u_*_bist.inject*=none u_*.u_*_bist.pattern*=none
+# Release 1.7 adds the grouper's read-ahead queue and the state of the number hand-out: the queue's valid bits, the
+# class being handed out and whether the closed numbers are exhausted have an asynchronous reset, the queued words
+# have none, and the count of outstanding reads has one more bit.
+RESET_NEW += u_group.offer=asynchronous u_group.free_closed=asynchronous u_group.ahead_valid=asynchronous \
+  u_group.ahead_word=none u_group.outstanding=asynchronous
 reset_compare_command = python3 -B scripts/reset_compare.py --before $(1) --after $(2) $(foreach rename,$(RESET_RENAMES),--rename '$(rename)') \
   $(foreach gone,$(RESET_GONE),--gone '$(gone)') $(foreach new,$(RESET_NEW),--new '$(new)')
 

@@ -1,3 +1,5 @@
+# Outside make signoff and CI: the model of release 1.4 keeps that release's rule for object numbers, so its run ids
+# fails on the grouper of release 1.7 as the change intends. The three targets last passed together at 52c97c2.
 # The bench and model of release 1.4, unchanged, on the current RTL, in Verilator. The copies in
 # tests/release_1_4 are those of the release commit, which bench-1-4-copies compares when the history holds it.
 BENCH_1_4 := build/checks/bench_1_4
