@@ -36,7 +36,7 @@ Open items:
 - No check here measures crosstalk or electromigration on the clock trunk, and sign-off's routing check holds the trunk's nets to the layer spacing, not to their double spacing. (trunk)
 - The tree holds the registers back with delay cells so that the macros can be clocked early, which adds some variation pessimism to paths that do not share them. (trunk)
 - The four-state reset check runs on the RTL, where an unknown condition takes the else branch, and on the placed (CI) and routed (``make signoff``) netlists, where the kit's cell models carry unknowns gate by gate. Both cover one reset sequence with one set of traffic. (trunk)
-- The grouper takes 1.5 cycles for a run without merges and m + 2 cycles for one with m merges, counted in cycles and unchanged at 150 MHz. Runs end at most every second cycle except at cuts, which leaves 25% margin, and the 16-entry run FIFO absorbs the cuts. A track boundary lost to a full run FIFO joins two tracks, and grouping in the next track then degrades, as the specification states. (trunk)
+- The grouper took 1.5 cycles for a run without merges and m + 2 cycles for one with m merges, which leaves 25% margin against runs that end every second cycle, but a run that met a full window of previous runs took four cycles, so such runs at their densest spacing overflowed the run FIFO at GROUP_WINDOW 2 and 3. Release 1.7 mends it (Release 1.7 below). A track boundary lost to a full run FIFO joins two tracks, and grouping in the next track then degrades, as the specification states. (trunk)
 - The profile write-backs in flight are forwarded by address alone, without valid bits. This is correct because the clear sweep after every reset fills the three write registers. The filter state is forwarded only on a real leave. (trunk)
 
 Release 1.1
@@ -349,3 +349,30 @@ Open items:
 - ``make signoff`` does not run the equivalence of the placed netlist with the RTL for this level. It ran once (``equivalence-3mm-1``).
 - CI runs this level's floorplan check without its self-test, which ``make signoff`` runs.
 - The new level's pins are held by their sides and their order along each edge, not by a recorded table as the strip's are.
+
+Release 1.7
+-----------
+
+Release 1.7 changes the grouper of both levels (specification, Grouper: Object numbers, Window and Rate; record ``runs/release_1_7.rst``). An object number is free again once its close or fold has been issued, and new objects take the numbers free at the boundary, then the folded and then the closed ones, each kind lowest first, so 200 closing objects no longer leave 44 runs of the next track without a number. The store is read up to four runs ahead of a full window, and a run is compared with the entry loaded in the same cycle, so a run that meets exactly ``GROUP_WINDOW`` previous runs takes one cycle. The bench gains the runs ``numbers``, ``window_pairs`` and ``window_full`` (``runs/grouper_runs.rst``), ``make signoff`` runs the self-test of the clock tree, hold buffer and schedule checks on each level, and the comparison with the strip of release 1.5 and the bench of release 1.4 leave ``make signoff`` and CI. The placement density is 0.55, since 0.60 left the global route over on both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - verdict
+   * - ``layout-17-1``
+     - both levels from the mended RTL at placement density 0.55, in a working tree
+     - strip routed to GDS (setup +0.288 ns, hold +0.062 ns fast, 56,333 cells, its clock tree, hold buffer and schedule checks passed); ``hds_top_3mm`` routed globally without overflow once
+   * - ``layout-17-2``
+     - ``hds_top_3mm`` with its band macros sized at 0.60, and with Metal3 at 0.35
+     - global route over at 5 and 7 gcells, the flow stops
+   * - ``signoff-17-strip``
+     - the sign-off command on the strip's layout of ``layout-17-1``
+     - 28 checks passed, among them slack (setup +0.243 ns, hold +0.028 ns), gatesim, equiv, rtl, crossings, power (72.8 mW), ir, routing, antenna, mutants and coverage; drc and lvs could not run because the GDS had not been written, and record failed as it must, since the recorded figures are those of release 1.5 (synthesized cells 43,321 against 41,086, cell area 1,157,531 against 1,118,800 um2, wire length 4.04 against 3.73 m, excepted endpoints 5,830 against 5,814). SIGNOFF FAIL
+
+Open items:
+
+- Release 1.7 is not signed off. ``hds_top_3mm`` stops at the global route, and ``make signoff`` has not run on either level, so the layouts of releases 1.5 and 1.6 (commit 52c97c2) stay the delivered ones. (trunk)
+- The bench holds that full-window runs lose nothing at their densest spacing, which two cycles a run would also meet. The one-cycle grouping was measured with a monitor outside the project (``window-rate-1``). (trunk)
+

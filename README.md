@@ -2,7 +2,7 @@
 
 Tikopia-HDS is the four-channel haze and defect separator of a wafer-surface scanner's detection ASIC. It takes one set of four 16-bit samples, a spindle angle and a track strobe per cycle at 150 MHz, keeps a background profile of 512 bins per channel, flags samples that stand out from it, groups flagged runs of neighbouring tracks into objects and classifies each object through a response table, where a table word can mark an object as one to discard. It sends 64-bit defect and haze records, and the host configures it over APB on its own clock. It is one flat block, `hds_top`, in IHP SG13G2, with ten SRAM macros, taken from RTL to GDS here. Release 1.5 is a full-layer revision of release 1.4 that adds a memory built-in self-test of the ten macros (March C- with a solid and a checkerboard background, at speed on `clk_core`, controlled over APB). Release 1.4 ran `clk_core` at 150 MHz (6.667 ns) in place of the 120 MHz of release 1.3. The function, the registers of release 1.4, the pins, outline, macro places, modes and every target of release 1.5 are those of release 1.4.
 
-The trunk builds two levels from one checkout and one synthesized netlist: `hds_top_150`, the 4:1 strip of release 1.5, and `hds_top_3mm`, release 1.6, the same design laid out for a 3.07 mm slot (specification, Release 1.6: a derivative for a 3 mm slot).
+The trunk builds two levels from one checkout and one synthesized netlist: `hds_top_150`, the 4:1 strip, and `hds_top_3mm`, the same design laid out for a 3.07 mm slot (specification, Release 1.6: a derivative for a 3 mm slot). The trunk now holds release 1.7, which changes the grouper on both levels: an object number is free again once its close or fold has been issued, and a run that meets a full window of previous runs is grouped in one cycle (specification, Grouper). **Release 1.7 is not signed off.** Its strip routes and meets its own checks, but `hds_top_3mm` stops at the global route with overflow (Status of release 1.7 below). The signed-off layouts are those of releases 1.5 (strip) and 1.6 (`hds_top_3mm`), which commit 52c97c2 rebuilds, and the Targets table gives their figures.
 
 ![Routed layout of hds_top_3mm, release 1.6](runs/layout_3mm.png)
 
@@ -12,7 +12,7 @@ Design tools: see [tools/README.rst](tools/README.rst) for the tools and version
 
 ## Targets
 
-The figures of both levels come from the sign-off run `signoff-16` of commit 1e0708d, `make signoff SIGNOFF_FLAGS=--record` in a clean checkout into an empty build folder, with the own checks of both levels and of the design in the same run (SIGNOFF PASS on each level, 30 checks), and from the release runs named below. The strip's layout in `signoff-16` equals that of release 1.5's sign-off `signoff-15` (DEF and netlist byte for byte, GDS record by record with its dates set aside), so its figures are those of release 1.5. A figure from another run names it. All figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless stated, with `clk_core` at 6.667 ns. The figures of earlier releases are in the release notes (`doc/release_notes.rst`).
+The table gives the signed-off releases 1.5 (strip) and 1.6 (`hds_top_3mm`), whose figures come from the sign-off run `signoff-16` of commit 1e0708d, `make signoff SIGNOFF_FLAGS=--record` in a clean checkout into an empty build folder, with the own checks of both levels and of the design in the same run (SIGNOFF PASS on each level, 30 checks), and from the release runs named below. The strip's layout in `signoff-16` equals that of release 1.5's sign-off `signoff-15` (DEF and netlist byte for byte, GDS record by record with its dates set aside), so its figures are those of release 1.5. A figure from another run names it. All figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless stated, with `clk_core` at 6.667 ns. The figures of earlier releases are in the release notes (`doc/release_notes.rst`).
 
 | target | limit | `hds_top_150` (release 1.5) | `hds_top_3mm` (release 1.6) | source |
 |---|---|---|---|---|
@@ -21,7 +21,7 @@ The figures of both levels come from the sign-off run `signoff-16` of commit 1e0
 | hold, both modes, slow and fast | >= 0 | +0.043 ns (fast), +0.190 ns (slow) | +0.066 ns (fast), +0.245 ns (slow) | sign-off `slack` |
 | clk_core median insertion delay | <= 3.0 ns | 2.550 ns | 2.392 ns | `make check-clock-tree` |
 | skew among unscheduled clk_core flops | <= 0.6 ns | 0.364 ns | 0.341 ns | the same |
-| scheduled offsets | within 1.2 ns of the median, within 100 ps of plan | every one of 24 groups within 44 ps of plan, and each of the 56 macro clock pins (the test clock pins among them) within 100 ps (`runs/skew_schedule.tsv`) | every one of 24 groups within 60 ps of plan, and each of the 56 macro clock pins within 100 ps (`runs/skew_schedule_3mm.tsv`) | `make check-schedule` |
+| scheduled offsets | within 1.2 ns of the median, within 100 ps of plan | every one of 24 groups within 44 ps of plan, and each of the 38 macro clock pins (the test clock pins among them) within 100 ps (`runs/skew_schedule.tsv`) | every one of 24 groups within 60 ps of plan, and each of the 38 macro clock pins within 100 ps (`runs/skew_schedule_3mm.tsv`) | `make check-schedule` |
 | hold buffers | < 8% of standard-cell area | 1.32% | 2.18% | `make check-hold-buffers` |
 | static IR drop per rail, workload | < 3% | 0.078% VDD (0.93 mV), 0.077% VSS (0.92 mV) | 0.093% VDD (1.11 mV), 0.073% VSS (0.87 mV) | sign-off `ir` |
 | static IR drop per rail, self-test | < 3% | 0.095% VDD (1.14 mV), 0.082% VSS (0.98 mV), run `bist-power-1` | 0.103% VDD (1.24 mV), 0.118% VSS (1.41 mV), run `bist-power-2` | `make signoff-bist-power` |
@@ -36,6 +36,23 @@ The figures of both levels come from the sign-off run `signoff-16` of commit 1e0
 
 The design is one flat level, so flat timing across a hierarchy has nothing to judge. Sign-off times the whole flat layout in both modes at all three corners. The sign-off command `signoff`, installed on the machine, is the project's sign-off tool, and only its verdict SIGNOFF PASS signs a level off.
 
+## Status of release 1.7
+
+Release 1.7 changes the grouper's RTL (specification, Grouper: Object numbers, Window and Rate), and both levels need a new layout and a new sign-off with the same limits. Neither has run `make signoff` yet, so release 1.7 is not signed off. The runs so far (`runs/release_1_7.rst`):
+
+| item | `hds_top_150` | `hds_top_3mm` |
+|---|---|---|
+| layout | routed to GDS at placement density 0.55 (run `layout-17-1`) | global route stops with one track of overflow in 5 to 12 gcells around the response table's collar and the channel-1 tile, at densities 0.60 and 0.55 and with Metal3 at 0.35 (runs `layout-17-1`, `layout-17-2`) |
+| setup, func, slow corner | +0.288 ns (flow) | +0.157 ns at global route |
+| hold, fast corner | +0.062 ns (flow) | |
+| clk_core median insertion delay, skew | 2.712 ns, 0.345 ns (`make check-clock-tree`) | |
+| hold buffers | 1.89% (`make check-hold-buffers`) | |
+| schedule | every group within plan (`make check-schedule`) | |
+| placed cells | 56,333 | |
+| sign-off command on the strip's layout | 28 checks passed, among them slack (setup +0.243 ns, hold +0.028 ns), gatesim, equiv, rtl, crossings, power (72.8 mW), ir, routing, antenna, mutants and coverage; drc and lvs could not run because the GDS had not been written, and record failed as it must, since the recorded figures are those of release 1.5 (synthesized cells 43,321 against 41,086, cell area 1,157,531 against 1,118,800 um2, wire length 4.04 against 3.73 m, excepted endpoints 5,830 against 5,814). SIGNOFF FAIL | not run |
+
+The bench's fifteen runs, `make grouper-bench` with its self-test, the grouper boundary proof and the reset comparison pass on the mended RTL, and on the RTL of release 1.6 the runs `numbers`, `window_pairs` and `window_full` fail as they should (`runs/grouper_runs.rst`).
+
 ## Releases
 
 Each release is rebuilt from a checkout of the last commit that builds it, by `make signoff` into an empty build folder. Up to 2e2d46d a build holds a release and the change order on its routed database as two levels. From de6d97d on, the trunk builds `hds_top_150`, which is release 1.4 up to 899b3e5 and release 1.5 after it, and from ee5ffab on it builds `hds_top_3mm`, release 1.6, beside it from the same checkout. Release 1.4 was rebuilt once from 899b3e5 by `make signoff` into an empty build folder (run `rebuild-1-4`, SIGNOFF PASS with 30 checks, its recorded figures met within 2%). The release notes (`doc/release_notes.rst`) give each release's runs, rebuild and open items, and each release has its chapter in the specification.
@@ -47,14 +64,22 @@ Each release is rebuilt from a checkout of the last commit that builds it, by `m
 | 1.2 | c6826c6 | `signoff-11`, `release-4`; rebuilt in `signoff-12` | 2e2d46d | `make signoff` (level `hds_top`) |
 | 1.3 | 5004ae3 | `signoff-12`, `release-5`, `drc-extra-5` | 2e2d46d | `make signoff` (level `hds_top_eco2`, after 1.2) |
 | 1.4 | d2d9f2f | `signoff-13`, `release-6`, `drc-extra-6`; rebuilt in `rebuild-1-4` | 899b3e5 | `make signoff` (level `hds_top_150`) |
-| 1.5 | 6655502 (records 5b76fc5) | `signoff-15`, `release-7`, `drc-extra-7`, `bist-power-1`; rebuilt in `signoff-16`, `release-8` | the trunk | `make signoff` (level `hds_top_150`) |
-| 1.6 | 1e0708d (records ed8ce7c and after) | `signoff-16`, `release-9`, `drc-extra-8`, `bist-power-2` | the trunk | `make signoff` (level `hds_top_3mm`) |
+| 1.5 | 6655502 (records 5b76fc5) | `signoff-15`, `release-7`, `drc-extra-7`, `bist-power-1`; rebuilt in `signoff-16`, `release-8` | 52c97c2 | `make signoff` (level `hds_top_150`) |
+| 1.6 | 1e0708d (records ed8ce7c and after) | `signoff-16`, `release-9`, `drc-extra-8`, `bist-power-2` | 52c97c2 |
+| 1.7 | not signed off | `layout-17-1`, `layout-17-2` | the trunk | `make signoff` (both levels) | `make signoff` (level `hds_top_3mm`) |
 
-Release 1.0 is the block as first signed off (`runs/release_1_0.rst`). Release 1.1 added `MINRES0` .. `MINRES3` (`runs/eco1.rst`), release 1.2 took back area and power and added spare cells (`runs/recovery.rst`), release 1.3 added discard marking by a change in the metal layers alone (`runs/eco2.rst`), release 1.4 ran at 150 MHz (`runs/release_1_4.rst`), release 1.5 added the memory self-test (`runs/release_1_5.rst`) and release 1.6 laid it out for a 3 mm slot (`runs/release_1_6.rst`).
+Release 1.0 is the block as first signed off (`runs/release_1_0.rst`). Release 1.1 added `MINRES0` .. `MINRES3` (`runs/eco1.rst`), release 1.2 took back area and power and added spare cells (`runs/recovery.rst`), release 1.3 added discard marking by a change in the metal layers alone (`runs/eco2.rst`), release 1.4 ran at 150 MHz (`runs/release_1_4.rst`), release 1.5 added the memory self-test (`runs/release_1_5.rst`) release 1.6 laid it out for a 3 mm slot (`runs/release_1_6.rst`) and release 1.7 mends the grouper's object numbers and window rate (`runs/release_1_7.rst`). At 52c97c2 `make signoff` also compares the strip's finished layout with that of release 1.5 (`make strip-compare`) and runs the bench of release 1.4 on the RTL (`make bench-1-4`). Both stay in the tree, outside `make signoff` and CI, because the grouper of release 1.7 changes the strip's layout and the number rule that the bench of release 1.4 expects.
 
 ## Open
 
-The main open items of the trunk follow. The release notes list every item by release, and the record of release 1.6 lists what went unchecked there.
+The main open items of the trunk follow, release 1.7's first.
+
+- Release 1.7 is not signed off: `hds_top_3mm` overflows at the global route, and `make signoff` has not run on either level.
+- The bench checks that full-window runs lose nothing at the densest spacing, which two grouper cycles a run would also meet. The one-cycle grouping was measured with a monitor outside the project (run `window-rate-1`), and a faulty copy that compares a run one cycle after its last entry loads passes every run.
+- The reset comparison and the grouper runs pass, but the equivalence of the mended netlist, the four-state reset check on it, the scan shift and the census were not run on a layout of release 1.7.
+
+The items of the signed-off releases:
+ The release notes list every item by release, and the record of release 1.6 lists what went unchecked there.
 
 - The placed cell count is far above the plan's estimate of 31,000: 52,729 on the strip and 54,641 on `hds_top_3mm`.
 - The memory self-test does not cover port interaction, retention, the write bit masks or the macros' functional pins. No scan test patterns were generated and no fault coverage was measured.
@@ -71,17 +96,17 @@ The main open items of the trunk follow. The release notes list every item by re
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check, which holds the die, core, macros and pins to those of release 1.1; the reset check on the RTL and the placed netlist, the scan shift and the reset synchronizer testbench; the bench's runs in the four-state simulator; the forward bench and the flag latency test; the grouper boundary proof, the result gate proof and the profile write proof; the memory self-test against faulty macro models; the bench and model of release 1.4 on the current RTL; the grouper's runs at three windows; the quiet-cycle assertion's self-test; each with its self-test; and for `hds_top_3mm` the flow through placement, sign-off's early checks and the floorplan check (its self-test runs in `make signoff`) |
-| `make signoff` | builds and signs off both levels, `hds_top_150` and `hds_top_3mm`: synthesis once; for each level the flow to GDS, the views and the own checks on the routed layout (clock tree, hold buffers, schedule, the four-state reset check on the netlist, scan shift through every chain, equivalence of the finished netlist with the placed one, the written constraints, the pin table, clock latency, timing exceptions, constants and ties, spare cells, the global-route stop, the floorplan check, each with its self-test), for the strip also that its pins equal those of release 1.1 and its finished layout that of release 1.5 (`make strip-compare`); then the design's own checks once (the reset check on the RTL, reset synchronizers, the table reset bench, the reset comparison with release 1.3, the object number, result gate and profile write proofs, the forward bench, the flag latency test, the memory self-test against faulty macro models, the bench of release 1.4 and its copies against 899b3e5, each with its self-test); the sign-off command on each level; the strip's census with its self-test and that of the gating table. `SIGNOFF_FLAGS=--record` writes the recorded figures anew |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants; the flow through placement; equivalence of the placed netlist with the RTL; sign-off's early checks; the floorplan and scan check, which holds the die, core, macros and pins to those of release 1.1; the reset check on the RTL and the placed netlist, the scan shift and the reset synchronizer testbench; the bench's runs in the four-state simulator; the forward bench and the flag latency test; the grouper boundary proof, the result gate proof and the profile write proof; the memory self-test against faulty macro models; the grouper's runs at three windows; the quiet-cycle assertion's self-test; each with its self-test; and for `hds_top_3mm` the flow through placement, sign-off's early checks and the floorplan check (its self-test runs in `make signoff`) |
+| `make signoff` | builds and signs off both levels, `hds_top_150` and `hds_top_3mm`: synthesis once; for each level the flow to GDS, the views and the own checks on the routed layout (clock tree, hold buffers, schedule, each with its self-test, the four-state reset check on the netlist, scan shift through every chain, equivalence of the finished netlist with the placed one, the written constraints, the pin table, clock latency, timing exceptions, constants and ties, spare cells, the global-route stop, the floorplan check, each with its self-test), for the strip also that its pins equal those of release 1.1; then the design's own checks once (the reset check on the RTL, reset synchronizers, the table reset bench, the reset comparison with release 1.3, the object number, result gate and profile write proofs, the forward bench, the flag latency test, the memory self-test against faulty macro models, the grouper's runs at three windows, each with its self-test); the sign-off command on each level; the strip's census with its self-test and that of the gating table. `SIGNOFF_FLAGS=--record` writes the recorded figures anew |
 | `LEVEL=hds_top_3mm` | selects the second level for a flow target, for example `make place LEVEL=hds_top_3mm`, `make check-floorplan LEVEL=hds_top_3mm` or `make finish LEVEL=hds_top_3mm`; the default is `hds_top_150` |
 | `make views` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC in `build/hds_top/views` (`build/hds_top_3mm/views` for `hds_top_3mm`); stops unless both written SDCs pass their check |
 | `make first-placement` | the unit regions of the first placement and the lengths and slacks of the long paths (residual transport, run store and table, slice broadcast, records, south inputs, self-test stream), in `build/LEVEL/first_placement` |
-| `make strip-compare` | rebuilds the strip of release 1.5 from its sign-off commit 6655502 and compares the strip's finished DEF and netlist byte for byte and its GDS record by record with the dates set aside (part of `make signoff`) |
+| `make strip-compare` | rebuilds the strip of release 1.5 from its sign-off commit 6655502 and compares the strip's finished DEF and netlist byte for byte and its GDS record by record with the dates set aside (by hand, outside `make signoff` and CI; the layout of release 1.7 differs from it) |
 | `make loop-slack` | the slack into and out of each scheduled register group on the placed layout, from which the loop groups' offsets are set |
 | `make feasibility FEASIBILITY_DEF=... FEASIBILITY_SPEF_SLOW=... FEASIBILITY_SPEF_FAST=...` | a routed layout timed with the constraints of release 1.3 at 6.667 ns, its failing endpoints by class and the slack around each register group (`runs/feasibility_150.rst`) |
 | `make signoff-bist-power` | sign-off's power and IR checks on the finished layout at the memory self-test's activity (`-D window=bist`), into `build/signoff-bist-power-LEVEL` |
 | `make bist-enable-slack` | a report of each test enable's data checks at the slow corner, with its hold slack against the slow Liberty's 0.91 ns |
-| `make mbist-faults`, `make bench-1-4` | the self-test against faulty macro models; the bench and model of release 1.4 on the current RTL |
+| `make mbist-faults`, `make bench-1-4` | the self-test against faulty macro models; the bench and model of release 1.4 on the current RTL, by hand, outside `make signoff` and CI (its run `ids` expects the number rule of releases up to 1.6) |
 | `make grouper-bench` | the bench runs `numbers` and `window_pairs` at GROUP_WINDOW 2 and 8 and `window_full` at 3 and 8, each window built from a copy of the package (`runs/grouper_runs.rst`) |
 | `make congestion-global-route` | the heat map of the global route and the use of the tiles along the pin edge of each macro, in the rows and in the band |
 | `make pin-table` | writes `doc/pins.rst` from the abstract (`doc/pins_3mm.rst` with `LEVEL=hds_top_3mm`) |
