@@ -31,7 +31,7 @@ Every run starts with a learning track of 32 sets in each bin over a steady back
 Results
 -------
 
-The trunk's RTL is 52c97c2. Branch grp32 changed the grouper in two steps: 40e510b frees a number when its close or fold is issued, and fcec0dd reads stored runs up to four ahead of the window into a queue. The branch was then rewritten, and its second step is now c810302, which differs from fcec0dd in comments alone. Every grouper run, the twelve runs and the six faults were run again on c810302 with the same results.
+The RTL before the change is 52c97c2. The grouper changed in two steps: 40e510b frees a number when its close or fold is issued, and fcec0dd reads stored runs up to four ahead of the window into a queue. c810302 differs from fcec0dd in comments alone, and every grouper run, the twelve runs and the six faults were run again on it with the same results.
 
 .. list-table::
    :header-rows: 1

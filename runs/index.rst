@@ -1192,7 +1192,7 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - :doc:`grouper_runs`
    * - grouper-runs-2
-     - 232d4fc with the grouper of grp32 at fcec0dd, ``make grouper-bench`` and its self-test, ``tests/run_bench.sh``
+     - 232d4fc with the grouper of fcec0dd, ``make grouper-bench`` and its self-test, ``tests/run_bench.sh``
      - the twelve runs and the three grouper runs pass at every window, six faults caught
      - 
      - 
@@ -1205,7 +1205,7 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - :doc:`grouper_runs`
    * - mutants-fcec0dd
-     - f657b3f with the grouper of grp32 at fcec0dd, ``signoff run --only design,bench,coverage,mutants``
+     - f657b3f with the grouper of fcec0dd, ``signoff run --only design,bench,coverage,mutants``
      - PASS: lines 99.9%, branches 99.6%, mutants 29 of 30 and 19 of 20
      - 
      - 
@@ -1217,6 +1217,58 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - 
      - :doc:`grouper_runs`
+   * - layout-17-1
+     - the flow of 2078919 (placement density 0.55) in a working tree, both levels
+     - strip: detailed route and finish; hds_top_3mm: global route without overflow once
+     - +0.288
+     - 0
+     - +0.062
+     - +2.181
+     - +0.062
+     - 0 (strip)
+     - 0
+     - 1,157,531
+     - 56,333
+     - :doc:`release_1_7`
+   * - layout-17-2
+     - hds_top_3mm at 2078919 (band macros sized at 0.60), and with Metal3 at 0.35
+     - global route: overflow at 5 and 7 gcells, the flow stops
+     - +0.157 (global route at 0.55)
+     - 0
+     - 
+     - 
+     - 
+     - 5 and 7
+     - 
+     - 
+     - 
+     - :doc:`release_1_7`
+   * - signoff-17-strip
+     - the sign-off command on the strip's layout of layout-17-1
+     - SIGNOFF FAIL: 28 passed; drc and lvs not run (no GDS written); record differs from release 1.5's figures
+     - +0.243
+     - 0
+     - +0.028
+     - 
+     - 
+     - 
+     - 
+     - 1,157,531
+     - 
+     - :doc:`release_1_7`
+   * - window-rate-1
+     - the grouper runs at GROUP_WINDOW 2, 3, 4 and 8 with a monitor bound into the grouper, on fcec0dd and on 52c97c2
+     - one cycle a run in the compare and group stages on fcec0dd; 2.1 to 5.0 on 52c97c2 at 2 and 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_7`
 
 ``signoff.csv`` holds the recorded figures of both levels that the trunk builds, ``hds_top_150`` and ``hds_top_3mm``, as ``signoff-16`` wrote them (the strip's equal those of ``signoff-15``). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 
