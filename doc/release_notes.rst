@@ -369,10 +369,10 @@ Release 1.7 changes the grouper of both levels (specification, Grouper: Object n
      - global route over at 5 and 7 gcells, the flow stops
    * - ``signoff-17-strip``
      - the sign-off command on the strip's layout of ``layout-17-1``
-     - 28 checks passed, among them slack (setup +0.243 ns, hold +0.028 ns), gatesim, equiv, rtl, crossings, power (72.8 mW), ir, routing, antenna, mutants and coverage; drc and lvs could not run because the GDS had not been written, and record failed as it must, since the recorded figures are those of release 1.5 (synthesized cells 43,321 against 41,086, cell area 1,157,531 against 1,118,800 um2, wire length 4.04 against 3.73 m, excepted endpoints 5,830 against 5,814). SIGNOFF FAIL
+     - 28 checks passed, among them slack (setup +0.243 ns, hold +0.028 ns), gatesim, equiv, rtl, crossings, power (72.8 mW), ir, routing, antenna, mutants and coverage; drc and lvs could not run because the GDS had not been written (they passed in a second run on the GDS, ``signoff-17-strip-drc``: drc 3 of 3, lvs 12 of 12), and record failed as it must, since the recorded figures are those of release 1.5 (synthesized cells 43,321 against 41,086, cell area 1,157,531 against 1,118,800 um2, wire length 4.04 against 3.73 m, excepted endpoints 5,830 against 5,814). SIGNOFF FAIL
 
 Open items:
 
 - Release 1.7 is not signed off. ``hds_top_3mm`` stops at the global route, and ``make signoff`` has not run on either level, so the layouts of releases 1.5 and 1.6 (commit 52c97c2) stay the delivered ones. (trunk)
 - The bench holds that full-window runs lose nothing at their densest spacing, which two cycles a run would also meet. The one-cycle grouping was measured with a monitor outside the project (``window-rate-1``). (trunk)
-
+- CI fails on the floorplan checks of both levels (``ci-f00e034``): self-test collar registers outside their boxes on the strip at density 0.55, and the starting-utilization check of ``hds_top_3mm``, which still holds the frozen outline to the netlist of release 1.6. (trunk)

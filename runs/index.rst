@@ -1269,6 +1269,32 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - 
      - :doc:`release_1_7`
+   * - ci-f00e034
+     - ``make -k -j3 -O ci`` on a clean clone of f00e034, machine shared with a sign-off run
+     - FAIL after 1,090 s: the floorplan checks of both levels (collar registers outside their boxes on the strip, starting utilization 52.5% on hds_top_3mm); every other part passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_7`
+   * - signoff-17-strip-drc
+     - ``signoff run --only drc,lvs`` on the strip's GDS of layout-17-1
+     - PASS: drc (3 of 3) and lvs (12 of 12)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`release_1_7`
 
 ``signoff.csv`` holds the recorded figures of both levels that the trunk builds, ``hds_top_150`` and ``hds_top_3mm``, as ``signoff-16`` wrote them (the strip's equal those of ``signoff-15``). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 

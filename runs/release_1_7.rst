@@ -71,10 +71,12 @@ The grouper gained the queue's 128 flip-flops and a second 256-bit search. At th
    * - ``hds_top_3mm``
      - global route passed once at 0.55 with the band macros sized at 0.55 (the same macro places), then overflowed at 5 gcells with them sized at 0.60, and at 7 with Metal3 at 0.35 (run ``layout-17-2``). The overflow lies around the response table's collar (x 1,685 to 1,730 um, y 820 to 885 um) and at the channel-1 tile (x 1,455 to 1,505 um, y 345 to 382 um), one track over on Metal2 to Metal5.
 
-The sign-off command ran on the strip's layout of ``layout-17-1`` (run ``signoff-17-strip``): 28 checks passed, among them slack (setup +0.243 ns, hold +0.028 ns), gatesim, equiv, rtl, crossings, power (72.8 mW), ir, routing, antenna, mutants and coverage; drc and lvs could not run because the GDS had not been written, and record failed as it must, since the recorded figures are those of release 1.5 (synthesized cells 43,321 against 41,086, cell area 1,157,531 against 1,118,800 um2, wire length 4.04 against 3.73 m, excepted endpoints 5,830 against 5,814). SIGNOFF FAIL. This is not ``make signoff`` from a clean checkout, and the own layout checks beyond the clock tree, hold buffer and schedule checks did not run on it.
+The sign-off command ran on the strip's layout of ``layout-17-1`` (run ``signoff-17-strip``): 28 checks passed, among them slack (setup +0.243 ns, hold +0.028 ns), gatesim, equiv, rtl, crossings, power (72.8 mW), ir, routing, antenna, mutants and coverage; drc and lvs could not run because the GDS had not been written (they passed in a second run on the GDS, ``signoff-17-strip-drc``: drc 3 of 3, lvs 12 of 12), and record failed as it must, since the recorded figures are those of release 1.5 (synthesized cells 43,321 against 41,086, cell area 1,157,531 against 1,118,800 um2, wire length 4.04 against 3.73 m, excepted endpoints 5,830 against 5,814). SIGNOFF FAIL. This is not ``make signoff`` from a clean checkout, and the own layout checks beyond the clock tree, hold buffer and schedule checks did not run on it.
 
 Open
 ----
+
+- CI fails (run ``ci-f00e034``, a clean clone of f00e034, ``make -k -j3 -O ci``, 1,090 s). Every part passed but the floorplan checks: on the strip 7 of 84 cells of ``u_ch3.u_prof_bist`` lie up to 17.8 um and 4 of 83 of ``u_obj3.u_rec_bist`` up to 21.2 um outside their boxes at the placement density of 0.55 (with the 20 um inset of ``hds_top_3mm`` 3 cells stayed 17.8 um outside), and on ``hds_top_3mm`` the starting utilization of the frozen outline is 52.5% with the grouper's added cells, where the check asks 52% within one row's share. That check holds the derivation of release 1.6's outline and should hold the area of the netlist that froze it; the frozen cap of 57% holds.
 
 - ``hds_top_3mm`` does not route at the global stage. The next step is to read its congestion map around the table's collar and the channel-1 tile against the grouper's new cells, before another setting is tried.
 - ``make signoff`` has not run on release 1.7, so neither level is signed off, and the integration notes still give the figures of releases 1.5 and 1.6.

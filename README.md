@@ -49,7 +49,7 @@ Release 1.7 changes the grouper's RTL (specification, Grouper: Object numbers, W
 | hold buffers | 1.89% (`make check-hold-buffers`) | |
 | schedule | every group within plan (`make check-schedule`) | |
 | placed cells | 56,333 | |
-| sign-off command on the strip's layout | 28 checks passed, among them slack (setup +0.243 ns, hold +0.028 ns), gatesim, equiv, rtl, crossings, power (72.8 mW), ir, routing, antenna, mutants and coverage; drc and lvs could not run because the GDS had not been written, and record failed as it must, since the recorded figures are those of release 1.5 (synthesized cells 43,321 against 41,086, cell area 1,157,531 against 1,118,800 um2, wire length 4.04 against 3.73 m, excepted endpoints 5,830 against 5,814). SIGNOFF FAIL | not run |
+| sign-off command on the strip's layout | 28 checks passed, among them slack (setup +0.243 ns, hold +0.028 ns), gatesim, equiv, rtl, crossings, power (72.8 mW), ir, routing, antenna, mutants and coverage; drc and lvs could not run because the GDS had not been written (they passed in a second run on the GDS, ``signoff-17-strip-drc``: drc 3 of 3, lvs 12 of 12), and record failed as it must, since the recorded figures are those of release 1.5 (synthesized cells 43,321 against 41,086, cell area 1,157,531 against 1,118,800 um2, wire length 4.04 against 3.73 m, excepted endpoints 5,830 against 5,814). SIGNOFF FAIL | not run |
 
 The bench's fifteen runs, `make grouper-bench` with its self-test, the grouper boundary proof and the reset comparison pass on the mended RTL, and on the RTL of release 1.6 the runs `numbers`, `window_pairs` and `window_full` fail as they should (`runs/grouper_runs.rst`).
 
@@ -75,6 +75,7 @@ Release 1.0 is the block as first signed off (`runs/release_1_0.rst`). Release 1
 The main open items of the trunk follow, release 1.7's first.
 
 - Release 1.7 is not signed off: `hds_top_3mm` overflows at the global route, and `make signoff` has not run on either level.
+- CI fails at this commit (run `ci-f00e034`, 1,090 s, every other part passed): on the strip, at the placement density of 0.55, 7 and 4 registers of two self-test collars lie up to 21 um outside their boxes (a 20 um inset, as on `hds_top_3mm`, still left 3 outside); on `hds_top_3mm` the floorplan check holds the starting utilization to 52% within one row, which the outline frozen in release 1.6 no longer gives with the grouper's added cells (52.5%, under the frozen cap of 57%). The second is a check that assumes the netlist that froze the outline, and it must hold that netlist's figure instead.
 - The bench checks that full-window runs lose nothing at the densest spacing, which two grouper cycles a run would also meet. The one-cycle grouping was measured with a monitor outside the project (run `window-rate-1`), and a faulty copy that compares a run one cycle after its last entry loads passes every run.
 - The reset comparison and the grouper runs pass, but the equivalence of the mended netlist, the four-state reset check on it, the scan shift and the census were not run on a layout of release 1.7.
 
