@@ -293,6 +293,9 @@ puts $report "core_width_um [format %.2f $core_width]"
 puts $report "core_height_um [format %.2f $core_height]"
 puts $report "aspect [format %.2f [expr {$core_width / $core_height}]]"
 puts $report "utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"
+if {[info exists frozen_cell_area]} {
+  puts $report "frozen_utilization_pct [format %.1f [expr {100 * ($frozen_cell_area + $macro_area) / ($core_width * $core_height)}]]"
+}
 if {[info exists table_channel]} {
   puts $report "table_channel_um [format %.1f $table_channel]"
 }

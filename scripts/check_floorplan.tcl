@@ -180,6 +180,12 @@ if {[info exists north_gaps] && $layout_core ne ""} {
   # The report's one decimal allows 0.05 more.
   set target [expr {100 * $core_utilization}]
   set least [expr {$target * (1 - $row_height / [um [$layout_core dy]])}]
+  # a frozen outline is held to the netlist that set it, since a later netlist may start higher
+  if {[dict exists $figures frozen_utilization_pct]} {
+    set starting [dict get $figures frozen_utilization_pct]
+  } elseif {[info exists frozen_cell_area]} {
+    fail "no frozen_utilization_pct in $floorplan_report"
+  }
   if {[info exists starting] && ($starting > $target || $starting < $least - 0.05)} {
     fail "starting utilization $starting% is not [format %g $target]% within one row's share\
       ([format %.2f $least]% to [format %g $target]%)"

@@ -425,8 +425,8 @@ proc write_report {name text lines} {
 set file [open $build_dir/floorplan/floorplan.txt]
 set report [split [string trim [read $file]] \n]
 close $file
-proc with_utilization {report value} {
-  lmap line $report { expr {[lindex $line 0] eq "utilization_pct" ? "utilization_pct $value" : $line} }
+proc with_utilization {report value {figure utilization_pct}} {
+  lmap line $report { expr {[lindex $line 0] eq $figure ? "$figure $value" : $line} }
 }
 write_report utilization_frozen "of the frozen outline" \
   [with_utilization $report [format %.1f [expr {100 * $frozen_utilization_max + 0.5}]]]
@@ -434,10 +434,11 @@ write_report report_section "no utilization_pct in" [lsearch -all -inline -not $
 if {[info exists north_gaps]} {
   lassign $frozen_core frozen_width frozen_height
   set row_share [expr {$row_height / double([$block getDbUnitsPerMicron]) / $frozen_height}]
+  set row_figure [expr {[info exists frozen_cell_area] ? "frozen_utilization_pct" : "utilization_pct"}]
   write_report utilization_rows "within one row's share" \
-    [with_utilization $report [format %.1f [expr {100 * $core_utilization * (1 - 2 * $row_share)}]]]
+    [with_utilization $report [format %.1f [expr {100 * $core_utilization * (1 - 2 * $row_share)}]] $row_figure]
   write_report utilization_over "within one row's share" \
-    [with_utilization $report [format %.1f [expr {100 * $core_utilization + 0.1}]]]
+    [with_utilization $report [format %.1f [expr {100 * $core_utilization + 0.1}]] $row_figure]
 }
 
 # a reference level whose first two south channels trade places, as a changed pin order of release 1.5

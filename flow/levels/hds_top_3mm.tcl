@@ -4,6 +4,9 @@ set build_dir build/hds_top_3mm
 # floorplan
 # The core's width is that of the north row with its channels and ends, and its height whole rows at 52% starting
 # utilization of the release 1.5 netlist. Fixed at the first floorplan of release 1.6; it never grows.
+# cell area of the synthesized netlist of release 1.6 that set the frozen outline, against which the floorplan
+# check holds the 52% start; a later netlist is held only to the frozen cap
+set frozen_cell_area 839673.5
 set frozen_core {3032.64 1307.88}
 set core_width_max 3050.0
 
