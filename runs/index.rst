@@ -1295,6 +1295,19 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - 
      - :doc:`release_1_7`
+   * - floorplan-3mm-17
+     - ``make check-floorplan check-floorplan-selftest LEVEL=hds_top_3mm`` at the commit that holds the frozen outline to the netlist of release 1.6
+     - PASS: start 51.9% on that netlist, every broken input caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_7`
 
 ``signoff.csv`` holds the recorded figures of both levels that the trunk builds, ``hds_top_150`` and ``hds_top_3mm``, as ``signoff-16`` wrote them (the strip's equal those of ``signoff-15``). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 

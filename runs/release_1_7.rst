@@ -77,6 +77,7 @@ Open
 ----
 
 - CI fails (run ``ci-f00e034``, a clean clone of f00e034, ``make -k -j3 -O ci``, 1,090 s). Every part passed but the floorplan checks: on the strip 7 of 84 cells of ``u_ch3.u_prof_bist`` lie up to 17.8 um and 4 of 83 of ``u_obj3.u_rec_bist`` up to 21.2 um outside their boxes at the placement density of 0.55 (with the 20 um inset of ``hds_top_3mm`` 3 cells stayed 17.8 um outside), and on ``hds_top_3mm`` the starting utilization of the frozen outline is 52.5% with the grouper's added cells, where the check asks 52% within one row's share. That check holds the derivation of release 1.6's outline and should hold the area of the netlist that froze it; the frozen cap of 57% holds.
+- Run ``floorplan-3mm-17`` (a working tree at the commit that reports ``frozen_utilization_pct``): ``make check-floorplan LEVEL=hds_top_3mm`` passes with the outline's start of 51.9% on the netlist of release 1.6 and the present netlist under the cap, and its self-test catches every broken input, the two row cases and the frozen cap among them. The strip's collars remain open.
 
 - ``hds_top_3mm`` does not route at the global stage. The next step is to read its congestion map around the table's collar and the channel-1 tile against the grouper's new cells, before another setting is tried.
 - ``make signoff`` has not run on release 1.7, so neither level is signed off, and the integration notes still give the figures of releases 1.5 and 1.6.
