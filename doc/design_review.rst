@@ -304,5 +304,5 @@ Release 1.7 changes the grouper. Its two cases were found with the inputs below 
    * - DR-36
      - One-set runs at every second position, each touching exactly the two runs of the track before, at GROUP_WINDOW 2 (and three-set runs touching three at GROUP_WINDOW 3). Each run took four grouper cycles, because the store was read one run ahead of a full window and a run could not be compared with an entry loaded in the same cycle, so the run FIFO overflowed (``OVF_RUNFIFO`` 38 by the seventh track) while no window overflowed.
      - serious
-     - The store is read up to four runs ahead of a full window into a queue behind its capture register, and a run is compared with the entry loaded in the same cycle and with the stored run after it, so such a run takes one grouper cycle (Grouper, Window).
+     - The store is read up to four runs ahead of a full window into a queue behind its capture register, and a run is compared with the entry loaded in the same cycle and with the stored run after it, so such a run takes 1.5 grouper cycles at GROUP_WINDOW 2, against runs that end every second cycle (Grouper, Window and Rate).
      - ``window_pairs``, ``window_full``, and ``make grouper-bench`` at GROUP_WINDOW 2, 3 and 8

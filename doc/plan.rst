@@ -159,7 +159,7 @@ Alias table. The table has 16 entries. An entry is written by a merge and names 
 
 Window. The window holds up to ``GROUP_WINDOW`` previous runs in position order. Each cycle it retires runs that end more than one position behind the retire position given by the run builder, and loads one run from the store. A current run is compared once every previous run that could overlap it has been loaded, or the window is full. Since retirement counts from the oldest run not yet grouped, a previous run is never retired before every current run it overlaps has been compared. The store is read up to four runs ahead of a full window into a queue of four words behind its capture register (``store_word``), and the window loads from the head of that queue. A run is compared with the window as it stands after the cycle's retirement and load, and with the stored run after the one loaded, so it is compared in the cycle in which its last overlapping previous run loads. A window overflow is counted when the window is full and the next stored run overlaps the run as well.
 
-Rate. A run without merges costs the grouper one cycle once the queue holds the previous runs that it meets, and a run with m merges m + 2 cycles. Runs end at most every second cycle except at cuts, which leaves at least 25% margin, and the 16-entry run FIFO absorbs the cuts and the cycles of a merge. Runs that meet exactly ``GROUP_WINDOW`` previous runs at their densest spacing (one-set runs every second position at window 2, runs of 2W - 3 sets every 2W - 2 positions at window W) took one cycle each in the compare and group stages at ``GROUP_WINDOW`` 2, 3, 4 and 8 (run record *Release 1.7*).
+Rate. The run slots let the grouper take a run every 1.5 cycles at most, because a run is popped from the run FIFO only into an empty slot, and a run with m merges takes m + 2 cycles. Runs end at most every second cycle except at cuts, which leaves 25% margin, and the 16-entry run FIFO absorbs the cuts and the cycles of a merge. Runs that meet exactly ``GROUP_WINDOW`` previous runs at their densest spacing (runs of 2W - 3 sets every 2W - 2 positions, which end every 2W - 2 cycles) took 1.50, 2.50, 3.49 and 8.00 cycles each with the run FIFO kept full at ``GROUP_WINDOW`` 2, 3, 4 and 8, against 4, 5, 6 and 10 before the read-ahead (run record *Release 1.7*).
 
 Track boundary. The grouper handles a boundary when it reaches it in the run FIFO, after every fold and close of the previous boundary has been issued:
 

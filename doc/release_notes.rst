@@ -353,7 +353,7 @@ Open items:
 Release 1.7
 -----------
 
-Release 1.7 changes the grouper of both levels (specification, Grouper: Object numbers, Window and Rate; record ``runs/release_1_7.rst``). An object number is free again once its close or fold has been issued, and new objects take the numbers free at the boundary, then the folded and then the closed ones, each kind lowest first, so 200 closing objects no longer leave 44 runs of the next track without a number. The store is read up to four runs ahead of a full window, and a run is compared with the entry loaded in the same cycle, so a run that meets exactly ``GROUP_WINDOW`` previous runs takes one cycle. The bench gains the runs ``numbers``, ``window_pairs`` and ``window_full`` (``runs/grouper_runs.rst``), ``make signoff`` runs the self-test of the clock tree, hold buffer and schedule checks on each level, and the comparison with the strip of release 1.5 and the bench of release 1.4 leave ``make signoff`` and CI. The placement density is 0.55, since 0.60 left the global route over on both levels.
+Release 1.7 changes the grouper of both levels (specification, Grouper: Object numbers, Window and Rate; record ``runs/release_1_7.rst``). An object number is free again once its close or fold has been issued, and new objects take the numbers free at the boundary, then the folded and then the closed ones, each kind lowest first, so 200 closing objects no longer leave 44 runs of the next track without a number. The store is read up to four runs ahead of a full window, and a run is compared with the entry loaded in the same cycle, so a run that meets exactly ``GROUP_WINDOW`` previous runs at the densest spacing takes 1.5 cycles at window 2, where runs end every second cycle, and 2.5 to 8 cycles at windows 3 to 8, where they end every 4 to 14. The bench gains the runs ``numbers``, ``window_pairs`` and ``window_full`` (``runs/grouper_runs.rst``), ``make signoff`` runs the self-test of the clock tree, hold buffer and schedule checks on each level, and the comparison with the strip of release 1.5 and the bench of release 1.4 leave ``make signoff`` and CI. The placement density is 0.55, since 0.60 left the global route over on both levels.
 
 .. list-table::
    :header-rows: 1
@@ -374,5 +374,5 @@ Release 1.7 changes the grouper of both levels (specification, Grouper: Object n
 Open items:
 
 - Release 1.7 is not signed off. ``hds_top_3mm`` stops at the global route, and ``make signoff`` has not run on either level, so the layouts of releases 1.5 and 1.6 (commit 52c97c2) stay the delivered ones. (trunk)
-- The bench holds that full-window runs lose nothing at their densest spacing, which two cycles a run would also meet. The one-cycle grouping was measured with a monitor outside the project (``window-rate-1``). (trunk)
+- The bench holds that full-window runs lose nothing at their densest spacing, which two cycles a run would also meet. The grouper's rate for these runs was measured with scratch harnesses outside the project (``window-rate-1``, ``window-rate-2``). (trunk)
 - CI failed on the floorplan checks of both levels (``ci-f00e034``). The check of ``hds_top_3mm`` held the frozen outline to the present netlist and now holds it to the netlist of release 1.6 that set it (``floorplan-3mm-17``). On the strip, self-test collar registers lie up to 21 um outside their boxes at density 0.55, and that miss stands. (trunk)

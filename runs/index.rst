@@ -1258,7 +1258,7 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - :doc:`release_1_7`
    * - window-rate-1
      - the grouper runs at GROUP_WINDOW 2, 3, 4 and 8 with a monitor bound into the grouper, on fcec0dd and on 52c97c2
-     - one cycle a run in the compare and group stages on fcec0dd; 2.1 to 5.0 on 52c97c2 at 2 and 3
+     - the grouper kept up with runs every second cycle on fcec0dd (1.0 cycle a run in each stage); 2.1 to 5.0 on 52c97c2 at 2 and 3
      - 
      - 
      - 
@@ -1298,6 +1298,19 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
    * - floorplan-3mm-17
      - ``make check-floorplan check-floorplan-selftest LEVEL=hds_top_3mm`` at the commit that holds the frozen outline to the netlist of release 1.6
      - PASS: start 51.9% on that netlist, every broken input caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_7`
+   * - window-rate-2
+     - a scratch harness with the run FIFO kept full, runs of 2W - 3 positions every 2W - 2, on c810302 and 52c97c2
+     - cycles a run at GROUP_WINDOW 2, 3, 4, 8: 1.50, 2.50, 3.49, 8.00 (before 4, 5, 6, 10)
      - 
      - 
      - 

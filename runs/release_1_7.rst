@@ -39,6 +39,34 @@ Run ``window-rate-1`` counted, with a monitor bound into the grouper outside the
      - 1.000
      - 1.000
 
+These counts are the cycles in which a run stood in each stage while runs arrived every second cycle, so they show that the grouper kept up, not how fast it can go. Run ``window-rate-2`` measured that with a scratch harness that kept the run FIFO full, on runs of 2W - 3 positions every 2W - 2, all of one object:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GROUP_WINDOW
+     - runs end every (cycles)
+     - release 1.6, cycles a run
+     - release 1.7, cycles a run
+   * - 2
+     - 2
+     - 4.00
+     - 1.50
+   * - 3
+     - 4
+     - 5.00
+     - 2.50
+   * - 4
+     - 6
+     - 6.00
+     - 3.49
+   * - 8
+     - 14
+     - 10.00
+     - 8.00
+
+At window 2 the run slots bound the grouper to 1.5 cycles a run, because a run is popped only into an empty slot. At windows of 3 and more one retirement a cycle bounds it. A queue of five words would reach that bound at every window, for 32 more flip-flops.
+
 A faulty copy that compares a run only in the cycle after its last entry loads takes two cycles a run and still passes every run, because runs at this spacing end every second cycle. The bench therefore holds the absence of loss, not the one-cycle rate, and that stays a listed weakness.
 
 Boundaries
@@ -59,7 +87,7 @@ Checks on the mended RTL
 Layouts
 -------
 
-The grouper gained the queue's 128 flip-flops and a second 256-bit search. At the placement density of 0.60 the global route of the strip stayed one track over in one gcell of the band's centre column and that of ``hds_top_3mm`` in twelve gcells, and the flow stops on any overflow. Run ``layout-17-1`` lowered the placement density to 0.55, with the band macros of ``hds_top_3mm`` still sized at 0.60 so that their places stay those of release 1.6.
+The grouper gained the queue's 128 flip-flops and a second 256-bit search: synthesis gives 43,321 cells for the block against 41,086 in release 1.6, and the grouper alone 11,610 against 10,031. At the placement density of 0.60 the global route of the strip stayed one track over in one gcell of the band's centre column and that of ``hds_top_3mm`` in twelve gcells, and the flow stops on any overflow. Run ``layout-17-1`` lowered the placement density to 0.55, with the band macros of ``hds_top_3mm`` still sized at 0.60 so that their places stay those of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -81,4 +109,5 @@ Open
 
 - ``hds_top_3mm`` does not route at the global stage. The next step is to read its congestion map around the table's collar and the channel-1 tile against the grouper's new cells, before another setting is tried.
 - ``make signoff`` has not run on release 1.7, so neither level is signed off, and the integration notes still give the figures of releases 1.5 and 1.6.
-- The one-cycle grouping of full-window runs is measured, not held by a run.
+- The grouper's rate for full-window runs is measured with scratch harnesses, not held by a run.
+- A further step of the number hand-out, which tests whether the number on offer has been drained by a 9-bit count and saves 212 cells, was written on the working branch (0c734bb) but not tested with the bench runs, and is not on the trunk.

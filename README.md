@@ -2,7 +2,7 @@
 
 Tikopia-HDS is the four-channel haze and defect separator of a wafer-surface scanner's detection ASIC. It takes one set of four 16-bit samples, a spindle angle and a track strobe per cycle at 150 MHz, keeps a background profile of 512 bins per channel, flags samples that stand out from it, groups flagged runs of neighbouring tracks into objects and classifies each object through a response table, where a table word can mark an object as one to discard. It sends 64-bit defect and haze records, and the host configures it over APB on its own clock. It is one flat block, `hds_top`, in IHP SG13G2, with ten SRAM macros, taken from RTL to GDS here. Release 1.5 is a full-layer revision of release 1.4 that adds a memory built-in self-test of the ten macros (March C- with a solid and a checkerboard background, at speed on `clk_core`, controlled over APB). Release 1.4 ran `clk_core` at 150 MHz (6.667 ns) in place of the 120 MHz of release 1.3. The function, the registers of release 1.4, the pins, outline, macro places, modes and every target of release 1.5 are those of release 1.4.
 
-The trunk builds two levels from one checkout and one synthesized netlist: `hds_top_150`, the 4:1 strip, and `hds_top_3mm`, the same design laid out for a 3.07 mm slot (specification, Release 1.6: a derivative for a 3 mm slot). The trunk now holds release 1.7, which changes the grouper on both levels: an object number is free again once its close or fold has been issued, and a run that meets a full window of previous runs is grouped in one cycle (specification, Grouper). **Release 1.7 is not signed off.** Its strip routes and passes its clock tree, hold buffer and schedule checks, but some of its self-test collar registers lie outside their boxes, and `hds_top_3mm` stops at the global route with overflow (Status of release 1.7 below). The signed-off layouts are those of releases 1.5 (strip) and 1.6 (`hds_top_3mm`), which commit 52c97c2 rebuilds, and the Targets table gives their figures.
+The trunk builds two levels from one checkout and one synthesized netlist: `hds_top_150`, the 4:1 strip, and `hds_top_3mm`, the same design laid out for a 3.07 mm slot (specification, Release 1.6: a derivative for a 3 mm slot). The trunk now holds release 1.7, which changes the grouper on both levels: an object number is free again once its close or fold has been issued, and a run that meets a full window of previous runs is grouped in 1.5 cycles at GROUP_WINDOW 2, faster than runs can end (specification, Grouper). **Release 1.7 is not signed off.** Its strip routes and passes its clock tree, hold buffer and schedule checks, but some of its self-test collar registers lie outside their boxes, and `hds_top_3mm` stops at the global route with overflow (Status of release 1.7 below). The signed-off layouts are those of releases 1.5 (strip) and 1.6 (`hds_top_3mm`), which commit 52c97c2 rebuilds, and the Targets table gives their figures.
 
 ![Routed layout of hds_top_3mm, release 1.6](runs/layout_3mm.png)
 
@@ -76,7 +76,7 @@ The main open items of the trunk follow, release 1.7's first.
 
 - Release 1.7 is not signed off: `hds_top_3mm` overflows at the global route, and `make signoff` has not run on either level.
 - CI fails at this commit (run `ci-f00e034`, 1,090 s, every other part passed): on the strip, at the placement density of 0.55, 7 and 4 registers of two self-test collars lie up to 21 um outside their boxes (a 20 um inset, as on `hds_top_3mm`, still left 3 outside); on `hds_top_3mm` the floorplan check held the starting utilization of the present netlist to 52% within one row, which the outline frozen in release 1.6 no longer gives with the grouper's added cells (52.5%, under the frozen cap of 57%). The check now holds the netlist of release 1.6 that set the outline (run `floorplan-3mm-17`), so only the strip's collars remain.
-- The bench checks that full-window runs lose nothing at the densest spacing, which two grouper cycles a run would also meet. The one-cycle grouping was measured with a monitor outside the project (run `window-rate-1`), and a faulty copy that compares a run one cycle after its last entry loads passes every run.
+- The bench checks that full-window runs lose nothing at the densest spacing, which two grouper cycles a run would also meet. The grouper's rate for these runs was measured only with scratch harnesses outside the project (runs `window-rate-1`, `window-rate-2`), and a faulty copy that compares a run one cycle after its last entry loads passes every run.
 - The reset comparison and the grouper runs pass, but the equivalence of the mended netlist, the four-state reset check on it, the scan shift and the census were not run on a layout of release 1.7.
 
 The items of the signed-off releases:
