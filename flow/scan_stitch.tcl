@@ -81,16 +81,51 @@ dict for {inst port} $domain {
 }
 
 # out along the lower half and back along the upper half of a slice, in columns that alternate in direction,
-# so both ends of a chain lie at the west side of its slice
+# so both ends of a chain lie at the west side of its slice. Where a macro in the band has flops of the slice
+# below and above it in a column, the halves meet at its lower edge there, not at the middle, so that no link
+# crosses the macro: each such link has to go round one of its ends, and the links of every column under the
+# run store of hds_top_3mm met at its corners and overfilled the routes there.
 set column_width 20.0
+set band_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend band_macros [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
 proc order_slice {units} {
   set ys [lsort -real [lmap unit $units { lindex $unit 1 }]]
   set middle [lindex $ys [expr {[llength $ys] / 2}]]
+  # each column's split: the lower edge of a macro with flops below and above it in that column, else the middle
+  set by_column [dict create]
+  foreach unit $units {
+    dict lappend by_column [expr {int(floor([lindex $unit 0] / $::column_width))}] [lindex $unit 1]
+  }
+  set split [dict create]
+  dict for {column column_ys} $by_column {
+    set lowest [tcl::mathfunc::min {*}$column_ys]
+    set highest [tcl::mathfunc::max {*}$column_ys]
+    set from [expr {$column * $::column_width}]
+    set to [expr {$from + $::column_width}]
+    set at $middle
+    set nearest ""
+    foreach macro $::band_macros {
+      lassign $macro lx ly ux uy
+      if {$ux <= $from || $lx >= $to || $lowest >= $ly || $highest <= $uy} {
+        continue
+      }
+      if {$nearest eq "" || abs($ly - $middle) < $nearest} {
+        set nearest [expr {abs($ly - $middle)}]
+        set at $ly
+      }
+    }
+    dict set split $column $at
+  }
   set keyed {}
   foreach unit $units {
     lassign $unit x y
     set column [expr {int(floor($x / $::column_width))}]
-    if {$y < $middle} {
+    if {$y < [dict get $split $column]} {
       set along [expr {$column % 2 ? -$y : $y}]
       lappend keyed [list 0 $column $along $unit]
     } else {
@@ -103,7 +138,6 @@ proc order_slice {units} {
   set ordered [lsort -integer -index 0 $ordered]
   return [lmap item $ordered { lindex $item 3 }]
 }
-
 # core flops in slices west to east of equal size; clk_apb flops on their own chain
 set core_chains [expr {$scan_chain_count - 1}]
 set core_units [lsort -real -index 0 [dict get $units core]]
