@@ -81,10 +81,12 @@ set collar_inset 20.0
 # and ECO stages, so that the finished layout keeps every tied pin within the check's 50 um of its tie cell.
 set tie_reach_placed 40.0
 
-# Metal3 keeps 0.4 of its tracks back, not 0.5. The table's pin edge lies in the band here, where the classifier's
-# and the collar's nets meet the traffic that passes under the table, and the global route stayed one track over
-# in one or three gcells along that edge with 0.5.
-set level_layer_adjustments {Metal3 0.4}
+# Metal2 keeps 0.55 of its tracks back and Metal3 0.35, not 0.65 and 0.5. The run store stands in the band here,
+# and no vertical signal layer crosses it, so every net between the channel tiles under it and the centre column
+# above it goes round its east end, where the clock trunk's lane runs too. The global route stayed one track over
+# on Metal2 and Metal4 at the store's corners and on Metal3 under its south-east corner, with Metal3 at 0.4; the
+# table's pin edge, which once asked for 0.4, lies in the band as well.
+set level_layer_adjustments {Metal2 0.55 Metal3 0.35}
 
 # skew schedule
 set schedule_table flow/skew_schedule_3mm.tsv
