@@ -87,6 +87,11 @@ set collar_margin 10.0
 set sequencer u_bist
 set centre_macros {u_group.u_store u_class.u_tbl}
 
+# Tie cells whose loads legalization took over 40 um away are moved or split at the end of the place, tree repair
+# and ECO stages, so that the finished layout keeps every tied pin within the check's 50 um of its tie cell. The
+# rows along a collar's box edge, which the moved self-test registers fill, are where legalization takes them.
+set tie_reach_placed 40.0
+
 # units of the centre column, and the long paths whose lengths the first placement records: name, from, to
 set centre_units {u_runb u_group u_class u_bist}
 set long_paths {

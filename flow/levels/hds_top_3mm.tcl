@@ -77,10 +77,6 @@ set spare_rows {0.1667 0.25 0.5 0.75 0.8333 0.25}
 # the table moved one 21 um.
 set collar_inset 20.0
 
-# Tie cells whose loads legalization took over 40 um away are moved or split at the end of the place, tree repair
-# and ECO stages, so that the finished layout keeps every tied pin within the check's 50 um of its tie cell.
-set tie_reach_placed 40.0
-
 # Metal2 keeps 0.55 of its tracks back and Metal3 0.35, not 0.65 and 0.5. The run store stands in the band here,
 # and no vertical signal layer crosses it, so every net between the channel tiles under it and the centre column
 # above it goes round its east end, where the clock trunk's lane runs too. The global route stayed one track over
