@@ -8,19 +8,19 @@ hds_top_150,bench_sets_per_cycle_loss,0.775
 hds_top_150,bench_workload_cycles,18522
 hds_top_150,bench_workload_end_ns,129918
 hds_top_150,bench_workload_start_ns,7013
-hds_top_150,cell_area_um2,1.11881e+06
+hds_top_150,cell_area_um2,1.16668e+06
 hds_top_150,core_area_um2,3.71202e+06
 hds_top_150,die_area_um2,3.78904e+06
-hds_top_150,excepted_endpoints,5814
+hds_top_150,excepted_endpoints,5830
 hds_top_150,exceptions,14
-hds_top_150,hold_slack_ns,0.04267
+hds_top_150,hold_slack_ns,0.062194
 hds_top_150,max_delays_ns,16.667
 hds_top_150,period_ns,6.667
-hds_top_150,power_mw,72.5292
-hds_top_150,setup_slack_ns,0.24591
-hds_top_150,synth_cells,41086
-hds_top_150,timed_endpoints,52216
-hds_top_150,wire_length_um,3.72658e+06
+hds_top_150,power_mw,73.0429
+hds_top_150,setup_slack_ns,0.04757
+hds_top_150,synth_cells,43321
+hds_top_150,timed_endpoints,52784
+hds_top_150,wire_length_um,4.06258e+06
 hds_top_3mm,bench_bist_cycles,10251
 hds_top_3mm,bench_bist_end_ns,207672
 hds_top_3mm,bench_bist_start_ns,139822
@@ -30,16 +30,16 @@ hds_top_3mm,bench_sets_per_cycle_loss,0.775
 hds_top_3mm,bench_workload_cycles,18522
 hds_top_3mm,bench_workload_end_ns,129918
 hds_top_3mm,bench_workload_start_ns,7013
-hds_top_3mm,cell_area_um2,1.12993e+06
+hds_top_3mm,cell_area_um2,1.15249e+06
 hds_top_3mm,core_area_um2,2.81999e+06
 hds_top_3mm,die_area_um2,4.03758e+06
-hds_top_3mm,excepted_endpoints,5814
+hds_top_3mm,excepted_endpoints,5830
 hds_top_3mm,exceptions,14
-hds_top_3mm,hold_slack_ns,0.065551
+hds_top_3mm,hold_slack_ns,0.074146
 hds_top_3mm,max_delays_ns,16.667
 hds_top_3mm,period_ns,6.667
-hds_top_3mm,power_mw,72.7921
-hds_top_3mm,setup_slack_ns,0.156072
-hds_top_3mm,synth_cells,41086
-hds_top_3mm,timed_endpoints,52216
-hds_top_3mm,wire_length_um,3.65771e+06
+hds_top_3mm,power_mw,73.3503
+hds_top_3mm,setup_slack_ns,0.204104
+hds_top_3mm,synth_cells,43321
+hds_top_3mm,timed_endpoints,52784
+hds_top_3mm,wire_length_um,3.87334e+06
