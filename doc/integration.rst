@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. The chip level receives the views below and the GDS, and this page gives what it must provide in return. The delivered layouts are release 1.5 (level ``hds_top_150``, the strip) and release 1.6 (level ``hds_top_3mm``), both signed off in run ``signoff-16`` and rebuilt by commit 52c97c2, with ``clk_core`` at 150 MHz. Release 1.7, which changes the grouper on both levels, is not signed off, and its figures will replace those below when it is. Each figure names its run or the command that measured it. Sections that give one set of figures without naming a level describe the strip as release 1.4 built it, whose pins, outline, macro places and supply straps releases 1.5 and 1.7 keep, and the integration of ``hds_top_3mm`` is in Release 1.6: integration in a 3 mm slot.
+Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. The chip level receives the views below and the GDS, and this page gives what it must provide in return. The delivered layouts are those of release 1.7 on both levels, ``hds_top_150`` (the strip) and ``hds_top_3mm``, built and signed off in run ``signoff-17`` of commit e87ba90, with ``clk_core`` at 150 MHz. Each figure names its run or the command that measured it. Sections that give one set of figures without naming a level describe the strip as release 1.4 built it, whose pins, outline, macro places and supply straps releases 1.5 and 1.7 keep, and the integration of ``hds_top_3mm`` is in Release 1.6: integration in a 3 mm slot.
 
 Hand-off views
 --------------
@@ -83,7 +83,7 @@ The port budgets are 3.7 ns on the south inputs, 3.3 ns on the north edge and 10
      - per level, in the table below
      - APB, ``scan_in[7]``, ``scan_out[7]``, ``apb_presetn``
 
-The chip's clock tree must therefore treat each clock pin of the block as one sink whose insertion delay is the arrival at the reference register. The reference register is chosen anew for each layout. The figures below were measured with ``make clock-latency``, which loads one corner in each session, on the layouts of ``signoff-16`` as commit 52c97c2 rebuilds them (run ``clock-latency-52c97c2``). The slow medians equal those of ``make check-clock-tree`` in ``signoff-16``.
+The chip's clock tree must therefore treat each clock pin of the block as one sink whose insertion delay is the arrival at the reference register. The reference register is chosen anew for each layout. The figures below were measured with ``make clock-latency``, which loads one corner in each session, on the layouts of ``signoff-17``, whose ``make signoff`` ran it. The slow medians equal those of ``make check-clock-tree`` in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -93,29 +93,29 @@ The chip's clock tree must therefore treat each clock pin of the block as one si
      - clk_core at the reference register
      - clk_apb at the reference register
    * - ``hds_top_150``, slow
-     - 2.550 ns
-     - 2.540 ns (``u_runb.g_entry[7].stored[103]$_DFF_P_/CLK``)
-     - 1.201 ns (``u_apb.cfg[79]$_DFF_PP0_/CLK``)
+     - 2.524 ns
+     - 2.491 ns (``u_group.alias_root[64]$_DFF_P_/CLK``)
+     - 1.139 ns (``u_cdc.cfg_xfer[52]$_DFF_P_/CLK``)
    * - ``hds_top_150``, typical
-     - 1.603 ns
-     - 1.596 ns
-     - 0.759 ns
+     - 1.577 ns
+     - 1.561 ns
+     - 0.716 ns
    * - ``hds_top_150``, fast
-     - 1.066 ns
-     - 1.057 ns
-     - 0.505 ns
+     - 1.041 ns
+     - 1.035 ns
+     - 0.470 ns
    * - ``hds_top_3mm``, slow
-     - 2.392 ns
-     - 2.390 ns (``u_runb.g_entry[4].stored[16]$_DFF_P_/CLK``)
-     - 1.254 ns (``u_apb.prdata[12]$_DFF_PP0_/CLK``)
+     - 2.648 ns
+     - 2.632 ns (``u_group.obj_child[158]$_DFFE_PP0P_/CLK``)
+     - 1.398 ns (``u_cdc.acc_err$_DFF_PP0_/CLK``)
    * - ``hds_top_3mm``, typical
-     - 1.497 ns
-     - 1.496 ns
-     - 0.789 ns
+     - 1.645 ns
+     - 1.631 ns
+     - 0.877 ns
    * - ``hds_top_3mm``, fast
-     - 0.986 ns
-     - 0.986 ns
-     - 0.521 ns
+     - 1.076 ns
+     - 1.065 ns
+     - 0.573 ns
 
 The median is taken over the clk_core registers outside the skew schedule and must stay at or below 3.0 ns at the slow corner. The skew schedule clocks the 512-word macro pins 1.0 ns early and the slices 0.5 ns early, and their capture registers, the filter states and the forward sums up to 0.4 ns late (``runs/skew_schedule.tsv``). It is internal to the block and needs nothing from the chip. The Liberty views give the whole range of the tree, the scheduled macro pins included, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk_core``. A chip tool that balances the block to either end of that range would place the port budgets wrong by up to about 1.3 ns, so the sink delay must be set to the reference figure.
 
@@ -167,7 +167,7 @@ What the chip adds
 Test
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths below were counted from the scan stitch listing of each level as commit 52c97c2 builds it, the layouts of ``signoff-16``, whose scan shift check shifted through all eight chains of each level's routed netlist. Both levels have the same chains.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths below were counted from the scan stitch listing of each level in ``signoff-17``, whose scan shift check shifted through all eight chains of each level's routed netlist. Both levels have chains of the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -175,17 +175,17 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths 
    * - chains
      - clock
      - flip-flops in each chain
-   * - 0 to 5
+   * - 0 and 3
      - ``clk_core``
-     - 1,537
-   * - 6
+     - 1,557
+   * - 1, 2, 4, 5 and 6
      - ``clk_core``
-     - 1,536
+     - 1,556
    * - 7
      - ``clk_apb``
      - 387
 
-The chains hold 11,145 flip-flops in all, so the longest shift is 1,537 cycles. The 80 flip-flops of the spare clusters are on no chain. In shift, ``scan_en`` must be high and both resets (``rst_core_n``, ``apb_presetn``) must be held high, because the reset synchronizers are bypassed under ``scan_en`` and the reset pins then reach the flip-flops directly. The clock gates are enabled by ``scan_en``, so every register shifts. The ``shift`` constraints time a 40 ns period on both clocks and give each scan port a quarter of it. Capture runs with ``scan_en`` low and is timed by the ``func`` constraints. Paths between the two clocks have no hold check in either mode, so a capture cycle should pulse one clock at a time. No test patterns were generated for the block and no fault coverage was measured.
+The chains hold 11,281 flip-flops in all, so the longest shift is 1,557 cycles. The 80 flip-flops of the spare clusters are on no chain. In shift, ``scan_en`` must be high and both resets (``rst_core_n``, ``apb_presetn``) must be held high, because the reset synchronizers are bypassed under ``scan_en`` and the reset pins then reach the flip-flops directly. The clock gates are enabled by ``scan_en``, so every register shifts. The ``shift`` constraints time a 40 ns period on both clocks and give each scan port a quarter of it. Capture runs with ``scan_en`` low and is timed by the ``func`` constraints. Paths between the two clocks have no hold check in either mode, so a capture cycle should pulse one clock at a time. No test patterns were generated for the block and no fault coverage was measured.
 
 The ten SRAM macros are outside the chains. Scan reaches the standard-cell logic between scan flip-flops. It does not reach the macros' arrays and decoders, the logic whose only loads are macro inputs (addresses, write data and enables between the last flip-flop and the macro pins), which no scan flip-flop observes, or the read data from the macro outputs into the capture registers beside the macro pins, which scan cannot set. From release 1.5 the memory self-test (interface, Memory self-test) covers the arrays, the decoders, the write path of the port that the function writes and the read path of the port that it reads, up to the capture registers.
 

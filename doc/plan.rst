@@ -361,7 +361,7 @@ Every offset must lie within 1.2 ns of the median and within 100 ps of its plan 
 Test
 ----
 
-Scan flip-flops (sg13g2_sdfrbp) are swapped in after the floorplan, and eight chains are stitched by location after the first global placement. The clk_apb flip-flops have a chain of their own, no chain ends on the first stage of a synchronizer, and ``scan_en`` gets a buffer tree. The macros stay outside the chains. The ``shift`` mode holds ``scan_en`` at 1 and has two scan clocks of 40 ns, ``scan_clk_core`` on ``clk_core`` and ``scan_clk_apb`` on ``clk_apb``, asynchronous to each other, so the crossings stay untimed in shift as in ``func``. The scan data ports have a budget of a quarter of the scan period.
+Scan flip-flops (sg13g2_sdfrbp) are swapped in after the floorplan, and eight chains are stitched by location after the first global placement. The clk_core flip-flops are dealt west to east into seven slices of equal count, and each chain runs out and back over its slice in columns 20 um wide, so that both its ends lie at the slice's west side. Where a macro in the band has flip-flops of the slice below and above it in a column, the column's two halves meet at the macro's lower edge, so that no link has to go round the macro. The clk_apb flip-flops have a chain of their own, no chain ends on the first stage of a synchronizer, and ``scan_en`` gets a buffer tree. The macros stay outside the chains. The ``shift`` mode holds ``scan_en`` at 1 and has two scan clocks of 40 ns, ``scan_clk_core`` on ``clk_core`` and ``scan_clk_apb`` on ``clk_apb``, asynchronous to each other, so the crossings stay untimed in shift as in ``func``. The scan data ports have a budget of a quarter of the scan period.
 
 RTL freeze and outline
 ----------------------

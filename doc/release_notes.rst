@@ -353,7 +353,7 @@ Open items:
 Release 1.7
 -----------
 
-Release 1.7 changes the grouper of both levels (specification, Grouper: Object numbers, Window and Rate; record ``runs/release_1_7.rst``). An object number is free again once its close or fold has been issued, and new objects take the numbers free at the boundary, then the folded and then the closed ones, each kind lowest first, so 200 closing objects no longer leave 44 runs of the next track without a number. The store is read up to four runs ahead of a full window, and a run is compared with the entry loaded in the same cycle, so a run that meets exactly ``GROUP_WINDOW`` previous runs at the densest spacing takes 1.5 cycles at window 2, where runs end every second cycle, and 2.5 to 8 cycles at windows 3 to 8, where they end every 4 to 14. The bench gains the runs ``numbers``, ``window_pairs`` and ``window_full`` (``runs/grouper_runs.rst``), ``make signoff`` runs the self-test of the clock tree, hold buffer and schedule checks on each level, and the comparison with the strip of release 1.5 and the bench of release 1.4 leave ``make signoff`` and CI. The placement density is 0.55, since 0.60 left the global route over on both levels.
+Release 1.7 changes the grouper of both levels (specification, Grouper: Object numbers, Window and Rate; record ``runs/release_1_7.rst``). An object number is free again once its close or fold has been issued, and new objects take the numbers free at the boundary, then the folded and then the closed ones, each kind lowest first, so 200 closing objects no longer leave 44 runs of the next track without a number. The store is read up to four runs ahead of a full window, and a run is compared with the entry loaded in the same cycle, so a run that meets exactly ``GROUP_WINDOW`` previous runs at the densest spacing takes 1.5 cycles at window 2, where runs end every second cycle, and 2.5 to 8 cycles at windows 3 to 8, where they end every 4 to 14. The bench gains the runs ``numbers``, ``window_pairs`` and ``window_full`` (``runs/grouper_runs.rst``), ``make signoff`` runs the self-test of the clock tree, hold buffer and schedule checks on each level, and the comparison with the strip of release 1.5 and the bench of release 1.4 leave ``make signoff`` and CI (last run at 52c97c2). The flow places at density 0.55, moves each self-test register into its collar box onto a free place of the box's rows, stitches no scan link across a band macro, moves tie cells to their loads after legalization on both levels, and on ``hds_top_3mm`` keeps 0.55 of Metal2's tracks and 0.35 of Metal3's back in the global route. Sign-off ran on e87ba90; the gating reasons of eb113f2 and the records from 49db857 on change no layout.
 
 .. list-table::
    :header-rows: 1
@@ -361,18 +361,25 @@ Release 1.7 changes the grouper of both levels (specification, Grouper: Object n
    * - run
      - what
      - verdict
-   * - ``layout-17-1``
-     - both levels from the mended RTL at placement density 0.55, in a working tree
-     - strip routed to GDS (setup +0.288 ns, hold +0.062 ns fast, 56,333 cells, its clock tree, hold buffer and schedule checks passed); ``hds_top_3mm`` routed globally without overflow once
-   * - ``layout-17-2``
-     - ``hds_top_3mm`` with its band macros sized at 0.60, and with Metal3 at 0.35
-     - global route over at 5 and 7 gcells, the flow stops
-   * - ``signoff-17-strip``
-     - the sign-off command on the strip's layout of ``layout-17-1``
-     - 28 checks passed, among them slack (setup +0.243 ns, hold +0.028 ns), gatesim, equiv, rtl, crossings, power (72.8 mW), ir, routing, antenna, mutants and coverage; drc and lvs could not run because the GDS had not been written (they passed in a second run on the GDS, ``signoff-17-strip-drc``: drc 3 of 3, lvs 12 of 12), and record failed as it must, since the recorded figures are those of release 1.5 (synthesized cells 43,321 against 41,086, cell area 1,157,531 against 1,118,800 um2, wire length 4.04 against 3.73 m, excepted endpoints 5,830 against 5,814). SIGNOFF FAIL
+   * - ``layout-17-1`` to ``layout-17-6``, ``gr-3mm-17``
+     - the layouts and global-route trials that found the flow's three causes (``runs/release_1_7.rst``)
+     - the last, e87ba90: both levels finished with no router marker
+   * - ``signoff-17``
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of e87ba90 into an empty build folder, both levels
+     - SIGNOFF PASS on each level (30 checks), every own check passed; then stopped at the gating table's self-test (two registers without a reason)
+   * - ``signoff-17-gating``
+     - the census, its self-test and the gating table on that build with the reasons of eb113f2
+     - PASS
+   * - ``release-10``, ``release-11``
+     - ``signoff run --release`` on the build of ``signoff-17``, the checkout at 49db857, levels ``hds_top_150`` and ``hds_top_3mm``
+     - SIGNOFF PASS on each level, 31 checks, ``lock`` and ``record`` included
+   * - ``ci-49db857``
+     - ``.ci/run`` on a clean clone of 49db857, empty HOME, beside ``release-11``
+     - PASS after 1,564 s
 
 Open items:
 
-- Release 1.7 is not signed off. ``hds_top_3mm`` stops at the global route, and ``make signoff`` has not run on either level, so the layouts of releases 1.5 and 1.6 (commit 52c97c2) stay the delivered ones. (trunk)
+- The strip's setup slack is +0.048 ns, on a path that the flow met by 4 ps and repairs after routing leave with no margin. (trunk)
+- The self-test's power and IR drop and the kit's extra DRC rules were not run on release 1.7. (trunk)
 - The bench holds that full-window runs lose nothing at their densest spacing, which two cycles a run would also meet. The grouper's rate for these runs was measured with scratch harnesses outside the project (``window-rate-1``, ``window-rate-2``). (trunk)
-- CI failed on the floorplan checks of both levels (``ci-f00e034``). The check of ``hds_top_3mm`` held the frozen outline to the present netlist and now holds it to the netlist of release 1.6 that set it (``floorplan-3mm-17``). On the strip, self-test collar registers lie up to 21 um outside their boxes at density 0.55, and that miss stands. (trunk)
+- Mutant survivor 99 (window overflow logic after a lost boundary) rests on a reading, not a proof. (trunk)

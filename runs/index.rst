@@ -1321,8 +1321,151 @@ Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
      - 
      - 
      - :doc:`release_1_7`
+   * - layout-17-3
+     - the collar placement of e945c81 in a working tree, both levels to global route
+     - strip: global route without overflow, floorplan check passes; hds_top_3mm: overflow at 4 gcells at the run store's south-east corner
+     - +0.232 (strip, global route)
+     - 0
+     - +0.057 (strip)
+     - +1.954 (strip)
+     - 
+     - 0 (strip), 4
+     - 
+     - 1,159,148 (strip)
+     - 
+     - :doc:`release_1_7`
+   * - gr-3mm-17
+     - global routes of the placements of layout-17-3 and layout-17-4 (hds_top_3mm) with other settings: 100 router rounds, Metal3 at 0.35 or 0.30, Metal4 at 0.10, Metal2 at 0.55, both Metal2 0.55 and Metal3 0.35; placement trials at density 0.60, routability-driven, and with partial blockages by the store
+     - overflow at 1 to 8 gcells in each, but 0 with Metal2 at 0.55 and Metal3 at 0.35 (+0.137 at global route) and 0 with a blockage along the store's east end and Metal2 at 0.55 (+0.212)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_7`
+   * - layout-17-4
+     - the scan stitch of aeaeee0 in a working tree, hds_top_3mm to global route
+     - global route over at 2 gcells of the run store's south-east corner; 2 scan links round the store, against 12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2
+     - 
+     - 
+     - 
+     - :doc:`release_1_7`
+   * - layout-17-5
+     - 4aaab32 in a working tree, both levels to finish
+     - strip and hds_top_3mm finished, 0 router markers on each; the sign-off command's slack on the strip: setup +0.025, hold +0.038 (signoff-17-slack)
+     - +0.030 (strip), +0.220
+     - 0
+     - +0.044 (strip), +0.083
+     - +1.895 (strip), +2.287
+     - +0.044, +0.083
+     - 0, 0
+     - 0, 0
+     - 1,168,485 (strip), 1,152,489
+     - 58,472 (strip), 55,955
+     - :doc:`release_1_7`
+   * - ci-4aaab32
+     - ``.ci/run`` on a clean clone of 4aaab32, empty HOME, machine shared with signoff-17a
+     - PASS after 1,003 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_7`
+   * - signoff-17a
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 4aaab32 into an empty build folder
+     - stopped at the strip's constants check: a self-test register 58.1 um from its tie cell, over 50
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_7`
+   * - layout-17-6
+     - e87ba90 in a working tree (tie cell repair on both levels), both levels to finish, with the strip's later layout checks
+     - strip finished, 0 router markers, constants, spares, floorplan and global-route stop checks and their self-tests pass; the sign-off command's slack on the strip: setup +0.048, hold +0.062; hds_top_3mm as layout-17-5 (same DEF)
+     - +0.004 (strip)
+     - 0
+     - +0.089 (strip)
+     - +2.086 (strip)
+     - +0.089
+     - 0
+     - 0
+     - 1,166,677 (strip)
+     - 58,078 (strip)
+     - :doc:`release_1_7`
+   * - signoff-17
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of e87ba90 into an empty build folder
+     - SIGNOFF PASS on both levels (30 checks each), every own check passed; make signoff then stopped at gating-table-selftest (two registers without a gating reason)
+     - +0.048 (strip), +0.204
+     - 0
+     - +0.062 (strip), +0.074
+     - +2.116 (strip), +2.335
+     - +0.062, +0.074
+     - 0, 0
+     - 0, 0
+     - 1,166,677 (strip), 1,152,489
+     - 58,078 (strip), 55,955
+     - :doc:`release_1_7`
+   * - signoff-17-gating
+     - ``make census census-selftest gating-table-selftest gating-table`` on the build of signoff-17 with the reasons of eb113f2
+     - PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_7`
+   * - release-10, release-11
+     - ``signoff run --release`` on the build of signoff-17 (checkout 49db857), hds_top_150 and hds_top_3mm
+     - SIGNOFF PASS on each level, 31 checks, lock and record included
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_7`
+   * - ci-49db857
+     - ``.ci/run`` on a clean clone of 49db857, empty HOME, beside release-11
+     - PASS after 1,564 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_7`
 
-``signoff.csv`` holds the recorded figures of both levels that the trunk builds, ``hds_top_150`` and ``hds_top_3mm``, as ``signoff-16`` wrote them (the strip's equal those of ``signoff-15``). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
+``signoff.csv`` holds the recorded figures of both levels that the trunk builds, ``hds_top_150`` and ``hds_top_3mm``, as ``signoff-17`` wrote them (release 1.7). The sign-off command writes it with ``--record``, and its check ``record`` holds later runs to it.
 
 ``signoff_1_1_to_1_3.csv`` keeps the rows that ``signoff.csv`` held until release 1.3 was folded into the trunk: release 1.3 (level ``hds_top_eco2``) as the recorded run ``signoff-12`` (commit 5004ae3) wrote them, release 1.2 (level ``hds_top``) as ``signoff-11`` (commit c6826c6) wrote them and ``signoff-12`` wrote them again unchanged, and release 1.1 (level ``hds_top_eco1``) as ``signoff-9`` (commit 8bbfe47) wrote them. No sign-off run reads it.
 
@@ -1334,7 +1477,7 @@ The runs before pass-1 were made from the working tree while the RTL and the flo
 
 ``release_1_4.rst`` is the record of release 1.4, ``bench_150.rst`` and ``table_reset_150.rst`` those of the two benches' stimulus at 150 MHz, and ``feasibility_150.rst`` the timing of release 1.3 at 150 MHz.
 
-``release_1_6.rst`` is the record of release 1.6, level ``hds_top_3mm``, with ``census_1_6`` its census and ``skew_schedule_3mm.tsv`` its achieved schedule.
+``release_1_6.rst`` is the record of release 1.6, level ``hds_top_3mm``, with ``census_1_6`` its census. ``release_1_7.rst`` is the record of release 1.7, with ``census_1_7`` the strip's census, and ``skew_schedule.tsv`` and ``skew_schedule_3mm.tsv`` hold the achieved schedules of its two levels.
 
 ``bist_flow.rst`` gives the first layouts of release 1.5, with the memory self-test, and their power at the self-test's activity, and ``release_1_5.rst`` is the record of release 1.5, with ``census_1_5`` its census.
 
