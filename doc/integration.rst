@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. The chip level receives the views below and the GDS, and this page gives what it must provide in return. The delivered layouts are those of release 1.7 on both levels, ``hds_top_150`` (the strip) and ``hds_top_3mm``, built and signed off in run ``signoff-17`` of commit e87ba90, with ``clk_core`` at 150 MHz. Each figure names its run or the command that measured it. Sections that give one set of figures without naming a level describe the strip as release 1.4 built it, whose pins, outline, macro places and supply straps releases 1.5 and 1.7 keep, and the integration of ``hds_top_3mm`` is in Release 1.6: integration in a 3 mm slot.
+Tikopia-HDS is delivered as one hard block, ``hds_top``, for the detection ASIC. The chip level receives the views below and the GDS, and this page gives what it must provide in return. The delivered layouts are those of release 1.7 on both levels, ``hds_top_150`` (the strip) and ``hds_top_3mm``, built and signed off in run ``signoff-17`` of commit e87ba90, with ``clk_core`` at 150 MHz. Each figure names its run or the command that measured it. Both levels have the same function, registers, clocks, port budgets, modes and scan chains. Where they differ, in pin places, supply straps, spare clusters and the figures measured on the layout, each section names its level, and Integration in a 3 mm slot gives what is particular to ``hds_top_3mm``.
 
 Hand-off views
 --------------
 
-The views are rebuilt from the RTL and the scripts and are not committed. Files are under ``build/hds_top``.
+The views are rebuilt from the RTL and the scripts and are not committed. The strip's files are under ``build/hds_top``, and those of ``hds_top_3mm`` are listed in Integration in a 3 mm slot.
 
 .. list-table::
    :header-rows: 1
@@ -56,12 +56,31 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -
 
 The written constraints hold plain numbers and SDC commands alone. They read no other file, name no path, and give every port delay with the register it is counted from (``-reference_pin``). ``make views`` stops unless both files pass ``scripts/check_view_sdc.tcl``, which rejects a path of the build machine or a command outside SDC and reads each file back against the routed netlist at the slow corner, where any error or warning fails. The Liberty views are written from the functional constraints without the board's driving cells. They leave out the bounds that end inside the block (the crossings and the reset pins), so those arcs read tighter than in the block's constraints.
 
-In signoff-13 the block met its constraints in both modes at all three corners, with a worst setup slack of +0.305 ns in ``func`` and +2.641 ns in ``shift`` and a worst hold slack of +0.069 ns.
+In signoff-17 both levels met their constraints in both modes at all three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (sign-off ``slack``, signoff-17)
+     - ``hds_top_150``
+     - ``hds_top_3mm``
+   * - setup, ``func``, slow corner
+     - +0.048 ns
+     - +0.204 ns
+   * - setup, ``shift``, slow corner
+     - +2.116 ns
+     - +2.335 ns
+   * - hold, fast corner
+     - +0.062 ns
+     - +0.074 ns
+   * - hold, slow corner
+     - +0.241 ns
+     - +0.254 ns
 
 Pins
 ----
 
-Every signal pin, with its edge, layer, centre and direction, is listed in Pins of hds_top (:doc:`pins`). Pins lie only in the routing channels between macros, because the macros block Metal1 to Metal4. The south edge holds the samples, angle, track strobe and ``clk_core`` on Metal4, in the channels of the south row. The record outputs and their ready inputs leave on the north edge, on Metal4, in the two channels beside the response table. APB, the resets, ``clk_apb`` and scan sit on the west edge on Metal3. The east edge has no pin. ``clk_core`` enters at x = 2,300.16 um on the south edge, in the channel east of the run store.
+Every signal pin of the strip, with its edge, layer, centre and direction, is listed in Pins of hds_top (:doc:`pins`). The strip keeps the pins and supply straps of release 1.1: in signoff-17 ``make pin-table-unchanged`` found the pin table written from the routed abstract equal to that page. The pins of ``hds_top_3mm`` keep the roles and order below on each edge at other places (Integration in a 3 mm slot). Pins lie only in the routing channels between macros, because the macros block Metal1 to Metal4. The south edge holds the samples, angle, track strobe and ``clk_core`` on Metal4, in the channels of the south row. The record outputs and their ready inputs leave on the north edge, on Metal4, in the two channels beside the response table. APB, the resets, ``clk_apb`` and scan sit on the west edge on Metal3. The east edge has no pin. ``clk_core`` enters at x = 2,300.16 um on the south edge, in the channel east of the run store.
 
 Clocks and port budgets
 -----------------------
@@ -124,7 +143,7 @@ Both resets are asynchronous and active low, and are synchronized inside the blo
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, which run upright across the whole height of the strip. The chip's TopMetal2 feeds them along the length, with vias where it crosses them. The block uses no TopMetal2, and the macros' array supply is tied to ``VDD`` inside the block.
+The block's supply pins are its TopMetal1 straps, which run upright across the whole height of the core. The table gives the strip's straps, which are those of release 1.1 (Pins); the straps of ``hds_top_3mm`` are in its pin table. The chip's TopMetal2 feeds them along the length, with vias where it crosses them. The block uses no TopMetal2, and the macros' array supply is tied to ``VDD`` inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -153,16 +172,16 @@ The block's supply pins are its TopMetal1 straps, which run upright across the w
 
 The two nets alternate every 37.8 um. The same figures are generated from the abstract in Pins of hds_top (Supply straps).
 
-Static IR drop must stay under 3% per rail in the block, which is the block's share of the chip's budget. Sign-off measured 0.085% (1.02 mV) in signoff-13, with every TopMetal1 strap held at its supply as an ideal source. The real drop depends on the chip's TopMetal2 feed, so the chip's analysis must include the block, and a feed that reaches fewer straps raises the block's share.
+Static IR drop must stay under 3% per rail in the block, which is the block's share of the chip's budget. Sign-off's ``ir`` check in signoff-17 measured 0.067% (0.80 mV) on ``VDD`` and 0.076% (0.91 mV) on ``VSS`` on the strip, and 0.072% (0.86 mV) and 0.079% (0.94 mV) on ``hds_top_3mm``, over the bench's workload with every TopMetal1 strap held at its supply as an ideal source. The drop at the memory self-test's activity was not measured on release 1.7. The real drop depends on the chip's TopMetal2 feed, so the chip's analysis must include the block, and a feed that reaches fewer straps raises the block's share.
 
-Power is 70.8 mW at the typical corner over the bench's workload, which presents one sample set per cycle at 150 MHz (sign-off ``power``, signoff-13). Of this the macros take 22.7 mW, the clock network 15.3 mW and the flip-flops 30.0 mW (census of signoff-13). Release 1.3 took 51.7 mW at 120 MHz.
+Power at the typical corner over the bench's workload, which presents one sample set per cycle at 150 MHz, is 73.0 mW on the strip and 73.4 mW on ``hds_top_3mm`` (sign-off ``power``, signoff-17). On the strip the macros take 22.7 mW, the clock network 16.4 mW and the flip-flops 31.1 mW (``make census`` on the build of signoff-17, ``runs/census_1_7``). The census was not taken on ``hds_top_3mm``. Power at the memory self-test's activity was not measured on release 1.7.
 
 What the chip adds
 ------------------
 
 - The TopMetal2 feed over the straps above.
 - Metal fill over the block's area. The block carries filler cells but no metal fill, and the density rules were never run on it. The abstract blocks Metal1 to TopMetal1 over the whole block, so fill and the density check must be done on the merged GDS.
-- The chip's own DRC and LVS over the block. The block passed the kit's main DRC rules and LVS in signoff-13, and the kit's extra DRC rules were run once on the same layout (run drc-extra-6).
+- The chip's own DRC and LVS over the block. Both levels passed the kit's main DRC rules, with no marker, and LVS in signoff-17. The kit's extra DRC rules were not run on release 1.7.
 
 Test
 ----
@@ -185,7 +204,7 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths 
      - ``clk_apb``
      - 387
 
-The chains hold 11,281 flip-flops in all, so the longest shift is 1,557 cycles. The 80 flip-flops of the spare clusters are on no chain. In shift, ``scan_en`` must be high and both resets (``rst_core_n``, ``apb_presetn``) must be held high, because the reset synchronizers are bypassed under ``scan_en`` and the reset pins then reach the flip-flops directly. The clock gates are enabled by ``scan_en``, so every register shifts. The ``shift`` constraints time a 40 ns period on both clocks and give each scan port a quarter of it. Capture runs with ``scan_en`` low and is timed by the ``func`` constraints. Paths between the two clocks have no hold check in either mode, so a capture cycle should pulse one clock at a time. No test patterns were generated for the block and no fault coverage was measured.
+The chains hold 11,281 flip-flops in all, so the longest shift is 1,557 cycles. The flip-flops of the spare clusters, 80 on the strip and 96 on ``hds_top_3mm``, are on no chain. In shift, ``scan_en`` must be high and both resets (``rst_core_n``, ``apb_presetn``) must be held high, because the reset synchronizers are bypassed under ``scan_en`` and the reset pins then reach the flip-flops directly. The clock gates are enabled by ``scan_en``, so every register shifts. The ``shift`` constraints time a 40 ns period on both clocks and give each scan port a quarter of it. Capture runs with ``scan_en`` low and is timed by the ``func`` constraints. Paths between the two clocks have no hold check in either mode, so a capture cycle should pulse one clock at a time. No test patterns were generated for the block and no fault coverage was measured.
 
 The ten SRAM macros are outside the chains. Scan reaches the standard-cell logic between scan flip-flops. It does not reach the macros' arrays and decoders, the logic whose only loads are macro inputs (addresses, write data and enables between the last flip-flop and the macro pins), which no scan flip-flop observes, or the read data from the macro outputs into the capture registers beside the macro pins, which scan cannot set. From release 1.5 the memory self-test (interface, Memory self-test) covers the arrays, the decoders, the write path of the port that the function writes and the read path of the port that it reads, up to the capture registers.
 
@@ -211,7 +230,7 @@ After power-up and both resets, the host writes the response table (``TABLE``), 
 Spare cells
 -----------
 
-The block holds 40 clusters of spare cells for a later change in the metal layers alone. Their place and contents are listed in Spare cells of hds_top (:doc:`spares`). Every input of a cluster sits on one of its four tie cells and every output is open. The spare flip-flops take their clock, data and scan pins from ties and are held in reset, so a change that uses one must reconnect its clock pin to a leaf net of its clock tree and its reset pin to the block's reset net. The chip's tools must keep the cells named ``spareN_*`` and their tie cells.
+The strip holds 40 clusters of spare cells and ``hds_top_3mm`` 48, for a later change in the metal layers alone. Their place and contents are listed in Spare cells of hds_top (:doc:`spares` for the strip, :doc:`spares_3mm` for ``hds_top_3mm``), both generated from the finished layouts of signoff-17. Every input of a cluster sits on one of its four tie cells and every output is open. The spare flip-flops take their clock, data and scan pins from ties and are held in reset, so a change that uses one must reconnect its clock pin to a leaf net of its clock tree and its reset pin to the block's reset net. The chip's tools must keep the cells named ``spareN_*`` and their tie cells.
 
 Earlier releases
 ----------------
@@ -251,14 +270,14 @@ For each release the chip must take its own clock latency and reference register
 
 Release 1.2 clocks 2,418 more flip-flops through clock gates. Scan shift works as before, since every gate is open while ``scan_en`` is high. Its clk_apb reference register sees the clock 0.44 ns later than that of release 1.1 at the slow corner.
 
-Release 1.6: integration in a 3 mm slot
----------------------------------------
+Integration in a 3 mm slot
+--------------------------
 
-Release 1.6 is the block of release 1.5 laid out for a second chip, in which it stands beside a converter bank 3.0 mm wide in a slot 3.07 mm wide (specification, Release 1.6: a derivative for a 3 mm slot). It is built as level ``hds_top_3mm`` from the same checkout and the same synthesized netlist as the strip. The die is 3,051.84 x 1,323.00 um. The function, the registers, the clocks, the port budgets and the modes are those of release 1.5, so the sections above apply to it except for the pin places, the supply straps and the figures measured on the layout.
+Level ``hds_top_3mm`` is the block laid out for a second chip, in which it stands beside a converter bank 3.0 mm wide in a slot 3.07 mm wide (specification, Release 1.6: a derivative for a 3 mm slot). It is built from the same checkout and the same synthesized netlist as the strip, and delivered as release 1.7 with it. The die is 3,051.84 x 1,323.00 um, the outline of the level's first floorplan in release 1.6, which release 1.7 keeps with its macro places (``make check-floorplan`` in signoff-17).
 
-The edges keep their roles. The south edge holds the samples, angle, valid, track strobe and ``clk_core`` on Metal4, in the channels of the south row. The samples of channels 0 and 1 enter between the first and second profiles, those of channels 2 and 3 between the third and fourth, and angle, valid, track strobe and ``clk_core`` in the centre channel between the second and third. The defect record leaves the north edge in the channel between the second and third object slices, and the haze record in the channel between the third and fourth, each with its valid and ready. APB, the resets, ``clk_apb`` and scan sit on the west edge. The order of the pins on each edge is that of release 1.5, but their coordinates differ. They are given in the level's pin table, which ``make pin-table LEVEL=hds_top_3mm`` writes from its abstract into ``doc/pins_3mm.rst``.
+The edges keep their roles. The south edge holds the samples, angle, valid, track strobe and ``clk_core`` on Metal4, in the channels of the south row. The samples of channels 0 and 1 enter between the first and second profiles, those of channels 2 and 3 between the third and fourth, and angle, valid, track strobe and ``clk_core`` in the centre channel between the second and third. The defect record leaves the north edge in the channel between the second and third object slices, and the haze record in the channel between the third and fourth, each with its valid and ready. APB, the resets, ``clk_apb`` and scan sit on the west edge. The order of the pins on each edge is that of the strip, but their coordinates differ. They are given in the level's pin table, which ``make pin-table LEVEL=hds_top_3mm`` writes from its abstract into ``doc/pins_3mm.rst``. That table was written from a build of the level in release 1.6 and was not compared with the abstract of release 1.7: on this level ``make check-floorplan`` in signoff-17 held each pin to its edge, its channel, its layer and its order, not to the table's coordinates.
 
-The supply pins are the TopMetal1 straps over the whole core, as in release 1.5, and the chip's TopMetal2 feeds them. TopMetal2 belongs to the chip and is not used in the block.
+The supply pins are the TopMetal1 straps over the whole core, as on the strip, and the chip's TopMetal2 feeds them. TopMetal2 belongs to the chip and is not used in the block.
 
 ``make views LEVEL=hds_top_3mm`` writes the level's views under ``build/hds_top_3mm``, with the file names of the strip's views:
 
@@ -280,4 +299,4 @@ The supply pins are the TopMetal1 straps over the whole core, as in release 1.5,
    * - constraints
      - ``views/hds_top_func.sdc``, ``views/hds_top_shift.sdc``
 
-The clock latency and the reference registers of this level are in the table of Clocks and port budgets, and its scan chains are those given in Test. The supply strap table and the spare clusters come from its own layout, in its pin table and Spare cells of hds_top_3mm (:doc:`spares_3mm`).
+The clock latency and the reference registers of this level are in the table of Clocks and port budgets, its slack, IR drop and power in Hand-off views and Power, and its scan chains are those given in Test. Its skew schedule is ``runs/skew_schedule_3mm.tsv``.

@@ -306,7 +306,7 @@ Open items:
 Release 1.6
 -----------
 
-Release 1.6 is the layout of release 1.5 in an outline for a 3 mm slot, level ``hds_top_3mm`` (specification, Release 1.6: a derivative for a 3 mm slot; integration notes, Release 1.6: integration in a 3 mm slot). The RTL, bench, model, constraints, clocks, register map, pins and their order and every target are those of release 1.5. The trunk builds both levels from one checkout and one synthesized netlist, and ``make signoff`` signs off both. Sign-off ran on 1e0708d, with its records from ed8ce7c on. Its record is ``runs/release_1_6.rst``.
+Release 1.6 is the layout of release 1.5 in an outline for a 3 mm slot, level ``hds_top_3mm`` (specification, Release 1.6: a derivative for a 3 mm slot; integration notes, Integration in a 3 mm slot). The RTL, bench, model, constraints, clocks, register map, pins and their order and every target are those of release 1.5. The trunk builds both levels from one checkout and one synthesized netlist, and ``make signoff`` signs off both. Sign-off ran on 1e0708d, with its records from ed8ce7c on. Its record is ``runs/release_1_6.rst``.
 
 The outline is 3,032.64 x 1,307.88 um of core (346 rows) in a die of 3,051.84 x 1,323.00 um, 4,037,584 um2 against a ceiling of 4,045,000 um2. The run store and the response table stand in the logic band, the run store over P1 and the table under O2, clear of both record channels and of the clock trunk's lane. The flow takes every coordinate from the level's settings in ``flow/levels/`` and finds macros, collars and register groups by query.
 
