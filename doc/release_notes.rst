@@ -383,3 +383,4 @@ Open items:
 - The self-test's power and IR drop and the kit's extra DRC rules were not run on release 1.7. (trunk)
 - The bench holds that full-window runs lose nothing at their densest spacing, which two cycles a run would also meet. The grouper's rate for these runs was measured with scratch harnesses outside the project (``window-rate-1``, ``window-rate-2``). (trunk)
 - Mutant survivor 99 (window overflow logic after a lost boundary) rests on a reading, not a proof. (trunk)
+- The pin table of ``hds_top_3mm`` was written from a build of release 1.6 and not compared with the abstract of release 1.7, whose pins ``make check-floorplan`` holds by edge, channel, layer and order. (trunk)

@@ -66,9 +66,9 @@ The main open items of the trunk follow, release 1.7's first.
 - The bench checks that full-window runs lose nothing at the densest spacing, which two grouper cycles a run would also meet. The grouper's rate for these runs was measured only with scratch harnesses outside the project (runs `window-rate-1`, `window-rate-2`), and a faulty copy that compares a run one cycle after its last entry loads passes every run.
 - The mutant check leaves survivor 99 (a term of the window overflow logic reached only after a lost boundary with runs on both sides), judged unreachable by reading, not proved.
 - The least track length and the worst boundary's time are derived from probe counts, not simulated.
+- The pin table of `hds_top_3mm` (`doc/pins_3mm.rst`) was written from a build of release 1.6 and not compared with the abstract of release 1.7; `make signoff` holds that level's pins to their edge, channel, layer and order, not to the table's coordinates.
 
-The items of the earlier releases:
- The release notes list every item by release, and the record of release 1.6 lists what went unchecked there.
+The items of the earlier releases follow. The release notes list every item by release, and the record of release 1.6 lists what went unchecked there.
 
 - The placed cell count is far above the plan's estimate of 31,000: 58,078 on the strip and 55,955 on `hds_top_3mm` in release 1.7.
 - The memory self-test does not cover port interaction, retention, the write bit masks or the macros' functional pins. No scan test patterns were generated and no fault coverage was measured.
